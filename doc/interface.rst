@@ -1,0 +1,670 @@
+Skagway-PE interface
+====================
+
+Skagway-PE is one home slice of the cluster node controller. It takes coherent requests for its
+share of home memory from the ring stop, looks each one up in a 4-bank by 4-way directory, and
+answers accept or retry in a fixed slot. Accepted requests become actions in the pending-action
+table (PAT), which send grants, snoops and invalidations on the message port and collect snoop
+acknowledgments. Cases that the hardware does not resolve go to service-processor firmware through
+a command queue, and firmware answers through a reply queue.
+
+This document gives what you see at the ports and registers, with every rule that a testbench needs.
+Cycle numbers count rising edges of ``clk``. A request *sampled at edge n* is one for which
+``rq_valid`` and ``rq_ready`` are both high at edge n.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Reset (active low, asynchronous at the port)
+     - What it clocks
+   * - ``clk``
+     - 1.111 ns
+     - ``rst_n``
+     - request pipeline, PAT, directory, message ports, core halves of both queues, registers
+   * - ``fw_clk``
+     - 1.666 ns, asynchronous to ``clk``
+     - ``fw_rst_n``
+     - firmware halves of both queues, ``fc_*``, ``fr_*``
+   * - ``pclk``
+     - 10 ns, asynchronous to both
+     - ``presetn``
+     - APB slave and the APB half of the register bridge
+
+Each reset is synchronized into its own domain by two flops. In scan shift (``test_mode`` high) every
+reset synchronizer passes its port straight through. ``test_mode`` and ``scan_en`` are low in
+functional operation.
+
+Ports
+-----
+
+All ports are sampled or driven on the rising edge of the clock named. Outputs come straight from
+flops, and no input reaches an output without passing a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``rq_valid``
+     - in
+     - 1
+     - ``clk``
+     - request offered
+   * - ``rq_data``
+     - in
+     - 96
+     - ``clk``
+     - request, see `Request format`_
+   * - ``rq_ready``
+     - out
+     - 1
+     - ``clk``
+     - slice can take requests (credited)
+   * - ``rs_valid``
+     - out
+     - 1
+     - ``clk``
+     - reply to a request, at edge n+4
+   * - ``rs_retry``
+     - out
+     - 1
+     - ``clk``
+     - 1 = retry, 0 = accepted
+   * - ``rs_src``
+     - out
+     - 5
+     - ``clk``
+     - source node of the request answered
+   * - ``rs_tid``
+     - out
+     - 16
+     - ``clk``
+     - transaction ID of the request answered
+   * - ``sn_valid``
+     - out
+     - 1
+     - ``clk``
+     - message offered
+   * - ``sn_data``
+     - out
+     - 128
+     - ``clk``
+     - message, see `Messages`_
+   * - ``sn_ready``
+     - in
+     - 1
+     - ``clk``
+     - ring can take messages (credited)
+   * - ``sa_valid``
+     - in
+     - 1
+     - ``clk``
+     - snoop acknowledgment offered
+   * - ``sa_data``
+     - in
+     - 64
+     - ``clk``
+     - acknowledgment, see `Snoop acknowledgments`_
+   * - ``sa_ready``
+     - out
+     - 1
+     - ``clk``
+     - slice can take acknowledgments (credited)
+   * - ``fc_valid``
+     - out
+     - 1
+     - ``fw_clk``
+     - command offered to firmware
+   * - ``fc_data``
+     - out
+     - 128
+     - ``fw_clk``
+     - command, see `Commands`_
+   * - ``fc_ready``
+     - in
+     - 1
+     - ``fw_clk``
+     - firmware takes the command (plain valid/ready)
+   * - ``fr_valid``
+     - in
+     - 1
+     - ``fw_clk``
+     - reply offered by firmware
+   * - ``fr_data``
+     - in
+     - 128
+     - ``fw_clk``
+     - reply, see `Replies`_
+   * - ``fr_ready``
+     - out
+     - 1
+     - ``fw_clk``
+     - slice takes the reply (plain valid/ready)
+   * - ``apb_psel`` ... ``apb_pslverr``
+     - 
+     - 
+     - ``pclk``
+     - APB4 slave, 12-bit address, 32-bit data, see `Registers`_
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 
+     - 
+     - shift clocks
+     - scan; ``scan_out`` is low in RTL and driven by the chains after scan insertion
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - bypasses reset synchronizers; low in functional operation
+   * - ``clk``, ``fw_clk``, ``pclk``, ``rst_n``, ``fw_rst_n``, ``presetn``
+     - in
+     - 1
+     - 
+     - clocks and resets
+
+Handshakes
+~~~~~~~~~~
+
+``rq_*``, ``sn_*`` and ``sa_*`` are credited valid/ready ports. A beat moves at an edge where valid and
+ready are both high. A receiver lowers ready while it still has room for two more beats, because the
+sender samples ready into a flop before it uses it, so a sender may present up to two more beats
+after ready falls. The slice, as the sender on ``sn_*``, keeps ``sn_valid`` and ``sn_data`` unchanged
+until the beat moves. While a valid output is low, the data outputs beside it hold their last value.
+
+``fc_*`` and ``fr_*`` are plain valid/ready ports on ``fw_clk``. ``fc_valid`` with its data stays
+unchanged until ``fc_ready`` is high.
+
+``apb_*`` follows APB4 (AMBA APB Protocol Specification, version 2.0). ``apb_pstrb`` selects the bytes
+written. ``apb_pready`` is low for at least the cycles that the bridge takes into ``clk`` and back.
+
+Request format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``rq_data``
+     - Field
+   * - 47:0
+     - physical address; bits 5:0 are ignored (64-byte blocks); bits 8:6 select the home slice and are
+       not decoded; bits 10:9 select the bank, 18:11 the set, 47:19 are the tag
+   * - 53:48
+     - opcode
+   * - 58:54
+     - source node
+   * - 74:59
+     - transaction ID
+   * - 91:75
+     - attributes, carried to firmware only
+   * - 95:92
+     - even parity: bit 92+i makes the XOR of lane i and itself zero; lane 0 is bits 23:0, lane 1 is
+       47:24, lane 2 is 71:48, lane 3 is 91:72
+
+The block address is bits 47:6 (42 bits).
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0x01
+     - ``READ_SHARED``
+     - read a copy
+   * - 0x02
+     - ``READ_EXCL``
+     - read with write permission
+   * - 0x03
+     - ``UPGRADE``
+     - a sharer asks for write permission
+   * - 0x04
+     - ``WRITEBACK``
+     - the owner gives up an E or M block; every E or M copy that a node replaces is written back
+   * - 0x05
+     - ``READ_IO``
+     - uncached read in an I/O window
+   * - 0x06
+     - ``WRITE_IO``
+     - uncached write in an I/O window
+   * - other
+     - 
+     - unknown opcode, passed to firmware
+
+A node drops an S copy silently. A directory that still names such a node as a sharer is safe, because
+an invalidation to a node without the block is acknowledged without data.
+
+Windows and classes
+-------------------
+
+Sixteen windows are programmed through the registers. A window matches when it is enabled and
+``(block_address & mask) == (base & mask)``. The lowest-numbered matching window wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Code
+     - Handling
+   * - local
+     - 0
+     - coherent, fast path
+   * - remote
+     - 1
+     - coherent, fast path; the class is carried in every message so that the ring routes data to the
+       remote home's proxy
+   * - I/O
+     - 2
+     - ``READ_IO`` and ``WRITE_IO`` take the fast path with one I/O message; any other opcode goes to
+       firmware
+   * - firmware-only
+     - 3
+     - every request goes to firmware
+
+A request that matches no window, carries an unknown opcode, or an I/O opcode outside an I/O window, goes
+to firmware as an error. A request whose lane parity is wrong is accepted, counted and passed to firmware
+as a parity command with its raw bits, and nothing else is done with it.
+
+Reply timing
+------------
+
+Every request sampled at edge n is answered by ``rs_valid`` high in the cycle after edge n+4 (driven
+from edge n+4), with ``rs_src`` and ``rs_tid`` copied from the request. The ring stop samples it at
+edge n+5. The slice never answers in another slot, so replies come out in request order, one per
+cycle at most. ``rs_retry`` low means accepted: the slice now owns the request and will finish it.
+``rs_retry`` high means that the request had no effect at all and the ring stop may send it again.
+
+Accept or retry
+~~~~~~~~~~~~~~~
+
+The decision is made in stage X3 (edge n+3) from the values below. The order of this list is the order
+of precedence: the first rule that applies decides.
+
+1. A ``WRITEBACK`` is always accepted.
+2. A request that was sampled while a firmware-started action took stage D1 is retried (rule S2).
+3. A request whose block matches an allocated PAT entry, or the request one or two places ahead of it
+   that was accepted with an entry, is retried (rule S1). A ``REPLAY`` action does not match its own
+   entry.
+4. A non-writeback lookup that lost its bank port to the update queue is retried (rule S4).
+5. A request that needs firmware is retried when fewer than 16 command-queue entries are free (rule S6).
+6. A request that needs a PAT entry is retried unless more than 2 entries are free (rule S5).
+7. Otherwise the request is accepted.
+
+Every accepted request other than a writeback and a parity-error request takes one PAT entry.
+Requests to different blocks in different banks, offered one per cycle with ``sn_ready`` high, are
+all accepted.
+
+Stalls and bypasses
+-------------------
+
+These are the only stalls and bypasses. The protocol models hold exactly this list.
+
+S1. CAM compare.
+  In D1 the request's block address is compared with every allocated PAT entry and with the requests
+  now in R2 and X3. A hit on one of those two resolves in X3 to the entry that it was given, or to no
+  hit if it was retried. A hit that is carried from D1 is cancelled when that entry retires before or
+  in the request's X3 cycle, so a request never joins a retired entry.
+S2. Firmware-started actions.
+  A reply that starts an action enters D1 in place of a ring request and gets the CAM compare, the
+  lookup, forwarding and the X3 checks. It takes D1 in a cycle whose P0 holds no request or a request
+  other than a writeback, and that request is retried. If it has waited 4 cycles, ``rq_ready`` falls
+  until it has entered. At most one firmware-started action is in D1 to X3 at a time.
+S3. Directory forwarding.
+  X3 corrects its directory result with every update to the same bank and set that its lookup did not
+  see: the update decided in X3 one cycle earlier, those in the bank's update queue, and the update
+  written in the previous cycle. No request is retried for a same-set conflict. When forwarding fills
+  the way that the bank chose as free, X3 takes the lowest free way left; when none is left, the request
+  is a set-full miss whose victim is that way.
+S4. Bank port.
+  A lookup has the bank port, except when fewer than 3 of the bank's 8 update-queue entries are free at
+  the start of D1. The oldest update then takes the port, and a non-writeback lookup to that bank is
+  retried. A writeback always takes its lookup. ``rq_ready`` falls while, for any bank, the queued
+  updates plus the requests in P0 to X3 addressed to that bank number 6 or more. No update is ever
+  dropped.
+S5. PAT reserve.
+  A ring request that needs a PAT entry is retried unless more than 2 entries are free. The last 2 are
+  kept for firmware-started actions.
+S6. Command-queue space.
+  A request that needs firmware, other than a writeback, is retried when fewer than 16 command-queue
+  entries are free. ``rq_ready`` is low while fewer than 8 are free. No command is ever dropped.
+S7. Messages.
+  Messages leave from PAT entries through the message arbiter whenever a slot is free, oldest entry
+  index first. An entry is held until its messages have left and its acknowledgments are in, so a long
+  stall on ``sn_ready`` delays retirement only.
+
+Directory
+---------
+
+Each directory entry is 64 bits: tag (bits 28:0), state (30:29: I=0, S=1, E=2, M=3), sharer vector
+(62:31, bit k for node k), and even parity (63). In E and M the single set sharer bit is the owner.
+A way in state I is free. After ``rst_n`` the slice clears every entry (256 cycles, one set a cycle in
+all four ways) before it raises ``rq_ready``.
+
+On a lookup the bank reports a hit and its way, or on a miss the lowest free way, or with none free the
+victim way given by tag bits 1:0. A parity error in any of the four ways read sends the request to
+firmware.
+
+Fast-path actions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Directory before
+     - Messages
+     - Directory after
+   * - ``READ_SHARED``
+     - miss, free way
+     - ``GRANT_E`` to requester
+     - E, requester
+   * - ``READ_SHARED``
+     - S
+     - ``GRANT_S``
+     - S, sharers plus requester
+   * - ``READ_SHARED``
+     - E or M, owner is another node
+     - ``SNOOP_SHARED`` to owner; after its acknowledgment with data, ``GRANT_S``
+     - S, owner and requester
+   * - ``READ_EXCL``
+     - miss, free way
+     - ``GRANT_M``
+     - M, requester
+   * - ``READ_EXCL`` or ``UPGRADE``
+     - S
+     - ``INVALIDATE`` to each sharer other than the requester; after all acknowledgments, ``GRANT_M``
+     - M, requester
+   * - ``READ_EXCL`` or ``UPGRADE``
+     - E or M, owner is another node
+     - ``SNOOP_INV`` to owner; after its acknowledgment with data, ``GRANT_M``
+     - M, requester
+   * - any read
+     - E or M, owner is the requester
+     - ``GRANT_E`` or ``GRANT_M`` as asked
+     - unchanged (``READ_EXCL`` sets M)
+   * - ``UPGRADE``
+     - miss
+     - as ``READ_EXCL``
+     - M, requester
+   * - ``WRITEBACK``
+     - E or M, owner is the requester, no CAM hit
+     - none
+     - I
+   * - ``WRITEBACK``
+     - anything else, no CAM hit
+     - none
+     - unchanged
+   * - ``WRITEBACK``
+     - CAM hit on an entry that waits for data from the writeback's source
+     - none; the writeback is that entry's data
+     - unchanged
+   * - ``READ_IO``, ``WRITE_IO``
+     - not looked at
+     - ``IO_READ`` or ``IO_WRITE``
+     - unchanged
+   * - any read, miss
+     - set full
+     - command ``SET_FULL`` to firmware; the entry waits for firmware
+     - unchanged
+
+The directory update is decided in X3 with the final state and issued at once, so the way is final
+before the acknowledgments come. The entry keeps the block busy until it retires. An owner that
+acknowledges a snoop without data has its writeback on the way; the entry waits for that writeback,
+which always arrives because every replaced E or M block is written back and no writeback's update is
+dropped. A writeback that hits a busy entry issues no update of its own.
+
+Each PAT entry keeps, in flops, its block address, its state and the 32-bit holder vector captured in
+X3, from which its snoops and invalidations are sent. The payload SRAM keeps the requester, transaction
+ID, opcode and window class.
+
+Messages
+--------
+
+.. list-table:: ``sn_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type: 1 ``GRANT_S``, 2 ``GRANT_E``, 3 ``GRANT_M``, 4 ``SNOOP_SHARED``, 5 ``SNOOP_INV``,
+       6 ``INVALIDATE``, 7 ``IO_READ``, 8 ``IO_WRITE``, 9 ``FW_DONE``
+   * - 8:4
+     - destination node
+   * - 13:9
+     - requester node
+   * - 29:14
+     - requester's transaction ID
+   * - 35:30
+     - PAT entry index
+   * - 77:36
+     - block address
+   * - 79:78
+     - window class
+   * - 80
+     - data comes from memory (1) or from the owner's acknowledgment (0), grants only
+   * - 127:81
+     - zero; for ``FW_DONE`` bits 95:81 carry the firmware status
+
+Grants and I/O messages go to the requester. An entry sends its snoops and invalidations first, in
+ascending node order, then waits for all acknowledgments, then sends its grant and retires when the
+grant leaves.
+
+Snoop acknowledgments
+---------------------
+
+.. list-table:: ``sa_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 5:0
+     - PAT entry index from the snoop or invalidation
+   * - 10:6
+     - responding node
+   * - 11
+     - the node returned data (it held the block in E or M)
+   * - 53:12
+     - block address
+   * - 63:54
+     - zero
+
+Every snoop and invalidation gets exactly one acknowledgment. ``sa_ready`` is low while ``rst_n`` is
+applied and during the directory clear.
+
+Commands
+--------
+
+.. list-table:: ``fc_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type: 1 ``REQUEST`` (firmware-only window), 2 ``ERROR`` (no window, unknown opcode, I/O opcode
+       outside an I/O window), 3 ``PARITY`` (request lane parity), 4 ``DIR_PARITY``, 5 ``SET_FULL``,
+       6 ``RESET`` (first command after each core reset)
+   * - 10:4
+     - command sequence number (slot and wrap bit)
+   * - 16:11
+     - PAT entry index, or 63 where the command has no entry
+   * - 17
+     - the command has a PAT entry
+   * - 113:18
+     - ``PARITY``: the raw request bits 95:0. Otherwise: 59:18 block address, 65:60 opcode, 70:66 source
+       node, 86:71 transaction ID, 88:87 window class, 113:89 the victim's tag bits 24:0 for ``SET_FULL``
+   * - 127:114
+     - ``SET_FULL``: victim tag bits 28:25 (117:114), victim state (119:118), victim way (121:120);
+       otherwise zero
+
+The victim's sharer vector is not sent. Firmware evicts the victim with an ``EVICT`` reply, which
+invalidates every holder that the directory names.
+
+Replies
+-------
+
+.. list-table:: ``fr_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type: 0 ``ACK`` (acknowledge only), 1 ``DONE``, 2 ``REPLAY``, 3 ``EVICT``, 4 ``DIR_WRITE``,
+       5 ``SYNC``
+   * - 10:4
+     - acknowledged sequence number: every command up to and including this one is done
+   * - 11
+     - the acknowledgment field is valid
+   * - 17:12
+     - PAT entry index (``DONE``, ``REPLAY``)
+   * - 59:18
+     - block address (``EVICT``); bank 20:19 and set 28:21 of the block address for ``DIR_WRITE``
+   * - 61:60
+     - way (``DIR_WRITE``)
+   * - 124:62
+     - directory entry bits 62:0 (``DIR_WRITE``; the slice computes the parity); for ``DONE``,
+       bits 65:62 give the grant type sent (1 to 3, or 9 for ``FW_DONE``) and 80:66 the status
+   * - 127:125
+     - zero
+
+``DONE`` finishes the entry's request: the slice sends the given message to the requester and retires
+the entry. ``REPLAY`` sends the entry's request through D1 again as a firmware-started action, which is
+looked up afresh and is handled like a new request that already holds its entry. ``EVICT`` takes a PAT
+entry (the reserve may be used), marked as a firmware-handled eviction, looks the block up, and on a
+hit invalidates every holder (``SNOOP_INV`` to an owner, ``INVALIDATE`` to each sharer) and writes the
+way to I. On a miss it retires at once. ``DIR_WRITE`` writes one directory way through the update
+queue. ``ACK`` only acknowledges.
+
+Every command is acknowledged by a later reply. A command's queue slot is freed when it is
+acknowledged, not when firmware reads it, so the command queue keeps every unacknowledged command.
+
+After each core reset the slice drops every reply until it receives ``SYNC``, and counts the drops.
+Its first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. Because the reply
+queue keeps order, every reply written before ``SYNC`` was meant for the earlier core.
+
+Registers
+---------
+
+All registers are 32 bits and live in the ``clk`` domain behind the bridge. An access to an unused
+address reads zero and completes without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x534B5045
+     - constant
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 
+     - 0 directory clear done, 6:1 free PAT entries, 14:8 free command-queue entries, 16 firmware in
+       sync (``SYNC`` received)
+   * - 0x008
+     - ``ERROR_STATUS``
+     - W1C
+     - 0
+     - 0 request parity, 1 directory parity, 2 no window or bad opcode, 3 reply dropped
+   * - 0x010
+     - ``REQUEST_PARITY_COUNT``
+     - RO
+     - 0
+     - 15:0, saturating
+   * - 0x014
+     - ``DIRECTORY_PARITY_COUNT``
+     - RO
+     - 0
+     - 15:0, saturating
+   * - 0x018
+     - ``NO_WINDOW_COUNT``
+     - RO
+     - 0
+     - 15:0, saturating
+   * - 0x01C
+     - ``DROPPED_REPLY_COUNT``
+     - RO
+     - 0
+     - 15:0, saturating
+   * - 0x100 + 0x20*i
+     - ``WINDOW_BASE_LOW`` i
+     - RW
+     - 0
+     - block address bits 37:6 of the base
+   * - 0x104 + 0x20*i
+     - ``WINDOW_BASE_HIGH`` i
+     - RW
+     - 0
+     - 9:0, block address bits 47:38
+   * - 0x108 + 0x20*i
+     - ``WINDOW_MASK_LOW`` i
+     - RW
+     - 0
+     - mask for bits 37:6
+   * - 0x10C + 0x20*i
+     - ``WINDOW_MASK_HIGH`` i
+     - RW
+     - 0
+     - 9:0, mask for bits 47:38
+   * - 0x110 + 0x20*i
+     - ``WINDOW_CONTROL`` i
+     - RW
+     - 0
+     - 1:0 class, 31 enable
+
+Registers in the ``clk`` domain are reset by ``rst_n``. A window register written while requests are
+in flight takes effect for requests sampled two or more cycles after the write reaches ``clk``; for a
+request sampled earlier the order is free.
+
+Resets of one domain
+--------------------
+
+A reset of one domain leaves the other domains running. No port accepts a transfer while the logic
+behind it is in reset: ``rq_ready`` and ``sa_ready`` are low while ``rst_n`` is applied and until the
+directory clear ends, and ``fr_ready`` and ``fc_valid`` are low while ``fw_rst_n`` is applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The pipeline, PAT, directory, message ports and registers return to reset, and requests in
+       flight get no reply. Both halves of both queues are flushed. The directory is cleared, then
+       ``rq_ready`` rises. The first command is ``RESET``, and replies are dropped until ``SYNC``. An APB
+       access in progress ends with ``apb_pslverr``, and accesses during the reset end with
+       ``apb_pslverr`` and have no effect.
+   * - ``fw_rst_n`` alone
+     - The firmware halves return to reset. The reply queue is flushed in both halves. The command
+       queue keeps every unacknowledged command, and after the reset it sends them again, oldest
+       first. The core goes on taking requests; firmware-bound requests are retried once the command
+       queue runs low.
+   * - ``presetn`` alone
+     - The APB slave returns to reset. An access that had reached the ``clk`` domain completes there,
+       and its result is discarded. The ``clk``-domain registers keep their values.
+
+The register bridge passes each side's reset state to the other through synchronizers. After either
+side's reset both toggles return to 0 by handshake before the next access starts, so no access is lost
+or repeated.
+
+Order between requests
+----------------------
+
+Two requests to one block: the later one is retried while the earlier one's entry is allocated (S1),
+unless it is a writeback. Two requests to one set of one bank, different blocks: both proceed, and the
+later one sees the earlier one's directory update by forwarding (S3). A writeback and a request to the
+same block: a writeback one or two cycles behind the request joins the request's entry if the request
+was accepted with one and waits for the writeback's source, and otherwise is looked up on its own. Two
+acknowledgments for one entry, or a writeback and an acknowledgment: the order is free. Messages of
+different entries: the order is free. Commands: sent in the order written.
