@@ -38,3 +38,52 @@ sdc = ["constraints/skagway_pe/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/skagway_pe/shift.sdc"]
+
+# Scan ports in functional mode, at half their chain's period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Functional ports in scan shift keep their functional budgets
+[[timing.port]]
+name = "rq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.720]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name = "rs_*"
+modes = ["shift"]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name = "sn_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "sa_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "fc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.666]
+output_ns = [0.0, 0.666]
+
+[[timing.port]]
+name = "fr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.666]
+output_ns = [0.0, 0.666]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
