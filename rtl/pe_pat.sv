@@ -1,0 +1,310 @@
+// Pending-action table
+
+module pe_pat #(
+    parameter int DEPTH = 32,
+    localparam int INDEX_WIDTH = $clog2(DEPTH)
+) (
+    input  logic                   clk,
+    input  logic                   reset,
+    input  logic                   scan_en,
+
+    // D1 compare
+    input  logic                   compare_valid,
+    input  logic [41:0]            compare_address,
+    input  logic                   compare_exclude,
+    input  logic [INDEX_WIDTH-1:0] compare_exclude_index,
+    input  logic                   ahead_one_valid,
+    input  logic [41:0]            ahead_one_address,
+    input  logic                   ahead_two_valid,
+    input  logic [41:0]            ahead_two_address,
+
+    // X3 hit
+    input  logic [4:0]             x3_source,
+    output logic                   cam_hit,
+    output logic                   cam_hit_eviction,
+    output logic                   cam_hit_holder,
+    input  logic                   merge,
+
+    // X3 allocation
+    input  logic                   alloc_valid,
+    input  logic                   alloc_reuse,
+    input  logic [INDEX_WIDTH-1:0] alloc_index,
+    input  logic [41:0]            alloc_address,
+    input  logic [31:0]            alloc_holder,
+    input  logic                   alloc_wait_firmware,
+    input  logic                   alloc_wait_data,
+    input  logic                   alloc_final,
+    input  logic                   alloc_eviction,
+    output logic [INDEX_WIDTH-1:0] free_index,
+    output logic [5:0]             free_count,
+    output logic                   free_above_two,
+    output logic                   free_above_zero,
+
+    // Firmware DONE
+    input  logic                   done_valid,
+    input  logic [INDEX_WIDTH-1:0] done_index,
+    output logic [DEPTH-1:0]       waiting_firmware,
+
+    // Message engine
+    input  logic                   issue_valid,
+    input  logic [INDEX_WIDTH-1:0] issue_index,
+    input  logic                   issue_snoop,
+    input  logic                   issue_last,
+    input  logic                   issue_finish,
+    output logic [DEPTH-1:0]       snoop_ready,
+    output logic [DEPTH-1:0]       finish_ready,
+    output logic [DEPTH-1:0]       finish_message,
+    input  logic [DEPTH-1:0]       holder_select,
+    output logic [31:0]            selected_holder,
+    input  logic [INDEX_WIDTH-1:0] address_index,
+    output logic [41:0]            selected_address,
+
+    // Snoop acknowledgments
+    input  logic                   ack_valid,
+    input  logic [5:0]             ack_index,
+    input  logic                   ack_data
+);
+
+    // Entry state
+    logic [DEPTH-1:0] entry_valid;
+    logic [DEPTH-1:0] retiring;
+    logic [DEPTH-1:0] wait_firmware;
+    logic [DEPTH-1:0] snoop_pending;
+    logic [DEPTH-1:0] wait_data;
+    logic [DEPTH-1:0] final_pending;
+    logic [DEPTH-1:0] eviction;
+    logic [5:0]       ack_count [DEPTH];
+    logic [41:0]      entry_address [DEPTH];
+    logic [31:0]      entry_holder [DEPTH];
+    logic [DEPTH-1:0] entry_clock;
+
+    // Write strobes
+    logic [DEPTH-1:0] alloc_write;
+    logic [DEPTH-1:0] done_write;
+    logic [DEPTH-1:0] issue_write;
+    logic [DEPTH-1:0] ack_write;
+    logic [DEPTH-1:0] merge_write;
+    logic [DEPTH-1:0] count_up;
+    logic [DEPTH-1:0] count_down;
+    logic [DEPTH-1:0] last_alloc;
+    logic             alloc_new;
+
+    // CAM pipeline
+    logic [DEPTH-1:0] compare_hits;
+    logic             ahead_one_match;
+    logic             ahead_two_match;
+    logic [DEPTH-1:0] r2_hits;
+    logic             r2_ahead_one;
+    logic             r2_ahead_two;
+    logic [DEPTH-1:0] x3_entry_hits;
+    logic             x3_ahead_one;
+    logic [DEPTH-1:0] x3_hits;
+    logic [31:0]      source_bit;
+    logic [DEPTH-1:0] holder_source;
+
+    // Free list
+    logic [DEPTH-1:0] free_vector;
+    logic [DEPTH-1:0] free_prefix;
+    logic [DEPTH-1:0] free_first;
+    logic [DEPTH-1:0] free_index_column [INDEX_WIDTH];
+    logic [DEPTH-1:0] holder_column [32];
+
+    // Decode the strobes for each entry
+    always_comb begin
+        for (int e = 0; e < DEPTH; e++) begin
+            alloc_write[e] = alloc_valid & (alloc_index == INDEX_WIDTH'(e));
+            done_write[e] = done_valid & (done_index == INDEX_WIDTH'(e));
+            issue_write[e] = issue_valid & (issue_index == INDEX_WIDTH'(e));
+            ack_write[e] = ack_valid & (ack_index == 6'(e));
+            count_up[e] = issue_write[e] & issue_snoop;
+            count_down[e] = ack_write[e] & (ack_count[e] != 6'd0);
+        end
+    end
+
+    // Remember the last allocation for the requests behind it
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            last_alloc <= '0;
+        end else begin
+            last_alloc <= alloc_write;
+        end
+    end
+
+    // Compare in D1; an entry in its retiring cycle no longer matches
+    always_comb begin
+        for (int e = 0; e < DEPTH; e++) begin
+            compare_hits[e] = compare_valid & entry_valid[e] & !retiring[e] & (entry_address[e] == compare_address);
+            if (compare_exclude && compare_exclude_index == INDEX_WIDTH'(e)) begin
+                compare_hits[e] = 1'b0;
+            end
+        end
+    end
+
+    assign ahead_one_match = compare_valid & ahead_one_valid & (ahead_one_address == compare_address);
+    assign ahead_two_match = compare_valid & ahead_two_valid & (ahead_two_address == compare_address);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            r2_hits <= '0;
+            r2_ahead_one <= 1'b0;
+            r2_ahead_two <= 1'b0;
+            x3_entry_hits <= '0;
+            x3_ahead_one <= 1'b0;
+        end else begin
+            r2_hits <= compare_hits;
+            r2_ahead_one <= ahead_one_match;
+            r2_ahead_two <= ahead_two_match;
+            x3_entry_hits <= (r2_hits & ~retiring) | (r2_ahead_two ? last_alloc : '0);
+            x3_ahead_one <= r2_ahead_one;
+        end
+    end
+
+    // Resolve the hit in X3: fold in the request one ahead, cancel retiring entries
+    assign x3_hits = (x3_entry_hits & ~retiring) | (x3_ahead_one ? last_alloc : '0);
+
+    always_comb begin
+        source_bit = '0;
+        source_bit[x3_source] = 1'b1;
+        for (int e = 0; e < DEPTH; e++) begin
+            holder_source[e] = |(entry_holder[e] & source_bit);
+        end
+    end
+
+    assign cam_hit = |x3_hits;
+    assign cam_hit_eviction = |(x3_hits & eviction);
+    assign cam_hit_holder = |(x3_hits & holder_source);
+    assign merge_write = merge ? (x3_hits & holder_source) : '0;
+
+    // Entry control state
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < DEPTH; e++) begin
+            if (reset) begin
+                entry_valid[e] <= 1'b0;
+                retiring[e] <= 1'b0;
+                wait_firmware[e] <= 1'b0;
+                snoop_pending[e] <= 1'b0;
+                wait_data[e] <= 1'b0;
+                final_pending[e] <= 1'b0;
+                eviction[e] <= 1'b0;
+                ack_count[e] <= '0;
+            end else if (alloc_write[e]) begin
+                entry_valid[e] <= 1'b1;
+                retiring[e] <= 1'b0;
+                wait_firmware[e] <= alloc_wait_firmware;
+                snoop_pending[e] <= |alloc_holder;
+                wait_data[e] <= alloc_wait_data;
+                final_pending[e] <= alloc_final;
+                eviction[e] <= alloc_eviction;
+                ack_count[e] <= '0;
+            end else begin
+                if (retiring[e]) begin
+                    entry_valid[e] <= 1'b0;
+                    retiring[e] <= 1'b0;
+                end else if (issue_write[e] & issue_finish) begin
+                    retiring[e] <= 1'b1;
+                end
+                if (done_write[e]) begin
+                    wait_firmware[e] <= 1'b0;
+                    final_pending[e] <= 1'b1;
+                end
+                if (issue_write[e] & issue_last) begin
+                    snoop_pending[e] <= 1'b0;
+                end
+                if ((ack_write[e] & ack_data) | merge_write[e]) begin
+                    wait_data[e] <= 1'b0;
+                end
+                if (count_up[e] & !count_down[e]) begin
+                    ack_count[e] <= ack_count[e] + 6'd1;
+                end else if (count_down[e] & !count_up[e]) begin
+                    ack_count[e] <= ack_count[e] - 6'd1;
+                end
+            end
+        end
+    end
+
+    // Block address and holder vector, written only at allocation
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        pe_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (alloc_write[e]),
+            .test_enable (scan_en),
+            .gated_clock (entry_clock[e])
+        );
+
+        logic [41:0] address;
+        logic [31:0] holder;
+
+        always_ff @(posedge entry_clock[e]) begin
+            address <= alloc_address;
+            holder <= alloc_holder;
+        end
+
+        assign entry_address[e] = address;
+        assign entry_holder[e] = holder;
+    end
+
+    // Entries ready for the message engine; a fresh entry waits one cycle for its payload write
+    always_comb begin
+        for (int e = 0; e < DEPTH; e++) begin
+            snoop_ready[e] = entry_valid[e] & !retiring[e] & snoop_pending[e] & !last_alloc[e];
+            finish_ready[e] = entry_valid[e] & !retiring[e] & !wait_firmware[e] & !snoop_pending[e] & (ack_count[e] == 6'd0) & !wait_data[e] & !last_alloc[e];
+        end
+    end
+
+    assign finish_message = final_pending;
+    assign waiting_firmware = entry_valid & wait_firmware;
+
+    // Engine reads
+    always_comb begin
+        for (int j = 0; j < 32; j++) begin
+            for (int e = 0; e < DEPTH; e++) begin
+                holder_column[j][e] = holder_select[e] & entry_holder[e][j];
+            end
+            selected_holder[j] = |holder_column[j];
+        end
+    end
+
+    assign selected_address = entry_address[address_index];
+
+    // Lowest free entry
+    assign free_vector = ~entry_valid;
+
+    always_comb begin
+        free_prefix = free_vector;
+        for (int step = 1; step < DEPTH; step = step * 2) begin
+            free_prefix = free_prefix | (free_prefix << step);
+        end
+        free_first = free_vector & ~(free_prefix << 1);
+        for (int b = 0; b < INDEX_WIDTH; b++) begin
+            for (int e = 0; e < DEPTH; e++) begin
+                free_index_column[b][e] = free_first[e] & e[b];
+            end
+            free_index[b] = |free_index_column[b];
+        end
+    end
+
+    // Count free entries; at most one entry retires a cycle
+    assign alloc_new = alloc_valid & !alloc_reuse;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            free_count <= 6'(DEPTH);
+        end else begin
+            free_count <= free_count + 6'(|retiring) - 6'(alloc_new);
+        end
+    end
+
+    assign free_above_two = free_count > 6'd2;
+    assign free_above_zero = free_count != 6'd0;
+
+    // Allocation checks
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(alloc_new && entry_valid[alloc_index])) else $error("PAT allocation of a busy entry %0d", alloc_index);
+            assert (!(alloc_new && free_count == 6'd0)) else $error("PAT allocation while no entry is free");
+            assert (!(alloc_valid && alloc_reuse && !entry_valid[alloc_index])) else $error("PAT reuse of a free entry %0d", alloc_index);
+            assert ($onehot0(retiring)) else $error("more than one PAT entry retiring");
+        end
+    end
+
+endmodule
