@@ -10,7 +10,7 @@ a command queue, and firmware answers through a reply queue.
 
 This document gives what you see at the ports and registers, with every rule that a testbench needs.
 Cycle numbers count rising edges of ``clk``. A request *sampled at edge n* is one for which
-``rq_valid`` and ``rq_ready`` are both high at edge n.
+``rq_valid`` is high at edge n while the slice is out of reset (see `Handshakes`_).
 
 Clocks and resets
 -----------------
@@ -172,14 +172,19 @@ flops, and no input reaches an output without passing a flop.
 Handshakes
 ~~~~~~~~~~
 
-``rq_*``, ``sn_*`` and ``sa_*`` are credited valid/ready ports. A beat moves at an edge where valid and
-ready are both high. A receiver lowers ready while it still has room for two more beats, because the
-sender samples ready into a flop before it uses it, so a sender may present up to two more beats
-after ready falls. The slice, as the sender on ``sn_*``, keeps ``sn_valid`` and ``sn_data`` unchanged
-until the beat moves. While a valid output is low, the data outputs beside it hold their last value.
+``rq_*``, ``sn_*`` and ``sa_*`` are credited valid/ready ports. A beat moves at every edge where valid is
+high, whatever ready is at that edge, so the receiver takes every beat. The sender samples ready into a
+flop and may raise valid only while its copy says ready. A receiver therefore lowers ready while it
+still has room for two more beats, and a sender may present up to two beats after ready falls. The slice
+answers every request beat on ``rq_*`` in its slot, including those that arrive after ``rq_ready`` has
+fallen. As the sender on ``sn_*``, the slice raises ``sn_valid`` only in a cycle after an edge at which
+it sampled ``sn_ready`` high, and each cycle with ``sn_valid`` high is one message. While a valid output
+is low, the data outputs beside it hold their last value.
 
 ``fc_*`` and ``fr_*`` are plain valid/ready ports on ``fw_clk``. ``fc_valid`` with its data stays
-unchanged until ``fc_ready`` is high.
+unchanged until ``fc_ready`` is high. This holds across a core reset too: a command already offered on
+``fc_*`` when the core side flushes the queue stays offered until firmware takes it, and its reply is
+dropped as one written before ``SYNC``.
 
 ``apb_*`` follows APB4 (AMBA APB Protocol Specification, version 2.0). ``apb_pstrb`` selects the bytes
 written. ``apb_pready`` is low for at least the cycles that the bridge takes into ``clk`` and back.
@@ -311,10 +316,13 @@ S1. CAM compare.
   hit if it was retried. A hit that is carried from D1 is cancelled when that entry retires before or
   in the request's X3 cycle, so a request never joins a retired entry.
 S2. Firmware-started actions.
-  A reply that starts an action enters D1 in place of a ring request and gets the CAM compare, the
-  lookup, forwarding and the X3 checks. It takes D1 in a cycle whose P0 holds no request or a request
-  other than a writeback, and that request is retried. If it has waited 4 cycles, ``rq_ready`` falls
-  until it has entered. At most one firmware-started action is in D1 to X3 at a time.
+  A reply that starts an action (``REPLAY``, ``EVICT``, ``DIR_WRITE``) enters D1 in place of a ring
+  request and gets the CAM compare, the lookup, forwarding and the X3 checks. It takes D1 in a cycle
+  whose P0 holds no request or a request other than a writeback, and that request is retried. If it
+  has waited 4 cycles, ``rq_ready`` falls until it has entered. At most one firmware-started action is
+  in D1 to X3 at a time. An action that X3 cannot take (a CAM hit on another entry, a lost bank port, no
+  free PAT entry, or no command slot when it needs one) is never retried to firmware: its reply stays at
+  the head of the reply queue and enters D1 again. ``DONE``, ``ACK`` and ``SYNC`` do not enter D1.
 S3. Directory forwarding.
   X3 corrects its directory result with every update to the same bank and set that its lookup did not
   see: the update decided in X3 one cycle earlier, those in the bank's update queue, and the update
@@ -325,8 +333,9 @@ S4. Bank port.
   A lookup has the bank port, except when fewer than 3 of the bank's 8 update-queue entries are free at
   the start of D1. The oldest update then takes the port, and a non-writeback lookup to that bank is
   retried. A writeback always takes its lookup. ``rq_ready`` falls while, for any bank, the queued
-  updates plus the requests in P0 to X3 addressed to that bank number 6 or more. No update is ever
-  dropped.
+  updates plus the requests in P0 to X3 addressed to that bank number 5 or more. Up to three more
+  beats can arrive after that count is taken (the beat sampled at the edge that loads ``rq_ready`` and
+  the two credited beats), so at most 8 updates are ever outstanding for a bank and none is dropped.
 S5. PAT reserve.
   A ring request that needs a PAT entry is retried unless more than 2 entries are free. The last 2 are
   kept for firmware-started actions.
@@ -529,6 +538,9 @@ Replies
    * - 124:62
      - directory entry bits 62:0 (``DIR_WRITE``; the slice computes the parity); for ``DONE``,
        bits 65:62 give the grant type sent (1 to 3, or 9 for ``FW_DONE``) and 80:66 the status
+   * - 87:81
+     - ``DONE`` and ``REPLAY``: the sequence number of the command that they answer (``DONE`` uses
+       bits 65:62 and 80:66 as above)
    * - 127:125
      - zero
 
@@ -542,6 +554,14 @@ queue. ``ACK`` only acknowledges.
 
 Every command is acknowledged by a later reply. A command's queue slot is freed when it is
 acknowledged, not when firmware reads it, so the command queue keeps every unacknowledged command.
+Firmware acknowledges a command only once it has sent the reply that finishes it (``DONE`` or the last
+``REPLAY`` for an entry's command, ``ACK`` for a command without an entry), and acknowledges only a
+prefix of finished commands, because the acknowledgment is cumulative.
+
+Each PAT entry that waits for firmware keeps the sequence number of its command. A ``DONE`` or
+``REPLAY`` whose entry does not wait for the command that it names is dropped and counted as a dropped
+reply. This keeps an answer to a command that was sent again after ``fw_rst_n`` from acting on an entry
+that has since been reused.
 
 After each core reset the slice drops every reply until it receives ``SYNC``, and counts the drops.
 Its first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. Because the reply
