@@ -5,7 +5,7 @@ Before design work the plan was tested by working concrete cases through it: are
 the floorplan, budgets across boundaries and corners, clock and power plans, and the design's own
 hazards. Each row is a fault shown by a failing case. Rows DR-1 to DR-11 were fixed in the plan and
 rows R2-1 to R2-6 in the specification. Rows R3-1 to R3-4 were found while the specification's sizes
-were derived, and they stay open until the interface specification settles them. Neither the
+were derived, and were fixed in the interface specification. Neither the
 testbench nor the protocol models have run yet, so every entry in the last column is planned.
 
 .. csv-table::
@@ -82,25 +82,25 @@ testbench nor the protocol models have run yet, so every entry in the last colum
    beats at t+1 and t+2. The interface specification counts a request only when ``rq_valid`` and
    ``rq_ready`` are both high, yet keeps room for these two beats. The RTL either drops them,
    leaving the ring stop without a reply, or answers requests that the testbench did not
-   count.", "serious", "Open. Suggested: on ``rq_*``, ``sn_*`` and ``sa_*`` a beat moves at every
-   edge where valid is high, and a sender raises valid only while its registered ready is high. The
-   thresholds of S4 and S6 already assume this.", "``test=random`` with a ring stop on registered
+   count.", "serious", "On ``rq_*``, ``sn_*`` and ``sa_*`` a beat moves at every edge where valid is
+   high, and a sender raises valid only while its registered ready is high. The S4 pressure
+   threshold was lowered from 6 to 5 to count the beat sampled at the edge that loads ``rq_ready``.", "``test=random`` with a ring stop on registered
    ready (planned)"
    "R3-2", "Firmware sends ``EVICT`` of V while a ``READ_SHARED`` of V holds entry 7 and waits for
    ``sn_ready``. X3 would retry the eviction, but nothing can resend it and no outcome is given. If
    it proceeds, its ``INVALIDATE`` may reach the requester before ``GRANT_S``, which leaves an S
    copy that the directory has freed. The same gap arises when a firmware-started action finds no
-   free entry, loses its bank port or needs a command slot.", "serious", "Open. Suggested: a reply
-   that X3 would retry stays at the head of the reply queue and enters D1 again.", "``make model``,
+   free entry, loses its bank port or needs a command slot.", "serious", "A firmware-started action
+   that X3 cannot take stays at the head of the reply queue and enters D1 again.", "``make model``,
    ``test=firmware`` (planned)"
    "R3-3", "Command 5 (entry 9) is answered by ``DONE`` without an acknowledgment. Entry 9 retires
    and is reused for command 8. ``fw_rst_n`` then comes before the acknowledgment, command 5 is sent
    again, and its second ``DONE`` finishes command 8's action with command 5's
-   status.", "serious", "Open. Suggested: each entry keeps its command's slot, which is freed when
-   the entry's ``DONE`` or ``REPLAY`` is taken, or the reply that finishes a command must
-   acknowledge it.", "``test=reset_fw`` (planned)"
+   status.", "serious", "``DONE`` and ``REPLAY`` name the command that they answer, each waiting entry
+   keeps its command's sequence number, and a reply that names another command is dropped and
+   counted. Firmware acknowledges only a prefix of finished commands.", "``test=reset_fw`` (planned)"
    "R3-4", "``fc_valid`` is high and ``fc_ready`` low when ``rst_n`` is asserted alone. The flush of
    both queue halves withdraws ``fc_valid`` before it is taken, against the ``fc_*``
-   handshake.", "minor", "Open. Suggested: allow ``fc_valid`` to fall in a core-reset flush, or keep
-   the command until taken, since its reply is dropped until ``SYNC``.", "``test=reset_core``
+   handshake.", "minor", "A command offered on ``fc_*`` stays offered until taken, even across the flush,
+   and its reply is dropped as one written before ``SYNC``.", "``test=reset_core``
    (planned)"

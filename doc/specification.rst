@@ -315,7 +315,7 @@ Take the workload run: one request every cycle to distinct blocks in round-robin
 * S1 and S2 see no CAM hit and no firmware-started action.
 * S4: each bank gets one lookup and one update every four cycles, so its port is free in two of them
   and the update is written at once. The pressure count of a bank is its one request in P0 to X3 plus
-  at most one queued update, which is 2 against 6.
+  at most one queued update, which is 2 against 5.
 * S5: each read miss takes an entry at X3 and retires when its grant leaves, about five cycles
   later, so about five entries are in use against the 30 that ring requests may take.
 * S6: no request goes to firmware.
@@ -351,12 +351,12 @@ Update queue
 
 No writeback's update is ever dropped, so each bank's 8-entry queue must hold every update decided
 while its port is busy. ``rq_ready`` falls when a bank's queued updates plus its requests in P0 to X3
-reach 6. After that, three more beats can be taken (one in the cycle of ``rq_ready``'s flop and two
-credited ones), so at most 9 updates are outstanding, and every one may be a writeback, which always
-keeps its lookup. The last of them enters the queue two cycles after its lookup, and the free port
-writes one update in each of those cycles, so ring traffic fills at most 7 entries. A firmware-started
-action passes D1 only while at least 3 entries are free (S4) and adds one more, which makes 8. The
-margin is zero, so the timings listed under `Pipeline`_ must be kept.
+reach 5, a count taken from the state before the edge that loads ``rq_ready``. Three more beats can
+still be taken: the one sampled at that edge and the two credited beats. Counting every request in
+flight as a future update, at most 4 + 3 = 7 updates are outstanding from ring traffic, and every one
+may be a writeback, which always keeps its lookup. A firmware-started action passes D1 only while at
+least 3 entries are free (S4) and adds one more, which makes 8. The count does not credit the writes
+that the port makes in the cycles without a lookup, so the bound holds whatever the order of arrival.
 
 IR shares
 ~~~~~~~~~
@@ -432,10 +432,14 @@ points.
   access. Each side's reset state now crosses too, both toggles return to 0 by handshake after either
   reset, and an access cut short by a core reset ends with ``apb_pslverr``.
 
-Four points of the interface specification are still open, and the design review lists each with
-its failing case: the meaning of a credited beat that arrives while ready is low, the outcome of a
-firmware-started action that X3 would retry, a ``DONE`` repeated after a firmware reset, and
-``fc_valid`` during a core-reset flush.
+* Credited beats. Every edge with valid high is a beat, whatever ready is, because the sender acts on
+  its registered copy of ready. The slice answers the beats that arrive after ``rq_ready`` falls.
+* Firmware-started actions that X3 cannot take stay at the head of the reply queue and enter D1
+  again, since firmware has no retry channel.
+* ``DONE`` and ``REPLAY`` name the command that they answer, so an answer to a command resent after
+  ``fw_rst_n`` cannot act on a reused entry.
+* A command offered on ``fc_*`` stays offered across a core-reset flush, and its reply is dropped as
+  one written before ``SYNC``.
 
 Figures that the project measures
 ---------------------------------
