@@ -267,7 +267,7 @@ module pe_fwq (
         end
     end
 
-    // Acknowledge a firmware flush once the acknowledgment pointer has settled
+    // Acknowledge a firmware flush only once the stepped pointer has caught up, so that the firmware side restarts from the final value
     always_ff @(posedge clk) begin
         if (reset) begin
             firmware_flush_acknowledge <= 1'b0;
