@@ -303,7 +303,7 @@ module pe_pat #(
             assert (!(alloc_new && entry_valid[alloc_index])) else $error("PAT allocation of a busy entry %0d", alloc_index);
             assert (!(alloc_new && free_count == 6'd0)) else $error("PAT allocation while no entry is free");
             assert (!(alloc_valid && alloc_reuse && !entry_valid[alloc_index])) else $error("PAT reuse of a free entry %0d", alloc_index);
-            assert ($onehot0(retiring)) else $error("more than one PAT entry retiring");
+            assert ((retiring & (retiring - 1'b1)) == '0) else $error("more than one PAT entry retiring");
         end
     end
 
