@@ -1,0 +1,1248 @@
+# Skagway-PE reference model tests
+
+import pathlib
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from skagway_pe_ref import (  # noqa: E402
+    COMMAND_DIR_PARITY, COMMAND_ERROR, COMMAND_PARITY, COMMAND_REQUEST, COMMAND_RESET,
+    COMMAND_SET_FULL, FW_DONE, GRANT_E, GRANT_M, GRANT_S, INVALIDATE, IO_READ, READ_EXCL,
+    READ_IO, READ_SHARED, REGISTER_DIRECTORY_PARITY_COUNT, REGISTER_DROPPED_REPLY_COUNT,
+    REGISTER_ERROR_STATUS, REGISTER_ID, REGISTER_NO_WINDOW_COUNT, REGISTER_REQUEST_PARITY_COUNT,
+    REGISTER_STATUS, REPLY_ACK, REPLY_DIR_WRITE, REPLY_DONE, REPLY_EVICT, REPLY_REPLAY, REPLY_SYNC,
+    SNOOP_INV, SNOOP_SHARED, STATE_E, STATE_I, STATE_M, STATE_S, STATES, UPGRADE, WRITEBACK,
+    Acknowledgment, DirectoryEntry, Message, Reply, SkagwayPE, bank_of, bits, load_scenario,
+    make_request, run_scenario, set_of, tag_of)
+
+CASES = sorted((ROOT / "tests" / "cases").glob("*.json"))
+MESSAGE_TYPES = {"GRANT_S": 1, "GRANT_E": 2, "GRANT_M": 3, "SNOOP_SHARED": 4, "SNOOP_INV": 5,
+                 "INVALIDATE": 6, "IO_READ": 7, "IO_WRITE": 8, "FW_DONE": 9}
+COMMAND_TYPES = {"REQUEST": 1, "ERROR": 2, "PARITY": 3, "DIR_PARITY": 4, "SET_FULL": 5, "RESET": 6}
+FIRMWARE_REGION = 0x4000_0000
+FIRMWARE_MASK = 0xC000_0000
+
+
+def address(bank, set_index, tag):
+    return tag << 19 | set_index << 11 | bank << 9
+
+
+def block(bank, set_index, tag):
+    return address(bank, set_index, tag) >> 6
+
+
+def window_control(index):
+    return 0x110 + 0x20 * index
+
+
+def ready_model(window_class="local", **options):
+    model = SkagwayPE(**options)
+    model.run_until_ready()
+    if window_class is not None:
+        model.program_window(0, 0, 0, window_class)
+    model.sync_firmware()
+    model.run(4)
+    return model
+
+
+def split_model(**options):
+    model = ready_model(None, **options)
+    model.program_window(0, FIRMWARE_REGION, FIRMWARE_MASK, "firmware")
+    model.program_window(1, 0, 0, "local")
+    model.run(4)
+    return model
+
+
+def send(model, word, lag=0, sn_ready=True):
+    return model.step(word if model.may_present(lag) else None, sn_ready=sn_ready)
+
+
+def offer(model, word, sn_ready=True, limit=400, lag=0):
+    for _ in range(limit):
+        if send(model, word, lag, sn_ready):
+            return model.edge
+    raise AssertionError("request never sampled")
+
+
+def response(model, sampled):
+    found = [item for item in model.responses if item.edge == sampled + 4]
+    assert len(found) == 1, f"no single response for the request sampled at {sampled}"
+    return found[0]
+
+
+def decision(model, sampled):
+    found = [item for item in model.decisions if item["sampled"] == sampled and "tid" in item]
+    assert len(found) == 1
+    return found[0]
+
+
+def messages_after(model, edge):
+    return [message for message in model.messages if message.edge > edge]
+
+
+def commands_after(model, edge):
+    return [command for command in model.commands if command.edge > edge]
+
+
+def fill_with_firmware_entries(model, count, tid_base=0x100):
+    for index in range(count):
+        sampled = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | index << 12, 1,
+                                            tid_base + index))
+        model.run(4)
+        assert not response(model, sampled).retry
+
+
+# Scenario files
+
+def matches(actual, expected, names):
+    for key, value in expected.items():
+        if key in ("min_cycle",):
+            continue
+        if key == "type":
+            key, value = "kind", names[value]
+        if key == "address":
+            value = int(value, 0) >> 6
+            key = "block"
+        if key == "class":
+            key = "window_class"
+        if key == "victim_state":
+            value = STATES[value]
+        if getattr(actual, key) != value:
+            return False
+    return True
+
+
+@pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])
+def test_scenario_file(path):
+    scenario = load_scenario(path)
+    model = run_scenario(scenario)
+    start = model.scenario_start
+    expect = scenario["expect"]
+
+    for expected in expect.get("responses", []):
+        found = [item for item in model.responses if item.tid == expected["tid"] and item.edge > start]
+        assert len(found) == 1, f"response for tid {expected['tid']}"
+        assert found[0].retry == expected["retry"]
+        assert found[0].edge - start - 1 == expected["cycle"]
+        assert found[0].source == expected.get("source", found[0].source)
+
+    messages = messages_after(model, start)
+    if "messages" in expect:
+        assert len(messages) == len(expect["messages"]), [m.name for m in messages]
+        for actual, expected in zip(messages, expect["messages"]):
+            assert matches(actual, expected, MESSAGE_TYPES), (actual, expected)
+            assert actual.edge - start - 1 >= expected.get("min_cycle", 0)
+
+    if "commands" in expect:
+        commands = commands_after(model, start)
+        assert len(commands) == len(expect["commands"])
+        for actual, expected in zip(commands, expect["commands"]):
+            assert matches(actual, expected, COMMAND_TYPES), (actual, expected)
+
+    for expected in expect.get("decisions", []):
+        found = [item for item in model.decisions if item.get("tid") == expected["tid"]]
+        assert found and found[-1]["reason"] == expected["reason"]
+
+    for expected in expect.get("directory", []):
+        target = int(expected["address"], 0) >> 6
+        entry = model.directory_entry(bank_of(target), set_of(target), expected["way"])
+        assert entry.tag == tag_of(target)
+        assert entry.state == STATES[expected["state"]]
+        assert entry.sharers == sum(1 << node for node in expected["sharers"])
+
+    if "command_free" in expect:
+        assert model.command_free == expect["command_free"]
+    live = sum(entry is not None for entry in model.pat)
+    assert live == expect.get("live_entries", 0)
+    assert model.violations == []
+
+
+# Windows and classes
+
+def test_window_first_match_wins():
+    model = split_model()
+    first = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x1000, 2, 1))
+    second = offer(model, make_request(READ_SHARED, 0x8000_1000, 2, 2))
+    model.run(8)
+    assert not response(model, first).retry and not response(model, second).retry
+    assert [command.kind for command in commands_after(model, first)] == [COMMAND_REQUEST]
+    assert [message.kind for message in messages_after(model, first)] == [GRANT_E]
+
+    model = ready_model(None)
+    model.program_window(0, 0, 0, "local")
+    model.program_window(1, FIRMWARE_REGION, FIRMWARE_MASK, "firmware")
+    model.run(4)
+    sampled = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x1000, 2, 1))
+    model.run(8)
+    assert commands_after(model, sampled) == []
+    assert [message.kind for message in messages_after(model, sampled)] == [GRANT_E]
+
+
+def test_window_enable_and_mask():
+    model = ready_model(None)
+    model.program_window(0, 0, 0, "firmware", enabled=False)
+    model.program_window(1, 0x1_0000_0000, 0xF_0000_0000, "remote")
+    model.program_window(2, 0, 0, "local")
+    model.run(4)
+    inside = offer(model, make_request(READ_SHARED, 0x1_2345_6000, 3, 1))
+    outside = offer(model, make_request(READ_SHARED, 0x2_2345_6000, 3, 2))
+    model.run(8)
+    classes = [message.window_class for message in messages_after(model, inside)]
+    assert classes == [1, 0]
+    assert commands_after(model, inside) == []
+    assert not response(model, outside).retry
+
+
+def test_no_window_is_an_error_command():
+    model = ready_model(None)
+    sampled = offer(model, make_request(READ_EXCL, 0x5000, 7, 0x33))
+    writeback = offer(model, make_request(WRITEBACK, 0x9000, 7, 0x34))
+    model.run(8)
+    commands = commands_after(model, sampled - 1)
+    assert [command.kind for command in commands] == [COMMAND_ERROR, COMMAND_ERROR]
+    assert commands[0].has_entry and commands[0].entry == 0 and commands[0].tid == 0x33
+    assert not commands[1].has_entry and commands[1].entry == 63
+    assert model.apb_read(REGISTER_NO_WINDOW_COUNT) == (2, False)
+    assert model.apb_read(REGISTER_ERROR_STATUS)[0] == 1 << 2
+    assert not response(model, writeback).retry
+
+
+@pytest.mark.parametrize("opcode", [0x00, 0x07, 0x3F])
+def test_unknown_opcode_is_an_error(opcode):
+    model = ready_model()
+    sampled = offer(model, make_request(opcode, 0x7000, 4, 9))
+    model.run(8)
+    commands = commands_after(model, sampled)
+    assert [command.kind for command in commands] == [COMMAND_ERROR]
+    assert commands[0].opcode == opcode and commands[0].has_entry
+    assert messages_after(model, sampled) == []
+
+
+def test_io_opcode_outside_io_window_is_an_error():
+    model = ready_model("remote")
+    sampled = offer(model, make_request(READ_IO, 0x7000, 4, 9))
+    model.run(8)
+    assert [command.kind for command in commands_after(model, sampled)] == [COMMAND_ERROR]
+    assert commands_after(model, sampled)[0].window_class == 1
+
+
+def test_firmware_only_window_sends_every_opcode_to_firmware():
+    model = ready_model("firmware")
+    edges = [offer(model, make_request(opcode, 0x1000 * (index + 1), 2, index))
+             for index, opcode in enumerate([READ_SHARED, READ_EXCL, UPGRADE, READ_IO, WRITEBACK])]
+    model.run(8)
+    commands = commands_after(model, edges[0] - 1)
+    assert [command.kind for command in commands] == [COMMAND_REQUEST] * 5
+    assert [command.has_entry for command in commands] == [True, True, True, True, False]
+    assert all(command.window_class == 3 for command in commands)
+    assert messages_after(model, edges[0]) == []
+
+
+def test_window_write_takes_effect_two_cycles_later():
+    model = ready_model(None)
+    write_edge = model.edge + 1
+    model.program_window(0, 0, 0, "local")
+    edges = [offer(model, make_request(READ_SHARED, 0x10000 * (index + 1), 2, index))
+             for index in range(4)]
+    model.run(8)
+    assert edges == [write_edge, write_edge + 1, write_edge + 2, write_edge + 3]
+    reasons = [decision(model, edge)["reason"] for edge in edges]
+    assert reasons == ["error", "error", "fast", "fast"]
+    assert [decision(model, edge)["order_free"] for edge in edges] == [True, True, False, False]
+
+
+# Lane parity
+
+def test_parity_bits_follow_the_lane_definition():
+    lanes = ((23, 0), (47, 24), (71, 48), (91, 72))
+    for seed in range(40):
+        word = make_request(seed % 7, seed * 0x9E3779B97F4A7C15 & (1 << 48) - 1, seed % 32,
+                            seed * 977 & 0xFFFF, seed * 31337 & 0x1FFFF)
+        for lane, (high, low) in enumerate(lanes):
+            assert bin(bits(word, high, low)).count("1") + bits(word, 92 + lane, 92 + lane) & 1 == 0
+
+
+@pytest.mark.parametrize("lane", [0, 1, 2, 3])
+def test_lane_parity_error_goes_to_firmware_raw(lane):
+    model = ready_model()
+    word = make_request(READ_EXCL, address(1, 4, 5), 6, 0x4321, 0x1ABCD, bad_lanes=(lane,))
+    sampled = offer(model, word)
+    model.run(8)
+    assert not response(model, sampled).retry
+    commands = commands_after(model, sampled)
+    assert [command.kind for command in commands] == [COMMAND_PARITY]
+    assert commands[0].raw == word and not commands[0].has_entry and commands[0].entry == 63
+    assert bits(commands[0].word, 113, 18) == word
+    assert messages_after(model, sampled) == []
+    assert model.find_block(block(1, 4, 5)) == (None, None)
+    assert model.apb_read(REGISTER_REQUEST_PARITY_COUNT) == (1, False)
+    assert model.apb_read(REGISTER_ERROR_STATUS)[0] == 1
+    assert bits(model.apb_read(REGISTER_STATUS)[0], 6, 1) == 32
+
+
+# Reply slot
+
+def test_reply_slot_is_edge_n_plus_4_in_request_order():
+    model = ready_model()
+    model.preload_directory(0, 10, 0, 1, STATE_M, 1 << 6)
+    words = [make_request(READ_SHARED, address(index % 4, 10, 1), 20 + index, 0x1000 + index)
+             for index in range(4)]
+    words.append(make_request(READ_SHARED, address(0, 10, 1), 9, 0x2000))
+    edges = [offer(model, word) for word in words]
+    model.run(8)
+    assert edges == list(range(edges[0], edges[0] + 5))
+    replies = [response(model, edge) for edge in edges]
+    assert [(reply.source, reply.tid) for reply in replies] == \
+        [(20, 0x1000), (21, 0x1001), (22, 0x1002), (23, 0x1003), (9, 0x2000)]
+    assert [reply.retry for reply in replies] == [False, False, False, False, True]
+    assert len({reply.edge for reply in model.responses}) == len(model.responses)
+
+
+def test_spread_requests_are_all_accepted():
+    model = ready_model()
+    first = model.edge + 1
+    for index in range(1000):
+        assert model.rq_ready
+        assert model.step(make_request(READ_EXCL, address(index % 4, index // 4 % 256,
+                                                          1 + index // 1024), 2, index))
+    model.run(10)
+    replies = [item for item in model.responses if item.edge > first]
+    assert len(replies) == 1000 and not any(reply.retry for reply in replies)
+    assert model.violations == []
+
+
+# Accept or retry
+
+def test_same_block_is_retried_until_the_entry_retires():
+    model = ready_model()
+    target = address(0, 3, 2)
+    model.preload_directory(0, 3, 0, 2, STATE_M, 1 << 6)
+    first = offer(model, make_request(READ_EXCL, target, 3, 1))
+    model.run(6)
+    again = offer(model, make_request(READ_SHARED, target, 4, 2))
+    model.run(6)
+    assert not response(model, first).retry
+    assert response(model, again).retry and decision(model, again)["reason"] == "S1"
+    model.acknowledge(0, 6, data=True)
+    model.run(6)
+    assert model.pat[0] is None
+    last = offer(model, make_request(READ_SHARED, target, 4, 3))
+    model.run(6)
+    assert not response(model, last).retry
+
+
+def test_request_behind_a_retried_request_is_not_retried_by_it():
+    model = ready_model()
+    target = address(2, 8, 3)
+    model.preload_directory(2, 8, 0, 3, STATE_M, 1 << 6)
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(3, 3, 3)))
+    first = offer(model, make_request(READ_SHARED, target, 1, 1))
+    second = offer(model, make_request(READ_SHARED, target, 2, 2))
+    third = offer(model, make_request(READ_SHARED, target, 3, 3))
+    model.run(8)
+    assert decision(model, first)["reason"] == "S2"
+    assert not response(model, second).retry
+    assert decision(model, third)["reason"] == "S1"
+
+
+def test_writeback_is_accepted_under_every_retry_condition():
+    model = split_model()
+    model.preload_directory(1, 1, 0, 1, STATE_M, 1 << 9)
+    model.preload_directory(2, 2, 0, 2, STATE_M, 1 << 9)
+    offer(model, make_request(READ_SHARED, address(1, 1, 1), 2, 0x500))
+    fill_with_firmware_entries(model, 29)
+    for index in range(21):
+        offer(model, make_request(WRITEBACK, FIRMWARE_REGION | 0x100000 | index << 12, 1, index))
+    model.run(6)
+    assert model.command_free == 14
+    assert bits(model.apb_read(REGISTER_STATUS)[0], 6, 1) == 2
+    read = offer(model, make_request(READ_SHARED, address(1, 1, 1), 3, 0x600))
+    writebacks = [make_request(WRITEBACK, address(1, 1, 1), 7, 0x601),
+                  make_request(WRITEBACK, FIRMWARE_REGION | 0x300000, 2, 0x602),
+                  make_request(WRITEBACK, address(2, 2, 2), 9, 0x603)]
+    edges = [offer(model, word) for word in writebacks]
+    model.run(8)
+    assert decision(model, read)["reason"] == "S1"
+    assert [decision(model, edge)["reason"] for edge in edges] == ["busy", "request", "written_back"]
+    assert all(not response(model, edge).retry for edge in edges)
+    assert model.violations == []
+
+
+def test_pat_reserve_keeps_two_entries_for_firmware(pat_depth=32):
+    model = split_model(pat_depth=pat_depth)
+    fill_with_firmware_entries(model, pat_depth - 2)
+    assert bits(model.apb_read(REGISTER_STATUS)[0], 6, 1) == 2
+    retried = offer(model, make_request(READ_SHARED, address(1, 1, 1), 2, 1))
+    writeback = offer(model, make_request(WRITEBACK, address(1, 1, 2), 2, 2))
+    model.run(6)
+    assert decision(model, retried)["reason"] == "S5"
+    assert not response(model, writeback).retry
+    model.preload_directory(2, 2, 0, 2, STATE_E, 1 << 4)
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 2, 2)))
+    model.run(10)
+    assert [message.kind for message in messages_after(model, writeback)] == [SNOOP_INV]
+    assert bits(model.apb_read(REGISTER_STATUS)[0], 6, 1) == 1
+
+
+@pytest.mark.parametrize("depth", [24, 48])
+def test_pat_reserve_at_other_depths(depth):
+    test_pat_reserve_keeps_two_entries_for_firmware(depth)
+
+
+def test_command_queue_thresholds():
+    model = split_model()
+    for index in range(49):
+        offer(model, make_request(WRITEBACK, FIRMWARE_REGION | index << 12, 1, index))
+    model.run(6)
+    assert model.command_free == 15
+    firmware = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x80000, 2, 0x100))
+    fast = offer(model, make_request(READ_SHARED, address(0, 1, 1), 2, 0x101))
+    parity = offer(model, make_request(READ_SHARED, address(0, 1, 2), 2, 0x102, bad_lanes=(1,)))
+    full_set = address(3, 3, 9)
+    for way in range(4):
+        model.preload_directory(3, 3, way, 20 + way, STATE_S, 1 << 5)
+    set_full = offer(model, make_request(READ_SHARED, full_set, 2, 0x103))
+    model.run(6)
+    assert [decision(model, edge)["reason"] for edge in (firmware, fast, parity, set_full)] == \
+        ["S6", "fast", "S6", "S6"]
+    for index in range(7):
+        offer(model, make_request(WRITEBACK, FIRMWARE_REGION | 0x100000 | index << 12, 1, index))
+    model.run(6)
+    assert model.command_free == 8 and model.rq_ready
+    offer(model, make_request(WRITEBACK, FIRMWARE_REGION | 0x200000, 1, 0x200))
+    model.run(6)
+    assert model.command_free == 7 and not model.rq_ready
+    assert model.apb_read(REGISTER_STATUS)[0] >> 8 & 0x7F == 7
+    model.firmware_reply(Reply(REPLY_ACK, ack=model.commands[-1].sequence))
+    model.run(2)
+    assert model.command_free == 64 and model.rq_ready
+
+
+def fill_update_queue(model, bank, count):
+    # The ready rule keeps ring traffic below this depth, so the queue is filled directly.
+    for _ in range(count):
+        model._issue_update(bank, 200, 0, DirectoryEntry())
+    model.step()
+
+
+def test_bank_port_goes_to_updates_below_three_free():
+    model = ready_model()
+    model.run(4)
+    fill_update_queue(model, 0, 7)
+    assert model.update_queue_used(0) == 7 and not model.rq_ready
+    writeback = offer(model, make_request(WRITEBACK, address(0, 3, 3), 5, 1), lag=3)
+    lost = offer(model, make_request(READ_SHARED, address(0, 4, 4), 5, 2), lag=3)
+    other = offer(model, make_request(READ_SHARED, address(1, 4, 4), 5, 3), lag=3)
+    model.run(8)
+    assert decision(model, writeback)["queue_used"] == 6
+    assert not decision(model, writeback)["lost_port"]
+    assert decision(model, lost)["reason"] == "S4" and response(model, lost).retry
+    assert decision(model, other)["reason"] == "fast"
+    model.run(10)
+    assert model.update_queue_used(0) == 0 and model.violations == []
+
+
+def test_ring_traffic_keeps_eight_updates_or_fewer_per_bank():
+    model = ready_model()
+    for index in range(300):
+        opcode = WRITEBACK if index % 3 == 0 else READ_EXCL
+        if index % 3 == 0:
+            model.preload_directory(0, index % 256, 1, 7, STATE_M, 1 << 4)
+            word = make_request(WRITEBACK, address(0, index % 256, 7), 4, index)
+        else:
+            word = make_request(opcode, address(0, index % 256, 1 + index // 256), 2, index)
+        send(model, word, lag=3)
+    model.run(10)
+    assert model.largest_update_queue <= 8 and model.violations == []
+    assert all(not item["lost_port"] for item in model.decisions if item["reason"] == "written_back")
+
+
+def test_rq_ready_falls_at_five_per_bank():
+    model = ready_model()
+    low = 0
+    for index in range(40):
+        used = model.update_queue_used(0)
+        in_flight = sum(1 for offset in range(4)
+                        if (slot := model.slots.get(model.edge - offset)) and slot.request
+                        and bank_of(slot.request.block) == 0)
+        assert model.rq_ready == (used + in_flight < 5)
+        low += not model.rq_ready
+        send(model, make_request(READ_EXCL, address(0, index, 1), 2, index))
+    assert low > 0
+
+
+def test_firmware_action_displaces_a_request_and_waits_for_writebacks():
+    model = ready_model()
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(3, 9, 9)))
+    displaced = offer(model, make_request(READ_SHARED, address(1, 2, 3), 4, 1))
+    model.run(6)
+    assert decision(model, displaced)["reason"] == "S2"
+    assert response(model, displaced).retry
+
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(3, 9, 9)))
+    sampled = []
+    start = model.edge
+    for index in range(8):
+        if send(model, make_request(WRITEBACK, address(2, index, 5), 4, index)):
+            sampled.append(model.edge)
+    model.run(6)
+    assert sampled == [start + 1, start + 2, start + 3, start + 4, start + 6, start + 7, start + 8]
+    action = [item for item in model.decisions if item.get("action") == REPLY_EVICT][-1]
+    assert action["sampled"] == start + 5
+    assert all(not response(model, edge).retry for edge in sampled)
+
+
+def test_one_firmware_action_in_d1_to_x3():
+    model = ready_model()
+    for index in range(3):
+        model.firmware_reply(Reply(REPLY_EVICT, block=block(index, 1, 1)))
+    model.run(20)
+    slots = [item["sampled"] for item in model.decisions if item.get("action") == REPLY_EVICT]
+    assert len(slots) == 3
+    assert all(later - earlier >= 3 for earlier, later in zip(slots, slots[1:]))
+
+
+# Directory
+
+def test_bank_way_choice():
+    model = ready_model()
+    model.preload_directory(0, 7, 0, 100, STATE_S, 1 << 1)
+    model.preload_directory(0, 7, 2, 102, STATE_S, 1 << 1)
+    miss = offer(model, make_request(READ_SHARED, address(0, 7, 5), 3, 1))
+    hit = offer(model, make_request(READ_SHARED, address(0, 7, 102), 3, 2))
+    model.run(8)
+    assert model.find_block(block(0, 7, 5))[0] == 1
+    assert model.directory_entry(0, 7, 2).sharers == 1 << 1 | 1 << 3
+    assert not response(model, miss).retry and not response(model, hit).retry
+
+    model.preload_directory(0, 7, 3, 103, STATE_S, 1 << 1)
+    expected = []
+    for tag in (0x1ABCDEF4, 0x1ABCDEF5, 0x1ABCDEF6, 0x1ABCDEF7):
+        offer(model, make_request(READ_SHARED, address(0, 7, tag), 3, tag & 0xFFFF))
+        expected.append(tag & 3)
+    model.run(8)
+    commands = [command for command in model.commands if command.kind == COMMAND_SET_FULL]
+    assert [command.victim_way for command in commands] == expected
+    victim = model.directory_entry(0, 7, 1)
+    assert commands[1].victim_tag == victim.tag and commands[1].victim_state == STATE_E
+
+
+def test_set_full_command_fields():
+    model = ready_model("remote")
+    tags = [0x1F00_0001 + way for way in range(4)]
+    states = [STATE_S, STATE_E, STATE_M, STATE_S]
+    for way in range(4):
+        model.preload_directory(2, 0xA5, way, tags[way], states[way], 1 << 11)
+    word = make_request(READ_EXCL, address(2, 0xA5, 0x0123_4566), 17, 0xCAFE)
+    sampled = offer(model, word)
+    model.run(6)
+    command = commands_after(model, sampled)[0]
+    value = command.word
+    assert bits(value, 3, 0) == 5 and bits(value, 10, 4) == command.sequence
+    assert bits(value, 16, 11) == 0 and bits(value, 17, 17) == 1
+    assert bits(value, 59, 18) == block(2, 0xA5, 0x0123_4566)
+    assert bits(value, 65, 60) == READ_EXCL and bits(value, 70, 66) == 17
+    assert bits(value, 86, 71) == 0xCAFE and bits(value, 88, 87) == 1
+    assert bits(value, 113, 89) == tags[2] & 0x1FFFFFF and bits(value, 117, 114) == tags[2] >> 25
+    assert bits(value, 119, 118) == STATE_M and bits(value, 121, 120) == 2
+    assert bits(value, 127, 122) == 0
+
+
+def test_directory_clear_after_reset():
+    model = SkagwayPE()
+    for _ in range(256):
+        assert not model.rq_ready and not model.sa_ready
+        assert model.apb_read(REGISTER_STATUS)[0] & 1 == 0
+        model.step()
+    assert model.rq_ready and model.apb_read(REGISTER_STATUS)[0] & 1 == 1
+    assert [command.kind for command in model.commands] == [COMMAND_RESET]
+    assert all(model.directory_entry(bank, 255, way).state == STATE_I
+               for bank in range(4) for way in range(4))
+
+
+def test_directory_parity_error_goes_to_firmware():
+    model = ready_model()
+    model.preload_directory(1, 9, 2, 44, STATE_S, 1 << 3)
+    model.corrupt_directory(1, 9, 2, bit=40)
+    read = offer(model, make_request(READ_SHARED, address(1, 9, 45), 6, 1))
+    writeback = offer(model, make_request(WRITEBACK, address(1, 9, 46), 6, 2))
+    model.run(8)
+    commands = commands_after(model, read)
+    assert [command.kind for command in commands] == [COMMAND_DIR_PARITY, COMMAND_DIR_PARITY]
+    assert commands[0].has_entry and not commands[1].has_entry
+    assert messages_after(model, read) == []
+    assert model.apb_read(REGISTER_DIRECTORY_PARITY_COUNT) == (2, False)
+    assert model.apb_read(REGISTER_ERROR_STATUS)[0] == 1 << 1
+    assert not response(model, writeback).retry
+
+
+# Fast-path actions
+
+FAST_PATH = [
+    ("read_shared_miss", READ_SHARED, None, [(GRANT_E, 3)], [], (STATE_E, [3]), 1),
+    ("read_shared_s", READ_SHARED, (STATE_S, [1, 2]), [(GRANT_S, 3)], [], (STATE_S, [1, 2, 3]), 1),
+    ("read_shared_e_other", READ_SHARED, (STATE_E, [6]), [(SNOOP_SHARED, 6), (GRANT_S, 3)],
+     [(6, True)], (STATE_S, [3, 6]), 0),
+    ("read_shared_m_other", READ_SHARED, (STATE_M, [6]), [(SNOOP_SHARED, 6), (GRANT_S, 3)],
+     [(6, True)], (STATE_S, [3, 6]), 0),
+    ("read_excl_miss", READ_EXCL, None, [(GRANT_M, 3)], [], (STATE_M, [3]), 1),
+    ("read_excl_s", READ_EXCL, (STATE_S, [8, 1, 3]), [(INVALIDATE, 1), (INVALIDATE, 8), (GRANT_M, 3)],
+     [(8, False), (1, False)], (STATE_M, [3]), 1),
+    ("upgrade_s", UPGRADE, (STATE_S, [3, 5]), [(INVALIDATE, 5), (GRANT_M, 3)], [(5, False)],
+     (STATE_M, [3]), 1),
+    ("read_excl_m_other", READ_EXCL, (STATE_M, [6]), [(SNOOP_INV, 6), (GRANT_M, 3)], [(6, True)],
+     (STATE_M, [3]), 0),
+    ("upgrade_e_other", UPGRADE, (STATE_E, [6]), [(SNOOP_INV, 6), (GRANT_M, 3)], [(6, True)],
+     (STATE_M, [3]), 0),
+    ("read_shared_own_e", READ_SHARED, (STATE_E, [3]), [(GRANT_E, 3)], [], (STATE_E, [3]), 1),
+    ("read_shared_own_m", READ_SHARED, (STATE_M, [3]), [(GRANT_E, 3)], [], (STATE_M, [3]), 1),
+    ("read_excl_own_e", READ_EXCL, (STATE_E, [3]), [(GRANT_M, 3)], [], (STATE_M, [3]), 1),
+    ("upgrade_miss", UPGRADE, None, [(GRANT_M, 3)], [], (STATE_M, [3]), 1),
+    ("writeback_owner_m", WRITEBACK, (STATE_M, [3]), [], [], None, None),
+    ("writeback_owner_e", WRITEBACK, (STATE_E, [3]), [], [], None, None),
+    ("writeback_not_owner", WRITEBACK, (STATE_S, [3, 4]), [], [], (STATE_S, [3, 4]), None),
+    ("writeback_other_owner", WRITEBACK, (STATE_M, [4]), [], [], (STATE_M, [4]), None),
+    ("writeback_miss", WRITEBACK, None, [], [], None, None),
+]
+
+
+@pytest.mark.parametrize("name, opcode, before, expected, acks, after, from_memory", FAST_PATH,
+                         ids=[row[0] for row in FAST_PATH])
+def test_fast_path_row(name, opcode, before, expected, acks, after, from_memory):
+    model = ready_model()
+    target = block(2, 17, 5)
+    if before is not None:
+        model.preload_directory(2, 17, 1, 5, before[0], sum(1 << node for node in before[1]))
+    sampled = offer(model, make_request(opcode, target << 6, 3, 0x44))
+    model.run(8)
+    for node, data in acks:
+        model.acknowledge(0, node, data)
+        model.run(3)
+    model.run(8)
+    assert not response(model, sampled).retry
+    messages = messages_after(model, sampled)
+    assert [(message.kind, message.destination) for message in messages] == expected
+    way, entry = model.find_block(target)
+    if after is None:
+        assert way is None
+    else:
+        assert (entry.state, entry.sharers) == (after[0], sum(1 << node for node in after[1]))
+        assert way == (1 if before is not None else 0)
+    if from_memory is not None:
+        assert messages[-1].from_memory == from_memory
+    assert all(item is None for item in model.pat) and model.violations == []
+
+
+def test_grant_waits_for_every_acknowledgment():
+    model = ready_model()
+    model.preload_directory(0, 2, 0, 9, STATE_S, 1 << 30 | 1 << 2 | 1 << 17)
+    sampled = offer(model, make_request(READ_EXCL, address(0, 2, 9), 2, 5))
+    model.run(10)
+    assert [message.destination for message in messages_after(model, sampled)] == [17, 30]
+    model.acknowledge(0, 30)
+    model.run(10)
+    assert len(messages_after(model, sampled)) == 2
+    model.acknowledge(0, 17)
+    model.run(10)
+    assert [message.kind for message in messages_after(model, sampled)] == \
+        [INVALIDATE, INVALIDATE, GRANT_M]
+    assert model.pat[0] is None
+
+
+def test_message_word_fields():
+    message = Message(GRANT_S, 21, 12, 0xBEEF, 37, 0x2_3456_789A_BC, 2, from_memory=1)
+    value = message.word
+    assert bits(value, 3, 0) == 1 and bits(value, 8, 4) == 21 and bits(value, 13, 9) == 12
+    assert bits(value, 29, 14) == 0xBEEF and bits(value, 35, 30) == 37
+    assert bits(value, 77, 36) == 0x2_3456_789A_BC and bits(value, 79, 78) == 2
+    assert bits(value, 80, 80) == 1 and bits(value, 127, 81) == 0
+    snoop = Message(SNOOP_INV, 21, 12, 0xBEEF, 37, 5, 1, from_memory=1).word
+    assert bits(snoop, 80, 80) == 0
+    done = Message(FW_DONE, 4, 4, 1, 2, 3, 0, status=0x5A5A).word
+    assert bits(done, 95, 81) == 0x5A5A and bits(done, 127, 96) == 0
+
+
+def test_acknowledgment_and_reply_words():
+    ack = Acknowledgment(33, 29, True, 0x3_FFFF_FFFF_FF).word
+    assert bits(ack, 5, 0) == 33 and bits(ack, 10, 6) == 29 and bits(ack, 11, 11) == 1
+    assert bits(ack, 53, 12) == 0x3_FFFF_FFFF_FF and bits(ack, 63, 54) == 0
+    done = Reply(REPLY_DONE, ack=0x55, entry=44, grant=FW_DONE, status=0x7FFF, command=0x6B).word
+    assert bits(done, 3, 0) == 1 and bits(done, 10, 4) == 0x55 and bits(done, 11, 11) == 1
+    assert bits(done, 17, 12) == 44 and bits(done, 65, 62) == 9 and bits(done, 80, 66) == 0x7FFF
+    assert bits(done, 87, 81) == 0x6B and bits(done, 127, 88) == 0
+    replay = Reply(REPLY_REPLAY, entry=3, command=0x11).word
+    assert bits(replay, 87, 81) == 0x11 and Reply.from_word(replay).command == 0x11
+    evict = Reply(REPLY_EVICT, block=0x2_AAAA_BBBB_CC).word
+    assert bits(evict, 59, 18) == 0x2_AAAA_BBBB_CC and bits(evict, 11, 11) == 0
+    entry = DirectoryEntry(0x1234567, STATE_S, 0x8000_0001).word
+    write = Reply(REPLY_DIR_WRITE, block=block(3, 0xC3, 0), way=2, directory=entry & (1 << 63) - 1)
+    value = write.word
+    assert bits(value, 20, 19) == 3 and bits(value, 28, 21) == 0xC3 and bits(value, 61, 60) == 2
+    assert bits(value, 124, 62) == entry & (1 << 63) - 1 and bits(value, 127, 125) == 0
+    decoded = Reply.from_word(value)
+    assert (bank_of(decoded.block), set_of(decoded.block), decoded.way) == (3, 0xC3, 2)
+
+
+def test_directory_entry_word():
+    entry = DirectoryEntry(0x1ABCDEF0, STATE_M, 1 << 31)
+    value = entry.word
+    assert bits(value, 28, 0) == 0x1ABCDEF0 and bits(value, 30, 29) == 3
+    assert bits(value, 62, 31) == 1 << 31
+    assert bin(value).count("1") % 2 == 0
+    assert DirectoryEntry.from_word(value).parity_ok
+    assert not DirectoryEntry.from_word(value ^ 1 << 7).parity_ok
+
+
+# Firmware replies
+
+def test_done_sends_the_message_and_retires():
+    model = ready_model("firmware")
+    first = offer(model, make_request(READ_SHARED, 0x1000, 8, 0x77))
+    second = offer(model, make_request(READ_EXCL, 0x2000, 9, 0x78))
+    model.run(6)
+    commands = commands_after(model, first)
+    assert [command.entry for command in commands] == [0, 1]
+    model.firmware_reply(Reply(REPLY_DONE, entry=0, grant=GRANT_S, command=commands[0].sequence))
+    model.firmware_reply(Reply(REPLY_DONE, ack=commands[1].sequence, entry=1, grant=FW_DONE,
+                               status=0x1234, command=commands[1].sequence))
+    model.run(8)
+    messages = messages_after(model, second)
+    assert [(message.kind, message.destination, message.tid) for message in messages] == \
+        [(GRANT_S, 8, 0x77), (FW_DONE, 9, 0x78)]
+    assert messages[0].from_memory == 1 and bits(messages[1].word, 95, 81) == 0x1234
+    assert all(entry is None for entry in model.pat) and model.command_free == 64
+
+
+def test_reply_for_an_entry_not_waiting_is_dropped():
+    model = ready_model()
+    model.firmware_reply(Reply(REPLY_DONE, entry=5, grant=GRANT_E))
+    model.firmware_reply(Reply(REPLY_REPLAY, entry=6))
+    model.run(4)
+    assert model.apb_read(REGISTER_DROPPED_REPLY_COUNT) == (2, False)
+    assert model.apb_read(REGISTER_ERROR_STATUS)[0] == 1 << 3
+    assert model.messages == []
+
+
+def test_replay_looks_the_request_up_afresh():
+    model = ready_model(None)
+    model.program_window(0, 0, 0, "firmware")
+    model.run(4)
+    sampled = offer(model, make_request(READ_EXCL, address(1, 6, 6), 5, 0x99))
+    model.run(6)
+    assert commands_after(model, sampled)[0].kind == COMMAND_REQUEST
+    model.program_window(0, 0, 0, "local")
+    model.run(4)
+    sequence = commands_after(model, sampled)[0].sequence
+    model.firmware_reply(Reply(REPLY_REPLAY, ack=sequence, entry=0, command=sequence))
+    model.run(10)
+    assert [(message.kind, message.entry, message.tid) for message in messages_after(model, sampled)] \
+        == [(GRANT_M, 0, 0x99)]
+    assert model.find_block(block(1, 6, 6))[1].state == STATE_M
+    assert model.pat[0] is None and model.command_free == 64
+
+
+def test_evict_invalidates_holders_and_frees_the_way():
+    model = ready_model()
+    model.preload_directory(3, 30, 1, 12, STATE_S, 1 << 2 | 1 << 9)
+    start = model.edge
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(3, 30, 12)))
+    model.run(8)
+    assert model.directory_entry(3, 30, 1).state == STATE_I
+    messages = messages_after(model, start)
+    assert [(message.kind, message.destination) for message in messages] == \
+        [(INVALIDATE, 2), (INVALIDATE, 9)]
+    entry = messages[0].entry
+    assert model.pat[entry].firmware_eviction
+    model.acknowledge(entry, 2)
+    model.acknowledge(entry, 9)
+    model.run(4)
+    assert model.pat[entry] is None and len(model.messages) == 2
+
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(3, 30, 13)))
+    model.run(8)
+    assert len(model.messages) == 2 and all(item is None for item in model.pat)
+    assert model.decisions[-1]["reason"] == "evict_miss"
+
+
+def test_dir_write_sets_one_way_with_parity():
+    model = ready_model()
+    entry = DirectoryEntry(0x0ABC_DEF, STATE_S, 1 << 4 | 1 << 20)
+    model.firmware_reply(Reply(REPLY_DIR_WRITE, block=block(2, 0x44, 0), way=3,
+                               directory=entry.word & (1 << 63) - 1))
+    model.run(10)
+    written = DirectoryEntry.from_word(model.sram[2][0x44][3])
+    assert written.parity_ok and written.same(entry)
+    sampled = offer(model, make_request(READ_SHARED, address(2, 0x44, 0x0ABC_DEF), 7, 1))
+    model.run(8)
+    assert model.directory_entry(2, 0x44, 3).sharers == 1 << 4 | 1 << 7 | 1 << 20
+    assert messages_after(model, sampled)[0].kind == GRANT_S
+
+
+def test_acknowledgment_is_cumulative():
+    model = ready_model("firmware")
+    for index in range(5):
+        offer(model, make_request(WRITEBACK, 0x1000 * (index + 1), 1, index))
+    model.run(6)
+    commands = model.commands[-5:]
+    assert [command.sequence for command in commands] == [1, 2, 3, 4, 5]
+    assert model.command_free == 59
+    model.firmware_reply(Reply(REPLY_ACK))
+    model.firmware_reply(Reply(REPLY_ACK, ack=100))
+    model.run(3)
+    assert model.command_free == 59
+    model.firmware_reply(Reply(REPLY_ACK, ack=3))
+    model.run(2)
+    assert model.command_free == 62
+    model.firmware_reply(Reply(REPLY_ACK, ack=5))
+    model.run(2)
+    assert model.command_free == 64
+
+
+def test_replies_are_dropped_until_sync():
+    model = SkagwayPE()
+    model.run_until_ready()
+    model.program_window(0, 0, 0, "firmware")
+    model.run(4)
+    sampled = offer(model, make_request(READ_SHARED, 0x1000, 3, 1))
+    model.run(6)
+    assert model.apb_read(REGISTER_STATUS)[0] >> 16 & 1 == 0
+    model.firmware_reply(Reply(REPLY_DONE, ack=1, entry=0, grant=GRANT_E, command=1))
+    model.firmware_reply(Reply(REPLY_ACK, ack=0))
+    model.run(4)
+    assert model.apb_read(REGISTER_DROPPED_REPLY_COUNT) == (2, False)
+    assert messages_after(model, sampled) == [] and model.command_free == 62
+    reset = model.commands[0]
+    assert reset.kind == COMMAND_RESET and reset.sequence == 0 and not reset.has_entry
+    assert reset.word == 6 | 63 << 11
+    model.firmware_reply(Reply(REPLY_SYNC, ack=0))
+    model.firmware_reply(Reply(REPLY_DONE, ack=1, entry=0, grant=GRANT_E, command=1))
+    model.run(6)
+    assert model.apb_read(REGISTER_STATUS)[0] >> 16 & 1 == 1
+    assert [message.kind for message in messages_after(model, sampled)] == [GRANT_E]
+    assert model.command_free == 64
+
+
+# Resets of one domain
+
+def test_core_reset_alone_in_mid_traffic():
+    model = split_model()
+    model.preload_directory(0, 1, 0, 1, STATE_M, 1 << 6)
+    offer(model, make_request(READ_EXCL, address(0, 1, 1), 2, 1))
+    offer(model, make_request(READ_SHARED, FIRMWARE_REGION, 2, 2))
+    for index in range(3):
+        model.step(make_request(READ_SHARED, address(1, index, 1), 2, 10 + index))
+    replies = len(model.responses)
+    model.assert_core_reset()
+    assert model.apb_write(window_control(2), 1 << 31) is True
+    assert not model.firmware_reply(Reply(REPLY_SYNC))
+    model.run(5)
+    assert not model.rq_ready and not model.sa_ready
+    model.release_core_reset()
+    model.run(5)
+    assert len(model.responses) == replies
+    assert all(entry is None for entry in model.pat)
+    assert model.find_block(block(0, 1, 1)) == (None, None)
+    assert model.apb_read(window_control(0)) == (0, False)
+    assert model.apb_read(window_control(2)) == (0, False)
+    assert model.command_free == 63 and model.commands[-1].kind == COMMAND_RESET
+    assert [command.kind for command in model.read_commands()] == [COMMAND_REQUEST, COMMAND_RESET]
+    model.run_until_ready()
+    ready_edge = model.edge + 1
+    first = offer(model, make_request(READ_SHARED, address(2, 2, 2), 3, 0x55))
+    model.run(6)
+    assert first == ready_edge and not response(model, first).retry
+    assert commands_after(model, first)[0].kind == COMMAND_ERROR
+
+
+def test_firmware_reset_alone_resends_unacknowledged_commands():
+    model = split_model()
+    for index in range(3):
+        offer(model, make_request(READ_SHARED, FIRMWARE_REGION | index << 12, 2, index))
+    model.run(6)
+    sent = model.read_commands()
+    assert [command.tid for command in sent] == [0, 1, 2]
+    model.firmware_reply(Reply(REPLY_ACK, ack=sent[0].sequence))
+    model.run(2)
+    model.firmware_reply(Reply(REPLY_DONE, entry=1, grant=GRANT_S, command=sent[1].sequence))
+    model.assert_firmware_reset()
+    assert not model.firmware_reply(Reply(REPLY_ACK, ack=sent[2].sequence))
+    assert model.read_commands() == []
+    fast = offer(model, make_request(READ_SHARED, address(0, 0, 3), 5, 0x30))
+    late = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x10000, 2, 3))
+    model.run(6)
+    assert not response(model, fast).retry and not response(model, late).retry
+    model.release_firmware_reset()
+    resent = model.read_commands()
+    assert [command.tid for command in resent] == [1, 2, 3]
+    assert [command.sequence for command in resent] == [sent[1].sequence, sent[2].sequence,
+                                                        sent[2].sequence + 1]
+    assert model.pat[1] is not None and model.pat[1].waiting_firmware
+
+
+def test_apb_access_across_resets():
+    model = ready_model()
+    control = window_control(5)
+    assert model.apb_write(control, 1 << 31 | 2) is False
+    assert model.apb_write(control, 3, interrupted_by="presetn") is None
+    assert model.apb_read(control) == (3, False)
+    assert model.apb_read(REGISTER_ID, interrupted_by="presetn") == (None, None)
+    assert model.apb_read(control) == (3, False)
+    assert model.apb_write(window_control(6), 1, interrupted_by="rst_n") is True
+    assert model.apb_read(REGISTER_ID) == (0, True)
+    model.release_core_reset()
+    model.run_until_ready()
+    assert model.apb_read(control) == (0, False)
+    assert model.apb_read(window_control(6)) == (0, False)
+    assert model.apb_read(REGISTER_ID) == (0x534B5045, False)
+
+
+# Registers
+
+def test_register_map():
+    model = ready_model()
+    assert model.apb_read(REGISTER_ID) == (0x534B5045, False)
+    assert model.apb_read(REGISTER_STATUS) == (1 | 32 << 1 | 64 << 8 | 1 << 16, False)
+    assert model.apb_read(0x00C) == (0, False) and model.apb_read(0xFFC) == (0, False)
+    assert model.apb_write(0x00C, 0xFFFFFFFF) is False
+    assert model.apb_write(REGISTER_ID, 0) is False and model.apb_read(REGISTER_ID)[0] == 0x534B5045
+    base = 0x100 + 0x20 * 15
+    for offset, written, expected in ((0x0, 0xFFFFFFFF, 0xFFFFFFFF), (0x4, 0xFFFFFFFF, 0x3FF),
+                                      (0x8, 0x12345678, 0x12345678), (0xC, 0xFFFFFFFF, 0x3FF),
+                                      (0x10, 0xFFFFFFFF, 0x80000003)):
+        model.apb_write(base + offset, written)
+        assert model.apb_read(base + offset) == (expected, False)
+    model.apb_write(base + 0x8, 0xAABBCCDD, strobe=0b0101)
+    assert model.apb_read(base + 0x8)[0] == 0x12BB56DD
+    model.error_status = 0b1111
+    model.apb_write(REGISTER_ERROR_STATUS, 0b0101, strobe=0)
+    assert model.apb_read(REGISTER_ERROR_STATUS)[0] == 0b1111
+    model.apb_write(REGISTER_ERROR_STATUS, 0b0101)
+    assert model.apb_read(REGISTER_ERROR_STATUS)[0] == 0b1010
+
+
+def test_error_counters_saturate():
+    model = ready_model()
+    model.counters[REGISTER_REQUEST_PARITY_COUNT] = 0xFFFE
+    for index in range(3):
+        offer(model, make_request(READ_SHARED, 0x1000 * index, 1, index, bad_lanes=(0,)))
+    model.run(6)
+    assert model.apb_read(REGISTER_REQUEST_PARITY_COUNT) == (0xFFFF, False)
+
+
+# Collision and reset hazards
+
+def test_writeback_hit_is_cancelled_when_the_entry_retires():
+    def build():
+        model = ready_model()
+        model.preload_directory(0, 12, 0, 3, STATE_M, 1 << 5)
+        offer(model, make_request(READ_EXCL, address(0, 12, 3), 2, 1))
+        return model
+
+    probe = build()
+    ack_edge = probe.edge + 10
+    probe.run(9)
+    probe.acknowledge(0, 5, data=True)
+    probe.run(10)
+    grant_edge = probe.messages[-1].edge
+    assert probe.messages[-1].kind == GRANT_M and probe.retirements[-1][0] == grant_edge
+
+    outcomes = {}
+    for sampled in (grant_edge - 4, grant_edge - 3, grant_edge - 2):
+        model = build()
+        while model.edge < grant_edge + 8:
+            if model.edge == ack_edge - 1:
+                model.acknowledge(0, 5, data=True)
+            word = make_request(WRITEBACK, address(0, 12, 3), 5, 9) \
+                if model.edge + 1 == sampled else None
+            assert model.step(word) == (word is not None)
+        assert model.messages[-1].edge == grant_edge
+        record = decision(model, sampled)
+        outcomes[sampled - grant_edge] = (record["reason"], record["cam_hit"])
+        assert model.find_block(block(0, 12, 3))[1].sharers == 1 << 2
+    assert outcomes == {-4: ("busy", True), -3: ("unchanged", False), -2: ("unchanged", False)}
+
+
+def test_owner_acknowledgment_without_data_waits_for_the_writeback():
+    model = ready_model()
+    model.preload_directory(1, 40, 2, 8, STATE_M, 1 << 5)
+    sampled = offer(model, make_request(READ_SHARED, address(1, 40, 8), 3, 1))
+    model.run(6)
+    model.acknowledge(0, 5, data=False)
+    model.run(40)
+    assert [message.kind for message in messages_after(model, sampled)] == [SNOOP_SHARED]
+    writeback = offer(model, make_request(WRITEBACK, address(1, 40, 8), 5, 2))
+    model.run(8)
+    assert decision(model, writeback)["reason"] == "joined"
+    grant = messages_after(model, sampled)[-1]
+    assert grant.kind == GRANT_S and grant.from_memory == 1
+    assert model.pat[0] is None
+
+
+def test_eviction_keeps_the_holder_vector_for_late_snoops_and_writebacks():
+    model = ready_model()
+    model.preload_directory(2, 50, 0, 77, STATE_M, 1 << 11)
+    start = model.edge
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 50, 77)))
+    model.run(12, sn_ready=False)
+    assert model.directory_entry(2, 50, 0).state == STATE_I
+    entry = next(item for item in model.pat if item is not None)
+    assert entry.holders == 1 << 11 and entry.firmware_eviction
+    writeback = offer(model, make_request(WRITEBACK, address(2, 50, 77), 11, 3), sn_ready=False)
+    model.run(6)
+    record = decision(model, writeback)
+    assert record["reason"] == "joined"
+    assert (record["writeback"], record["cam_hit"], record["firmware_eviction"],
+            record["directory_hit"], record["sharer_bit"]) == (True, True, True, False, True)
+    model.run(4)
+    assert [(message.kind, message.destination) for message in messages_after(model, start)] == \
+        [(SNOOP_INV, 11)]
+    model.acknowledge(entry.index, 11, data=False)
+    model.run(4)
+    assert model.pat[entry.index] is None
+
+
+def test_writeback_to_firmware_survives_a_firmware_reset():
+    model = split_model()
+    fill_with_firmware_entries(model, 30)
+    model.read_commands()
+    sampled = offer(model, make_request(WRITEBACK, FIRMWARE_REGION | 0x400000, 4, 0x404))
+    model.run(6)
+    assert not response(model, sampled).retry
+    command = commands_after(model, sampled)[0]
+    assert (command.kind, command.has_entry, command.entry) == (COMMAND_REQUEST, False, 63)
+    model.assert_firmware_reset()
+    model.run(5)
+    model.release_firmware_reset()
+    resent = model.read_commands()
+    assert len(resent) == 31 and resent[-1] is command
+    assert [item.sequence for item in resent] == sorted(item.sequence for item in resent)
+
+
+def test_two_same_set_misses_with_the_port_free_between():
+    model = ready_model()
+    for way in range(3):
+        model.preload_directory(0, 5, way, 50 + way, STATE_S, 1 << 1)
+    first = offer(model, make_request(READ_EXCL, address(0, 5, 1), 2, 1))
+    model.step()
+    second = offer(model, make_request(READ_EXCL, address(0, 5, 2), 6, 2))
+    model.run(8)
+    assert second == first + 2
+    assert model.find_block(block(0, 5, 1))[0] == 3
+    assert model.find_block(block(0, 5, 2)) == (None, None)
+    assert decision(model, second)["reason"] == "set_full"
+    assert commands_after(model, first)[0].victim_way == 3
+
+
+def test_eviction_behind_a_request_to_the_victim():
+    model = ready_model()
+    victim = address(3, 60, 6)
+    model.preload_directory(3, 60, 0, 6, STATE_S, 1 << 9)
+    live = []
+    sampled = offer(model, make_request(READ_EXCL, victim, 4, 1))
+    model.firmware_reply(Reply(REPLY_EVICT, block=victim >> 6))
+    seen = len(model.messages)
+    for _ in range(40):
+        model.step()
+        live.append(sum(1 for entry in model.pat if entry is not None and entry.block == victim >> 6))
+        for message in model.messages[seen:]:
+            if message.kind in (INVALIDATE, SNOOP_INV):
+                model.acknowledge(message.entry, message.destination, data=message.kind == SNOOP_INV)
+        seen = len(model.messages)
+    assert max(live) == 1 and model.violations == []
+    actions = [item["reason"] for item in model.decisions if item.get("action") == REPLY_EVICT]
+    assert actions[0] == "action_S1" and actions[-1] == "evict"
+    assert [(message.kind, message.destination) for message in messages_after(model, sampled)] == \
+        [(INVALIDATE, 9), (GRANT_M, 4), (SNOOP_INV, 4)]
+    assert model.find_block(victim >> 6) == (None, None)
+
+
+def test_pat_full_of_set_full_misses_completes():
+    model = ready_model()
+    requests = {}
+    for index in range(30):
+        bank, set_index = index % 4, index // 4
+        for way in range(4):
+            model.preload_directory(bank, set_index, way, 100 + way, STATE_S, 1 << 7)
+        word = make_request(READ_SHARED, address(bank, set_index, 200), 1 + index % 30, index)
+        requests[index] = word
+    pending = list(requests.values())
+    while pending:
+        if model.step(pending[0]):
+            pending.pop(0)
+    model.run(6)
+    extra = offer(model, make_request(READ_SHARED, address(3, 200, 9), 2, 0x999))
+    model.run(6)
+    assert decision(model, extra)["reason"] == "S5"
+    assert bits(model.apb_read(REGISTER_STATUS)[0], 6, 1) == 2
+
+    acked = 0
+    for _ in range(3000):
+        for command in model.read_commands():
+            if command.kind == COMMAND_SET_FULL:
+                victim_block = command.victim_tag << 13 | set_of(command.block) << 5 | \
+                    bank_of(command.block) << 3
+                model.firmware_reply(Reply(REPLY_EVICT, block=victim_block))
+                model.firmware_reply(Reply(REPLY_REPLAY, ack=command.sequence, entry=command.entry,
+                                           command=command.sequence))
+        for message in model.messages[acked:]:
+            if message.kind == INVALIDATE:
+                model.acknowledge(message.entry, message.destination)
+        acked = len(model.messages)
+        model.step()
+        if all(entry is None for entry in model.pat) and not model.reply_queue:
+            break
+    grants = [message for message in model.messages if message.kind == GRANT_E]
+    assert sorted(message.tid for message in grants) == list(range(30))
+    assert model.command_free == 64 and model.violations == []
+
+
+@pytest.mark.parametrize("lag", [0, 3])
+def test_one_bank_traffic_makes_progress(lag):
+    model = ready_model()
+    pending = [make_request(READ_SHARED, address(0, index % 256, 1 + index // 256), 3, index)
+               for index in range(300)]
+    accepted = set()
+    for _ in range(3000):
+        if not pending:
+            break
+        sampled = send(model, pending[0], lag)
+        if sampled:
+            pending.append(pending.pop(0))
+        for item in model.responses[-1:]:
+            if not item.retry:
+                accepted.add(item.tid)
+        pending = [word for word in pending if bits(word, 74, 59) not in accepted]
+    model.run(8)
+    accepted |= {item.tid for item in model.responses if not item.retry}
+    assert accepted == set(range(300))
+    assert model.violations == [] and model.largest_update_queue <= 8
+
+
+def test_writeback_storm_to_a_firmware_window_drops_no_command():
+    model = split_model()
+    offered = 0
+    taken = 0
+    ready_low = 0
+    for cycle in range(600):
+        if cycle % 3 == 0:
+            commands = model.read_commands(limit=1)
+            if commands:
+                model.firmware_reply(Reply(REPLY_ACK, ack=commands[0].sequence))
+        ready_low += not model.rq_ready
+        if send(model, make_request(WRITEBACK, FIRMWARE_REGION | offered << 6, 1, offered & 0xFFFF),
+                lag=3):
+            offered += 1
+            taken += 1
+    model.run(8)
+    writebacks = [command for command in model.commands if command.kind == COMMAND_REQUEST]
+    assert len(writebacks) == taken and ready_low > 0
+    assert all(not item.retry for item in model.responses)
+    assert model.violations == []
+
+
+def test_stale_reply_after_core_reset_never_lands_on_a_new_entry():
+    model = ready_model("firmware")
+    offer(model, make_request(READ_SHARED, 0x1000, 2, 1))
+    model.run(6)
+    model.assert_core_reset()
+    model.release_core_reset()
+    model.run_until_ready()
+    model.program_window(0, 0, 0, "firmware")
+    model.run(4)
+    sampled = offer(model, make_request(READ_SHARED, 0x2000, 3, 2))
+    model.run(6)
+    assert model.pat[0].tid == 2 and model.pat[0].command_sequence == 1
+    model.firmware_reply(Reply(REPLY_DONE, entry=0, grant=GRANT_E, command=1))
+    model.run(4)
+    assert messages_after(model, sampled) == [] and model.pat[0].waiting_firmware
+    model.sync_firmware()
+    model.firmware_reply(Reply(REPLY_DONE, entry=0, grant=GRANT_E, command=1))
+    model.run(6)
+    assert [(message.kind, message.tid) for message in messages_after(model, sampled)] == \
+        [(GRANT_E, 2)]
+
+
+def test_writebacks_take_their_lookup_with_the_update_queue_full():
+    model = ready_model()
+    for index in range(64):
+        model.preload_directory(0, index, 0, 3, STATE_E, 1 << 5)
+    fill_update_queue(model, 0, 7)
+    start = model.edge
+    sampled = []
+    for index in range(64):
+        if send(model, make_request(WRITEBACK, address(0, index, 3), 5, index), lag=3):
+            sampled.append(model.edge)
+    model.run(10)
+    records = [decision(model, edge) for edge in sampled]
+    assert any(record["queue_used"] >= 6 for record in records)
+    assert all(not record["lost_port"] and record["reason"] == "written_back" for record in records)
+    assert all(record["directory_hit"] and not record["cam_hit"] for record in records)
+    assert model.violations == [] and model.dropped_updates == 0 and sampled[0] > start
+
+
+def test_beats_after_rq_ready_falls_are_answered():
+    model = ready_model()
+    edges = []
+    after_fall = []
+    for index in range(60):
+        edges.append(offer(model, make_request(READ_EXCL, address(0, index, 1), 2, index), lag=3))
+        if not model.ready_history[-1]:
+            after_fall.append(model.edge)
+    model.run(8)
+    assert after_fall
+    assert [response(model, edge).tid for edge in edges] == list(range(60))
+    assert all(not response(model, edge).retry for edge in after_fall)
+    assert model.violations == [] and model.largest_update_queue <= 8
+
+
+def test_beat_outside_its_credit_is_a_violation():
+    model = ready_model()
+    fill_update_queue(model, 0, 7)
+    for index in range(4):
+        model.step(make_request(READ_SHARED, address(0, 9, 9 + index), 2, index))
+    assert len(model.violations) == 1 and "credit" in model.violations[0]
+
+
+def test_offered_command_stays_offered_across_a_core_reset():
+    model = ready_model("firmware")
+    first = offer(model, make_request(READ_SHARED, 0x1000, 2, 1))
+    offer(model, make_request(READ_SHARED, 0x2000, 2, 2))
+    model.run(6)
+    offered = commands_after(model, first)[0]
+    model.assert_core_reset()
+    model.run(3)
+    model.release_core_reset()
+    taken = model.read_commands()
+    assert [command.kind for command in taken] == [COMMAND_REQUEST, COMMAND_RESET]
+    assert taken[0] is offered and taken[1].sequence == 0
+    model.run_until_ready()
+    model.firmware_reply(Reply(REPLY_DONE, entry=0, grant=GRANT_E, command=offered.sequence))
+    model.run(4)
+    assert model.messages == []
+    assert model.apb_read(REGISTER_DROPPED_REPLY_COUNT) == (1, False)
+
+
+def test_answer_to_a_resent_command_cannot_act_on_a_reused_entry():
+    model = ready_model("firmware")
+    first = offer(model, make_request(READ_SHARED, 0x1000, 2, 1))
+    model.run(6)
+    old = commands_after(model, first)[0]
+    model.firmware_reply(Reply(REPLY_DONE, ack=old.sequence, entry=0, grant=GRANT_S,
+                               command=old.sequence))
+    model.run(6)
+    assert model.pat[0] is None
+    second = offer(model, make_request(READ_SHARED, 0x3000, 4, 2))
+    model.run(6)
+    new = commands_after(model, second)[0]
+    assert new.entry == 0 and new.sequence != old.sequence
+    model.firmware_reply(Reply(REPLY_DONE, entry=0, grant=GRANT_S, command=old.sequence))
+    model.firmware_reply(Reply(REPLY_REPLAY, entry=0, command=old.sequence))
+    model.run(8)
+    assert model.pat[0].waiting_firmware and len(model.messages) == 1
+    assert model.apb_read(REGISTER_DROPPED_REPLY_COUNT) == (2, False)
+    model.firmware_reply(Reply(REPLY_DONE, entry=0, grant=GRANT_S, command=new.sequence))
+    model.run(6)
+    assert [message.tid for message in model.messages] == [1, 2]
