@@ -207,7 +207,8 @@ Request format
    * - 74:59
      - transaction ID
    * - 91:75
-     - attributes, carried to firmware only
+     - attributes; the slice does not use them, and firmware sees them only in the raw bits of a
+       ``PARITY`` command
    * - 95:92
      - even parity: bit 92+i makes the XOR of lane i and itself zero; lane 0 is bits 23:0, lane 1 is
        47:24, lane 2 is 71:48, lane 3 is 91:72
@@ -273,8 +274,9 @@ Sixteen windows are programmed through the registers. A window matches when it i
      - every request goes to firmware
 
 A request that matches no window, carries an unknown opcode, or an I/O opcode outside an I/O window, goes
-to firmware as an error. A request whose lane parity is wrong is accepted, counted and passed to firmware
-as a parity command with its raw bits, and nothing else is done with it.
+to firmware as an error. A request whose lane parity is wrong is passed to firmware as a parity command with its raw bits,
+counted, and given no PAT entry and no lookup. Its accept or retry follows rules 1, 2 and 5 of the
+list below, with its opcode read as received.
 
 Reply timing
 ------------
@@ -532,7 +534,7 @@ Replies
    * - 17:12
      - PAT entry index (``DONE``, ``REPLAY``)
    * - 59:18
-     - block address (``EVICT``); bank 20:19 and set 28:21 of the block address for ``DIR_WRITE``
+     - block address (``EVICT`` and ``DIR_WRITE``; ``DIR_WRITE`` takes its bank from bits 22:21 and its set from bits 30:23, which are address bits 10:9 and 18:11)
    * - 61:60
      - way (``DIR_WRITE``)
    * - 124:62
