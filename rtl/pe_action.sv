@@ -68,8 +68,7 @@ module pe_action #(
     output logic                   done_valid,
     output logic [INDEX_WIDTH-1:0] done_index,
     input  logic [DEPTH-1:0]       waiting_firmware,
-    output logic                   issue_valid,
-    output logic [INDEX_WIDTH-1:0] issue_index,
+    output logic [DEPTH-1:0]       issue_select,
     output logic                   issue_snoop,
     output logic                   issue_last,
     output logic                   issue_finish,
@@ -78,7 +77,7 @@ module pe_action #(
     input  logic [DEPTH-1:0]       finish_message,
     output logic [DEPTH-1:0]       holder_select,
     input  logic [31:0]            selected_holder,
-    output logic [INDEX_WIDTH-1:0] address_index,
+    output logic [DEPTH-1:0]       address_select,
     input  logic [41:0]            selected_address,
 
     // Payload SRAM
@@ -197,6 +196,7 @@ module pe_action #(
     logic [1:0]  r2_bank;
     logic [7:0]  r2_set;
     logic [28:0] r2_tag;
+    logic [3:0]  r2_bank_select;
     logic [31:0] source_bit;
 
     // Firmware-started action register
@@ -219,6 +219,10 @@ module pe_action #(
     logic [3:0]  result_way_valid;
     logic [62:0] result_entry;
     logic        result_parity;
+    logic        result_requester;
+    logic        live_requester;
+    logic [3:0]  forward_requester;
+    logic [3:0]  way_requester;
     logic        live_match;
     logic        live_in_use;
     logic        live_tag_match;
@@ -298,6 +302,10 @@ module pe_action #(
     // Message engine
     logic                   engine_snoop;
     logic [INDEX_WIDTH-1:0] engine_index;
+    logic [DEPTH-1:0]       engine_select;
+    logic                   issue_valid;
+    logic [INDEX_WIDTH-1:0] issue_index;
+    logic [DEPTH-1:0]       fetch_select;
     logic [31:0]            engine_work;
     logic [DEPTH-1:0]       candidates;
     logic [DEPTH-1:0]       candidate_prefix;
@@ -354,6 +362,7 @@ module pe_action #(
         r2_window_hit <= d1_window_hit;
         r2_class <= d1_class;
         r2_operation <= d1_operation;
+        r2_bank_select <= 4'b0001 << d1_word[10:9];
     end
 
     assign r2_address = r2_word[47:6];
@@ -368,33 +377,48 @@ module pe_action #(
     end
 
     // Take the bank result of the request's bank
-    assign result_valid = bank_result_valid[r2_bank] & r2_lookup;
-    assign result_hit = bank_hit[r2_bank];
-    assign result_way = bank_way[r2_bank];
-    assign result_way_valid = bank_way_valid[r2_bank];
-    assign result_entry = bank_entry[r2_bank][62:0];
-    assign result_parity = bank_parity_error[r2_bank] & result_valid;
+    always_comb begin
+        result_hit = |(r2_bank_select & bank_hit);
+        result_parity = |(r2_bank_select & bank_parity_error) & result_valid;
+        result_way = '0;
+        result_way_valid = '0;
+        result_entry = '0;
+        result_requester = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+            result_way = result_way | ({2{r2_bank_select[b]}} & bank_way[b]);
+            result_way_valid = result_way_valid | ({4{r2_bank_select[b]}} & bank_way_valid[b]);
+            result_entry = result_entry | ({63{r2_bank_select[b]}} & bank_entry[b][62:0]);
+            result_requester = result_requester | (r2_bank_select[b] & |(bank_entry[b][62:31] & source_bit));
+        end
+    end
+
+    assign result_valid = |(r2_bank_select & bank_result_valid) & r2_lookup;
 
     // Forward the update decided one cycle earlier; R2 already forwarded the queue
     assign live_match = update_valid & (update_bank == r2_bank) & (update_set == r2_set);
     assign live_in_use = update_entry[30:29] != STATE_I;
     assign live_tag_match = update_entry[28:0] == r2_tag;
+    assign live_requester = |(update_entry[62:31] & source_bit);
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
             live_way[w] = live_match & (update_way == 2'(w));
+            forward_requester[w] = |(forward_entry[w][62:31] & source_bit);
             if (live_way[w]) begin
                 way_in_use[w] = live_in_use;
                 way_tag_match[w] = live_in_use & live_tag_match;
                 way_entry[w] = update_entry;
+                way_requester[w] = live_requester;
             end else if (forward_updated[w]) begin
                 way_in_use[w] = forward_in_use[w];
                 way_tag_match[w] = forward_in_use[w] & forward_tag_match[w];
                 way_entry[w] = forward_entry[w];
+                way_requester[w] = forward_requester[w];
             end else begin
                 way_in_use[w] = result_way_valid[w];
                 way_tag_match[w] = result_hit & (result_way == 2'(w));
                 way_entry[w] = result_entry;
+                way_requester[w] = result_requester;
             end
         end
     end
@@ -419,7 +443,8 @@ module pe_action #(
     assign target_state = target_entry[30:29];
     assign target_sharers = target_entry[62:31];
     assign owner_state = target_state[1];
-    assign owner_is_requester = |(target_sharers & source_bit);
+    // Take the requester's sharer bit per way, ahead of the way choice
+    assign owner_is_requester = way_requester[target_way];
 
     // Classify the action
     assign ring = r2_valid & !r2_action;
@@ -524,16 +549,14 @@ module pe_action #(
     end
 
     always_ff @(posedge clk) begin
-        if (update_next) begin
-            update_bank <= r2_bank;
-            update_set <= r2_set;
-            if (kind_dir_write) begin
-                update_way <= action_way;
-                update_entry <= action_entry;
-            end else begin
-                update_way <= target_way;
-                update_entry <= {new_sharers, new_state, r2_tag};
-            end
+        update_bank <= r2_bank;
+        update_set <= r2_set;
+        if (kind_dir_write) begin
+            update_way <= action_way;
+            update_entry <= action_entry;
+        end else begin
+            update_way <= target_way;
+            update_entry <= {new_sharers, new_state, r2_tag};
         end
     end
 
@@ -559,10 +582,8 @@ module pe_action #(
     end
 
     always_ff @(posedge clk) begin
-        if (alloc_valid) begin
-            payload_write_address <= alloc_index;
-            payload_write_data <= {8'd0, memory_data, snoop_message, final_message, r2_class, r2_word[53:48], r2_word[74:59], r2_word[58:54]};
-        end
+        payload_write_address <= alloc_index;
+        payload_write_data <= {8'd0, memory_data, snoop_message, final_message, r2_class, r2_word[53:48], r2_word[74:59], r2_word[58:54]};
     end
 
     // Apply a DONE only to an entry that waits for firmware
@@ -605,9 +626,7 @@ module pe_action #(
     end
 
     always_ff @(posedge clk) begin
-        if (take & needs_firmware) begin
-            cmd_data <= command_word;
-        end
+        cmd_data <= command_word;
     end
 
     // Count free command slots, including the command written this cycle
@@ -793,6 +812,7 @@ module pe_action #(
 
     assign issue_valid = m0_snoop | m0_finish;
     assign issue_index = engine_snoop ? engine_index : select_index;
+    assign issue_select = (m0_snoop ? engine_select : '0) | (m0_finish ? select_onehot : '0);
     assign issue_snoop = m0_snoop;
     assign issue_last = m0_snoop & (work_left == '0);
     assign issue_finish = m0_finish;
@@ -813,6 +833,7 @@ module pe_action #(
     always_ff @(posedge clk) begin
         if (m0_load) begin
             engine_index <= select_index;
+            engine_select <= select_onehot;
             engine_work <= selected_holder;
         end else if (m0_snoop) begin
             engine_work <= work_left;
@@ -837,7 +858,16 @@ module pe_action #(
         end
     end
 
-    assign address_index = (action_state == ACTION_BUILD) ? action_index[INDEX_WIDTH-1:0] : m1_index;
+    // Select the CAM address for M1, or for the REPLAY being built
+    always_comb begin
+        for (int e = 0; e < DEPTH; e++) begin
+            fetch_select[e] = action_index == 6'(e);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        address_select <= (action_state == ACTION_FETCH) ? fetch_select : issue_select;
+    end
 
     always_comb begin
         if (m1_snoop) begin

@@ -27,9 +27,6 @@ module pe_bank_port (
     input  logic [62:0]  update_entry,
 
     // Forwarding for the request in R2
-    input  logic [1:0]   forward_bank,
-    input  logic [7:0]   forward_set,
-    input  logic [28:0]  forward_tag,
     output logic [3:0]   forward_updated,
     output logic [3:0]   forward_in_use,
     output logic [3:0]   forward_tag_match,
@@ -63,7 +60,11 @@ module pe_bank_port (
     logic [7:0]  clear_set;
 
     // Forwarding
+    logic [3:0]         forward_bank;
+    logic [7:0]         forward_set;
+    logic [28:0]        forward_tag;
     logic [SOURCES-1:0] source_valid;
+    logic [SOURCES-1:0] source_tag_match;
     logic [7:0]         source_set [SOURCES];
     logic [1:0]         source_way [SOURCES];
     logic [62:0]        source_entry [SOURCES];
@@ -72,6 +73,7 @@ module pe_bank_port (
     logic [SOURCES-1:0] way_youngest [4];
     logic [SOURCES-1:0] entry_column [4][63];
     logic [62:0]        way_entry [4];
+    logic [3:0]         way_tag_match;
 
     // Pressure
     logic [3:0] bank_load [BANKS];
@@ -167,21 +169,38 @@ module pe_bank_port (
         end
     end
 
-    // Forward for the request now in R2: its bank's queue and the update from X3, youngest per way
+    // Keep the lookup for forwarding in R2
+    always_ff @(posedge clk) begin
+        forward_bank <= 4'b0001 << lookup_bank;
+        forward_set <= lookup_set;
+        forward_tag <= lookup_tag;
+    end
+
+    // Forward for the lookup now in R2: its bank's queue and the update from X3, youngest per way
     always_comb begin
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            source_valid[i] = queue_valid[forward_bank][i];
-            source_set[i] = queue_set[forward_bank][i];
-            source_way[i] = queue_way[forward_bank][i];
-            source_entry[i] = queue_entry[forward_bank][i];
+            source_valid[i] = 1'b0;
+            source_set[i] = '0;
+            source_way[i] = '0;
+            source_entry[i] = '0;
+            for (int b = 0; b < BANKS; b++) begin
+                source_valid[i] = source_valid[i] | (forward_bank[b] & queue_valid[b][i]);
+                source_set[i] = source_set[i] | ({8{forward_bank[b]}} & queue_set[b][i]);
+                source_way[i] = source_way[i] | ({2{forward_bank[b]}} & queue_way[b][i]);
+                source_entry[i] = source_entry[i] | ({63{forward_bank[b]}} & queue_entry[b][i]);
+            end
         end
-        source_valid[QUEUE_DEPTH] = update_valid & (update_bank == forward_bank);
+        source_valid[QUEUE_DEPTH] = update_valid & |(forward_bank & (4'b0001 << update_bank));
         source_set[QUEUE_DEPTH] = update_set;
         source_way[QUEUE_DEPTH] = update_way;
         source_entry[QUEUE_DEPTH] = update_entry;
     end
 
+    // Compare tags beside the set compares, not after the select
     always_comb begin
+        for (int i = 0; i < SOURCES; i++) begin
+            source_tag_match[i] = source_entry[i][28:0] == forward_tag;
+        end
         for (int w = 0; w < 4; w++) begin
             for (int i = 0; i < SOURCES; i++) begin
                 way_candidate[w][i] = source_valid[i] & (source_set[i] == forward_set) & (source_way[i] == 2'(w));
@@ -191,6 +210,7 @@ module pe_bank_port (
                 way_prefix[w] = way_prefix[w] | (way_prefix[w] >> step);
             end
             way_youngest[w] = way_candidate[w] & ~(way_prefix[w] >> 1);
+            way_tag_match[w] = |(way_youngest[w] & source_tag_match);
             for (int j = 0; j < 63; j++) begin
                 for (int i = 0; i < SOURCES; i++) begin
                     entry_column[w][j][i] = way_youngest[w][i] & source_entry[i][j];
@@ -204,7 +224,7 @@ module pe_bank_port (
         for (int w = 0; w < 4; w++) begin
             forward_updated[w] <= |way_candidate[w];
             forward_in_use[w] <= way_entry[w][30:29] != 2'b00;
-            forward_tag_match[w] <= way_entry[w][28:0] == forward_tag;
+            forward_tag_match[w] <= way_tag_match[w];
             forward_entry[w] <= way_entry[w];
         end
     end

@@ -46,8 +46,7 @@ module pe_pat #(
     output logic [DEPTH-1:0]       waiting_firmware,
 
     // Message engine
-    input  logic                   issue_valid,
-    input  logic [INDEX_WIDTH-1:0] issue_index,
+    input  logic [DEPTH-1:0]       issue_select,
     input  logic                   issue_snoop,
     input  logic                   issue_last,
     input  logic                   issue_finish,
@@ -56,7 +55,7 @@ module pe_pat #(
     output logic [DEPTH-1:0]       finish_message,
     input  logic [DEPTH-1:0]       holder_select,
     output logic [31:0]            selected_holder,
-    input  logic [INDEX_WIDTH-1:0] address_index,
+    input  logic [DEPTH-1:0]       address_select,
     output logic [41:0]            selected_address,
 
     // Snoop acknowledgments
@@ -81,13 +80,25 @@ module pe_pat #(
     // Write strobes
     logic [DEPTH-1:0] alloc_write;
     logic [DEPTH-1:0] done_write;
-    logic [DEPTH-1:0] issue_write;
     logic [DEPTH-1:0] ack_write;
     logic [DEPTH-1:0] merge_write;
     logic [DEPTH-1:0] count_up;
     logic [DEPTH-1:0] count_down;
-    logic [DEPTH-1:0] last_alloc;
-    logic             alloc_new;
+
+    // Allocation register, applied to the entry one cycle after X3
+    logic                   pending_valid;
+    logic                   pending_reuse;
+    logic [INDEX_WIDTH-1:0] pending_index;
+    logic [41:0]            pending_address;
+    logic [31:0]            pending_holder;
+    logic                   pending_wait_firmware;
+    logic                   pending_wait_data;
+    logic                   pending_final;
+    logic                   pending_eviction;
+    logic                   pending_merge;
+    logic [DEPTH-1:0]       last_alloc;
+    logic                   pending_match;
+    logic                   alloc_new;
 
     // CAM pipeline
     logic [DEPTH-1:0] compare_hits;
@@ -98,9 +109,11 @@ module pe_pat #(
     logic             r2_ahead_two;
     logic [DEPTH-1:0] x3_entry_hits;
     logic             x3_ahead_one;
-    logic [DEPTH-1:0] x3_hits;
+    logic [DEPTH-1:0] x3_written_hits;
+    logic             x3_pending_hit;
     logic [31:0]      source_bit;
     logic [DEPTH-1:0] holder_source;
+    logic             pending_holder_source;
 
     // Free list
     logic [DEPTH-1:0] free_vector;
@@ -108,32 +121,47 @@ module pe_pat #(
     logic [DEPTH-1:0] free_first;
     logic [DEPTH-1:0] free_index_column [INDEX_WIDTH];
     logic [DEPTH-1:0] holder_column [32];
+    logic [DEPTH-1:0] address_column [42];
+
+    // Register the allocation decided in X3
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pending_valid <= 1'b0;
+        end else begin
+            pending_valid <= alloc_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pending_reuse <= alloc_reuse;
+        pending_index <= alloc_index;
+        pending_address <= alloc_address;
+        pending_holder <= alloc_holder;
+        pending_wait_firmware <= alloc_wait_firmware;
+        pending_wait_data <= alloc_wait_data;
+        pending_final <= alloc_final;
+        pending_eviction <= alloc_eviction;
+    end
 
     // Decode the strobes for each entry
     always_comb begin
         for (int e = 0; e < DEPTH; e++) begin
-            alloc_write[e] = alloc_valid & (alloc_index == INDEX_WIDTH'(e));
+            last_alloc[e] = pending_valid & (pending_index == INDEX_WIDTH'(e));
             done_write[e] = done_valid & (done_index == INDEX_WIDTH'(e));
-            issue_write[e] = issue_valid & (issue_index == INDEX_WIDTH'(e));
             ack_write[e] = ack_valid & (ack_index == 6'(e));
-            count_up[e] = issue_write[e] & issue_snoop;
+            count_up[e] = issue_select[e] & issue_snoop;
             count_down[e] = ack_write[e] & (ack_count[e] != 6'd0);
         end
     end
 
-    // Remember the last allocation for the requests behind it
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            last_alloc <= '0;
-        end else begin
-            last_alloc <= alloc_write;
-        end
-    end
+    assign alloc_write = last_alloc;
 
-    // Compare in D1; an entry in its retiring cycle no longer matches
+    // Compare in D1, including the allocation not yet written; an entry in its retiring cycle no longer matches
+    assign pending_match = pending_valid & (pending_address == compare_address);
+
     always_comb begin
         for (int e = 0; e < DEPTH; e++) begin
-            compare_hits[e] = compare_valid & entry_valid[e] & !retiring[e] & (entry_address[e] == compare_address);
+            compare_hits[e] = compare_valid & ((entry_valid[e] & !retiring[e] & (entry_address[e] == compare_address)) | (last_alloc[e] & pending_match));
             if (compare_exclude && compare_exclude_index == INDEX_WIDTH'(e)) begin
                 compare_hits[e] = 1'b0;
             end
@@ -159,8 +187,9 @@ module pe_pat #(
         end
     end
 
-    // Resolve the hit in X3: fold in the request one ahead, cancel retiring entries
-    assign x3_hits = (x3_entry_hits & ~retiring) | (x3_ahead_one ? last_alloc : '0);
+    // Resolve the hit in X3: written entries less those retiring, and the request one ahead, whose entry is still pending
+    assign x3_written_hits = x3_entry_hits & ~retiring;
+    assign x3_pending_hit = x3_ahead_one & pending_valid;
 
     always_comb begin
         source_bit = '0;
@@ -170,10 +199,12 @@ module pe_pat #(
         end
     end
 
-    assign cam_hit = |x3_hits;
-    assign cam_hit_eviction = |(x3_hits & eviction);
-    assign cam_hit_holder = |(x3_hits & holder_source);
-    assign merge_write = merge ? (x3_hits & holder_source) : '0;
+    assign pending_holder_source = |(pending_holder & source_bit);
+    assign cam_hit = |x3_written_hits | x3_pending_hit;
+    assign cam_hit_eviction = |(x3_written_hits & eviction) | (x3_pending_hit & pending_eviction);
+    assign cam_hit_holder = |(x3_written_hits & holder_source) | (x3_pending_hit & pending_holder_source);
+    assign merge_write = merge ? (x3_written_hits & holder_source) : '0;
+    assign pending_merge = merge & x3_pending_hit & pending_holder_source;
 
     // Entry control state
     always_ff @(posedge clk) begin
@@ -190,24 +221,24 @@ module pe_pat #(
             end else if (alloc_write[e]) begin
                 entry_valid[e] <= 1'b1;
                 retiring[e] <= 1'b0;
-                wait_firmware[e] <= alloc_wait_firmware;
-                snoop_pending[e] <= |alloc_holder;
-                wait_data[e] <= alloc_wait_data;
-                final_pending[e] <= alloc_final;
-                eviction[e] <= alloc_eviction;
+                wait_firmware[e] <= pending_wait_firmware;
+                snoop_pending[e] <= |pending_holder;
+                wait_data[e] <= pending_wait_data & !pending_merge;
+                final_pending[e] <= pending_final;
+                eviction[e] <= pending_eviction;
                 ack_count[e] <= '0;
             end else begin
                 if (retiring[e]) begin
                     entry_valid[e] <= 1'b0;
                     retiring[e] <= 1'b0;
-                end else if (issue_write[e] & issue_finish) begin
+                end else if (issue_select[e] & issue_finish) begin
                     retiring[e] <= 1'b1;
                 end
                 if (done_write[e]) begin
                     wait_firmware[e] <= 1'b0;
                     final_pending[e] <= 1'b1;
                 end
-                if (issue_write[e] & issue_last) begin
+                if (issue_select[e] & issue_last) begin
                     snoop_pending[e] <= 1'b0;
                 end
                 if ((ack_write[e] & ack_data) | merge_write[e]) begin
@@ -235,19 +266,19 @@ module pe_pat #(
         logic [31:0] holder;
 
         always_ff @(posedge entry_clock[e]) begin
-            address <= alloc_address;
-            holder <= alloc_holder;
+            address <= pending_address;
+            holder <= pending_holder;
         end
 
         assign entry_address[e] = address;
         assign entry_holder[e] = holder;
     end
 
-    // Entries ready for the message engine; a fresh entry waits one cycle for its payload write
+    // Entries ready for the message engine; the payload is written in the same cycle as the entry
     always_comb begin
         for (int e = 0; e < DEPTH; e++) begin
-            snoop_ready[e] = entry_valid[e] & !retiring[e] & snoop_pending[e] & !last_alloc[e];
-            finish_ready[e] = entry_valid[e] & !retiring[e] & !wait_firmware[e] & !snoop_pending[e] & (ack_count[e] == 6'd0) & !wait_data[e] & !last_alloc[e];
+            snoop_ready[e] = entry_valid[e] & !retiring[e] & snoop_pending[e];
+            finish_ready[e] = entry_valid[e] & !retiring[e] & !wait_firmware[e] & !snoop_pending[e] & (ack_count[e] == 6'd0) & !wait_data[e];
         end
     end
 
@@ -264,10 +295,17 @@ module pe_pat #(
         end
     end
 
-    assign selected_address = entry_address[address_index];
+    always_comb begin
+        for (int j = 0; j < 42; j++) begin
+            for (int e = 0; e < DEPTH; e++) begin
+                address_column[j][e] = address_select[e] & entry_address[e][j];
+            end
+            selected_address[j] = |address_column[j];
+        end
+    end
 
-    // Lowest free entry
-    assign free_vector = ~entry_valid;
+    // Lowest free entry, skipping the one pending
+    assign free_vector = ~entry_valid & ~last_alloc;
 
     always_comb begin
         free_prefix = free_vector;
@@ -283,8 +321,8 @@ module pe_pat #(
         end
     end
 
-    // Count free entries; at most one entry retires a cycle
-    assign alloc_new = alloc_valid & !alloc_reuse;
+    // Count free entries as written; at most one entry retires a cycle
+    assign alloc_new = pending_valid & !pending_reuse;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -294,14 +332,15 @@ module pe_pat #(
         end
     end
 
-    assign free_above_two = free_count > 6'd2;
-    assign free_above_zero = free_count != 6'd0;
+    // Discount the pending allocation
+    assign free_above_two = alloc_new ? (free_count > 6'd3) : (free_count > 6'd2);
+    assign free_above_zero = alloc_new ? (free_count > 6'd1) : (free_count != 6'd0);
 
     // Allocation checks
     always @(posedge clk) begin
         if (!reset) begin
-            assert (!(alloc_new && entry_valid[alloc_index])) else $error("PAT allocation of a busy entry %0d", alloc_index);
-            assert (!(alloc_new && free_count == 6'd0)) else $error("PAT allocation while no entry is free");
+            assert (!(alloc_valid && !alloc_reuse && (entry_valid[alloc_index] || last_alloc[alloc_index]))) else $error("PAT allocation of a busy entry %0d", alloc_index);
+            assert (!(alloc_valid && !alloc_reuse && !free_above_zero)) else $error("PAT allocation while no entry is free");
             assert (!(alloc_valid && alloc_reuse && !entry_valid[alloc_index])) else $error("PAT reuse of a free entry %0d", alloc_index);
             assert ((retiring & (retiring - 1'b1)) == '0) else $error("more than one PAT entry retiring");
         end

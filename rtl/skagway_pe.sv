@@ -161,8 +161,7 @@ module skagway_pe #(
     logic                   done_valid;
     logic [INDEX_WIDTH-1:0] done_index;
     logic [PAT_DEPTH-1:0]   waiting_firmware;
-    logic                   issue_valid;
-    logic [INDEX_WIDTH-1:0] issue_index;
+    logic [PAT_DEPTH-1:0]   issue_select;
     logic                   issue_snoop;
     logic                   issue_last;
     logic                   issue_finish;
@@ -171,7 +170,7 @@ module skagway_pe #(
     logic [PAT_DEPTH-1:0]   finish_message;
     logic [PAT_DEPTH-1:0]   holder_select;
     logic [31:0]            selected_holder;
-    logic [INDEX_WIDTH-1:0] address_index;
+    logic [PAT_DEPTH-1:0]   address_select;
     logic [41:0]            selected_address;
 
     // Payload SRAM
@@ -311,8 +310,7 @@ module skagway_pe #(
         .done_valid            (done_valid),
         .done_index            (done_index),
         .waiting_firmware      (waiting_firmware),
-        .issue_valid           (issue_valid),
-        .issue_index           (issue_index),
+        .issue_select          (issue_select),
         .issue_snoop           (issue_snoop),
         .issue_last            (issue_last),
         .issue_finish          (issue_finish),
@@ -321,7 +319,7 @@ module skagway_pe #(
         .finish_message        (finish_message),
         .holder_select         (holder_select),
         .selected_holder       (selected_holder),
-        .address_index         (address_index),
+        .address_select        (address_select),
         .selected_address      (selected_address),
         .ack_valid             (ack_valid),
         .ack_index             (ack_index),
@@ -363,9 +361,6 @@ module skagway_pe #(
         .update_set           (update_set),
         .update_way           (update_way),
         .update_entry         (update_entry),
-        .forward_bank         (d1_word[10:9]),
-        .forward_set          (d1_word[18:11]),
-        .forward_tag          (d1_word[47:19]),
         .forward_updated      (forward_updated),
         .forward_in_use       (forward_in_use),
         .forward_tag_match    (forward_tag_match),
@@ -509,8 +504,7 @@ module skagway_pe #(
         .done_valid             (done_valid),
         .done_index             (done_index),
         .waiting_firmware       (waiting_firmware),
-        .issue_valid            (issue_valid),
-        .issue_index            (issue_index),
+        .issue_select           (issue_select),
         .issue_snoop            (issue_snoop),
         .issue_last             (issue_last),
         .issue_finish           (issue_finish),
@@ -519,7 +513,7 @@ module skagway_pe #(
         .finish_message         (finish_message),
         .holder_select          (holder_select),
         .selected_holder        (selected_holder),
-        .address_index          (address_index),
+        .address_select         (address_select),
         .selected_address       (selected_address),
         .payload_write_enable   (payload_write_enable),
         .payload_write_address  (payload_write_address),
