@@ -14,7 +14,6 @@ module pe_action #(
     input  logic                   d1_reply,
     input  logic [4:0]             d1_reply_source,
     input  logic [15:0]            d1_reply_tid,
-    input  logic                   d1_displaced,
     input  logic [95:0]            d1_word,
     input  logic                   d1_window_hit,
     input  logic [1:0]             d1_class,
@@ -44,7 +43,6 @@ module pe_action #(
     output logic [7:0]             update_set,
     output logic [1:0]             update_way,
     output logic [62:0]            update_entry,
-    input  logic [3:0]             update_priority,
     input  logic                   directory_clear_done,
 
     // PAT
@@ -186,7 +184,6 @@ module pe_action #(
     logic        r2_reply;
     logic [4:0]  r2_reply_source;
     logic [15:0] r2_reply_tid;
-    logic        r2_displaced;
     logic        r2_window_hit;
     logic [1:0]  r2_class;
     logic        r2_parity_error;
@@ -208,6 +205,7 @@ module pe_action #(
     logic [3:0]    action_message;
     logic [14:0]   action_status;
     logic [2:0]    action_wait;
+    logic          action_permit;
     logic          action_in_range;
     logic          action_fetch_read;
     logic [3:0]    reply_type;
@@ -341,7 +339,6 @@ module pe_action #(
             r2_action <= 1'b0;
             r2_lookup <= 1'b0;
             r2_reply <= 1'b0;
-            r2_displaced <= 1'b0;
             r2_parity_error <= 1'b0;
             r2_lost <= 1'b0;
         end else begin
@@ -349,7 +346,6 @@ module pe_action #(
             r2_action <= d1_action;
             r2_lookup <= d1_lookup;
             r2_reply <= d1_reply;
-            r2_displaced <= d1_displaced;
             r2_parity_error <= d1_parity_error;
             r2_lost <= lookup_lost;
         end
@@ -518,10 +514,8 @@ module pe_action #(
         end
         if (is_io) begin
             final_message = r2_operation[4] ? IO_READ : IO_WRITE;
-        end else if (fast) begin
-            final_message = fast_final;
         end else begin
-            final_message = 4'd0;
+            final_message = fast_final;
         end
     end
 
@@ -565,10 +559,10 @@ module pe_action #(
     assign alloc_reuse = kind_replay;
     assign alloc_index = kind_replay ? action_index[INDEX_WIDTH-1:0] : free_index;
     assign alloc_address = r2_address;
-    assign alloc_holder = needs_firmware ? '0 : (kind_evict ? target_sharers : fast_holder);
+    assign alloc_holder = kind_evict ? target_sharers : fast_holder;
     assign alloc_wait_firmware = needs_firmware;
-    assign alloc_wait_data = !needs_firmware & ((fast & snoop_owner) | (kind_evict & owner_state & (target_sharers != '0)));
-    assign alloc_final = !needs_firmware & !kind_evict;
+    assign alloc_wait_data = kind_evict ? (owner_state & (target_sharers != '0)) : snoop_owner;
+    assign alloc_final = !kind_evict;
     assign alloc_eviction = kind_evict;
     assign merge = take & writeback & directory_request & cam_hit;
 
@@ -589,7 +583,7 @@ module pe_action #(
     // Apply a DONE only to an entry that waits for firmware
     assign action_in_range = action_index < 6'(DEPTH);
     assign done_applicable = action_in_range & waiting_firmware[action_index[INDEX_WIDTH-1:0]];
-    assign done_valid = take & kind_done & done_applicable;
+    assign done_valid = kind_done & done_applicable;
     assign done_index = action_index[INDEX_WIDTH-1:0];
 
     // Command to firmware
@@ -649,7 +643,7 @@ module pe_action #(
             x3_reply <= r2_reply;
             x3_is_writeback <= writeback;
             x3_cam_hit <= cam_hit;
-            x3_retry_other <= r2_displaced | (ring & (retry_port | retry_command | retry_entry));
+            x3_retry_other <= ring & (retry_port | retry_command | retry_entry);
             x3_hit_fw_eviction <= cam_hit_eviction;
             x3_directory_hit <= directory_hit & result_valid;
             x3_requester_sharer <= cam_hit_eviction ? cam_hit_holder : (directory_hit & result_valid & owner_is_requester);
@@ -763,8 +757,17 @@ module pe_action #(
     assign action_lookup = (action_kind == KIND_REPLAY) | (action_kind == KIND_EVICT);
     assign action_replay = action_kind == KIND_REPLAY;
     assign action_entry_index = action_index[INDEX_WIDTH-1:0];
-    assign action_eligible = (action_state == ACTION_READY) & directory_clear_done & !(action_lookup & update_priority[action_word[10:9]]) & !((action_kind == KIND_EVICT) & !free_above_zero);
+    assign action_eligible = (action_state == ACTION_READY) & action_permit;
     assign action_waited = action_wait == 3'd4;
+
+    // Permit entry once the directory is clear and, for an eviction, an entry was free a cycle ago
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            action_permit <= 1'b0;
+        end else begin
+            action_permit <= directory_clear_done & ((action_kind != KIND_EVICT) | free_above_zero);
+        end
+    end
 
     // Message engine, M0: pick the lowest entry ready for a snoop run or for its finish
     assign candidates = snoop_ready | finish_ready;
@@ -854,7 +857,7 @@ module pe_action #(
             m1_index <= issue_index;
             m1_snoop <= m0_snoop;
             m1_node <= node;
-            m1_done <= m0_finish & (action_state == ACTION_HOLD) & (select_index == action_index[INDEX_WIDTH-1:0]);
+            m1_done <= m0_finish & (action_state == ACTION_HOLD) & |(select_onehot & fetch_select);
         end
     end
 

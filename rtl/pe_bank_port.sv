@@ -6,7 +6,7 @@ module pe_bank_port (
 
     // D1 lookup
     input  logic         lookup_valid,
-    input  logic         lookup_writeback,
+    input  logic         lookup_priority,
     input  logic [1:0]   lookup_bank,
     input  logic [7:0]   lookup_set,
     input  logic [28:0]  lookup_tag,
@@ -26,7 +26,7 @@ module pe_bank_port (
     input  logic [1:0]   update_way,
     input  logic [62:0]  update_entry,
 
-    // Forwarding for the request in R2
+    // Forwarding for the lookup in R2
     output logic [3:0]   forward_updated,
     output logic [3:0]   forward_in_use,
     output logic [3:0]   forward_tag_match,
@@ -36,20 +36,21 @@ module pe_bank_port (
     input  logic [2:0]   stage_valid,
     input  logic [1:0]   stage_bank [3],
     output logic         port_pressure,
-    output logic [3:0]   update_priority,
     output logic         directory_clear_done
 );
 
     localparam int BANKS = 4;
     localparam int QUEUE_DEPTH = 8;
-    localparam int SOURCES = QUEUE_DEPTH + 1;
 
-    // Update queues, oldest at index 0
+    // Update queues, a ring per bank
     logic [QUEUE_DEPTH-1:0] queue_valid [BANKS];
     logic [7:0]             queue_set [BANKS][QUEUE_DEPTH];
     logic [1:0]             queue_way [BANKS][QUEUE_DEPTH];
-    logic [62:0]            queue_entry [BANKS][QUEUE_DEPTH];
+    logic [63:0]            queue_entry [BANKS][QUEUE_DEPTH];
+    logic [2:0]             queue_head [BANKS];
+    logic [2:0]             queue_tail [BANKS];
     logic [3:0]             queue_count [BANKS];
+    logic [BANKS-1:0]       update_priority;
 
     // Port control
     logic [3:0]  lookup_request;
@@ -58,35 +59,44 @@ module pe_bank_port (
     logic [3:0]  enqueue;
     logic [3:0]  count_next [BANKS];
     logic [7:0]  clear_set;
+    logic        update_parity;
 
     // Forwarding
-    logic [3:0]         forward_bank;
-    logic [7:0]         forward_set;
-    logic [28:0]        forward_tag;
-    logic [SOURCES-1:0] source_valid;
-    logic [SOURCES-1:0] source_tag_match;
-    logic [7:0]         source_set [SOURCES];
-    logic [1:0]         source_way [SOURCES];
-    logic [62:0]        source_entry [SOURCES];
-    logic [SOURCES-1:0] way_candidate [4];
-    logic [SOURCES-1:0] way_prefix [4];
-    logic [SOURCES-1:0] way_youngest [4];
-    logic [SOURCES-1:0] entry_column [4][63];
-    logic [62:0]        way_entry [4];
-    logic [3:0]         way_tag_match;
+    logic [3:0]             forward_bank;
+    logic [7:0]             forward_set;
+    logic [28:0]            forward_tag;
+    logic [QUEUE_DEPTH-1:0] slot_valid;
+    logic [7:0]             slot_set [QUEUE_DEPTH];
+    logic [1:0]             slot_way [QUEUE_DEPTH];
+    logic [62:0]            slot_entry [QUEUE_DEPTH];
+    logic [2:0]             slot_tail;
+    logic [QUEUE_DEPTH-1:0] slot_tag_match;
+    logic                   update_match;
+    logic                   update_tag_match;
+    logic [QUEUE_DEPTH-1:0] way_candidate [4];
+    logic [QUEUE_DEPTH-1:0] age_candidate [4];
+    logic [QUEUE_DEPTH-1:0] age_prefix [4];
+    logic [QUEUE_DEPTH-1:0] age_youngest [4];
+    logic [QUEUE_DEPTH-1:0] slot_youngest [4];
+    logic [QUEUE_DEPTH-1:0] entry_column [4][63];
+    logic [62:0]            queue_way_entry [4];
+    logic [3:0]             update_way_match;
+    logic [3:0]             way_updated;
+    logic [3:0]             way_tag_match;
+    logic [62:0]            way_entry [4];
 
     // Pressure
-    logic [3:0] bank_load [BANKS];
+    logic [3:0]       bank_load [BANKS];
     logic [BANKS-1:0] bank_full;
 
     assign bank_lookup_tag = lookup_tag;
 
-    // Grant each port: the lookup, unless the queue is nearly full and the lookup is not a writeback
+    // Grant each port: the lookup, unless the queue is nearly full and the lookup is a ring request other than a writeback
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             lookup_request[b] = lookup_valid & (lookup_bank == 2'(b));
             write_ready[b] = directory_clear_done & (queue_count[b] != 4'd0);
-            bank_lookup[b] = lookup_request[b] & !(write_ready[b] & update_priority[b] & !lookup_writeback);
+            bank_lookup[b] = lookup_request[b] & !(write_ready[b] & update_priority[b] & !lookup_priority);
             port_write[b] = write_ready[b] & !bank_lookup[b];
         end
     end
@@ -105,18 +115,18 @@ module pe_bank_port (
             if (bank_lookup[b]) begin
                 bank_set[b] = lookup_set;
             end else if (directory_clear_done) begin
-                bank_set[b] = queue_set[b][0];
+                bank_set[b] = queue_set[b][queue_head[b]];
             end else begin
                 bank_set[b] = clear_set;
             end
             if (!directory_clear_done) begin
                 bank_write_ways[b] = 4'b1111;
             end else if (port_write[b]) begin
-                bank_write_ways[b] = 4'b0001 << queue_way[b][0];
+                bank_write_ways[b] = 4'b0001 << queue_way[b][queue_head[b]];
             end else begin
                 bank_write_ways[b] = 4'b0000;
             end
-            bank_write_entry[b] = directory_clear_done ? {^queue_entry[b][0], queue_entry[b][0]} : 64'd0;
+            bank_write_entry[b] = directory_clear_done ? queue_entry[b][queue_head[b]] : 64'd0;
         end
     end
 
@@ -131,7 +141,7 @@ module pe_bank_port (
         end
     end
 
-    // Shift the queues: the head leaves on a write, the update from X3 joins at the tail
+    // Queue pointers: a write takes the head, the update from X3 joins at the tail
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             enqueue[b] = update_valid & (update_bank == 2'(b));
@@ -143,27 +153,36 @@ module pe_bank_port (
         for (int b = 0; b < BANKS; b++) begin
             if (reset) begin
                 queue_valid[b] <= '0;
+                queue_head[b] <= '0;
+                queue_tail[b] <= '0;
                 queue_count[b] <= '0;
                 update_priority[b] <= 1'b0;
             end else begin
-                queue_valid[b] <= QUEUE_DEPTH'((9'b1 << count_next[b]) - 9'd1);
+                for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                    if (enqueue[b] && queue_tail[b] == 3'(i)) begin
+                        queue_valid[b][i] <= 1'b1;
+                    end else if (port_write[b] && queue_head[b] == 3'(i)) begin
+                        queue_valid[b][i] <= 1'b0;
+                    end
+                end
+                queue_head[b] <= queue_head[b] + 3'(port_write[b]);
+                queue_tail[b] <= queue_tail[b] + 3'(enqueue[b]);
                 queue_count[b] <= count_next[b];
                 update_priority[b] <= count_next[b] > 4'd5;
             end
         end
     end
 
+    // Store the update with its parity
+    assign update_parity = ^update_entry;
+
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
-                if (enqueue[b] && 4'(i) == queue_count[b] - 4'(port_write[b])) begin
+                if (enqueue[b] && queue_tail[b] == 3'(i)) begin
                     queue_set[b][i] <= update_set;
                     queue_way[b][i] <= update_way;
-                    queue_entry[b][i] <= update_entry;
-                end else if (port_write[b] && i < QUEUE_DEPTH - 1) begin
-                    queue_set[b][i] <= queue_set[b][i + 1];
-                    queue_way[b][i] <= queue_way[b][i + 1];
-                    queue_entry[b][i] <= queue_entry[b][i + 1];
+                    queue_entry[b][i] <= {update_parity, update_entry};
                 end
             end
         end
@@ -176,53 +195,74 @@ module pe_bank_port (
         forward_tag <= lookup_tag;
     end
 
-    // Forward for the lookup now in R2: its bank's queue and the update from X3, youngest per way
+    // Take the queue of the lookup's bank
     always_comb begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-            source_valid[i] = 1'b0;
-            source_set[i] = '0;
-            source_way[i] = '0;
-            source_entry[i] = '0;
-            for (int b = 0; b < BANKS; b++) begin
-                source_valid[i] = source_valid[i] | (forward_bank[b] & queue_valid[b][i]);
-                source_set[i] = source_set[i] | ({8{forward_bank[b]}} & queue_set[b][i]);
-                source_way[i] = source_way[i] | ({2{forward_bank[b]}} & queue_way[b][i]);
-                source_entry[i] = source_entry[i] | ({63{forward_bank[b]}} & queue_entry[b][i]);
-            end
+        slot_tail = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            slot_tail = slot_tail | ({3{forward_bank[b]}} & queue_tail[b]);
         end
-        source_valid[QUEUE_DEPTH] = update_valid & |(forward_bank & (4'b0001 << update_bank));
-        source_set[QUEUE_DEPTH] = update_set;
-        source_way[QUEUE_DEPTH] = update_way;
-        source_entry[QUEUE_DEPTH] = update_entry;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            slot_valid[i] = 1'b0;
+            slot_set[i] = '0;
+            slot_way[i] = '0;
+            slot_entry[i] = '0;
+            for (int b = 0; b < BANKS; b++) begin
+                slot_valid[i] = slot_valid[i] | (forward_bank[b] & queue_valid[b][i]);
+                slot_set[i] = slot_set[i] | ({8{forward_bank[b]}} & queue_set[b][i]);
+                slot_way[i] = slot_way[i] | ({2{forward_bank[b]}} & queue_way[b][i]);
+                slot_entry[i] = slot_entry[i] | ({63{forward_bank[b]}} & queue_entry[b][i][62:0]);
+            end
+            slot_tag_match[i] = slot_entry[i][28:0] == forward_tag;
+        end
     end
 
-    // Compare tags beside the set compares, not after the select
+    // Find the youngest queued update per way, counting back from the tail
     always_comb begin
-        for (int i = 0; i < SOURCES; i++) begin
-            source_tag_match[i] = source_entry[i][28:0] == forward_tag;
-        end
         for (int w = 0; w < 4; w++) begin
-            for (int i = 0; i < SOURCES; i++) begin
-                way_candidate[w][i] = source_valid[i] & (source_set[i] == forward_set) & (source_way[i] == 2'(w));
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                way_candidate[w][i] = slot_valid[i] & (slot_set[i] == forward_set) & (slot_way[i] == 2'(w));
             end
-            way_prefix[w] = way_candidate[w];
-            for (int step = 1; step < SOURCES; step = step * 2) begin
-                way_prefix[w] = way_prefix[w] | (way_prefix[w] >> step);
+            for (int a = 0; a < QUEUE_DEPTH; a++) begin
+                age_candidate[w][a] = way_candidate[w][3'(slot_tail - 3'd1 - 3'(a))];
             end
-            way_youngest[w] = way_candidate[w] & ~(way_prefix[w] >> 1);
-            way_tag_match[w] = |(way_youngest[w] & source_tag_match);
+            age_prefix[w] = age_candidate[w];
+            for (int step = 1; step < QUEUE_DEPTH; step = step * 2) begin
+                age_prefix[w] = age_prefix[w] | (age_prefix[w] << step);
+            end
+            age_youngest[w] = age_candidate[w] & ~(age_prefix[w] << 1);
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                slot_youngest[w][i] = age_youngest[w][3'(slot_tail - 3'd1 - 3'(i))];
+            end
             for (int j = 0; j < 63; j++) begin
-                for (int i = 0; i < SOURCES; i++) begin
-                    entry_column[w][j][i] = way_youngest[w][i] & source_entry[i][j];
+                for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                    entry_column[w][j][i] = slot_youngest[w][i] & slot_entry[i][j];
                 end
-                way_entry[w][j] = |entry_column[w][j];
+                queue_way_entry[w][j] = |entry_column[w][j];
+            end
+        end
+    end
+
+    // The update from X3 is younger than the whole queue
+    assign update_match = update_valid & |(forward_bank & (4'b0001 << update_bank)) & (update_set == forward_set);
+    assign update_tag_match = update_entry[28:0] == forward_tag;
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) begin
+            update_way_match[w] = update_match & (update_way == 2'(w));
+            way_updated[w] = update_way_match[w] | |way_candidate[w];
+            if (update_way_match[w]) begin
+                way_tag_match[w] = update_tag_match;
+                way_entry[w] = update_entry;
+            end else begin
+                way_tag_match[w] = |(slot_youngest[w] & slot_tag_match);
+                way_entry[w] = queue_way_entry[w];
             end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int w = 0; w < 4; w++) begin
-            forward_updated[w] <= |way_candidate[w];
+            forward_updated[w] <= way_updated[w];
             forward_in_use[w] <= way_entry[w][30:29] != 2'b00;
             forward_tag_match[w] <= way_tag_match[w];
             forward_entry[w] <= way_entry[w];

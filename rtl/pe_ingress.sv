@@ -39,7 +39,7 @@ module pe_ingress (
     // D1 occupant
     output logic        occupant_valid,
     output logic        occupant_lookup,
-    output logic        occupant_writeback,
+    output logic        occupant_priority,
     output logic [41:0] occupant_address,
 
     // D1 registers
@@ -49,7 +49,6 @@ module pe_ingress (
     output logic        d1_reply,
     output logic [4:0]  d1_reply_source,
     output logic [15:0] d1_reply_tid,
-    output logic        d1_displaced,
     output logic [95:0] d1_word,
     output logic        d1_window_hit,
     output logic [1:0]  d1_class,
@@ -201,13 +200,13 @@ module pe_ingress (
         end
     end
 
-    // Choose the D1 occupant: the ring request, or a firmware-started action in its place
+    // Let a firmware-started action into D1 only when P0 is empty, so that the select comes straight from flops
     assign p0_request = p0_valid & p0_ready;
     assign p0_writeback = p0_data[53:48] == OPCODE_WRITEBACK;
-    assign action_take = action_eligible & !(p0_request & p0_writeback);
+    assign action_take = action_eligible & !p0_request;
     assign occupant_valid = p0_request | action_take;
     assign occupant_lookup = action_take ? action_lookup : p0_request;
-    assign occupant_writeback = p0_request & p0_writeback;
+    assign occupant_priority = action_take | (p0_request & p0_writeback);
     assign occupant_word = action_take ? action_word : p0_data;
     assign occupant_address = occupant_word[47:6];
 
@@ -257,15 +256,13 @@ module pe_ingress (
             d1_action <= 1'b0;
             d1_lookup <= 1'b0;
             d1_reply <= 1'b0;
-            d1_displaced <= 1'b0;
             d1_parity_error <= 1'b0;
         end else begin
             d1_valid <= occupant_valid;
             d1_action <= action_take;
             d1_lookup <= occupant_lookup;
             d1_reply <= p0_request;
-            d1_displaced <= p0_request & action_take;
-            d1_parity_error <= p0_request & !action_take & |lane_parity;
+            d1_parity_error <= p0_request & |lane_parity;
         end
     end
 

@@ -222,9 +222,9 @@ module pe_pat #(
                 entry_valid[e] <= 1'b1;
                 retiring[e] <= 1'b0;
                 wait_firmware[e] <= pending_wait_firmware;
-                snoop_pending[e] <= |pending_holder;
-                wait_data[e] <= pending_wait_data & !pending_merge;
-                final_pending[e] <= pending_final;
+                snoop_pending[e] <= |pending_holder & !pending_wait_firmware;
+                wait_data[e] <= pending_wait_data & !pending_wait_firmware & !pending_merge;
+                final_pending[e] <= pending_final & !pending_wait_firmware;
                 eviction[e] <= pending_eviction;
                 ack_count[e] <= '0;
             end else begin

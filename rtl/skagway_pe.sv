@@ -83,7 +83,7 @@ module skagway_pe #(
     // D1 occupant and registers
     logic        occupant_valid;
     logic        occupant_lookup;
-    logic        occupant_writeback;
+    logic        occupant_priority;
     logic [41:0] occupant_address;
     logic        d1_valid;
     logic        d1_action;
@@ -91,7 +91,6 @@ module skagway_pe #(
     logic        d1_reply;
     logic [4:0]  d1_reply_source;
     logic [15:0] d1_reply_tid;
-    logic        d1_displaced;
     logic [95:0] d1_word;
     logic        d1_window_hit;
     logic [1:0]  d1_class;
@@ -136,7 +135,6 @@ module skagway_pe #(
     logic [2:0]  stage_valid;
     logic [1:0]  stage_bank [3];
     logic        port_pressure;
-    logic [3:0]  update_priority;
     logic        directory_clear_done;
 
     // PAT
@@ -254,7 +252,7 @@ module skagway_pe #(
         .action_waited        (action_waited),
         .occupant_valid       (occupant_valid),
         .occupant_lookup      (occupant_lookup),
-        .occupant_writeback   (occupant_writeback),
+        .occupant_priority    (occupant_priority),
         .occupant_address     (occupant_address),
         .d1_valid             (d1_valid),
         .d1_action            (d1_action),
@@ -262,7 +260,6 @@ module skagway_pe #(
         .d1_reply             (d1_reply),
         .d1_reply_source      (d1_reply_source),
         .d1_reply_tid         (d1_reply_tid),
-        .d1_displaced         (d1_displaced),
         .d1_word              (d1_word),
         .d1_window_hit        (d1_window_hit),
         .d1_class             (d1_class),
@@ -346,7 +343,7 @@ module skagway_pe #(
         .clk                  (clk),
         .reset                (core_reset),
         .lookup_valid         (occupant_lookup),
-        .lookup_writeback     (occupant_writeback),
+        .lookup_priority      (occupant_priority),
         .lookup_bank          (occupant_address[4:3]),
         .lookup_set           (occupant_address[12:5]),
         .lookup_tag           (occupant_address[41:13]),
@@ -368,7 +365,6 @@ module skagway_pe #(
         .stage_valid          (stage_valid),
         .stage_bank           (stage_bank),
         .port_pressure        (port_pressure),
-        .update_priority      (update_priority),
         .directory_clear_done (directory_clear_done)
     );
 
@@ -458,7 +454,6 @@ module skagway_pe #(
         .d1_reply               (d1_reply),
         .d1_reply_source        (d1_reply_source),
         .d1_reply_tid           (d1_reply_tid),
-        .d1_displaced           (d1_displaced),
         .d1_word                (d1_word),
         .d1_window_hit          (d1_window_hit),
         .d1_class               (d1_class),
@@ -482,7 +477,6 @@ module skagway_pe #(
         .update_set             (update_set),
         .update_way             (update_way),
         .update_entry           (update_entry),
-        .update_priority        (update_priority),
         .directory_clear_done   (directory_clear_done),
         .x3_source              (x3_source),
         .cam_hit                (cam_hit),
