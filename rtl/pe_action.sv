@@ -233,7 +233,10 @@ module pe_action #(
     logic [1:0]  free_way;
     logic        free_any;
     logic [1:0]  target_way;
-    logic [62:0] target_entry;
+    logic [1:0]  victim_way;
+    logic [30:0] victim_entry;
+    logic [3:0]  hit_select;
+    logic [31:0] way_holder [4];
     logic [1:0]  target_state;
     logic [31:0] target_sharers;
     logic        owner_state;
@@ -273,7 +276,6 @@ module pe_action #(
     logic        take;
     logic        done_applicable;
     logic        snoop_owner;
-    logic        snoop_sharers;
     logic [31:0] fast_holder;
     logic [3:0]  fast_final;
     logic [3:0]  snoop_message;
@@ -424,23 +426,36 @@ module pe_action #(
     assign free_any = ~&way_in_use;
     assign hit_way = way_tag_match[0] ? 2'd0 : way_tag_match[1] ? 2'd1 : way_tag_match[2] ? 2'd2 : 2'd3;
     assign free_way = !way_in_use[0] ? 2'd0 : !way_in_use[1] ? 2'd1 : !way_in_use[2] ? 2'd2 : 2'd3;
+    assign victim_way = (!way_in_use[result_way] | !free_any) ? result_way : free_way;
+    assign target_way = directory_hit ? hit_way : victim_way;
+    assign victim_entry = way_entry[victim_way][30:0];
 
+    // Work out the hit way's outcome per way, then select; no hit selects nothing
     always_comb begin
-        if (directory_hit) begin
-            target_way = hit_way;
-        end else if (!way_in_use[result_way] | !free_any) begin
-            target_way = result_way;
-        end else begin
-            target_way = free_way;
+        hit_select[0] = way_tag_match[0];
+        hit_select[1] = way_tag_match[1] & !way_tag_match[0];
+        hit_select[2] = way_tag_match[2] & !(|way_tag_match[1:0]);
+        hit_select[3] = way_tag_match[3] & !(|way_tag_match[2:0]);
+        target_state = '0;
+        target_sharers = '0;
+        owner_is_requester = 1'b0;
+        fast_holder = '0;
+        for (int w = 0; w < 4; w++) begin
+            if (way_entry[w][30]) begin
+                way_holder[w] = way_requester[w] ? '0 : way_entry[w][62:31];
+            end else if (exclusive_operation) begin
+                way_holder[w] = way_entry[w][62:31] & ~source_bit;
+            end else begin
+                way_holder[w] = '0;
+            end
+            target_state = target_state | ({2{hit_select[w]}} & way_entry[w][30:29]);
+            target_sharers = target_sharers | ({32{hit_select[w]}} & way_entry[w][62:31]);
+            owner_is_requester = owner_is_requester | (hit_select[w] & way_requester[w]);
+            fast_holder = fast_holder | ({32{hit_select[w]}} & way_holder[w]);
         end
     end
 
-    assign target_entry = way_entry[target_way];
-    assign target_state = target_entry[30:29];
-    assign target_sharers = target_entry[62:31];
     assign owner_state = target_state[1];
-    // Take the requester's sharer bit per way, ahead of the way choice
-    assign owner_is_requester = way_requester[target_way];
 
     // Classify the action
     assign ring = r2_valid & !r2_action;
@@ -495,9 +510,7 @@ module pe_action #(
     assign take = r2_valid & !action_retry;
 
     // Fast-path outcome
-    assign snoop_owner = directory_hit & owner_state & !owner_is_requester;
-    assign snoop_sharers = directory_hit & !owner_state & exclusive_operation;
-    assign fast_holder = snoop_owner ? target_sharers : (snoop_sharers ? (target_sharers & ~source_bit) : '0);
+    assign snoop_owner = owner_state & !owner_is_requester;
     assign fast_final = exclusive_operation ? GRANT_M : ((directory_hit & !(owner_state & owner_is_requester)) ? GRANT_S : GRANT_E);
     assign fast_state = exclusive_operation ? STATE_M : (directory_hit ? STATE_S : STATE_E);
     assign fast_sharers = (shared_operation & directory_hit) ? (target_sharers | source_bit) : source_bit;
@@ -604,9 +617,9 @@ module pe_action #(
             command_word[86:71] = r2_word[74:59];
             command_word[88:87] = r2_class;
             if (set_full_case) begin
-                command_word[117:89] = target_entry[28:0];
-                command_word[119:118] = target_state;
-                command_word[121:120] = target_way;
+                command_word[117:89] = victim_entry[28:0];
+                command_word[119:118] = victim_entry[30:29];
+                command_word[121:120] = victim_way;
             end
         end
     end

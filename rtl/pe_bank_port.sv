@@ -57,7 +57,10 @@ module pe_bank_port (
     logic [3:0]  write_ready;
     logic [3:0]  port_write;
     logic [3:0]  enqueue;
+    logic [3:0]  count_hold [BANKS];
+    logic [3:0]  count_taken [BANKS];
     logic [3:0]  count_next [BANKS];
+    logic [3:0]  priority_next;
     logic [7:0]  clear_set;
     logic        update_parity;
 
@@ -74,9 +77,11 @@ module pe_bank_port (
     logic                   update_match;
     logic                   update_tag_match;
     logic [QUEUE_DEPTH-1:0] way_candidate [4];
-    logic [QUEUE_DEPTH-1:0] age_candidate [4];
-    logic [QUEUE_DEPTH-1:0] age_prefix [4];
-    logic [QUEUE_DEPTH-1:0] age_youngest [4];
+    logic [QUEUE_DEPTH-1:0] below_tail;
+    logic [QUEUE_DEPTH-1:0] below_candidate [4];
+    logic [QUEUE_DEPTH-1:0] above_candidate [4];
+    logic [QUEUE_DEPTH-1:0] below_prefix [4];
+    logic [QUEUE_DEPTH-1:0] above_prefix [4];
     logic [QUEUE_DEPTH-1:0] slot_youngest [4];
     logic [QUEUE_DEPTH-1:0] entry_column [4][63];
     logic [62:0]            queue_way_entry [4];
@@ -142,10 +147,14 @@ module pe_bank_port (
     end
 
     // Queue pointers: a write takes the head, the update from X3 joins at the tail
+    // Work out the count both ways so that the grant only selects
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             enqueue[b] = update_valid & (update_bank == 2'(b));
-            count_next[b] = queue_count[b] + 4'(enqueue[b]) - 4'(port_write[b]);
+            count_hold[b] = queue_count[b] + 4'(enqueue[b]);
+            count_taken[b] = count_hold[b] - 4'd1;
+            count_next[b] = port_write[b] ? count_taken[b] : count_hold[b];
+            priority_next[b] = port_write[b] ? (count_taken[b] > 4'd5) : (count_hold[b] > 4'd5);
         end
     end
 
@@ -168,7 +177,7 @@ module pe_bank_port (
                 queue_head[b] <= queue_head[b] + 3'(port_write[b]);
                 queue_tail[b] <= queue_tail[b] + 3'(enqueue[b]);
                 queue_count[b] <= count_next[b];
-                update_priority[b] <= count_next[b] > 4'd5;
+                update_priority[b] <= priority_next[b];
             end
         end
     end
@@ -216,22 +225,30 @@ module pe_bank_port (
         end
     end
 
-    // Find the youngest queued update per way, counting back from the tail
+    // Find the youngest queued update per way: the highest slot below the tail, else the highest slot at or above it
+    always_comb begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            below_tail[i] = 3'(i) < slot_tail;
+        end
+    end
+
     always_comb begin
         for (int w = 0; w < 4; w++) begin
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
                 way_candidate[w][i] = slot_valid[i] & (slot_set[i] == forward_set) & (slot_way[i] == 2'(w));
             end
-            for (int a = 0; a < QUEUE_DEPTH; a++) begin
-                age_candidate[w][a] = way_candidate[w][3'(slot_tail - 3'd1 - 3'(a))];
-            end
-            age_prefix[w] = age_candidate[w];
+            below_candidate[w] = way_candidate[w] & below_tail;
+            above_candidate[w] = way_candidate[w] & ~below_tail;
+            below_prefix[w] = below_candidate[w];
+            above_prefix[w] = above_candidate[w];
             for (int step = 1; step < QUEUE_DEPTH; step = step * 2) begin
-                age_prefix[w] = age_prefix[w] | (age_prefix[w] << step);
+                below_prefix[w] = below_prefix[w] | (below_prefix[w] >> step);
+                above_prefix[w] = above_prefix[w] | (above_prefix[w] >> step);
             end
-            age_youngest[w] = age_candidate[w] & ~(age_prefix[w] << 1);
-            for (int i = 0; i < QUEUE_DEPTH; i++) begin
-                slot_youngest[w][i] = age_youngest[w][3'(slot_tail - 3'd1 - 3'(i))];
+            if (|below_candidate[w]) begin
+                slot_youngest[w] = below_candidate[w] & ~(below_prefix[w] >> 1);
+            end else begin
+                slot_youngest[w] = above_candidate[w] & ~(above_prefix[w] >> 1);
             end
             for (int j = 0; j < 63; j++) begin
                 for (int i = 0; i < QUEUE_DEPTH; i++) begin
