@@ -5,9 +5,8 @@ module pe_bank_port (
     input  logic         reset,
 
     // D1 lookup
-    input  logic         lookup_valid,
+    input  logic [3:0]   lookup_request,
     input  logic         lookup_priority,
-    input  logic [1:0]   lookup_bank,
     input  logic [7:0]   lookup_set,
     input  logic [28:0]  lookup_tag,
     output logic         lookup_lost,
@@ -53,7 +52,6 @@ module pe_bank_port (
     logic [BANKS-1:0]       update_priority;
 
     // Port control
-    logic [3:0]  lookup_request;
     logic [3:0]  write_ready;
     logic [3:0]  port_write;
     logic [3:0]  enqueue;
@@ -99,7 +97,6 @@ module pe_bank_port (
     // Grant each port: the lookup, unless the queue is nearly full and the lookup is a ring request other than a writeback
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
-            lookup_request[b] = lookup_valid & (lookup_bank == 2'(b));
             write_ready[b] = directory_clear_done & (queue_count[b] != 4'd0);
             bank_lookup[b] = lookup_request[b] & !(write_ready[b] & update_priority[b] & !lookup_priority);
             port_write[b] = write_ready[b] & !bank_lookup[b];
@@ -199,7 +196,7 @@ module pe_bank_port (
 
     // Keep the lookup for forwarding in R2
     always_ff @(posedge clk) begin
-        forward_bank <= 4'b0001 << lookup_bank;
+        forward_bank <= lookup_request;
         forward_set <= lookup_set;
         forward_tag <= lookup_tag;
     end

@@ -38,7 +38,7 @@ module pe_ingress (
 
     // D1 occupant
     output logic        occupant_valid,
-    output logic        occupant_lookup,
+    output logic [3:0]  occupant_lookup_bank,
     output logic        occupant_priority,
     output logic [41:0] occupant_address,
 
@@ -88,6 +88,8 @@ module pe_ingress (
     // D1 decode
     logic        p0_request;
     logic        p0_writeback;
+    logic [3:0]  p0_bank_hit;
+    logic [3:0]  action_bank_hit;
     logic [95:0] occupant_word;
     logic [WINDOWS-1:0] window_match;
     logic [WINDOWS-1:0] window_prefix;
@@ -98,6 +100,7 @@ module pe_ingress (
     logic [3:0]  lane_parity;
     logic [5:0]  operation;
     logic        ready_next;
+    logic        occupant_lookup;
 
     // Capture the pins with no logic in front
     always_ff @(posedge clk) begin
@@ -207,6 +210,15 @@ module pe_ingress (
     assign occupant_valid = p0_request | action_take;
     assign occupant_lookup = action_take ? action_lookup : p0_request;
     assign occupant_priority = action_take | (p0_request & p0_writeback);
+
+    // Decode the lookup's bank beside the select, for the bank ports
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            p0_bank_hit[b] = p0_request & (p0_data[10:9] == 2'(b));
+            action_bank_hit[b] = action_eligible & action_lookup & (action_word[10:9] == 2'(b));
+            occupant_lookup_bank[b] = p0_bank_hit[b] | (action_bank_hit[b] & !p0_request);
+        end
+    end
     assign occupant_word = action_take ? action_word : p0_data;
     assign occupant_address = occupant_word[47:6];
 

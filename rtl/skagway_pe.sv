@@ -82,7 +82,7 @@ module skagway_pe #(
 
     // D1 occupant and registers
     logic        occupant_valid;
-    logic        occupant_lookup;
+    logic [3:0]  occupant_lookup_bank;
     logic        occupant_priority;
     logic [41:0] occupant_address;
     logic        d1_valid;
@@ -251,7 +251,7 @@ module skagway_pe #(
         .command_low          (command_low),
         .action_waited        (action_waited),
         .occupant_valid       (occupant_valid),
-        .occupant_lookup      (occupant_lookup),
+        .occupant_lookup_bank (occupant_lookup_bank),
         .occupant_priority    (occupant_priority),
         .occupant_address     (occupant_address),
         .d1_valid             (d1_valid),
@@ -342,9 +342,8 @@ module skagway_pe #(
     pe_bank_port u_bank_port (
         .clk                  (clk),
         .reset                (core_reset),
-        .lookup_valid         (occupant_lookup),
+        .lookup_request       (occupant_lookup_bank),
         .lookup_priority      (occupant_priority),
-        .lookup_bank          (occupant_address[4:3]),
         .lookup_set           (occupant_address[12:5]),
         .lookup_tag           (occupant_address[41:13]),
         .lookup_lost          (lookup_lost),
