@@ -213,7 +213,8 @@ Request format
      - even parity: bit 92+i makes the XOR of lane i and itself zero; lane 0 is bits 23:0, lane 1 is
        47:24, lane 2 is 71:48, lane 3 is 91:72
 
-The block address is bits 47:6 (42 bits).
+The block address is bits 47:6 (42 bits). The ring stop sends this slice only requests whose bits
+8:6 select it, so those bits are equal in every request; the directory does not store them.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -268,7 +269,7 @@ Sixteen windows are programmed through the registers. A window matches when it i
    * - I/O
      - 2
      - ``READ_IO`` and ``WRITE_IO`` take the fast path with one I/O message; any other opcode goes to
-       firmware
+       firmware as a ``REQUEST`` command
    * - firmware-only
      - 3
      - every request goes to firmware
@@ -294,14 +295,15 @@ The decision is made in stage X3 (edge n+3) from the values below. The order of 
 of precedence: the first rule that applies decides.
 
 1. A ``WRITEBACK`` is always accepted.
-2. A request that was sampled while a firmware-started action took stage D1 is retried (rule S2).
-3. A request whose block matches an allocated PAT entry, or the request one or two places ahead of it
+2. A request whose block matches an allocated PAT entry, or the request one or two places ahead of it
    that was accepted with an entry, is retried (rule S1). A ``REPLAY`` action does not match its own
    entry.
-4. A non-writeback lookup that lost its bank port to the update queue is retried (rule S4).
-5. A request that needs firmware is retried when fewer than 16 command-queue entries are free (rule S6).
-6. A request that needs a PAT entry is retried unless more than 2 entries are free (rule S5).
-7. Otherwise the request is accepted.
+3. A non-writeback request that lost its bank port to the update queue is retried (rule S4). Every
+   ring request takes a lookup, whatever its class, so this applies to I/O, firmware-bound and
+   parity-error requests too.
+4. A request that needs firmware is retried when fewer than 16 command-queue entries are free (rule S6).
+5. A request that needs a PAT entry is retried unless more than 2 entries are free (rule S5).
+6. Otherwise the request is accepted.
 
 Every accepted request other than a writeback and a parity-error request takes one PAT entry.
 Requests to different blocks in different banks, offered one per cycle with ``sn_ready`` high, are
@@ -318,17 +320,18 @@ S1. CAM compare.
   hit if it was retried. A hit that is carried from D1 is cancelled when that entry retires before or
   in the request's X3 cycle, so a request never joins a retired entry.
 S2. Firmware-started actions.
-  A reply that starts an action (``REPLAY``, ``EVICT``, ``DIR_WRITE``) enters D1 in place of a ring
-  request and gets the CAM compare, the lookup, forwarding and the X3 checks. It takes D1 in a cycle
-  whose P0 holds no request or a request other than a writeback, and that request is retried. If it
-  has waited 4 cycles, ``rq_ready`` falls until it has entered. At most one firmware-started action is
+  A reply that starts an action (``REPLAY``, ``EVICT``, ``DIR_WRITE``) enters D1 in a cycle in which
+  P0 holds no ring request, and gets the CAM compare, the lookup, forwarding and the X3 checks like a
+  request. No ring request is displaced. If the action has waited 4 cycles, ``rq_ready`` falls until
+  it has entered, which leaves P0 empty within three beats. At most one firmware-started action is
   in D1 to X3 at a time. An action that X3 cannot take (a CAM hit on another entry, a lost bank port, no
   free PAT entry, or no command slot when it needs one) is never retried to firmware: its reply stays at
   the head of the reply queue and enters D1 again. ``DONE``, ``ACK`` and ``SYNC`` do not enter D1.
 S3. Directory forwarding.
   X3 corrects its directory result with every update to the same bank and set that its lookup did not
   see: the update decided in X3 one cycle earlier, those in the bank's update queue, and the update
-  written in the previous cycle. No request is retried for a same-set conflict. When forwarding fills
+  written in the previous cycle. Part of this correction may be made in R2 from the update queue, as
+  long as the result in X3 equals one that sees every earlier update. No request is retried for a same-set conflict. When forwarding fills
   the way that the bank chose as free, X3 takes the lowest free way left; when none is left, the request
   is a set-full miss whose victim is that way.
 S4. Bank port.
@@ -464,7 +467,7 @@ Messages
 
 Grants and I/O messages go to the requester. An entry sends its snoops and invalidations first, in
 ascending node order, then waits for all acknowledgments, then sends its grant and retires when the
-grant leaves.
+grant is handed to the message port's buffer, which sends it in order.
 
 Snoop acknowledgments
 ---------------------
@@ -551,7 +554,7 @@ the entry. ``REPLAY`` sends the entry's request through D1 again as a firmware-s
 looked up afresh and is handled like a new request that already holds its entry. ``EVICT`` takes a PAT
 entry (the reserve may be used), marked as a firmware-handled eviction, looks the block up, and on a
 hit invalidates every holder (``SNOOP_INV`` to an owner, ``INVALIDATE`` to each sharer) and writes the
-way to I. On a miss it retires at once. ``DIR_WRITE`` writes one directory way through the update
+way to I. On a miss it takes no entry and ends at once. ``DIR_WRITE`` writes one directory way through the update
 queue. ``ACK`` only acknowledges.
 
 Every command is acknowledged by a later reply. A command's queue slot is freed when it is
