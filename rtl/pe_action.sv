@@ -754,8 +754,8 @@ module pe_action #(
                 action_word[47:6] <= reply_data[59:18];
             end
             if (reply_type == REPLY_DIR_WRITE) begin
-                action_word[10:9] <= reply_data[20:19];
-                action_word[18:11] <= reply_data[28:21];
+                action_word[10:9] <= reply_data[22:21];
+                action_word[18:11] <= reply_data[30:23];
                 action_word[47:19] <= reply_data[90:62];
             end
         end else if (action_state == ACTION_BUILD) begin

@@ -283,14 +283,16 @@ module pe_bank_port (
         end
     end
 
-    // Lower rq_ready while any bank has 6 or more updates queued or possible from the pipeline
+    // Lower rq_ready while any bank has 5 or more updates queued or possible from P0 to X3
+    // Three more beats can still come (the one at the edge that loads rq_ready and two credited
+    // ones), and one firmware action, so a bank never has more than 8 outstanding.
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             bank_load[b] = queue_count[b] + 4'(update_valid & (update_bank == 2'(b)));
             for (int s = 0; s < 3; s++) begin
                 bank_load[b] = bank_load[b] + 4'(stage_valid[s] & (stage_bank[s] == 2'(b)));
             end
-            bank_full[b] = bank_load[b] > 4'd5;
+            bank_full[b] = bank_load[b] > 4'd4;
         end
     end
 

@@ -108,12 +108,12 @@ module pe_ingress (
         p0_data <= rq_data;
     end
 
-    // Keep the ready that the beat was sampled with
+    // Take every beat once the directory is clear; the ring stop obeys its own registered copy of rq_ready
     always_ff @(posedge clk) begin
         if (reset) begin
             p0_ready <= 1'b0;
         end else begin
-            p0_ready <= rq_ready;
+            p0_ready <= directory_clear_done;
         end
     end
 

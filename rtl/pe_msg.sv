@@ -36,6 +36,7 @@ module pe_msg (
     logic [1:0]   read_pointer;
     logic [2:0]   buffer_count;
     logic         buffer_pop;
+    logic         sn_credit;
 
     // Acknowledgment pin registers
     logic         sa_valid_pin;
@@ -46,8 +47,16 @@ module pe_msg (
     // Leave room for the message in M1 and the one that M0 may start
     assign message_space = (buffer_count + 3'(message_valid)) < 3'(BUFFER_DEPTH);
 
-    // Load the output register when it is empty or its beat moves
-    assign buffer_pop = (buffer_count != 3'd0) & (!sn_valid | sn_ready);
+    // Send one beat a cycle while the registered copy of sn_ready says the ring has room
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sn_credit <= 1'b0;
+        end else begin
+            sn_credit <= sn_ready;
+        end
+    end
+
+    assign buffer_pop = (buffer_count != 3'd0) & sn_credit;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -75,11 +84,11 @@ module pe_msg (
         if (reset) begin
             sn_valid <= 1'b0;
             sn_data <= '0;
-        end else if (buffer_pop) begin
-            sn_valid <= 1'b1;
-            sn_data <= buffer_data[read_pointer];
-        end else if (sn_ready) begin
-            sn_valid <= 1'b0;
+        end else begin
+            sn_valid <= buffer_pop;
+            if (buffer_pop) begin
+                sn_data <= buffer_data[read_pointer];
+            end
         end
     end
 
