@@ -379,7 +379,7 @@ module pe_fwq (
     assign command_load = command_buffer_valid & (!fc_valid | fc_ready);
     assign command_read_enable = !firmware_halt & (command_read_pointer != command_write_sync_pointer) & (!command_buffer_valid | command_load);
 
-    // Restart from the oldest unacknowledged command after each halt
+    // Restart from the oldest unacknowledged command after each halt, keeping a command already offered until firmware takes it
     always_ff @(posedge fw_clk) begin
         if (fw_reset) begin
             command_read_pointer <= '0;
@@ -388,7 +388,9 @@ module pe_fwq (
         end else if (firmware_halt) begin
             command_read_pointer <= command_acknowledge_sync_pointer;
             command_buffer_valid <= 1'b0;
-            fc_valid <= 1'b0;
+            if (fc_ready) begin
+                fc_valid <= 1'b0;
+            end
         end else begin
             if (command_read_enable) begin
                 command_read_pointer <= command_read_pointer + 7'd1;
