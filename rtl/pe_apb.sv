@@ -335,7 +335,7 @@ module pe_apb (
         end
     end
 
-    // Set error bits on events, clear on write of 1; an event in the same cycle wins
+    // Set error bits on events and clear them on a write of 1, the event winning a tie
     assign error_events = {dropped_reply, no_window_error, directory_parity_error, request_parity_error};
     assign status_bit_clear = reg_write & (reg_address[11:2] == ERROR_STATUS_WORD) & reg_write_strobe[0];
 

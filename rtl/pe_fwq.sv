@@ -370,7 +370,7 @@ module pe_fwq (
         end
     end
 
-    // Stop both firmware ports while either flush is open
+    // Stop command reads and reply writes while either flush is open
     assign firmware_halt = (firmware_state != FIRMWARE_RUN) | core_flush_request_sync;
 
     // Prefetch commands into the SRAM output behind fc_data
