@@ -11,7 +11,7 @@ pe_dir_bank_MACRO_GDS :=
 # Settings by stage, read by the stage scripts
 pe_dir_bank_STAGE_ENV := \
     MACRO_LEFS='$(pe_dir_bank_MACRO_LEFS)' MACRO_LIBS='$(pe_dir_bank_MACRO_LIBS)' \
-    SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 \
+    SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 ROUTING_ADJUSTMENT=0.10 \
     PLACE_DENSITY=0.55 \
     SETUP_MARGIN=20 HOLD_MARGIN=15 PAD_SETUP_RESERVE=80
 

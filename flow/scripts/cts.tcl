@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 
 # Take the macros' clock pins off the clock net
 # The tree builder would give them a tree of their own, which clocked the SRAMs about 17 ps after the registers at the
-# fast corner and broke hold at their inputs. Each gets a leaf buffer of its own beside its pin instead, in parallel
-# with the register leaves, because a leaf net stretched to a far SRAM pin cost 50 ps of wire.
+# fast corner, so every SRAM input needed hold padding. Each gets a buffer of its own beside its pin instead, fed
+# straight from the clock port, which clocks the SRAMs a little ahead of the registers. A leaf net stretched to a far
+# SRAM pin cost 50 ps of wire.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
@@ -28,44 +29,20 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable
 repair_clock_nets
 
-# Find the leaf buffers, which drive register clock pins
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output_net [[$inst findITerm Y] getNet]
-    if {$output_net eq "NULL"} continue
-    foreach load [$output_net getITerms] {
-        if {[[$load getMTerm] getName] eq "CLK"} {
-            lappend leaf_buffers $inst
-            break
-        }
-    }
-}
-
-# Drive each macro clock pin from a buffer beside it, fed by the nearest leaf's own input
+# Drive each macro clock pin from a buffer beside it, fed from the clock port
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach iterm $macro_clocks {
     lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    foreach buffer $leaf_buffers {
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $buffer
-            set nearest_distance $distance
-        }
-    }
-    set parent_net [[$nearest findITerm A] getNet]
     set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "cts: [[$iterm getInst] getName] clocked by clkbuf_macro_$index from [$parent_net getName]"
+    puts "cts: [[$iterm getInst] getName] clocked by clkbuf_macro_$index"
     incr index
 }
 global_connect

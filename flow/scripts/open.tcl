@@ -57,8 +57,8 @@ proc open_stage {database {corners {slow fast}}} {
 
 # Read the flow's constraints
 # The flow times the functional mode with scan_en free, so that shift paths get hold repair too.
-proc read_constraints {} {
-    read_sdc $::env(FLOW_SDC)
+proc read_constraints {{sdc ""}} {
+    read_sdc [expr {$sdc eq "" ? $::env(FLOW_SDC) : $sdc}]
     unset_case_analysis [get_ports scan_en]
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
