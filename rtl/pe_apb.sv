@@ -4,9 +4,7 @@ module pe_apb (
     input  logic        pclk,
     input  logic        preset,
     input  logic        apb_psel,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        apb_penable,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        apb_pwrite,
     input  logic [11:0] apb_paddr,
     input  logic [31:0] apb_pwdata,
@@ -164,8 +162,8 @@ module pe_apb (
     end
 
     assign core_down = core_reset_state_sync | core_reset_seen;
-    // Start on apb_psel alone, because a setup phase that falls in the last cycles of presetn is never seen
-    assign access_open = ((apb_state == APB_IDLE) & apb_psel) | (apb_state == APB_PENDING);
+    // Start in the access phase, so that an access whose setup phase fell in the last cycles of presetn is still taken
+    assign access_open = ((apb_state == APB_IDLE) & apb_psel & apb_penable) | (apb_state == APB_PENDING);
     assign access_launch = access_open & !core_down & apb_link_up;
     assign access_refuse = access_open & core_down;
     assign access_abort = (apb_state == APB_WAIT) & core_down;
