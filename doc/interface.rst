@@ -679,6 +679,10 @@ directory clear ends, and ``fr_ready`` and ``fc_valid`` are low while ``fw_rst_n
      - The APB slave returns to reset. An access that had reached the ``clk`` domain completes there,
        and its result is discarded. The ``clk``-domain registers keep their values.
 
+APB accesses still end with ``apb_pslverr`` for up to three ``pclk`` cycles after ``rst_n`` rises,
+because the core's reset state reaches the APB side through a synchronizer. Software polls ``ID``
+until it reads without error after a core reset.
+
 The register bridge passes each side's reset state to the other through synchronizers. After either
 side's reset both toggles return to 0 by handshake before the next access starts, so no access is lost
 or repeated.
