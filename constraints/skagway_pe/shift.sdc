@@ -90,6 +90,51 @@ set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_arrival -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[7]}]
 
+# Crossings
+
+# Gray-coded queue pointers
+set gray_pointers [get_cells {u_fwq.u_command_write_sync.first_stage* u_fwq.u_command_acknowledge_sync.first_stage*
+    u_fwq.u_reply_read_sync.first_stage* u_fwq.u_reply_write_sync.first_stage*}]
+# Bound the Gray pointers into their synchronizers, whose first stages take only the other clock's pointer register.
+set_max_delay 1111 -ignore_clock_latency -to $gray_pointers
+# Leave hold unchecked on the Gray pointers, since source and destination clocks are asynchronous.
+set_false_path -hold -to $gray_pointers
+
+# Queue flush handshakes
+set flush_handshakes [get_cells {u_fwq.u_core_flush_request_sync.first_stage* u_fwq.u_core_flush_acknowledge_sync.first_stage*
+    u_fwq.u_firmware_flush_request_sync.first_stage* u_fwq.u_firmware_flush_acknowledge_sync.first_stage*}]
+# Bound the flush requests and acknowledgments into their synchronizers, which sample level signals held until answered.
+set_max_delay 1111 -ignore_clock_latency -to $flush_handshakes
+# Leave hold unchecked on the flush handshakes, since source and destination clocks are asynchronous.
+set_false_path -hold -to $flush_handshakes
+
+# APB reset-state handshakes
+set reset_handshakes [get_cells {u_apb.u_core_reset_state_sync.first_stage* u_apb.u_core_reset_seen_sync.first_stage*
+    u_apb.u_apb_reset_state_sync.first_stage* u_apb.u_apb_reset_seen_sync.first_stage*}]
+# Bound each side's reset state into the other side's synchronizer, which samples a level held until it is mirrored back.
+set_max_delay 1111 -ignore_clock_latency -to $reset_handshakes
+# Leave hold unchecked on the reset-state handshakes, since source and destination clocks are asynchronous.
+set_false_path -hold -to $reset_handshakes
+
+# APB bridge toggles
+set bridge_toggles [get_cells {u_apb.u_request_sync.first_stage* u_apb.u_acknowledge_sync.first_stage*}]
+# Bound the request and acknowledge toggles into their synchronizers, which see one toggle per access.
+set_max_delay 1111 -ignore_clock_latency -to $bridge_toggles
+# Leave hold unchecked on the bridge toggles, since source and destination clocks are asynchronous.
+set_false_path -hold -to $bridge_toggles
+
+# APB bridge held words
+set apb_held_words [get_cells {u_apb.held_write* u_apb.held_address* u_apb.held_strobe*}]
+# Bound the held address, data and strobes into clk. They stay stable from before the request toggle until after the acknowledgment, so clk takes them only after the toggle is synchronized.
+set_max_delay 1111 -ignore_clock_latency -from $apb_held_words -to [get_clocks clk]
+# Leave hold unchecked on the held words, which do not change while clk takes them.
+set_false_path -hold -from $apb_held_words -to [get_clocks clk]
+set core_held_words [get_cells {u_apb.held_read_data*}]
+# Bound the held read data into pclk. It stays stable from before the acknowledge toggle until the next request, so pclk takes it only after the toggle is synchronized.
+set_max_delay 1111 -ignore_clock_latency -from $core_held_words -to [get_clocks pclk]
+# Leave hold unchecked on the held read data, which does not change while pclk takes it.
+set_false_path -hold -from $core_held_words -to [get_clocks pclk]
+
 # Asynchronous resets
 set reset_inputs [get_ports {rst_n fw_rst_n presetn}]
 # Bound each reset port to one core period from the pin, because it is asynchronous there. With the synchronizers bypassed the bound covers the whole reset tree.
