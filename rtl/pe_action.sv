@@ -92,6 +92,7 @@ module pe_action #(
     output logic                   cmd_valid,
     output logic [127:0]           cmd_data,
     input  logic [6:0]             cmd_free,
+    input  logic [6:0]             cmd_sequence,
     input  logic                   reply_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [127:0]           reply_data,
@@ -124,7 +125,8 @@ module pe_action #(
     // Error events
     output logic                   request_parity_error,
     output logic                   directory_parity_error,
-    output logic                   no_window_error
+    output logic                   no_window_error,
+    output logic                   stale_reply
 );
 
     // Message types
@@ -204,6 +206,8 @@ module pe_action #(
     logic [62:0]   action_entry;
     logic [3:0]    action_message;
     logic [14:0]   action_status;
+    logic [6:0]    action_sequence;
+    logic          sequence_match;
     logic [2:0]    action_wait;
     logic          action_permit;
     logic          action_in_range;
@@ -246,7 +250,6 @@ module pe_action #(
     logic        ring;
     logic        kind_replay;
     logic        kind_evict;
-    logic        kind_done;
     logic        kind_dir_write;
     logic        request;
     logic        writeback;
@@ -274,7 +277,6 @@ module pe_action #(
     logic        retry_port;
     logic        action_retry;
     logic        take;
-    logic        done_applicable;
     logic        snoop_owner;
     logic [31:0] fast_holder;
     logic [3:0]  fast_final;
@@ -291,6 +293,7 @@ module pe_action #(
     logic [127:0] command_word;
     logic        command_has_entry;
     logic [5:0]  command_index;
+    logic [37:0] payload_fields;
 
     // ECO signals, kept as named registers after forwarding; the late rule reads them
     /* verilator lint_off UNUSEDSIGNAL */
@@ -461,7 +464,6 @@ module pe_action #(
     assign ring = r2_valid & !r2_action;
     assign kind_replay = r2_valid & r2_action & (action_kind == KIND_REPLAY);
     assign kind_evict = r2_valid & r2_action & (action_kind == KIND_EVICT);
-    assign kind_done = r2_valid & r2_action & (action_kind == KIND_DONE);
     assign kind_dir_write = r2_valid & r2_action & (action_kind == KIND_DIR_WRITE);
     assign request = ring | kind_replay;
     assign writeback = ring & r2_operation[3];
@@ -590,14 +592,26 @@ module pe_action #(
 
     always_ff @(posedge clk) begin
         payload_write_address <= alloc_index;
-        payload_write_data <= {8'd0, memory_data, snoop_message, final_message, r2_class, r2_word[53:48], r2_word[74:59], r2_word[58:54]};
+        payload_fields <= {memory_data, snoop_message, final_message, r2_class, r2_word[53:48], r2_word[74:59], r2_word[58:54]};
     end
 
-    // Apply a DONE only to an entry that waits for firmware
+    // Store the sequence number that the entry's command gets in the same cycle
+    assign payload_write_data = {1'b0, cmd_sequence, payload_fields};
+
+    // Apply a DONE only to an entry that waits for the command that it names
     assign action_in_range = action_index < 6'(DEPTH);
-    assign done_applicable = action_in_range & waiting_firmware[action_index[INDEX_WIDTH-1:0]];
-    assign done_valid = kind_done & done_applicable;
+    assign sequence_match = payload_read_data[44:38] == action_sequence;
+    assign done_valid = (action_state == ACTION_BUILD) & (action_kind == KIND_DONE) & sequence_match;
     assign done_index = action_index[INDEX_WIDTH-1:0];
+
+    // Count a DONE or REPLAY dropped for an entry that does not wait for its command
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            stale_reply <= 1'b0;
+        end else begin
+            stale_reply <= ((action_state == ACTION_FETCH) & !action_fetch_read) | ((action_state == ACTION_BUILD) & !sequence_match);
+        end
+    end
 
     // Command to firmware
     assign command_has_entry = (ring & needs_entry) | kind_replay;
@@ -687,7 +701,7 @@ module pe_action #(
                 ACTION_EMPTY: begin
                     if (reply_pop) begin
                         case (reply_type)
-                            REPLY_DONE: action_state <= ACTION_READY;
+                            REPLY_DONE: action_state <= ACTION_FETCH;
                             REPLY_REPLAY: action_state <= ACTION_FETCH;
                             REPLY_EVICT: action_state <= ACTION_READY;
                             REPLY_DIR_WRITE: action_state <= ACTION_READY;
@@ -699,7 +713,13 @@ module pe_action #(
                     action_state <= action_fetch_read ? ACTION_BUILD : ACTION_EMPTY;
                 end
                 ACTION_BUILD: begin
-                    action_state <= ACTION_READY;
+                    if (!sequence_match) begin
+                        action_state <= ACTION_EMPTY;
+                    end else if (action_kind == KIND_DONE) begin
+                        action_state <= ACTION_HOLD;
+                    end else begin
+                        action_state <= ACTION_READY;
+                    end
                 end
                 ACTION_READY: begin
                     if (action_take) begin
@@ -710,8 +730,6 @@ module pe_action #(
                     if (r2_valid & r2_action) begin
                         if (action_retry) begin
                             action_state <= ACTION_READY;
-                        end else if (done_valid) begin
-                            action_state <= ACTION_HOLD;
                         end else begin
                             action_state <= ACTION_EMPTY;
                         end
@@ -743,6 +761,7 @@ module pe_action #(
             action_entry <= reply_data[124:62];
             action_message <= reply_data[65:62];
             action_status <= reply_data[80:66];
+            action_sequence <= reply_data[87:81];
             case (reply_type)
                 REPLY_REPLAY: action_kind <= KIND_REPLAY;
                 REPLY_EVICT: action_kind <= KIND_EVICT;

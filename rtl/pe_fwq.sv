@@ -8,6 +8,7 @@ module pe_fwq (
     input  logic [127:0] cmd_data,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [6:0]   cmd_free,
+    output logic [6:0]   cmd_sequence,
     output logic         reply_valid,
     output logic [127:0] reply_data,
     input  logic         reply_pop,
@@ -225,6 +226,9 @@ module pe_fwq (
             command_write_gray <= binary_to_gray(command_write_pointer + 7'd1);
         end
     end
+
+    // Tell the core the number that a command written now gets
+    assign cmd_sequence = command_write_pointer + 7'(command_pending_valid);
 
     // Take acknowledgments that fall between the last one and the newest command
     assign reply_is_sync = (reply_data[3:0] == REPLY_SYNC);

@@ -183,10 +183,13 @@ module skagway_pe #(
     logic         cmd_valid;
     logic [127:0] cmd_data;
     logic [6:0]   cmd_free;
+    logic [6:0]   cmd_sequence;
     logic         reply_valid;
     logic [127:0] reply_data;
     logic         reply_pop;
     logic         dropped_reply;
+    logic         stale_reply;
+    logic         reply_dropped;
     logic         firmware_in_sync;
 
     // Messages and acknowledgments
@@ -517,6 +520,7 @@ module skagway_pe #(
         .cmd_valid              (cmd_valid),
         .cmd_data               (cmd_data),
         .cmd_free               (cmd_free),
+        .cmd_sequence           (cmd_sequence),
         .reply_valid            (reply_valid),
         .reply_data             (reply_data),
         .reply_pop              (reply_pop),
@@ -539,7 +543,8 @@ module skagway_pe #(
         .x3_reply_tid           (x3_reply_tid),
         .request_parity_error   (request_parity_error),
         .directory_parity_error (directory_parity_error),
-        .no_window_error        (no_window_error)
+        .no_window_error        (no_window_error),
+        .stale_reply            (stale_reply)
     );
 
     // Message ports
@@ -568,6 +573,7 @@ module skagway_pe #(
         .cmd_valid     (cmd_valid),
         .cmd_data      (cmd_data),
         .cmd_free      (cmd_free),
+        .cmd_sequence  (cmd_sequence),
         .reply_valid   (reply_valid),
         .reply_data    (reply_data),
         .reply_pop     (reply_pop),
@@ -582,6 +588,10 @@ module skagway_pe #(
         .fr_data       (fr_data),
         .fr_ready      (fr_ready)
     );
+
+    // Count replies dropped before SYNC and replies for a command that no entry waits for; the two never
+    // come together because the core takes replies only once in sync
+    assign reply_dropped = dropped_reply | stale_reply;
 
     // APB registers and bridge
     pe_apb u_apb (
@@ -611,7 +621,7 @@ module skagway_pe #(
         .request_parity_error   (request_parity_error),
         .directory_parity_error (directory_parity_error),
         .no_window_error        (no_window_error),
-        .dropped_reply          (dropped_reply)
+        .dropped_reply          (reply_dropped)
     );
 
 endmodule
