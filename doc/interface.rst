@@ -324,14 +324,18 @@ S2. Firmware-started actions.
   P0 holds no ring request, and gets the CAM compare, the lookup, forwarding and the X3 checks like a
   request. No ring request is displaced. If the action has waited 4 cycles, ``rq_ready`` falls until
   it has entered, which leaves P0 empty within three beats. At most one firmware-started action is
-  in D1 to X3 at a time. An action that X3 cannot take (a CAM hit on another entry, a lost bank port, no
-  free PAT entry, or no command slot when it needs one) is never retried to firmware: its reply stays at
-  the head of the reply queue and enters D1 again. ``DONE``, ``ACK`` and ``SYNC`` do not enter D1.
+  in D1 to X3 at a time. A firmware-started action always takes its bank port, like a writeback, and
+  an ``EVICT`` enters D1 only while a PAT entry is free. An action that X3 cannot take for want of a
+  command slot is never retried to firmware: its reply stays at the head of the reply queue and enters
+  D1 again. An ``EVICT`` whose block hits an allocated PAT entry ends without effect, because that entry
+  may itself wait for a reply behind the eviction. ``DONE``, ``ACK`` and ``SYNC`` do not enter D1.
 S3. Directory forwarding.
   X3 corrects its directory result with every update to the same bank and set that its lookup did not
   see: the update decided in X3 one cycle earlier, those in the bank's update queue, and the update
   written in the previous cycle. Part of this correction may be made in R2 from the update queue, as
-  long as the result in X3 equals one that sees every earlier update. No request is retried for a same-set conflict. When forwarding fills
+  long as the result in X3 equals one that sees every earlier update. Hit, hit way, free way and set
+  full are all worked out from the corrected view: a hit that forwarding removes becomes a miss, which
+  may take the way just freed. No request is retried for a same-set conflict. When forwarding fills
   the way that the bank chose as free, X3 takes the lowest free way left; when none is left, the request
   is a set-full miss whose victim is that way.
 S4. Bank port.
@@ -400,7 +404,8 @@ Fast-path actions
      - M, requester
    * - any read
      - E or M, owner is the requester
-     - ``GRANT_E`` or ``GRANT_M`` as asked
+     - none until the requester's own writeback joins the entry, then ``GRANT_E`` or ``GRANT_M`` as
+       asked, with bit 80 low (data from the writeback)
      - unchanged (``READ_EXCL`` sets M)
    * - ``UPGRADE``
      - miss
@@ -488,7 +493,9 @@ Snoop acknowledgments
    * - 63:54
      - zero
 
-Every snoop and invalidation gets exactly one acknowledgment. ``sa_ready`` is low while ``rst_n`` is
+Every snoop and invalidation gets exactly one acknowledgment. A node that holds no E or M copy
+acknowledges without data. The ring delivers the messages to one node in the order that they left
+the slice, so an ``INVALIDATE`` never overtakes an earlier grant to the same node. ``sa_ready`` is low while ``rst_n`` is
 applied and during the directory clear.
 
 Commands
