@@ -46,14 +46,14 @@ build/%/synth/inputs.sha: FORCE
 
 build/%/synth/1_synth.v: build/%/synth/inputs.sha
 	@echo "flow: $* synth start $$(date +%H:%M:%S)"
-	rm -rf build/$*/synth/orfs
-	env MAKEFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	@rm -rf build/$*/synth/orfs
+	@env MAKEFLAGS= $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk PROJECT_ROOT=$(CURDIR) \
 	    WORK_HOME=$(CURDIR)/build/$*/synth/orfs NUM_CORES=$(THREADS) \
 	    DONT_USE_CELLS='$(DONT_USE_CELLS)' SKIP_REPORT_METRICS=1 \
-	    synth > build/$*/synth/synth.log 2>&1
-	cp build/$*/synth/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth/synth_stat.txt
-	cp build/$*/synth/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	    synth > build/$*/synth/synth.log 2>&1 || { tail -20 build/$*/synth/synth.log; exit 1; }
+	@cp build/$*/synth/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth/synth_stat.txt
+	@cp build/$*/synth/orfs/results/asap7/$*/base/1_2_yosys.v $@
 	@echo "flow: $* synth end $$(date +%H:%M:%S)"
 
 # Floorplan: outline, rows, tracks, macros and taps
@@ -86,7 +86,7 @@ build/%/scan/2_4_scan.odb: build/%/scan/inputs.sha
 
 # Placement with timing repair
 build/%/place/inputs.sha: build/%/scan/2_4_scan.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) $($*_SDC) flow/scripts/place.tcl,$($*_STAGE_ENV))
+	$(call stamp,$< $(STAGE_SCRIPTS) $($*_SDC) flow/scripts/place.tcl flow/scripts/stitch.tcl,$($*_STAGE_ENV))
 
 build/%/place/3_place.odb: build/%/place/inputs.sha
 	$(call openroad_stage,place)
@@ -112,12 +112,15 @@ build/%/final/inputs.sha: build/%/route/5_route.odb FORCE
 build/%/final/6_final.odb: build/%/final/inputs.sha
 	$(call openroad_stage,final)
 
-# GDS from the final DEF, merged with the cells' and macros' GDS
-build/%/final/6_final.gds: build/%/final/6_final.odb flow/scripts/gds.sh
+# GDS from the final DEF, merged with the cells' GDS
+build/%/gds/inputs.sha: build/%/final/6_final.odb FORCE
+	$(call stamp,$< build/$*/final/6_final.def flow/common.mk flow/$*.mk flow/scripts/gds.sh,$($*_MACRO_LEFS) $($*_MACRO_GDS))
+
+build/%/final/6_final.gds: build/%/gds/inputs.sha
 	@echo "flow: $* gds start $$(date +%H:%M:%S)"
-	env LEVEL=$* STAGE_DIR=$(@D) KLAYOUT=$(KLAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@env LEVEL=$* STAGE_DIR=build/$*/final KLAYOUT=$(KLAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    MACRO_LEFS='$($*_MACRO_LEFS)' MACRO_GDS='$($*_MACRO_GDS)' \
-	    bash flow/scripts/gds.sh > $(@D)/gds.log 2>&1
+	    bash flow/scripts/gds.sh > build/$*/final/gds.log 2>&1 || { tail -20 build/$*/final/gds.log; exit 1; }
 	@echo "flow: $* gds end $$(date +%H:%M:%S)"
 
 # Abstract views: LEF, and Liberty from one corner per session

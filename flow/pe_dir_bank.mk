@@ -9,11 +9,19 @@ pe_dir_bank_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 pe_dir_bank_MACRO_GDS :=
 
 # Settings by stage, read by the stage scripts
-pe_dir_bank_STAGE_ENV := \
-    MACRO_LEFS='$(pe_dir_bank_MACRO_LEFS)' MACRO_LIBS='$(pe_dir_bank_MACRO_LIBS)' \
-    SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 ROUTING_ADJUSTMENT=0.10 \
-    PLACE_DENSITY=0.55 \
-    SETUP_MARGIN=20 HOLD_MARGIN=15 PAD_SETUP_RESERVE=80
+# Macros
+pe_dir_bank_STAGE_ENV := MACRO_LEFS='$(pe_dir_bank_MACRO_LEFS)' MACRO_LIBS='$(pe_dir_bank_MACRO_LIBS)'
+
+# Placement
+pe_dir_bank_STAGE_ENV += PLACE_DENSITY=0.55
+
+# Timing repair, in ps
+# An SRAM input is padded for hold only while its setup slack stays above the reserve.
+pe_dir_bank_STAGE_ENV += SETUP_MARGIN=20 HOLD_MARGIN=15 PAD_SETUP_RESERVE=80
+
+# Routing
+# The stock reserve of 0.25 overflowed the central channel, which M2 to M5 alone must carry.
+pe_dir_bank_STAGE_ENV += SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 ROUTING_ADJUSTMENT=0.10
 
 BANK := build/pe_dir_bank
 

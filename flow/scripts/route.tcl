@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTM
 
 # Global routing
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 # Repair on global-route parasitics, then route the changes again
 estimate_parasitics -global_routing

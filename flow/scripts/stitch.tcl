@@ -42,16 +42,32 @@ while {[llength $flops]} {
 
 # End at the scan_out pin, which the RTL ties low until now
 set scan_out [$block findBTerm scan_out]
-set tie_net [$scan_out getNet]
+set old_net [$scan_out getNet]
 $scan_out disconnect
 $scan_out connect $net
-foreach iterm [$tie_net getITerms] {
-    set tie [$iterm getInst]
-    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-        odb::dbInst_destroy $tie
+
+# Remove the tie cell and any buffer that drove scan_out, once nothing else reads them
+set dead_nets [list $old_net]
+while {[llength $dead_nets]} {
+    set dead_net [lindex $dead_nets 0]
+    set dead_nets [lrange $dead_nets 1 end]
+    set read 0
+    foreach iterm [$dead_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set read 1
+        }
     }
-}
-if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-    odb::dbNet_destroy $tie_net
+    if {$read || [llength [$dead_net getBTerms]]} continue
+    foreach iterm [$dead_net getITerms] {
+        set driver [$iterm getInst]
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend dead_nets [$input getNet]
+            }
+        }
+        puts "stitch: removed [$driver getName] ([[$driver getMaster] getName])"
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $dead_net
 }
 puts "stitch: one chain of $chain_length flops from scan_in to scan_out"
