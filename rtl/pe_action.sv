@@ -77,6 +77,7 @@ module pe_action #(
     input  logic [31:0]            selected_holder,
     output logic [DEPTH-1:0]       address_select,
     input  logic [41:0]            selected_address,
+    input  logic                   selected_written_back,
 
     // Payload SRAM
     output logic                   payload_write_enable,
@@ -236,6 +237,7 @@ module pe_action #(
     logic [1:0]  hit_way;
     logic [1:0]  free_way;
     logic        free_any;
+    logic        bank_free;
     logic [1:0]  target_way;
     logic [1:0]  victim_way;
     logic [30:0] victim_entry;
@@ -261,6 +263,7 @@ module pe_action #(
     logic        is_error;
     logic        is_firmware_class;
     logic        is_io;
+    logic        window_routed;
     logic        directory_request;
     logic        uses_directory;
     logic        directory_parity_case;
@@ -424,12 +427,14 @@ module pe_action #(
         end
     end
 
-    // Pick the hit way, else the bank's way if still free, else the lowest free way, else the victim
+    // Pick the hit way, else the way that the bank chose as free if it still is, else the lowest free way;
+    // with none free the victim is the bank's chosen free way, or tag bits 1:0 when the bank found none
     assign directory_hit = |way_tag_match;
     assign free_any = ~&way_in_use;
+    assign bank_free = !result_hit & !(&result_way_valid);
     assign hit_way = way_tag_match[0] ? 2'd0 : way_tag_match[1] ? 2'd1 : way_tag_match[2] ? 2'd2 : 2'd3;
     assign free_way = !way_in_use[0] ? 2'd0 : !way_in_use[1] ? 2'd1 : !way_in_use[2] ? 2'd2 : 2'd3;
-    assign victim_way = (!way_in_use[result_way] | !free_any) ? result_way : free_way;
+    assign victim_way = (bank_free & (!way_in_use[result_way] | !free_any)) ? result_way : (free_any ? free_way : r2_tag[1:0]);
     assign target_way = directory_hit ? hit_way : victim_way;
     assign victim_entry = way_entry[victim_way][30:0];
 
@@ -473,9 +478,11 @@ module pe_action #(
     assign known_operation = |r2_operation;
 
     assign is_parity = ring & r2_parity_error;
-    assign is_error = request & !is_parity & (!r2_window_hit | !known_operation | (io_operation & (r2_class != CLASS_IO)));
+    // The window class goes first: every opcode in a firmware-only window, and every other than I/O in an I/O window, is a REQUEST
+    assign window_routed = (r2_class == CLASS_FIRMWARE) | (r2_class == CLASS_IO);
+    assign is_error = request & !is_parity & (!r2_window_hit | (!window_routed & (!known_operation | io_operation)));
     assign is_firmware_class = request & !is_parity & !is_error & ((r2_class == CLASS_FIRMWARE) | ((r2_class == CLASS_IO) & !io_operation));
-    assign is_io = request & !is_parity & !is_error & (r2_class == CLASS_IO);
+    assign is_io = request & !is_parity & !is_error & (r2_class == CLASS_IO) & io_operation;
     assign directory_request = request & !is_parity & !is_error & !is_firmware_class & !is_io;
     assign uses_directory = (directory_request & !(writeback & cam_hit)) | kind_evict;
     assign directory_parity_case = uses_directory & result_parity;
@@ -507,7 +514,7 @@ module pe_action #(
     assign command_short = (cmd_free < 7'd16) | (cmd_valid & (cmd_free == 7'd16));
     assign retry_command = needs_firmware & !writeback & command_short;
     assign retry_entry = (ring & needs_entry & !free_above_two) | (evict_hit & !free_above_zero);
-    assign retry_port = ring & r2_lost;
+    assign retry_port = r2_lost;
     assign action_retry = (request | kind_evict) & !writeback & (cam_hit | retry_port | retry_command | retry_entry);
     assign take = r2_valid & !action_retry;
 
@@ -801,8 +808,9 @@ module pe_action #(
         end
     end
 
-    // Message engine, M0: pick the lowest entry ready for a snoop run or for its finish
-    assign candidates = snoop_ready | finish_ready;
+    // Message engine, M0: pick the lowest entry ready for a snoop run or for its finish. While a DONE holds
+    // the reply register only its entry is picked, so that lower entries can't stall the reply queue.
+    assign candidates = (action_state == ACTION_HOLD) ? (finish_ready & fetch_select) : (snoop_ready | finish_ready);
 
     always_comb begin
         candidate_prefix = candidates;
@@ -917,6 +925,6 @@ module pe_action #(
     end
 
     assign message_valid = m1_valid;
-    assign message_data = {32'd0, m1_status, m1_grant & (m1_done | payload_read_data[37]), payload_read_data[28:27], selected_address, 6'(m1_index), payload_read_data[20:5], payload_read_data[4:0], m1_destination, m1_type};
+    assign message_data = {32'd0, m1_status, m1_grant & (m1_done | payload_read_data[37] | selected_written_back), payload_read_data[28:27], selected_address, 6'(m1_index), payload_read_data[20:5], payload_read_data[4:0], m1_destination, m1_type};
 
 endmodule

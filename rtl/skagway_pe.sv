@@ -170,6 +170,7 @@ module skagway_pe #(
     logic [31:0]            selected_holder;
     logic [PAT_DEPTH-1:0]   address_select;
     logic [41:0]            selected_address;
+    logic                   selected_written_back;
 
     // Payload SRAM
     logic                   payload_write_enable;
@@ -321,6 +322,7 @@ module skagway_pe #(
         .selected_holder       (selected_holder),
         .address_select        (address_select),
         .selected_address      (selected_address),
+        .selected_written_back (selected_written_back),
         .ack_valid             (ack_valid),
         .ack_index             (ack_index),
         .ack_data              (ack_data)
@@ -511,6 +513,7 @@ module skagway_pe #(
         .selected_holder        (selected_holder),
         .address_select         (address_select),
         .selected_address       (selected_address),
+        .selected_written_back  (selected_written_back),
         .payload_write_enable   (payload_write_enable),
         .payload_write_address  (payload_write_address),
         .payload_write_data     (payload_write_data),
