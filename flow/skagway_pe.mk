@@ -109,5 +109,6 @@ skagway_pe-check: $(TOP)/check/place.passed
 skagway_pe-early: $(TOP)/gplace/3_1_gplace.odb
 	signoff run signoff/skagway_pe.toml --early $< --out $(TOP)/signoff-early
 
-# CI: synthesis through global placement, the early sign-off and the floorplan targets
-skagway_pe-ci: skagway_pe-early $(TOP)/check/gplace.passed
+# CI: synthesis through global placement on an abstract of the placed bank, the early sign-off and the floorplan targets
+skagway_pe-ci:
+	@$(MAKE) --no-print-directory skagway_pe-early $(TOP)/check/gplace.passed BANK_VIEWS_FROM=place
