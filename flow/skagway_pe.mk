@@ -38,15 +38,23 @@ skagway_pe_RTL += $(BANK_VIEWS)/pe_dir_bank_slow.lib
 $(TOP)/synth/inputs.sha: $(BANK_READY)
 
 # Settings by stage, read by the stage scripts
+# Macros
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-skagway_pe_STAGE_ENV := \
-    MACRO_LEFS='$(SRAM_LEFS) $(BANK_LEF)' MACRO_LIBS='$(SRAM_LIBS) $(BANK_VIEWS)/pe_dir_bank_slow.lib' \
-    BANK_VIEWS=$(BANK_VIEWS) BANK_STAT=$(BANK_STAT) \
-    CORE_UTILIZATION=0.53 ASPECT_RATIO=1.4 MACRO_HALO=1.08 \
-    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SUPPLY_LAYERS=M8-M9 \
-    PLACE_DENSITY=0.60 \
-    SETUP_MARGIN=20 HOLD_MARGIN=15
+skagway_pe_STAGE_ENV := MACRO_LEFS='$(SRAM_LEFS) $(BANK_LEF)' MACRO_LIBS='$(SRAM_LIBS) $(BANK_VIEWS)/pe_dir_bank_slow.lib' \
+    BANK_VIEWS=$(BANK_VIEWS) BANK_STAT=$(BANK_STAT)
+
+# Floorplan
+skagway_pe_STAGE_ENV += CORE_UTILIZATION=0.53 ASPECT_RATIO=1.4 MACRO_HALO=1.08
+
+# Placement
+skagway_pe_STAGE_ENV += PLACE_DENSITY=0.60
+
+# Timing repair, in ps
+skagway_pe_STAGE_ENV += SETUP_MARGIN=20 HOLD_MARGIN=15
+
+# Routing and grid
+skagway_pe_STAGE_ENV += SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SUPPLY_LAYERS=M8-M9
 
 # Run one of the top's own stage scripts in openroad, from the project's root
 define top_stage

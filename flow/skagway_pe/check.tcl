@@ -158,7 +158,7 @@ foreach term [$block getBTerms] {
 }
 result [expr {[llength $misplaced] == 0}] "pin sides: [llength $misplaced] of $signal_ports ports off their edge [lrange $misplaced 0 4]"
 
-# Routing layers: signals up to M7 in the flow's settings and the pins, supply mesh on M8 and M9
+# Routing layers: signals up to M7 in the flow's settings and the pins, the supply mesh above them
 regexp {^M(\d+)-M(\d+)$} $::env(SIGNAL_LAYERS) -> lowest highest
 result [expr {$highest <= 7}] "signal layers $::env(SIGNAL_LAYERS), none above M7"
 set high_pins 0
@@ -171,6 +171,7 @@ foreach term [$block getBTerms] {
     }
 }
 result [expr {$high_pins == 0}] "signal pins: $high_pins above M7"
+regexp {^M(\d+)-M(\d+)$} $::env(SUPPLY_LAYERS) -> mesh_bottom mesh_top
 foreach net_name {VDD VSS} {
     set layers {}
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -179,7 +180,8 @@ foreach net_name {VDD VSS} {
         }
     }
     set layers [lsort -dictionary [dict keys $layers]]
-    result [expr {"M8" in $layers && "M9" in $layers}] "supply $net_name on [join $layers {, }]"
+    result [expr {"M$mesh_bottom" in $layers && "M$mesh_top" in $layers}] \
+        "supply $net_name on [join $layers {, }], mesh on $::env(SUPPLY_LAYERS)"
 }
 
 # Scan: every flop a scan flop but the reset synchronizers, scan enable and clock gates' test enable on scan_en
