@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# Reply slot assertion in the last bench run
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_common import ROOT, CheckError, figure, main, need_file, say
+
+KEY = "reply_latency"
+RUN_LOGS = [
+    "build/signoff/*/bench/**/test=*.log",
+    "build/*/signoff/bench/**/test=*.log",
+    "build/signoff/*/coverage/line0/test=*.log",
+    "build/*/signoff/coverage/line0/test=*.log",
+]
+FAILURES = ("BENCH FAIL", "has no reply at edge", "rs_valid high in a slot", "Assertion failed", "%Error")
+
+
+def last_runs(patterns):
+    """The run logs of the newest folder that holds any."""
+    logs = [path for pattern in patterns for path in ROOT.glob(pattern)
+            if path.is_file() and ".again." not in path.name]
+    if not logs:
+        raise CheckError("no bench run log under " + ", ".join(patterns))
+    newest = max(logs, key=lambda path: path.stat().st_mtime).parent
+    return sorted(path for path in logs if path.parent == newest)
+
+
+def stale_inputs(folder):
+    """Bench and RTL files that changed since the sign-off run that wrote these logs."""
+    for parent in [folder, *folder.parents]:
+        report = parent / "report.json"
+        if report.is_file():
+            break
+    else:
+        raise CheckError(f"no report.json above {folder}, so the run's inputs are unknown")
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    sources = [name for name in inputs if name.startswith(("tb/", "rtl/"))]
+    if not sources:
+        raise CheckError(f"{report} names no bench or RTL input")
+    changed = [name for name in sources if not (ROOT / name).is_file()
+               or hashlib.sha256((ROOT / name).read_bytes()).hexdigest() != inputs[name]]
+    return report, changed
+
+
+def check(options):
+    bench = need_file(ROOT / "tb" / "skagway_pe_tb.sv", "top testbench")
+    if "has no reply at edge" not in bench.read_text():
+        raise CheckError(f"{bench} holds no reply slot assertion")
+    runs = [Path(path) for path in options.logs] if options.logs else last_runs(RUN_LOGS)
+    say(KEY, f"bench: {bench}, {len(runs)} run logs in {runs[0].parent}")
+
+    # The run must be of the bench and RTL as they stand
+    stale = 0
+    if not options.logs:
+        report, changed = stale_inputs(runs[0].parent)
+        for name in changed:
+            say(KEY, f"{name} changed since the run recorded in {report}")
+        stale = len(changed)
+
+    # Each run must end in BENCH PASS with no failure, and some run must count replies
+    failing = 0
+    replies = 0
+    for path in runs:
+        lines = need_file(path, "run log").read_text(errors="replace").splitlines()
+        if not lines or not re.match(r"\[0\] run \S+ seed", lines[0]):
+            raise CheckError(f"{path} is not a log of the top testbench")
+        verdicts = [line for line in lines if line.startswith("BENCH ")]
+        problems = [line for line in lines if any(text in line for text in FAILURES)]
+        counted = [int(value) for value in re.findall(r"(\d+) replies", "\n".join(lines))]
+        passed = verdicts[-1:] == ["BENCH PASS"] and not problems
+        failing += not passed
+        replies = max(replies, max(counted, default=0))
+        say(KEY, f"{path.name}: {'passed' if passed else 'FAILED'}, "
+                 f"{max(counted, default=0)} replies checked in their slot"
+                 + (f"; {problems[0].strip()}" if problems else ""))
+    if replies == 0:
+        say(KEY, "no run shows a reply counted by the assertion")
+        failing += 1
+    figure(KEY, failing + stale)
+    return failing == 0 and stale == 0
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="The reply slot assertion ran and passed in the last bench run")
+    parser.add_argument("logs", nargs="*", help="run logs to read instead of the newest sign-off bench runs")
+    main(KEY, lambda: check(parser.parse_args()))
