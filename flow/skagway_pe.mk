@@ -54,7 +54,11 @@ skagway_pe_STAGE_ENV += PLACE_DENSITY=0.60
 skagway_pe_STAGE_ENV += SETUP_MARGIN=20 HOLD_MARGIN=15
 
 # Routing and grid
-skagway_pe_STAGE_ENV += SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SUPPLY_LAYERS=M8-M9
+skagway_pe_STAGE_ENV += SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SUPPLY_LAYERS=M8-M9 ROUTING_ADJUSTMENT=0.15
+
+# Scan, from the routed bank's own segment
+BANK_DATABASE := build/pe_dir_bank/final/6_final.odb
+skagway_pe_STAGE_ENV += BANK_CHAIN=$(TOP)/scan/bank_chain.txt
 
 # Run one of the top's own stage scripts in openroad, from the project's root
 define top_stage
@@ -104,14 +108,103 @@ $(TOP)/check/gplace.passed: $(TOP)/gplace/3_1_gplace.odb flow/skagway_pe/check.t
 $(TOP)/check/place.passed: $(TOP)/place/3_place.odb flow/skagway_pe/check.tcl
 	$(call check_targets,place)
 
+# Bank scan segment, traced from the routed bank
+# The bank's database is read by content alone, so that the top never rebuilds the bank.
+$(TOP)/scan/bank_chain.sha: FORCE
+	$(call stamp,$(BANK_DATABASE) flow/skagway_pe/bank_chain.tcl,)
+
+$(TOP)/scan/bank_chain.txt: $(TOP)/scan/bank_chain.sha
+	@env BANK_DATABASE=$(BANK_DATABASE) OUT_FILE=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit flow/skagway_pe/bank_chain.tcl > $(TOP)/scan/bank_chain.log 2>&1 \
+	    || { tail -20 $(TOP)/scan/bank_chain.log; exit 1; }
+	@tail -1 $(TOP)/scan/bank_chain.log
+
+# Scan chains and spare cells on the placed top
+TOP_SCRIPTS := flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl flow/skagway_pe/netlist.tcl
+
+$(TOP)/dft/inputs.sha: $(TOP)/place/3_place.odb $(TOP)/scan/bank_chain.txt FORCE
+	$(call stamp,$< $(TOP)/scan/bank_chain.txt $(TOP_SCRIPTS) flow/skagway_pe/dft.tcl,$(skagway_pe_STAGE_ENV))
+
+$(TOP)/dft/3_3_dft.odb: $(TOP)/dft/inputs.sha
+	$(call top_stage,dft)
+
+# Clock trees with timing repair at the slow and fast corners
+$(TOP)/cts/inputs.sha: $(TOP)/dft/3_3_dft.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/cts.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
+
+$(TOP)/cts/4_cts.odb: $(TOP)/cts/inputs.sha
+	$(call top_stage,cts)
+
+# Global routing with timing repair
+$(TOP)/groute/inputs.sha: $(TOP)/cts/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/groute.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
+
+$(TOP)/groute/5_1_groute.odb: $(TOP)/groute/inputs.sha
+	$(call top_stage,groute)
+
+# Detailed routing
+$(TOP)/route/inputs.sha: $(TOP)/groute/5_1_groute.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/droute.tcl,$(skagway_pe_STAGE_ENV))
+
+$(TOP)/route/5_2_route.odb: $(TOP)/route/inputs.sha
+	$(call top_stage,droute)
+
+# Fill, final netlist, DEF, parasitics and reports
+$(TOP)/final/inputs.sha: $(TOP)/route/5_2_route.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/final.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
+
+$(TOP)/final/6_final.odb: $(TOP)/final/inputs.sha
+	$(call top_stage,final)
+
+# GDS, with the bank's own GDS merged in
+BANK_GDS := build/pe_dir_bank/final/6_final.gds
+
+$(TOP)/gds/inputs.sha: $(TOP)/final/6_final.odb FORCE
+	$(call stamp,$< $(TOP)/final/6_final.def $(BANK_GDS) $(BANK_LEF) flow/skagway_pe.mk flow/skagway_pe/gds.sh,)
+
+$(TOP)/final/6_final.gds: $(TOP)/gds/inputs.sha
+	@echo "flow: skagway_pe gds start $$(date +%H:%M:%S)"
+	@env STAGE_DIR=$(TOP)/final KLAYOUT=$(KLAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LEFS='$(SRAM_LEFS) $(BANK_LEF)' MACRO_GDS='$(BANK_GDS)' \
+	    bash flow/skagway_pe/gds.sh > $(TOP)/final/gds.log 2>&1 || { tail -20 $(TOP)/final/gds.log; exit 1; }
+	@echo "flow: skagway_pe gds end $$(date +%H:%M:%S)"
+
+# Layout pictures of the placed and the routed top
+define layout_image
+	@mkdir -p $(@D)
+	@python3 "$(FLOW_HOME)/util/generate_klayout_tech.py" --template "$(PLATFORM_DIR)/KLayout/asap7.lyt" \
+	    --output $(dir $(1))image.lyt --reference-dir $(dir $(1)) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(SRAM_LEFS) $(BANK_LEF) > /dev/null
+	@$(KLAYOUT) -zz -rd in_file=$(1) -rd tech_file=$(dir $(1))image.lyt -rd out_file=$@ -rd width=800 \
+	    -r flow/skagway_pe/image.py 2>&1 | grep "^image:"
+endef
+
+runs/skagway_pe_placed.png: $(TOP)/dft/3_3_dft.odb flow/skagway_pe/image.py
+	$(call layout_image,$(TOP)/dft/3_3_dft.def)
+
+runs/skagway_pe_routed.png: $(TOP)/final/6_final.odb flow/skagway_pe/image.py
+	$(call layout_image,$(TOP)/final/6_final.def)
+
 .PHONY: skagway_pe-synth skagway_pe-floorplan skagway_pe-gplace skagway_pe-place skagway_pe-check \
-        skagway_pe-early skagway_pe-ci
+        skagway_pe-dft skagway_pe-cts skagway_pe-groute skagway_pe-route skagway_pe-final \
+        skagway_pe-images skagway_pe skagway_pe-signoff skagway_pe-early skagway_pe-ci
 
 skagway_pe-synth: $(TOP)/synth/1_synth.v
 skagway_pe-floorplan: $(TOP)/grid/2_3_grid.odb
 skagway_pe-gplace: $(TOP)/gplace/3_1_gplace.odb
 skagway_pe-place: $(TOP)/place/3_place.odb
+skagway_pe-dft: $(TOP)/dft/3_3_dft.odb
+skagway_pe-cts: $(TOP)/cts/4_cts.odb
+skagway_pe-groute: $(TOP)/groute/5_1_groute.odb
+skagway_pe-route: $(TOP)/route/5_2_route.odb
+skagway_pe-final: $(TOP)/final/6_final.odb $(TOP)/final/6_final.gds
+skagway_pe-images: runs/skagway_pe_placed.png runs/skagway_pe_routed.png
+skagway_pe: skagway_pe-final skagway_pe-images
 skagway_pe-check: $(TOP)/check/place.passed
+
+# Sign-off of the routed top
+skagway_pe-signoff: skagway_pe
+	signoff run signoff/skagway_pe.toml --out $(TOP)/signoff
 
 # Early sign-off on the globally placed top
 skagway_pe-early: $(TOP)/gplace/3_1_gplace.odb
