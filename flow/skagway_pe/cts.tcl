@@ -1,0 +1,128 @@
+# Top clock trees
+
+source flow/scripts/open.tcl
+source flow/skagway_pe/open.tcl
+source flow/skagway_pe/netlist.tcl
+open_stage dft/3_3_dft.odb
+read_top_constraints
+restrict_cells
+
+set block [ord::get_db_block]
+set database [ord::get_db]
+
+# Hold the SRAMs' clock pins back from the tree builder
+# It would put them on a macro tree of their own, clocked well ahead of the registers. The banks stay on it, since
+# their Liberty gives the insertion that the builder balances against.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "pe_dir_bank"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set port [clock_port $net 0]
+        if {$port in $clock_ports} {
+            lappend sram_clocks [list $iterm $port]
+        }
+    }
+}
+foreach entry $sram_clocks {
+    [lindex $entry 0] disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held back"
+
+# Build the register trees from LVT buffers
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable
+repair_clock_nets
+
+# Leaf buffers of each ungated register tree, with their places
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} continue
+    set drives_flops 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_flops 1
+            break
+        }
+    }
+    if {!$drives_flops} continue
+    set port [clock_port [$input getNet] 0]
+    if {$port ne ""} {
+        dict lappend leaves $port $inst
+    }
+}
+
+# Hang each SRAM clock pin on its register tree, from a buffer beside the pin fed where the nearest leaf is fed
+set buffer_master [$database findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $sram_clocks {
+    lassign $entry iterm port
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf [dict get $leaves $port] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $port, beside leaf [$nearest getName]"
+    incr index
+}
+global_connect
+
+# Time against the built tree
+# The constraints are read again, so that port budgets count from the registers' mean clock arrival. scan_en is
+# freed after that, so that hold repair covers the shift paths from each flop to the next one's scan input. Its
+# own paths are left out, since it changes only between modes and sign-off holds it constant.
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Legalize the clock buffers
+detailed_placement
+estimate_parasitics -placement
+report_clock_figures $stage_dir/clocks_before_repair.figures
+
+# Repair setup, then hold, over both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_hold $::env(HOLD_MARGIN)
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_figures $stage_dir/clocks.figures
+report_clock_skew > $stage_dir/skew.rpt
+report_clock_latency > $stage_dir/latency.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $stage_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $stage_dir/hold.rpt
+report_stage 4_cts
+save_stage 4_cts
