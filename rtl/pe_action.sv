@@ -72,7 +72,6 @@ module pe_action #(
     output logic                   issue_finish,
     input  logic [DEPTH-1:0]       snoop_ready,
     input  logic [DEPTH-1:0]       finish_ready,
-    input  logic [DEPTH-1:0]       finish_message,
     output logic [DEPTH-1:0]       holder_select,
     input  logic [31:0]            selected_holder,
     output logic [DEPTH-1:0]       address_select,
@@ -320,7 +319,6 @@ module pe_action #(
     logic [INDEX_WIDTH-1:0] select_index;
     logic                   select_any;
     logic                   select_snoop;
-    logic                   select_message;
     logic                   engine_free;
     logic                   m0_load;
     logic                   m0_snoop;
@@ -828,7 +826,6 @@ module pe_action #(
 
     assign select_any = |candidates;
     assign select_snoop = |(select_onehot & snoop_ready);
-    assign select_message = |(select_onehot & finish_message);
     assign holder_select = select_onehot;
 
     // Step through the holders in ascending node order
@@ -888,7 +885,7 @@ module pe_action #(
         if (reset) begin
             m1_valid <= 1'b0;
         end else begin
-            m1_valid <= m0_snoop | (m0_finish & select_message);
+            m1_valid <= m0_snoop | m0_finish;
         end
     end
 

@@ -52,7 +52,6 @@ module pe_pat #(
     input  logic                   issue_finish,
     output logic [DEPTH-1:0]       snoop_ready,
     output logic [DEPTH-1:0]       finish_ready,
-    output logic [DEPTH-1:0]       finish_message,
     input  logic [DEPTH-1:0]       holder_select,
     output logic [31:0]            selected_holder,
     input  logic [DEPTH-1:0]       address_select,
@@ -116,6 +115,14 @@ module pe_pat #(
     logic [31:0]      source_bit;
     logic [DEPTH-1:0] holder_source;
     logic             pending_holder_source;
+
+    // Retirement
+    logic [DEPTH-1:0] settled;
+    logic [DEPTH-1:0] quiet_ready;
+    logic [DEPTH-1:0] quiet_prefix;
+    logic [DEPTH-1:0] quiet_select;
+    logic             engine_retired;
+    logic             quiet_retired;
 
     // Free list
     logic [DEPTH-1:0] free_vector;
@@ -235,7 +242,7 @@ module pe_pat #(
                 if (retiring[e]) begin
                     entry_valid[e] <= 1'b0;
                     retiring[e] <= 1'b0;
-                end else if (issue_select[e] & issue_finish) begin
+                end else if ((issue_select[e] & issue_finish) | quiet_select[e]) begin
                     retiring[e] <= 1'b1;
                 end
                 if (done_write[e]) begin
@@ -285,11 +292,22 @@ module pe_pat #(
     always_comb begin
         for (int e = 0; e < DEPTH; e++) begin
             snoop_ready[e] = entry_valid[e] & !retiring[e] & snoop_pending[e];
-            finish_ready[e] = entry_valid[e] & !retiring[e] & !wait_firmware[e] & !snoop_pending[e] & (ack_count[e] == 6'd0) & !wait_data[e];
+            settled[e] = entry_valid[e] & !retiring[e] & !wait_firmware[e] & !snoop_pending[e] & (ack_count[e] == 6'd0) & !wait_data[e];
         end
     end
 
-    assign finish_message = final_pending;
+    assign finish_ready = settled & final_pending;
+    assign quiet_ready = settled & ~final_pending;
+
+    // Retire the lowest settled entry without a final message at once, beside the message engine,
+    // so that an eviction frees its block as soon as its acknowledgments are in
+    always_comb begin
+        quiet_prefix = quiet_ready;
+        for (int step = 1; step < DEPTH; step = step * 2) begin
+            quiet_prefix = quiet_prefix | (quiet_prefix << step);
+        end
+        quiet_select = quiet_ready & ~(quiet_prefix << 1);
+    end
     assign waiting_firmware = entry_valid & wait_firmware;
 
     // Engine reads
@@ -331,14 +349,24 @@ module pe_pat #(
         end
     end
 
-    // Count free entries as written; at most one entry retires a cycle
+    // Count free entries as written; the engine and the quiet path each retire at most one a cycle
     assign alloc_new = pending_valid & !pending_reuse;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            engine_retired <= 1'b0;
+            quiet_retired <= 1'b0;
+        end else begin
+            engine_retired <= issue_finish;
+            quiet_retired <= |quiet_ready;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             free_count <= 6'(DEPTH);
         end else begin
-            free_count <= free_count + 6'(|retiring) - 6'(alloc_new);
+            free_count <= free_count + 6'(engine_retired) + 6'(quiet_retired) - 6'(alloc_new);
         end
     end
 
@@ -352,7 +380,7 @@ module pe_pat #(
             assert (!(alloc_valid && !alloc_reuse && (entry_valid[alloc_index] || last_alloc[alloc_index]))) else $error("PAT allocation of a busy entry %0d", alloc_index);
             assert (!(alloc_valid && !alloc_reuse && !free_above_zero)) else $error("PAT allocation while no entry is free");
             assert (!(alloc_valid && alloc_reuse && !entry_valid[alloc_index])) else $error("PAT reuse of a free entry %0d", alloc_index);
-            assert ((retiring & (retiring - 1'b1)) == '0) else $error("more than one PAT entry retiring");
+            assert (!(issue_finish && |(issue_select & ~finish_ready))) else $error("PAT finish of an entry that is not ready");
         end
     end
 

@@ -1,7 +1,7 @@
 // Skagway-PE home slice
 
 module skagway_pe #(
-    parameter int PAT_DEPTH = 32,
+    parameter int PAT_DEPTH = 24,
     localparam int INDEX_WIDTH = $clog2(PAT_DEPTH)
 ) (
     // Ring stop request and reply
@@ -165,7 +165,6 @@ module skagway_pe #(
     logic                   issue_finish;
     logic [PAT_DEPTH-1:0]   snoop_ready;
     logic [PAT_DEPTH-1:0]   finish_ready;
-    logic [PAT_DEPTH-1:0]   finish_message;
     logic [PAT_DEPTH-1:0]   holder_select;
     logic [31:0]            selected_holder;
     logic [PAT_DEPTH-1:0]   address_select;
@@ -317,7 +316,6 @@ module skagway_pe #(
         .issue_finish          (issue_finish),
         .snoop_ready           (snoop_ready),
         .finish_ready          (finish_ready),
-        .finish_message        (finish_message),
         .holder_select         (holder_select),
         .selected_holder       (selected_holder),
         .address_select        (address_select),
@@ -508,7 +506,6 @@ module skagway_pe #(
         .issue_finish           (issue_finish),
         .snoop_ready            (snoop_ready),
         .finish_ready           (finish_ready),
-        .finish_message         (finish_message),
         .holder_select          (holder_select),
         .selected_holder        (selected_holder),
         .address_select         (address_select),
