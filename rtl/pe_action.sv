@@ -715,7 +715,11 @@ module pe_action #(
                     end
                 end
                 ACTION_FETCH: begin
-                    action_state <= action_fetch_read ? ACTION_BUILD : ACTION_EMPTY;
+                    if (action_fetch_read) begin
+                        action_state <= ACTION_BUILD;
+                    end else begin
+                        action_state <= ACTION_EMPTY;
+                    end
                 end
                 ACTION_BUILD: begin
                     if (!sequence_match) begin
