@@ -57,6 +57,7 @@ module pe_action #(
     output logic [41:0]            alloc_address,
     output logic [31:0]            alloc_holder,
     output logic                   alloc_wait_firmware,
+    output logic                   alloc_snoop,
     output logic                   alloc_wait_data,
     output logic                   alloc_final,
     output logic                   alloc_eviction,
@@ -76,7 +77,6 @@ module pe_action #(
     input  logic [31:0]            selected_holder,
     output logic [DEPTH-1:0]       address_select,
     input  logic [41:0]            selected_address,
-    input  logic                   selected_written_back,
 
     // Payload SRAM
     output logic                   payload_write_enable,
@@ -278,8 +278,11 @@ module pe_action #(
     logic        retry_entry;
     logic        retry_port;
     logic        action_retry;
+    logic        ring_retry;
+    logic        evict_live;
     logic        take;
     logic        snoop_owner;
+    logic        self_owner;
     logic [31:0] fast_holder;
     logic [3:0]  fast_final;
     logic [3:0]  snoop_message;
@@ -448,7 +451,7 @@ module pe_action #(
         fast_holder = '0;
         for (int w = 0; w < 4; w++) begin
             if (way_entry[w][30]) begin
-                way_holder[w] = way_requester[w] ? '0 : way_entry[w][62:31];
+                way_holder[w] = way_entry[w][62:31];
             end else if (exclusive_operation) begin
                 way_holder[w] = way_entry[w][62:31] & ~source_bit;
             end else begin
@@ -482,7 +485,8 @@ module pe_action #(
     assign is_firmware_class = request & !is_parity & !is_error & ((r2_class == CLASS_FIRMWARE) | ((r2_class == CLASS_IO) & !io_operation));
     assign is_io = request & !is_parity & !is_error & (r2_class == CLASS_IO) & io_operation;
     assign directory_request = request & !is_parity & !is_error & !is_firmware_class & !is_io;
-    assign uses_directory = (directory_request & !(writeback & cam_hit)) | kind_evict;
+    assign evict_live = kind_evict & !cam_hit;
+    assign uses_directory = (directory_request & !(writeback & cam_hit)) | evict_live;
     assign directory_parity_case = uses_directory & result_parity;
     assign set_full_case = directory_request & !writeback & !result_parity & !directory_hit & !free_any;
 
@@ -505,24 +509,26 @@ module pe_action #(
     assign needs_firmware = command_type != COMMAND_NONE;
     assign fast = directory_request & !writeback & !needs_firmware;
     assign writeback_plain = writeback & directory_request & !cam_hit & !result_parity;
-    assign evict_hit = kind_evict & !result_parity & directory_hit;
+    assign evict_hit = evict_live & !result_parity & directory_hit;
     assign needs_entry = (ring & !writeback & !is_parity) | evict_hit;
 
-    // Retry rules; a writeback is never retried
+    // Retry rules; a writeback is never retried, and an action waits only for a command slot
     assign command_short = (cmd_free < 7'd16) | (cmd_valid & (cmd_free == 7'd16));
     assign retry_command = needs_firmware & !writeback & command_short;
-    assign retry_entry = (ring & needs_entry & !free_above_two) | (evict_hit & !free_above_zero);
-    assign retry_port = r2_lost;
-    assign action_retry = (request | kind_evict) & !writeback & (cam_hit | retry_port | retry_command | retry_entry);
-    assign take = r2_valid & !action_retry;
+    assign retry_entry = ring & needs_entry & !free_above_two;
+    assign retry_port = ring & r2_lost;
+    assign ring_retry = ring & !writeback & (cam_hit | retry_port | retry_command | retry_entry);
+    assign action_retry = r2_action & retry_command;
+    assign take = r2_valid & !ring_retry & !action_retry;
 
-    // Fast-path outcome
+    // Fast-path outcome; a read from the owner itself waits for the owner's writeback to join it
     assign snoop_owner = owner_state & !owner_is_requester;
-    assign fast_final = exclusive_operation ? GRANT_M : ((directory_hit & !(owner_state & owner_is_requester)) ? GRANT_S : GRANT_E);
+    assign self_owner = owner_state & owner_is_requester;
+    assign fast_final = exclusive_operation ? GRANT_M : ((directory_hit & !self_owner) ? GRANT_S : GRANT_E);
     assign fast_state = exclusive_operation ? STATE_M : (directory_hit ? STATE_S : STATE_E);
     assign fast_sharers = (shared_operation & directory_hit) ? (target_sharers | source_bit) : source_bit;
-    assign fast_update = !(directory_hit & owner_state & owner_is_requester & (shared_operation | (target_state == STATE_M)));
-    assign writeback_update = directory_hit & owner_state & owner_is_requester;
+    assign fast_update = !(self_owner & (shared_operation | (target_state == STATE_M)));
+    assign writeback_update = self_owner;
 
     always_comb begin
         if (kind_evict) begin
@@ -539,7 +545,7 @@ module pe_action #(
         end
     end
 
-    assign memory_data = !snoop_owner;
+    assign memory_data = !owner_state;
 
     // Directory update
     always_comb begin
@@ -581,7 +587,8 @@ module pe_action #(
     assign alloc_address = r2_address;
     assign alloc_holder = kind_evict ? target_sharers : fast_holder;
     assign alloc_wait_firmware = needs_firmware;
-    assign alloc_wait_data = kind_evict ? (owner_state & (target_sharers != '0)) : snoop_owner;
+    assign alloc_snoop = kind_evict | (fast & !self_owner);
+    assign alloc_wait_data = owner_state & (kind_evict ? (target_sharers != '0) : fast);
     assign alloc_final = !kind_evict;
     assign alloc_eviction = kind_evict;
     assign merge = take & writeback & directory_request & cam_hit;
@@ -926,6 +933,6 @@ module pe_action #(
     end
 
     assign message_valid = m1_valid;
-    assign message_data = {32'd0, m1_status, m1_grant & (m1_done | payload_read_data[37] | selected_written_back), payload_read_data[28:27], selected_address, 6'(m1_index), payload_read_data[20:5], payload_read_data[4:0], m1_destination, m1_type};
+    assign message_data = {32'd0, m1_status, m1_grant & (m1_done | payload_read_data[37]), payload_read_data[28:27], selected_address, 6'(m1_index), payload_read_data[20:5], payload_read_data[4:0], m1_destination, m1_type};
 
 endmodule

@@ -209,7 +209,7 @@ module pe_ingress (
     assign action_take = action_eligible & !p0_request;
     assign occupant_valid = p0_request | action_take;
     assign occupant_lookup = action_take ? action_lookup : p0_request;
-    assign occupant_priority = p0_request & p0_writeback;
+    assign occupant_priority = action_take | (p0_request & p0_writeback);
 
     // Decode the lookup's bank beside the select, for the bank ports
     always_comb begin

@@ -32,6 +32,7 @@ module pe_pat #(
     input  logic [41:0]            alloc_address,
     input  logic [31:0]            alloc_holder,
     input  logic                   alloc_wait_firmware,
+    input  logic                   alloc_snoop,
     input  logic                   alloc_wait_data,
     input  logic                   alloc_final,
     input  logic                   alloc_eviction,
@@ -56,7 +57,6 @@ module pe_pat #(
     output logic [31:0]            selected_holder,
     input  logic [DEPTH-1:0]       address_select,
     output logic [41:0]            selected_address,
-    output logic                   selected_written_back,
 
     // Snoop acknowledgments
     input  logic                   ack_valid,
@@ -70,7 +70,6 @@ module pe_pat #(
     logic [DEPTH-1:0] wait_firmware;
     logic [DEPTH-1:0] snoop_pending;
     logic [DEPTH-1:0] wait_data;
-    logic [DEPTH-1:0] written_back;
     logic [DEPTH-1:0] final_pending;
     logic [DEPTH-1:0] eviction;
     logic [5:0]       ack_count [DEPTH];
@@ -93,6 +92,7 @@ module pe_pat #(
     logic [41:0]            pending_address;
     logic [31:0]            pending_holder;
     logic                   pending_wait_firmware;
+    logic                   pending_snoop;
     logic                   pending_wait_data;
     logic                   pending_final;
     logic                   pending_eviction;
@@ -147,6 +147,7 @@ module pe_pat #(
         pending_address <= alloc_address;
         pending_holder <= alloc_holder;
         pending_wait_firmware <= alloc_wait_firmware;
+        pending_snoop <= alloc_snoop;
         pending_wait_data <= alloc_wait_data;
         pending_final <= alloc_final;
         pending_eviction <= alloc_eviction;
@@ -224,7 +225,6 @@ module pe_pat #(
                 wait_firmware[e] <= 1'b0;
                 snoop_pending[e] <= 1'b0;
                 wait_data[e] <= 1'b0;
-                written_back[e] <= 1'b0;
                 final_pending[e] <= 1'b0;
                 eviction[e] <= 1'b0;
                 ack_count[e] <= '0;
@@ -232,9 +232,8 @@ module pe_pat #(
                 entry_valid[e] <= 1'b1;
                 retiring[e] <= 1'b0;
                 wait_firmware[e] <= pending_wait_firmware;
-                snoop_pending[e] <= |pending_holder & !pending_wait_firmware;
-                wait_data[e] <= pending_wait_data & !pending_wait_firmware & !pending_merge;
-                written_back[e] <= pending_wait_data & pending_merge;
+                snoop_pending[e] <= pending_snoop & |pending_holder;
+                wait_data[e] <= pending_wait_data & !pending_merge;
                 final_pending[e] <= pending_final & !pending_wait_firmware;
                 eviction[e] <= pending_eviction;
                 ack_count[e] <= '0;
@@ -254,9 +253,6 @@ module pe_pat #(
                 end
                 if ((ack_write[e] & ack_data) | merge_write[e]) begin
                     wait_data[e] <= 1'b0;
-                end
-                if (merge_write[e] & wait_data[e]) begin
-                    written_back[e] <= 1'b1;
                 end
                 if (count_up[e] & !count_down[e]) begin
                     ack_count[e] <= ack_count[e] + 6'd1;
@@ -328,10 +324,6 @@ module pe_pat #(
             selected_address[j] = |address_column[j];
         end
     end
-
-    // Grant data comes from memory when the owner's writeback, not its acknowledgment, brought it
-    assign selected_written_back = |(address_select & written_back);
-
     // Lowest free entry, skipping the one pending
     assign free_vector = ~entry_valid & ~last_alloc;
 

@@ -149,6 +149,7 @@ module skagway_pe #(
     logic [41:0]            alloc_address;
     logic [31:0]            alloc_holder;
     logic                   alloc_wait_firmware;
+    logic                   alloc_snoop;
     logic                   alloc_wait_data;
     logic                   alloc_final;
     logic                   alloc_eviction;
@@ -169,7 +170,6 @@ module skagway_pe #(
     logic [31:0]            selected_holder;
     logic [PAT_DEPTH-1:0]   address_select;
     logic [41:0]            selected_address;
-    logic                   selected_written_back;
 
     // Payload SRAM
     logic                   payload_write_enable;
@@ -300,6 +300,7 @@ module skagway_pe #(
         .alloc_address         (alloc_address),
         .alloc_holder          (alloc_holder),
         .alloc_wait_firmware   (alloc_wait_firmware),
+        .alloc_snoop           (alloc_snoop),
         .alloc_wait_data       (alloc_wait_data),
         .alloc_final           (alloc_final),
         .alloc_eviction        (alloc_eviction),
@@ -320,7 +321,6 @@ module skagway_pe #(
         .selected_holder       (selected_holder),
         .address_select        (address_select),
         .selected_address      (selected_address),
-        .selected_written_back (selected_written_back),
         .ack_valid             (ack_valid),
         .ack_index             (ack_index),
         .ack_data              (ack_data)
@@ -491,6 +491,7 @@ module skagway_pe #(
         .alloc_address          (alloc_address),
         .alloc_holder           (alloc_holder),
         .alloc_wait_firmware    (alloc_wait_firmware),
+        .alloc_snoop            (alloc_snoop),
         .alloc_wait_data        (alloc_wait_data),
         .alloc_final            (alloc_final),
         .alloc_eviction         (alloc_eviction),
@@ -510,7 +511,6 @@ module skagway_pe #(
         .selected_holder        (selected_holder),
         .address_select         (address_select),
         .selected_address       (selected_address),
-        .selected_written_back  (selected_written_back),
         .payload_write_enable   (payload_write_enable),
         .payload_write_address  (payload_write_address),
         .payload_write_data     (payload_write_data),
