@@ -1,7 +1,7 @@
 // Fast-path action unit
 
 module pe_action #(
-    parameter int DEPTH = 32,
+    parameter int DEPTH = 24,
     localparam int INDEX_WIDTH = $clog2(DEPTH)
 ) (
     input  logic                   clk,
