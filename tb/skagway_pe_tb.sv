@@ -1,0 +1,3673 @@
+// Skagway-PE top-level testbench
+
+`timescale 1ns / 1ps
+
+module skagway_pe_tb;
+  import skagway_pe_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic fw_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic fw_rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // ring stop ports
+  logic rq_valid = 1'b0;
+  logic [95:0] rq_data = '0;
+  logic rq_ready;
+  logic rs_valid;
+  logic rs_retry;
+  logic [4:0] rs_src;
+  logic [15:0] rs_tid;
+  logic sn_valid;
+  logic [127:0] sn_data;
+  logic sn_ready = 1'b0;
+  logic sa_valid = 1'b0;
+  logic [63:0] sa_data = '0;
+  logic sa_ready;
+
+  // firmware ports
+  logic fc_valid;
+  logic [127:0] fc_data;
+  logic fc_ready = 1'b0;
+  logic fr_valid = 1'b0;
+  logic [127:0] fr_data = '0;
+  logic fr_ready;
+
+  // APB and scan ports
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic test_mode = 1'b0;
+
+  skagway_pe dut (
+    .rq_valid(rq_valid),
+    .rq_data(rq_data),
+    .rq_ready(rq_ready),
+    .rs_valid(rs_valid),
+    .rs_retry(rs_retry),
+    .rs_src(rs_src),
+    .rs_tid(rs_tid),
+    .sn_valid(sn_valid),
+    .sn_data(sn_data),
+    .sn_ready(sn_ready),
+    .sa_valid(sa_valid),
+    .sa_data(sa_data),
+    .sa_ready(sa_ready),
+    .fc_valid(fc_valid),
+    .fc_data(fc_data),
+    .fc_ready(fc_ready),
+    .fr_valid(fr_valid),
+    .fr_data(fr_data),
+    .fr_ready(fr_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .test_mode(test_mode),
+    .clk(clk),
+    .fw_clk(fw_clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .fw_rst_n(fw_rst_n),
+    .presetn(presetn)
+  );
+
+  // run selection
+  string test_name = "workload";
+  int seed = 1;
+  bit trace = 1'b0;
+  longint cycle_limit = 60000;
+
+  // generate the three clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #0.833 fw_clk = ~fw_clk;
+  end
+
+  initial begin
+    #0.71;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ------------------------------------------------------------------
+  // Failure and progress reporting
+  // ------------------------------------------------------------------
+
+  longint cycle = 0;
+  longint fw_cycle = 0;
+  bit failed = 1'b0;
+  string phase = "start";
+
+  // print what is still in flight
+  function automatic void dump_state();
+      foreach (fw_pending[i])
+        note($sformatf("pending firmware action: kind %0d set %0d block %h expire %0d action %0d",
+                       fw_pending[i].kind, fw_pending[i].set, fw_pending[i].block, fw_pending[i].expire,
+                       fw_pending[i].action != null));
+      foreach (live[i])
+        note($sformatf("live action: kind %0d block %h entry %0d snoops %0d/%0d acks %0d waits for %0d final %0d",
+                       live[i].kind, live[i].block, live[i].entry, live[i].snoops_sent, live[i].snoop_type.size(),
+                       live[i].acks_pending, live[i].wait_from, live[i].final_known));
+    if (ring_q.size() != 0)
+      note($sformatf("rq_ready %0d, copies %0d %0d, first due %0d, hold %0d, core_in_reset %0d",
+                     rq_ready, rq_ready_copy1, rq_ready_copy2, ring_q[0].due, hold_count[set_index(ring_q[0].block)],
+                     core_in_reset));
+  endfunction
+
+  string fail_reason;
+  longint fail_cycle;
+
+  // record the first failure; the reporting process prints it and stops the run
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      fail_reason = reason;
+      fail_cycle = cycle;
+    end
+  endfunction
+
+  initial begin
+    wait (failed);
+    $display("[%0d] %s: %s", fail_cycle, phase, fail_reason);
+    dump_state();
+    $display("BENCH FAIL %s (run %s, cycle %0d, phase %s)", fail_reason, test_name, fail_cycle, phase);
+    $finish;
+  end
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, phase, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bench state: knobs
+  // ------------------------------------------------------------------
+
+  int pat_depth = 0;
+  int sn_low_percent = 0;
+  bit sn_force_low = 1'b0;
+  int fc_ready_percent = 100;
+  bit fc_force_low = 1'b0;
+  int ack_delay_min = 1;
+  int ack_delay_max = 4;
+  bit ack_hold[32];
+  int fw_delay_min = 2;
+  int fw_delay_max = 12;
+  bit fw_pause = 1'b0;
+  bit fw_done_without_ack = 1'b0;
+  int fw_grant_percent = 20;
+  bit lazy_evictions = 1'b0;
+  bit gen_enable = 1'b0;
+  int gen_rate = 50;
+  bit ring_fast_start = 1'b0;
+  bit check_ready_cause = 1'b1;
+
+  // ------------------------------------------------------------------
+  // Bench state: reset view
+  // ------------------------------------------------------------------
+
+  bit core_in_reset = 1'b1;
+  longint core_assert_cycle = 0;
+  longint core_release_cycle = -1;
+  bit core_clearing = 1'b1;
+  bit core_ready_seen = 1'b0;
+  bit fw_in_reset = 1'b1;
+  longint fw_assert_cycle = 0;
+  longint fw_release_cycle = -1;
+  bit core_synced = 1'b0;
+  bit fw_expect_reset = 1'b1;
+
+  // ------------------------------------------------------------------
+  // Bench state: window model
+  // ------------------------------------------------------------------
+
+  logic [31:0] window_shadow[16][5];
+  localparam logic [31:0] WINDOW_FIELD_MASK[5] = '{32'hFFFF_FFFF, 32'h0000_03FF, 32'hFFFF_FFFF, 32'h0000_03FF, 32'h8000_0003};
+
+  function automatic int window_class_of(logic [41:0] block);
+    for (int i = 0; i < 16; i++) begin
+      logic [41:0] base;
+      logic [41:0] mask;
+      base = {window_shadow[i][1][9:0], window_shadow[i][0]};
+      mask = {window_shadow[i][3][9:0], window_shadow[i][2]};
+      if (window_shadow[i][4][31] && ((block & mask) == (base & mask)))
+        return int'(window_shadow[i][4][1:0]);
+    end
+    return CLASS_NONE;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bench state: directory model (bank, set, way)
+  // ------------------------------------------------------------------
+
+  logic [41:0] way_block[4096];
+  int way_state[4096];
+  logic [31:0] way_sharers[4096];
+  longint set_free_edge[1024];
+  longint set_fill_edge[1024];
+  bit set_placement_uncertain[1024];
+
+  function automatic void directory_clear();
+    for (int i = 0; i < 4096; i++) begin
+      way_block[i] = '0;
+      way_state[i] = ST_I;
+      way_sharers[i] = '0;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      set_free_edge[i] = -1000;
+      set_fill_edge[i] = -1000;
+      set_placement_uncertain[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic int directory_find(logic [41:0] block);
+    int base;
+    base = set_index(block) * 4;
+    for (int w = 0; w < 4; w++)
+      if (way_state[base + w] != ST_I && way_block[base + w] == block)
+        return base + w;
+    return -1;
+  endfunction
+
+  function automatic int directory_free_way(int set);
+    for (int w = 0; w < 4; w++)
+      if (way_state[set * 4 + w] == ST_I)
+        return set * 4 + w;
+    return -1;
+  endfunction
+
+  function automatic int lowest_node(logic [31:0] vector);
+    for (int k = 0; k < 32; k++)
+      if (vector[k])
+        return k;
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bench state: nodes
+  // ------------------------------------------------------------------
+
+  int cache_state[logic [46:0]];
+  Request outstanding[logic [46:0]];
+  int next_tid[32];
+
+  function automatic logic [46:0] node_key(int node, logic [41:0] block);
+    return {5'(node), block};
+  endfunction
+
+  function automatic int node_state(int node, logic [41:0] block);
+    logic [46:0] key;
+    key = node_key(node, block);
+    return cache_state.exists(key) ? cache_state[key] : ST_I;
+  endfunction
+
+  function automatic void set_node_state(int node, logic [41:0] block, int state);
+    logic [46:0] key;
+    key = node_key(node, block);
+    if (state == ST_I)
+      cache_state.delete(key);
+    else
+      cache_state[key] = state;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bench state: ring stop, replies, actions
+  // ------------------------------------------------------------------
+
+  Request ring_q[$];
+  Request rq_current;
+  bit rq_ready_copy1 = 1'b0;
+  bit rq_ready_copy2 = 1'b0;
+  Request slot_request[longint];
+  bit slot_optional[longint];
+  longint last_sample_cycle = -100;
+  int hold_count[1024];
+  logic [41:0] lazy_block;
+  bit lazy_pending = 1'b0;
+
+  Action live[$];
+  Action recent_retired[$];
+
+  // measured workload window
+  bit measuring = 1'b0;
+  int measured_offered = 0;
+  int measured_accepted = 0;
+
+  // activity for the hang watchdog
+  longint last_activity = 0;
+  int replies_seen = 0;
+  int messages_seen = 0;
+  int commands_seen = 0;
+  int acks_sent = 0;
+
+  // register expectations
+  int expect_parity_count = 0;
+  int expect_no_window_min = 0;
+  int expect_no_window_max = 0;
+  bit expect_error_parity = 1'b0;
+  bit expect_error_window = 1'b0;
+  int expect_dropped_min = 0;
+  int expect_dropped_max = 0;
+
+  // ------------------------------------------------------------------
+  // Bench state: commands and firmware
+  // ------------------------------------------------------------------
+
+  Expected expected_q[$];
+  Expected floating_q[$];
+  logic [127:0] command_history[int];
+  logic [127:0] old_history[int];
+  int command_base = 0;
+  int command_next = 0;
+  bit resend_mode = 1'b0;
+  int resend_low = 0;
+  int resend_expect = -1;
+  int generated_possible = 0;
+  int ack_sent_count = 0;
+  int ack_sure_count = 0;
+  longint ack_send_cycle[$];
+  int ack_send_value[$];
+  bit command_uncertain = 1'b0;
+  Action command_action[int];
+
+  logic [127:0] command_rx_data[$];
+  longint command_rx_cycle[$];
+  bit command_rx_work[$];
+
+  // firmware work items
+  typedef struct {
+    logic [127:0] command;
+    int index;
+    longint ready;
+    int stage;
+  } work_t;
+  work_t work_q[$];
+  bit work_active = 1'b0;
+  work_t work;
+
+  // replies waiting for fr_*
+  logic [127:0] reply_q[$];
+  longint reply_not_before[$];
+  bit reply_lazy[$];
+  bit fr_busy = 1'b0;
+  bit fr_busy_lazy = 1'b0;
+  logic [127:0] fr_event_data[$];
+  longint fr_event_cycle[$];
+  bit fr_event_lazy[$];
+  int stale_replies_on_reset = 0;
+
+  // firmware-started actions whose set is held
+  typedef struct {
+    int set;
+    int kind;
+    Action action;
+    longint expire;
+    logic [41:0] block;
+    bit lazy;
+  } pending_t;
+  pending_t fw_pending[$];
+  longint last_fw_send = -1000;
+
+  // acknowledgments waiting for sa_*
+  typedef struct {
+    longint due;
+    int node;
+    logic [63:0] word;
+    Action action;
+    bit data;
+  } ack_t;
+  ack_t ack_q[$];
+  bit sa_ready_copy1 = 1'b0;
+  bit sa_ready_copy2 = 1'b0;
+  bit sa_current = 1'b0;
+  ack_t sa_item;
+
+  // message delay line
+  logic [127:0] message_data[$];
+  longint message_edge[$];
+  bit sn_ready_history[3];
+
+  // update queue upper bound per bank
+  int ub_occupancy[4];
+  bit ub_lookup[4][256];
+  int ub_update[4][256];
+  int ub_history[4][256];
+  longint ub_edge = 0;
+  int sampled_bank_history[4][256];
+
+  // ------------------------------------------------------------------
+  // Reset of the bench's core-side model
+  // ------------------------------------------------------------------
+
+  function automatic void model_core_reset();
+    directory_clear();
+    cache_state.delete();
+    outstanding.delete();
+    ring_q.delete();
+    live.delete();
+    recent_retired.delete();
+    ack_q.delete();
+    expected_q.delete();
+    floating_q.delete();
+    old_history = command_history;
+    command_history.delete();
+    command_action.delete();
+    command_next = 0;
+    resend_mode = 1'b0;
+    generated_possible = 0;
+    ack_sent_count = 0;
+    ack_sure_count = 0;
+    ack_send_cycle.delete();
+    ack_send_value.delete();
+    command_uncertain = 1'b0;
+    fw_pending.delete();
+    for (int i = 0; i < 1024; i++)
+      hold_count[i] = 0;
+    for (int b = 0; b < 4; b++) begin
+      ub_occupancy[b] = 0;
+      for (int e = 0; e < 256; e++) begin
+        ub_lookup[b][e] = 1'b0;
+        ub_update[b][e] = 0;
+        ub_history[b][e] = 0;
+      end
+    end
+    foreach (slot_optional[k])
+      slot_optional[k] = 1'b1;
+    for (int i = 0; i < 16; i++)
+      for (int f = 0; f < 5; f++)
+        window_shadow[i][f] = '0;
+    expect_parity_count = 0;
+    expect_no_window_min = 0;
+    expect_no_window_max = 0;
+    expect_error_parity = 1'b0;
+    expect_error_window = 1'b0;
+    expect_dropped_min = 0;
+    expect_dropped_max = 0;
+    lazy_pending = 1'b0;
+    core_synced = 1'b0;
+    fw_expect_reset = 1'b1;
+    rq_current = null;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Node requests
+  // ------------------------------------------------------------------
+
+  function automatic Request make_node_request(int node, logic [41:0] block, int opcode,
+                                               logic [3:0] bad_lanes, int delay);
+    Request r;
+    logic [47:0] address;
+    r = new();
+    address = {block, 6'($urandom_range(63))};
+    r.node = node;
+    r.block = block;
+    r.opcode = opcode;
+    r.tid = next_tid[node];
+    next_tid[node] = (next_tid[node] + 1) & 16'hFFFF;
+    r.bad_parity = bad_lanes != 0;
+    r.data = make_request(address, opcode, node, r.tid, 17'($urandom), bad_lanes);
+    r.due = cycle + delay;
+    r.resend = 1'b1;
+    last_activity = cycle;
+    return r;
+  endfunction
+
+  // issue a request for a node, keeping its cache state consistent
+  function automatic Request issue_now(int node, logic [41:0] block, int opcode, int delay = 2,
+                                       logic [3:0] bad_lanes = 4'b0);
+    Request r;
+    r = make_node_request(node, block, opcode, bad_lanes, delay);
+    if (opcode == OP_WRITEBACK)
+      set_node_state(node, block, ST_I);
+    outstanding[node_key(node, block)] = r;
+    ring_q.push_back(r);
+    return r;
+  endfunction
+
+  // tests hand their requests to the clk process, which issues them at the next edge
+  Request issue_q[$];
+  int issue_delay[$];
+  logic [3:0] issue_lanes[$];
+
+  function automatic Request issue(int node, logic [41:0] block, int opcode, int delay = 2,
+                                   logic [3:0] bad_lanes = 4'b0);
+    Request r;
+    r = new();
+    r.node = node;
+    r.block = block;
+    r.opcode = opcode;
+    issue_q.push_back(r);
+    issue_delay.push_back(delay);
+    issue_lanes.push_back(bad_lanes);
+    return r;
+  endfunction
+
+  function automatic void take_issued();
+    while (issue_q.size() != 0) begin
+      Request r;
+      Request made;
+      r = issue_q.pop_front();
+      made = make_node_request(r.node, r.block, r.opcode, issue_lanes.pop_front(), issue_delay.pop_front() - 1);
+      r.data = made.data;
+      r.tid = made.tid;
+      r.bad_parity = made.bad_parity;
+      r.due = made.due;
+      r.resend = 1'b1;
+      if (r.opcode == OP_WRITEBACK)
+        set_node_state(r.node, r.block, ST_I);
+      outstanding[node_key(r.node, r.block)] = r;
+      ring_q.push_back(r);
+    end
+  endfunction
+
+  function automatic bit node_busy(int node, logic [41:0] block);
+    return outstanding.exists(node_key(node, block));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Actions
+  // ------------------------------------------------------------------
+
+  function automatic Action live_action(logic [41:0] block);
+    for (int i = live.size() - 1; i >= 0; i--)
+      if (live[i].block == block && !live[i].retired)
+        return live[i];
+    return null;
+  endfunction
+
+  function automatic Action action_by_entry(int entry);
+    foreach (live[i])
+      if (live[i].entry == entry && !live[i].retired)
+        return live[i];
+    return null;
+  endfunction
+
+  function automatic void retire(Action a, longint stamp);
+    a.retired = 1'b1;
+    a.final_edge = stamp;
+    for (int i = 0; i < live.size(); i++)
+      if (live[i] == a) begin
+        live.delete(i);
+        break;
+      end
+    recent_retired.push_back(a);
+  endfunction
+
+  // stamp at which the entry may send its final message
+  function automatic longint ready_edge(Action a);
+    return a.last_event_edge;
+  endfunction
+
+  // 2 certain hit, 1 order free, 0 no hit, for a request sampled at n
+  function automatic int busy_state(logic [41:0] block, longint n);
+    Action a;
+    a = live_action(block);
+    if (a == null) begin
+      foreach (recent_retired[i])
+        if (recent_retired[i].block == block && recent_retired[i].final_edge >= n - 3)
+          return 1;
+      return 0;
+    end
+    if (a.waiting() || ready_edge(a) >= n + 3)
+      return 2;
+    return 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Occupancy bounds
+  // ------------------------------------------------------------------
+
+  int phantom_entries = 0;
+
+  function automatic void pat_bounds(longint x, output int free_min, output int free_max);
+    int certain;
+    int uncertain;
+    certain = 0;
+    uncertain = phantom_entries;
+    foreach (live[i]) begin
+      Action a;
+      a = live[i];
+      if (a.kind == ACT_EVICT && a.entry < 0) begin
+        uncertain++;
+        continue;
+      end
+      if (a.waiting() || ready_edge(a) >= x)
+        certain++;
+      else
+        uncertain++;
+    end
+    foreach (recent_retired[i])
+      if (recent_retired[i].final_edge + 4 >= x)
+        uncertain++;
+    free_max = pat_depth - certain;
+    free_min = pat_depth - certain - uncertain;
+  endfunction
+
+  function automatic void command_bounds(output int free_min, output int free_max);
+    int used_min;
+    int used_max;
+    used_min = command_next - ack_sent_count;
+    used_max = command_next + generated_possible + expected_q.size() + floating_q.size() - ack_sure_count;
+    if (used_min < 0)
+      used_min = 0;
+    free_max = 64 - used_min;
+    free_min = 64 - used_max;
+    if (command_uncertain)
+      free_min = -100;
+  endfunction
+
+  function automatic int bank_pressure(int bank, longint n);
+    int worst;
+    worst = 0;
+    for (longint e = n - 4; e <= n; e++)
+      if (e >= 0 && ub_history[bank][e & 255] > worst)
+        worst = ub_history[bank][e & 255];
+    if (n > ub_edge)
+      worst = worst + int'(n - ub_edge);
+    return worst;
+  endfunction
+
+  function automatic bit firmware_window_open();
+    return fw_pending.size() != 0 || cycle - last_fw_send < 64;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Directory effects of an accepted coherent request
+  // ------------------------------------------------------------------
+
+  function automatic void note_update(int bank, longint stamp);
+    if (stamp <= ub_edge)
+      ub_occupancy[bank]++;
+    else
+      ub_update[bank][stamp & 255]++;
+  endfunction
+
+  function automatic void install(int index, logic [41:0] block, int state, logic [31:0] sharers,
+                                  longint stamp);
+    int set;
+    set = index / 4;
+    if (way_state[index] == ST_I) begin
+      set_fill_edge[set] = stamp;
+      if (stamp - set_free_edge[set] < 64)
+        set_placement_uncertain[set] = 1'b1;
+    end
+    way_block[index] = block;
+    way_state[index] = state;
+    way_sharers[index] = sharers;
+    if (state == ST_I)
+      set_free_edge[set] = stamp;
+  endfunction
+
+  function automatic void add_snoop(Action a, int kind, int node);
+    a.snoop_type.push_back(kind);
+    a.snoop_dest.push_back(node);
+  endfunction
+
+  // decide a coherent read at X3 stamp x for action a
+  function automatic void coherent_read(Action a, longint x);
+    int index;
+    int state;
+    logic [31:0] sharers;
+    int owner;
+    bit exclusive;
+    int free;
+    exclusive = a.opcode != OP_READ_SHARED;
+    index = directory_find(a.block);
+    a.kind = ACT_COHERENT;
+    a.final_known = 1'b1;
+    a.last_event_edge = x;
+    a.flag_expect = 1;
+    if (index < 0) begin
+      free = directory_free_way(set_index(a.block));
+      if (free < 0) begin
+        set_full(a, x);
+        return;
+      end
+      install(free, a.block, exclusive ? ST_M : ST_E, 32'b1 << a.requester, x);
+      a.final_type = exclusive ? MSG_GRANT_M : MSG_GRANT_E;
+      note_update(bank_of(a.block), x);
+      return;
+    end
+    state = way_state[index];
+    sharers = way_sharers[index];
+    if (state == ST_S) begin
+      if (exclusive) begin
+        for (int k = 0; k < 32; k++)
+          if (sharers[k] && k != a.requester)
+            add_snoop(a, MSG_INVALIDATE, k);
+        a.final_type = MSG_GRANT_M;
+        install(index, a.block, ST_M, 32'b1 << a.requester, x);
+        note_update(bank_of(a.block), x);
+      end else begin
+        a.final_type = MSG_GRANT_S;
+        if (!sharers[a.requester]) begin
+          install(index, a.block, ST_S, sharers | (32'b1 << a.requester), x);
+          note_update(bank_of(a.block), x);
+        end
+      end
+      return;
+    end
+    owner = lowest_node(sharers);
+    if (owner == a.requester) begin
+      a.final_type = exclusive ? MSG_GRANT_M : MSG_GRANT_E;
+      if (exclusive && state != ST_M) begin
+        install(index, a.block, ST_M, sharers, x);
+        note_update(bank_of(a.block), x);
+      end
+      return;
+    end
+    a.wait_from = owner;
+    a.flag_expect = 0;
+    if (exclusive) begin
+      add_snoop(a, MSG_SNOOP_INV, owner);
+      a.final_type = MSG_GRANT_M;
+      install(index, a.block, ST_M, 32'b1 << a.requester, x);
+    end else begin
+      add_snoop(a, MSG_SNOOP_SHARED, owner);
+      a.final_type = MSG_GRANT_S;
+      install(index, a.block, ST_S, (32'b1 << owner) | (32'b1 << a.requester), x);
+    end
+    note_update(bank_of(a.block), x);
+  endfunction
+
+  // a read that finds its set full waits for firmware
+  function automatic void set_full(Action a, longint x);
+    Expected c;
+    int set;
+    int way;
+    int index;
+    set = set_index(a.block);
+    way = int'(tag_of(a.block) & 29'd3);
+    index = set * 4 + way;
+    a.kind = ACT_SET_FULL;
+    a.final_known = 1'b0;
+    c = new();
+    c.kind = CMD_SET_FULL;
+    c.alternative = CMD_SET_FULL;
+    c.has_entry = 1'b1;
+    c.action = a;
+    c.block = a.block;
+    c.opcode = a.opcode;
+    c.source = a.requester;
+    c.tid = a.tid;
+    c.window_class = a.window_class;
+    c.class_known = 1'b1;
+    c.set = set;
+    c.victim_known = !set_placement_uncertain[set] && (x - set_fill_edge[set] > 64);
+    c.victim_tag = tag_of(way_block[index]);
+    c.victim_state = way_state[index];
+    c.victim_way = way;
+    for (int w = 0; w < 4; w++) begin
+      c.set_tags[w] = tag_of(way_block[set * 4 + w]);
+      c.set_states[w] = way_state[set * 4 + w];
+    end
+    if (a.request == null)
+      floating_q.push_back(c);
+    else
+      expected_q.push_back(c);
+  endfunction
+
+  // a writeback sampled at n, always accepted
+  function automatic void writeback_effect(Request r, longint n);
+    Action a;
+    int index;
+    int state;
+    a = live_action(r.block);
+    if (a != null) begin
+      if (a.waiting() || ready_edge(a) >= n + 3) begin
+        if (a.wait_from == r.node && !a.data_by_ack && !a.data_by_writeback) begin
+          a.data_by_writeback = 1'b1;
+          a.flag_expect = 2;
+          a.last_event_edge = n + 3;
+        end
+        return;
+      end
+    end
+    index = directory_find(r.block);
+    if (index < 0)
+      return;
+    state = way_state[index];
+    if ((state == ST_E || state == ST_M) && lowest_node(way_sharers[index]) == r.node) begin
+      if (a != null)
+        note($sformatf("writeback of %h from %0d meets a retiring entry; own lookup assumed", r.block, r.node));
+      install(index, r.block, ST_I, '0, n + 3);
+      note_update(bank_of(r.block), n + 3);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reply check and accept or retry decision
+  // ------------------------------------------------------------------
+
+  function automatic int route_of(Request r, output int window_class, output int alternative);
+    window_class = window_class_of(r.block);
+    alternative = -1;
+    if (r.bad_parity)
+      return ROUTE_PARITY;
+    if (window_class == CLASS_NONE)
+      return ROUTE_ERROR;
+    if (window_class == CLASS_FIRMWARE) begin
+      if (r.opcode < OP_READ_SHARED || r.opcode > OP_WRITE_IO)
+        alternative = CMD_ERROR;
+      return ROUTE_REQUEST;
+    end
+    if (r.opcode == OP_READ_IO || r.opcode == OP_WRITE_IO)
+      return window_class == CLASS_IO ? ROUTE_IO : ROUTE_ERROR;
+    if (window_class == CLASS_IO) begin
+      alternative = CMD_REQUEST;
+      return ROUTE_ERROR;
+    end
+    if (r.opcode < OP_READ_SHARED || r.opcode > OP_WRITEBACK)
+      return ROUTE_ERROR;
+    return ROUTE_COHERENT;
+  endfunction
+
+  function automatic Expected firmware_command(Request r, int kind, int alternative, int window_class,
+                                               Action a);
+    Expected c;
+    c = new();
+    c.kind = kind;
+    c.alternative = alternative < 0 ? kind : alternative;
+    c.has_entry = a != null;
+    c.action = a;
+    c.block = r.block;
+    c.opcode = r.opcode;
+    c.source = r.node;
+    c.tid = r.tid;
+    c.window_class = window_class;
+    c.class_known = window_class != CLASS_NONE;
+    c.raw = r.data;
+    expected_q.push_back(c);
+    return c;
+  endfunction
+
+  function automatic Action new_action(Request r, int kind, int window_class, longint x);
+    Action a;
+    a = new();
+    a.kind = kind;
+    a.block = r.block;
+    a.requester = r.node;
+    a.tid = r.tid;
+    a.opcode = r.opcode;
+    a.window_class = window_class;
+    a.class_known = window_class != CLASS_NONE;
+    a.alloc_edge = x;
+    a.last_event_edge = x;
+    a.request = r;
+    live.push_back(a);
+    return a;
+  endfunction
+
+  function automatic bit set_full_predicted(Request r);
+    if (directory_find(r.block) >= 0)
+      return 1'b0;
+    return directory_free_way(set_index(r.block)) < 0;
+  endfunction
+
+  function automatic void node_settled(Request r);
+    logic [46:0] key;
+    key = node_key(r.node, r.block);
+    r.settled = 1'b1;
+    if (outstanding.exists(key) && outstanding[key] == r)
+      outstanding.delete(key);
+  endfunction
+
+  task automatic decide(Request r, longint n, bit retry);
+    int window_class;
+    int alternative;
+    int route;
+    bit needs_firmware;
+    bit needs_entry;
+    int busy;
+    int pat_min;
+    int pat_max;
+    int command_min;
+    int command_max;
+    bit must_retry;
+    bit may_retry;
+    string why;
+    longint x;
+    Action a;
+    x = n + 3;
+    route = route_of(r, window_class, alternative);
+    if (trace)
+      note($sformatf("reply n=%0d node %0d tid %h op %0d block %h retry %0d busy %0d bank %0d pressure %0d",
+                     n, r.node, r.tid, r.opcode, r.block, retry, busy_state(r.block, n), bank_of(r.block),
+                     bank_pressure(bank_of(r.block), n)));
+
+    // writebacks are always accepted
+    if (r.opcode == OP_WRITEBACK && !r.bad_parity) begin
+      if (retry)
+        fail($sformatf("WRITEBACK from node %0d tid %h sampled at %0d was retried", r.node, r.tid, n));
+      r.accepted = 1'b1;
+      node_settled(r);
+      case (route)
+        ROUTE_COHERENT: writeback_effect(r, n);
+        ROUTE_REQUEST: begin
+          void'(firmware_command(r, CMD_REQUEST, alternative, window_class, null));
+          if (alternative >= 0)
+            expect_no_window_max++;
+        end
+        default: begin
+          void'(firmware_command(r, CMD_ERROR, alternative, window_class, null));
+          expect_no_window_max++;
+          if (alternative < 0)
+            expect_no_window_min++;
+          expect_error_window = expect_error_window || alternative < 0;
+        end
+      endcase
+      return;
+    end
+
+    // collect what may and what must retry this request
+    needs_entry = route != ROUTE_PARITY;
+    needs_firmware = route == ROUTE_REQUEST || route == ROUTE_ERROR || route == ROUTE_PARITY ||
+                     (route == ROUTE_COHERENT && set_full_predicted(r));
+    busy = busy_state(r.block, n);
+    pat_bounds(x, pat_min, pat_max);
+    command_bounds(command_min, command_max);
+    must_retry = 1'b0;
+    may_retry = 1'b0;
+    why = "";
+    if (busy == 2 && route != ROUTE_PARITY) begin
+      must_retry = 1'b1;
+      why = "S1 block busy";
+    end
+    if (busy != 0)
+      may_retry = 1'b1;
+    if (needs_firmware && command_max < 16) begin
+      must_retry = 1'b1;
+      why = $sformatf("S6 at most %0d command entries free", command_max);
+    end
+    if (needs_firmware && command_min < 16)
+      may_retry = 1'b1;
+    if (needs_entry && pat_max <= 2) begin
+      must_retry = 1'b1;
+      why = $sformatf("S5 at most %0d PAT entries free", pat_max);
+    end
+    if (needs_entry && pat_min <= 2)
+      may_retry = 1'b1;
+    if (bank_pressure(bank_of(r.block), n) >= 4)
+      may_retry = 1'b1;
+    if (firmware_window_open())
+      may_retry = 1'b1;
+    if (lazy_pending && r.block == lazy_block)
+      may_retry = 1'b1;
+
+    if (retry) begin
+      if (!must_retry && !may_retry)
+        fail($sformatf("request op %0d node %0d tid %h block %h sampled at %0d retried with no rule that allows it (free PAT %0d..%0d, command %0d..%0d)",
+                       r.opcode, r.node, r.tid, r.block, n, pat_min, pat_max, command_min, command_max));
+      r.retries++;
+      if (r.retries > 3000)
+        fail($sformatf("request node %0d tid %h block %h retried 3000 times", r.node, r.tid, r.block));
+      if (r.resend) begin
+        r.due = cycle + $urandom_range(12, 1);
+        ring_q.push_back(r);
+      end else
+        node_settled(r);
+      return;
+    end
+    if (must_retry)
+      fail($sformatf("request op %0d node %0d tid %h block %h sampled at %0d accepted against %s",
+                     r.opcode, r.node, r.tid, r.block, n, why));
+    r.accepted = 1'b1;
+
+    // apply the accepted request
+    case (route)
+      ROUTE_PARITY: begin
+        expect_parity_count++;
+        expect_error_parity = 1'b1;
+        void'(firmware_command(r, CMD_PARITY, -1, window_class, null));
+        node_settled(r);
+      end
+      ROUTE_IO: begin
+        a = new_action(r, ACT_IO, window_class, x);
+        a.final_type = r.opcode == OP_READ_IO ? MSG_IO_READ : MSG_IO_WRITE;
+        a.final_known = 1'b1;
+      end
+      ROUTE_REQUEST, ROUTE_ERROR: begin
+        a = new_action(r, ACT_FIRMWARE, window_class, x);
+        void'(firmware_command(r, route == ROUTE_REQUEST ? CMD_REQUEST : CMD_ERROR, alternative,
+                               window_class, a));
+        if (route == ROUTE_ERROR || alternative >= 0)
+          expect_no_window_max++;
+        if (route == ROUTE_ERROR && alternative < 0) begin
+          expect_no_window_min++;
+          expect_error_window = 1'b1;
+        end
+      end
+      default: begin
+        a = new_action(r, ACT_COHERENT, window_class, x);
+        coherent_read(a, x);
+      end
+    endcase
+  endtask
+
+  // reply slot assertion: every request sampled at n is answered from stamp n+4
+  task automatic check_reply();
+    Request r;
+    longint n;
+    bit optional;
+    n = cycle - 5;
+    r = slot_request.exists(n) ? slot_request[n] : null;
+    optional = slot_optional.exists(n) ? slot_optional[n] : 1'b0;
+    if (r != null) begin
+      slot_request.delete(n);
+      slot_optional.delete(n);
+    end
+    if (core_in_reset || (core_release_cycle >= 0 && cycle < core_release_cycle + 4))
+      return;
+    if (cycle < core_assert_cycle + 3)
+      return;
+    if (rs_valid) begin
+      if (r == null) begin
+        fail("rs_valid high in a slot with no request sampled at edge n");
+        return;
+      end
+      if (rs_src != 5'(r.node) || rs_tid != 16'(r.tid))
+        fail($sformatf("reply for request sampled at %0d carries src %0d tid %h, expected src %0d tid %h",
+                       n, rs_src, rs_tid, r.node, r.tid));
+      replies_seen++;
+      last_activity = cycle;
+      if (optional)
+        return;
+      if (r.measured) begin
+        measured_offered++;
+        if (!rs_retry)
+          measured_accepted++;
+      end
+      decide(r, n, rs_retry);
+    end else if (r != null && !optional) begin
+      fail($sformatf("request node %0d tid %h sampled at %0d has no reply at edge %0d", r.node, r.tid, n, n + 4));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Messages
+  // ------------------------------------------------------------------
+
+  function automatic void deliver_grant(int node, logic [41:0] block, int kind, int tid, int window_class);
+    logic [46:0] key;
+    int state;
+    key = node_key(node, block);
+    if (!outstanding.exists(key)) begin
+      fail($sformatf("%s to node %0d for block %h that it did not request", message_name(kind), node, block));
+      return;
+    end
+    if (outstanding[key].tid != tid)
+      fail($sformatf("%s to node %0d carries tid %h, request tid %h", message_name(kind), node, tid, outstanding[key].tid));
+    outstanding[key].settled = 1'b1;
+    outstanding.delete(key);
+    if (kind == MSG_FW_DONE || kind == MSG_IO_READ || kind == MSG_IO_WRITE)
+      return;
+    state = kind == MSG_GRANT_S ? ST_S : (kind == MSG_GRANT_E ? ST_E : ST_M);
+    set_node_state(node, block, state);
+
+    // check single writer and sharers
+    for (int k = 0; k < 32; k++) begin
+      int other;
+      if (k == node)
+        continue;
+      other = node_state(k, block);
+      if (state != ST_S && other != ST_I)
+        fail($sformatf("%s of %h to node %0d while node %0d holds it in state %0d", message_name(kind), block, node, k, other));
+      if (state == ST_S && (other == ST_E || other == ST_M))
+        fail($sformatf("GRANT_S of %h to node %0d while node %0d holds it in E or M", block, node, k));
+    end
+  endfunction
+
+  function automatic void deliver_snoop(int node, logic [41:0] block, int kind, int entry, Action a);
+    int state;
+    bit data;
+    ack_t item;
+    state = node_state(node, block);
+    data = state == ST_E || state == ST_M;
+    if (kind == MSG_INVALIDATE && data)
+      fail($sformatf("INVALIDATE of %h to node %0d, which holds it in E or M", block, node));
+    if (kind == MSG_SNOOP_SHARED)
+      set_node_state(node, block, data ? ST_S : state);
+    else
+      set_node_state(node, block, ST_I);
+    item.due = cycle + $urandom_range(ack_delay_max, ack_delay_min);
+    item.node = node;
+    item.word = make_ack(entry, node, data, block);
+    item.action = a;
+    item.data = data;
+    ack_q.push_back(item);
+  endfunction
+
+  // pick the action that a message belongs to
+  function automatic Action match_message(logic [41:0] block, int entry, int kind);
+    Action unbound;
+    unbound = null;
+    foreach (live[i]) begin
+      if (live[i].block != block || live[i].retired)
+        continue;
+      if (live[i].entry == entry)
+        return live[i];
+      if (live[i].entry < 0 && unbound == null)
+        unbound = live[i];
+    end
+    return unbound;
+  endfunction
+
+  // create a lazily applied eviction at its first message
+  function automatic Action lazy_eviction(logic [41:0] block, longint stamp);
+    Action a;
+    int index;
+    a = new();
+    a.kind = ACT_EVICT;
+    a.block = block;
+    a.final_known = 1'b1;
+    a.last_event_edge = stamp;
+    a.alloc_edge = stamp;
+    index = directory_find(block);
+    if (index >= 0) begin
+      if (way_state[index] == ST_S) begin
+        for (int k = 0; k < 32; k++)
+          if (way_sharers[index][k])
+            add_snoop(a, MSG_INVALIDATE, k);
+      end else begin
+        a.wait_from = lowest_node(way_sharers[index]);
+        add_snoop(a, MSG_SNOOP_INV, a.wait_from);
+      end
+      install(index, block, ST_I, '0, stamp);
+    end
+    lazy_pending = 1'b0;
+    live.push_back(a);
+    return a;
+  endfunction
+
+  task automatic process_message(logic [127:0] m, longint stamp);
+    int kind;
+    int dest;
+    int requester;
+    int tid;
+    int entry;
+    logic [41:0] block;
+    int window_class;
+    bit flag;
+    Action a;
+    if (trace)
+      note($sformatf("message at %0d: %h", stamp, m));
+    kind = int'(m[3:0]);
+    dest = int'(m[8:4]);
+    requester = int'(m[13:9]);
+    tid = int'(m[29:14]);
+    entry = int'(m[35:30]);
+    block = m[77:36];
+    window_class = int'(m[79:78]);
+    flag = m[80];
+    messages_seen++;
+    last_activity = cycle;
+    if (kind < MSG_GRANT_S || kind > MSG_FW_DONE)
+      fail($sformatf("message of unknown type %0d: %h", kind, m));
+    if (kind == MSG_FW_DONE ? m[127:96] != 0 : m[127:81] != 0)
+      fail($sformatf("%s has nonzero reserved bits: %h", message_name(kind), m));
+    if (entry >= pat_depth)
+      fail($sformatf("%s names PAT entry %0d of %0d", message_name(kind), entry, pat_depth));
+
+    // find its action
+    a = match_message(block, entry, kind);
+    if ((a == null || (a.entry < 0 && a.snoops_sent >= a.snoop_type.size() && !is_final(kind))) &&
+        lazy_pending && block == lazy_block && (kind == MSG_INVALIDATE || kind == MSG_SNOOP_INV)) begin
+      if (live_action(block) != null)
+        fail($sformatf("eviction of %h starts while another action on the block is live", block));
+      a = lazy_eviction(block, stamp);
+    end
+    if (a == null) begin
+      fail($sformatf("unexpected %s to node %0d for block %h entry %0d", message_name(kind), dest, block, entry));
+      return;
+    end
+    if (a.entry < 0) begin
+      Action other;
+      other = action_by_entry(entry);
+      if (other != null && other != a) begin
+        if (other.kind == ACT_EVICT && !other.waiting())
+          retire(other, stamp);
+        else
+          fail($sformatf("%s for block %h uses PAT entry %0d, held by block %h", message_name(kind), block, entry, other.block));
+      end
+      a.entry = entry;
+    end else if (a.entry != entry)
+      fail($sformatf("%s for block %h carries entry %0d, the action holds entry %0d", message_name(kind), block, entry, a.entry));
+
+    // common fields
+    if (a.kind != ACT_EVICT) begin
+      if (requester != a.requester || tid != a.tid)
+        fail($sformatf("%s for block %h carries requester %0d tid %h, expected %0d tid %h",
+                       message_name(kind), block, requester, tid, a.requester, a.tid));
+      if (a.class_known && window_class != a.window_class)
+        fail($sformatf("%s for block %h carries class %0d, expected %0d", message_name(kind), block, window_class, a.window_class));
+    end
+
+    if (!is_final(kind)) begin
+      int i;
+      i = a.snoops_sent;
+      if (i >= a.snoop_type.size())
+        fail($sformatf("unexpected %s to node %0d for block %h: no snoop is due", message_name(kind), dest, block));
+      if (kind != a.snoop_type[i] || dest != a.snoop_dest[i])
+        fail($sformatf("%s to node %0d for block %h, expected %s to node %0d",
+                       message_name(kind), dest, block, message_name(a.snoop_type[i]), a.snoop_dest[i]));
+      a.snoops_sent++;
+      a.acks_pending++;
+      deliver_snoop(dest, block, kind, entry, a);
+      return;
+    end
+
+    // the final message retires the entry
+    if (a.kind == ACT_EVICT)
+      fail($sformatf("%s for block %h on a firmware eviction", message_name(kind), block));
+    if (a.waiting())
+      fail($sformatf("%s for block %h sent at %0d before its snoops, acknowledgments, data or firmware answer were in",
+                     message_name(kind), block, stamp));
+    if (stamp <= a.last_event_edge)
+      fail($sformatf("%s for block %h sent at %0d, no later than its last acknowledgment or data at %0d",
+                     message_name(kind), block, stamp, a.last_event_edge));
+    if (kind != a.final_type)
+      fail($sformatf("%s for block %h, expected %s", message_name(kind), block, message_name(a.final_type)));
+    if (dest != a.requester)
+      fail($sformatf("%s for block %h to node %0d, requester %0d", message_name(kind), block, dest, a.requester));
+    if (is_grant(kind) && a.flag_expect != 2 && flag != a.flag_expect[0])
+      fail($sformatf("%s for block %h has data-from-memory %0d, expected %0d", message_name(kind), block, flag, a.flag_expect));
+    if (kind == MSG_FW_DONE) begin
+      bit found;
+      found = 1'b0;
+      foreach (a.statuses[i])
+        if (a.statuses[i] == int'(m[95:81]))
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("FW_DONE for block %h carries status %h that firmware did not send", block, m[95:81]));
+    end
+    retire(a, stamp);
+    deliver_grant(dest, block, kind, tid, a.window_class);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Commands
+  // ------------------------------------------------------------------
+
+  function automatic bit command_matches(Expected c, logic [127:0] d);
+    int kind;
+    kind = int'(d[3:0]);
+    if (kind != c.kind && kind != c.alternative)
+      return 1'b0;
+    if (d[17] != c.has_entry)
+      return 1'b0;
+    if (c.kind == CMD_PARITY)
+      return d[113:18] == c.raw;
+    return d[59:18] == c.block && int'(d[70:66]) == c.source && int'(d[86:71]) == c.tid;
+  endfunction
+
+  task automatic check_command_fields(Expected c, logic [127:0] d);
+    int kind;
+    int entry;
+    kind = int'(d[3:0]);
+    entry = int'(d[16:11]);
+    if (!c.has_entry && entry != NO_ENTRY)
+      fail($sformatf("%s without an entry carries entry %0d", command_name(kind), entry));
+    if (c.kind == CMD_PARITY) begin
+      if (d[113:18] != c.raw || d[127:114] != 0)
+        fail($sformatf("PARITY command %h, expected raw request %h", d, c.raw));
+      return;
+    end
+    if (int'(d[65:60]) != c.opcode)
+      fail($sformatf("%s carries opcode %0d, expected %0d", command_name(kind), d[65:60], c.opcode));
+    if (c.class_known && int'(d[88:87]) != c.window_class)
+      fail($sformatf("%s carries class %0d, expected %0d", command_name(kind), d[88:87], c.window_class));
+    if (kind != CMD_SET_FULL) begin
+      if (d[127:114] != 0)
+        fail($sformatf("%s has nonzero bits 127:114: %h", command_name(kind), d));
+      return;
+    end
+    if (d[127:122] != 0)
+      fail($sformatf("SET_FULL has nonzero bits 127:122: %h", d));
+    begin
+      logic [28:0] tag;
+      int way;
+      int state;
+      int index;
+      tag = {d[117:114], d[113:89]};
+      state = int'(d[119:118]);
+      way = int'(d[121:120]);
+      index = c.set * 4 + way;
+      if (c.victim_known) begin
+        if (way != c.victim_way || tag != c.victim_tag || state != c.victim_state)
+          fail($sformatf("SET_FULL for block %h names victim way %0d tag %h state %0d, expected way %0d tag %h state %0d",
+                         c.block, way, tag, state, c.victim_way, c.victim_tag, c.victim_state));
+      end else begin
+        int found;
+        found = -1;
+        for (int w = 0; w < 4; w++)
+          if (c.set_states[w] != ST_I && c.set_tags[w] == tag)
+            found = w;
+        if (found < 0)
+          fail($sformatf("SET_FULL for block %h names victim tag %h, which is not in its set", c.block, tag));
+        else if (c.set_states[found] != state)
+          fail($sformatf("SET_FULL for block %h names victim state %0d, the directory held %0d", c.block, state,
+                         c.set_states[found]));
+
+        // learn where the victim sits
+        found = -1;
+        for (int w = 0; w < 4; w++)
+          if (way_state[c.set * 4 + w] != ST_I && tag_of(way_block[c.set * 4 + w]) == tag)
+            found = c.set * 4 + w;
+        if (found >= 0 && found != index) begin
+          logic [41:0] block;
+          int s;
+          logic [31:0] v;
+          block = way_block[index];
+          s = way_state[index];
+          v = way_sharers[index];
+          way_block[index] = way_block[found];
+          way_state[index] = way_state[found];
+          way_sharers[index] = way_sharers[found];
+          way_block[found] = block;
+          way_state[found] = s;
+          way_sharers[found] = v;
+        end
+      end
+    end
+  endtask
+
+  function automatic void firmware_take(logic [127:0] d, int index);
+    work_t w;
+    w.command = d;
+    w.index = index;
+    w.ready = cycle + $urandom_range(fw_delay_max, fw_delay_min);
+    w.stage = 0;
+    work_q.push_back(w);
+  endfunction
+
+  task automatic check_command(logic [127:0] d, bit take);
+    int kind;
+    int number;
+    int entry;
+    Expected c;
+    kind = int'(d[3:0]);
+    number = int'(d[10:4]);
+    entry = int'(d[16:11]);
+    commands_seen++;
+    last_activity = cycle;
+    if (trace)
+      note($sformatf("command: %h", d));
+
+    // the first command after a core reset
+    if (fw_expect_reset) begin
+      if (kind == CMD_RESET) begin
+        fw_expect_reset = 1'b0;
+        command_base = number;
+        command_history[0] = d;
+        command_next = 1;
+        if (take)
+          firmware_take(d, 0);
+        return;
+      end
+      foreach (old_history[i])
+        if (old_history[i] == d)
+          return;
+      fail($sformatf("%s before RESET after a core reset: %h", command_name(kind), d));
+    end
+
+    // commands sent again after a firmware reset
+    if (resend_mode) begin
+      int index;
+      index = -1;
+      for (int i = resend_low; i < command_next; i++)
+        if (((command_base + i) & 127) == number)
+          index = i;
+      if (index >= 0) begin
+        if (resend_expect >= 0 && index != resend_expect)
+          fail($sformatf("command sequence %0d sent again out of order, expected %0d", number,
+                         (command_base + resend_expect) & 127));
+        if (command_history[index] != d)
+          fail($sformatf("command %0d sent again with other contents: %h, first %h", number, d, command_history[index]));
+        if (resend_expect < 0) begin
+          ack_sure_count = index;
+          ack_sent_count = index;
+          command_uncertain = 1'b0;
+        end
+        resend_expect = index + 1;
+        if (take)
+          firmware_take(d, index);
+        return;
+      end
+      if (resend_expect < 0) begin
+        ack_sure_count = command_next;
+        ack_sent_count = command_next;
+        command_uncertain = 1'b0;
+      end
+      resend_mode = 1'b0;
+    end
+
+    if (number != ((command_base + command_next) & 127))
+      fail($sformatf("%s carries sequence %0d, expected %0d", command_name(kind), number,
+                     (command_base + command_next) & 127));
+    if (kind == CMD_RESET || kind == CMD_DIR_PARITY)
+      fail($sformatf("unexpected %s command %h", command_name(kind), d));
+
+    // match the oldest written command, or one from a replay
+    c = null;
+    if (expected_q.size() != 0 && command_matches(expected_q[0], d)) begin
+      c = expected_q[0];
+      expected_q.delete(0);
+    end else begin
+      foreach (floating_q[i])
+        if (command_matches(floating_q[i], d)) begin
+          c = floating_q[i];
+          floating_q.delete(i);
+          if (generated_possible > 0)
+            generated_possible--;
+          break;
+        end
+    end
+    if (c == null) begin
+      if (failed)
+        return;
+      if (expected_q.size() != 0)
+        fail($sformatf("command %h does not match the expected %s for block %h node %0d tid %h",
+                       d, command_name(expected_q[0].kind), expected_q[0].block, expected_q[0].source, expected_q[0].tid));
+      fail($sformatf("unexpected %s command %h", command_name(kind), d));
+      return;
+    end
+    check_command_fields(c, d);
+
+    // bind the entry
+    if (c.has_entry) begin
+      Action other;
+      if (entry >= pat_depth)
+        fail($sformatf("%s names entry %0d of %0d", command_name(kind), entry, pat_depth));
+      other = action_by_entry(entry);
+      if (other != null && other != c.action)
+        fail($sformatf("%s for block %h names entry %0d, held by block %h", command_name(kind), c.block, entry, other.block));
+      if (c.action.entry >= 0 && c.action.entry != entry)
+        fail($sformatf("%s for block %h names entry %0d, the action holds %0d", command_name(kind), c.block, entry, c.action.entry));
+      c.action.entry = entry;
+      c.action.command_index = command_next;
+    end
+    command_history[command_next] = d;
+    if (c.has_entry)
+      command_action[command_next] = c.action;
+    if (take)
+      firmware_take(d, command_next);
+    command_next++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Firmware agent
+  // ------------------------------------------------------------------
+
+  function automatic void send_reply(logic [127:0] word, longint not_before, bit lazy = 1'b0);
+    reply_q.push_back(word);
+    reply_not_before.push_back(not_before);
+    reply_lazy.push_back(lazy);
+  endfunction
+
+  function automatic int sequence_of(int index);
+    return (command_base + index) & 127;
+  endfunction
+
+  function automatic void hold_set(int set);
+    hold_count[set]++;
+  endfunction
+
+  // start an eviction of a block, holding its set first
+  function automatic void firmware_evict(logic [41:0] block, bit lazy);
+    logic [127:0] word;
+    pending_t p;
+    word = make_reply(RPL_EVICT, 1'b0, 0, 0);
+    word[59:18] = block;
+    p.set = set_index(block);
+    p.kind = RPL_EVICT;
+    p.action = null;
+    p.expire = -1;
+    p.block = block;
+    p.lazy = lazy;
+    if (!lazy)
+      hold_set(p.set);
+    fw_pending.push_back(p);
+    send_reply(word, cycle + (lazy ? 0 : 10), lazy);
+  endfunction
+
+  function automatic void firmware_dir_write(int set, int way, logic [28:0] tag, int state, logic [31:0] sharers);
+    logic [127:0] word;
+    pending_t p;
+    word = make_reply(RPL_DIR_WRITE, 1'b0, 0, 0);
+    word[20:19] = 2'(set & 3);
+    word[28:21] = 8'(set >> 2);
+    word[61:60] = 2'(way);
+    word[90:62] = tag;
+    word[92:91] = 2'(state);
+    word[124:93] = sharers;
+    p.set = set;
+    p.kind = RPL_DIR_WRITE;
+    p.action = null;
+    p.expire = -1;
+    p.block = block_from(tag, set >> 2, set & 3);
+    p.lazy = 1'b0;
+    hold_set(set);
+    fw_pending.push_back(p);
+    send_reply(word, cycle + 10);
+  endfunction
+
+  function automatic bit block_quiet(logic [41:0] block);
+    return live_action(block) == null;
+  endfunction
+
+  // advance the firmware's current command
+  task automatic firmware_step();
+    int kind;
+    int entry;
+    logic [127:0] word;
+    if (fw_pause)
+      return;
+    if (!work_active) begin
+      if (work_q.size() == 0)
+        return;
+      work = work_q.pop_front();
+      work_active = 1'b1;
+    end
+    if (cycle < work.ready)
+      return;
+    kind = int'(work.command[3:0]);
+    entry = int'(work.command[16:11]);
+    case (kind)
+      CMD_RESET: begin
+        for (int i = 0; i < stale_replies_on_reset; i++) begin
+          word = make_reply(RPL_DONE, 1'b0, 0, (i * 7 + 3) % pat_depth);
+          word[65:62] = 4'(MSG_FW_DONE);
+          word[80:66] = 15'h5A5A;
+          word[87:81] = 7'(i + 40);
+          send_reply(word, cycle);
+          expect_dropped_min++;
+          expect_dropped_max++;
+        end
+        send_reply(make_reply(RPL_SYNC, 1'b1, sequence_of(work.index), 0), cycle);
+        work_active = 1'b0;
+      end
+      CMD_SET_FULL: begin
+        logic [41:0] victim;
+        victim = block_from({work.command[117:114], work.command[113:89]},
+                            set_of(work.command[59:18]), bank_of(work.command[59:18]));
+        if (work.stage == 0) begin
+          hold_set(set_index(victim));
+          work.stage = 1;
+          work.ready = cycle + 10;
+          return;
+        end
+        if (!block_quiet(victim))
+          return;
+        begin
+          pending_t p;
+          word = make_reply(RPL_EVICT, 1'b0, 0, 0);
+          word[59:18] = victim;
+          p.set = set_index(victim);
+          p.kind = RPL_EVICT;
+          p.action = null;
+          p.expire = -1;
+          p.block = victim;
+          p.lazy = 1'b0;
+          fw_pending.push_back(p);
+          send_reply(word, cycle);
+          word = make_reply(RPL_REPLAY, 1'b1, sequence_of(work.index), entry);
+          word[87:81] = 7'(sequence_of(work.index));
+          p.kind = RPL_REPLAY;
+          p.block = work.command[59:18];
+          hold_set(p.set);
+          fw_pending.push_back(p);
+          send_reply(word, cycle);
+        end
+        work_active = 1'b0;
+      end
+      default: begin
+        if (work.command[17]) begin
+          int grant;
+          grant = MSG_FW_DONE;
+          if (kind == CMD_REQUEST && int'(work.command[65:60]) == OP_READ_SHARED &&
+              $urandom_range(99) < fw_grant_percent)
+            grant = MSG_GRANT_S;
+          word = make_reply(RPL_DONE, !fw_done_without_ack, sequence_of(work.index), entry);
+          word[65:62] = 4'(grant);
+          word[80:66] = 15'($urandom);
+          word[87:81] = 7'(sequence_of(work.index));
+          send_reply(word, cycle);
+          if (fw_done_without_ack)
+            send_reply(make_reply(RPL_ACK, 1'b1, sequence_of(work.index), 0), cycle + 200);
+        end else
+          send_reply(make_reply(RPL_ACK, 1'b1, sequence_of(work.index), 0), cycle);
+        work_active = 1'b0;
+      end
+    endcase
+  endtask
+
+  // apply a reply that firmware has handed over, in reply order
+  task automatic apply_reply(logic [127:0] d, longint at, bit lazy);
+    int kind;
+    kind = int'(d[3:0]);
+    if (trace)
+      note($sformatf("reply handed to the slice: %h", d));
+    if (d[11]) begin
+      int value;
+      int index;
+      value = int'(d[10:4]);
+      index = -1;
+      for (int i = command_next - 1; i >= 0 && i >= command_next - 128; i--)
+        if (sequence_of(i) == value) begin
+          index = i + 1;
+          break;
+        end
+      if (index > ack_sent_count && core_synced)
+        ack_sent_count = index;
+      ack_send_cycle.push_back(at);
+      ack_send_value.push_back(ack_sent_count);
+    end
+    if (kind == RPL_SYNC) begin
+      core_synced = 1'b1;
+      return;
+    end
+    if (!core_synced) begin
+      expect_dropped_max++;
+      return;
+    end
+    case (kind)
+      RPL_DONE: begin
+        Action a;
+        int seq;
+        a = action_by_entry(int'(d[17:12]));
+        seq = int'(d[87:81]);
+        if (a == null || a.final_known || a.kind != ACT_FIRMWARE || sequence_of(a.command_index) != seq) begin
+          if (trace)
+            note($sformatf("DONE for entry %0d command %0d must be dropped", d[17:12], seq));
+          expect_dropped_min++;
+          expect_dropped_max++;
+          return;
+        end
+        a.final_type = int'(d[65:62]);
+        a.final_known = 1'b1;
+        a.statuses.push_back(int'(d[80:66]));
+        a.last_event_edge = at;
+        a.flag_expect = 2;
+      end
+      RPL_REPLAY: begin
+        Action a;
+        a = action_by_entry(int'(d[17:12]));
+        if (a == null || a.kind != ACT_SET_FULL) begin
+          expect_dropped_min++;
+          expect_dropped_max++;
+          return;
+        end
+        a.request = null;
+        coherent_read(a, at);
+        if (a.kind == ACT_SET_FULL)
+          generated_possible++;
+        foreach (fw_pending[i])
+          if (fw_pending[i].kind == RPL_REPLAY && fw_pending[i].action == null &&
+              fw_pending[i].block == a.block) begin
+            fw_pending[i].action = a;
+            fw_pending[i].expire = at + 64;
+            break;
+          end
+      end
+      RPL_EVICT: begin
+        logic [41:0] block;
+        int index;
+        Action a;
+        block = d[59:18];
+        if (lazy) begin
+          lazy_block = block;
+          lazy_pending = 1'b1;
+          return;
+        end
+        index = directory_find(block);
+        a = null;
+        if (index >= 0 && way_sharers[index] != 0) begin
+          a = new();
+          a.kind = ACT_EVICT;
+          a.block = block;
+          a.final_known = 1'b1;
+          a.alloc_edge = at;
+          a.last_event_edge = at;
+          if (way_state[index] == ST_S) begin
+            for (int k = 0; k < 32; k++)
+              if (way_sharers[index][k])
+                add_snoop(a, MSG_INVALIDATE, k);
+          end else begin
+            a.wait_from = lowest_node(way_sharers[index]);
+            add_snoop(a, MSG_SNOOP_INV, a.wait_from);
+          end
+          live.push_back(a);
+        end else
+          phantom_entries++;
+        if (index >= 0) begin
+          install(index, block, ST_I, '0, at);
+          note_update(bank_of(block), at);
+        end
+        foreach (fw_pending[i])
+          if (fw_pending[i].kind == RPL_EVICT && fw_pending[i].expire < 0 && fw_pending[i].block == block) begin
+            fw_pending[i].action = a;
+            fw_pending[i].expire = at + 64;
+            break;
+          end
+      end
+      RPL_DIR_WRITE: begin
+        int set;
+        int index;
+        set = int'(d[20:19]) | (int'(d[28:21]) << 2);
+        index = set * 4 + int'(d[61:60]);
+        install(index, block_from(d[90:62], set >> 2, set & 3), int'(d[92:91]), d[124:93], at);
+        note_update(set & 3, at);
+        foreach (fw_pending[i])
+          if (fw_pending[i].kind == RPL_DIR_WRITE && fw_pending[i].expire < 0 && fw_pending[i].set == set) begin
+            fw_pending[i].expire = at + 64;
+            break;
+          end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // release holds whose action has passed X3
+  function automatic void release_holds();
+    for (int i = fw_pending.size() - 1; i >= 0; i--) begin
+      bit done;
+      pending_t p;
+      p = fw_pending[i];
+      done = 1'b0;
+      if (p.kind == RPL_EVICT && p.lazy)
+        done = !lazy_pending && p.expire < 0 && cycle > last_fw_send + 4;
+      else if (p.kind == RPL_EVICT && p.action != null)
+        done = p.action.entry >= 0 || p.action.retired;
+      else if (p.kind == RPL_REPLAY && p.action != null)
+        done = p.action.retired || p.action.entry >= 0 && p.action.kind == ACT_SET_FULL &&
+               p.action.command_index >= 0 && !p.action.final_known && p.action.request == null &&
+               floating_q.size() == 0;
+      if (p.expire >= 0 && cycle > p.expire && p.action == null)
+        done = 1'b1;
+      if (!done && p.action != null && p.expire >= 0 && cycle > p.expire + 600)
+        fail($sformatf("%s of block %h handed to the slice at %0d had no visible effect after 600 cycles",
+                       p.kind == RPL_EVICT ? "EVICT" : "REPLAY", p.block, p.expire - 64));
+      if (done) begin
+        if (p.kind == RPL_EVICT && p.action == null && p.expire >= 0 && phantom_entries > 0)
+          phantom_entries--;
+        if (!p.lazy && hold_count[p.set] > 0)
+          hold_count[p.set]--;
+        fw_pending.delete(i);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Update queue upper bound
+  // ------------------------------------------------------------------
+
+  function automatic void advance_update_bound();
+    while (ub_edge < cycle - 2) begin
+      ub_edge++;
+      for (int b = 0; b < 4; b++) begin
+        int slot;
+        slot = int'(ub_edge & 255);
+        if (ub_occupancy[b] > 0 && !ub_lookup[b][slot])
+          ub_occupancy[b]--;
+        ub_occupancy[b] += ub_update[b][slot];
+        ub_update[b][slot] = 0;
+        ub_lookup[b][slot] = 1'b0;
+        ub_history[b][slot] = ub_occupancy[b];
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Per-stamp work on clk
+  // ------------------------------------------------------------------
+
+  logic rs_retry_last;
+  logic [4:0] rs_src_last;
+  logic [15:0] rs_tid_last;
+  logic [127:0] sn_data_last;
+  bit outputs_known = 1'b0;
+  longint ready_low_since = -1;
+  longint ready_cause_seen = 0;
+  longint sa_low_check_until = -1;
+
+  always @(posedge clk) if (!failed) begin
+    cycle = cycle + 1;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+
+    // reset windows of the ports
+    if (!core_in_reset && cycle > core_assert_cycle + 3 && core_release_cycle < 0)
+      ;
+    if (core_in_reset && cycle > core_assert_cycle + 3) begin
+      if (rq_ready !== 1'b0 || sa_ready !== 1'b0)
+        fail("rq_ready or sa_ready high while rst_n is applied");
+      if (rs_valid !== 1'b0 || sn_valid !== 1'b0)
+        fail("rs_valid or sn_valid high while rst_n is applied");
+    end
+    if (!core_in_reset && core_clearing) begin
+      if (rq_ready === 1'b1) begin
+        if (cycle < core_release_cycle + 256)
+          fail($sformatf("rq_ready rose %0d cycles after rst_n was released, before the 256-cycle directory clear",
+                         cycle - core_release_cycle));
+        core_clearing = 1'b0;
+        core_ready_seen = 1'b1;
+        outputs_known = 1'b0;
+      end else if (sa_ready !== 1'b0 && cycle > core_release_cycle + 1)
+        fail("sa_ready high during the directory clear");
+      if (cycle > core_release_cycle + 2000)
+        fail("rq_ready did not rise within 2000 cycles of rst_n release");
+    end
+
+    // unknown and stable outputs
+    if (!core_in_reset && !core_clearing) begin
+      if ($isunknown({rq_ready, rs_valid, sn_valid, sa_ready}))
+        fail("unknown control output on clk after reset");
+      if (outputs_known) begin
+        if (!rs_valid && (rs_retry !== rs_retry_last || rs_src !== rs_src_last || rs_tid !== rs_tid_last))
+          fail("rs_retry, rs_src or rs_tid changed while rs_valid is low");
+        if (!sn_valid && sn_data !== sn_data_last)
+          fail("sn_data changed while sn_valid is low");
+      end
+      outputs_known = 1'b1;
+    end
+    rs_retry_last = rs_retry;
+    rs_src_last = rs_src;
+    rs_tid_last = rs_tid;
+    sn_data_last = sn_data;
+
+    // sample the request beat
+    if (rq_valid && !core_in_reset && rq_current != null) begin
+      slot_request[cycle] = rq_current;
+      slot_optional[cycle] = 1'b0;
+      rq_current.sampled = cycle;
+      if (trace)
+        note($sformatf("sampled node %0d tid %h op %0d block %h, rq_ready now %0d copies %0d %0d",
+                       rq_current.node, rq_current.tid, rq_current.opcode, rq_current.block, rq_ready,
+                       rq_ready_copy1, rq_ready_copy2));
+      ub_lookup[bank_of(rq_current.block)][(cycle + 1) & 255] = 1'b1;
+      sampled_bank_history[bank_of(rq_current.block)][cycle & 255]++;
+    end
+    for (int b = 0; b < 4; b++)
+      sampled_bank_history[b][(cycle + 1) & 255] = 0;
+    if (measuring)
+      ;
+
+    // reply for the request sampled five edges ago
+    check_reply();
+
+    // messages: capture now, check two edges later
+    if (!core_in_reset && !core_clearing && sn_valid) begin
+      if (!sn_ready_history[0] && !sn_ready_history[1])
+        fail("sn_valid high although sn_ready was low at the two edges before");
+      message_data.push_back(sn_data);
+      message_edge.push_back(cycle);
+    end
+    while (message_edge.size() != 0 && message_edge[0] <= cycle - 2) begin
+      logic [127:0] m;
+      longint e;
+      m = message_data.pop_front();
+      e = message_edge.pop_front();
+      if (!core_in_reset)
+        process_message(m, e);
+    end
+
+    // acknowledgment beat taken at this stamp
+    if (sa_current && !core_in_reset) begin
+      Action a;
+      a = sa_item.action;
+      acks_sent++;
+      last_activity = cycle;
+      if (a != null) begin
+        a.acks_pending--;
+        a.last_event_edge = cycle;
+        if (sa_item.node == a.wait_from && sa_item.data)
+          a.data_by_ack = 1'b1;
+        if (a.kind == ACT_EVICT && !a.waiting())
+          ;
+      end
+    end
+
+    // firmware replies and commands handed across
+    while (fr_event_data.size() != 0) begin
+      logic [127:0] d;
+      longint at;
+      bit lazy;
+      d = fr_event_data.pop_front();
+      at = fr_event_cycle.pop_front();
+      lazy = fr_event_lazy.pop_front();
+      apply_reply(d, cycle, lazy);
+    end
+    while (command_rx_cycle.size() != 0 && command_rx_cycle[0] <= cycle - 3) begin
+      logic [127:0] d;
+      bit take;
+      d = command_rx_data.pop_front();
+      void'(command_rx_cycle.pop_front());
+      take = command_rx_work.pop_front();
+      if (!core_in_reset)
+        check_command(d, take);
+    end
+    while (ack_send_cycle.size() != 0 && ack_send_cycle[0] <= cycle - 60) begin
+      void'(ack_send_cycle.pop_front());
+      ack_sure_count = ack_send_value.pop_front();
+    end
+    if (!core_in_reset)
+      firmware_step();
+    release_holds();
+
+    // retire finished evictions and forget old retirements
+    for (int i = live.size() - 1; i >= 0; i--)
+      if (live[i].kind == ACT_EVICT && !live[i].waiting() && live[i].entry >= 0 &&
+          live[i].last_event_edge + 8 < cycle)
+        retire(live[i], live[i].last_event_edge);
+    while (recent_retired.size() != 0 && recent_retired[0].final_edge + 8 < cycle)
+      void'(recent_retired.pop_front());
+
+    advance_update_bound();
+
+    // unexplained rq_ready low
+    if (!core_in_reset && !core_clearing && core_ready_seen) begin
+      int command_min;
+      int command_max;
+      bit cause;
+      command_bounds(command_min, command_max);
+      cause = firmware_window_open() || command_min < 10 || command_uncertain || !core_synced;
+      for (int b = 0; b < 4; b++) begin
+        int count;
+        count = ub_occupancy[b] + 2;
+        for (longint e = cycle - 6; e <= cycle; e++)
+          count += sampled_bank_history[b][e & 255];
+        if (count >= 5)
+          cause = 1'b1;
+      end
+      if (cause)
+        ready_cause_seen = cycle;
+      if (trace && rq_ready !== 1'b1) begin
+        int pat_min;
+        int pat_max;
+        pat_bounds(cycle, pat_min, pat_max);
+        note($sformatf("rq_ready low: occupancy %0d %0d %0d %0d, command %0d..%0d, PAT free %0d..%0d, live %0d, cause %0d",
+                       ub_occupancy[0], ub_occupancy[1], ub_occupancy[2], ub_occupancy[3],
+                       command_min, command_max, pat_min, pat_max, live.size(), cause));
+      end
+      if (rq_ready === 1'b0 && check_ready_cause && cycle > ready_cause_seen + 4)
+        fail("rq_ready low with no firmware action, command-queue or bank pressure to explain it");
+      if (rq_ready === 1'b1 && command_max < 8 && !command_uncertain)
+        ready_low_since = ready_low_since < 0 ? cycle : ready_low_since;
+      else
+        ready_low_since = -1;
+      if (ready_low_since >= 0 && cycle > ready_low_since + 6)
+        fail($sformatf("rq_ready high with at most %0d command-queue entries free", command_max));
+    end
+
+    // traffic
+    if (!core_in_reset)
+      take_issued();
+    if (gen_enable && !core_in_reset && ring_q.size() < 24)
+      generate_random();
+
+    // drive the next request beat from the registered copy of rq_ready
+    rq_ready_copy2 = rq_ready_copy1;
+    rq_ready_copy1 = rq_ready === 1'b1;
+    begin
+      bit allowed;
+      Request next;
+      allowed = ring_fast_start ? rq_ready_copy1 : rq_ready_copy2;
+      next = null;
+      if (allowed && !core_in_reset)
+        for (int i = 0; i < ring_q.size(); i++) begin
+          if (ring_q[i].due > cycle + 1)
+            continue;
+          if (!ring_eligible(ring_q[i]))
+            continue;
+          next = ring_q[i];
+          ring_q.delete(i);
+          break;
+        end
+      rq_current = next;
+      if (next != null) begin
+        rq_valid <= 1'b1;
+        rq_data <= next.data;
+        if (measuring)
+          ;
+      end else begin
+        rq_valid <= 1'b0;
+        rq_data <= {$urandom, $urandom, $urandom};
+      end
+    end
+
+    // drive sn_ready
+    sn_ready_history[1] = sn_ready_history[0];
+    sn_ready_history[0] = sn_ready;
+    if (sn_force_low)
+      sn_ready <= 1'b0;
+    else if (sn_low_percent > 0)
+      sn_ready <= $urandom_range(99) >= sn_low_percent;
+    else
+      sn_ready <= 1'b1;
+
+    // drive the next acknowledgment from the registered copy of sa_ready
+    sa_ready_copy2 = sa_ready_copy1;
+    sa_ready_copy1 = sa_ready === 1'b1;
+    sa_current = 1'b0;
+    if (sa_ready_copy2 && sa_ready_copy1 && !core_in_reset)
+      for (int i = 0; i < ack_q.size(); i++) begin
+        if (ack_q[i].due > cycle || ack_hold[ack_q[i].node])
+          continue;
+        sa_item = ack_q[i];
+        ack_q.delete(i);
+        sa_current = 1'b1;
+        break;
+      end
+    if (sa_current) begin
+      sa_valid <= 1'b1;
+      sa_data <= sa_item.word;
+    end else begin
+      sa_valid <= 1'b0;
+      sa_data <= {$urandom, $urandom};
+    end
+
+    // hang watchdog
+    if (work_pending() && cycle > last_activity + 4000)
+      fail($sformatf("no reply, message, command or acknowledgment for 4000 cycles: ring %0d, live %0d, acks %0d, commands %0d, work %0d %0d, replies %0d, outstanding %0d",
+                     ring_q.size(), live.size(), ack_q.size(), expected_q.size(), work_q.size(), work_active,
+                     reply_q.size(), outstanding.size()));
+  end
+
+  function automatic bit ring_eligible(Request r);
+    Action a;
+    if (hold_count[set_index(r.block)] == 0)
+      return 1'b1;
+    if (r.opcode != OP_WRITEBACK)
+      return 1'b0;
+    a = live_action(r.block);
+    return a != null && a.wait_from == r.node && !a.data_by_ack && !a.data_by_writeback;
+  endfunction
+
+  function automatic bit work_pending();
+    return ring_q.size() != 0 || live.size() != 0 || ack_q.size() != 0 || expected_q.size() != 0 ||
+           work_q.size() != 0 || work_active || reply_q.size() != 0 || outstanding.size() != 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Firmware ports on fw_clk
+  // ------------------------------------------------------------------
+
+  logic [127:0] fc_data_last;
+  bit fc_pending_last = 1'b0;
+  bit fc_known = 1'b0;
+  logic [127:0] fr_current;
+
+  always @(posedge fw_clk) if (!failed) begin
+    fw_cycle = fw_cycle + 1;
+
+    // port checks while firmware logic is in reset
+    if (fw_in_reset && fw_cycle > fw_assert_cycle + 3) begin
+      if (fr_ready !== 1'b0 || fc_valid !== 1'b0)
+        fail("fr_ready or fc_valid high while fw_rst_n is applied");
+      fc_known = 1'b0;
+      fc_pending_last = 1'b0;
+    end
+
+    // command beat and its handshake rules
+    if (!fw_in_reset && fw_cycle > fw_release_cycle + 3) begin
+      if ($isunknown({fc_valid, fr_ready}))
+        fail("unknown control output on fw_clk after reset");
+      if (fc_known) begin
+        if (fc_pending_last && (fc_valid !== 1'b1 || fc_data !== fc_data_last))
+          fail("fc_valid or fc_data changed before fc_ready was high");
+        if (!fc_valid && fc_data !== fc_data_last)
+          fail("fc_data changed while fc_valid is low");
+      end
+      fc_known = 1'b1;
+      if (fc_valid && fc_ready) begin
+        command_rx_data.push_back(fc_data);
+        command_rx_cycle.push_back(cycle);
+        command_rx_work.push_back(1'b1);
+      end
+      fc_pending_last = fc_valid && !fc_ready;
+    end
+    fc_data_last = fc_data;
+
+    // reply beat taken
+    if (fr_busy && fr_ready && !fw_in_reset) begin
+      fr_event_data.push_back(fr_current);
+      fr_event_cycle.push_back(cycle);
+      fr_event_lazy.push_back(fr_busy_lazy);
+      last_fw_send = cycle;
+      fr_busy = 1'b0;
+    end
+    if (fw_in_reset)
+      fr_busy = 1'b0;
+    if (!fr_busy && !fw_in_reset && reply_q.size() != 0 && reply_not_before[0] <= cycle) begin
+      fr_current = reply_q.pop_front();
+      void'(reply_not_before.pop_front());
+      fr_busy_lazy = reply_lazy.pop_front();
+      fr_busy = 1'b1;
+    end
+    fr_valid <= fr_busy;
+    fr_data <= fr_busy ? fr_current : {$urandom, $urandom, $urandom, $urandom};
+
+    if (fc_force_low)
+      fc_ready <= 1'b0;
+    else
+      fc_ready <= $urandom_range(99) < fc_ready_percent;
+  end
+
+  // ------------------------------------------------------------------
+  // APB master
+  // ------------------------------------------------------------------
+
+  int apb_accesses = 0;
+
+  // one access for the APB master process
+  localparam int APB_RAW = 0;
+  localparam int APB_WRITE = 1;
+  localparam int APB_READ = 2;
+  localparam int APB_CHECK = 3;
+
+  typedef struct {
+    int kind;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [3:0] strobe;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+  } apb_t;
+  apb_t apb_request;
+  int apb_issued = 0;
+  int apb_done = 0;
+
+  // drive every access from one process, so each test call stays small
+  initial begin
+    forever begin
+      int waited;
+      wait (apb_issued != apb_done);
+      apb_request.aborted = 1'b0;
+      @(posedge pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= apb_request.write;
+      apb_paddr <= apb_request.address;
+      apb_pwdata <= apb_request.wdata;
+      apb_pstrb <= apb_request.write ? apb_request.strobe : 4'b0;
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          apb_request.aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1)
+          break;
+        waited++;
+        if (waited > 300)
+          fail($sformatf("APB access to %h never completed", apb_request.address));
+      end
+      apb_request.rdata = apb_prdata;
+      apb_request.error = apb_pslverr;
+      if (!apb_request.aborted && $isunknown({apb_pslverr, apb_request.write ? 32'b0 : apb_prdata}))
+        fail($sformatf("unknown APB response for %h", apb_request.address));
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'($urandom);
+      apb_paddr <= 12'($urandom);
+      apb_pwdata <= $urandom;
+      apb_accesses++;
+      finish_apb();
+      apb_done++;
+    end
+  end
+
+  // check the outcome of a finished access
+  function automatic void finish_apb();
+    if (apb_request.kind == APB_RAW)
+      return;
+    if (apb_request.error)
+      fail($sformatf("APB %s of %h ended with pslverr", apb_request.write ? "write" : "read", apb_request.address));
+    if (apb_request.kind == APB_WRITE)
+      shadow_write(apb_request.address, apb_request.wdata, apb_request.strobe);
+    if (apb_request.kind == APB_CHECK && apb_request.rdata !== register_expected(apb_request.address))
+      fail($sformatf("register %h reads %h, expected %h", apb_request.address, apb_request.rdata,
+                     register_expected(apb_request.address)));
+  endfunction
+
+  task automatic apb_call(int kind, logic [11:0] address, logic [31:0] wdata, logic [3:0] strobe);
+    apb_request.kind = kind;
+    apb_request.write = kind == APB_WRITE || (kind == APB_RAW && strobe != 0);
+    apb_request.address = address;
+    apb_request.wdata = wdata;
+    apb_request.strobe = strobe;
+    apb_issued++;
+    wait (apb_done == apb_issued);
+  endtask
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [3:0] strobe,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    apb_call(APB_RAW, address, wdata, write ? (strobe == 0 ? 4'hF : strobe) : 4'b0);
+    rdata = apb_request.rdata;
+    error = apb_request.error;
+    aborted = apb_request.aborted;
+  endtask
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    int index;
+    int field;
+    logic [31:0] bytes;
+    if (address < 12'h100 || address >= 12'h300)
+      return;
+    index = int'(address - 12'h100) / 32;
+    field = (int'(address - 12'h100) % 32) / 4;
+    if (field > 4 || address[1:0] != 0)
+      return;
+    bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    window_shadow[index][field] = ((window_shadow[index][field] & ~bytes) | (data & bytes)) &
+                                   WINDOW_FIELD_MASK[field];
+  endfunction
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    apb_call(APB_WRITE, address, data, strobe);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    apb_call(APB_READ, address, 32'($urandom), 4'b0);
+    data = apb_request.rdata;
+  endtask
+
+  function automatic logic [31:0] register_expected(logic [11:0] address);
+    int index;
+    int field;
+    if (address == REG_ID)
+      return ID_VALUE;
+    if (address >= 12'h100 && address < 12'h300 && address[1:0] == 0) begin
+      index = int'(address - 12'h100) / 32;
+      field = (int'(address - 12'h100) % 32) / 4;
+      if (field <= 4)
+        return window_shadow[index][field];
+    end
+    return 32'b0;
+  endfunction
+
+  task automatic apb_check(logic [11:0] address);
+    apb_call(APB_CHECK, address, 32'($urandom), 4'b0);
+  endtask
+
+  // program one window from region bits 47:44 of the address
+  task automatic program_window(int index, logic [41:0] base, logic [41:0] mask, int window_class,
+                                bit enable = 1'b1);
+    apb_write(window_register(index, 0), base[31:0]);
+    apb_write(window_register(index, 1), {22'b0, base[41:32]});
+    apb_write(window_register(index, 2), mask[31:0]);
+    apb_write(window_register(index, 3), {22'b0, mask[41:32]});
+    apb_write(window_register(index, 4), {enable, 29'b0, 2'(window_class)});
+  endtask
+
+  localparam logic [41:0] REGION_MASK = {4'hF, 38'b0};
+
+  function automatic logic [41:0] region_base(int region);
+    return {4'(region), 38'b0};
+  endfunction
+
+  // regions 0 local, 1 remote, 2 I/O, 3 firmware-only; others match no window
+  task automatic program_standard_windows();
+    for (int region = 0; region < 4; region++) begin
+      apb_write(window_register(region, 1), {22'b0, region_base(region)[41:32]});
+      apb_write(window_register(region, 3), {22'b0, REGION_MASK[41:32]});
+      apb_write(window_register(region, 4), {1'b1, 29'b0, 2'(region)});
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset sequences
+  // ------------------------------------------------------------------
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = cycle;
+    core_clearing = 1'b1;
+    core_release_cycle = -1;
+    outputs_known = 1'b0;
+    model_core_reset();
+    note("rst_n asserted");
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_cycle = cycle;
+    note("rst_n released");
+    wait_bridge();
+  endtask
+
+  task automatic firmware_reset_assert();
+    fw_rst_n = 1'b0;
+    fw_in_reset = 1'b1;
+    fw_assert_cycle = fw_cycle;
+    reply_q.delete();
+    reply_not_before.delete();
+    reply_lazy.delete();
+    work_q.delete();
+    work_active = 1'b0;
+    foreach (command_rx_work[i])
+      command_rx_work[i] = 1'b0;
+    resend_mode = 1'b1;
+    resend_low = ack_sure_count > 0 ? ack_sure_count : 0;
+    resend_expect = -1;
+    command_uncertain = 1'b1;
+    note("fw_rst_n asserted");
+  endtask
+
+  task automatic firmware_reset_release();
+    fw_rst_n = 1'b1;
+    fw_in_reset = 1'b0;
+    fw_release_cycle = fw_cycle;
+    note("fw_rst_n released");
+  endtask
+
+  // wait until the core has cleared its directory and firmware is in sync
+  task automatic wait_core_ready();
+    int guard;
+    guard = 0;
+    while (!(core_ready_seen && !core_clearing && core_synced && !fw_expect_reset)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 4000)
+        fail("core did not become ready and in sync");
+    end
+  endtask
+
+  // the bridge learns of a core reset release through synchronizers
+  task automatic wait_bridge();
+    repeat (6) @(negedge pclk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // wait until every request, action, command and acknowledgment is finished
+  task automatic wait_quiet(int limit = 20000);
+    int guard;
+    int calm;
+    guard = 0;
+    calm = 0;
+    while (calm < 40) begin
+      @(negedge clk);
+      if (work_pending() || fw_pending.size() != 0 || floating_q.size() != 0 || command_rx_data.size() != 0 ||
+          slot_request.size() != 0 || message_data.size() != 0 || fr_busy || sa_current)
+        calm = 0;
+      else
+        calm++;
+      guard++;
+      if (guard > limit) begin
+        fail("work did not finish");
+      end
+    end
+  endtask
+
+  // registers at rest: nothing in flight, every command acknowledged
+  task automatic check_status_idle();
+    logic [31:0] status;
+    logic [31:0] value;
+    wait_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || int'(status[6:1]) != pat_depth || int'(status[14:8]) != 64 || status[16] !== 1'b1)
+      fail($sformatf("STATUS %h at rest, expected clear done, %0d free PAT entries, 64 free command entries, in sync",
+                     status, pat_depth));
+    apb_read(REG_REQUEST_PARITY_COUNT, value);
+    if (int'(value) != expect_parity_count)
+      fail($sformatf("REQUEST_PARITY_COUNT %0d, expected %0d", value, expect_parity_count));
+    apb_read(REG_DIRECTORY_PARITY_COUNT, value);
+    if (value != 0)
+      fail($sformatf("DIRECTORY_PARITY_COUNT %0d without a directory fault", value));
+    apb_read(REG_NO_WINDOW_COUNT, value);
+    if (int'(value) < expect_no_window_min || int'(value) > expect_no_window_max)
+      fail($sformatf("NO_WINDOW_COUNT %0d, expected %0d to %0d", value, expect_no_window_min, expect_no_window_max));
+    apb_read(REG_DROPPED_REPLY_COUNT, value);
+    if (int'(value) < expect_dropped_min || int'(value) > expect_dropped_max)
+      fail($sformatf("DROPPED_REPLY_COUNT %0d, expected %0d to %0d", value, expect_dropped_min, expect_dropped_max));
+    apb_read(REG_ERROR_STATUS, value);
+    if (value[0] !== expect_error_parity || value[1] !== 1'b0 ||
+        (expect_no_window_min > 0 && value[2] !== 1'b1) || (expect_no_window_max == 0 && value[2] !== 1'b0) ||
+        (expect_dropped_min > 0 && value[3] !== 1'b1) || (expect_dropped_max == 0 && value[3] !== 1'b0) ||
+        value[31:4] != 0)
+      fail($sformatf("ERROR_STATUS %h does not match the errors made", value));
+    note($sformatf("at rest: STATUS %h, parity %0d, no window %0d..%0d", status, expect_parity_count,
+                   expect_no_window_min, expect_no_window_max));
+  endtask
+
+  // bring every domain out of reset, program the standard windows and sync firmware
+  task automatic start_up(bit standard_windows = 1'b1);
+    logic [31:0] status;
+    model_core_reset();
+    directory_clear();
+    rst_n = 1'b0;
+    fw_rst_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    fw_in_reset = 1'b1;
+    wait_cycles(12);
+    presetn = 1'b1;
+    fw_rst_n = 1'b1;
+    fw_in_reset = 1'b0;
+    fw_release_cycle = fw_cycle;
+    core_reset_release();
+    if (standard_windows)
+      program_standard_windows();
+    apb_read(REG_STATUS, status);
+    pat_depth = int'(status[6:1]);
+    note($sformatf("PAT depth %0d from STATUS %h", pat_depth, status));
+    if (pat_depth < 24 || pat_depth > 48)
+      fail($sformatf("STATUS reports %0d free PAT entries after reset, outside 24 to 48", pat_depth));
+    apb_check(REG_ID);
+    wait_core_ready();
+    note("core ready and firmware in sync");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random traffic
+  // ------------------------------------------------------------------
+
+  logic [41:0] pool[$];
+  int pool_kind[$];
+  int parity_percent = 0;
+
+  function automatic void generate_random();
+    int pick;
+    int node;
+    logic [41:0] block;
+    int region;
+    int state;
+    if ($urandom_range(99) >= gen_rate || pool.size() == 0)
+      return;
+    pick = $urandom_range(pool.size() - 1);
+    block = pool[pick];
+    node = $urandom_range(31);
+    if (node_busy(node, block))
+      return;
+    region = int'(block[41:38]);
+    state = node_state(node, block);
+    if ($urandom_range(999) < parity_percent * 10) begin
+      void'(issue_now(node, block, $urandom_range(3) == 0 ? OP_WRITEBACK : OP_READ_SHARED, 2,
+                  4'(1 << $urandom_range(3))));
+      return;
+    end
+    case (region)
+      2: void'(issue_now(node, block, $urandom_range(1) ? OP_READ_IO : OP_WRITE_IO));
+      3: begin
+        if (state != ST_I)
+          void'(issue_now(node, block, OP_WRITEBACK));
+        else
+          void'(issue_now(node, block, $urandom_range(1) ? OP_READ_SHARED : OP_READ_EXCL));
+      end
+      0, 1: begin
+        case (state)
+          ST_I: void'(issue_now(node, block, $urandom_range(99) < 55 ? OP_READ_SHARED : OP_READ_EXCL));
+          ST_S: begin
+            if ($urandom_range(99) < 50)
+              void'(issue_now(node, block, OP_UPGRADE));
+            else if ($urandom_range(99) < 40)
+              set_node_state(node, block, ST_I);
+          end
+          default: if ($urandom_range(99) < 70)
+            void'(issue_now(node, block, OP_WRITEBACK));
+        endcase
+      end
+      default: void'(issue_now(node, block, $urandom_range(1) ? OP_READ_SHARED : OP_UNKNOWN));
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  // ------------------------------------------------------------------
+  // Test helpers
+  // ------------------------------------------------------------------
+
+  int fresh_tag = 1;
+
+  // a block that no test has used, in a given region, bank and set
+  function automatic logic [41:0] fresh_block(int region, int bank, int set, int tag_low = -1);
+    logic [24:0] tag;
+    tag = {23'(fresh_tag), tag_low < 0 ? 2'(fresh_tag) : 2'(tag_low)};
+    fresh_tag++;
+    return {4'(region), tag, 8'(set), 2'(bank), 3'(SLICE)};
+  endfunction
+
+  task automatic wait_settled(Request r, int limit = 4000);
+    int guard;
+    guard = 0;
+    while (!r.settled) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit)
+        fail($sformatf("request node %0d block %h op %0d did not finish", r.node, r.block, r.opcode));
+    end
+  endtask
+
+  task automatic obtain(int node, logic [41:0] block, int opcode);
+    Request r;
+    r = issue(node, block, opcode);
+    wait_settled(r);
+  endtask
+
+  task automatic wait_ring_empty(int limit = 4000);
+    int guard;
+    guard = 0;
+    while (ring_q.size() != 0 || slot_request.size() != 0 || rq_current != null) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit)
+        fail("ring requests did not drain");
+    end
+  endtask
+
+  task automatic wait_until(ref bit flag, input int limit, input string what);
+    int guard;
+    guard = 0;
+    while (!flag) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit)
+        fail({"timed out waiting for ", what});
+    end
+  endtask
+
+  task automatic wait_entry_bound(Action a, int limit = 2000);
+    int guard;
+    guard = 0;
+    while (a.entry < 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit)
+        fail($sformatf("no message for the action on %h", a.block));
+    end
+  endtask
+
+  // run random traffic over the pool for a number of cycles
+  task automatic run_random(int cycles, int rate);
+    gen_rate = rate;
+    gen_enable = 1'b1;
+    for (int i = 0; i < cycles; i += 500) begin
+      wait_cycles(cycles - i < 500 ? cycles - i : 500);
+      note($sformatf("%0d replies, %0d messages, %0d commands, %0d acknowledgments so far",
+                     replies_seen, messages_seen, commands_seen, acks_sent));
+    end
+    gen_enable = 1'b0;
+  endtask
+
+  // watch forward progress: some request accepted in every window of cycles
+  task automatic wait_quiet_progress(int window, int limit);
+    int last_replies;
+    int last_accept;
+    int guard;
+    guard = 0;
+    last_accept = measured_accepted;
+    last_replies = 0;
+    while (work_pending()) begin
+      wait_cycles(window);
+      guard += window;
+      if (ring_q.size() != 0 && measured_accepted == last_accept)
+        fail($sformatf("no request accepted in %0d cycles with %0d waiting", window, ring_q.size()));
+      last_accept = measured_accepted;
+      if (guard > limit)
+        fail("traffic did not finish");
+    end
+    wait_quiet();
+  endtask
+
+  function automatic void pool_clear();
+    pool.delete();
+    pool_kind.delete();
+  endfunction
+
+  function automatic void pool_add(logic [41:0] block);
+    pool.push_back(block);
+  endfunction
+
+  function automatic void restore_knobs();
+    sn_low_percent = 0;
+    sn_force_low = 1'b0;
+    fc_ready_percent = 100;
+    fc_force_low = 1'b0;
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    for (int k = 0; k < 32; k++)
+      ack_hold[k] = 1'b0;
+    fw_delay_min = 2;
+    fw_delay_max = 12;
+    fw_pause = 1'b0;
+    fw_done_without_ack = 1'b0;
+    lazy_evictions = 1'b0;
+    gen_enable = 1'b0;
+    parity_percent = 0;
+    ring_fast_start = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Workload: one request a cycle to distinct blocks in round-robin banks
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [41:0] shared_blocks[$];
+    int shared_nodes[$];
+    logic [41:0] owned_blocks[$];
+    int owned_nodes[$];
+    logic [41:0] io_blocks[$];
+    int set_next[4];
+    int count;
+    longint first;
+    Request r;
+    phase = "workload";
+    start_up();
+    for (int b = 0; b < 4; b++)
+      set_next[b] = 0;
+
+    // warm up shared and owned blocks
+    phase = "workload warm-up";
+    for (int i = 0; i < 640; i++) begin
+      logic [41:0] block;
+      int bank;
+      bank = i & 3;
+      block = fresh_block(i & 1, bank, set_next[bank]);
+      set_next[bank] = (set_next[bank] + 1) & 255;
+      if (i % 2 == 0) begin
+        void'(issue(i % 32, block, OP_READ_SHARED, 1 + i / 2));
+        shared_blocks.push_back(block);
+        shared_nodes.push_back(i % 32);
+      end else begin
+        void'(issue((i + 5) % 32, block, OP_READ_EXCL, 1 + i / 2));
+        owned_blocks.push_back(block);
+        owned_nodes.push_back((i + 5) % 32);
+      end
+    end
+    wait_quiet();
+    foreach (shared_blocks[i])
+      void'(issue((shared_nodes[i] + 9) % 32, shared_blocks[i], OP_READ_SHARED, 1 + i / 2));
+    wait_quiet();
+    note($sformatf("%0d shared and %0d owned blocks ready", shared_blocks.size(), owned_blocks.size()));
+
+    // offer 1200 requests, one a cycle, to distinct blocks in round-robin banks
+    phase = "workload window";
+    measured_offered = 0;
+    measured_accepted = 0;
+    count = 0;
+    for (int i = 0; i < 1200; i++) begin
+      int bank;
+      int choice;
+      int node;
+      logic [41:0] block;
+      bank = i & 3;
+      choice = $urandom_range(99);
+      node = $urandom_range(31);
+      if (choice < 15 && shared_blocks.size() != 0) begin
+        int k;
+        k = 0;
+        while (k < shared_blocks.size() && bank_of(shared_blocks[k]) != bank)
+          k++;
+        if (k < shared_blocks.size()) begin
+          block = shared_blocks[k];
+          shared_blocks.delete(k);
+          while (node_state(node, block) != ST_I || node_busy(node, block))
+            node = (node + 1) % 32;
+          r = issue(node, block, OP_READ_SHARED, 4 + i);
+          r.measured = 1'b1;
+          continue;
+        end
+      end
+      if (choice < 30 && owned_blocks.size() != 0) begin
+        int k;
+        k = 0;
+        while (k < owned_blocks.size() && bank_of(owned_blocks[k]) != bank)
+          k++;
+        if (k < owned_blocks.size()) begin
+          block = owned_blocks[k];
+          node = owned_nodes[k];
+          owned_blocks.delete(k);
+          owned_nodes.delete(k);
+          r = issue(node, block, OP_WRITEBACK, 4 + i);
+          r.measured = 1'b1;
+          continue;
+        end
+      end
+      if (choice < 40)
+        block = fresh_block(2, bank, $urandom_range(255));
+      else
+        block = fresh_block(i & 1, bank, set_next[bank]);
+      set_next[bank] = (set_next[bank] + 1) & 255;
+      if (choice < 40)
+        r = issue(node, block, choice & 1 ? OP_READ_IO : OP_WRITE_IO, 4 + i);
+      else
+        r = issue(node, block, choice < 65 ? OP_READ_SHARED : OP_READ_EXCL, 4 + i);
+      r.measured = 1'b1;
+    end
+    first = cycle;
+    wait_ring_empty();
+    note($sformatf("window of 1200 requests offered over %0d cycles", cycle - first));
+    wait_quiet();
+    $display("FIGURE spread_accepts_per_kcycle %0d", (measured_accepted * 1000) / (measured_offered == 0 ? 1 : measured_offered));
+    if (measured_offered < 1200)
+      fail($sformatf("only %0d requests of the window were offered", measured_offered));
+
+    // representative mixed traffic afterwards
+    phase = "workload mixed";
+    pool_clear();
+    for (int i = 0; i < 96; i++)
+      pool_add(fresh_block(i % 3 == 2 ? 1 : 0, i & 3, 200 + (i >> 2) % 40));
+    for (int i = 0; i < 8; i++)
+      pool_add(fresh_block(2, i & 3, 9));
+    for (int i = 0; i < 4; i++)
+      pool_add(fresh_block(3, i & 3, 11));
+    ack_delay_max = 6;
+    run_random(1500, 70);
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Review findings DR-1 to DR-8
+  // ------------------------------------------------------------------
+
+  // fill a set's first ways with owned blocks
+  task automatic fill_ways(int bank, int set, int ways, int first_node, ref logic [41:0] blocks[$]);
+    for (int w = 0; w < ways; w++) begin
+      logic [41:0] block;
+      block = fresh_block(0, bank, set, w);
+      obtain((first_node + w) % 32, block, OP_READ_EXCL);
+      blocks.push_back(block);
+    end
+  endtask
+
+  task automatic test_review();
+    logic [41:0] blocks[$];
+    start_up();
+
+    // DR-1: two misses to one set, one to four cycles apart
+    for (int gap = 1; gap <= 4; gap++) begin
+      logic [41:0] a_block;
+      logic [41:0] c_block;
+      int set;
+      phase = $sformatf("DR-1 gap %0d", gap);
+      set = 5 + gap;
+      blocks.delete();
+      fill_ways(0, set, 3, 1, blocks);
+      wait_cycles(80);
+      a_block = fresh_block(0, 0, set, 3);
+      c_block = fresh_block(0, 0, set, 3);
+      void'(issue(4, a_block, OP_READ_EXCL, 4));
+      void'(issue(5, c_block, OP_READ_SHARED, 4 + gap));
+      wait_quiet();
+      obtain(6, a_block, OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // DR-2: an eviction reply while requests to its victim are in R2 and X3
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [41:0] victim;
+      phase = $sformatf("DR-2 %s stream", variant == 0 ? "READ_SHARED" : "READ_EXCL");
+      victim = fresh_block(0, 1, 30 + variant);
+      obtain(1, victim, OP_READ_SHARED);
+      obtain(2, victim, OP_READ_SHARED);
+      wait_cycles(20);
+      firmware_evict(victim, 1'b1);
+      for (int k = 0; k < 24; k++)
+        void'(issue(3 + k, victim, variant == 0 ? OP_READ_SHARED : OP_READ_EXCL, 1 + k));
+      wait_quiet();
+    end
+
+    // DR-3: a writeback one and two cycles behind a read of its block
+    for (int gap = 1; gap <= 2; gap++)
+      for (int exclusive = 0; exclusive < 2; exclusive++) begin
+        logic [41:0] block;
+        phase = $sformatf("DR-3 gap %0d %s", gap, exclusive ? "READ_EXCL" : "READ_SHARED");
+        block = fresh_block(1, 2, 40 + gap * 2 + exclusive);
+        obtain(7, block, OP_READ_EXCL);
+        wait_cycles(10);
+        void'(issue(8, block, exclusive ? OP_READ_EXCL : OP_READ_SHARED, 3));
+        void'(issue(7, block, OP_WRITEBACK, 3 + gap));
+        wait_quiet();
+        obtain(9, block, OP_READ_EXCL);
+        wait_quiet();
+      end
+
+    // DR-4: a PAT full of set-full misses still completes
+    phase = "DR-4 PAT full of set-full misses";
+    begin
+      logic [41:0] extra[$];
+      logic [31:0] status;
+      for (int i = 0; i < pat_depth; i++)
+        for (int w = 0; w < 4; w++)
+          void'(issue((i + w) % 32, fresh_block(0, i & 3, 100 + (i >> 2), w), OP_READ_EXCL, 1 + (i * 4 + w) / 2));
+      wait_quiet();
+      note("sets full");
+      fw_pause = 1'b1;
+      for (int i = 0; i < pat_depth; i++)
+        void'(issue((i + 11) % 32, fresh_block(0, i & 3, 100 + (i >> 2)), OP_READ_SHARED, 2 + i));
+      wait_cycles(400);
+      apb_read(REG_STATUS, status);
+      if (int'(status[6:1]) != 2)
+        fail($sformatf("STATUS shows %0d free PAT entries with the table full of set-full misses, expected 2", status[6:1]));
+      note("PAT holds all but its 2 reserved entries; firmware resumes");
+      fw_pause = 1'b0;
+      wait_quiet(40000);
+    end
+
+    // DR-5: sustained traffic to one bank makes progress
+    phase = "DR-5 one bank";
+    begin
+      logic [41:0] owned[$];
+      int owners[$];
+      measured_accepted = 0;
+      for (int i = 0; i < 200; i++) begin
+        Request r;
+        logic [41:0] block;
+        block = fresh_block(i & 1, 0, i);
+        r = issue(i % 32, block, OP_READ_EXCL, 2 + i);
+        r.measured = 1'b1;
+        owned.push_back(block);
+        owners.push_back(i % 32);
+      end
+      wait_quiet_progress(300, 20000);
+      for (int i = 0; i < 200; i++) begin
+        Request r;
+        r = issue((owners[i] + 1) % 32, owned[i], OP_READ_SHARED, 2 + i);
+        r.measured = 1'b1;
+      end
+      wait_quiet_progress(300, 20000);
+      measured_accepted = 0;
+      measured_offered = 0;
+    end
+
+    // DR-6: a writeback storm to a firmware-only window with slow firmware
+    phase = "DR-6 writeback storm";
+    fc_ready_percent = 8;
+    for (int i = 0; i < 240; i++) begin
+      logic [41:0] block;
+      block = fresh_block(3, i & 3, i & 255);
+      if (i % 12 == 5)
+        void'(issue(i % 32, block, OP_READ_SHARED, 2 + i));
+      else
+        void'(issue(i % 32, block, OP_WRITEBACK, 2 + i));
+    end
+    wait_cycles(1500);
+    fc_ready_percent = 100;
+    wait_quiet(40000);
+
+    // DR-7: firmware and core resets with commands outstanding
+    phase = "DR-7 firmware reset";
+    fc_force_low = 1'b1;
+    for (int i = 0; i < 6; i++)
+      void'(issue(i, fresh_block(3, i & 3, 60), OP_READ_SHARED, 2 + i));
+    wait_cycles(60);
+    firmware_reset_assert();
+    repeat (20) @(negedge fw_clk);
+    firmware_reset_release();
+    fc_force_low = 1'b0;
+    wait_quiet();
+    check_status_idle();
+    phase = "DR-7 core reset";
+    fc_force_low = 1'b1;
+    for (int i = 0; i < 6; i++)
+      void'(issue(i + 8, fresh_block(3, i & 3, 61), OP_READ_SHARED, 2 + i));
+    wait_cycles(60);
+    fc_force_low = 1'b0;
+    wait_cycles(30);
+    stale_replies_on_reset = 3;
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    program_standard_windows();
+    wait_core_ready();
+    stale_replies_on_reset = 0;
+    for (int i = 0; i < 6; i++)
+      void'(issue(i + 8, fresh_block(3, i & 3, 62), OP_READ_SHARED, 2 + i));
+    wait_quiet();
+    check_status_idle();
+
+    // DR-8: a non-sharer's writeback during a firmware eviction, update queue busy
+    phase = "DR-8 writeback during eviction";
+    begin
+      logic [41:0] victim;
+      Action eviction;
+      victim = fresh_block(0, 3, 90);
+      obtain(1, victim, OP_READ_EXCL);
+      ack_hold[1] = 1'b1;
+      firmware_evict(victim, 1'b0);
+      wait_cycles(60);
+      eviction = live_action(victim);
+      if (eviction == null || eviction.kind != ACT_EVICT)
+        fail("the eviction of the DR-8 victim did not start");
+      for (int i = 0; i < 40; i++)
+        void'(issue(10 + (i % 20), fresh_block(0, 3, 100 + i), OP_READ_EXCL, 2 + i));
+      void'(issue(9, victim, OP_WRITEBACK, 22));
+      wait_cycles(80);
+      ack_hold[1] = 1'b0;
+      wait_quiet();
+      obtain(2, victim, OP_READ_SHARED);
+      wait_quiet();
+    end
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Second review cases R2-1 to R2-6
+  // ------------------------------------------------------------------
+
+  // make the next access the last of an odd count since the bridge's reset
+  int bridge_accesses = 0;
+
+  task automatic test_review2();
+    logic [31:0] value;
+    start_up();
+    bridge_accesses = apb_accesses;
+
+    // R2-1: a writeback whose carried hit retires while the entry is reused
+    for (int offset = -2; offset <= 4; offset++) begin
+      logic [41:0] v_block;
+      logic [41:0] q_block;
+      longint release_at;
+      phase = $sformatf("R2-1 offset %0d", offset);
+      v_block = fresh_block(0, 1, 50 + offset + 2);
+      q_block = fresh_block(0, 2, 50 + offset + 2);
+      obtain(5, v_block, OP_READ_SHARED);
+      obtain(6, v_block, OP_READ_SHARED);
+      obtain(3, q_block, OP_READ_SHARED);
+      wait_cycles(10);
+      sn_force_low = 1'b1;
+      void'(issue(7, v_block, OP_READ_EXCL, 2));
+      wait_cycles(6);
+      sn_force_low = 1'b0;
+      wait_cycles(1);
+      sn_force_low = 1'b1;
+      wait_cycles(40);
+      void'(issue(4, q_block, OP_READ_SHARED, 10 + offset - 1));
+      void'(issue(9, v_block, OP_WRITEBACK, 10 + offset));
+      wait_cycles(10);
+      sn_force_low = 1'b0;
+      wait_quiet();
+    end
+
+    // R2-2: an owner's acknowledgment without data waits for the writeback
+    phase = "R2-2 writeback still in the ring";
+    begin
+      logic [41:0] block;
+      Request w;
+      block = fresh_block(0, 0, 70);
+      obtain(10, block, OP_READ_EXCL);
+      wait_cycles(10);
+      w = issue(10, block, OP_WRITEBACK, 60);
+      void'(issue(11, block, OP_READ_SHARED, 2));
+      wait_quiet();
+    end
+    phase = "R2-2 writeback update under bank pressure";
+    begin
+      logic [41:0] block;
+      block = fresh_block(0, 1, 71);
+      obtain(12, block, OP_READ_EXCL);
+      wait_cycles(10);
+      for (int i = 0; i < 30; i++)
+        void'(issue(16 + (i % 16), fresh_block(1, 1, 120 + i), OP_READ_EXCL, 2 + i));
+      void'(issue(12, block, OP_WRITEBACK, 17));
+      void'(issue(13, block, OP_READ_SHARED, 18));
+      wait_quiet();
+    end
+
+    // R2-3: two misses a cycle apart to a set with ways 2 and 3 free
+    phase = "R2-3 consecutive misses to one set";
+    begin
+      logic [41:0] ways[$];
+      logic [41:0] x_block;
+      logic [41:0] y_block;
+      fill_ways(2, 40, 2, 1, ways);
+      wait_cycles(80);
+      x_block = fresh_block(0, 2, 40, 1);
+      y_block = fresh_block(0, 2, 40, 2);
+      void'(issue(3, x_block, OP_READ_EXCL, 3));
+      void'(issue(4, y_block, OP_READ_SHARED, 4));
+      wait_quiet();
+      wait_cycles(80);
+      obtain(5, fresh_block(0, 2, 40, 2), OP_READ_SHARED);
+      wait_quiet();
+      wait_cycles(80);
+      obtain(6, fresh_block(0, 2, 40, 3), OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // R2-4: an eviction whose owner's writeback is on its way
+    phase = "R2-4 eviction meets the owner's writeback";
+    begin
+      logic [41:0] victim;
+      logic [41:0] shared;
+      victim = fresh_block(0, 3, 80);
+      obtain(14, victim, OP_READ_EXCL);
+      wait_cycles(10);
+      void'(issue(14, victim, OP_WRITEBACK, 70));
+      firmware_evict(victim, 1'b0);
+      wait_quiet();
+      obtain(15, victim, OP_READ_SHARED);
+      phase = "R2-4 eviction of three sharers with sn_ready low";
+      shared = fresh_block(0, 3, 81);
+      obtain(9, shared, OP_READ_SHARED);
+      obtain(2, shared, OP_READ_SHARED);
+      obtain(5, shared, OP_READ_SHARED);
+      sn_force_low = 1'b1;
+      firmware_evict(shared, 1'b0);
+      wait_cycles(40);
+      sn_force_low = 1'b0;
+      wait_quiet();
+    end
+
+    // R2-5: a firmware-window writeback accepted with 2 PAT entries free survives fw_rst_n
+    phase = "R2-5 writeback command across fw_rst_n";
+    begin
+      logic [41:0] held[$];
+      for (int i = 0; i < pat_depth - 2; i++) begin
+        logic [41:0] block;
+        block = fresh_block(1, i & 3, 150 + (i >> 2));
+        void'(issue(20, block, OP_READ_SHARED, 1 + i));
+        held.push_back(block);
+      end
+      wait_quiet();
+      ack_hold[20] = 1'b1;
+      foreach (held[i])
+        void'(issue(21 + (i % 10), held[i], OP_READ_SHARED, 2 + i));
+      wait_cycles(120);
+      fc_force_low = 1'b1;
+      wait_cycles(20);
+      void'(issue(22, fresh_block(3, 0, 33), OP_WRITEBACK, 2));
+      wait_cycles(40);
+      firmware_reset_assert();
+      repeat (12) @(negedge fw_clk);
+      firmware_reset_release();
+      fc_force_low = 1'b0;
+      wait_cycles(100);
+      ack_hold[20] = 1'b0;
+      wait_quiet();
+    end
+    check_status_idle();
+
+    // R2-6: the APB bridge after an odd number of accesses
+    phase = "R2-6 rst_n alone after an odd access count";
+    if ((apb_accesses - bridge_accesses) % 2 == 0)
+      apb_check(REG_ID);
+    apb_write(window_register(7, 0), 32'h1234_5678);
+    wait_cycles(20);
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    wait_cycles(300);
+    bridge_accesses = apb_accesses;
+    apb_check(window_register(7, 0));
+    program_standard_windows();
+    wait_core_ready();
+
+    phase = "R2-6 write during rst_n";
+    if ((apb_accesses - bridge_accesses) % 2 == 0)
+      apb_check(REG_ID);
+    core_reset_assert();
+    begin
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      apb_access(1'b1, window_register(8, 0), 32'h0000_CAFE, 4'hF, rdata, error, aborted);
+      if (!error)
+        fail("APB write during rst_n completed without pslverr");
+    end
+    core_reset_release();
+    wait_cycles(300);
+    bridge_accesses = apb_accesses;
+    apb_check(window_register(8, 0));
+    apb_write(window_register(8, 0), 32'h0000_BEEF);
+    apb_check(window_register(8, 0));
+    program_standard_windows();
+    wait_core_ready();
+
+    phase = "R2-6 presetn alone after an odd access count";
+    if ((apb_accesses - bridge_accesses) % 2 == 0)
+      apb_check(REG_ID);
+    apb_write(REG_ERROR_STATUS, 32'hF);
+    void'(issue(3, fresh_block(0, 1, 5), OP_READ_SHARED, 2, 4'b0100));
+    wait_quiet();
+    wait_cycles(20);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    bridge_accesses = apb_accesses;
+    apb_read(REG_ERROR_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("ERROR_STATUS %h after presetn: the request-parity bit was cleared by a repeated write", value));
+    for (int i = 0; i < 4; i++)
+      apb_check(window_register(i, 4));
+    apb_write(REG_ERROR_STATUS, 32'hF);
+    expect_error_parity = 1'b0;
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets of one domain in mid-traffic
+  // ------------------------------------------------------------------
+
+  function automatic void random_pool(int sets);
+    pool_clear();
+    for (int i = 0; i < 48; i++)
+      pool_add(fresh_block(i % 3 == 2 ? 1 : 0, i & 3, 20 + (i >> 2) % sets));
+    for (int i = 0; i < 6; i++)
+      pool_add(fresh_block(2, i & 3, 3));
+    for (int i = 0; i < 8; i++)
+      pool_add(fresh_block(3, i & 3, 4));
+  endfunction
+
+  task automatic test_reset_core();
+    Request first;
+    start_up();
+    phase = "reset_core traffic";
+    random_pool(12);
+    fc_ready_percent = 30;
+    gen_rate = 60;
+    gen_enable = 1'b1;
+    wait_cycles(700);
+
+    // an APB write in progress when rst_n is asserted
+    phase = "reset_core assert";
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        bit aborted;
+        apb_access(1'b1, window_register(9, 0), 32'h0BAD_0BAD, 4'hF, rdata, error, aborted);
+        if (!error)
+          fail("APB write in progress at rst_n completed without pslverr");
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        @(negedge clk);
+        stale_replies_on_reset = 2;
+        gen_enable = 1'b0;
+        core_reset_assert();
+      end
+    join
+    begin
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      apb_access(1'b1, window_register(10, 0), 32'h0BAD_0BAD, 4'hF, rdata, error, aborted);
+      if (!error)
+        fail("APB write during rst_n completed without pslverr");
+    end
+    wait_cycles(40);
+
+    // a request in the first cycle that the credit allows
+    ring_fast_start = 1'b1;
+    first = issue(4, fresh_block(5, 1, 7), OP_READ_SHARED, 0);
+    core_reset_release();
+    phase = "reset_core clear";
+    for (int i = 0; i < 3; i++)
+      apb_check(window_register(9 + i, 0));
+    wait_settled(first, 4000);
+    if (first.sampled > core_release_cycle + 300)
+      fail($sformatf("first request after rst_n sampled %0d cycles after release", first.sampled - core_release_cycle));
+    note($sformatf("first request after rst_n sampled %0d cycles after release", first.sampled - core_release_cycle));
+    ring_fast_start = 1'b0;
+    program_standard_windows();
+    wait_core_ready();
+    stale_replies_on_reset = 0;
+    phase = "reset_core traffic after";
+    random_pool(12);
+    run_random(1200, 60);
+    fc_ready_percent = 100;
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  task automatic test_reset_fw();
+    logic [41:0] victim;
+    start_up();
+    phase = "reset_fw traffic";
+    random_pool(12);
+    fc_ready_percent = 40;
+    fw_done_without_ack = 1'b1;
+    gen_rate = 60;
+    gen_enable = 1'b1;
+    wait_cycles(800);
+
+    // pause new firmware work long enough that no action reply is in flight
+    phase = "reset_fw assert";
+    victim = fresh_block(0, 2, 250);
+    obtain(17, victim, OP_READ_SHARED);
+    obtain(18, victim, OP_READ_SHARED);
+    hold_set(set_index(victim));
+    wait_cycles(20);
+    firmware_reset_assert();
+    wait_cycles(120);
+    fw_done_without_ack = 1'b0;
+
+    // a reply offered in the first fw_clk cycle after the reset
+    begin
+      pending_t p;
+      logic [127:0] word;
+      word = make_reply(RPL_EVICT, 1'b0, 0, 0);
+      word[59:18] = victim;
+      p.set = set_index(victim);
+      p.kind = RPL_EVICT;
+      p.action = null;
+      p.expire = -1;
+      p.block = victim;
+      p.lazy = 1'b0;
+      fw_pending.push_back(p);
+      send_reply(word, 0);
+    end
+    @(negedge fw_clk);
+    firmware_reset_release();
+    if (hold_count[set_index(victim)] > 0)
+      hold_count[set_index(victim)]--;
+    phase = "reset_fw traffic after";
+    wait_cycles(800);
+    gen_enable = 1'b0;
+    fc_ready_percent = 100;
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    start_up();
+    phase = "reset_apb traffic";
+    random_pool(12);
+    gen_rate = 50;
+    gen_enable = 1'b1;
+    apb_write(window_register(12, 0), 32'h1111_2222);
+    bridge_accesses = apb_accesses;
+
+    // presetn in the middle of an access
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        bit aborted;
+        apb_access(1'b1, window_register(12, 0), 32'h3333_4444, 4'hF, rdata, error, aborted);
+        if (!aborted && error)
+          fail("APB write ended with pslverr before presetn");
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        @(negedge pclk);
+        presetn = 1'b0;
+      end
+    join
+    note("presetn asserted during an access");
+    if (apb_pready === 1'b1 && apb_pslverr === 1'b1)
+      ;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    note("presetn released");
+
+    // an access in the first pclk cycle after the reset
+    apb_read(window_register(12, 0), value);
+    if (value !== 32'h1111_2222 && value !== 32'h3333_4444)
+      fail($sformatf("window register reads %h after presetn, expected the old or the interrupted value", value));
+    window_shadow[12][0] = value;
+    for (int i = 0; i < 4; i++)
+      for (int f = 1; f < 5; f += 2)
+        apb_check(window_register(i, f));
+    apb_write(window_register(12, 0), 32'h5555_6666);
+    apb_check(window_register(12, 0));
+
+    // no false access after an odd count
+    if ((apb_accesses - bridge_accesses) % 2 == 0)
+      apb_check(REG_ID);
+    apb_write(REG_ERROR_STATUS, 32'hF);
+    void'(issue(3, fresh_block(0, 1, 5), OP_READ_SHARED, 2, 4'b0001));
+    wait_cycles(60);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    apb_read(REG_ERROR_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("ERROR_STATUS %h after presetn: the request-parity bit was cleared by a repeated write", value));
+    apb_check(window_register(12, 0));
+    wait_cycles(800);
+    gen_enable = 1'b0;
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Firmware paths
+  // ------------------------------------------------------------------
+
+  task automatic test_firmware();
+    logic [41:0] blocks[$];
+    logic [31:0] value;
+    start_up();
+
+    // firmware-only window
+    phase = "firmware-only window";
+    for (int i = 0; i < 40; i++) begin
+      logic [41:0] block;
+      block = fresh_block(3, i & 3, 7 + i);
+      void'(issue(i % 32, block, i % 5 == 4 ? OP_WRITEBACK : (i & 1 ? OP_READ_SHARED : OP_READ_EXCL), 2 + 2 * i));
+    end
+    void'(issue(1, fresh_block(3, 0, 8), OP_UNKNOWN, 90));
+    wait_quiet();
+
+    // errors: no window, unknown opcode, I/O opcode outside an I/O window, coherent opcode in an I/O window
+    phase = "firmware errors";
+    void'(issue(2, fresh_block(5, 0, 3), OP_READ_SHARED, 2));
+    void'(issue(3, fresh_block(6, 1, 3), OP_WRITEBACK, 3));
+    void'(issue(4, fresh_block(0, 2, 3), OP_UNKNOWN, 4));
+    void'(issue(5, fresh_block(1, 3, 3), OP_READ_IO, 5));
+    void'(issue(6, fresh_block(0, 0, 4), OP_WRITE_IO, 6));
+    void'(issue(7, fresh_block(2, 1, 4), OP_READ_SHARED, 7));
+    void'(issue(8, fresh_block(2, 2, 4), OP_WRITEBACK, 8));
+    void'(issue(9, fresh_block(2, 3, 4), OP_READ_IO, 9));
+    void'(issue(10, fresh_block(2, 0, 5), OP_WRITE_IO, 10));
+    wait_quiet();
+
+    // request lane parity, each lane
+    phase = "firmware parity";
+    for (int lane = 0; lane < 4; lane++)
+      void'(issue(11 + lane, fresh_block(0, lane, 6), lane == 3 ? OP_WRITEBACK : OP_READ_SHARED, 2 + lane,
+                  4'(1 << lane)));
+    void'(issue(15, fresh_block(0, 1, 6), OP_READ_EXCL, 8, 4'b1010));
+    wait_quiet();
+    check_status_idle();
+    apb_write(REG_ERROR_STATUS, 32'h1);
+    expect_error_parity = 1'b0;
+    apb_read(REG_ERROR_STATUS, value);
+    if (value[0] !== 1'b0 || value[2] !== 1'b1)
+      fail($sformatf("ERROR_STATUS %h after clearing bit 0 alone", value));
+
+    // set-full misses: an owned victim and a victim with three sharers
+    phase = "firmware set-full";
+    blocks.delete();
+    fill_ways(1, 60, 4, 1, blocks);
+    wait_cycles(80);
+    obtain(20, fresh_block(0, 1, 60, 2), OP_READ_EXCL);
+    for (int w = 0; w < 4; w++) begin
+      logic [41:0] block;
+      block = fresh_block(1, 2, 61, w);
+      obtain(2 + w, block, OP_READ_SHARED);
+      if (w == 1) begin
+        obtain(9, block, OP_READ_SHARED);
+        obtain(12, block, OP_READ_SHARED);
+      end
+    end
+    wait_cycles(80);
+    obtain(21, fresh_block(1, 2, 61, 1), OP_READ_SHARED);
+    wait_quiet();
+
+    // firmware-started evictions of shared, owned and absent blocks
+    phase = "firmware evictions";
+    begin
+      logic [41:0] shared;
+      logic [41:0] owned;
+      shared = fresh_block(0, 3, 70);
+      owned = fresh_block(1, 3, 71);
+      obtain(4, shared, OP_READ_SHARED);
+      obtain(6, shared, OP_READ_SHARED);
+      obtain(8, owned, OP_READ_EXCL);
+      firmware_evict(shared, 1'b0);
+      firmware_evict(owned, 1'b0);
+      firmware_evict(fresh_block(0, 3, 72), 1'b0);
+      wait_quiet();
+      obtain(10, shared, OP_READ_EXCL);
+      obtain(11, owned, OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // random traffic with slow firmware
+    phase = "firmware random";
+    random_pool(8);
+    fc_ready_percent = 25;
+    fw_delay_max = 40;
+    parity_percent = 1;
+    run_random(1500, 60);
+    fc_ready_percent = 100;
+    restore_knobs();
+    wait_quiet();
+    check_status_idle();
+
+    // DIR_WRITE: an owned entry, a shared entry, and clearing a way
+    phase = "firmware DIR_WRITE";
+    begin
+      logic [41:0] owned;
+      logic [41:0] shared;
+      int set;
+      set = set_index(fresh_block(0, 0, 90));
+      owned = fresh_block(0, 0, 90, 0);
+      shared = fresh_block(1, 0, 90, 1);
+      firmware_dir_write(set, 1, tag_of(owned), ST_M, 32'h0000_0080);
+      firmware_dir_write(set, 2, tag_of(shared), ST_S, 32'h0000_0012);
+      wait_quiet();
+      set_node_state(7, owned, ST_M);
+      set_node_state(1, shared, ST_S);
+      set_node_state(4, shared, ST_S);
+      obtain(3, owned, OP_READ_SHARED);
+      obtain(2, shared, OP_READ_EXCL);
+      wait_quiet();
+      set_node_state(2, shared, ST_I);
+      firmware_dir_write(set, 2, 29'b0, ST_I, 32'b0);
+      wait_quiet();
+      obtain(5, shared, OP_READ_SHARED);
+      wait_quiet();
+    end
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Windows: all 16 programmed, first match wins
+  // ------------------------------------------------------------------
+
+  localparam logic [11:0] UNUSED_ADDRESSES[7] = '{12'h00C, 12'h020, 12'h0FC, 12'h114, 12'h2FC, 12'h300, 12'hFFC};
+
+  task automatic test_windows();
+    logic [31:0] value;
+    start_up(1'b0);
+    phase = "windows register fields";
+    for (int i = 0; i < 16; i++)
+      for (int f = 0; f < 5; f++)
+        apb_write(window_register(i, f), 32'hFFFF_FFFF);
+    for (int i = 0; i < 16; i++)
+      for (int f = 0; f < 5; f++)
+        apb_check(window_register(i, f));
+    apb_write(window_register(9, 0), 32'h1234_5678, 4'b0101);
+    apb_check(window_register(9, 0));
+    apb_write(window_register(9, 4), 32'h0000_0002, 4'b0001);
+    apb_check(window_register(9, 4));
+    foreach (UNUSED_ADDRESSES[k]) begin
+      apb_write(UNUSED_ADDRESSES[k], 32'hFFFF_FFFF);
+      apb_check(UNUSED_ADDRESSES[k]);
+    end
+    apb_check(REG_ID);
+
+    // program the 16 windows with overlaps
+    phase = "windows priority";
+    program_window(0, '0, '0, CLASS_FIRMWARE, 1'b0);
+    program_window(1, region_base(1), REGION_MASK, CLASS_REMOTE);
+    program_window(2, region_base(0), {4'hC, 38'b0}, CLASS_LOCAL);
+    program_window(3, region_base(4), REGION_MASK, CLASS_IO);
+    program_window(4, region_base(5), REGION_MASK, CLASS_FIRMWARE);
+    program_window(5, region_base(2), REGION_MASK, CLASS_IO);
+    for (int i = 6; i < 15; i++)
+      program_window(i, region_base(i), REGION_MASK, (i * 3) % 4, i != 9);
+    program_window(15, region_base(14), {4'hE, 38'b0}, CLASS_FIRMWARE);
+    for (int i = 0; i < 16; i++)
+      for (int f = 0; f < 5; f++)
+        apb_check(window_register(i, f));
+    wait_cycles(20);
+    for (int region = 0; region < 16; region++)
+      for (int k = 0; k < 4; k++) begin
+        int opcode;
+        opcode = k == 0 ? OP_READ_SHARED : (k == 1 ? OP_READ_IO : (k == 2 ? OP_WRITEBACK : OP_READ_EXCL));
+        void'(issue((region + k) % 32, fresh_block(region, k, 20 + region), opcode, 2 + region * 4 + k));
+      end
+    wait_quiet();
+
+    // move windows with no traffic in flight, then repeat
+    phase = "windows reprogrammed";
+    apb_write(window_register(2, 4), 32'h0000_0000);
+    apb_write(window_register(0, 4), 32'h8000_0001);
+    apb_write(window_register(0, 3), {22'b0, 10'h200});
+    apb_write(window_register(0, 1), {22'b0, 10'h200});
+    wait_cycles(20);
+    for (int region = 0; region < 16; region++)
+      for (int k = 0; k < 4; k++) begin
+        int opcode;
+        opcode = k == 0 ? OP_READ_SHARED : (k == 1 ? OP_WRITE_IO : (k == 2 ? OP_READ_EXCL : OP_UPGRADE));
+        void'(issue((region * 3 + k) % 32, fresh_block(region, k, 60 + region), opcode, 2 + region * 4 + k));
+      end
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random traffic with collisions on one block and one set
+  // ------------------------------------------------------------------
+
+  task automatic test_random(bit stress);
+    logic [41:0] hot;
+    start_up();
+    phase = stress ? "stress" : "random";
+    pool_clear();
+    hot = fresh_block(0, 1, 33);
+    for (int i = 0; i < 4; i++)
+      pool_add(hot);
+    for (int i = 0; i < 7; i++)
+      pool_add(fresh_block(i & 1, 2, 77, i & 3));
+    for (int i = 0; i < (stress ? 8 : 40); i++)
+      pool_add(fresh_block(i % 3 == 2 ? 1 : 0, i & 3, 10 + (i >> 2)));
+    for (int i = 0; i < 6; i++)
+      pool_add(fresh_block(2, i & 3, 4));
+    for (int i = 0; i < 6; i++)
+      pool_add(fresh_block(3, i & 3, 5));
+    for (int i = 0; i < 2; i++)
+      pool_add(fresh_block(6, i & 3, 6));
+    parity_percent = 1;
+    ack_delay_max = stress ? 12 : 6;
+    run_random(1500, stress ? 90 : 60);
+
+    phase = stress ? "stress back-pressure" : "random back-pressure";
+    sn_low_percent = 30;
+    fc_ready_percent = 40;
+    ack_delay_max = 20;
+    fw_delay_max = 30;
+    gen_enable = 1'b1;
+    for (int i = 0; i < (stress ? 6 : 3); i++) begin
+      wait_cycles(300);
+      if (stress) begin
+        logic [41:0] victim;
+        victim = pool[$urandom_range(pool.size() - 1)];
+        if (victim[41:38] < 2)
+          firmware_evict(victim, 1'b0);
+      end
+    end
+    gen_enable = 1'b0;
+    restore_knobs();
+    parity_percent = 1;
+    phase = stress ? "stress tail" : "random tail";
+    run_random(800, 60);
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // each test runs in its own process, which keeps every generated routine small
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review") begin
+      test_review();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review2") begin
+      test_review2();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_fw") begin
+      test_reset_fw();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "firmware") begin
+      test_firmware();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "windows") begin
+      test_windows();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random(1'b0);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stress") begin
+      test_random(1'b1);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (!(test_name inside {"workload", "review", "review2", "reset_core", "reset_fw", "reset_apb", "firmware",
+                            "windows", "random", "stress"}))
+      fail({"unknown test ", test_name});
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("[0] run %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    restore_knobs();
+    cycle_limit = test_name == "review" ? 60000 : 40000;
+    test_started = 1'b1;
+    wait (test_finished || failed);
+    if (!failed) begin
+      $display("[%0d] run %s finished", cycle, test_name);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
