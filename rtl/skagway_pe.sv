@@ -57,6 +57,11 @@ module skagway_pe #(
     input  logic         presetn
 );
 
+    // Hold the PAT within its accepted depth, which the 6-bit entry indexes also bound
+    if (PAT_DEPTH < 24 || PAT_DEPTH > 48) begin : g_depth_check
+        $error("PAT_DEPTH is outside 24 to 48");
+    end
+
     // Resets
     logic core_reset;
     logic firmware_reset;
