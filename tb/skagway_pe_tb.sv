@@ -380,6 +380,7 @@ module skagway_pe_tb;
   longint fr_event_cycle[$];
   bit fr_event_lazy[$];
   int stale_replies_on_reset = 0;
+  int replay_delay = 0;
 
   // firmware-started actions whose set is held
   typedef struct {
@@ -389,6 +390,7 @@ module skagway_pe_tb;
     longint expire;
     logic [41:0] block;
     bit lazy;
+    bit sent;
   } pending_t;
   pending_t fw_pending[$];
   longint last_fw_send = -1000;
@@ -589,7 +591,7 @@ module skagway_pe_tb;
     a = live_action(block);
     if (a == null) begin
       foreach (recent_retired[i])
-        if (recent_retired[i].block == block && recent_retired[i].final_edge >= n - 3)
+        if (recent_retired[i].block == block && recent_retired[i].final_edge >= n + 3)
           return 1;
       return 0;
     end
@@ -602,13 +604,11 @@ module skagway_pe_tb;
   // Occupancy bounds
   // ------------------------------------------------------------------
 
-  int phantom_entries = 0;
-
   function automatic void pat_bounds(longint x, output int free_min, output int free_max);
     int certain;
     int uncertain;
     certain = 0;
-    uncertain = phantom_entries;
+    uncertain = 0;
     foreach (live[i]) begin
       Action a;
       a = live[i];
@@ -622,7 +622,7 @@ module skagway_pe_tb;
         uncertain++;
     end
     foreach (recent_retired[i])
-      if (recent_retired[i].final_edge + 4 >= x)
+      if (recent_retired[i].final_edge >= x - 1)
         uncertain++;
     free_max = pat_depth - certain;
     free_min = pat_depth - certain - uncertain;
@@ -688,6 +688,25 @@ module skagway_pe_tb;
     a.snoop_dest.push_back(node);
   endfunction
 
+  // a writeback whose hit may or may not have been cancelled leaves its block open until the next read
+  logic [41:0] deferred_block;
+  bit deferred_pending = 1'b0;
+  longint deferred_edge;
+
+  // settle the open writeback from the first message of the read that follows it
+  function automatic void settle_deferred(Action a, int kind);
+    int index;
+    deferred_pending = 1'b0;
+    a.deferred = 1'b0;
+    index = directory_find(a.block);
+    if (is_final(kind) && index >= 0) begin
+      install(index, a.block, ST_I, '0, deferred_edge);
+      note($sformatf("writeback of %h was looked up on its own", a.block));
+    end else
+      note($sformatf("writeback of %h hit the retiring entry", a.block));
+    coherent_read(a, a.alloc_edge);
+  endfunction
+
   // decide a coherent read at X3 stamp x for action a
   function automatic void coherent_read(Action a, longint x);
     int index;
@@ -735,6 +754,8 @@ module skagway_pe_tb;
     owner = lowest_node(sharers);
     if (owner == a.requester) begin
       a.final_type = exclusive ? MSG_GRANT_M : MSG_GRANT_E;
+      a.wait_from = owner;
+      a.flag_expect = 0;
       if (exclusive && state != ST_M) begin
         install(index, a.block, ST_M, sharers, x);
         note_update(bank_of(a.block), x);
@@ -813,8 +834,14 @@ module skagway_pe_tb;
       return;
     state = way_state[index];
     if ((state == ST_E || state == ST_M) && lowest_node(way_sharers[index]) == r.node) begin
-      if (a != null)
-        note($sformatf("writeback of %h from %0d meets a retiring entry; own lookup assumed", r.block, r.node));
+      if (a != null) begin
+        note($sformatf("writeback of %h from %0d meets a retiring entry; the next read of the block settles it",
+                       r.block, r.node));
+        deferred_block = r.block;
+        deferred_pending = 1'b1;
+        deferred_edge = n + 3;
+        return;
+      end
       install(index, r.block, ST_I, '0, n + 3);
       note_update(bank_of(r.block), n + 3);
     end
@@ -920,13 +947,18 @@ module skagway_pe_tb;
                      n, r.node, r.tid, r.opcode, r.block, retry, busy_state(r.block, n), bank_of(r.block),
                      bank_pressure(bank_of(r.block), n)));
 
-    // writebacks are always accepted
-    if (r.opcode == OP_WRITEBACK && !r.bad_parity) begin
+    // writebacks are always accepted, parity errors included
+    if (r.opcode == OP_WRITEBACK) begin
       if (retry)
         fail($sformatf("WRITEBACK from node %0d tid %h sampled at %0d was retried", r.node, r.tid, n));
       r.accepted = 1'b1;
       node_settled(r);
       case (route)
+        ROUTE_PARITY: begin
+          expect_parity_count++;
+          expect_error_parity = 1'b1;
+          void'(firmware_command(r, CMD_PARITY, -1, window_class, null));
+        end
         ROUTE_COHERENT: writeback_effect(r, n);
         ROUTE_REQUEST: begin
           void'(firmware_command(r, CMD_REQUEST, alternative, window_class, null));
@@ -973,8 +1005,6 @@ module skagway_pe_tb;
     if (needs_entry && pat_min <= 2)
       may_retry = 1'b1;
     if (bank_pressure(bank_of(r.block), n) >= 4)
-      may_retry = 1'b1;
-    if (firmware_window_open())
       may_retry = 1'b1;
     if (lazy_pending && r.block == lazy_block)
       may_retry = 1'b1;
@@ -1024,7 +1054,10 @@ module skagway_pe_tb;
       end
       default: begin
         a = new_action(r, ACT_COHERENT, window_class, x);
-        coherent_read(a, x);
+        if (deferred_pending && r.block == deferred_block)
+          a.deferred = 1'b1;
+        else
+          coherent_read(a, x);
       end
     endcase
   endtask
@@ -1217,6 +1250,9 @@ module skagway_pe_tb;
       a.entry = entry;
     end else if (a.entry != entry)
       fail($sformatf("%s for block %h carries entry %0d, the action holds entry %0d", message_name(kind), block, entry, a.entry));
+
+    if (a.deferred)
+      settle_deferred(a, kind);
 
     // common fields
     if (a.kind != ACT_EVICT) begin
@@ -1498,7 +1534,8 @@ module skagway_pe_tb;
   endfunction
 
   // start an eviction of a block, holding its set first
-  function automatic void firmware_evict(logic [41:0] block, bit lazy);
+  // hand over an EVICT now; the caller has held the set and waited for the block to be quiet
+  function automatic void send_eviction(logic [41:0] block, bit lazy);
     logic [127:0] word;
     pending_t p;
     word = make_reply(RPL_EVICT, 1'b0, 0, 0);
@@ -1509,18 +1546,35 @@ module skagway_pe_tb;
     p.expire = -1;
     p.block = block;
     p.lazy = lazy;
-    if (!lazy)
-      hold_set(p.set);
+    p.sent = 1'b0;
     fw_pending.push_back(p);
-    send_reply(word, cycle + (lazy ? 0 : 10), lazy);
+    send_reply(word, cycle, lazy);
+  endfunction
+
+  localparam int WORK_EVICT = 15;
+
+  // a firmware-started eviction goes through the firmware's own work queue
+  function automatic void firmware_evict(logic [41:0] block, bit lazy);
+    work_t w;
+    if (lazy) begin
+      send_eviction(block, 1'b1);
+      return;
+    end
+    w.command = '0;
+    w.command[3:0] = 4'(WORK_EVICT);
+    w.command[59:18] = block;
+    w.index = -1;
+    w.ready = cycle;
+    w.stage = 0;
+    work_q.push_back(w);
   endfunction
 
   function automatic void firmware_dir_write(int set, int way, logic [28:0] tag, int state, logic [31:0] sharers);
     logic [127:0] word;
     pending_t p;
     word = make_reply(RPL_DIR_WRITE, 1'b0, 0, 0);
-    word[20:19] = 2'(set & 3);
-    word[28:21] = 8'(set >> 2);
+    word[22:21] = 2'(set & 3);
+    word[30:23] = 8'(set >> 2);
     word[61:60] = 2'(way);
     word[90:62] = tag;
     word[92:91] = 2'(state);
@@ -1531,6 +1585,7 @@ module skagway_pe_tb;
     p.expire = -1;
     p.block = block_from(tag, set >> 2, set & 3);
     p.lazy = 1'b0;
+    p.sent = 1'b0;
     hold_set(set);
     fw_pending.push_back(p);
     send_reply(word, cycle + 10);
@@ -1559,6 +1614,7 @@ module skagway_pe_tb;
     entry = int'(work.command[16:11]);
     case (kind)
       CMD_RESET: begin
+        work_q.delete();
         for (int i = 0; i < stale_replies_on_reset; i++) begin
           word = make_reply(RPL_DONE, 1'b0, 0, (i * 7 + 3) % pat_depth);
           word[65:62] = 4'(MSG_FW_DONE);
@@ -1571,10 +1627,15 @@ module skagway_pe_tb;
         send_reply(make_reply(RPL_SYNC, 1'b1, sequence_of(work.index), 0), cycle);
         work_active = 1'b0;
       end
-      CMD_SET_FULL: begin
+      CMD_SET_FULL, WORK_EVICT: begin
         logic [41:0] victim;
-        victim = block_from({work.command[117:114], work.command[113:89]},
-                            set_of(work.command[59:18]), bank_of(work.command[59:18]));
+        if (kind == WORK_EVICT)
+          victim = work.command[59:18];
+        else
+          victim = block_from({work.command[117:114], work.command[113:89]},
+                              set_of(work.command[59:18]), bank_of(work.command[59:18]));
+
+        // hold the set so that no ring request meets the eviction in the pipeline
         if (work.stage == 0) begin
           hold_set(set_index(victim));
           work.stage = 1;
@@ -1583,25 +1644,21 @@ module skagway_pe_tb;
         end
         if (!block_quiet(victim))
           return;
-        begin
+        send_eviction(victim, 1'b0);
+        if (kind == CMD_SET_FULL) begin
           pending_t p;
-          word = make_reply(RPL_EVICT, 1'b0, 0, 0);
-          word[59:18] = victim;
-          p.set = set_index(victim);
-          p.kind = RPL_EVICT;
-          p.action = null;
-          p.expire = -1;
-          p.block = victim;
-          p.lazy = 1'b0;
-          fw_pending.push_back(p);
-          send_reply(word, cycle);
           word = make_reply(RPL_REPLAY, 1'b1, sequence_of(work.index), entry);
           word[87:81] = 7'(sequence_of(work.index));
+          p.set = set_index(victim);
           p.kind = RPL_REPLAY;
+          p.action = null;
+          p.expire = -1;
           p.block = work.command[59:18];
+          p.lazy = 1'b0;
+          p.sent = 1'b0;
           hold_set(p.set);
           fw_pending.push_back(p);
-          send_reply(word, cycle);
+          send_reply(word, cycle + replay_delay);
         end
         work_active = 1'b0;
       end
@@ -1649,6 +1706,9 @@ module skagway_pe_tb;
     end
     if (kind == RPL_SYNC) begin
       core_synced = 1'b1;
+      fw_pending.delete();
+      for (int i = 0; i < 1024; i++)
+        hold_count[i] = 0;
       return;
     end
     if (!core_synced) begin
@@ -1689,6 +1749,7 @@ module skagway_pe_tb;
         foreach (fw_pending[i])
           if (fw_pending[i].kind == RPL_REPLAY && fw_pending[i].action == null &&
               fw_pending[i].block == a.block) begin
+            fw_pending[i].sent = 1'b1;
             fw_pending[i].action = a;
             fw_pending[i].expire = at + 64;
             break;
@@ -1699,6 +1760,11 @@ module skagway_pe_tb;
         int index;
         Action a;
         block = d[59:18];
+        foreach (fw_pending[i])
+          if (fw_pending[i].kind == RPL_EVICT && !fw_pending[i].sent && fw_pending[i].block == block) begin
+            fw_pending[i].sent = 1'b1;
+            break;
+          end
         if (lazy) begin
           lazy_block = block;
           lazy_pending = 1'b1;
@@ -1722,8 +1788,7 @@ module skagway_pe_tb;
             add_snoop(a, MSG_SNOOP_INV, a.wait_from);
           end
           live.push_back(a);
-        end else
-          phantom_entries++;
+        end
         if (index >= 0) begin
           install(index, block, ST_I, '0, at);
           note_update(bank_of(block), at);
@@ -1738,12 +1803,13 @@ module skagway_pe_tb;
       RPL_DIR_WRITE: begin
         int set;
         int index;
-        set = int'(d[20:19]) | (int'(d[28:21]) << 2);
+        set = int'(d[22:21]) | (int'(d[30:23]) << 2);
         index = set * 4 + int'(d[61:60]);
         install(index, block_from(d[90:62], set >> 2, set & 3), int'(d[92:91]), d[124:93], at);
         note_update(set & 3, at);
         foreach (fw_pending[i])
           if (fw_pending[i].kind == RPL_DIR_WRITE && fw_pending[i].expire < 0 && fw_pending[i].set == set) begin
+            fw_pending[i].sent = 1'b1;
             fw_pending[i].expire = at + 64;
             break;
           end
@@ -1759,8 +1825,13 @@ module skagway_pe_tb;
       pending_t p;
       p = fw_pending[i];
       done = 1'b0;
-      if (p.kind == RPL_EVICT && p.lazy)
-        done = !lazy_pending && p.expire < 0 && cycle > last_fw_send + 4;
+      if (p.kind == RPL_EVICT && p.lazy) begin
+        if (lazy_pending && p.expire < 0)
+          fw_pending[i].expire = cycle + 400;
+        if (lazy_pending && p.expire >= 0 && cycle > p.expire && live_action(p.block) == null)
+          lazy_pending = 1'b0;
+        done = !lazy_pending && p.expire >= 0;
+      end
       else if (p.kind == RPL_EVICT && p.action != null)
         done = p.action.entry >= 0 || p.action.retired;
       else if (p.kind == RPL_REPLAY && p.action != null)
@@ -1773,8 +1844,6 @@ module skagway_pe_tb;
         fail($sformatf("%s of block %h handed to the slice at %0d had no visible effect after 600 cycles",
                        p.kind == RPL_EVICT ? "EVICT" : "REPLAY", p.block, p.expire - 64));
       if (done) begin
-        if (p.kind == RPL_EVICT && p.action == null && p.expire >= 0 && phantom_entries > 0)
-          phantom_entries--;
         if (!p.lazy && hold_count[p.set] > 0)
           hold_count[p.set]--;
         fw_pending.delete(i);
@@ -2336,7 +2405,23 @@ module skagway_pe_tb;
     reply_not_before.delete();
     reply_lazy.delete();
     work_q.delete();
+    if (work_active && work.stage == 1) begin
+      int set;
+      if (int'(work.command[3:0]) == WORK_EVICT)
+        set = set_index(work.command[59:18]);
+      else
+        set = set_index(block_from({work.command[117:114], work.command[113:89]}, set_of(work.command[59:18]),
+                                   bank_of(work.command[59:18])));
+      if (hold_count[set] > 0)
+        hold_count[set]--;
+    end
     work_active = 1'b0;
+    for (int i = fw_pending.size() - 1; i >= 0; i--)
+      if (!fw_pending[i].sent) begin
+        if (!fw_pending[i].lazy && hold_count[fw_pending[i].set] > 0)
+          hold_count[fw_pending[i].set]--;
+        fw_pending.delete(i);
+      end
     foreach (command_rx_work[i])
       command_rx_work[i] = 1'b0;
     resend_mode = 1'b1;
@@ -2365,9 +2450,9 @@ module skagway_pe_tb;
     end
   endtask
 
-  // the bridge learns of a core reset release through synchronizers
+  // APB accesses may end with pslverr for up to three pclk cycles after rst_n rises
   task automatic wait_bridge();
-    repeat (6) @(negedge pclk);
+    repeat (4) @(negedge pclk);
   endtask
 
   task automatic wait_cycles(int count);
@@ -3233,24 +3318,9 @@ module skagway_pe_tb;
     fw_done_without_ack = 1'b0;
 
     // a reply offered in the first fw_clk cycle after the reset
-    begin
-      pending_t p;
-      logic [127:0] word;
-      word = make_reply(RPL_EVICT, 1'b0, 0, 0);
-      word[59:18] = victim;
-      p.set = set_index(victim);
-      p.kind = RPL_EVICT;
-      p.action = null;
-      p.expire = -1;
-      p.block = victim;
-      p.lazy = 1'b0;
-      fw_pending.push_back(p);
-      send_reply(word, 0);
-    end
+    send_eviction(victim, 1'b0);
     @(negedge fw_clk);
     firmware_reset_release();
-    if (hold_count[set_index(victim)] > 0)
-      hold_count[set_index(victim)]--;
     phase = "reset_fw traffic after";
     wait_cycles(800);
     gen_enable = 1'b0;
@@ -3562,6 +3632,90 @@ module skagway_pe_tb;
     check_status_idle();
   endtask
 
+  // ------------------------------------------------------------------
+  // Counterexamples of the protocol models
+  // ------------------------------------------------------------------
+
+  task automatic test_models();
+    logic [41:0] blocks[$];
+    start_up();
+
+    // a read from the recorded owner waits for its late writeback
+    phase = "models read from the recorded owner";
+    begin
+      logic [41:0] x;
+      x = fresh_block(0, 0, 5);
+      obtain(3, x, OP_READ_SHARED);
+      wait_cycles(20);
+      void'(issue(3, x, OP_WRITEBACK, 32));
+      void'(issue(3, x, OP_READ_SHARED, 30));
+      wait_quiet();
+      obtain(4, x, OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // a hit that forwarding removes becomes a miss
+    phase = "models hit removed by forwarding";
+    begin
+      logic [41:0] x;
+      x = fresh_block(0, 0, 6);
+      obtain(1, x, OP_READ_SHARED);
+      wait_cycles(20);
+      void'(issue(1, x, OP_WRITEBACK, 10));
+      void'(issue(2, x, OP_READ_SHARED, 12));
+      wait_quiet();
+    end
+
+    // a REPLAY right behind its EVICT takes the freed way
+    phase = "models REPLAY behind its EVICT";
+    blocks.delete();
+    fill_ways(0, 7, 4, 8, blocks);
+    wait_cycles(80);
+    obtain(0, fresh_block(0, 0, 7, 1), OP_READ_EXCL);
+    wait_quiet();
+
+    // fw_rst_n between the EVICT and the REPLAY: SET_FULL is sent again
+    phase = "models fw_rst_n between EVICT and REPLAY";
+    blocks.delete();
+    fill_ways(0, 8, 4, 12, blocks);
+    wait_cycles(80);
+    replay_delay = 400;
+    void'(issue(0, fresh_block(0, 0, 8, 2), OP_READ_EXCL, 2));
+    wait_cycles(150);
+    firmware_reset_assert();
+    repeat (10) @(negedge fw_clk);
+    firmware_reset_release();
+    replay_delay = 0;
+    wait_quiet();
+
+    // message order to one node
+    phase = "models message order to one node";
+    begin
+      logic [41:0] x;
+      x = fresh_block(0, 0, 9);
+      obtain(1, x, OP_READ_SHARED);
+      obtain(0, x, OP_READ_SHARED);
+      wait_cycles(10);
+      obtain(1, x, OP_READ_EXCL);
+      wait_quiet();
+    end
+
+    // the owner's writeback one to seven cycles behind its own read of the block
+    for (int gap = 1; gap <= 7; gap++) begin
+      logic [41:0] x;
+      phase = $sformatf("models writeback %0d cycles behind the owner's read", gap);
+      x = fresh_block(0, 0, 10 + gap);
+      obtain(5, x, gap & 1 ? OP_READ_SHARED : OP_READ_EXCL);
+      wait_cycles(10);
+      void'(issue(5, x, OP_WRITEBACK, 2 + gap));
+      void'(issue(5, x, gap & 2 ? OP_READ_EXCL : OP_READ_SHARED, 2));
+      wait_quiet();
+      obtain(6, x, OP_READ_SHARED);
+      wait_quiet();
+    end
+    check_status_idle();
+  endtask
+
   // each test runs in its own process, which keeps every generated routine small
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -3640,6 +3794,14 @@ module skagway_pe_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "models") begin
+      test_models();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "stress") begin
       test_random(1'b1);
       test_finished = 1'b1;
@@ -3649,7 +3811,7 @@ module skagway_pe_tb;
   initial begin
     wait (test_started);
     if (!(test_name inside {"workload", "review", "review2", "reset_core", "reset_fw", "reset_apb", "firmware",
-                            "windows", "random", "stress"}))
+                            "windows", "random", "stress", "models"}))
       fail({"unknown test ", test_name});
   end
 

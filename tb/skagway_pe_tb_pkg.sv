@@ -245,6 +245,7 @@ package skagway_pe_tb_pkg;
     int command_index;
     longint final_edge;
     bit retired;
+    bit deferred;
     Request request;
 
     function new();
@@ -264,7 +265,7 @@ package skagway_pe_tb_pkg;
         return 1;
       if (wait_from >= 0 && !data_by_ack && !data_by_writeback)
         return 1;
-      if (!final_known)
+      if (!final_known || deferred)
         return 1;
       return 0;
     endfunction
