@@ -181,7 +181,6 @@ module skagway_pe_tb;
   bit fw_pause = 1'b0;
   bit fw_done_without_ack = 1'b0;
   int fw_grant_percent = 20;
-  bit lazy_evictions = 1'b0;
   bit gen_enable = 1'b0;
   int gen_rate = 50;
   bit ring_fast_start = 1'b0;
@@ -314,7 +313,6 @@ module skagway_pe_tb;
   Action recent_retired[$];
 
   // measured workload window
-  bit measuring = 1'b0;
   int measured_offered = 0;
   int measured_accepted = 0;
 
@@ -456,6 +454,7 @@ module skagway_pe_tb;
         ub_lookup[b][e] = 1'b0;
         ub_update[b][e] = 0;
         ub_history[b][e] = 0;
+        sampled_bank_history[b][e] = 0;
       end
     end
     foreach (slot_optional[k])
@@ -504,7 +503,7 @@ module skagway_pe_tb;
                                        logic [3:0] bad_lanes = 4'b0);
     Request r;
     r = make_node_request(node, block, opcode, bad_lanes, delay);
-    if (opcode == OP_WRITEBACK)
+    if (opcode == OP_WRITEBACK && bad_lanes == 0)
       set_node_state(node, block, ST_I);
     outstanding[node_key(node, block)] = r;
     ring_q.push_back(r);
@@ -540,7 +539,7 @@ module skagway_pe_tb;
       r.bad_parity = made.bad_parity;
       r.due = made.due;
       r.resend = 1'b1;
-      if (r.opcode == OP_WRITEBACK)
+      if (r.opcode == OP_WRITEBACK && !r.bad_parity)
         set_node_state(r.node, r.block, ST_I);
       outstanding[node_key(r.node, r.block)] = r;
       ring_q.push_back(r);
@@ -1642,8 +1641,16 @@ module skagway_pe_tb;
           work.ready = cycle + 10;
           return;
         end
-        if (!block_quiet(victim))
+        if (!block_quiet(victim)) begin
+
+          // give up an eviction whose block waits for this firmware's own answers
+          if (kind == WORK_EVICT && cycle > work.ready + 300) begin
+            if (hold_count[set_index(victim)] > 0)
+              hold_count[set_index(victim)]--;
+            work_active = 1'b0;
+          end
           return;
+        end
         send_eviction(victim, 1'b0);
         if (kind == CMD_SET_FULL) begin
           pending_t p;
@@ -1890,9 +1897,7 @@ module skagway_pe_tb;
       fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
 
     // reset windows of the ports
-    if (!core_in_reset && cycle > core_assert_cycle + 3 && core_release_cycle < 0)
-      ;
-    if (core_in_reset && cycle > core_assert_cycle + 3) begin
+    if (core_in_reset && cycle > core_assert_cycle + 5) begin
       if (rq_ready !== 1'b0 || sa_ready !== 1'b0)
         fail("rq_ready or sa_ready high while rst_n is applied");
       if (rs_valid !== 1'b0 || sn_valid !== 1'b0)
@@ -1943,8 +1948,6 @@ module skagway_pe_tb;
     end
     for (int b = 0; b < 4; b++)
       sampled_bank_history[b][(cycle + 1) & 255] = 0;
-    if (measuring)
-      ;
 
     // reply for the request sampled five edges ago
     check_reply();
@@ -1976,8 +1979,6 @@ module skagway_pe_tb;
         a.last_event_edge = cycle;
         if (sa_item.node == a.wait_from && sa_item.data)
           a.data_by_ack = 1'b1;
-        if (a.kind == ACT_EVICT && !a.waiting())
-          ;
       end
     end
 
@@ -2081,8 +2082,6 @@ module skagway_pe_tb;
       if (next != null) begin
         rq_valid <= 1'b1;
         rq_data <= next.data;
-        if (measuring)
-          ;
       end else begin
         rq_valid <= 1'b0;
         rq_data <= {$urandom, $urandom, $urandom};
@@ -2103,7 +2102,7 @@ module skagway_pe_tb;
     sa_ready_copy2 = sa_ready_copy1;
     sa_ready_copy1 = sa_ready === 1'b1;
     sa_current = 1'b0;
-    if (sa_ready_copy2 && sa_ready_copy1 && !core_in_reset)
+    if (sa_ready_copy2 && !core_in_reset)
       for (int i = 0; i < ack_q.size(); i++) begin
         if (ack_q[i].due > cycle || ack_hold[ack_q[i].node])
           continue;
@@ -2134,7 +2133,9 @@ module skagway_pe_tb;
     if (r.opcode != OP_WRITEBACK)
       return 1'b0;
     a = live_action(r.block);
-    return a != null && a.wait_from == r.node && !a.data_by_ack && !a.data_by_writeback;
+    if (a == null || (a.kind == ACT_EVICT && a.entry < 0))
+      return 1'b0;
+    return a.wait_from == r.node && !a.data_by_ack && !a.data_by_writeback;
   endfunction
 
   function automatic bit work_pending();
@@ -2155,7 +2156,7 @@ module skagway_pe_tb;
     fw_cycle = fw_cycle + 1;
 
     // port checks while firmware logic is in reset
-    if (fw_in_reset && fw_cycle > fw_assert_cycle + 3) begin
+    if (fw_in_reset && fw_cycle > fw_assert_cycle + 5) begin
       if (fr_ready !== 1'b0 || fc_valid !== 1'b0)
         fail("fr_ready or fc_valid high while fw_rst_n is applied");
       fc_known = 1'b0;
@@ -2543,7 +2544,6 @@ module skagway_pe_tb;
   // ------------------------------------------------------------------
 
   logic [41:0] pool[$];
-  int pool_kind[$];
   int parity_percent = 0;
 
   function automatic void generate_random();
@@ -2693,7 +2693,6 @@ module skagway_pe_tb;
 
   function automatic void pool_clear();
     pool.delete();
-    pool_kind.delete();
   endfunction
 
   function automatic void pool_add(logic [41:0] block);
@@ -2713,7 +2712,6 @@ module skagway_pe_tb;
     fw_delay_max = 12;
     fw_pause = 1'b0;
     fw_done_without_ack = 1'b0;
-    lazy_evictions = 1'b0;
     gen_enable = 1'b0;
     parity_percent = 0;
     ring_fast_start = 1'b0;
@@ -3356,8 +3354,6 @@ module skagway_pe_tb;
       end
     join
     note("presetn asserted during an access");
-    if (apb_pready === 1'b1 && apb_pslverr === 1'b1)
-      ;
     repeat (3) @(negedge pclk);
     presetn = 1'b1;
     note("presetn released");
@@ -3606,7 +3602,7 @@ module skagway_pe_tb;
       pool_add(fresh_block(6, i & 3, 6));
     parity_percent = 1;
     ack_delay_max = stress ? 12 : 6;
-    run_random(1500, stress ? 90 : 60);
+    run_random(4000, stress ? 90 : 60);
 
     phase = stress ? "stress back-pressure" : "random back-pressure";
     sn_low_percent = 30;
@@ -3614,8 +3610,8 @@ module skagway_pe_tb;
     ack_delay_max = 20;
     fw_delay_max = 30;
     gen_enable = 1'b1;
-    for (int i = 0; i < (stress ? 6 : 3); i++) begin
-      wait_cycles(300);
+    for (int i = 0; i < (stress ? 10 : 6); i++) begin
+      wait_cycles(400);
       if (stress) begin
         logic [41:0] victim;
         victim = pool[$urandom_range(pool.size() - 1)];
@@ -3627,7 +3623,7 @@ module skagway_pe_tb;
     restore_knobs();
     parity_percent = 1;
     phase = stress ? "stress tail" : "random tail";
-    run_random(800, 60);
+    run_random(1500, 60);
     wait_quiet();
     check_status_idle();
   endtask

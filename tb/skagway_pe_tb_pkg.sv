@@ -229,7 +229,6 @@ package skagway_pe_tb_pkg;
     bit class_known;
     int entry;
     longint alloc_edge;
-    longint fw_edge;
     int snoop_type[$];
     int snoop_dest[$];
     int snoops_sent;
@@ -253,7 +252,6 @@ package skagway_pe_tb_pkg;
       wait_from = -1;
       final_edge = -1;
       command_index = -1;
-      fw_edge = -1;
       flag_expect = 2;
     endfunction
 
