@@ -630,7 +630,7 @@ module skagway_pe_tb;
   function automatic void command_bounds(output int free_min, output int free_max);
     int used_min;
     int used_max;
-    used_min = command_next - ack_sent_count;
+    used_min = command_next + (expected_q.size() > 2 ? expected_q.size() - 2 : 0) - ack_sent_count;
     used_max = command_next + generated_possible + expected_q.size() + floating_q.size() - ack_sure_count;
     if (used_min < 0)
       used_min = 0;
