@@ -71,8 +71,10 @@
       "+test=windows",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stress +seed=3"
-    ]
+      "+test=stress +seed=3",
+      "+test=models"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/skagway_pe_ref.py",

@@ -6,7 +6,11 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
   "reset": null,
   "bench": {
@@ -31,16 +35,37 @@
     "inc": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=review2",
+      "+test=reset_core",
+      "+test=reset_fw",
+      "+test=reset_apb",
+      "+test=firmware",
+      "+test=windows",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stress +seed=3",
+      "+test=models"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/skagway_pe_ref.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/pe_dir_bank/config.mk",
-    "sdc": ["constraints/pe_dir_bank/func.sdc"]
+    "sdc": [
+      "constraints/pe_dir_bank/func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
