@@ -94,14 +94,15 @@ foreach entry $sram_clocks {
 global_connect
 
 # Time against the built tree
-# The constraints are read again, so that port budgets count from the registers' mean clock arrival. scan_en is
-# freed after that, so that hold repair covers the shift paths from each flop to the next one's scan input. Its
-# own paths are left out, since it changes only between modes and sign-off holds it constant.
+# The constraints are read again, so that port budgets count from the registers' mean clock arrival. scan_en and
+# test_mode are freed after that, so that repair covers the shift paths from each flop to the next one's scan input
+# and the reset ports' bound through the bypassed synchronizers. Their own paths are left out, since they change
+# only between modes and sign-off holds them constant.
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
 
 # Legalize the clock buffers
 detailed_placement

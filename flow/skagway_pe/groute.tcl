@@ -1,0 +1,47 @@
+# Top global routing
+
+source flow/scripts/open.tcl
+source flow/skagway_pe/open.tcl
+source flow/skagway_pe/netlist.tcl
+open_stage cts/4_cts.odb
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+
+# Free the test controls, so that repair covers the shift paths, and leave out their own paths, as at the clock tree
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+restrict_cells
+
+# Routing layers and their reserve
+# M8 and M9 carry the supply mesh alone.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# Global routing
+# Congestion is allowed through, so that its report and map can be read when it overflows.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+
+# Judge timing on the routed estimate
+estimate_parasitics -global_routing
+report_clock_figures $stage_dir/clocks_before_repair.figures
+report_stage 5_1_global
+
+# Repair setup, then hold, and route the changes again
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_hold $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+report_clock_figures $stage_dir/clocks.figures
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $stage_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_stage 5_1_groute
+save_stage 5_1_groute
