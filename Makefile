@@ -26,11 +26,11 @@ reference:
 
 # testbench on the RTL through the sign-off command
 bench:
-	signoff run signoff/skagway_pe.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/skagway_pe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # the bank's own sign-off configuration, tested where it stands in the top's bench
 bench-bank:
-	signoff run signoff/pe_dir_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench-bank
+	signoff run signoff/pe_dir_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-bank
 
 # CI: models, bench, early sign-off of both levels and the top through global placement
 ci: reference bench bench-bank pe_dir_bank-early skagway_pe-ci

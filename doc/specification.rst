@@ -206,9 +206,14 @@ outline is set from the synthesized area, not from this estimate.
 Figure                                                 Value
 =====================================================  ==================
 Outline, planned                                       220 x 157 um
-Cell area, both levels, measured at first synthesis
-Outline, measured at first synthesis
+Cell area, both levels, measured at first synthesis    6,714 + 4 x 2,948 um2
+Outline, measured at first synthesis (core)            227.232 x 162.000 um
+Die                                                    231.552 x 166.320 um
 =====================================================  ==================
+
+The bank's 2,948 um\ :sup:`2` is its whole content (cells and its four SRAMs). With the top's SRAMs
+(1,038.5 um\ :sup:`2`) the content is 19,545.8 um\ :sup:`2`, and at 53% the core is 36,811.6
+um\ :sup:`2` at 1.403:1. The average top cell is 0.124 um\ :sup:`2`, close to the plan's 0.125.
 
 Directory bank
 ~~~~~~~~~~~~~~
@@ -383,15 +388,18 @@ Locked limit ``cells``: bank                                       3,000
 ``PAT_DEPTH`` 24 to 48, at about 130 cells an entry                -1,040 to +2,080
 Holder vectors added by this specification (about 64 an entry)     +2,048 at 32
 Four more update-queue entries per bank (about 150 each)           +2,400
-Top, measured at first synthesis
-Bank, measured at first synthesis
+Top, measured at first synthesis, ``PAT_DEPTH`` 32                  58,327
+Top, measured at first synthesis, ``PAT_DEPTH`` 24                  54,031
+Bank, measured at first synthesis (with its four SRAMs)            1,712 each
+Slice at ``PAT_DEPTH`` 24, the corrected planned size              60,879
 =================================================================  ================
 
 A bank holds little logic (four compares, parity, a 64-bit select, about 100 flops and its hold
 pads), so most cells are at the top. ``PAT_DEPTH`` is set after the first synthesis, within 24 to 48,
-to bring the total nearest 48,000. If it is still off, the planned size is corrected here, and the
-design is neither padded nor cut. The decisions below add roughly 4,500 cells to the top (estimate),
-more than ``PAT_DEPTH`` can take back.
+to bring the total nearest 48,000. The first synthesis gave 65,175 cells at 32 entries and 60,879 at
+24, so ``PAT_DEPTH`` is 24 and the planned size is corrected to about 61,000. The design is neither
+padded nor cut. About 8,700 of the top's cells are inverters on flop outputs, because each ASAP7 flop
+with a scan twin has only an inverted output, and the decisions below add roughly 4,500 cells.
 
 The locked limits give 84,000 cells for the top and 3,000 for the bank, while the requirements
 estimate about 48,000 for the slice and this specification plans 42,000 for the top and 1,500 for

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run that decided something, newest last. Slack is the worst of the run's own report at
+the slow corner (setup) and the fast corner (hold), in ps. Figures that rest on the typical-only SRAM
+views are estimates. A run before detailed routing has no DRC count, and one before global routing no
+overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - bank-1
+     - ``pe_dir_bank``
+     - final, GDS, views, sign-off
+     - +12.9
+     - 0
+     - +13.8
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 271.7 um2 cells, 4,223.5 um2 die
+     - `bank-1 <bank-1.rst>`_
+   * - top-synth-1
+     - ``skagway_pe``
+     - synthesis, ``PAT_DEPTH`` 32
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58,327 cells
+     - `top-synth <top-synth.rst>`_
+   * - top-synth-2
+     - ``skagway_pe``
+     - synthesis, ``PAT_DEPTH`` 24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 54,031 cells
+     - `top-synth <top-synth.rst>`_
+   * - top-place-1
+     - ``skagway_pe``
+     - placement, ideal clocks
+     - +20.5
+     - 0
+     - +15.0
+     - 
+     - 
+     - 55,452 cells, core 227.2 x 162.0 um
+     - `top-place-1 <top-place-1.rst>`_
+   * - top-cts-1
+     - ``skagway_pe``
+     - clock tree
+     - +21.3
+     - 0
+     - +14.5
+     - 
+     - 
+     - 62,867 cells, 8,496.5 um2
+     - `top-place-1 <top-place-1.rst>`_
