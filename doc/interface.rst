@@ -553,7 +553,12 @@ Replies
    * - 87:81
      - ``DONE`` and ``REPLAY``: the sequence number of the command that they answer (``DONE`` uses
        bits 65:62 and 80:66 as above)
-   * - 127:125
+   * - 125
+     - ``DIR_WRITE``: write bit 126 as the entry's parity bit instead of the computed one, so that
+       firmware can plant a parity error and test the ``DIR_PARITY`` path; zero otherwise
+   * - 126
+     - ``DIR_WRITE``: the parity bit written when bit 125 is set; zero otherwise
+   * - 127
      - zero
 
 ``DONE`` finishes the entry's request: the slice sends the given message to the requester and retires
