@@ -43,6 +43,8 @@ module pe_action #(
     output logic [7:0]             update_set,
     output logic [1:0]             update_way,
     output logic [62:0]            update_entry,
+    output logic                   update_parity_forced,
+    output logic                   update_parity_value,
     input  logic                   directory_clear_done,
 
     // PAT
@@ -204,6 +206,8 @@ module pe_action #(
     logic [5:0]    action_index;
     logic [1:0]    action_way;
     logic [62:0]   action_entry;
+    logic          action_parity_forced;
+    logic          action_parity_value;
     logic [3:0]    action_message;
     logic [14:0]   action_status;
     logic [6:0]    action_sequence;
@@ -578,6 +582,8 @@ module pe_action #(
             update_way <= target_way;
             update_entry <= {new_sharers, new_state, r2_tag};
         end
+        update_parity_forced <= kind_dir_write & action_parity_forced;
+        update_parity_value <= action_parity_value;
     end
 
     // PAT allocation; a REPLAY writes its own entry again
@@ -775,6 +781,8 @@ module pe_action #(
             action_index <= reply_data[17:12];
             action_way <= reply_data[61:60];
             action_entry <= reply_data[124:62];
+            action_parity_forced <= reply_data[125];
+            action_parity_value <= reply_data[126];
             action_message <= reply_data[65:62];
             action_status <= reply_data[80:66];
             action_sequence <= reply_data[87:81];

@@ -24,6 +24,8 @@ module pe_bank_port (
     input  logic [7:0]   update_set,
     input  logic [1:0]   update_way,
     input  logic [62:0]  update_entry,
+    input  logic         update_parity_forced,
+    input  logic         update_parity_value,
 
     // Forwarding for the lookup in R2
     output logic [3:0]   forward_updated,
@@ -179,8 +181,8 @@ module pe_bank_port (
         end
     end
 
-    // Store the update with its parity
-    assign update_parity = ^update_entry;
+    // Store the update with its parity; a DIR_WRITE may set the parity bit itself to plant an error
+    assign update_parity = update_parity_forced ? update_parity_value : ^update_entry;
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin

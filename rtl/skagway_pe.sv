@@ -133,6 +133,8 @@ module skagway_pe #(
     logic [7:0]  update_set;
     logic [1:0]  update_way;
     logic [62:0] update_entry;
+    logic        update_parity_forced;
+    logic        update_parity_value;
     logic [3:0]  forward_updated;
     logic [3:0]  forward_in_use;
     logic [3:0]  forward_tag_match;
@@ -365,6 +367,8 @@ module skagway_pe #(
         .update_set           (update_set),
         .update_way           (update_way),
         .update_entry         (update_entry),
+        .update_parity_forced (update_parity_forced),
+        .update_parity_value  (update_parity_value),
         .forward_updated      (forward_updated),
         .forward_in_use       (forward_in_use),
         .forward_tag_match    (forward_tag_match),
@@ -484,6 +488,8 @@ module skagway_pe #(
         .update_set             (update_set),
         .update_way             (update_way),
         .update_entry           (update_entry),
+        .update_parity_forced   (update_parity_forced),
+        .update_parity_value    (update_parity_value),
         .directory_clear_done   (directory_clear_done),
         .x3_source              (x3_source),
         .cam_hit                (cam_hit),
