@@ -5,8 +5,9 @@ Before design work the plan was tested by working concrete cases through it: are
 the floorplan, budgets across boundaries and corners, clock and power plans, and the design's own
 hazards. Each row is a fault shown by a failing case. Rows DR-1 to DR-11 were fixed in the plan and
 rows R2-1 to R2-6 in the specification. Rows R3-1 to R3-4 were found while the specification's sizes
-were derived, and were fixed in the interface specification. Neither the
-testbench nor the protocol models have run yet, so every entry in the last column is planned.
+were derived, and were fixed in the interface specification. The last column names the bench runs and checks that cover each row.
+Every bench run named there passes on the RTL, and ``make model`` passes, at the commit that the
+README names; what has not run yet is marked planned.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
@@ -15,92 +16,109 @@ testbench nor the protocol models have run yet, so every entry in the last colum
    "DR-1", "Two misses to one set two cycles apart. A (bank 0, set 5) takes the last free way,
    written at 14. C, sampled at 12, reads that way as free and overwrites A's
    entry.", "serious", "Each bank keeps its last written update for one more cycle, and X3 forwards
-   it (S3).", "``make model``, ``test=review`` (planned)"
+   it (S3).", "``make model``, ``test=review``"
    "DR-2", "An eviction that firmware started outside the pipeline met a read-exclusive of its
    victim already past the CAM, giving two actions on one block.", "serious", "Firmware-started
    actions enter D1 in place of a ring request and get every check (S2).", "``make model``,
-   ``test=review`` (planned)"
+   ``test=review``"
    "DR-3", "A writeback one cycle behind a read-exclusive of its block hit the request before it had
    an entry to merge into.", "serious", "A hit on a request in R2 or X3 resolves in X3 to its entry,
-   or to no hit (S1).", "``make model``, ``test=review`` (planned)"
+   or to no hit (S1).", "``make model``, ``test=review``"
    "DR-4", "32 set-full misses fill the PAT, and the evictions that would release them find no
    entry.", "serious", "Ring requests leave 2 entries free for firmware-started actions
-   (S5).", "``make model``, ``test=review`` (planned)"
+   (S5).", "``make model``, ``test=review``"
    "DR-5", "All traffic to bank 0 under strict lookup priority. The update queue fills and retried
    lookups keep the port, a livelock.", "serious", "Below 3 free update entries the oldest update
    takes the port, and non-writeback lookups to the bank are retried (S4).", "``make model``,
-   ``test=review`` (planned)"
+   ``test=review``"
    "DR-6", "A writeback storm to a firmware-only window, against firmware taking 0.67 commands a
    cycle, exhausts an 8-entry reserve after about 18 writebacks and drops
    commands.", "serious", "Non-writebacks are retried below 16 free slots, and ``rq_ready`` falls
-   below 8 (S6).", "``test=review`` with slow ``fc_ready`` (planned)"
+   below 8 (S6).", "``test=review`` with slow ``fc_ready``"
    "DR-7", "A firmware reset flushed the commands of entries 4, 9 and 17, which stayed allocated.
    After a core reset a late reply for old entry 9 landed on a new entry 9.", "serious", "Resends
    from marked entries and an epoch bit, both replaced in the specification (R2-5, ``RESET`` and
-   ``SYNC``).", "``test=reset_fw``, ``test=reset_core`` (planned)"
+   ``SYNC``).", "``test=reset_fw``, ``test=reset_core``"
    "DR-8", "The ECO rule's inputs were invalid for a writeback accepted without a lookup, and were
    taken before forwarding.", "serious", "Every writeback takes its lookup (S4), and the inputs are
-   named X3 registers after forwarding.", "``test=review``, then the ECO's own test (planned)"
+   named X3 registers after forwarding.", "``test=review``; the ECO's own test is planned"
    "DR-9", "The bank was planned at 3,000 cells, but its contents come to about
    1,000.", "serious", "Bank planned at 1,500 and top at 42,000, ``PAT_DEPTH`` set after the first
    synthesis. Open: the locked limits give 84,000 and 3,000.", "first synthesis count of both
-   levels, in the run table (planned)"
+   levels, in the run table (top-synth); ``PAT_DEPTH`` 24 gives 60,879 cells"
    "DR-10", "The bank's inputs had no minimum arrival, so hold at the way SRAM pins fell on about
    300 top-level nets.", "minor", "Minimum arrival zero at the bank's pins, and the bank pads its
-   own SRAM inputs.", "bank sign-off hold at FF, flat timing (planned)"
+   own SRAM inputs.", "bank sign-off hold at FF (+13.8 ps); flat timing planned"
    "DR-11", "The bank's 0.5% IR share fails with the default strap pitch (2.4 to 4.7 mV on one strap
    over a 2.0 mW SRAM, against 3.5 mV).", "minor", "Bank M5 straps over the SRAMs at most about 4 um
-   apart.", "bank sign-off IR check, IR summed over the levels (planned)"
+   apart.", "bank sign-off IR check (0.40%); the sum over the levels is planned"
    "R2-1", "Writeback W of V hits entry 5 in D1 as entry 5 retires. The request ahead is given entry
    5 for block Q, and W reaches X3 still carrying the hit, so Q can be granted without its owner's
    data and W is lost.", "serious", "A carried hit is cancelled when its entry retires before or in
-   the request's X3 cycle (S1).", "``test=review2``, ``make model`` (planned)"
+   the request's X3 cycle (S1).", "``test=review2``, ``make model``"
    "R2-2", "An owner's acknowledgment without data means either that its writeback is still in the
    ring or that the writeback was accepted and its update dropped. Waiting hangs the second case,
    and not waiting grants stale data in the first.", "serious", "No update is dropped (8-entry
    queue, ``rq_ready`` pressure at 6), and every replaced E or M block is written
-   back.", "``test=review2``, ``make model`` (planned)"
+   back.", "``test=review2``, ``make model``"
    "R2-3", "Ways 2 and 3 of a set are free, and misses X and Y a cycle apart both read way 2 as
    free. With one way and no tag returned, Y's X3 overwrites X or reports a full set, and
    ``SET_FULL`` cannot name its victim.", "serious", "The bank returns the chosen way with its tag
    and the valid bits, and X3 re-picks the lowest free way after forwarding
-   (S3).", "``test=review2``, ``make model`` (planned)"
+   (S3).", "``test=review2``, ``make model``"
    "R2-4", "An eviction of V removes it in X3. Owner A's writeback then hits the eviction, but its
    lookup misses and A's bit reads clear, so the ECO rule would retry it and the eviction would wait
    for ever.", "serious", "Each PAT entry keeps its 32-bit holder vector in flops, captured in X3,
-   and the ECO's bit comes from it.", "``test=review2`` on the named X3 registers (planned)"
+   and the ECO's bit comes from it.", "``test=review2`` on the named X3 registers"
    "R2-5", "With 2 PAT entries free, a writeback to a firmware-only window has only its command as
    record. ``fw_rst_n`` flushes it before firmware reads it, and the resend covers only marked
    entries.", "serious", "A slot is freed only by firmware's acknowledgment, and unacknowledged
-   commands are sent again after ``fw_rst_n``.", "``test=reset_fw``, ``test=review2`` (planned)"
+   commands are sent again after ``fw_rst_n``.", "``test=reset_fw``, ``test=review2``"
    "R2-6", "After an odd number of APB accesses both toggles are 1. A core reset clears one side, so
    a write during the reset is lost or the last access is repeated afterwards. ``presetn`` alone
    gives a false access.", "serious", "Each side's reset state crosses, both toggles return to 0 by
    handshake, and an interrupted access ends with ``apb_pslverr``.", "``test=reset_apb``,
-   ``test=reset_core``, after odd and even access counts (planned)"
+   ``test=reset_core``, after odd and even access counts"
    "R3-1", "``rq_ready`` falls at edge t, and the ring stop, acting on its registered copy, offers
    beats at t+1 and t+2. The interface specification counts a request only when ``rq_valid`` and
    ``rq_ready`` are both high, yet keeps room for these two beats. The RTL either drops them,
    leaving the ring stop without a reply, or answers requests that the testbench did not
    count.", "serious", "On ``rq_*``, ``sn_*`` and ``sa_*`` a beat moves at every edge where valid is
    high, and a sender raises valid only while its registered ready is high. The S4 pressure
-   threshold was lowered from 6 to 5 to count the beat sampled at the edge that loads ``rq_ready``.", "``test=random`` with a ring stop on registered
-   ready (planned)"
+   threshold was lowered from 6 to 5 to count the beat sampled at the edge that loads ``rq_ready``.", "``test=random`` and ``test=stress``, with a ring
+   stop on registered ready"
    "R3-2", "Firmware sends ``EVICT`` of V while a ``READ_SHARED`` of V holds entry 7 and waits for
    ``sn_ready``. X3 would retry the eviction, but nothing can resend it and no outcome is given. If
    it proceeds, its ``INVALIDATE`` may reach the requester before ``GRANT_S``, which leaves an S
    copy that the directory has freed. The same gap arises when a firmware-started action finds no
    free entry, loses its bank port or needs a command slot.", "serious", "A firmware-started action
    that X3 cannot take stays at the head of the reply queue and enters D1 again.", "``make model``,
-   ``test=firmware`` (planned)"
+   ``test=firmware``"
    "R3-3", "Command 5 (entry 9) is answered by ``DONE`` without an acknowledgment. Entry 9 retires
    and is reused for command 8. ``fw_rst_n`` then comes before the acknowledgment, command 5 is sent
    again, and its second ``DONE`` finishes command 8's action with command 5's
    status.", "serious", "``DONE`` and ``REPLAY`` name the command that they answer, each waiting entry
    keeps its command's sequence number, and a reply that names another command is dropped and
-   counted. Firmware acknowledges only a prefix of finished commands.", "``test=reset_fw`` (planned)"
+   counted. Firmware acknowledges only a prefix of finished commands.", "``test=reset_fw``"
    "R3-4", "``fc_valid`` is high and ``fc_ready`` low when ``rst_n`` is asserted alone. The flush of
    both queue halves withdraws ``fc_valid`` before it is taken, against the ``fc_*``
    handshake.", "minor", "A command offered on ``fc_*`` stays offered until taken, even across the flush,
-   and its reply is dropped as one written before ``SYNC``.", "``test=reset_core``
-   (planned)"
+   and its reply is dropped as one written before ``SYNC``.", "``test=reset_core``"
+   "M-1", "Node 3 holds X in E, replaces it and reads it again; the read arrives before the
+   writeback. The plan granted at once from memory, which is stale.", "serious", "A read from the
+   recorded owner waits for that owner's writeback and takes its data.", "``make model``,
+   ``test=models``"
+   "M-2", "Node 1's writeback of X is followed two cycles later by node 2's read of X. The read's
+   lookup sees X in E, which forwarding frees, and the plan gave no outcome.", "serious", "Hit, free
+   way and set full come from the forwarded view, so the read misses and takes the freed
+   way.", "``make model``, ``test=models``"
+   "M-3", "Firmware sends ``EVICT`` of V while V's entry waits for a ``DONE`` queued behind the
+   eviction. Holding the eviction at the head of the reply queue deadlocks.", "serious", "An
+   ``EVICT`` that hits a busy entry ends without effect.", "``make model``, ``test=models``"
+   "M-4", "An ``INVALIDATE`` to node 0 overtakes an earlier ``GRANT_S`` to node 0 in the ring, and two
+   nodes end up holding the block, one in M.", "serious", "The ring must keep message order to one
+   node; the interface specification states it as a requirement on the ring.", "``make model``"
+   "R4-1", "Two core resets in quick succession: firmware's ``SYNC`` for the first ``RESET`` arrives
+   after the second reset and is taken as the second's, so replies written between the two pass as
+   in sync.", "minor", "Open. A reset generation kept on the firmware side, stamped into ``RESET``
+   and echoed in ``SYNC``, would close it.", "unit test of the queue only; no bench run"
