@@ -228,6 +228,7 @@ module skagway_pe_tb;
   int way_state[4096];
   logic [31:0] way_sharers[4096];
   longint set_free_edge[1024];
+  bit way_parity_bad[4096];
   longint set_fill_edge[1024];
   bit set_placement_uncertain[1024];
 
@@ -236,6 +237,7 @@ module skagway_pe_tb;
       way_block[i] = '0;
       way_state[i] = ST_I;
       way_sharers[i] = '0;
+      way_parity_bad[i] = 1'b0;
     end
     for (int i = 0; i < 1024; i++) begin
       set_free_edge[i] = -1000;
@@ -251,6 +253,13 @@ module skagway_pe_tb;
       if (way_state[base + w] != ST_I && way_block[base + w] == block)
         return base + w;
     return -1;
+  endfunction
+
+  function automatic bit directory_parity_bad(logic [41:0] block);
+    for (int w = 0; w < 4; w++)
+      if (way_parity_bad[set_index(block) * 4 + w])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int directory_free_way(int set);
@@ -329,6 +338,8 @@ module skagway_pe_tb;
   int expect_no_window_max = 0;
   bit expect_error_parity = 1'b0;
   bit expect_error_window = 1'b0;
+  int expect_directory_parity_count = 0;
+  bit expect_error_directory_parity = 1'b0;
   int expect_dropped_min = 0;
   int expect_dropped_max = 0;
 
@@ -467,6 +478,8 @@ module skagway_pe_tb;
     expect_no_window_max = 0;
     expect_error_parity = 1'b0;
     expect_error_window = 1'b0;
+    expect_directory_parity_count = 0;
+    expect_error_directory_parity = 1'b0;
     expect_dropped_min = 0;
     expect_dropped_max = 0;
     lazy_pending = 1'b0;
@@ -678,6 +691,7 @@ module skagway_pe_tb;
     way_block[index] = block;
     way_state[index] = state;
     way_sharers[index] = sharers;
+    way_parity_bad[index] = 1'b0;
     if (state == ST_I)
       set_free_edge[set] = stamp;
   endfunction
@@ -958,7 +972,14 @@ module skagway_pe_tb;
           expect_error_parity = 1'b1;
           void'(firmware_command(r, CMD_PARITY, -1, window_class, null));
         end
-        ROUTE_COHERENT: writeback_effect(r, n);
+        ROUTE_COHERENT: begin
+          if (directory_parity_bad(r.block) && busy_state(r.block, n) == 0) begin
+            void'(firmware_command(r, CMD_DIR_PARITY, -1, window_class, null));
+            expect_directory_parity_count++;
+            expect_error_directory_parity = 1'b1;
+          end else
+            writeback_effect(r, n);
+        end
         ROUTE_REQUEST: begin
           void'(firmware_command(r, CMD_REQUEST, alternative, window_class, null));
           if (alternative >= 0)
@@ -978,7 +999,7 @@ module skagway_pe_tb;
     // collect what may and what must retry this request
     needs_entry = route != ROUTE_PARITY;
     needs_firmware = route == ROUTE_REQUEST || route == ROUTE_ERROR || route == ROUTE_PARITY ||
-                     (route == ROUTE_COHERENT && set_full_predicted(r));
+                     (route == ROUTE_COHERENT && (set_full_predicted(r) || directory_parity_bad(r.block)));
     busy = busy_state(r.block, n);
     pat_bounds(x, pat_min, pat_max);
     command_bounds(command_min, command_max);
@@ -1052,6 +1073,13 @@ module skagway_pe_tb;
         end
       end
       default: begin
+        if (directory_parity_bad(r.block)) begin
+          a = new_action(r, ACT_FIRMWARE, window_class, x);
+          void'(firmware_command(r, CMD_DIR_PARITY, -1, window_class, a));
+          expect_directory_parity_count++;
+          expect_error_directory_parity = 1'b1;
+          return;
+        end
         a = new_action(r, ACT_COHERENT, window_class, x);
         if (deferred_pending && r.block == deferred_block)
           a.deferred = 1'b1;
@@ -1464,7 +1492,7 @@ module skagway_pe_tb;
     if (number != ((command_base + command_next) & 127))
       fail($sformatf("%s carries sequence %0d, expected %0d", command_name(kind), number,
                      (command_base + command_next) & 127));
-    if (kind == CMD_RESET || kind == CMD_DIR_PARITY)
+    if (kind == CMD_RESET)
       fail($sformatf("unexpected %s command %h", command_name(kind), d));
 
     // match the oldest written command, or one from a replay
@@ -1568,7 +1596,8 @@ module skagway_pe_tb;
     work_q.push_back(w);
   endfunction
 
-  function automatic void firmware_dir_write(int set, int way, logic [28:0] tag, int state, logic [31:0] sharers);
+  function automatic void firmware_dir_write(int set, int way, logic [28:0] tag, int state, logic [31:0] sharers,
+                                            bit plant_parity_error = 1'b0);
     logic [127:0] word;
     pending_t p;
     word = make_reply(RPL_DIR_WRITE, 1'b0, 0, 0);
@@ -1578,6 +1607,8 @@ module skagway_pe_tb;
     word[90:62] = tag;
     word[92:91] = 2'(state);
     word[124:93] = sharers;
+    word[125] = plant_parity_error;
+    word[126] = plant_parity_error & ~(^word[124:62]);
     p.set = set;
     p.kind = RPL_DIR_WRITE;
     p.action = null;
@@ -1813,6 +1844,7 @@ module skagway_pe_tb;
         set = int'(d[22:21]) | (int'(d[30:23]) << 2);
         index = set * 4 + int'(d[61:60]);
         install(index, block_from(d[90:62], set >> 2, set & 3), int'(d[92:91]), d[124:93], at);
+        way_parity_bad[index] = d[125] && d[126] != ^d[124:62];
         note_update(set & 3, at);
         foreach (fw_pending[i])
           if (fw_pending[i].kind == RPL_DIR_WRITE && fw_pending[i].expire < 0 && fw_pending[i].set == set) begin
@@ -2493,8 +2525,8 @@ module skagway_pe_tb;
     if (int'(value) != expect_parity_count)
       fail($sformatf("REQUEST_PARITY_COUNT %0d, expected %0d", value, expect_parity_count));
     apb_read(REG_DIRECTORY_PARITY_COUNT, value);
-    if (value != 0)
-      fail($sformatf("DIRECTORY_PARITY_COUNT %0d without a directory fault", value));
+    if (int'(value) != expect_directory_parity_count)
+      fail($sformatf("DIRECTORY_PARITY_COUNT %0d, expected %0d", value, expect_directory_parity_count));
     apb_read(REG_NO_WINDOW_COUNT, value);
     if (int'(value) < expect_no_window_min || int'(value) > expect_no_window_max)
       fail($sformatf("NO_WINDOW_COUNT %0d, expected %0d to %0d", value, expect_no_window_min, expect_no_window_max));
@@ -2502,7 +2534,7 @@ module skagway_pe_tb;
     if (int'(value) < expect_dropped_min || int'(value) > expect_dropped_max)
       fail($sformatf("DROPPED_REPLY_COUNT %0d, expected %0d to %0d", value, expect_dropped_min, expect_dropped_max));
     apb_read(REG_ERROR_STATUS, value);
-    if (value[0] !== expect_error_parity || value[1] !== 1'b0 ||
+    if (value[0] !== expect_error_parity || value[1] !== expect_error_directory_parity ||
         (expect_no_window_min > 0 && value[2] !== 1'b1) || (expect_no_window_max == 0 && value[2] !== 1'b0) ||
         (expect_dropped_min > 0 && value[3] !== 1'b1) || (expect_dropped_max == 0 && value[3] !== 1'b0) ||
         value[31:4] != 0)
@@ -2606,7 +2638,7 @@ module skagway_pe_tb;
     logic [24:0] tag;
     tag = {23'(fresh_tag), tag_low < 0 ? 2'(fresh_tag) : 2'(tag_low)};
     fresh_tag++;
-    return {4'(region), tag, 8'(set), 2'(bank), 3'(SLICE)};
+    return {4'(region), tag, 8'(set), 2'(bank), 3'(home_slice)};
   endfunction
 
   task automatic wait_settled(Request r, int limit = 4000);
@@ -3159,6 +3191,71 @@ module skagway_pe_tb;
     end
     check_status_idle();
 
+    // R2-7: owner data in every entry below the reserve, then evictions in the reserve
+    phase = "R2-7 owner data in each PAT entry";
+    begin
+      logic [41:0] held[$];
+      logic [41:0] owned[$];
+      logic [41:0] evicted[2];
+      int half;
+      half = (pat_depth - 2) / 2;
+      for (int k = 0; k < pat_depth - 2; k++) begin
+        held.push_back(fresh_block(k & 1, k & 3, 180 + (k >> 2)));
+        void'(issue(k < half ? 20 : 21, held[k], OP_READ_EXCL, 2 + 2 * k));
+        owned.push_back(fresh_block(0, k & 3, 200 + (k >> 2)));
+        void'(issue(24 + (k & 3), owned[k], OP_READ_EXCL, 3 + 2 * k));
+      end
+      for (int v = 0; v < 2; v++) begin
+        evicted[v] = fresh_block(1, v, 230);
+        void'(issue(22, evicted[v], OP_READ_EXCL, 2 + v));
+      end
+      wait_quiet();
+
+      // fill the entries from the lowest, each first waiting for its owner's writeback
+      ack_hold[20] = 1'b1;
+      ack_hold[21] = 1'b1;
+      for (int k = 0; k < pat_depth - 2; k++) begin
+        Request read;
+        Request writeback;
+        writeback = issue(24 + (k & 3), owned[k], OP_WRITEBACK, 40);
+        read = issue(11 + (k & 3), owned[k], OP_READ_SHARED, 2);
+        wait_settled(read);
+        wait_settled(writeback);
+        read = issue(30, held[k], OP_READ_SHARED, 2);
+        wait_cycles(12);
+        if (!read.accepted)
+          fail($sformatf("read of %h to hold PAT entry %0d was not accepted", held[k], k));
+      end
+
+      // take the reserve with evictions, free the low half and meet the evictions with reads
+      phase = "R2-7 conflicts on the reserved PAT entries";
+      ack_hold[22] = 1'b1;
+      firmware_evict(evicted[0], 1'b0);
+      firmware_evict(evicted[1], 1'b0);
+      for (int v = 0; v < 2; v++) begin
+        int guard;
+        guard = 0;
+        while (live_action(evicted[v]) == null || live_action(evicted[v]).entry < 0) begin
+          @(negedge clk);
+          guard++;
+          if (guard > 2000) begin
+            fail($sformatf("eviction of %h did not start", evicted[v]));
+            break;
+          end
+        end
+      end
+      note($sformatf("evictions hold entries %0d and %0d", live_action(evicted[0]).entry, live_action(evicted[1]).entry));
+      ack_hold[20] = 1'b0;
+      wait_cycles(80);
+      void'(issue(5, evicted[0], OP_READ_SHARED, 2));
+      void'(issue(6, evicted[1], OP_READ_EXCL, 3));
+      wait_cycles(200);
+      ack_hold[21] = 1'b0;
+      ack_hold[22] = 1'b0;
+      wait_quiet();
+    end
+    check_status_idle();
+
     // R2-6: the APB bridge after an odd number of accesses
     phase = "R2-6 rst_n alone after an odd access count";
     if ((apb_accesses - bridge_accesses) % 2 == 0)
@@ -3289,6 +3386,82 @@ module skagway_pe_tb;
     random_pool(12);
     run_random(1200, 60);
     fc_ready_percent = 100;
+    wait_quiet();
+    check_status_idle();
+    replay_behind_short_queue();
+  endtask
+
+  // A REPLAY that needs a command while fewer than 16 command entries are free stays at the head of the
+  // reply queue. Nothing behind it can free a slot, so a core reset ends the wait.
+  task automatic replay_behind_short_queue();
+    logic [41:0] ways[$];
+    logic [41:0] missing;
+    logic [127:0] word;
+    logic [31:0] status;
+    Action waiting;
+    int free_before;
+    int fill;
+    int seen;
+    int guard;
+    phase = "reset_core REPLAY behind a short command queue";
+    fill_ways(0, 140, 4, 1, ways);
+    wait_cycles(80);
+    fw_pause = 1'b1;
+    missing = fresh_block(0, 0, 140, 1);
+    void'(issue(5, missing, OP_READ_EXCL, 2));
+    guard = 0;
+    while (live_action(missing) == null || live_action(missing).command_index < 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("the set-full read did not write its SET_FULL command");
+        return;
+      end
+    end
+    waiting = live_action(missing);
+    wait_cycles(20);
+    apb_read(REG_STATUS, status);
+    free_before = int'(status[14:8]);
+
+    // fill the command queue with unacknowledged writeback commands
+    fill = free_before - 11;
+    for (int i = 0; i < fill; i++)
+      void'(issue(i % 32, fresh_block(3, i & 3, 150 + i), OP_WRITEBACK, 2 + i));
+    wait_cycles(2);
+    wait_ring_empty();
+    wait_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (int'(status[14:8]) != free_before - fill)
+      fail($sformatf("STATUS shows %0d free command entries after %0d unacknowledged commands, expected %0d",
+                     status[14:8], fill, free_before - fill));
+    note($sformatf("%0d command entries free; REPLAY of entry %0d without an acknowledgment", status[14:8],
+                   waiting.entry));
+
+    // send a REPLAY whose set is still full
+    seen = commands_seen;
+    word = make_reply(RPL_REPLAY, 1'b0, 0, waiting.entry);
+    word[87:81] = 7'(sequence_of(waiting.command_index));
+    send_reply(word, cycle);
+    check_ready_cause = 1'b0;
+    wait_cycles(400);
+    if (commands_seen != seen)
+      fail($sformatf("%0d commands written after a REPLAY that needs one, with %0d command entries free",
+                     commands_seen - seen, free_before - fill));
+    apb_read(REG_STATUS, status);
+    if (int'(status[14:8]) != free_before - fill)
+      fail($sformatf("STATUS shows %0d free command entries while the REPLAY waits, expected %0d",
+                     status[14:8], free_before - fill));
+    check_ready_cause = 1'b1;
+
+    // end the wait with a core reset
+    work_q.delete();
+    work_active = 1'b0;
+    fw_pause = 1'b0;
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    program_standard_windows();
+    wait_core_ready();
     wait_quiet();
     check_status_idle();
   endtask
@@ -3454,6 +3627,23 @@ module skagway_pe_tb;
     obtain(21, fresh_block(1, 2, 61, 1), OP_READ_SHARED);
     wait_quiet();
 
+    // set-full victims in each bank, ways filled out of tag order
+    for (int bank = 0; bank < 4; bank++) begin
+      int victim;
+      phase = $sformatf("firmware set-full victim in bank %0d", bank);
+      for (int w = 0; w < 4; w++) begin
+        logic [41:0] block;
+        block = fresh_block(bank & 1, bank, 110 + bank, 3 - w);
+        obtain(24 + w, block, w == 1 ? OP_READ_SHARED : OP_READ_EXCL);
+        if (w == 1)
+          obtain(29, block, OP_READ_SHARED);
+      end
+      wait_cycles(80);
+      victim = (bank + 1) % 4;
+      obtain(30, fresh_block(0, bank, 110 + bank, victim), bank == 2 ? OP_READ_SHARED : OP_READ_EXCL);
+      wait_quiet();
+    end
+
     // firmware-started evictions of shared, owned and absent blocks
     phase = "firmware evictions";
     begin
@@ -3509,6 +3699,53 @@ module skagway_pe_tb;
       obtain(5, shared, OP_READ_SHARED);
       wait_quiet();
     end
+    check_status_idle();
+
+    // plant a parity error in each bank, then read the set
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [41:0] planted;
+      int set;
+      phase = $sformatf("firmware planted directory parity error in bank %0d", bank);
+      planted = fresh_block(0, bank, 95);
+      set = set_index(planted);
+      firmware_dir_write(set, 1 + (bank & 1), tag_of(planted), ST_S, 32'h0000_0010, 1'b1);
+      wait_quiet();
+      set_node_state(4, planted, ST_S);
+      obtain(7, fresh_block(bank & 1, bank, 95), OP_READ_SHARED);
+      firmware_dir_write(set, 1 + (bank & 1), 29'b0, ST_I, 32'b0);
+      wait_quiet();
+      set_node_state(4, planted, ST_I);
+      obtain(8, planted, OP_READ_EXCL);
+      wait_quiet();
+    end
+    check_status_idle();
+    apb_write(REG_ERROR_STATUS, 32'h2);
+    expect_error_directory_parity = 1'b0;
+    check_status_idle();
+
+    // one block for each tag bit in each bank, installed and then looked up again
+    phase = "firmware tag bits";
+    program_window(4, region_base(4), REGION_MASK, CLASS_LOCAL);
+    program_window(5, region_base(6), REGION_MASK, CLASS_LOCAL);
+    program_window(6, region_base(8), REGION_MASK, CLASS_LOCAL);
+    wait_cycles(20);
+    blocks.delete();
+    for (int bank = 0; bank < 4; bank++)
+      for (int position = 0; position < 29; position++) begin
+        logic [28:0] tag;
+        tag = 29'b1 << position;
+        if (position >= 25)
+          tag[28:25] = position == 25 ? 4'd1 : (position == 26 ? 4'd6 : (position == 27 ? 4'd4 : 4'd8));
+        blocks.push_back(block_from(tag, 240 + position / 4, bank));
+      end
+    foreach (blocks[i])
+      void'(issue(1 + (i % 8), blocks[i], OP_READ_EXCL, 2 + i));
+    wait_quiet();
+    foreach (blocks[i])
+      void'(issue(9 + (i % 8), blocks[i], OP_READ_SHARED, 2 + i));
+    wait_quiet();
+    for (int k = 4; k < 7; k++)
+      apb_write(window_register(k, 4), 32'h0);
     check_status_idle();
   endtask
 
@@ -3684,6 +3921,40 @@ module skagway_pe_tb;
     replay_delay = 0;
     wait_quiet();
 
+    // fill a set through the update queue, in every slot of every bank. Each round adds nine updates to
+    // the bank, so eight rounds put the younger of two queued updates in every slot.
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++) begin
+        logic [41:0] ways[4];
+        Request stream[$];
+        int other;
+        phase = $sformatf("models update queue forwarding, bank %0d round %0d", bank, i);
+        other = (bank + 1) & 3;
+        for (int w = 0; w < 4; w++) begin
+          ways[w] = fresh_block(0, bank, 40 + i, w);
+          obtain(4 + w, ways[w], OP_READ_EXCL);
+        end
+        obtain(6, ways[2], OP_WRITEBACK);
+        wait_cycles(80);
+
+        // send seven beats on consecutive edges, the third and sixth to another bank; the older update
+        // is written in the gap at the sixth, and the last read misses in the set while the younger waits
+        stream.delete();
+        stream.push_back(issue(1, fresh_block(0, bank, 60 + i), OP_READ_EXCL, 2));
+        stream.push_back(issue(2, fresh_block(0, bank, 40 + i, i & 1), OP_READ_EXCL, 3));
+        stream.push_back(issue(8, fresh_block(0, other, 200 + i), OP_WRITEBACK, 4));
+        stream.push_back(issue(9, fresh_block(0, bank, 200 + i), OP_WRITEBACK, 5));
+        stream.push_back(issue(10, fresh_block(0, bank, 210 + i), OP_WRITEBACK, 6));
+        stream.push_back(issue(11, fresh_block(0, other, 210 + i), OP_WRITEBACK, 7));
+        stream.push_back(issue(3, fresh_block(0, bank, 40 + i, 2), OP_READ_EXCL, 8));
+        wait_cycles(2);
+        wait_ring_empty();
+        for (int k = 1; k < stream.size(); k++)
+          if (stream[k].sampled != stream[0].sampled + k)
+            note($sformatf("beat %0d of the stream sampled at %0d, not on consecutive edges", k, stream[k].sampled));
+        wait_quiet();
+      end
+
     // message order to one node
     phase = "models message order to one node";
     begin
@@ -3816,7 +4087,11 @@ module skagway_pe_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    $display("[0] run %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // alternate the home slice between 5 and 2, so that each slice bit takes both values
+    home_slice = (test_name inside {"review", "review2", "firmware", "models", "reset_core"} || seed == 2) ? 2 : 5;
+    void'($value$plusargs("slice=%d", home_slice));
+    $display("[0] run %s seed %0d, home slice %0d, clk period %0.3f ns", test_name, seed, home_slice, period_ns);
     restore_knobs();
     cycle_limit = test_name == "review" ? 60000 : 40000;
     test_started = 1'b1;

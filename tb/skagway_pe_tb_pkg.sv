@@ -75,8 +75,8 @@ package skagway_pe_tb_pkg;
   localparam logic [11:0] REG_DROPPED_REPLY_COUNT = 12'h01C;
   localparam logic [31:0] ID_VALUE = 32'h534B5045;
 
-  // home slice number carried in address bits 8:6
-  localparam int SLICE = 5;
+  // home slice in address bits 8:6, chosen for each run
+  int home_slice = 5;
   localparam int NO_ENTRY = 63;
 
   function automatic logic [11:0] window_register(int index, int field);
@@ -91,7 +91,7 @@ package skagway_pe_tb_pkg;
     address[43:19] = 25'(tag_low);
     address[18:11] = 8'(set);
     address[10:9] = 2'(bank);
-    address[8:6] = 3'(SLICE);
+    address[8:6] = 3'(home_slice);
     address[5:0] = 6'(offset);
     return address;
   endfunction
@@ -125,7 +125,7 @@ package skagway_pe_tb_pkg;
     block[41:13] = tag;
     block[12:5] = 8'(set);
     block[4:3] = 2'(bank);
-    block[2:0] = 3'(SLICE);
+    block[2:0] = 3'(home_slice);
     return block;
   endfunction
 
