@@ -3389,6 +3389,7 @@ module skagway_pe_tb;
     wait_quiet();
     check_status_idle();
     replay_behind_short_queue();
+    apb_after_short_reset();
   endtask
 
   // A REPLAY that needs a command while fewer than 16 command entries are free stays at the head of the
@@ -3463,6 +3464,44 @@ module skagway_pe_tb;
     program_standard_windows();
     wait_core_ready();
     wait_quiet();
+    check_status_idle();
+  endtask
+
+  // APB writes after short core resets
+  task automatic apb_after_short_reset();
+    int lengths[3] = '{1, 3, 30};
+    foreach (lengths[n])
+      for (int offset = 0; offset <= 3; offset += 3) begin
+        logic [31:0] rdata;
+        logic [31:0] value;
+        bit error;
+        bit aborted;
+        phase = $sformatf("reset_core APB %0d pclk edges after a %0d-cycle rst_n", offset + 1, lengths[n]);
+        @(negedge clk);
+        core_reset_assert();
+        wait_cycles(lengths[n]);
+        rst_n = 1'b1;
+        core_in_reset = 1'b0;
+        core_release_cycle = cycle;
+        note("rst_n released");
+
+        // start the setup phase at the first pclk edge, or at the fourth, after rst_n rises
+        repeat (offset) @(posedge pclk);
+        value = 32'hA000_0000 + 32'(lengths[n] * 16 + offset);
+        apb_access(1'b1, window_register(13, 0), value, 4'hF, rdata, error, aborted);
+        note($sformatf("write with setup at pclk edge %0d after rst_n rises ended with pslverr %0d", offset + 1, error));
+        if (offset >= 3 && error)
+          fail($sformatf("APB write starting at pclk edge %0d after a %0d-cycle rst_n ended with pslverr",
+                         offset + 1, lengths[n]));
+        wait_bridge();
+        wait_cycles(300);
+        apb_read(window_register(13, 0), rdata);
+        if (rdata !== (error ? 32'b0 : value))
+          fail($sformatf("window register reads %h after a write that ended with pslverr %0d, expected %h", rdata,
+                         error, error ? 32'b0 : value));
+        program_standard_windows();
+        wait_core_ready();
+      end
     check_status_idle();
   endtask
 
