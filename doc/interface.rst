@@ -691,9 +691,11 @@ directory clear ends, and ``fr_ready`` and ``fc_valid`` are low while ``fw_rst_n
      - The APB slave returns to reset. An access that had reached the ``clk`` domain completes there,
        and its result is discarded. The ``clk``-domain registers keep their values.
 
-APB accesses still end with ``apb_pslverr`` for up to three ``pclk`` cycles after ``rst_n`` rises,
-because the core's reset state reaches the APB side through a synchronizer. Software polls ``ID``
-until it reads without error after a core reset.
+An APB access whose setup phase starts in the first seven ``pclk`` cycles after ``rst_n`` rises may
+end with ``apb_pslverr``, and then has no effect. The core's reset state makes a round trip before the
+APB side takes accesses again: two ``pclk`` synchronizer stages, the mirror flop, two ``clk`` stages,
+then two ``pclk`` stages and the mirror flop again. From the eighth ``pclk`` cycle on, accesses complete
+normally. Software polls ``ID`` until it reads without error after a core reset.
 
 The register bridge passes each side's reset state to the other through synchronizers. After either
 side's reset both toggles return to 0 by handshake before the next access starts, so no access is lost

@@ -3471,7 +3471,7 @@ module skagway_pe_tb;
   task automatic apb_after_short_reset();
     int lengths[3] = '{1, 3, 30};
     foreach (lengths[n])
-      for (int offset = 0; offset <= 3; offset += 3) begin
+      for (int offset = 0; offset <= 7; offset += 7) begin
         logic [31:0] rdata;
         logic [31:0] value;
         bit error;
@@ -3485,12 +3485,12 @@ module skagway_pe_tb;
         core_release_cycle = cycle;
         note("rst_n released");
 
-        // start the setup phase at the first pclk edge, or at the fourth, after rst_n rises
+        // start the setup phase at the first pclk edge, or at the eighth, after rst_n rises
         repeat (offset) @(posedge pclk);
         value = 32'hA000_0000 + 32'(lengths[n] * 16 + offset);
         apb_access(1'b1, window_register(13, 0), value, 4'hF, rdata, error, aborted);
         note($sformatf("write with setup at pclk edge %0d after rst_n rises ended with pslverr %0d", offset + 1, error));
-        if (offset >= 3 && error)
+        if (offset >= 7 && error)
           fail($sformatf("APB write starting at pclk edge %0d after a %0d-cycle rst_n ended with pslverr",
                          offset + 1, lengths[n]));
         wait_bridge();
