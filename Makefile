@@ -16,6 +16,10 @@ BUILD := build
 
 all: signoff
 
+# every level to GDS, the sign-off command on each, then the project's own checks
+signoff: pe_dir_bank-signoff skagway_pe-signoff
+	$(MAKE) --no-print-directory checks
+
 # protocol models, outside CI
 model:
 	bash model/murphi/check.sh
