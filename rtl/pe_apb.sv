@@ -161,7 +161,10 @@ module pe_apb (
         end
     end
 
-    assign core_down = core_reset_state_sync | core_reset_seen;
+    // Refuse accesses only while the core's reset state is seen; the mirror back to the core keeps the
+    // core from starting an access until it knows the toggle is 0, so waiting for it here would only
+    // stretch the error window past three pclk cycles
+    assign core_down = core_reset_state_sync;
     // Start in the access phase, so that an access whose setup phase fell in the last cycles of presetn is still taken
     assign access_open = ((apb_state == APB_IDLE) & apb_psel & apb_penable) | (apb_state == APB_PENDING);
     assign access_launch = access_open & !core_down & apb_link_up;
