@@ -122,3 +122,9 @@ README names; what has not run yet is marked planned.
    after the second reset and is taken as the second's, so replies written between the two pass as
    in sync.", "minor", "Open. A reset generation kept on the firmware side, stamped into ``RESET``
    and echoed in ``SYNC``, would close it.", "unit test of the queue only; no bench run"
+   "R4-2", "Node 3 owns X and is snooped for a read by node 5; its writeback of X arrives with a
+   lane parity error. The writeback is accepted and passed to firmware as ``PARITY`` without a CAM
+   match, so the read's entry waits for data that never comes, and no reply can finish an entry that
+   does not wait for firmware.", "serious", "Open. A writeback with bad parity that hits an entry
+   waiting for its source could hand that entry to firmware, which finishes it with
+   ``DONE``.", "random run at seed 11, outside the bench's twelve runs"

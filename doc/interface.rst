@@ -274,10 +274,13 @@ Sixteen windows are programmed through the registers. A window matches when it i
      - 3
      - every request goes to firmware
 
-A request that matches no window, carries an unknown opcode, or an I/O opcode outside an I/O window, goes
-to firmware as an error. A request whose lane parity is wrong is passed to firmware as a parity command with its raw bits,
-counted, and given no PAT entry and no lookup. Its accept or retry follows rules 1, 2 and 5 of the
-list below, with its opcode read as received.
+In a firmware-only window every opcode goes to firmware as a ``REQUEST`` command, and so does every
+opcode other than ``READ_IO`` and ``WRITE_IO`` in an I/O window, unknown opcodes included. A request
+that matches no window, or carries an unknown opcode or an I/O opcode in a local or remote window, goes
+to firmware as an ``ERROR`` command. A request whose lane parity is wrong is passed to firmware as a
+``PARITY`` command with its raw bits and counted. It takes a lookup like every ring request, but the
+lookup has no effect, and it needs no PAT entry. Its accept or retry follows the list below with its
+opcode read as received, except rule 5.
 
 Reply timing
 ------------
@@ -507,8 +510,8 @@ Commands
    * - Bits
      - Field
    * - 3:0
-     - type: 1 ``REQUEST`` (firmware-only window), 2 ``ERROR`` (no window, unknown opcode, I/O opcode
-       outside an I/O window), 3 ``PARITY`` (request lane parity), 4 ``DIR_PARITY``, 5 ``SET_FULL``,
+     - type: 1 ``REQUEST`` (firmware-only window, or a non-I/O opcode in an I/O window), 2 ``ERROR``
+       (no window, or an unknown or I/O opcode in a local or remote window), 3 ``PARITY`` (request lane parity), 4 ``DIR_PARITY``, 5 ``SET_FULL``,
        6 ``RESET`` (first command after each core reset)
    * - 10:4
      - command sequence number (slot and wrap bit)
@@ -694,7 +697,7 @@ directory clear ends, and ``fr_ready`` and ``fc_valid`` are low while ``fw_rst_n
 An APB access whose setup phase starts in the first seven ``pclk`` cycles after ``rst_n`` rises may
 end with ``apb_pslverr``, and then has no effect. The core's reset state makes a round trip before the
 APB side takes accesses again: two ``pclk`` synchronizer stages, the mirror flop, two ``clk`` stages,
-then two ``pclk`` stages and the mirror flop again. From the eighth ``pclk`` cycle on, accesses complete
+then two ``pclk`` stages again. From the eighth ``pclk`` cycle on, accesses complete
 normally. Software polls ``ID`` until it reads without error after a core reset.
 
 The register bridge passes each side's reset state to the other through synchronizers. After either
