@@ -42,6 +42,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight chains are stitched by location after placement, which rewires every scan input and scan_out; with scan_en low the flops take their functional data"
 
+# SRAM power for the drop analysis, as estimates, since the SRAM views carry no power
+[power]
+macro_mw.fakeregfile_64x64 = 1.2
+macro_mw.fakeregfile_32x46 = 0.8
+
+# Port bits that the message formats fix or leave unused
+[[allow]]
+what = "constant_output"
+names = ["sn_data[96]", "sn_data[97]", "sn_data[98]", "sn_data[99]", "sn_data[100]", "sn_data[101]", "sn_data[102]", "sn_data[103]", "sn_data[104]", "sn_data[105]", "sn_data[106]", "sn_data[107]", "sn_data[108]", "sn_data[109]", "sn_data[110]", "sn_data[111]", "sn_data[112]", "sn_data[113]", "sn_data[114]", "sn_data[115]", "sn_data[116]", "sn_data[117]", "sn_data[118]", "sn_data[119]", "sn_data[120]", "sn_data[121]", "sn_data[122]", "sn_data[123]", "sn_data[124]", "sn_data[125]", "sn_data[126]", "sn_data[127]"]
+reason = "bits 127:96 of every snoop or message are zero, since the firmware status of FW_DONE ends at bit 95"
+
+[[allow]]
+what = "constant_output"
+names = ["sn_data[35]"]
+reason = "the PAT entry index field is six bits wide, and with 24 entries its top bit is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, whose bytes apb_pstrb selects"
+
+[[allow]]
+what = "unread_input"
+names = ["sa_data[6]", "sa_data[7]", "sa_data[8]", "sa_data[9]", "sa_data[10]", "sa_data[12]", "sa_data[13]", "sa_data[14]", "sa_data[15]", "sa_data[16]", "sa_data[17]", "sa_data[18]", "sa_data[19]", "sa_data[20]", "sa_data[21]", "sa_data[22]", "sa_data[23]", "sa_data[24]", "sa_data[25]", "sa_data[26]", "sa_data[27]", "sa_data[28]", "sa_data[29]", "sa_data[30]", "sa_data[31]", "sa_data[32]", "sa_data[33]", "sa_data[34]", "sa_data[35]", "sa_data[36]", "sa_data[37]", "sa_data[38]", "sa_data[39]", "sa_data[40]", "sa_data[41]", "sa_data[42]", "sa_data[43]", "sa_data[44]", "sa_data[45]", "sa_data[46]", "sa_data[47]", "sa_data[48]", "sa_data[49]", "sa_data[50]", "sa_data[51]", "sa_data[52]", "sa_data[53]", "sa_data[54]", "sa_data[55]", "sa_data[56]", "sa_data[57]", "sa_data[58]", "sa_data[59]", "sa_data[60]", "sa_data[61]", "sa_data[62]", "sa_data[63]"]
+reason = "an acknowledgment is matched by its PAT entry index and data bit alone; the responding node, the block address and the zero bits are not used"
+
 # Clock-domain crossings
 
 [[crossing]]
