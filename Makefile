@@ -12,7 +12,7 @@ BUILD := build
 -include flow/skagway_pe.mk
 -include scripts/checks.mk
 
-.PHONY: all model reference bench bench-bank ci signoff
+.PHONY: all model reference bench bench-bank ci signoff handoff
 
 all: signoff
 
@@ -39,3 +39,18 @@ bench-bank:
 # CI: models, bench, early sign-off of both levels and the top through global placement
 ci: reference bench bench-bank pe_dir_bank-early skagway_pe-ci
 	@echo "ci: every step passed"
+
+# hand-off views of the top for chip integration
+HANDOFF := $(BUILD)/handoff
+
+handoff: skagway_pe build/skagway_pe/views/done pe_dir_bank
+	mkdir -p $(HANDOFF)
+	cp build/skagway_pe/final/6_final.gds $(HANDOFF)/skagway_pe.gds
+	cp build/skagway_pe/views/skagway_pe.lef $(HANDOFF)/skagway_pe.lef
+	for corner in slow typical fast; do cp build/skagway_pe/views/skagway_pe_$$corner.lib $(HANDOFF)/; done
+	cp build/skagway_pe/final/6_final.v $(HANDOFF)/skagway_pe.v
+	cp build/pe_dir_bank/final/6_final.v $(HANDOFF)/pe_dir_bank.v
+	cp build/skagway_pe/final/6_final.spef $(HANDOFF)/skagway_pe.spef
+	cp build/pe_dir_bank/final/6_final.spef $(HANDOFF)/pe_dir_bank.spef
+	cp constraints/skagway_pe/func.sdc constraints/skagway_pe/shift.sdc $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"

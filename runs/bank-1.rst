@@ -57,3 +57,8 @@ twelve bench runs. ``record`` failed because ``runs/signoff.csv`` had no row yet
 clock skew 4.7 ps, latency 179 ps, clock slew 21 ps, port skew 2.6 ps, IR drop 0.31% on VDD and
 0.40% on VSS against the bank's share of 0.5%, power 18.6 mW (estimate), 23.4 mm of wire, and
 5,853 deck markers in rule classes that stock blocks break too, which are not judged.
+
+The picture ``pe_dir_bank_placed.png`` shows the final bank, cells by kind (flops blue, clock buffers
+green, SRAMs grey), drawn from its final DEF by ``flow/skagway_pe/image.py`` in placed mode. The four
+SRAMs stand in two columns with their pins toward the central channel, and the compare logic fills the
+channel's south half, next to the bank's pins.

@@ -1,0 +1,57 @@
+Project checks seen to fail
+===========================
+
+Each check that the project writes was run once on a bad input and failed. The bad inputs were made
+under ``build/`` and are not committed. This record lists what was planted and what the check said.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flow/skagway_pe/check.tcl`` (floorplan and scan targets)
+     - the database from before the scan flop swap
+     - fails: 9,447 plain flops left
+   * - same
+     - a copy with ``u_bank2`` mirrored
+     - fails: 7 targets missed, 14,523 cells in keep-outs
+   * - same
+     - ``SIGNAL_LAYERS=M2-M8``
+     - fails on the routing layers
+   * - ``model/murphi/check.sh``
+     - broken copies of both models
+     - fails: "writeback hits an entry that does not wait for it", "set-full miss while a way is free"
+   * - same
+     - ``rumur`` removed from ``PATH``
+     - fails: "FAIL: rumur not found"
+   * - ``scripts/reset_xcheck.py``
+     - RTL copy with the reset of ``rs_valid`` removed
+     - fails: 3 unknown samples
+   * - ``scripts/scan_flush.py``
+     - a flop's scan enable tied low; a chain list one flop short; an unreadable chain line
+     - fails: 90 mismatches; length differs from the netlist; line not parsed
+   * - ``scripts/flat_timing.py``
+     - an unknown cell in the bank netlist; a top SPEF with no nets
+     - fails on both
+   * - ``scripts/clock_tree.py``
+     - a flop with its clock tied low
+     - fails: the flop receives no clock
+   * - ``scripts/ir_drop_sum.py``
+     - a top report at 1.72% on VDD; a report without its IR section
+     - fails: sum 2.0343%; cannot run
+   * - ``scripts/slvt_share.py``
+     - a bank copy with most cells moved to SLVT
+     - fails: 48.40%
+   * - ``scripts/reply_latency.py``
+     - a bench log with a missed reply slot
+     - fails
+   * - ``scripts/floorplan_utilization.py``
+     - the placed database given as the floorplan
+     - fails: 55.92%
+   * - ``tests/test_reference_model.py``
+     - each test's first assertion inverted, and nine deliberately broken copies of the model
+     - 68 of 68 inverted copies fail; every broken model is caught by 1 to 47 tests
+
+The bench's own checks were tested the same way: 14 output faults planted in a wrapper around a copy
+of the top were each caught by at least one run, before the mutant runs of the sign-off command.
