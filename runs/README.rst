@@ -69,3 +69,13 @@ overflow.
      - 
      - 62,867 cells, 8,496.5 um2
      - `top-place-1 <top-place-1.rst>`_
+   * - bank-2
+     - ``pe_dir_bank``
+     - whole sign-off, twelve bench runs
+     - +12.9
+     - 0
+     - +13.8
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 271.7 um2 cells, 4,223.5 um2 die
+     - `bank-2 <bank-2.rst>`_
