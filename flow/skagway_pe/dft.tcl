@@ -246,13 +246,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts [format "dft: chain %d on %s, %d flops, %d inversions" $chain [lindex $chain_clocks $chain] $length $inversions]
 }
 
-# Write each chain's order from scan_in to scan_out
+# Write each chain's order from scan_in to scan_out, as comments that a reader of the chain rows skips
 puts $chain_file "# order: chain position register"
 foreach entry $order_lines {
     lassign $entry chain names
     set position 0
     foreach name $names {
-        puts $chain_file "$chain $position $name"
+        puts $chain_file "# $chain $position $name"
         incr position
     }
 }
