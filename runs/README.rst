@@ -79,3 +79,13 @@ overflow.
      - 0 (router), 0 judged (deck)
      - 271.7 um2 cells, 4,223.5 um2 die
      - `bank-2 <bank-2.rst>`_
+   * - top-route-1
+     - ``skagway_pe``
+     - global route; detailed route under way
+     - +12.2
+     - 0
+     - +15.0
+     - 0
+     - 9,030 (router, third pass)
+     - 63,231 cells, 8,533.7 um2
+     - `top-route-1 <top-route-1.rst>`_
