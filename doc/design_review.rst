@@ -128,3 +128,8 @@ README names; what has not run yet is marked planned.
    does not wait for firmware.", "serious", "Open. A writeback with bad parity that hits an entry
    waiting for its source could hand that entry to firmware, which finishes it with
    ``DONE``.", "random run at seed 11, outside the bench's twelve runs"
+   "R4-3", "Under the credit rule the update queue of a bank never holds the 6 updates at which S4
+   gives the port to the queue, because ``rq_ready`` falls at a pressure of 5 and every update that can
+   reach the queue is counted there first. The lost-port retry of S4 is then unreachable from legal
+   traffic, and a mutant that removes it survives.", "minor", "None. The retry stays as the defence
+   against a ring stop that breaks the credit rule.", "mutant run of the top (survivor 99)"

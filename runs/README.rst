@@ -81,11 +81,11 @@ overflow.
      - `bank-2 <bank-2.rst>`_
    * - top-route-1
      - ``skagway_pe``
-     - global route; detailed route under way
+     - global route; detailed route stopped in its fifth pass
      - +12.2
      - 0
      - +15.0
      - 0
-     - 9,030 (router, third pass)
+     - 616 (router, after the fourth pass)
      - 63,231 cells, 8,533.7 um2
      - `top-route-1 <top-route-1.rst>`_

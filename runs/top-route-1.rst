@@ -82,11 +82,13 @@ Open points
 
 - Detailed routing of run 3 had not converged when this record was written: 39,590 violations after
   the first pass, 10,553 after the second and 9,030 after the third (2,526 end-of-line keep-out and 578
-  shorts on M2 among them), with the fourth pass at 6,907 and each pass taking about 25 minutes.
+  shorts on M2 among them), each of the first three passes taking about 25 minutes.
   Its input is ``build/skagway_pe/groute/5_1_groute.odb``. The scan stage's script changed after this
   run (the chain order is now written as comments), so ``make skagway_pe`` rebuilds from the scan
   stage, and the fill, final database, SPEF, GDS, routed picture and ``make skagway_pe-signoff``
-  follow from it.
+  follow from it. The run then reached 616 violations after the fourth pass and 317 during the
+  fifth, and was stopped there with the session that had started it, before it wrote a database. It has to be run again
+  from the global-route database; no detailed-route figure beyond these counts exists.
 - ``equiv`` passed on the globally routed database of run 3 (6 of 6 items, scan_en held at 0), as did
   ``structure`` with the four port-bit entries, ``crossings`` (10 of 10) and ``size``. ``grid`` failed
   there on 10,276 supply pins of repair buffers, which the final stage connects.
