@@ -11,32 +11,44 @@ of the top `skagway_pe`.
 
 ![Placed top level](runs/skagway_pe_placed.png)
 
-The design is **not signed off**. The figures below come from commit `0452277` and the runs named in
-`runs/README.rst`; figures that rest on the typical-only SRAM views are estimates.
+The design is **not signed off**. The directory bank `pe_dir_bank` passes the whole sign-off
+(SIGNOFF PASS, run bank-2). The top `skagway_pe` is globally routed with timing met, but it has no
+detailed route, GDS or sign-off run yet. The figures below come from the runs named, recorded in
+`runs/README.rst`, at commit `0b675b9`; the top's layout runs were built from the RTL of commit
+`5534640`, which differs from `0b675b9` only in the APB bridge's error window (`8a37c8a`). Figures that
+rest on the typical-only SRAM views are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | top +21.3 ps after the clock tree; bank +12.9 ps signed (extracted) | top-cts-1, bank-1 |
-| Hold at FF, 8 ps | slack >= 0 | top +14.5 ps after the clock tree; bank +13.8 ps (extracted) | top-cts-1, bank-1 |
-| Firmware clock, APB clock | 1.666 ns, 10 ns | +444.5 ps, +630.4 ps (top, after the clock tree) | top-cts-1 |
-| Outline | 1.4:1, long side south, 53% | core 227.232 x 162.000 um (1.403:1), 53.7% at the floorplan | top-synth-2 |
-| Reply to a request | at most 6 cycles | always at edge n+4 (bench assertion, twelve runs pass) | bench |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | bank +12.9 ps (signed off, extracted); top +12.2 ps after global route (estimate from the route guides) | bank-2, top-route-1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +13.8 ps (signed off); top +15.0 ps after global route | bank-2, top-route-1 |
+| Firmware clock, APB clock | 1.666 ns, 10 ns | top at least +446 ps and +393 ps through global route | top-route-1 |
+| Outline | 1.4:1, long side south, 53% | core 227.232 x 162.000 um (1.403:1), 53.7% at the floorplan | top-synth-2, checks |
+| Signal layers, power layers | M1 to M7, M8 and M9 for power | top signals on M2 to M7, mesh on M8 and M9, pins on M9; bank signals M2 to M5, pins on M6 | top-route-1, bank-1 |
+| Reply to a request | at most 6 cycles | always at edge n+4 (bench assertion; twelve runs pass) | bench |
 | Throughput, addresses spread over the banks | 1 request a cycle | 1,000 accepted per 1,000 offered | bench, workload |
-| SLVT share | at most 32% | bank 3.7%, top 0.7% (after the clock tree) | bank-1, top-cts-1 |
-| Static IR drop per rail | 2% (1.5% top, 0.5% bank) | bank 0.40%; top not measured yet | bank-1 |
-| Directory read with compare and way select | inside the SRAM read cycle | met in the bank (+12.9 ps) | bank-1 |
-| Planned size | about 48,000 cells | 60,879 cells at `PAT_DEPTH` 24 (both levels, synthesis) | top-synth-2 |
+| SLVT share | at most 32% | bank 3.7%, top 0.9% (global route) | bank-2, top-route-1 |
+| Static IR drop per rail | 2% in all (1.5% top, 0.5% bank) | bank 0.40%; top not measured yet | bank-2 |
+| Directory read with compare and way select | inside the SRAM read cycle | met in the bank (+12.9 ps) | bank-2 |
+| Planned size | about 48,000 cells | 60,879 cells at `PAT_DEPTH` 24 (both levels, synthesis); 63,231 top cells after global route | top-synth, top-route-1 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the protocol models, the reference
-model and its tests, the RTL at full size, the self-checking bench (twelve runs pass, coverage and
-mutants pass their bars at the top), the bank to GDS with its views, and the top placed and through
-its clock tree with timing met at the slow and fast corners.
+Closed: the specification, interface and design review (`doc/`); the protocol models (`make model`)
+and the reference model with its tests; the RTL at full size; the self-checking bench, whose twelve
+runs pass and whose coverage and mutants pass their bars at both levels; the bank from RTL to GDS,
+signed off; the top through scan stitching (eight chains), ECO spares, clock trees and global routing
+with no overflow and timing met at the slow and fast corners.
 
-Open: the top's routing, GDS and first full sign-off run; the bank's mutant bar (24 of 30, bar 26);
-flat timing, skew and IR drop summed across the levels; the chain flush of the top. Every open item
-stands in `signoff/pending` with its figure.
+Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
+
+- the top's detailed routing (stopped at 317 violations in its fifth pass), fill, GDS and its first
+  whole sign-off run;
+- the checks that need the top's final netlist: flat timing, skew and insertion across the levels, IR
+  drop summed over the levels, the top's chain flush and SLVT share of both levels;
+- two protocol faults found late and not fixed (R4-1, a SYNC taken across two quick core resets;
+  R4-2, a writeback with bad lane parity that an entry waits for);
+- the locked cell counts (84,000 and 3,000) against the requirements' estimate of about 48,000.
 
 ## Using it
 
@@ -50,7 +62,8 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3.11 with py
 | `make ci` | the test command: reference-model tests, the bench with coverage and mutants at both levels, the bank's early sign-off, the top through global placement with its early sign-off and floorplan check |
 | `make model` | the Murphi protocol models (outside CI, about three minutes) |
 | `make pe_dir_bank` | the bank from RTL to GDS and views |
-| `make skagway_pe-place` | the top through placement |
+| `make skagway_pe` | the top from RTL to GDS and layout pictures |
+| `make handoff` | the hand-off views of the top in `build/handoff/` |
 | `make checks` | the project's own checks of the figures that sign-off does not measure |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the checks |
 
