@@ -89,3 +89,13 @@ overflow.
      - 616 (router, after the fourth pass)
      - 63,231 cells, 8,533.7 um2
      - `top-route-1 <top-route-1.rst>`_
+   * - bank-release-1
+     - ``pe_dir_bank``
+     - clean clone, ``make pe_dir_bank-signoff``
+     - +12.9
+     - 0
+     - +13.8
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 271.7 um2 cells, 4,223.5 um2 die
+     - `bank-release-1 <bank-release-1.rst>`_
