@@ -99,3 +99,13 @@ overflow.
      - 0 (router), 0 judged (deck)
      - 271.7 um2 cells, 4,223.5 um2 die
      - `bank-release-1 <bank-release-1.rst>`_
+   * - top-route-2
+     - ``skagway_pe``
+     - global route, from the RTL at HEAD
+     - +18.9
+     - 0
+     - +12.2
+     - 0
+     - 
+     - 62,738 cells, 8,503.7 um2
+     - `top-route-2 <top-route-2.rst>`_

@@ -14,23 +14,22 @@ of the top `skagway_pe`.
 The design is **not signed off**. The directory bank `pe_dir_bank` passes the whole sign-off
 (SIGNOFF PASS, run bank-2). The top `skagway_pe` is globally routed with timing met, but it has no
 detailed route, GDS or sign-off run yet. The figures below come from the runs named, recorded in
-`runs/README.rst`, at commit `0b675b9`; the top's layout runs were built from the RTL of commit
-`5534640`, which differs from `0b675b9` only in the APB bridge's error window (`8a37c8a`). Figures that
-rest on the typical-only SRAM views are estimates.
+`runs/README.rst`; the top's global route (top-route-2) was built at commit `794a4a3`, and the design
+and scripts have not changed since. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | bank +12.9 ps (signed off, extracted); top +12.2 ps after global route (estimate from the route guides) | bank-2, top-route-1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +13.8 ps (signed off); top +15.0 ps after global route | bank-2, top-route-1 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | bank +12.9 ps (signed off, extracted); top +18.9 ps after global route (estimate from the route guides) | bank-2, top-route-2 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +13.8 ps (signed off); top +12.2 ps after global route | bank-2, top-route-2 |
 | Firmware clock, APB clock | 1.666 ns, 10 ns | top at least +446 ps and +393 ps through global route | top-route-1 |
 | Outline | 1.4:1, long side south, 53% | core 227.232 x 162.000 um (1.403:1), 53.7% at the floorplan | top-synth-2, checks |
 | Signal layers, power layers | M1 to M7, M8 and M9 for power | top signals on M2 to M7, mesh on M8 and M9, pins on M9; bank signals M2 to M5, pins on M6 | top-route-1, bank-1 |
 | Reply to a request | at most 6 cycles | always at edge n+4 (bench assertion; twelve runs pass) | bench |
 | Throughput, addresses spread over the banks | 1 request a cycle | 1,000 accepted per 1,000 offered | bench, workload |
-| SLVT share | at most 32% | bank 3.7%, top 0.9% (global route) | bank-2, top-route-1 |
+| SLVT share | at most 32% | bank 3.7%, top 0.7% (global route) | bank-2, top-route-2 |
 | Static IR drop per rail | 2% in all (1.5% top, 0.5% bank) | bank 0.40%; top not measured yet | bank-2 |
 | Directory read with compare and way select | inside the SRAM read cycle | met in the bank (+12.9 ps) | bank-2 |
-| Planned size | about 48,000 cells | 60,879 cells at `PAT_DEPTH` 24 (both levels, synthesis); 63,231 top cells after global route | top-synth, top-route-1 |
+| Planned size | about 48,000 cells | 60,879 cells at `PAT_DEPTH` 24 (both levels, synthesis); 62,738 top cells after global route | top-synth, top-route-2 |
 
 ## What is closed and what is open
 
@@ -42,8 +41,8 @@ with no overflow and timing met at the slow and fast corners.
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 
-- the top's detailed routing (stopped at 317 violations in its fifth pass), fill, GDS and its first
-  whole sign-off run;
+- the top's detailed routing (an earlier build reached 317 violations in its fifth pass before it was
+  stopped), fill, GDS and its first whole sign-off run;
 - the checks that need the top's final netlist: flat timing, skew and insertion across the levels, IR
   drop summed over the levels, the top's chain flush and SLVT share of both levels;
 - two protocol faults found late and not fixed (R4-1, a SYNC taken across two quick core resets;
