@@ -160,13 +160,13 @@ $(TOP)/final/6_final.odb: $(TOP)/final/inputs.sha
 BANK_GDS := build/pe_dir_bank/final/6_final.gds
 
 $(TOP)/gds/inputs.sha: $(TOP)/final/6_final.odb FORCE
-	$(call stamp,$< $(TOP)/final/6_final.def $(BANK_GDS) $(BANK_LEF) flow/skagway_pe.mk flow/skagway_pe/gds.sh,)
+	$(call stamp,$< $(TOP)/final/6_final.def $(BANK_GDS) $(BANK_LEF) flow/skagway_pe.mk flow/scripts/gds.sh,)
 
 $(TOP)/final/6_final.gds: $(TOP)/gds/inputs.sha
 	@echo "flow: skagway_pe gds start $$(date +%H:%M:%S)"
-	@env STAGE_DIR=$(TOP)/final KLAYOUT=$(KLAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@env LEVEL=skagway_pe STAGE_DIR=$(TOP)/final KLAYOUT=$(KLAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    MACRO_LEFS='$(SRAM_LEFS) $(BANK_LEF)' MACRO_GDS='$(BANK_GDS)' \
-	    bash flow/skagway_pe/gds.sh > $(TOP)/final/gds.log 2>&1 || { tail -20 $(TOP)/final/gds.log; exit 1; }
+	    bash flow/scripts/gds.sh > $(TOP)/final/gds.log 2>&1 || { tail -20 $(TOP)/final/gds.log; exit 1; }
 	@echo "flow: skagway_pe gds end $$(date +%H:%M:%S)"
 
 # Layout pictures of the placed and the routed top

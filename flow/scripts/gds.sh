@@ -13,13 +13,13 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$PLATFORM_DIR/KLa
     --output "$lyt" --lef-files $lefs --reference-dir "$STAGE_DIR"
 echo "gds: wrote $lyt"
 
-# Merge the DEF with the cells' GDS
-# The fakeram macros ship no GDS, so their cells stay empty.
+# Merge the DEF with the cells' GDS and any hardened block's GDS
+# The fakeram and fakeregfile macros ship no GDS, so their cells stay empty.
 cells_gds=""
 for flavor in L SL R; do
     cells_gds="$cells_gds $PLATFORM_DIR/gds/asap7sc7p5t_28_${flavor}_220121a.gds"
 done
-GDS_ALLOW_EMPTY='fakeram.*' "$KLAYOUT" -zz -rd design_name="$LEVEL" \
+GDS_ALLOW_EMPTY='fake.*' "$KLAYOUT" -zz -rd design_name="$LEVEL" \
     -rd in_def="$STAGE_DIR/6_final.def" \
     -rd in_files="$cells_gds $MACRO_GDS" \
     -rd seal_file="" \
