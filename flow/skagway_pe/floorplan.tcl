@@ -137,3 +137,8 @@ set pat_height [expr {double([$pat_master getHeight]) / $micron}]
 set pat_x [snap [expr {$core_middle - $pat_width / 2}] 0.432]
 set pat_y [snap [expr {($core_bottom + $band_top - $pat_height) / 2}] 2.16]
 place [lindex $pat_srams 0] $pat_x $pat_y R0
+
+# Give each constant pin a tie cell of its own
+# Synthesis leaves one tie cell for each level, whose net would reach pins all over the core.
+repair_tie_fanout -separation 1 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 1 [get_lib_pins TIELOx1_ASAP7_75t_L/L]

@@ -29,11 +29,13 @@ report_clock_figures $stage_dir/clocks_before_repair.figures
 report_stage 5_1_global
 
 # Repair setup, then hold, and route the changes again
+# The incremental router must be started before the first change, or the cells that legalization moves keep
+# routes that miss their pins.
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 
