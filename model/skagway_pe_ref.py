@@ -356,6 +356,7 @@ class PatEntry:
     waiting_firmware: bool = False
     command_sequence: int = 0
     firmware_eviction: bool = False
+    handed_final: Optional[Message] = None
     ready_edge: int = 0
     allocated_edge: int = 0
 
@@ -789,7 +790,9 @@ class SkagwayPE:
                     entry.command_sequence != reply.command:
                 self._drop_reply()
                 return
-            if reply.kind == REPLY_DONE and reply.grant not in (GRANT_S, GRANT_E, GRANT_M, FW_DONE):
+            own_grant = reply.grant == 0 and entry.handed_final is not None
+            if reply.kind == REPLY_DONE and not entry.firmware_eviction and not own_grant and \
+                    reply.grant not in (GRANT_S, GRANT_E, GRANT_M, FW_DONE):
                 self._drop_reply()
                 return
         if reply.ack is not None:
@@ -799,9 +802,13 @@ class SkagwayPE:
         elif reply.kind == REPLY_DONE:
             entry = self.pat[reply.entry]
             entry.waiting_firmware = False
-            entry.final = Message(reply.grant, entry.requester, entry.requester, entry.tid,
+            if entry.firmware_eviction:
+                self._check_done(entry, edge)
+                return
+            grant = reply.grant or entry.handed_final.kind
+            entry.final = Message(grant, entry.requester, entry.requester, entry.tid,
                                   entry.index, entry.block, entry.window_class,
-                                  from_memory=1, status=reply.status if reply.grant == FW_DONE else 0)
+                                  from_memory=1, status=reply.status if grant == FW_DONE else 0)
             entry.ready_edge = edge
         elif reply.kind in (REPLY_REPLAY, REPLY_EVICT, REPLY_DIR_WRITE):
             self.pending_action = FirmwareAction(reply, edge)
@@ -974,12 +981,21 @@ class SkagwayPE:
             return
         writeback = request.opcode == WRITEBACK
 
-        # request lane parity
+        # request lane parity; a writeback hands the entry that waits for its data to firmware
         if not request.parity_ok:
             if not writeback and self.command_free < 16:
                 self._respond(slot, edge, True, "S6")
                 return
             self._count(REGISTER_REQUEST_PARITY_COUNT, ERROR_REQUEST_PARITY)
+            waiting = [entry for entry in self._cam_hits(request.block)
+                       if entry.data_node is not None and not entry.data_received] if writeback else []
+            if waiting:
+                entry = waiting[0]
+                self._hand_to_firmware(entry, edge)
+                self._write_command(Command(COMMAND_PARITY, entry=entry.index, has_entry=True,
+                                            raw=request.word))
+                self._respond(slot, edge, False, "parity_handoff", entry=entry.index)
+                return
             self._write_command(Command(COMMAND_PARITY, raw=request.word))
             self._respond(slot, edge, False, "parity")
             return
@@ -1045,6 +1061,15 @@ class SkagwayPE:
         self._write_command(Command(kind, entry=entry.index, has_entry=True, block=entry.block,
                                     opcode=entry.opcode, source=entry.requester, tid=entry.tid,
                                     window_class=entry.window_class, **victim))
+
+    def _hand_to_firmware(self, entry, edge):
+        entry.waiting_firmware = True
+        entry.command_sequence = len(self.command_queue) % 128
+        entry.data_node = None
+        if entry.final is not None:
+            entry.handed_final = entry.final
+            entry.final = None
+        entry.ready_edge = edge
 
     def _message(self, entry, kind, destination, from_memory=1):
         return Message(kind, destination, entry.requester, entry.tid, entry.index, entry.block,

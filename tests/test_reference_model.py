@@ -981,6 +981,71 @@ def test_owner_acknowledgment_without_data_waits_for_the_writeback():
     assert model.pat[0] is None
 
 
+@pytest.mark.parametrize("lane", [0, 2])
+def test_parity_writeback_hands_the_waiting_entry_to_firmware(lane):
+    model = ready_model()
+    model.preload_directory(1, 41, 0, 9, STATE_M, 1 << 3)
+    sampled = offer(model, make_request(READ_SHARED, address(1, 41, 9), 5, 0x51))
+    model.run(6)
+    model.acknowledge(0, 3, data=False)
+    word = make_request(WRITEBACK, address(1, 41, 9), 3, 0x31, bad_lanes=(lane,))
+    writeback = offer(model, word)
+    model.run(8)
+    assert decision(model, writeback)["reason"] == "parity_handoff"
+    command = commands_after(model, writeback)[0]
+    assert (command.kind, command.has_entry, command.entry, command.raw) == \
+        (COMMAND_PARITY, True, 0, word)
+    assert bits(command.word, 17, 11) == 1 << 6 | 0
+    assert model.pat[0].waiting_firmware and model.pat[0].command_sequence == command.sequence
+    assert model.apb_read(REGISTER_REQUEST_PARITY_COUNT) == (1, False)
+
+    # a DONE that names an earlier command is dropped, the right one sends the entry's own grant
+    model.firmware_reply(Reply(REPLY_DONE, entry=0, command=(command.sequence - 1) % 128))
+    model.run(8)
+    assert model.pat[0] is not None and model.apb_read(REGISTER_DROPPED_REPLY_COUNT) == (1, False)
+    model.firmware_reply(Reply(REPLY_DONE, ack=command.sequence, entry=0, command=command.sequence))
+    model.run(8)
+    grant = messages_after(model, sampled)[-1]
+    assert (grant.kind, grant.destination, grant.tid, grant.from_memory) == (GRANT_S, 5, 0x51, 1)
+    assert model.pat[0] is None and model.command_free == 64
+    assert model.directory_entry(1, 41, 0).sharers == 1 << 3 | 1 << 5
+
+
+def test_parity_writeback_without_a_waiting_entry_takes_no_entry():
+    model = ready_model()
+    model.preload_directory(1, 42, 0, 9, STATE_S, 1 << 3 | 1 << 4)
+    sampled = offer(model, make_request(READ_EXCL, address(1, 42, 9), 5, 0x52))
+    model.run(6)
+    writeback = offer(model, make_request(WRITEBACK, address(1, 42, 9), 3, 0x32, bad_lanes=(1,)))
+    model.run(8)
+    assert decision(model, writeback)["reason"] == "parity"
+    command = commands_after(model, writeback)[0]
+    assert (command.kind, command.has_entry, command.entry) == (COMMAND_PARITY, False, 63)
+    assert not model.pat[0].waiting_firmware
+    model.acknowledge(0, 3)
+    model.acknowledge(0, 4)
+    model.run(8)
+    assert messages_after(model, sampled)[-1].kind == GRANT_M and model.pat[0] is None
+
+
+def test_parity_writeback_hands_a_waiting_eviction_to_firmware():
+    model = ready_model()
+    model.preload_directory(2, 51, 0, 78, STATE_M, 1 << 12)
+    start = model.edge
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 51, 78)))
+    model.run(12)
+    entry = next(item for item in model.pat if item is not None)
+    model.acknowledge(entry.index, 12, data=False)
+    writeback = offer(model, make_request(WRITEBACK, address(2, 51, 78), 12, 4, bad_lanes=(3,)))
+    model.run(8)
+    command = commands_after(model, writeback)[0]
+    assert (command.kind, command.has_entry, command.entry) == (COMMAND_PARITY, True, entry.index)
+    model.firmware_reply(Reply(REPLY_DONE, entry=entry.index, grant=FW_DONE, command=command.sequence))
+    model.run(8)
+    assert model.pat[entry.index] is None
+    assert [message.kind for message in messages_after(model, start)] == [SNOOP_INV]
+
+
 def test_eviction_keeps_the_holder_vector_for_late_snoops_and_writebacks():
     model = ready_model()
     model.preload_directory(2, 50, 0, 77, STATE_M, 1 << 11)
