@@ -52,7 +52,10 @@ module pe_action #(
     input  logic                   cam_hit,
     input  logic                   cam_hit_eviction,
     input  logic                   cam_hit_holder,
+    input  logic                   cam_hit_waiting,
+    input  logic [INDEX_WIDTH-1:0] cam_hit_index,
     output logic                   merge,
+    output logic                   handoff,
     output logic                   alloc_valid,
     output logic                   alloc_reuse,
     output logic [INDEX_WIDTH-1:0] alloc_index,
@@ -69,6 +72,7 @@ module pe_action #(
     output logic                   done_valid,
     output logic [INDEX_WIDTH-1:0] done_index,
     input  logic [DEPTH-1:0]       waiting_firmware,
+    input  logic [DEPTH-1:0]       eviction_entry,
     output logic [DEPTH-1:0]       issue_select,
     output logic                   issue_snoop,
     output logic                   issue_last,
@@ -84,6 +88,7 @@ module pe_action #(
     output logic                   payload_write_enable,
     output logic [INDEX_WIDTH-1:0] payload_write_address,
     output logic [45:0]            payload_write_data,
+    output logic                   payload_write_sequence,
     output logic                   payload_read_enable,
     output logic [INDEX_WIDTH-1:0] payload_read_address,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -212,6 +217,7 @@ module pe_action #(
     logic [14:0]   action_status;
     logic [6:0]    action_sequence;
     logic          sequence_match;
+    logic          fetched_eviction;
     logic [2:0]    action_wait;
     logic          action_permit;
     logic          action_in_range;
@@ -599,17 +605,21 @@ module pe_action #(
     assign alloc_eviction = kind_evict;
     assign merge = take & writeback & directory_request & cam_hit;
 
-    // Payload write, one cycle after allocation
+    // A writeback with bad lane parity hands the entry that waits for its data to firmware
+    assign handoff = take & writeback & is_parity & cam_hit_waiting;
+
+    // Payload write, one cycle after allocation or handoff; a handoff writes the sequence number only
     always_ff @(posedge clk) begin
         if (reset) begin
             payload_write_enable <= 1'b0;
         end else begin
-            payload_write_enable <= alloc_valid;
+            payload_write_enable <= alloc_valid | handoff;
         end
     end
 
     always_ff @(posedge clk) begin
-        payload_write_address <= alloc_index;
+        payload_write_address <= handoff ? cam_hit_index : alloc_index;
+        payload_write_sequence <= handoff;
         payload_fields <= {memory_data, snoop_message, final_message, r2_class, r2_word[53:48], r2_word[74:59], r2_word[58:54]};
     end
 
@@ -621,6 +631,7 @@ module pe_action #(
     assign sequence_match = payload_read_data[44:38] == action_sequence;
     assign done_valid = (action_state == ACTION_BUILD) & (action_kind == KIND_DONE) & sequence_match;
     assign done_index = action_index[INDEX_WIDTH-1:0];
+    assign fetched_eviction = |(eviction_entry & fetch_select);
 
     // Count a DONE or REPLAY dropped for an entry that does not wait for its command
     always_ff @(posedge clk) begin
@@ -632,8 +643,8 @@ module pe_action #(
     end
 
     // Command to firmware
-    assign command_has_entry = (ring & needs_entry) | kind_replay;
-    assign command_index = command_has_entry ? 6'(alloc_index) : 6'd63;
+    assign command_has_entry = (ring & needs_entry) | kind_replay | handoff;
+    assign command_index = handoff ? 6'(cam_hit_index) : (command_has_entry ? 6'(alloc_index) : 6'd63);
 
     always_comb begin
         command_word = '0;
@@ -737,6 +748,8 @@ module pe_action #(
                 ACTION_BUILD: begin
                     if (!sequence_match) begin
                         action_state <= ACTION_EMPTY;
+                    end else if ((action_kind == KIND_DONE) & fetched_eviction) begin
+                        action_state <= ACTION_EMPTY;
                     end else if (action_kind == KIND_DONE) begin
                         action_state <= ACTION_HOLD;
                     end else begin
@@ -826,8 +839,9 @@ module pe_action #(
     end
 
     // Message engine, M0: pick the lowest entry ready for a snoop run or for its finish. While a DONE holds
-    // the reply register only its entry is picked, so that lower entries can't stall the reply queue.
-    assign candidates = (action_state == ACTION_HOLD) ? (finish_ready & fetch_select) : (snoop_ready | finish_ready);
+    // the reply register only its entry is picked, so that lower entries can't stall the reply queue. An
+    // entry handed over by a parity writeback may still owe its snoops then, so they stay eligible.
+    assign candidates = (snoop_ready | finish_ready) & ((action_state == ACTION_HOLD) ? fetch_select : '1);
 
     always_comb begin
         candidate_prefix = candidates;
@@ -933,7 +947,7 @@ module pe_action #(
             m1_type = payload_read_data[36:33];
             m1_destination = m1_node;
         end else begin
-            m1_type = m1_done ? action_message : payload_read_data[32:29];
+            m1_type = (m1_done & (action_message != '0)) ? action_message : payload_read_data[32:29];
             m1_destination = payload_read_data[4:0];
         end
         m1_grant = (m1_type == GRANT_S) | (m1_type == GRANT_E) | (m1_type == GRANT_M);

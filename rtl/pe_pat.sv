@@ -23,7 +23,10 @@ module pe_pat #(
     output logic                   cam_hit,
     output logic                   cam_hit_eviction,
     output logic                   cam_hit_holder,
+    output logic                   cam_hit_waiting,
+    output logic [INDEX_WIDTH-1:0] cam_hit_index,
     input  logic                   merge,
+    input  logic                   handoff,
 
     // X3 allocation
     input  logic                   alloc_valid,
@@ -45,6 +48,7 @@ module pe_pat #(
     input  logic                   done_valid,
     input  logic [INDEX_WIDTH-1:0] done_index,
     output logic [DEPTH-1:0]       waiting_firmware,
+    output logic [DEPTH-1:0]       eviction_entry,
 
     // Message engine
     input  logic [DEPTH-1:0]       issue_select,
@@ -82,6 +86,7 @@ module pe_pat #(
     logic [DEPTH-1:0] done_write;
     logic [DEPTH-1:0] ack_write;
     logic [DEPTH-1:0] merge_write;
+    logic [DEPTH-1:0] handoff_write;
     logic [DEPTH-1:0] count_up;
     logic [DEPTH-1:0] count_down;
 
@@ -97,6 +102,7 @@ module pe_pat #(
     logic                   pending_final;
     logic                   pending_eviction;
     logic                   pending_merge;
+    logic                   pending_handoff;
     logic [DEPTH-1:0]       last_alloc;
     logic                   pending_match;
     logic                   alloc_new;
@@ -115,6 +121,9 @@ module pe_pat #(
     logic [31:0]      source_bit;
     logic [DEPTH-1:0] holder_source;
     logic             pending_holder_source;
+    logic [DEPTH-1:0] waiting_hits;
+    logic             pending_waiting;
+    logic [DEPTH-1:0] hit_index_column [INDEX_WIDTH];
 
     // Retirement
     logic [DEPTH-1:0] settled;
@@ -216,6 +225,22 @@ module pe_pat #(
     assign merge_write = merge ? (x3_written_hits & holder_source) : '0;
     assign pending_merge = merge & x3_pending_hit & pending_holder_source;
 
+    // Hand a hit entry that waits for data to firmware
+    assign waiting_hits = x3_written_hits & wait_data;
+    assign pending_waiting = x3_pending_hit & pending_wait_data;
+    assign cam_hit_waiting = |waiting_hits | pending_waiting;
+    assign handoff_write = handoff ? waiting_hits : '0;
+    assign pending_handoff = handoff & pending_waiting;
+
+    always_comb begin
+        for (int b = 0; b < INDEX_WIDTH; b++) begin
+            for (int e = 0; e < DEPTH; e++) begin
+                hit_index_column[b][e] = waiting_hits[e] & e[b];
+            end
+            cam_hit_index[b] = pending_waiting ? pending_index[b] : |hit_index_column[b];
+        end
+    end
+
     // Entry control state
     always_ff @(posedge clk) begin
         for (int e = 0; e < DEPTH; e++) begin
@@ -231,9 +256,9 @@ module pe_pat #(
             end else if (alloc_write[e]) begin
                 entry_valid[e] <= 1'b1;
                 retiring[e] <= 1'b0;
-                wait_firmware[e] <= pending_wait_firmware;
+                wait_firmware[e] <= pending_wait_firmware | pending_handoff;
                 snoop_pending[e] <= pending_snoop & |pending_holder;
-                wait_data[e] <= pending_wait_data & !pending_merge;
+                wait_data[e] <= pending_wait_data & !pending_merge & !pending_handoff;
                 final_pending[e] <= pending_final & !pending_wait_firmware;
                 eviction[e] <= pending_eviction;
                 ack_count[e] <= '0;
@@ -246,12 +271,15 @@ module pe_pat #(
                 end
                 if (done_write[e]) begin
                     wait_firmware[e] <= 1'b0;
-                    final_pending[e] <= 1'b1;
+                    final_pending[e] <= !eviction[e];
+                end
+                if (handoff_write[e]) begin
+                    wait_firmware[e] <= 1'b1;
                 end
                 if (issue_select[e] & issue_last) begin
                     snoop_pending[e] <= 1'b0;
                 end
-                if ((ack_write[e] & ack_data) | merge_write[e]) begin
+                if ((ack_write[e] & ack_data) | merge_write[e] | handoff_write[e]) begin
                     wait_data[e] <= 1'b0;
                 end
                 if (count_up[e] & !count_down[e]) begin
@@ -305,6 +333,7 @@ module pe_pat #(
         quiet_select = quiet_ready & ~(quiet_prefix << 1);
     end
     assign waiting_firmware = entry_valid & wait_firmware;
+    assign eviction_entry = entry_valid & eviction;
 
     // Engine reads
     always_comb begin

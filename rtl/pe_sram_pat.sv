@@ -8,10 +8,16 @@ module pe_sram_pat #(
     input  logic                     write_enable,
     input  logic [ADDRESS_WIDTH-1:0] write_address,
     input  logic [45:0]              write_data,
+    input  logic                     write_sequence,
     input  logic                     read_enable,
     input  logic [ADDRESS_WIDTH-1:0] read_address,
     output logic [45:0]              read_data
 );
+
+    logic [45:0] write_mask;
+
+    // Write only the sequence number, bits 44:38, when an entry passes to firmware
+    assign write_mask = write_sequence ? {1'b0, 7'h7F, 38'd0} : {46{1'b1}};
 
     if (DEPTH <= 32) begin : g_32x46
         logic [4:0] macro_write_address;
@@ -25,7 +31,7 @@ module pe_sram_pat #(
             .wen_in    (write_enable),
             .waddr_in  (macro_write_address),
             .wdata_in  (write_data),
-            .wmask_in  ({46{1'b1}}),
+            .wmask_in  (write_mask),
             .rclk      (clk),
             .ren_in    (read_enable),
             .raddr_in  (macro_read_address),
@@ -46,7 +52,7 @@ module pe_sram_pat #(
             .wen_in    (write_enable),
             .waddr_in  (macro_write_address),
             .wdata_in  ({18'b0, write_data}),
-            .wmask_in  ({18'b0, {46{1'b1}}}),
+            .wmask_in  ({18'b0, write_mask}),
             .rclk      (clk),
             .ren_in    (read_enable),
             .raddr_in  (macro_read_address),

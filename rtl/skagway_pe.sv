@@ -149,7 +149,10 @@ module skagway_pe #(
     logic                   cam_hit;
     logic                   cam_hit_eviction;
     logic                   cam_hit_holder;
+    logic                   cam_hit_waiting;
+    logic [INDEX_WIDTH-1:0] cam_hit_index;
     logic                   merge;
+    logic                   handoff;
     logic                   alloc_valid;
     logic                   alloc_reuse;
     logic [INDEX_WIDTH-1:0] alloc_index;
@@ -167,6 +170,7 @@ module skagway_pe #(
     logic                   done_valid;
     logic [INDEX_WIDTH-1:0] done_index;
     logic [PAT_DEPTH-1:0]   waiting_firmware;
+    logic [PAT_DEPTH-1:0]   eviction_entry;
     logic [PAT_DEPTH-1:0]   issue_select;
     logic                   issue_snoop;
     logic                   issue_last;
@@ -182,6 +186,7 @@ module skagway_pe #(
     logic                   payload_write_enable;
     logic [INDEX_WIDTH-1:0] payload_write_address;
     logic [45:0]            payload_write_data;
+    logic                   payload_write_sequence;
     logic                   payload_read_enable;
     logic [INDEX_WIDTH-1:0] payload_read_address;
     logic [45:0]            payload_read_data;
@@ -300,7 +305,10 @@ module skagway_pe #(
         .cam_hit               (cam_hit),
         .cam_hit_eviction      (cam_hit_eviction),
         .cam_hit_holder        (cam_hit_holder),
+        .cam_hit_waiting       (cam_hit_waiting),
+        .cam_hit_index         (cam_hit_index),
         .merge                 (merge),
+        .handoff               (handoff),
         .alloc_valid           (alloc_valid),
         .alloc_reuse           (alloc_reuse),
         .alloc_index           (alloc_index),
@@ -318,6 +326,7 @@ module skagway_pe #(
         .done_valid            (done_valid),
         .done_index            (done_index),
         .waiting_firmware      (waiting_firmware),
+        .eviction_entry        (eviction_entry),
         .issue_select          (issue_select),
         .issue_snoop           (issue_snoop),
         .issue_last            (issue_last),
@@ -334,13 +343,14 @@ module skagway_pe #(
     );
 
     pe_sram_pat #(.DEPTH(PAT_DEPTH)) u_pat_sram (
-        .clk           (clk),
-        .write_enable  (payload_write_enable),
-        .write_address (payload_write_address),
-        .write_data    (payload_write_data),
-        .read_enable   (payload_read_enable),
-        .read_address  (payload_read_address),
-        .read_data     (payload_read_data)
+        .clk            (clk),
+        .write_enable   (payload_write_enable),
+        .write_address  (payload_write_address),
+        .write_data     (payload_write_data),
+        .write_sequence (payload_write_sequence),
+        .read_enable    (payload_read_enable),
+        .read_address   (payload_read_address),
+        .read_data      (payload_read_data)
     );
 
     // Bank ports
@@ -495,7 +505,10 @@ module skagway_pe #(
         .cam_hit                (cam_hit),
         .cam_hit_eviction       (cam_hit_eviction),
         .cam_hit_holder         (cam_hit_holder),
+        .cam_hit_waiting        (cam_hit_waiting),
+        .cam_hit_index          (cam_hit_index),
         .merge                  (merge),
+        .handoff                (handoff),
         .alloc_valid            (alloc_valid),
         .alloc_reuse            (alloc_reuse),
         .alloc_index            (alloc_index),
@@ -512,6 +525,7 @@ module skagway_pe #(
         .done_valid             (done_valid),
         .done_index             (done_index),
         .waiting_firmware       (waiting_firmware),
+        .eviction_entry         (eviction_entry),
         .issue_select           (issue_select),
         .issue_snoop            (issue_snoop),
         .issue_last             (issue_last),
@@ -525,6 +539,7 @@ module skagway_pe #(
         .payload_write_enable   (payload_write_enable),
         .payload_write_address  (payload_write_address),
         .payload_write_data     (payload_write_data),
+        .payload_write_sequence (payload_write_sequence),
         .payload_read_enable    (payload_read_enable),
         .payload_read_address   (payload_read_address),
         .payload_read_data      (payload_read_data),
