@@ -937,6 +937,34 @@ module skagway_pe_tb;
       outstanding.delete(key);
   endfunction
 
+  // 2 a writeback with bad parity sampled at n hands the action to firmware, 1 the order is free, 0 it does not
+  function automatic int parity_handoff(Action a, longint n);
+    if (a == null || a.handed || a.wait_from < 0 || a.data_by_writeback)
+      return 0;
+    if (a.kind == ACT_EVICT && a.entry < 0)
+      return 1;
+    if (!a.data_by_ack)
+      return 2;
+    if (a.data_ack_edge < n)
+      return 0;
+    if (a.data_ack_edge <= n + 3)
+      return 1;
+    return 2;
+  endfunction
+
+  // the action stops waiting for data and waits for a DONE that names its PARITY command
+  function automatic void hand_to_firmware(Action a);
+    if (trace)
+      note($sformatf("action on %h handed to firmware", a.block));
+    a.handed = 1'b1;
+    a.wait_from = -1;
+    a.final_known = 1'b0;
+    if (a.kind != ACT_EVICT) begin
+      a.handed_final = a.final_type;
+      a.kind = ACT_FIRMWARE;
+    end
+  endfunction
+
   task automatic decide(Request r, longint n, bit retry);
     int window_class;
     int alternative;
@@ -968,9 +996,16 @@ module skagway_pe_tb;
       node_settled(r);
       case (route)
         ROUTE_PARITY: begin
+          int handoff;
+          Expected c;
           expect_parity_count++;
           expect_error_parity = 1'b1;
-          void'(firmware_command(r, CMD_PARITY, -1, window_class, null));
+          a = live_action(r.block);
+          handoff = parity_handoff(a, n);
+          c = firmware_command(r, CMD_PARITY, -1, window_class, handoff != 0 ? a : null);
+          c.entry_optional = handoff == 1;
+          if (handoff == 2)
+            hand_to_firmware(a);
         end
         ROUTE_COHERENT: begin
           if (directory_parity_bad(r.block) && busy_state(r.block, n) == 0) begin
@@ -1268,10 +1303,11 @@ module skagway_pe_tb;
     if (a.entry < 0) begin
       Action other;
       other = action_by_entry(entry);
+      // the final message of an entry's previous action may trail a command that names its next one
       if (other != null && other != a) begin
         if (other.kind == ACT_EVICT && !other.waiting())
           retire(other, stamp);
-        else
+        else if (!(is_final(kind) && other.command_index >= 0))
           fail($sformatf("%s for block %h uses PAT entry %0d, held by block %h", message_name(kind), block, entry, other.block));
       end
       a.entry = entry;
@@ -1341,7 +1377,7 @@ module skagway_pe_tb;
     kind = int'(d[3:0]);
     if (kind != c.kind && kind != c.alternative)
       return 1'b0;
-    if (d[17] != c.has_entry)
+    if (d[17] != c.has_entry && !c.entry_optional)
       return 1'b0;
     if (c.kind == CMD_PARITY)
       return d[113:18] == c.raw;
@@ -1426,6 +1462,18 @@ module skagway_pe_tb;
     w.ready = cycle + $urandom_range(fw_delay_max, fw_delay_min);
     w.stage = 0;
     work_q.push_back(w);
+  endfunction
+
+  // a command may name an entry whose previous action has retired while its final message still waits
+  // for sn_ready, so hold the command check until that message has been seen
+  function automatic bit entry_message_in_flight(logic [127:0] d, longint received);
+    Action a;
+    if (!d[17] || int'(d[3:0]) == CMD_PARITY || cycle - received > 64)
+      return 1'b0;
+    a = action_by_entry(int'(d[16:11]));
+    if (a == null)
+      return 1'b0;
+    return !a.waiting() && a.kind != ACT_EVICT && a.block != d[59:18];
   endfunction
 
   task automatic check_command(logic [127:0] d, bit take);
@@ -1518,6 +1566,11 @@ module skagway_pe_tb;
                        d, command_name(expected_q[0].kind), expected_q[0].block, expected_q[0].source, expected_q[0].tid));
       fail($sformatf("unexpected %s command %h", command_name(kind), d));
       return;
+    end
+    if (c.entry_optional) begin
+      c.has_entry = d[17];
+      if (c.has_entry)
+        hand_to_firmware(c.action);
     end
     check_command_fields(c, d);
 
@@ -1625,6 +1678,23 @@ module skagway_pe_tb;
     return live_action(block) == null;
   endfunction
 
+  // answer the PARITY command of a handed action out of turn, without its acknowledgment, because an
+  // earlier SET_FULL or eviction may wait for that action's block
+  function automatic void answer_handed(Action a);
+    logic [127:0] word;
+    if (a == null || !a.handed || a.final_known)
+      return;
+    foreach (work_q[i])
+      if (int'(work_q[i].command[3:0]) == CMD_PARITY && work_q[i].command[17] && work_q[i].stage == 0 &&
+          int'(work_q[i].command[16:11]) == a.entry) begin
+        word = make_reply(RPL_DONE, 1'b0, 0, a.entry);
+        word[87:81] = 7'(sequence_of(work_q[i].index));
+        send_reply(word, cycle);
+        work_q[i].stage = 2;
+        return;
+      end
+  endfunction
+
   // advance the firmware's current command
   task automatic firmware_step();
     int kind;
@@ -1673,6 +1743,7 @@ module skagway_pe_tb;
           return;
         end
         if (!block_quiet(victim)) begin
+          answer_handed(live_action(victim));
 
           // give up an eviction whose block waits for this firmware's own answers
           if (kind == WORK_EVICT && cycle > work.ready + 300) begin
@@ -1701,12 +1772,19 @@ module skagway_pe_tb;
         work_active = 1'b0;
       end
       default: begin
+        if (work.stage == 2) begin
+          send_reply(make_reply(RPL_ACK, 1'b1, sequence_of(work.index), 0), cycle);
+          work_active = 1'b0;
+          return;
+        end
         if (work.command[17]) begin
           int grant;
           grant = MSG_FW_DONE;
           if (kind == CMD_REQUEST && int'(work.command[65:60]) == OP_READ_SHARED &&
               $urandom_range(99) < fw_grant_percent)
             grant = MSG_GRANT_S;
+          if (kind == CMD_PARITY)
+            grant = 0;
           word = make_reply(RPL_DONE, !fw_done_without_ack, sequence_of(work.index), entry);
           word[65:62] = 4'(grant);
           word[80:66] = 15'($urandom);
@@ -1759,11 +1837,24 @@ module skagway_pe_tb;
         int seq;
         a = action_by_entry(int'(d[17:12]));
         seq = int'(d[87:81]);
-        if (a == null || a.final_known || a.kind != ACT_FIRMWARE || sequence_of(a.command_index) != seq) begin
+        if (a == null || a.final_known || !(a.kind == ACT_FIRMWARE || (a.kind == ACT_EVICT && a.handed)) ||
+            sequence_of(a.command_index) != seq) begin
           if (trace)
             note($sformatf("DONE for entry %0d command %0d must be dropped", d[17:12], seq));
           expect_dropped_min++;
           expect_dropped_max++;
+          return;
+        end
+        if (a.kind == ACT_EVICT) begin
+          a.final_known = 1'b1;
+          a.last_event_edge = at;
+          return;
+        end
+        if (a.handed && d[65:62] == 0) begin
+          a.final_type = a.handed_final;
+          a.final_known = 1'b1;
+          a.last_event_edge = at;
+          a.flag_expect = 1;
           return;
         end
         a.final_type = int'(d[65:62]);
@@ -2009,8 +2100,10 @@ module skagway_pe_tb;
       if (a != null) begin
         a.acks_pending--;
         a.last_event_edge = cycle;
-        if (sa_item.node == a.wait_from && sa_item.data)
+        if (sa_item.node == a.wait_from && sa_item.data) begin
           a.data_by_ack = 1'b1;
+          a.data_ack_edge = cycle;
+        end
       end
     end
 
@@ -2027,6 +2120,8 @@ module skagway_pe_tb;
     while (command_rx_cycle.size() != 0 && command_rx_cycle[0] <= cycle - 3) begin
       logic [127:0] d;
       bit take;
+      if (entry_message_in_flight(command_rx_data[0], command_rx_cycle[0]))
+        break;
       d = command_rx_data.pop_front();
       void'(command_rx_cycle.pop_front());
       take = command_rx_work.pop_front();
@@ -3104,6 +3199,41 @@ module skagway_pe_tb;
       void'(issue(11, block, OP_READ_SHARED, 2));
       wait_quiet();
     end
+    // R4-2: the owner's writeback arrives with bad lane parity while a read waits for it
+    for (int variant = 0; variant < 5; variant++) begin
+      logic [41:0] block;
+      Request read;
+      phase = $sformatf("R4-2 variant %0d", variant);
+      block = fresh_block(variant & 1, variant & 3, 72 + (variant >> 2));
+      obtain(3, block, variant == 1 ? OP_READ_SHARED : OP_READ_EXCL);
+      wait_cycles(10);
+      set_node_state(3, block, ST_I);
+      case (variant)
+        3: begin
+          firmware_evict(block, 1'b0);
+          void'(issue(3, block, OP_WRITEBACK, 80, 4'b1000));
+        end
+
+        // the DONE arrives while the entry still owes its snoop, behind a full message buffer
+        4: begin
+          sn_force_low = 1'b1;
+          for (int i = 0; i < 6; i++)
+            void'(issue(7 + i, fresh_block(0, i & 3, 90), OP_READ_SHARED, 2 + i));
+          read = issue(5, block, OP_READ_SHARED, 12);
+          void'(issue(3, block, OP_WRITEBACK, 22, 4'b0001));
+          wait_cycles(200);
+          sn_force_low = 1'b0;
+        end
+        default: begin
+          read = issue(5, block, variant == 2 ? OP_READ_EXCL : OP_READ_SHARED, 2);
+          void'(issue(3, block, OP_WRITEBACK, variant == 0 ? 60 : 3, variant == 2 ? 4'b0100 : 4'b0010));
+        end
+      endcase
+      wait_quiet();
+      if (variant != 3 && node_state(5, block) == ST_I)
+        fail($sformatf("R4-2 variant %0d: the read of %h never got its grant", variant, block));
+    end
+
     phase = "R2-2 writeback update under bank pressure";
     begin
       logic [41:0] block;
