@@ -3200,7 +3200,7 @@ module skagway_pe_tb;
       wait_quiet();
     end
     // R4-2: the owner's writeback arrives with bad lane parity while a read waits for it
-    for (int variant = 0; variant < 5; variant++) begin
+    for (int variant = 0; variant < 6; variant++) begin
       logic [41:0] block;
       Request read;
       phase = $sformatf("R4-2 variant %0d", variant);
@@ -3224,13 +3224,25 @@ module skagway_pe_tb;
           wait_cycles(200);
           sn_force_low = 1'b0;
         end
+
+        // an eviction in a high entry, with the low entries held by firmware requests
+        5: begin
+          fw_pause = 1'b1;
+          for (int i = 0; i < 11; i++)
+            void'(issue(20 + i, fresh_block(3, i & 3, 91), OP_READ_SHARED, 2 + i));
+          wait_cycles(40);
+          send_eviction(block, 1'b0);
+          void'(issue(3, block, OP_WRITEBACK, 80, 4'b0100));
+          wait_cycles(150);
+          fw_pause = 1'b0;
+        end
         default: begin
           read = issue(5, block, variant == 2 ? OP_READ_EXCL : OP_READ_SHARED, 2);
           void'(issue(3, block, OP_WRITEBACK, variant == 0 ? 60 : 3, variant == 2 ? 4'b0100 : 4'b0010));
         end
       endcase
       wait_quiet();
-      if (variant != 3 && node_state(5, block) == ST_I)
+      if (variant != 3 && variant != 5 && node_state(5, block) == ST_I)
         fail($sformatf("R4-2 variant %0d: the read of %h never got its grant", variant, block));
     end
 
