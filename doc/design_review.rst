@@ -125,9 +125,11 @@ README names; what has not run yet is marked planned.
    "R4-2", "Node 3 owns X and is snooped for a read by node 5; its writeback of X arrives with a
    lane parity error. The writeback is accepted and passed to firmware as ``PARITY`` without a CAM
    match, so the read's entry waits for data that never comes, and no reply can finish an entry that
-   does not wait for firmware.", "serious", "Open. A writeback with bad parity that hits an entry
-   waiting for its source could hand that entry to firmware, which finishes it with
-   ``DONE``.", "random run at seed 11, outside the bench's twelve runs"
+   does not wait for firmware.", "serious", "Fixed. A writeback with bad parity that hits an entry
+   waiting for data hands that entry to firmware through its ``PARITY`` command, and firmware
+   finishes it with ``DONE``. A ``DONE`` may wait for the entry's own snoops, which stay
+   eligible.", "``test=review2`` (R4-2, six variants; the run fails on the earlier RTL); random run
+   at seed 11, outside the bench's twelve runs"
    "R4-3", "Under the credit rule the update queue of a bank never holds the 6 updates at which S4
    gives the port to the queue, because ``rq_ready`` falls at a pressure of 5 and every update that can
    reach the queue is counted there first. The lost-port retry of S4 is then unreachable from legal

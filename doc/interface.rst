@@ -280,7 +280,9 @@ that matches no window, or carries an unknown opcode or an I/O opcode in a local
 to firmware as an ``ERROR`` command. A request whose lane parity is wrong is passed to firmware as a
 ``PARITY`` command with its raw bits and counted. It takes a lookup like every ring request, but the
 lookup has no effect, and it needs no PAT entry. Its accept or retry follows the list below with its
-opcode read as received, except rule 5.
+opcode read as received, except rule 5. A ``WRITEBACK`` with wrong parity whose block address, as
+received, matches a PAT entry that waits for data hands that entry to firmware (see `Entries handed
+over by a parity writeback`_).
 
 Reply timing
 ------------
@@ -426,6 +428,10 @@ Fast-path actions
      - CAM hit on an entry that waits for data from the writeback's source
      - none; the writeback is that entry's data
      - unchanged
+   * - ``WRITEBACK`` with wrong lane parity
+     - CAM hit on an entry that waits for data, from any source
+     - command ``PARITY`` naming that entry; the entry waits for firmware instead of data
+     - unchanged
    * - ``READ_IO``, ``WRITE_IO``
      - not looked at
      - ``IO_READ`` or ``IO_WRITE``
@@ -511,7 +517,8 @@ Commands
      - Field
    * - 3:0
      - type: 1 ``REQUEST`` (firmware-only window, or a non-I/O opcode in an I/O window), 2 ``ERROR``
-       (no window, or an unknown or I/O opcode in a local or remote window), 3 ``PARITY`` (request lane parity), 4 ``DIR_PARITY``, 5 ``SET_FULL``,
+       (no window, or an unknown or I/O opcode in a local or remote window), 3 ``PARITY`` (request lane
+       parity; it names an entry only when a writeback hands one over), 4 ``DIR_PARITY``, 5 ``SET_FULL``,
        6 ``RESET`` (first command after each core reset)
    * - 10:4
      - command sequence number (slot and wrap bit)
@@ -552,7 +559,8 @@ Replies
      - way (``DIR_WRITE``)
    * - 124:62
      - directory entry bits 62:0 (``DIR_WRITE``; the slice computes the parity); for ``DONE``,
-       bits 65:62 give the grant type sent (1 to 3, or 9 for ``FW_DONE``) and 80:66 the status
+       bits 65:62 give the grant type sent (1 to 3, 9 for ``FW_DONE``, or 0 for the grant that the
+       slice chose when it accepted the request) and 80:66 the status
    * - 87:81
      - ``DONE`` and ``REPLAY``: the sequence number of the command that they answer (``DONE`` uses
        bits 65:62 and 80:66 as above)
@@ -586,6 +594,41 @@ that has since been reused.
 After each core reset the slice drops every reply until it receives ``SYNC``, and counts the drops.
 Its first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. Because the reply
 queue keeps order, every reply written before ``SYNC`` was meant for the earlier core.
+
+Entries handed over by a parity writeback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read whose owner is snooped, or a firmware eviction of an owned block, waits for the owner's data.
+When the owner's ``WRITEBACK`` arrives with wrong lane parity, the slice cannot take it as that data.
+If its block address, as received, matches an entry that waits for data, the entry stops waiting for
+data and waits for firmware instead, and the ``PARITY`` command written in the same cycle names it
+(bit 17 set, index in bits 16:11). The entry keeps that command's sequence number, so only a ``DONE``
+or ``REPLAY`` that names this command acts on it. The entry still sends the snoops that it owes and
+collects their acknowledgments, and an acknowledgment with data or a later writeback from the owner
+no longer changes it. A ``PARITY`` writeback that matches no entry waiting for data names no entry.
+
+The read's directory update was made when the read was accepted, and ``DONE`` writes nothing in the
+directory. You finish the entry as follows.
+
+* Read: put the block's latest data in memory, then send ``DONE`` with grant type 0. The slice sends
+  the grant that it chose for the request (``GRANT_S``, ``GRANT_E`` or ``GRANT_M``) with bit 80 set,
+  data from memory, and retires the entry once its acknowledgments are in. Until then the ``DONE``
+  holds the reply queue, and the messages of other entries wait. If you cannot recover the
+  data, rewrite the way with ``DIR_WRITE`` so that it no longer names the requester, then send
+  ``DONE`` with ``FW_DONE`` and your status.
+* Firmware eviction: send ``DONE``. The entry retires without a message once its acknowledgments are
+  in, and the grant type and status are ignored. The way was freed when the eviction was accepted.
+* ``REPLAY`` is taken as for any entry that a command names, but the request is then looked up in a
+  directory that already holds its outcome, so use ``DONE``.
+
+The named entry may hold the victim of a ``SET_FULL`` or an eviction that you are still working on,
+so answer the ``PARITY`` command without waiting for that block to become free. The match uses the
+address as received. With an error in lane 0 or 1 the named entry may belong to another block than
+the one written back, and with an error in lane 2 a request that is not a writeback may be read as
+one. The entry's block is then the address in the raw request bits 47:6, and its owner's own
+writeback may still be on the way, so the same steps apply. A writeback whose opcode is corrupted so
+that it no longer reads as ``WRITEBACK`` hands nothing over, and the entry that waits for it keeps
+waiting.
 
 Registers
 ---------

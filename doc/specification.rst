@@ -110,6 +110,10 @@ bypasses), and there are no others. The RTL keeps these timings, on which the ru
 * An update decided in X3 at edge n+3 is in the bank's update queue after that edge and can be
   written from edge n+4. The port writes the oldest update at every edge where no lookup holds it.
 * ``rq_ready`` is a flop, computed from the state held in flops.
+* A writeback with wrong lane parity that hands its entry to firmware changes the entry's state at
+  its X3 edge. In the next cycle, beside the ``PARITY`` command, the payload SRAM's write mask
+  rewrites only the entry's sequence number (bits 44:38). The write port is free in that cycle,
+  because the writeback takes no entry.
 
 X3 keeps the inputs of the late ECO rule as named registers, taken after forwarding: request is a
 writeback, CAM hit, the hit entry is a firmware-handled eviction, directory hit, and the requester's
@@ -448,6 +452,13 @@ points.
   ``fw_rst_n`` cannot act on a reused entry.
 * A command offered on ``fc_*`` stays offered across a core-reset flush, and its reply is dropped as
   one written before ``SYNC``.
+* Parity writeback. A writeback with wrong lane parity went to firmware as ``PARITY`` without an
+  entry, so a read or eviction that waited for that writeback's data waited for ever. Such a
+  writeback now hands the entry that waits for data, found by the CAM on the address as received, to
+  firmware. The ``PARITY`` command names the entry, and firmware finishes it with ``DONE``, whose
+  grant type 0 sends the grant chosen when the request was accepted. A ``DONE`` on an eviction
+  retires it without a message. While a ``DONE`` holds the reply register its entry may still send
+  the snoops that it owes.
 
 Figures that the project measures
 ---------------------------------

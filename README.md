@@ -14,8 +14,10 @@ of the top `skagway_pe`.
 The design is **not signed off**. The directory bank `pe_dir_bank` passes the whole sign-off
 (SIGNOFF PASS, run bank-2). The top `skagway_pe` is globally routed with timing met, but it has no
 detailed route, GDS or sign-off run yet. The figures below come from the runs named, recorded in
-`runs/README.rst`; the top's global route (top-route-2) was built at commit `794a4a3`, and the design
-and scripts have not changed since. Figures that rest on the typical-only SRAM views are estimates.
+`runs/README.rst`; the top's global route (top-route-2) was built at commit `794a4a3`. The top's RTL
+has changed since then (the fix of R4-2 in `pe_action`, `pe_pat` and the PAT SRAM wrapper), so its
+layout figures are from the earlier RTL until the top is rebuilt; the bank is unchanged. Figures that
+rest on the typical-only SRAM views are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,8 +47,7 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   stopped), fill, GDS and its first whole sign-off run;
 - the checks that need the top's final netlist: flat timing, skew and insertion across the levels, IR
   drop summed over the levels, the top's chain flush and SLVT share of both levels;
-- two protocol faults found late and not fixed (R4-1, a SYNC taken across two quick core resets;
-  R4-2, a writeback with bad lane parity that an entry waits for);
+- a protocol fault found late and not fixed (R4-1, a SYNC taken across two quick core resets);
 - the locked cell counts (84,000 and 3,000) against the requirements' estimate of about 48,000.
 
 ## Using it
