@@ -1004,6 +1004,8 @@ module skagway_pe_tb;
           handoff = parity_handoff(a, n);
           c = firmware_command(r, CMD_PARITY, -1, window_class, handoff != 0 ? a : null);
           c.entry_optional = handoff == 1;
+          if (handoff == 1)
+            a.handoff_open = 1'b1;
           if (handoff == 2)
             hand_to_firmware(a);
         end
@@ -1569,6 +1571,7 @@ module skagway_pe_tb;
     end
     if (c.entry_optional) begin
       c.has_entry = d[17];
+      c.action.handoff_open = 1'b0;
       if (c.has_entry)
         hand_to_firmware(c.action);
     end
@@ -2138,7 +2141,7 @@ module skagway_pe_tb;
 
     // retire finished evictions and forget old retirements
     for (int i = live.size() - 1; i >= 0; i--)
-      if (live[i].kind == ACT_EVICT && !live[i].waiting() && live[i].entry >= 0 &&
+      if (live[i].kind == ACT_EVICT && !live[i].waiting() && live[i].entry >= 0 && !live[i].handoff_open &&
           live[i].last_event_edge + 8 < cycle)
         retire(live[i], live[i].last_event_edge);
     while (recent_retired.size() != 0 && recent_retired[0].final_edge + 8 < cycle)

@@ -246,6 +246,7 @@ package skagway_pe_tb_pkg;
     bit retired;
     bit deferred;
     bit handed;
+    bit handoff_open;
     int handed_final;
     longint data_ack_edge;
     Request request;
