@@ -12,7 +12,7 @@ BUILD := build
 -include flow/skagway_pe.mk
 -include scripts/checks.mk
 
-.PHONY: all model reference bench bench-bank ci signoff handoff
+.PHONY: all model reference bench bench-bank bench-sweep ci signoff handoff
 
 all: signoff
 
@@ -35,6 +35,10 @@ bench:
 # the bank's own sign-off configuration, tested where it stands in the top's bench
 bench-bank:
 	signoff run signoff/pe_dir_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-bank
+
+# random and stress runs over seeds 1 to 150, outside CI; the misses are listed in the design review
+bench-sweep:
+	THREADS=$(THREADS) python3 scripts/seed_sweep.py
 
 # CI: models, bench, early sign-off of both levels and the top through global placement
 ci: reference bench bench-bank pe_dir_bank-early skagway_pe-ci

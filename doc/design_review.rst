@@ -135,3 +135,18 @@ README names; what has not run yet is marked planned.
    reach the queue is counted there first. The lost-port retry of S4 is then unreachable from legal
    traffic, and a mutant that removes it survives.", "minor", "None. The retry stays as the defence
    against a ring stop that breaks the credit rule.", "mutant run of the top (survivor 99)"
+   "R4-4", "A writeback with bad lane parity that hits no waiting entry is passed to firmware as
+   ``PARITY`` alone, while the directory still names its node as owner. A later read snoops that node,
+   gets an acknowledgment without data and waits for a writeback that never comes. Firmware could
+   repair the directory with ``DIR_WRITE`` but is not told the way.", "serious", "Open.", "reasoning
+   only; no bench run"
+   "R4-5", "A lane parity error that turns a ``WRITEBACK`` opcode into another opcode hides the
+   writeback, so an entry that waits for it is not handed to firmware.", "minor", "Open. It takes an
+   error in the opcode lane of exactly the writeback that an entry waits for.", "reasoning only"
+   "R4-6", "Random runs outside the bench's twelve fail at 8 of 300 seeds (``random`` and ``stress``,
+   seeds 1 to 150). At seeds 4, 28, 85, 113, 121 and 123 of ``random`` an ``EVICT`` shows no effect
+   within 600 cycles under ring back-pressure, where the message engine's lowest-entry-first choice
+   may starve a high PAT entry. At seed 53 the run does not finish, and at seed 148 a ``SET_FULL``
+   names a victim tag that the bench's directory does not hold in that set. The same kinds of failure
+   occur on the RTL before the R4-2 fix.", "serious", "Open, not analysed. Each may be a fault of the
+   slice or of the bench's model.", "``make bench-sweep`` (the 8 seeds fail there)"
