@@ -28,10 +28,11 @@ estimate_parasitics -global_routing
 report_clock_figures $stage_dir/clocks_before_repair.figures
 report_stage 5_1_global
 
-# Repair setup, then hold, and route the changes again
+# Repair slew and capacitance on the routed estimate, then setup and hold, and route the changes again
 # The incremental router must be started before the first change, or the cells that legalization moves keep
 # routes that miss their pins.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
