@@ -6,6 +6,10 @@ SHELL := /bin/bash
 # thread count, fixed so that runs repeat
 THREADS ?= 4
 
+# Every level's stages run at the thread count that its recorded runs used, whatever the command line says
+build/pe_dir_bank/%: override THREADS = 4
+build/skagway_pe/%: override THREADS = 8
+
 BUILD := build
 
 -include flow/pe_dir_bank.mk

@@ -472,4 +472,23 @@ cycle for at least 1,000 cycles as described under `Throughput`_ and prints
 and no other run prints that figure.
 
 The protocol is model-checked with a messages model and a pipeline model that holds rules S1 to S7
-and nothing else (``make model``). Neither has run yet, and what they find will be entered here.
+and nothing else (``make model``). Both pass at the reduced sizes given in the protocol models
+document, and their findings stand in the design review as M-1 to M-4.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1989e33``. The outline that the starting utilization of 53% gives at
+1.4:1, with a 2.16 um margin round the core, is:
+
+========  ===========================  ===========
+Outline   Width x height               Area
+========  ===========================  ===========
+Core      227.232 x 162.000 um         36,811.6 um2
+Die       231.552 x 166.320 um         38,511.7 um2
+========  ===========================  ===========
+
+Standard cells of both levels and the SRAMs then fill 53.1% of the core (19,536.4 um2, from the
+floorplan of that commit's synthesis). A later change to the RTL needs a reason from a report, a
+review or a failing test, and its commit names it. The design review lists the cases that were
+still open at the freeze (R4-1, R4-4, R4-5 and R4-6).
