@@ -1698,6 +1698,29 @@ module skagway_pe_tb;
       end
   endfunction
 
+  // an action that only a firmware answer can finish, other than one handed over by a parity writeback
+  function automatic bit waits_for_firmware(Action a);
+    return a != null && !a.final_known && !a.handed && (a.kind == ACT_SET_FULL || a.kind == ACT_FIRMWARE);
+  endfunction
+
+  // send the REPLAY that answers a SET_FULL command, holding the set until it has passed X3
+  function automatic void replay_set_full(work_t w, logic [41:0] victim);
+    logic [127:0] word;
+    pending_t p;
+    word = make_reply(RPL_REPLAY, 1'b1, sequence_of(w.index), int'(w.command[16:11]));
+    word[87:81] = 7'(sequence_of(w.index));
+    p.set = set_index(victim);
+    p.kind = RPL_REPLAY;
+    p.action = null;
+    p.expire = -1;
+    p.block = w.command[59:18];
+    p.lazy = 1'b0;
+    p.sent = 1'b0;
+    hold_set(p.set);
+    fw_pending.push_back(p);
+    send_reply(word, cycle + replay_delay);
+  endfunction
+
   // advance the firmware's current command
   task automatic firmware_step();
     int kind;
@@ -1754,24 +1777,21 @@ module skagway_pe_tb;
               hold_count[set_index(victim)]--;
             work_active = 1'b0;
           end
+
+          // Replay without the eviction when the victim has been written back and missed again, so that its
+          // own action waits for a command queued behind this one. The slice would end the eviction without
+          // effect, and waiting for the victim would deadlock the firmware.
+          if (kind == CMD_SET_FULL && waits_for_firmware(live_action(victim))) begin
+            if (hold_count[set_index(victim)] > 0)
+              hold_count[set_index(victim)]--;
+            replay_set_full(work, victim);
+            work_active = 1'b0;
+          end
           return;
         end
         send_eviction(victim, 1'b0);
-        if (kind == CMD_SET_FULL) begin
-          pending_t p;
-          word = make_reply(RPL_REPLAY, 1'b1, sequence_of(work.index), entry);
-          word[87:81] = 7'(sequence_of(work.index));
-          p.set = set_index(victim);
-          p.kind = RPL_REPLAY;
-          p.action = null;
-          p.expire = -1;
-          p.block = work.command[59:18];
-          p.lazy = 1'b0;
-          p.sent = 1'b0;
-          hold_set(p.set);
-          fw_pending.push_back(p);
-          send_reply(word, cycle + replay_delay);
-        end
+        if (kind == CMD_SET_FULL)
+          replay_set_full(work, victim);
         work_active = 1'b0;
       end
       default: begin
