@@ -342,7 +342,9 @@ S3. Directory forwarding.
   full are all worked out from the corrected view: a hit that forwarding removes becomes a miss, which
   may take the way just freed. No request is retried for a same-set conflict. When forwarding fills
   the way that the bank chose as free, X3 takes the lowest free way left; when none is left, the request
-  is a set-full miss whose victim is that way.
+  is a set-full miss whose victim is that way. In the same way, when forwarding replaces the block that
+  hit and no way is free, the victim is the way that held the hit, with the entry that forwarding put
+  there.
 S4. Bank port.
   A lookup has the bank port, except when fewer than 3 of the bank's 8 update-queue entries are free at
   the start of D1. The oldest update then takes the port, and a non-writeback lookup to that bank is

@@ -960,7 +960,13 @@ class SkagwayPE:
         free = next((w for w in range(WAYS) if view[w].state == STATE_I), None)
         if free is not None:
             return "free", free, view, parity_error
-        victim = bank_free if bank_hit is None and bank_free is not None else tag & 3
+        # the bank's chosen way, whose entry is the only one that X3 holds besides the forwarded ways
+        if bank_hit is not None:
+            victim = bank_hit
+        elif bank_free is not None:
+            victim = bank_free
+        else:
+            victim = tag & 3
         return "full", victim, view, parity_error
 
     def _allocate(self, block, kind, edge, free, **fields):

@@ -438,14 +438,15 @@ module pe_action #(
         end
     end
 
-    // Pick the hit way, else the way that the bank chose as free if it still is, else the lowest free way;
-    // with none free the victim is the bank's chosen free way, or tag bits 1:0 when the bank found none
+    // Pick the hit way, else the way that the bank chose as free if it still is, else the lowest free way.
+    // With none free the victim is the way that the bank chose, even when forwarding has replaced the block
+    // that hit there, because X3 holds the entry of no other unforwarded way.
     assign directory_hit = |way_tag_match;
     assign free_any = ~&way_in_use;
     assign bank_free = !result_hit & !(&result_way_valid);
     assign hit_way = way_tag_match[0] ? 2'd0 : way_tag_match[1] ? 2'd1 : way_tag_match[2] ? 2'd2 : 2'd3;
     assign free_way = !way_in_use[0] ? 2'd0 : !way_in_use[1] ? 2'd1 : !way_in_use[2] ? 2'd2 : 2'd3;
-    assign victim_way = (bank_free & (!way_in_use[result_way] | !free_any)) ? result_way : (free_any ? free_way : r2_tag[1:0]);
+    assign victim_way = (!free_any | (bank_free & !way_in_use[result_way])) ? result_way : free_way;
     assign target_way = directory_hit ? hit_way : victim_way;
     assign victim_entry = way_entry[victim_way][30:0];
 

@@ -3421,6 +3421,27 @@ module skagway_pe_tb;
     end
     check_status_idle();
 
+    // R4-6: a read whose hit forwarding replaces, in a full set, names the way that held the hit
+    phase = "R4-6 set-full victim after forwarding";
+    begin
+      logic [41:0] ways[$];
+      logic [41:0] refill;
+      for (int w = 0; w < 4; w++) begin
+        ways.push_back(fresh_block(0, 1, 60, (w + 2) & 3));
+        obtain(1 + w, ways[w], OP_READ_EXCL);
+      end
+      wait_cycles(80);
+      refill = fresh_block(0, 1, 60, 1);
+      void'(issue(1, ways[0], OP_WRITEBACK, 3));
+      void'(issue(6, refill, OP_READ_SHARED, 4));
+      void'(issue(7, ways[0], OP_READ_EXCL, 5));
+      wait_quiet();
+      obtain(8, ways[0], OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    check_status_idle();
+
     // R2-6: the APB bridge after an odd number of accesses
     phase = "R2-6 rst_n alone after an odd access count";
     if ((apb_accesses - bridge_accesses) % 2 == 0)
