@@ -359,9 +359,10 @@ S6. Command-queue space.
   A request that needs firmware, other than a writeback, is retried when fewer than 16 command-queue
   entries are free. ``rq_ready`` is low while fewer than 8 are free. No command is ever dropped.
 S7. Messages.
-  Messages leave from PAT entries through the message arbiter whenever a slot is free, oldest entry
-  index first. An entry is held until its messages have left and its acknowledgments are in, so a long
-  stall on ``sn_ready`` delays retirement only.
+  Messages leave from PAT entries through the message arbiter whenever a slot is free. The arbiter takes
+  the entries in turn, starting after the entry that it served last, so that a steady stream of work in
+  other entries never holds one back. An entry is held until its messages have left and its
+  acknowledgments are in, so a long stall on ``sn_ready`` delays retirement only.
 
 Directory
 ---------

@@ -2,9 +2,9 @@
 #
 # Left free here, because the interface document does not fix them: the fw_clk crossing delay of
 # commands and replies (a reply is read by the core at the first step after it is offered, one per
-# cycle), the cycle in which a ready message leaves (the next edge with sn_ready, lowest entry index
-# first), the exact edge at which rq_ready rises after a reset, and which free PAT entry is given
-# (the lowest index). A testbench compares those by order and content only.
+# cycle), the cycle in which a ready message leaves (the next edge with sn_ready, entries taken in
+# turn after the one last served), the exact edge at which rq_ready rises after a reset, and which
+# free PAT entry is given (the lowest index). A testbench compares those by order and content only.
 # Fixed here at cycle level: the reply slot at edge n+4, the S2 slot and its 4-cycle wait, the S3
 # forwarding sources, the S4 port and queue counts (an update sits one edge in the X3 register
 # before it joins its bank queue), and the S1 rule that a retirement at or before the X3 edge
@@ -465,6 +465,7 @@ class SkagwayPE:
         self.rq_ready = False
         self.ready_history = deque([False] * 4, maxlen=4)
         self.sn_ready_sampled = False
+        self.message_turn = -1
 
     def _start_clear(self):
         self.clear_remaining = self.clear_cycles
@@ -861,7 +862,8 @@ class SkagwayPE:
     # Messages and acknowledgments
 
     def _send_message(self, edge):
-        for entry in self.pat:
+        for step in range(self.pat_depth):
+            entry = self.pat[(self.message_turn + 1 + step) % self.pat_depth]
             if entry is None or entry.ready_edge >= edge:
                 continue
             if entry.snoops:
@@ -875,6 +877,7 @@ class SkagwayPE:
                 continue
             message.edge = edge
             self.messages.append(message)
+            self.message_turn = entry.index
             if not entry.snoops and entry.final is None and not entry.waiting_firmware and \
                     self._complete(entry):
                 self._retire(entry, edge)

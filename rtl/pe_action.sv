@@ -326,6 +326,9 @@ module pe_action #(
     logic [DEPTH-1:0]       fetch_select;
     logic [31:0]            engine_work;
     logic [DEPTH-1:0]       candidates;
+    logic [DEPTH-1:0]       turn_mask;
+    logic [DEPTH-1:0]       turn_candidates;
+    logic [DEPTH-1:0]       pick_from;
     logic [DEPTH-1:0]       candidate_prefix;
     logic [DEPTH-1:0]       select_onehot;
     logic [DEPTH-1:0]       select_index_column [INDEX_WIDTH];
@@ -839,17 +842,21 @@ module pe_action #(
         end
     end
 
-    // Message engine, M0: pick the lowest entry ready for a snoop run or for its finish. While a DONE holds
-    // the reply register only its entry is picked, so that lower entries can't stall the reply queue. An
-    // entry handed over by a parity writeback may still owe its snoops then, so they stay eligible.
+    // Message engine, M0: pick the first entry after the last one picked that is ready for a snoop run or
+    // for its finish, wrapping round to the lowest. A fixed lowest-first order starved the high entries,
+    // where the PAT reserve puts evictions, because the free list refills the low entries first. While a
+    // DONE holds the reply register only its entry is picked, so that other entries can't stall the reply
+    // queue. An entry handed over by a parity writeback may still owe its snoops then, so they stay eligible.
     assign candidates = (snoop_ready | finish_ready) & ((action_state == ACTION_HOLD) ? fetch_select : '1);
+    assign turn_candidates = candidates & turn_mask;
+    assign pick_from = (|turn_candidates) ? turn_candidates : candidates;
 
     always_comb begin
-        candidate_prefix = candidates;
+        candidate_prefix = pick_from;
         for (int step = 1; step < DEPTH; step = step * 2) begin
             candidate_prefix = candidate_prefix | (candidate_prefix << step);
         end
-        select_onehot = candidates & ~(candidate_prefix << 1);
+        select_onehot = pick_from & ~(candidate_prefix << 1);
         for (int b = 0; b < INDEX_WIDTH; b++) begin
             for (int e = 0; e < DEPTH; e++) begin
                 select_index_column[b][e] = select_onehot[e] & e[b];
@@ -893,6 +900,15 @@ module pe_action #(
 
     assign payload_read_enable = issue_valid | action_fetch_read;
     assign payload_read_address = (action_state == ACTION_FETCH) ? action_index[INDEX_WIDTH-1:0] : issue_index;
+
+    // Pass the turn to the entries above the one picked
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            turn_mask <= '0;
+        end else if (m0_load | m0_finish) begin
+            turn_mask <= candidate_prefix << 1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -3440,6 +3440,25 @@ module skagway_pe_tb;
       wait_quiet();
     end
 
+    // R4-6: an eviction in the top PAT entry while a steady stream keeps the lower entries busy
+    phase = "R4-6 eviction under a steady stream";
+    begin
+      logic [41:0] victim;
+      victim = fresh_block(0, 2, 61);
+      obtain(1, victim, OP_READ_SHARED);
+      obtain(2, victim, OP_READ_SHARED);
+      wait_quiet();
+      sn_force_low = 1'b1;
+      for (int i = 0; i < 1000; i++)
+        void'(issue(i % 32, fresh_block(2, i & 3, i >> 2), i & 1 ? OP_WRITE_IO : OP_READ_IO, 2 + i));
+      wait_cycles(40);
+      firmware_evict(victim, 1'b0);
+      wait_cycles(40);
+      sn_force_low = 1'b0;
+      wait_quiet();
+      obtain(3, victim, OP_READ_SHARED);
+      wait_quiet();
+    end
     check_status_idle();
 
     // R2-6: the APB bridge after an odd number of accesses
