@@ -220,6 +220,7 @@ module pe_action #(
     logic          fetched_eviction;
     logic [2:0]    action_wait;
     logic          action_permit;
+    logic          permit_eviction;
     logic          action_in_range;
     logic          action_fetch_read;
     logic [3:0]    reply_type;
@@ -833,12 +834,16 @@ module pe_action #(
     assign action_eligible = (action_state == ACTION_READY) & action_permit;
     assign action_waited = action_wait == 3'd4;
 
-    // Permit entry once the directory is clear and, for an eviction, an entry was free a cycle ago
+    // Permit entry once the directory is clear and, for an eviction, an entry was free a cycle ago. The
+    // kind is taken from the reply as it is popped, because a permit worked out from the previous action's
+    // kind let an eviction popped behind a REPLAY or DIR_WRITE into D1 with the PAT full.
+    assign permit_eviction = reply_pop ? (reply_type == REPLY_EVICT) : (action_kind == KIND_EVICT);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             action_permit <= 1'b0;
         end else begin
-            action_permit <= directory_clear_done & ((action_kind != KIND_EVICT) | free_above_zero);
+            action_permit <= directory_clear_done & (!permit_eviction | free_above_zero);
         end
     end
 

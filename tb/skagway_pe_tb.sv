@@ -3459,6 +3459,39 @@ module skagway_pe_tb;
       obtain(3, victim, OP_READ_SHARED);
       wait_quiet();
     end
+
+    // R4-6: an eviction that firmware sends right behind a DIR_WRITE while the PAT is full
+    phase = "R4-6 eviction behind a DIR_WRITE with the PAT full";
+    begin
+      logic [41:0] evicted[3];
+      for (int v = 0; v < 3; v++) begin
+        evicted[v] = fresh_block(0, v, 62);
+        obtain(4, evicted[v], OP_READ_SHARED);
+        obtain(5, evicted[v], OP_READ_SHARED);
+      end
+      wait_quiet();
+
+      // hold the entries below the reserve with firmware requests and the reserve with two evictions
+      fw_pause = 1'b1;
+      ack_hold[4] = 1'b1;
+      ack_hold[5] = 1'b1;
+      for (int i = 0; i < pat_depth - 2; i++)
+        void'(issue(8 + i % 20, fresh_block(3, i & 3, 100 + (i >> 2)), OP_READ_SHARED, 2 + i));
+      wait_cycles(60);
+      send_eviction(evicted[0], 1'b0);
+      send_eviction(evicted[1], 1'b0);
+      wait_cycles(40);
+
+      // the third eviction must wait for an entry
+      firmware_dir_write(3 | (240 << 2), 0, 29'h0, ST_I, '0);
+      send_eviction(evicted[2], 1'b0);
+      wait_cycles(60);
+      fw_pause = 1'b0;
+      wait_cycles(40);
+      ack_hold[4] = 1'b0;
+      ack_hold[5] = 1'b0;
+      wait_quiet();
+    end
     check_status_idle();
 
     // R2-6: the APB bridge after an odd number of accesses
