@@ -143,10 +143,23 @@ README names; what has not run yet is marked planned.
    "R4-5", "A lane parity error that turns a ``WRITEBACK`` opcode into another opcode hides the
    writeback, so an entry that waits for it is not handed to firmware.", "minor", "Open. It takes an
    error in the opcode lane of exactly the writeback that an entry waits for.", "reasoning only"
-   "R4-6", "Random runs outside the bench's twelve fail at 8 of 300 seeds (``random`` and ``stress``,
-   seeds 1 to 150). At seeds 4, 28, 85, 113, 121 and 123 of ``random`` an ``EVICT`` shows no effect
-   within 600 cycles under ring back-pressure, where the message engine's lowest-entry-first choice
-   may starve a high PAT entry. At seed 53 the run does not finish, and at seed 148 a ``SET_FULL``
-   names a victim tag that the bench's directory does not hold in that set. The same kinds of failure
-   occur on the RTL before the R4-2 fix.", "serious", "Open, not analysed. Each may be a fault of the
-   slice or of the bench's model.", "``make bench-sweep`` (the 8 seeds fail there)"
+   "R4-6", "Under steady traffic an ``EVICT`` in a reserved PAT entry sent nothing for more than 600
+   cycles (``random`` seeds 4, 28, 85, 113, 121 and 123 of ``make bench-sweep``). The message engine
+   took the lowest ready entry and the free list refills the lowest entries first, so the high entries,
+   where the reserve puts evictions, waited as long as the traffic lasted, and so did the set-full reads
+   that wait for those evictions. The sweep's other misses are R4-7, R4-8 and, at seed 53, a deadlock of
+   the bench's own firmware, which waited for a victim whose ``SET_FULL`` was queued behind; the bench
+   now replays such a request without the eviction.", "serious", "Fixed. The engine takes the entries
+   in turn after the one that it served last (S7).", "``test=review2`` (fails on the earlier RTL);
+   ``make bench-sweep``, 300 of 300 runs pass"
+   "R4-7", "A writeback frees way 0 of a full set, a read of another block takes that way one cycle
+   later, and a read of the written-back block one cycle after that reads the SRAM before the writeback
+   is written. Forwarding replaces its hit, so it misses in a full set, and its ``SET_FULL`` named the way
+   given by tag bits 1:0 with the entry of way 0 (``random`` seed 148).", "serious", "Fixed. With no way
+   free the victim is the way that the bank chose, whose entry X3 holds (S3), as in the pipeline
+   model.", "``test=review2`` (fails on the earlier RTL); ``make bench-sweep``"
+   "R4-8", "Both reserved PAT entries hold evictions, the others are allocated, and firmware's next
+   ``EVICT`` follows a ``REPLAY`` or ``DIR_WRITE``. The permit that keeps an ``EVICT`` out of D1 while no
+   entry is free was worked out from the previous action's kind, so the eviction took an allocated entry
+   (``random`` seed 16, once R4-6 was fixed).", "serious", "Fixed. The permit uses the kind of the reply
+   being popped (S2).", "``test=review2`` (fails on the earlier RTL); ``make bench-sweep``"
