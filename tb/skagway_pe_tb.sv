@@ -1466,8 +1466,9 @@ module skagway_pe_tb;
     work_q.push_back(w);
   endfunction
 
-  // a command may name an entry whose previous action has retired while its final message still waits
-  // for sn_ready, so hold the command check until that message has been seen
+  // A command may name an entry whose previous action has retired while its final message still waits
+  // for sn_ready, so hold the command check until that message has been seen. The previous action may be
+  // on the same block, because a request to it is no longer retried once the entry has retired.
   function automatic bit entry_message_in_flight(logic [127:0] d, longint received);
     Action a;
     if (!d[17] || int'(d[3:0]) == CMD_PARITY || cycle - received > 64)
@@ -1475,7 +1476,7 @@ module skagway_pe_tb;
     a = action_by_entry(int'(d[16:11]));
     if (a == null)
       return 1'b0;
-    return !a.waiting() && a.kind != ACT_EVICT && a.block != d[59:18];
+    return !a.waiting() && a.kind != ACT_EVICT;
   endfunction
 
   task automatic check_command(logic [127:0] d, bit take);
