@@ -220,6 +220,7 @@ module pe_action #(
     logic          fetched_eviction;
     logic [2:0]    action_wait;
     logic          action_permit;
+    logic          permit_eviction;
     logic          action_in_range;
     logic          action_fetch_read;
     logic [3:0]    reply_type;
@@ -326,6 +327,9 @@ module pe_action #(
     logic [DEPTH-1:0]       fetch_select;
     logic [31:0]            engine_work;
     logic [DEPTH-1:0]       candidates;
+    logic [DEPTH-1:0]       turn_mask;
+    logic [DEPTH-1:0]       turn_candidates;
+    logic [DEPTH-1:0]       pick_from;
     logic [DEPTH-1:0]       candidate_prefix;
     logic [DEPTH-1:0]       select_onehot;
     logic [DEPTH-1:0]       select_index_column [INDEX_WIDTH];
@@ -438,14 +442,15 @@ module pe_action #(
         end
     end
 
-    // Pick the hit way, else the way that the bank chose as free if it still is, else the lowest free way;
-    // with none free the victim is the bank's chosen free way, or tag bits 1:0 when the bank found none
+    // Pick the hit way, else the way that the bank chose as free if it still is, else the lowest free way.
+    // With none free the victim is the way that the bank chose, even when forwarding has replaced the block
+    // that hit there, because X3 holds the entry of no other unforwarded way.
     assign directory_hit = |way_tag_match;
     assign free_any = ~&way_in_use;
     assign bank_free = !result_hit & !(&result_way_valid);
     assign hit_way = way_tag_match[0] ? 2'd0 : way_tag_match[1] ? 2'd1 : way_tag_match[2] ? 2'd2 : 2'd3;
     assign free_way = !way_in_use[0] ? 2'd0 : !way_in_use[1] ? 2'd1 : !way_in_use[2] ? 2'd2 : 2'd3;
-    assign victim_way = (bank_free & (!way_in_use[result_way] | !free_any)) ? result_way : (free_any ? free_way : r2_tag[1:0]);
+    assign victim_way = (!free_any | (bank_free & !way_in_use[result_way])) ? result_way : free_way;
     assign target_way = directory_hit ? hit_way : victim_way;
     assign victim_entry = way_entry[victim_way][30:0];
 
@@ -829,26 +834,34 @@ module pe_action #(
     assign action_eligible = (action_state == ACTION_READY) & action_permit;
     assign action_waited = action_wait == 3'd4;
 
-    // Permit entry once the directory is clear and, for an eviction, an entry was free a cycle ago
+    // Permit entry once the directory is clear and, for an eviction, an entry was free a cycle ago. The
+    // kind is taken from the reply as it is popped, because a permit worked out from the previous action's
+    // kind let an eviction popped behind a REPLAY or DIR_WRITE into D1 with the PAT full.
+    assign permit_eviction = reply_pop ? (reply_type == REPLY_EVICT) : (action_kind == KIND_EVICT);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             action_permit <= 1'b0;
         end else begin
-            action_permit <= directory_clear_done & ((action_kind != KIND_EVICT) | free_above_zero);
+            action_permit <= directory_clear_done & (!permit_eviction | free_above_zero);
         end
     end
 
-    // Message engine, M0: pick the lowest entry ready for a snoop run or for its finish. While a DONE holds
-    // the reply register only its entry is picked, so that lower entries can't stall the reply queue. An
-    // entry handed over by a parity writeback may still owe its snoops then, so they stay eligible.
+    // Message engine, M0: pick the first entry after the last one picked that is ready for a snoop run or
+    // for its finish, wrapping round to the lowest. A fixed lowest-first order starved the high entries,
+    // where the PAT reserve puts evictions, because the free list refills the low entries first. While a
+    // DONE holds the reply register only its entry is picked, so that other entries can't stall the reply
+    // queue. An entry handed over by a parity writeback may still owe its snoops then, so they stay eligible.
     assign candidates = (snoop_ready | finish_ready) & ((action_state == ACTION_HOLD) ? fetch_select : '1);
+    assign turn_candidates = candidates & turn_mask;
+    assign pick_from = (|turn_candidates) ? turn_candidates : candidates;
 
     always_comb begin
-        candidate_prefix = candidates;
+        candidate_prefix = pick_from;
         for (int step = 1; step < DEPTH; step = step * 2) begin
             candidate_prefix = candidate_prefix | (candidate_prefix << step);
         end
-        select_onehot = candidates & ~(candidate_prefix << 1);
+        select_onehot = pick_from & ~(candidate_prefix << 1);
         for (int b = 0; b < INDEX_WIDTH; b++) begin
             for (int e = 0; e < DEPTH; e++) begin
                 select_index_column[b][e] = select_onehot[e] & e[b];
@@ -892,6 +905,15 @@ module pe_action #(
 
     assign payload_read_enable = issue_valid | action_fetch_read;
     assign payload_read_address = (action_state == ACTION_FETCH) ? action_index[INDEX_WIDTH-1:0] : issue_index;
+
+    // Pass the turn to the entries above the one picked
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            turn_mask <= '0;
+        end else if (m0_load | m0_finish) begin
+            turn_mask <= candidate_prefix << 1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -1466,8 +1466,9 @@ module skagway_pe_tb;
     work_q.push_back(w);
   endfunction
 
-  // a command may name an entry whose previous action has retired while its final message still waits
-  // for sn_ready, so hold the command check until that message has been seen
+  // A command may name an entry whose previous action has retired while its final message still waits
+  // for sn_ready, so hold the command check until that message has been seen. The previous action may be
+  // on the same block, because a request to it is no longer retried once the entry has retired.
   function automatic bit entry_message_in_flight(logic [127:0] d, longint received);
     Action a;
     if (!d[17] || int'(d[3:0]) == CMD_PARITY || cycle - received > 64)
@@ -1475,7 +1476,7 @@ module skagway_pe_tb;
     a = action_by_entry(int'(d[16:11]));
     if (a == null)
       return 1'b0;
-    return !a.waiting() && a.kind != ACT_EVICT && a.block != d[59:18];
+    return !a.waiting() && a.kind != ACT_EVICT;
   endfunction
 
   task automatic check_command(logic [127:0] d, bit take);
@@ -1698,6 +1699,29 @@ module skagway_pe_tb;
       end
   endfunction
 
+  // an action that only a firmware answer can finish, other than one handed over by a parity writeback
+  function automatic bit waits_for_firmware(Action a);
+    return a != null && !a.final_known && !a.handed && (a.kind == ACT_SET_FULL || a.kind == ACT_FIRMWARE);
+  endfunction
+
+  // send the REPLAY that answers a SET_FULL command, holding the set until it has passed X3
+  function automatic void replay_set_full(work_t w, logic [41:0] victim);
+    logic [127:0] word;
+    pending_t p;
+    word = make_reply(RPL_REPLAY, 1'b1, sequence_of(w.index), int'(w.command[16:11]));
+    word[87:81] = 7'(sequence_of(w.index));
+    p.set = set_index(victim);
+    p.kind = RPL_REPLAY;
+    p.action = null;
+    p.expire = -1;
+    p.block = w.command[59:18];
+    p.lazy = 1'b0;
+    p.sent = 1'b0;
+    hold_set(p.set);
+    fw_pending.push_back(p);
+    send_reply(word, cycle + replay_delay);
+  endfunction
+
   // advance the firmware's current command
   task automatic firmware_step();
     int kind;
@@ -1754,24 +1778,21 @@ module skagway_pe_tb;
               hold_count[set_index(victim)]--;
             work_active = 1'b0;
           end
+
+          // Replay without the eviction when the victim has been written back and missed again, so that its
+          // own action waits for a command queued behind this one. The slice would end the eviction without
+          // effect, and waiting for the victim would deadlock the firmware.
+          if (kind == CMD_SET_FULL && waits_for_firmware(live_action(victim))) begin
+            if (hold_count[set_index(victim)] > 0)
+              hold_count[set_index(victim)]--;
+            replay_set_full(work, victim);
+            work_active = 1'b0;
+          end
           return;
         end
         send_eviction(victim, 1'b0);
-        if (kind == CMD_SET_FULL) begin
-          pending_t p;
-          word = make_reply(RPL_REPLAY, 1'b1, sequence_of(work.index), entry);
-          word[87:81] = 7'(sequence_of(work.index));
-          p.set = set_index(victim);
-          p.kind = RPL_REPLAY;
-          p.action = null;
-          p.expire = -1;
-          p.block = work.command[59:18];
-          p.lazy = 1'b0;
-          p.sent = 1'b0;
-          hold_set(p.set);
-          fw_pending.push_back(p);
-          send_reply(word, cycle + replay_delay);
-        end
+        if (kind == CMD_SET_FULL)
+          replay_set_full(work, victim);
         work_active = 1'b0;
       end
       default: begin
@@ -3397,6 +3418,79 @@ module skagway_pe_tb;
       wait_cycles(200);
       ack_hold[21] = 1'b0;
       ack_hold[22] = 1'b0;
+      wait_quiet();
+    end
+    check_status_idle();
+
+    // R4-6: a read whose hit forwarding replaces, in a full set, names the way that held the hit
+    phase = "R4-6 set-full victim after forwarding";
+    begin
+      logic [41:0] ways[$];
+      logic [41:0] refill;
+      for (int w = 0; w < 4; w++) begin
+        ways.push_back(fresh_block(0, 1, 60, (w + 2) & 3));
+        obtain(1 + w, ways[w], OP_READ_EXCL);
+      end
+      wait_cycles(80);
+      refill = fresh_block(0, 1, 60, 1);
+      void'(issue(1, ways[0], OP_WRITEBACK, 3));
+      void'(issue(6, refill, OP_READ_SHARED, 4));
+      void'(issue(7, ways[0], OP_READ_EXCL, 5));
+      wait_quiet();
+      obtain(8, ways[0], OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // R4-6: an eviction in the top PAT entry while a steady stream keeps the lower entries busy
+    phase = "R4-6 eviction under a steady stream";
+    begin
+      logic [41:0] victim;
+      victim = fresh_block(0, 2, 61);
+      obtain(1, victim, OP_READ_SHARED);
+      obtain(2, victim, OP_READ_SHARED);
+      wait_quiet();
+      sn_force_low = 1'b1;
+      for (int i = 0; i < 1000; i++)
+        void'(issue(i % 32, fresh_block(2, i & 3, i >> 2), i & 1 ? OP_WRITE_IO : OP_READ_IO, 2 + i));
+      wait_cycles(40);
+      firmware_evict(victim, 1'b0);
+      wait_cycles(40);
+      sn_force_low = 1'b0;
+      wait_quiet();
+      obtain(3, victim, OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // R4-6: an eviction that firmware sends right behind a DIR_WRITE while the PAT is full
+    phase = "R4-6 eviction behind a DIR_WRITE with the PAT full";
+    begin
+      logic [41:0] evicted[3];
+      for (int v = 0; v < 3; v++) begin
+        evicted[v] = fresh_block(0, v, 62);
+        obtain(4, evicted[v], OP_READ_SHARED);
+        obtain(5, evicted[v], OP_READ_SHARED);
+      end
+      wait_quiet();
+
+      // hold the entries below the reserve with firmware requests and the reserve with two evictions
+      fw_pause = 1'b1;
+      ack_hold[4] = 1'b1;
+      ack_hold[5] = 1'b1;
+      for (int i = 0; i < pat_depth - 2; i++)
+        void'(issue(8 + i % 20, fresh_block(3, i & 3, 100 + (i >> 2)), OP_READ_SHARED, 2 + i));
+      wait_cycles(60);
+      send_eviction(evicted[0], 1'b0);
+      send_eviction(evicted[1], 1'b0);
+      wait_cycles(40);
+
+      // the third eviction must wait for an entry
+      firmware_dir_write(3 | (240 << 2), 0, 29'h0, ST_I, '0);
+      send_eviction(evicted[2], 1'b0);
+      wait_cycles(60);
+      fw_pause = 1'b0;
+      wait_cycles(40);
+      ack_hold[4] = 1'b0;
+      ack_hold[5] = 1'b0;
       wait_quiet();
     end
     check_status_idle();
