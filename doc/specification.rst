@@ -478,7 +478,7 @@ document, and their findings stand in the design review as M-1 to M-4.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1989e33``. The outline that the starting utilization of 53% gives at
+The RTL is frozen at commit ``1a17473``. The outline that the starting utilization of 53% gives at
 1.4:1, with a 2.16 um margin round the core, is:
 
 ========  ===========================  ===========
@@ -491,4 +491,4 @@ Die       231.552 x 166.320 um         38,511.7 um2
 Standard cells of both levels and the SRAMs then fill 53.1% of the core (19,536.4 um2, from the
 floorplan of that commit's synthesis). A later change to the RTL needs a reason from a report, a
 review or a failing test, and its commit names it. The design review lists the cases that were
-still open at the freeze (R4-1, R4-4, R4-5 and R4-6).
+still open at the freeze (R4-1, R4-4 and R4-5).
