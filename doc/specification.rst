@@ -484,11 +484,12 @@ The RTL is frozen at commit ``1a17473``. The outline that the starting utilizati
 ========  ===========================  ===========
 Outline   Width x height               Area
 ========  ===========================  ===========
-Core      227.232 x 162.000 um         36,811.6 um2
-Die       231.552 x 166.320 um         38,511.7 um2
+Core      226.800 x 162.000 um         36,741.6 um2
+Die       231.120 x 166.320 um         38,439.9 um2
 ========  ===========================  ===========
 
-Standard cells of both levels and the SRAMs then fill 53.1% of the core (19,536.4 um2, from the
-floorplan of that commit's synthesis). A later change to the RTL needs a reason from a report, a
+Standard cells of both levels and the SRAMs then fill 53.0% of the core (19,461.0 um2, from the
+floorplan of that commit's synthesis, with 53,715 top cells). The width snaps to 0.432 um and the
+height to 2.16 um, so the core stands at 1.400:1. A later change to the RTL needs a reason from a report, a
 review or a failing test, and its commit names it. The design review lists the cases that were
 still open at the freeze (R4-1, R4-4 and R4-5).

@@ -109,3 +109,13 @@ overflow.
      - 
      - 62,738 cells, 8,503.7 um2
      - `top-route-2 <top-route-2.rst>`_
+   * - top-route-3
+     - ``skagway_pe``
+     - global route; placement density 0.55 with M2 and M3 reserves, then back to 0.60
+     - -147.2, then +12.3
+     - -739.5, then 0
+     - -0.3, then +6.4
+     - 0
+     - 
+     - 63,647 cells, 8,559.7 um2 (the kept run)
+     - `top-route-3 <top-route-3.rst>`_

@@ -71,6 +71,10 @@ Fixes kept
 - Slew and capacitance. Global route repaired setup and hold only, and 236 pins were over the slew
   limit (455 ps at worst, against 320). It now runs ``repair_design`` with 10% margins first.
 
+With these fixes, density 0.60 and 0.15 on every layer, the top on the RTL of ``1989e33`` read
++12.3 ps setup at the slow corner and +6.4 ps hold at the fast corner after global route, with no
+overflow, no slew or capacitance miss, 63,647 cells and 8,559.7 um2 of cell area (SLVT 0.7%).
+
 Not checked
 -----------
 
