@@ -62,3 +62,12 @@ handoff: skagway_pe build/skagway_pe/views/done pe_dir_bank
 	cp build/pe_dir_bank/final/6_final.spef $(HANDOFF)/pe_dir_bank.spef
 	cp constraints/skagway_pe/func.sdc constraints/skagway_pe/shift.sdc $(HANDOFF)/
 	@echo "handoff: views in $(HANDOFF)"
+
+# Layout picture of the routed bank
+runs/pe_dir_bank_routed.png: build/pe_dir_bank/final/6_final.odb flow/skagway_pe/image.py
+	@python3 "$(FLOW_HOME)/util/generate_klayout_tech.py" --template "$(PLATFORM_DIR)/KLayout/asap7.lyt" \
+	    --output build/pe_dir_bank/final/image.lyt --reference-dir build/pe_dir_bank/final/ \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(pe_dir_bank_MACRO_LEFS) > /dev/null
+	@$(KLAYOUT) -zz -rd in_file=build/pe_dir_bank/final/6_final.def -rd tech_file=build/pe_dir_bank/final/image.lyt \
+	    -rd out_file=$@ -rd width=800 -r flow/skagway_pe/image.py 2>&1 | grep "^image:"
