@@ -50,6 +50,24 @@ ci: reference bench bench-bank pe_dir_bank-early skagway_pe-ci
 
 # hand-off views of the top for chip integration
 HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := build/skagway_pe/views
+
+# The top's views, one corner a session, each timed on the bank's view of the same corner
+# The flow's macro list names the bank's slow view alone, so each session gets its own list.
+$(TOP_VIEWS)/inputs.sha: build/skagway_pe/final/6_final.odb FORCE
+	$(call stamp,$< build/skagway_pe/final/6_final.spef flow/scripts/open.tcl flow/scripts/views.tcl \
+	    $(skagway_pe_SDC) $(foreach corner,slow fast typical,$(BANK_VIEWS)/pe_dir_bank_$(corner).lib),$(skagway_pe_STAGE_ENV))
+
+$(TOP_VIEWS)/done: $(TOP_VIEWS)/inputs.sha
+	@for corner in slow fast typical; do \
+	    echo "flow: skagway_pe views $$corner start $$(date +%H:%M:%S)"; \
+	    env LEVEL=skagway_pe BUILD_DIR=build/skagway_pe STAGE_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
+	        FLOW_SDC=$(firstword $(skagway_pe_SDC)) $(skagway_pe_STAGE_ENV) \
+	        MACRO_LIBS="$(SRAM_LIBS) $(BANK_VIEWS)/pe_dir_bank_$$corner.lib" \
+	        $(OPENROAD) -threads 8 -no_init -no_splash -exit flow/scripts/views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
 
 handoff: skagway_pe build/skagway_pe/views/done pe_dir_bank
 	mkdir -p $(HANDOFF)

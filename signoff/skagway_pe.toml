@@ -34,6 +34,7 @@ name = "pe_dir_bank"
 lef = "build/pe_dir_bank/views/pe_dir_bank.lef"
 gds = "build/pe_dir_bank/final/6_final.gds"
 lib = { slow = "build/pe_dir_bank/views/pe_dir_bank_slow.lib", fast = "build/pe_dir_bank/views/pe_dir_bank_fast.lib", typical = "build/pe_dir_bank/views/pe_dir_bank_typical.lib" }
+report = "build/pe_dir_bank/signoff/report.json"
 
 # Scan chains, stitched on the placed top
 [[inserted]]
