@@ -49,6 +49,9 @@ under ``build/`` and are not committed. This record lists what was planted and w
    * - ``scripts/floorplan_utilization.py``
      - the placed database given as the floorplan
      - fails: 55.92%
+   * - ``scripts/seed_sweep.py`` (``make bench-sweep``)
+     - the RTL and bench of ``f617b0a``, before the fixes of R4-6 to R4-8
+     - fails: 292 passed, 8 failed (``random`` seeds 4, 28, 53, 85, 113, 121, 123 and 148)
    * - ``tests/test_reference_model.py``
      - each test's first assertion inverted, and nine deliberately broken copies of the model
      - 68 of 68 inverted copies fail; every broken model is caught by 1 to 47 tests
