@@ -149,8 +149,17 @@ $(TOP)/route/inputs.sha: $(TOP)/groute/5_1_groute.odb FORCE
 $(TOP)/route/5_2_route.odb: $(TOP)/route/inputs.sha
 	$(call top_stage,droute)
 
+# Repair round on the routed database, against its extracted parasitics
+# Extraction runs in a session of its own, since it drops the router's patches from the database that it reads.
+$(TOP)/eco/inputs.sha: $(TOP)/route/5_2_route.odb FORCE
+	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/eco_extract.tcl flow/skagway_pe/eco.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
+
+$(TOP)/eco/5_3_eco.odb: $(TOP)/eco/inputs.sha
+	$(call top_stage,eco_extract)
+	$(call top_stage,eco)
+
 # Fill, final netlist, DEF, parasitics and reports
-$(TOP)/final/inputs.sha: $(TOP)/route/5_2_route.odb FORCE
+$(TOP)/final/inputs.sha: $(TOP)/eco/5_3_eco.odb FORCE
 	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/final.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
 
 $(TOP)/final/6_final.odb: $(TOP)/final/inputs.sha
@@ -186,7 +195,7 @@ runs/skagway_pe_routed.png: $(TOP)/final/6_final.odb flow/skagway_pe/image.py
 	$(call layout_image,$(TOP)/final/6_final.def)
 
 .PHONY: skagway_pe-synth skagway_pe-floorplan skagway_pe-gplace skagway_pe-place skagway_pe-check \
-        skagway_pe-dft skagway_pe-cts skagway_pe-groute skagway_pe-route skagway_pe-final \
+        skagway_pe-dft skagway_pe-cts skagway_pe-groute skagway_pe-route skagway_pe-eco skagway_pe-final \
         skagway_pe-images skagway_pe skagway_pe-signoff skagway_pe-early skagway_pe-ci
 
 skagway_pe-synth: $(TOP)/synth/1_synth.v
@@ -197,6 +206,7 @@ skagway_pe-dft: $(TOP)/dft/3_3_dft.odb
 skagway_pe-cts: $(TOP)/cts/4_cts.odb
 skagway_pe-groute: $(TOP)/groute/5_1_groute.odb
 skagway_pe-route: $(TOP)/route/5_2_route.odb
+skagway_pe-eco: $(TOP)/eco/5_3_eco.odb
 skagway_pe-final: $(TOP)/final/6_final.odb $(TOP)/final/6_final.gds
 skagway_pe-images: runs/skagway_pe_placed.png runs/skagway_pe_routed.png
 skagway_pe: skagway_pe-final skagway_pe-images

@@ -224,17 +224,29 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
 
     # Drive the scan_out port's buffer from the chain's last flop
+    # A scan_out that the RTL ties low comes straight from a tie cell, since placement takes out synthesis's buffers
+    # and buffer_ports leaves constant outputs alone: the tie gives way to a port buffer of the chain's own.
     set buffer_input [port_buffer_input $scan_out]
+    set old_net NULL
     if {$buffer_input eq "NULL"} {
-        error "dft: scan_out\[$chain\] has no port buffer"
+        set port_net [$scan_out getNet]
+        set tie [net_driver $port_net]
+        if {$tie eq "NULL" || ![string match TIE* [[[$tie getInst] getMaster] getName]] || [llength [$port_net getITerms]] != 1} {
+            error "dft: scan_out\[$chain\] has neither a port buffer nor a tie cell of its own"
+        }
+        odb::dbInst_destroy [$tie getInst]
+        set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        [$port_buffer findITerm Y] connect $port_net
+        set buffer_input [$port_buffer findITerm A]
+    } else {
+        set old_net [$buffer_input getNet]
+        $buffer_input disconnect
     }
-    set old_net [$buffer_input getNet]
-    $buffer_input disconnect
     $buffer_input connect $net
     set port_buffer [$buffer_input getInst]
     $port_buffer setLocation [$out_box xCenter] [$out_box yCenter]
     $port_buffer setPlacementStatus PLACED
-    if {$chain >= 4} {
+    if {$chain >= 4 && $old_net ne "NULL"} {
         remove_dead_cone $old_net
     }
 

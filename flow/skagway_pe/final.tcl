@@ -3,7 +3,7 @@
 source flow/scripts/open.tcl
 source flow/skagway_pe/open.tcl
 source flow/skagway_pe/netlist.tcl
-open_stage route/5_2_route.odb
+open_stage eco/5_3_eco.odb
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]

@@ -57,6 +57,15 @@ if {$open_supplies} {
 }
 puts "gplace: every supply pin is on its supply net"
 
+# Take out synthesis's buffers, so that the placer sees the logic alone and repair builds each fan-out tree from
+# placement. Synthesis strings a high fan-out net through a chain of BUFx2 cells: on the routed top a chain twelve
+# deep behind one bank-select register was the worst setup path, 57.5 ps short at the slow corner.
+# No clock tree, port buffer or chain exists yet, so every buffer here is synthesis's own.
+set buffers_before [llength [get_cells -quiet -filter "ref_name =~ BUF*"]]
+remove_buffers
+set buffers_after [llength [get_cells -quiet -filter "ref_name =~ BUF*"]]
+puts "gplace: removed [expr {$buffers_before - $buffers_after}] of $buffers_before synthesis buffers"
+
 # Global placement, driven by timing, then legalized so that keep-outs can be held to it
 global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
 detailed_placement
