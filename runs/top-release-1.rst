@@ -87,3 +87,78 @@ What it decided
 The next top run takes synthesis's buffers out before placement, holds clock leaf slew to a flow
 limit, puts straps over the register-file SRAMs, and adds a repair round on the routed database
 against its extracted parasitics (the ``eco`` stage).
+
+Grid variants for the IR drop
+-----------------------------
+
+To find where the drop came from, the globally placed top of the next build (RTL of ``1a17473``) was
+given each grid in turn in a scratch OpenROAD session (``pdngen -ripup``, the variant, ``pdngen``) and
+analysed with ``analyze_power_grid``: cells at an activity of 0.1 (0.2 on inputs), 1.2 mW for each
+64x64 register file, 0.8 mW for the 32x46, 18.6 mW for each bank (its own sign-off figure), and M8 and
+M9 given 8.4e-3 and 8.9e-3 kohm/um. The old grid read 5.01% and 3.39%, close to sign-off's 4.80% and
+3.20%, with the same worst places, so the comparison stands in for sign-off's analysis; it is not
+sign-off's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - M5 (core, pitch)
+     - M5 over SRAMs
+     - M7 pitch
+     - M8, M9 pitch and width
+     - VDD
+     - VSS
+   * - old grid
+     - 5.4 um
+     - none
+     - 21.6 um
+     - 21.6 um, 1.6 um
+     - 5.01%
+     - 3.39%
+   * - v3
+     - 5.4 um
+     - none
+     - 10.8 um
+     - 10.8 um, 1.6 um
+     - 2.61%
+     - 2.52%
+   * - v1
+     - 5.4 um
+     - 1.08 um
+     - 10.8 um
+     - 10.8 um, 1.6 um
+     - 1.40%
+     - 1.47%
+   * - v5
+     - 5.4 um
+     - 0.54 um
+     - 10.8 um
+     - 10.8 um, 2.0 um
+     - 1.18%
+     - 1.30%
+   * - v4
+     - 5.4 um
+     - 1.08 um
+     - 10.8 um
+     - 5.4 um, 1.2 um
+     - 1.30%
+     - 1.33%
+   * - v2
+     - 2.7 um
+     - 1.08 um
+     - 5.4 um
+     - 10.8 um, 2.0 um
+     - 1.01%
+     - 1.06%
+   * - v6 (taken)
+     - 5.4 um
+     - 0.54 um
+     - 5.4 um
+     - 10.8 um, 2.0 um
+     - 0.84%
+     - 0.89%
+
+The straps over the SRAMs matter most (v3 against v1), then M7's pitch. The worst place in every
+variant stays at the PAT SRAM ``u_pat_sram``. Global route then used 0.46% of M7, so the denser M7
+straps cost routing little.
