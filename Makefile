@@ -7,8 +7,12 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 # Every level's stages run at the thread count that its recorded runs used, whatever the command line says
+# The top's detailed routing, repair round and final stage take twelve, since the router is most of the top's time.
 build/pe_dir_bank/%: override THREADS = 4
 build/skagway_pe/%: override THREADS = 8
+build/skagway_pe/route/%: override THREADS = 12
+build/skagway_pe/eco/%: override THREADS = 12
+build/skagway_pe/final/%: override THREADS = 12
 
 BUILD := build
 

@@ -119,6 +119,13 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_clock_figures $stage_dir/clocks.figures
+
+# Clock-pin slew against sign-off's limit of 60 ps, held here at the slow corner, where slew is larger than at the
+# typical corner that sign-off judges
+set_max_transition 60 -clock_path [all_clocks]
+report_check_types -max_slew -violators > $stage_dir/clock_slew.rpt
+puts "cts: [regexp -all -line {VIOLATED} [read [set file [open $stage_dir/clock_slew.rpt]]]] pins over 60 ps of slew at the slow corner"
+close $file
 report_clock_skew > $stage_dir/skew.rpt
 report_clock_latency > $stage_dir/latency.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
