@@ -119,3 +119,13 @@ overflow.
      - 
      - 63,647 cells, 8,559.7 um2 (the kept run)
      - `top-route-3 <top-route-3.rst>`_
+   * - top-release-1
+     - both levels
+     - clean clone, ``make signoff``: GDS and the first whole sign-off of the top (SIGNOFF FAIL)
+     - -57.5 (func), -28.3 (shift)
+     - -4,634
+     - +10.3
+     - 0
+     - 0 (router); drc passed
+     - 63,142 cells, 8,494.5 um2
+     - `top-release-1 <top-release-1.rst>`_

@@ -70,10 +70,11 @@ foreach net [$block getNets] {
 # The incremental router starts before the first change, as at global route.
 global_route -start_incremental
 
-# Clock pins over sign-off's slew limit of 60 ps, held here at the slow corner: the buffer that drives each such net
-# becomes the strongest clock buffer. The first routed top had a pclk leaf net at 208 ps at the typical corner, which
-# repair_design leaves alone, since it never touches a clock net.
-set slow_clock_pins [slow_clock_pins 60]
+# Clock pins near sign-off's slew limit of 60 ps at the typical corner: the buffer that drives each such net becomes
+# the strongest clock buffer. Slew at the slow corner, where repair times, runs about 1.3 times the typical one, so
+# 75 ps here stands for about 58 there. The first routed top had a pclk leaf net at 208 ps at the typical corner,
+# which repair_design leaves alone, since it never touches a clock net.
+set slow_clock_pins [slow_clock_pins 75]
 set clock_drivers [dict create]
 foreach entry $slow_clock_pins {
     set driver [net_driver [[lindex $entry 2] getNet]]
@@ -91,7 +92,7 @@ dict for {name inst} $clock_drivers {
         puts "eco: clock driver $name ($master) left as it is"
     }
 }
-puts "eco: [llength $slow_clock_pins] clock pins over 60 ps of slew at the slow corner, [dict size $clock_drivers] drivers"
+puts "eco: [llength $slow_clock_pins] clock pins over 75 ps of slew at the slow corner, [dict size $clock_drivers] drivers"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}] -repair_tns 100
 repair_hold 10
