@@ -108,6 +108,9 @@ class Tracer:
         self.bank_chain = None
 
     def direction(self, master, pin):
+        # Liberty's clock gates come through read_liberty without their statetable, and so without GCLK
+        if master.startswith("ICG") and pin in ("GCLK", "CLK", "ENA", "SE"):
+            return "output" if pin == "GCLK" else "input"
         if master in self.cells:
             return self.cells[master].directions.get(pin)
         if master in self.modules:

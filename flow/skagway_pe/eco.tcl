@@ -1,6 +1,9 @@
 # Top repair round on the routed database, timed on its extracted parasitics
-# Global-route estimates read the top's setup up to 77 ps better than extraction did, so the last slew, capacitance,
-# setup and hold repairs are made against the extracted parasitics, and only the nets that they touch are routed again.
+# Global-route estimates read the top's setup up to 77 ps better than extraction did, so the last repairs are made
+# against the extracted parasitics. They change only threshold flavors: an LVT cell and its SLVT twin share their
+# footprint and pins, so no cell moves and no wire changes. A round that also resized, buffered and legalized, and
+# routed the touched nets again, stopped three times in the router on pins left without an access point (DRT-1231)
+# beside the moved cells (runs/top-route-4.rst).
 
 source flow/scripts/open.tcl
 source flow/skagway_pe/open.tcl
@@ -14,7 +17,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 restrict_cells
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Parasitics from the extraction session, at each corner
 foreach corner [sta::scenes] {
@@ -25,6 +27,42 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_di
 report_stage 5_3_before_repair
 
 set block [ord::get_db_block]
+set database [ord::get_db]
+
+# Every instance's master before repair, with its footprint
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# SLVT twin of an LVT cell, or nothing
+proc slvt_twin {master_name} {
+    if {![string match *_ASAP7_75t_L $master_name]} {
+        return ""
+    }
+    set twin [string range $master_name 0 end-1]SL
+    if {[$::database findMaster $twin] eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+
+# Swap one instance to its SLVT twin, by name in the timer
+proc swap_to_slvt {inst_name} {
+    if {$inst_name eq ""} {
+        return 0
+    }
+    set inst [get_cells -quiet $inst_name]
+    if {![llength $inst]} {
+        return 0
+    }
+    set twin [slvt_twin [get_property $inst ref_name]]
+    if {$twin eq ""} {
+        return 0
+    }
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    return 1
+}
 
 # Clock pins whose slew at the worst loaded corner is over a limit in ps, as a list of pin name, slew and terminal
 # Nets of the clock trees carry the CLOCK signal type, leaf nets and clock-gate outputs included.
@@ -45,121 +83,87 @@ proc slow_clock_pins {limit} {
     return $found
 }
 
-# Every instance's master, place and status, and every signal net's pins, before repair
-set instances [dict create]
-foreach inst [$block getInsts] {
-    dict set instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set connections [$net getName] [net_pins $net]
-}
-
-# Repair slew and capacitance, then setup and hold, on the extracted parasitics
-# The incremental router starts before the first change, as at global route.
-global_route -start_incremental
-
-# Clock pins near sign-off's slew limit of 60 ps at the typical corner: the buffer that drives each such net becomes
-# the strongest clock buffer. Slew at the slow corner, where repair times, runs about 1.3 times the typical one, so
-# 75 ps here stands for about 58 there. The first routed top had a pclk leaf net at 208 ps at the typical corner,
-# which repair_design leaves alone, since it never touches a clock net.
-set slow_clock_pins [slow_clock_pins 75]
-set clock_drivers [dict create]
-foreach entry $slow_clock_pins {
-    set driver [net_driver [[lindex $entry 2] getNet]]
-    if {$driver ne "NULL"} {
-        dict set clock_drivers [[$driver getInst] getName] [$driver getInst]
+# Clock pins near sign-off's slew limit of 60 ps at the typical corner: the buffer that drives each such net takes its
+# SLVT twin. Slew at the slow corner, where repair times, runs about 1.3 times the typical one, so 75 ps here stands
+# for about 58 there. The first routed top had a pclk leaf net at 208 ps at the typical corner, which repair_design
+# leaves alone, since it never touches a clock net.
+set slow_pins [slow_clock_pins 75]
+set swapped 0
+foreach entry $slow_pins {
+    set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        incr swapped [swap_to_slvt [get_full_name [get_cells -of_objects $pin]]]
     }
 }
-set strongest [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-dict for {name inst} $clock_drivers {
-    set master [[$inst getMaster] getName]
-    if {[string match BUFx*_ASAP7_75t_L $master] && $master ne "BUFx12_ASAP7_75t_L"} {
-        $inst swapMaster $strongest
-        puts "eco: clock driver $name from $master to BUFx12_ASAP7_75t_L"
-    } else {
-        puts "eco: clock driver $name ($master) left as it is"
+puts "eco: [llength $slow_pins] clock pins over 75 ps of slew at the slow corner; $swapped clock drivers to SLVT"
+
+# Drivers of nets over their slew or capacitance limit, with a 10% margin, take their SLVT twin
+set_max_transition 288 [current_design]
+report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical_margin.rpt
+set file [open $stage_dir/electrical_margin.rpt]
+set report [read $file]
+close $file
+set swapped 0
+set seen [dict create]
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {[dict exists $seen $cell]} continue
+        dict set seen $cell 1
+        incr swapped [swap_to_slvt $cell]
     }
 }
-puts "eco: [llength $slow_clock_pins] clock pins over 75 ps of slew at the slow corner, [dict size $clock_drivers] drivers"
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}] -repair_tns 100
-repair_hold 10
+set_max_transition 320 [current_design]
+puts "eco: [dict size $seen] drivers of nets near their slew or capacitance limit; $swapped to SLVT"
 
-# Legalize only new and resized cells: every other cell is locked while the placer runs
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $instances $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $instances $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Instances that are new, resized or moved
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $instances $name] ||
-        [dict get $instances $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        lappend changed $inst
-    }
-}
-
-# Nets to route again: those on a changed instance, and those whose pins changed
-set reroute [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] $net
+# Setup, by threshold flavor alone: every LVT cell on a path short of a 10 ps margin takes its SLVT twin, a pass at a
+# time, until no such path is left or a pass finds nothing to swap. repair_timing's own flavor swap crashed here, in
+# the global router's callback on swapMaster.
+for {set pass 1} {$pass <= 20} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max 10 -group_path_count 5000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set swapped 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {[llength $cell]} {
+                incr swapped [swap_to_slvt [get_full_name $cell]]
+            }
         }
     }
+    puts [format "eco: setup pass %d, %d paths under 10 ps, worst %.1f ps, %d cells to SLVT" $pass [llength $paths] \
+        [get_property [lindex $paths 0] slack] $swapped]
+    if {!$swapped} break
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-        dict set reroute $name $net
-    }
-}
-set destroyed 0
-dict for {name net} $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: [llength $changed] instances new, resized or moved; [dict size $reroute] nets to route again, $destroyed wires removed"
 
-# Route the touched nets: globally, then in detail around the wires that stay
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
-detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [llength [regexp -all -inline {violation type} [read [set file [open $stage_dir/5_3_eco_drc.rpt]]]]]
-close $file
-puts "eco: $violations router violations"
-check_antennas -verbose
+# Stop on any change of footprint: every changed instance must keep its width, height and pins
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set before [dict get $masters $name]
+    set master [$inst getMaster]
+    if {$before eq [$master getName]} continue
+    set old [$database findMaster $before]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] ||
+        [string range $before 0 end-2] ne [string range [$master getName] 0 end-3]} {
+        error "eco: $name changed from $before to [$master getName], which is not its SLVT twin"
+    }
+    incr changed
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+    error "eco: repair added or removed instances"
+}
+puts "eco: $changed instances to SLVT, none moved, no wire changed"
 
-# Timing after the round, on extracted parasitics for the untouched nets and estimates for the rest
+# Timing after the round, on the extracted parasitics
 report_clock_figures $stage_dir/clocks.figures
-report_check_types -max_slew -violators > $stage_dir/slew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $stage_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $stage_dir/hold.rpt
 report_stage 5_3_eco
 save_stage 5_3_eco
