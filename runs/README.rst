@@ -129,3 +129,13 @@ overflow.
      - 0 (router); drc passed
      - 63,142 cells, 8,494.5 um2
      - `top-release-1 <top-release-1.rst>`_
+   * - top-route-4
+     - both levels
+     - fresh build: no synthesis buffers, stronger grid, flavor-only repair round; GDS and whole sign-off (SIGNOFF FAIL: slack, electrical)
+     - -21.6 (func SS), +114.0 (shift SS); -57.9 flat
+     - -46.7
+     - +7.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 60,602 cells, 8,636.0 um2
+     - `top-route-4 <top-route-4.rst>`_

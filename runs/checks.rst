@@ -34,6 +34,12 @@ under ``build/`` and are not committed. This record lists what was planted and w
    * - ``scripts/flat_timing.py``
      - an unknown cell in the bank netlist; a top SPEF with no nets
      - fails on both
+   * - ``scripts/flat_timing.py``, after it stopped counting unloaded outputs (top-route-4)
+     - the top SPEF of top-route-4 with one loaded net's parasitics taken out
+     - fails: 1 driven net has no parasitics
+   * - ``scripts/scan_flush.py``, after it read the clock gate's GCLK as an output (top-route-4)
+     - the top netlist of top-route-4 with the scan enable of ``u_action.action_entry[18]`` tied low
+     - fails: chain 5, 779 mismatches
    * - ``scripts/clock_tree.py``
      - a flop with its clock tied low
      - fails: the flop receives no clock

@@ -49,11 +49,11 @@ def session(key, task, mode, corner, files, options):
                 if line.startswith("Error") or re.match(r"Warning\b.*(not found|unknown)", line)]
     if problems:
         raise CheckError(f"sta reported {len(problems)} problems reading the design, see {log}: {problems[0]}")
-    annotation = re.search(r"flat: drivers without parasitics (\d+), outputs without a net (\d+)", output)
+    annotation = re.search(r"flat: drivers without parasitics (\d+), outputs without a load (\d+)", output)
     if annotation is None:
         raise CheckError(f"no parasitic annotation count in {log}")
     missing = int(annotation.group(1))
-    say(key, f"{mode} {corner}: {missing} drivers without parasitics, {annotation.group(2)} outputs without a net")
+    say(key, f"{mode} {corner}: {missing} drivers without parasitics, {annotation.group(2)} outputs without a load")
     if missing and files["TOP_SPEF"]:
         raise CheckError(f"{missing} driven nets have no parasitics, see {log}")
     return output, log

@@ -45,13 +45,16 @@ foreach bank $banks {
     puts "flat: read $::env(BANK_SPEF) for $bank"
 }
 
-# Count the drivers left without parasitics, apart from outputs that drive no net
+# Count the drivers left without parasitics, apart from outputs that drive no load
+# Extraction writes nothing for a net without loads, such as a dummy clock load's output.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 set dangling 0
 foreach line [split $annotation "\n"] {
     if {[regexp {^ (\S+)$} $line -> name]} {
-        if {[llength [get_nets -quiet -of_objects [get_pins -quiet $name]]]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        # A pin on no net gives the name NULL here, which is a dangling output too
+        if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             incr unannotated
             if {$unannotated <= 20} {
                 puts "flat: no parasitics on the net of $name"
@@ -61,7 +64,7 @@ foreach line [split $annotation "\n"] {
         }
     }
 }
-puts "flat: drivers without parasitics $unannotated, outputs without a net $dangling"
+puts "flat: drivers without parasitics $unannotated, outputs without a load $dangling"
 
 # Constraints, with the clocks propagated through both trees
 set ::clock_tree_built 1

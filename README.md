@@ -9,45 +9,52 @@ processor through a command queue and come back through a reply queue, each in t
 clocks. The directory bank `pe_dir_bank` is hardened once and placed four times along the north edge
 of the top `skagway_pe`.
 
-![Placed top level](runs/skagway_pe_placed.png)
+![Routed top level](runs/skagway_pe_routed.png)
 
 The design is **not signed off**. The directory bank `pe_dir_bank` passes the whole sign-off
-(SIGNOFF PASS, run bank-2). The top `skagway_pe` is globally routed with timing met, but it has no
-detailed route, GDS or sign-off run yet. The figures below come from the runs named, recorded in
-`runs/README.rst`; the top's global route (top-route-2) was built at commit `794a4a3`. The top's RTL
-has changed since then (the fix of R4-2 in `pe_action`, `pe_pat` and the PAT SRAM wrapper), so its
-layout figures are from the earlier RTL until the top is rebuilt; the bank is unchanged. Figures that
-rest on the typical-only SRAM views are estimates.
+(SIGNOFF PASS, runs bank-2 and top-route-4). The top `skagway_pe` is routed with no router or DRC
+violation and has its GDS; its whole sign-off run ends in SIGNOFF FAIL with 27 checks passed and two
+failed: `slack` (setup at the slow corner 21.6 ps short on 4 of 18,325 endpoints) and `electrical`
+(13 pins over the slew limit, 2 over the capacitance limit). The figures below come from the runs named,
+recorded in `runs/README.rst`; the top's figures are from run top-route-4, built from the RTL frozen at
+`1a17473` with the flow at commit `01d0ff8`. Figures that rest on the typical-only SRAM views are
+estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | bank +12.9 ps (signed off, extracted); top +18.9 ps after global route (estimate from the route guides) | bank-2, top-route-2 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +13.8 ps (signed off); top +12.2 ps after global route | bank-2, top-route-2 |
-| Firmware clock, APB clock | 1.666 ns, 10 ns | top at least +446 ps and +393 ps through global route | top-route-1 |
-| Outline | 1.4:1, long side south, 53% | core 227.232 x 162.000 um (1.403:1), 53.7% at the floorplan | top-synth-2, checks |
-| Signal layers, power layers | M1 to M7, M8 and M9 for power | top signals on M2 to M7, mesh on M8 and M9, pins on M9; bank signals M2 to M5, pins on M6 | top-route-1, bank-1 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | bank +12.9 ps (signed off); top -21.6 ps (4 endpoints, TNS -46.7 ps), extracted, on the bank's views; -57.9 ps read flat across both levels | bank-2, top-route-4 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +13.8 ps (signed off); top +7.0 ps; flat +7.0 ps | bank-2, top-route-4 |
+| Scan shift mode | slack >= 0 | top setup +114.0 ps, hold +7.0 ps | top-route-4 |
+| Firmware clock, APB clock | 1.666 ns, 10 ns | met at every corner (sign-off `slack` items pass) | top-route-4 |
+| Outline | 1.4:1, long side south, 53% | core 226.800 x 162.000 um (1.400:1), die 231.120 x 166.320 um; 53.63% at the floorplan | top-route-4, checks |
+| Signal layers, power layers | M1 to M7, M8 and M9 for power | top signals M2 to M7, mesh on M8 and M9, pins on M9; bank signals M2 to M5, pins on M6 | top-route-4, bank-2 |
+| Clock-pin slew at TT | at most 60 ps | top 48.6 ps | top-route-4 |
+| Skew and insertion across both levels | project check | skew 85.9 ps, insertion and skew per tree in `make check-clock-skew` | top-route-4 |
 | Reply to a request | at most 6 cycles | always at edge n+4 (bench assertion; twelve runs pass) | bench |
 | Throughput, addresses spread over the banks | 1 request a cycle | 1,000 accepted per 1,000 offered | bench, workload |
-| SLVT share | at most 32% | bank 3.7%, top 0.7% (global route) | bank-2, top-route-2 |
-| Static IR drop per rail | 2% in all (1.5% top, 0.5% bank) | bank 0.40%; top not measured yet | bank-2 |
+| SLVT share | at most 32% | bank 3.73%, top 2.48%, both levels 2.65% | top-route-4 |
+| Static IR drop per rail | 2% in all (1.5% top, 0.5% bank) | bank 0.31% / 0.40%, top 0.84% / 0.89% (VDD / VSS); summed 1.16% / 1.29% | bank-2, top-route-4 |
+| Power, typical workload | estimate | 119.3 mW, of which 101.7 mW in the banks and SRAMs | top-route-4 |
 | Directory read with compare and way select | inside the SRAM read cycle | met in the bank (+12.9 ps) | bank-2 |
-| Planned size | about 48,000 cells | 60,879 cells at `PAT_DEPTH` 24 (both levels, synthesis); 62,738 top cells after global route | top-synth, top-route-2 |
+| Planned size | about 48,000 cells | 53,715 top cells after synthesis; 60,602 top cells after routing, 8,636 um2 | top-route-4 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review (`doc/`); the protocol models (`make model`)
-and the reference model with its tests; the RTL at full size; the self-checking bench, whose twelve
-runs pass and whose coverage and mutants pass their bars at both levels; the bank from RTL to GDS,
-signed off; the top through scan stitching (eight chains), ECO spares, clock trees and global routing
-with no overflow and timing met at the slow and fast corners.
+and the reference model with its tests; the RTL at full size, frozen at `1a17473`; the self-checking
+bench, whose twelve runs pass and whose coverage and mutants pass their bars at both levels; the bank
+from RTL to GDS, signed off; the top from RTL to GDS with eight scan chains that flush clean, clock trees
+within the clock-slew and port-skew limits, a grid within the IR limit, no DRC or router violation, and
+sign-off's layout, function, power and crossing checks passed.
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 
-- the top's detailed routing (an earlier build reached 317 violations in its fifth pass before it was
-  stopped), fill, GDS and its first whole sign-off run;
-- the checks that need the top's final netlist: flat timing, skew and insertion across the levels, IR
-  drop summed over the levels, the top's chain flush and SLVT share of both levels;
-- a protocol fault found late and not fixed (R4-1, a SYNC taken across two quick core resets);
+- the top's setup at the slow corner: -21.6 ps on four paths into the banks' set inputs (-57.9 ps read
+  flat), and 13 slew and 2 capacitance pins, all behind single-drive cells on long nets into the banks;
+  closing them needs stronger sizes on the routed top, whose repair round so far swaps threshold
+  flavors only (`runs/top-route-4.rst`);
+- a protocol fault found late and not fixed (R4-1, a SYNC taken across two quick core resets), and the
+  other review cases left open at the freeze (R4-3 to R4-5);
 - the locked cell counts (84,000 and 3,000) against the requirements' estimate of about 48,000.
 
 ## Using it
@@ -64,7 +71,7 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3.11 with py
 | `make pe_dir_bank` | the bank from RTL to GDS and views |
 | `make skagway_pe` | the top from RTL to GDS and layout pictures |
 | `make handoff` | the hand-off views of the top in `build/handoff/` |
-| `make checks` | the project's own checks of the figures that sign-off does not measure |
+| `make checks` | the project's own checks of the figures that sign-off does not measure: four-state reset, chain flush of both levels, skew and insertion across the levels, flat timing, IR summed over the levels, SLVT share, floorplan utilization, reply slot |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the checks |
 
 `build/` is a link to a folder under `/var/cache` on the development machine; on any other machine
