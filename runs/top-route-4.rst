@@ -131,3 +131,19 @@ The worst setup path runs from ``u_msg.sa_ready`` through single-drive AO21x1, A
 the set index of ``u_bank3``, whose last net reaches 31 fF at 348 ps of slew; the slew failures are the
 same weak drivers on long nets into the banks. Both call for stronger sizes, which a flavor swap cannot
 give.
+
+A sizing step, tried after the sign-off run
+-------------------------------------------
+
+A step after the flavor swaps gave the cells still too weak (drivers of nets over 95% of their slew limit
+or over their capacitance limit, and cells on a path short of 5 ps with an output slew over 80 ps) their
+next stronger SLVT size, only where the row had room beside them, so that no other cell moved. Of 20 such
+cells, 13 were resized; five had no stronger size in the library (two BUFx24, two AOI21x1, NOR2x2) and one
+no room. On the extracted parasitics of the untouched nets, setup read +14.2 ps and hold +7.0 ps. Only the
+36 nets of the resized cells lost their wires. The router then stopped on a pin without an access point
+four times, on the same untouched pins, in the same order, as the first form of the round
+(``u_bank_port.queue_entry[1][86]/SE``, ``u_pat.g_entry[8].address[5]/D``,
+``u_action.cmd_data[119]/SI``, ``u_bank_port.queue_entry[2][334]/SI``), the later stops 10 to 20 minutes
+into a pass. The error therefore comes from routing again on this routed database at all, not from the
+cells moved. The step was stopped and is not in the flow; the top's database stays the one of the
+flavor-only round above.

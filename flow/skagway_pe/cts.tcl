@@ -120,12 +120,14 @@ estimate_parasitics -placement
 
 report_clock_figures $stage_dir/clocks.figures
 
-# Clock-pin slew against sign-off's limit of 60 ps, held here at the slow corner, where slew is larger than at the
-# typical corner that sign-off judges
-set_max_transition 60 -clock_path [all_clocks]
-report_check_types -max_slew -violators > $stage_dir/clock_slew.rpt
-puts "cts: [regexp -all -line {VIOLATED} [read [set file [open $stage_dir/clock_slew.rpt]]]] pins over 60 ps of slew at the slow corner"
-close $file
+# Clock pins over sign-off's slew limit of 60 ps, here at the slow corner, where slew is larger than at the typical
+# corner that sign-off judges. report_check_types lists no clock-path slew limit, so each clock net's pins are read.
+set slow_pins [lsort -real -decreasing -index 1 [slow_clock_pins 60]]
+set worst {}
+foreach entry [lrange $slow_pins 0 9] {
+    lappend worst [format "%s %.1f" [lindex $entry 0] [lindex $entry 1]]
+}
+puts "cts: [llength $slow_pins] clock pins over 60 ps of slew at the slow corner, the worst: [join $worst {, }]"
 report_clock_skew > $stage_dir/skew.rpt
 report_clock_latency > $stage_dir/latency.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \

@@ -64,24 +64,6 @@ proc swap_to_slvt {inst_name} {
     return 1
 }
 
-# Clock pins whose slew at the worst loaded corner is over a limit in ps, as a list of pin name, slew and terminal
-# Nets of the clock trees carry the CLOCK signal type, leaf nets and clock-gate outputs included.
-proc slow_clock_pins {limit} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            if {![llength $pin]} continue
-            set slew [get_property $pin slew_max]
-            if {$slew > $limit} {
-                lappend found [list [get_full_name $pin] $slew $iterm]
-            }
-        }
-    }
-    return $found
-}
 
 # Clock pins near sign-off's slew limit of 60 ps at the typical corner: the buffer that drives each such net takes its
 # SLVT twin. Slew at the slow corner, where repair times, runs about 1.3 times the typical one, so 75 ps here stands

@@ -65,3 +65,22 @@ proc report_clock_figures {file_name} {
     puts "clocks: [string map {\n {; }} [string trim [read $file]]]"
     close $file
 }
+
+# Clock pins whose slew at the worst loaded corner is over a limit in ps, as a list of pin name, slew and terminal
+# Nets of the clock trees carry the CLOCK signal type, leaf nets and clock-gate outputs included.
+proc slow_clock_pins {limit} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {![llength $pin]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} {
+                lappend found [list [get_full_name $pin] $slew $iterm]
+            }
+        }
+    }
+    return $found
+}
