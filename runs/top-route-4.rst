@@ -141,9 +141,9 @@ next stronger SLVT size, only where the row had room beside them, so that no oth
 cells, 13 were resized; five had no stronger size in the library (two BUFx24, two AOI21x1, NOR2x2) and one
 no room. On the extracted parasitics of the untouched nets, setup read +14.2 ps and hold +7.0 ps. Only the
 36 nets of the resized cells lost their wires. The router then stopped on a pin without an access point
-four times, on the same untouched pins, in the same order, as the first form of the round
+four times: first on the same three untouched pins, in the same order, as the first form of the round
 (``u_bank_port.queue_entry[1][86]/SE``, ``u_pat.g_entry[8].address[5]/D``,
-``u_action.cmd_data[119]/SI``, ``u_bank_port.queue_entry[2][334]/SI``), the later stops 10 to 20 minutes
-into a pass. The error therefore comes from routing again on this routed database at all, not from the
+``u_action.cmd_data[119]/SI``), then on ``u_bank_port.queue_entry[2][334]/SI``, the later stops 10 to
+20 minutes into a pass. The error therefore comes from routing again on this routed database at all, not from the
 cells moved. The step was stopped and is not in the flow; the top's database stays the one of the
 flavor-only round above.
