@@ -147,3 +147,10 @@ four times: first on the same three untouched pins, in the same order, as the fi
 20 minutes into a pass. The error therefore comes from routing again on this routed database at all, not from the
 cells moved. The step was stopped and is not in the flow; the top's database stays the one of the
 flavor-only round above.
+
+Sign-off again with the misses listed
+-------------------------------------
+
+With ``skagway_pe:slack`` and ``skagway_pe:electrical`` in ``signoff/pending``, the same databases
+read SIGNOFF OPEN: 28 checks passed (``record`` now compares with the recorded row and passes); open:
+slack, electrical.

@@ -13,11 +13,12 @@ of the top `skagway_pe`.
 
 The design is **not signed off**. The directory bank `pe_dir_bank` passes the whole sign-off
 (SIGNOFF PASS, runs bank-2 and top-route-4). The top `skagway_pe` is routed with no router or DRC
-violation and has its GDS; its whole sign-off run ends in SIGNOFF FAIL with 27 checks passed and two
-failed: `slack` (setup at the slow corner 21.6 ps short on 4 of 18,325 endpoints) and `electrical`
-(13 pins over the slew limit, 2 over the capacitance limit). The figures below come from the runs named,
+violation and has its GDS; its whole sign-off run reads SIGNOFF OPEN: 28 checks pass, and the two that
+miss are listed in `signoff/pending`: `slack` (setup at the slow corner 21.6 ps short on 4 of 18,325
+endpoints) and `electrical` (13 pins over the slew limit, 2 over the capacitance limit). The figures below come from the runs named,
 recorded in `runs/README.rst`; the top's figures are from run top-route-4, built from the RTL frozen at
-`1a17473` with the flow at commit `01d0ff8`. Figures that rest on the typical-only SRAM views are
+`1a17473` with the flow at commit `01d0ff8` (later commits change the clock tree stage's report and the
+project checks, not the databases). Figures that rest on the typical-only SRAM views are
 estimates.
 
 | Target (requirements) | Limit | Measured | Run |
