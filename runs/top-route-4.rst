@@ -154,3 +154,48 @@ Sign-off again with the misses listed
 With ``skagway_pe:slack`` and ``skagway_pe:electrical`` in ``signoff/pending``, the same databases
 read SIGNOFF OPEN: 28 checks passed (``record`` now compares with the recorded row and passes); open:
 slack, electrical.
+
+
+Slack by mode and corner
+------------------------
+
+From sign-off's report of the same databases, in ps; TNS counts the setup endpoints that miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - WNS (setup)
+     - TNS
+     - Hold
+   * - func
+     - SS
+     - -21.6
+     - -46.7
+     - +23.4
+   * - func
+     - TT
+     - +156.5
+     - 0.0
+     - +13.2
+   * - func
+     - FF
+     - +211.5
+     - 0.0
+     - +7.0
+   * - shift
+     - SS
+     - +114.0
+     - 0.0
+     - +23.4
+   * - shift
+     - TT
+     - +307.6
+     - 0.0
+     - +13.2
+   * - shift
+     - FF
+     - +404.4
+     - 0.0
+     - +7.0
