@@ -77,7 +77,7 @@ The repair round
 The first form of the round repaired slew, capacitance, setup and hold freely (243 cells new, resized or
 moved, 549 nets to route again), legalized only those cells and routed their nets again. Its detailed
 router stopped three times on a pin with no access point (DRT-1231), each time on a net that the round had
-not touched, beside moved cells, and twice only after ten to twenty minutes of routing. Removing that net's
+not touched, the later stops after ten to twenty minutes of routing. Removing that net's
 wire and routing again found a new one each time, so that form was stopped. A flavor-only pass through
 ``repair_timing -sequence vt_swap`` crashed in the global router's callback on swapMaster. The round now
 swaps cells for their SLVT twins by script: drivers of clock pins over 75 ps at the slow corner (four),

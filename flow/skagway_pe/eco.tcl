@@ -2,8 +2,9 @@
 # Global-route estimates read the top's setup up to 77 ps better than extraction did, so the last repairs are made
 # against the extracted parasitics. They change only threshold flavors: an LVT cell and its SLVT twin share their
 # footprint and pins, so no cell moves and no wire changes. A round that also resized, buffered and legalized, and
-# routed the touched nets again, stopped three times in the router on pins left without an access point (DRT-1231)
-# beside the moved cells (runs/top-route-4.rst).
+# routed the touched nets again, stopped three times in the router on pins without an access point (DRT-1231), on
+# nets that it had not touched; a later step that resized 13 cells in place stopped on the same pins in the same
+# order (runs/top-route-4.rst).
 
 source flow/scripts/open.tcl
 source flow/skagway_pe/open.tcl
