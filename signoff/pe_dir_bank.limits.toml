@@ -23,3 +23,9 @@ ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M7"
+
+# Outline fixed at RTL freeze: the bank's footprint that the top's floorplan places four times
+[[goal]]
+figure = "die_area_um2"
+min = 4220
+max = 4224

@@ -119,3 +119,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_spread_accepts_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: die 231.120 x 166.320 um, core 226.800 x 162.000 um at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 38430
+max = 38440

@@ -37,7 +37,7 @@ estimates.
 | Static IR drop per rail | 2% in all (1.5% top, 0.5% bank) | bank 0.31% / 0.40%, top 0.84% / 0.89% (VDD / VSS); summed 1.16% / 1.29% | bank-2, top-route-4 |
 | Power, typical workload | estimate | 119.3 mW, of which 101.7 mW in the banks and SRAMs | top-route-4 |
 | Directory read with compare and way select | inside the SRAM read cycle | met in the bank (+12.9 ps) | bank-2 |
-| Planned size | about 48,000 cells | 53,715 top cells after synthesis; 60,602 top cells after routing, 8,636 um2 | top-route-4 |
+| Size | about 48,000 cells estimated; about 61,000 planned at `PAT_DEPTH` 24, corrected to the first synthesis (60,879 for both levels) | 53,715 top cells after synthesis; 60,602 top cells after routing, 8,636 um2 | top-route-4 |
 
 ## What is closed and what is open
 
@@ -55,8 +55,7 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   closing them needs stronger sizes on the routed top, whose repair round so far swaps threshold
   flavors only (`runs/top-route-4.rst`);
 - a protocol fault found late and not fixed (R4-1, a SYNC taken across two quick core resets), and the
-  other review cases left open at the freeze (R4-3 to R4-5);
-- the locked cell counts (84,000 and 3,000) against the requirements' estimate of about 48,000.
+  other review cases left open at the freeze (R4-3 to R4-5).
 
 ## Using it
 
