@@ -48,6 +48,81 @@ reason = "the eight chains are stitched by location after placement, which rewir
 macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.fakeregfile_32x46 = 0.8
 
+# Supply bumps: VDD and VSS alternate in a 43.2 um checkerboard, the south-west bump VDD at (7.56, 18.36)
+# Each 20 um pad feeds every M9 strap of its own net that lies wholly under it, at points 4 um apart along the strap.
+sources.VDD = [
+    ["M9", 6.21, 10.36], ["M9", 6.21, 14.36], ["M9", 6.21, 18.36], ["M9", 6.21, 22.36], ["M9", 6.21, 26.36],
+    ["M9", 11.61, 10.36], ["M9", 11.61, 14.36], ["M9", 11.61, 18.36], ["M9", 11.61, 22.36], ["M9", 11.61, 26.36],
+    ["M9", 6.21, 96.76], ["M9", 6.21, 100.76], ["M9", 6.21, 104.76], ["M9", 6.21, 108.76], ["M9", 6.21, 112.76],
+    ["M9", 11.61, 96.76], ["M9", 11.61, 100.76], ["M9", 11.61, 104.76], ["M9", 11.61, 108.76], ["M9", 11.61, 112.76],
+    ["M9", 44.01, 53.56], ["M9", 44.01, 57.56], ["M9", 44.01, 61.56], ["M9", 44.01, 65.56], ["M9", 44.01, 69.56],
+    ["M9", 49.41, 53.56], ["M9", 49.41, 57.56], ["M9", 49.41, 61.56], ["M9", 49.41, 65.56], ["M9", 49.41, 69.56],
+    ["M9", 54.81, 53.56], ["M9", 54.81, 57.56], ["M9", 54.81, 61.56], ["M9", 54.81, 65.56], ["M9", 54.81, 69.56],
+    ["M9", 44.01, 139.96], ["M9", 44.01, 143.96], ["M9", 44.01, 147.96], ["M9", 44.01, 151.96], ["M9", 44.01, 155.96],
+    ["M9", 49.41, 139.96], ["M9", 49.41, 143.96], ["M9", 49.41, 147.96], ["M9", 49.41, 151.96], ["M9", 49.41, 155.96],
+    ["M9", 54.81, 139.96], ["M9", 54.81, 143.96], ["M9", 54.81, 147.96], ["M9", 54.81, 151.96], ["M9", 54.81, 155.96],
+    ["M9", 87.21, 10.36], ["M9", 87.21, 14.36], ["M9", 87.21, 18.36], ["M9", 87.21, 22.36], ["M9", 87.21, 26.36],
+    ["M9", 92.61, 10.36], ["M9", 92.61, 14.36], ["M9", 92.61, 18.36], ["M9", 92.61, 22.36], ["M9", 92.61, 26.36],
+    ["M9", 98.01, 10.36], ["M9", 98.01, 14.36], ["M9", 98.01, 18.36], ["M9", 98.01, 22.36], ["M9", 98.01, 26.36],
+    ["M9", 87.21, 96.76], ["M9", 87.21, 100.76], ["M9", 87.21, 104.76], ["M9", 87.21, 108.76], ["M9", 87.21, 112.76],
+    ["M9", 92.61, 96.76], ["M9", 92.61, 100.76], ["M9", 92.61, 104.76], ["M9", 92.61, 108.76], ["M9", 92.61, 112.76],
+    ["M9", 98.01, 96.76], ["M9", 98.01, 100.76], ["M9", 98.01, 104.76], ["M9", 98.01, 108.76], ["M9", 98.01, 112.76],
+    ["M9", 130.41, 53.56], ["M9", 130.41, 57.56], ["M9", 130.41, 61.56], ["M9", 130.41, 65.56], ["M9", 130.41, 69.56],
+    ["M9", 135.81, 53.56], ["M9", 135.81, 57.56], ["M9", 135.81, 61.56], ["M9", 135.81, 65.56], ["M9", 135.81, 69.56],
+    ["M9", 141.21, 53.56], ["M9", 141.21, 57.56], ["M9", 141.21, 61.56], ["M9", 141.21, 65.56], ["M9", 141.21, 69.56],
+    ["M9", 130.41, 139.96], ["M9", 130.41, 143.96], ["M9", 130.41, 147.96], ["M9", 130.41, 151.96], ["M9", 130.41, 155.96],
+    ["M9", 135.81, 139.96], ["M9", 135.81, 143.96], ["M9", 135.81, 147.96], ["M9", 135.81, 151.96], ["M9", 135.81, 155.96],
+    ["M9", 141.21, 139.96], ["M9", 141.21, 143.96], ["M9", 141.21, 147.96], ["M9", 141.21, 151.96], ["M9", 141.21, 155.96],
+    ["M9", 173.61, 10.36], ["M9", 173.61, 14.36], ["M9", 173.61, 18.36], ["M9", 173.61, 22.36], ["M9", 173.61, 26.36],
+    ["M9", 179.01, 10.36], ["M9", 179.01, 14.36], ["M9", 179.01, 18.36], ["M9", 179.01, 22.36], ["M9", 179.01, 26.36],
+    ["M9", 184.41, 10.36], ["M9", 184.41, 14.36], ["M9", 184.41, 18.36], ["M9", 184.41, 22.36], ["M9", 184.41, 26.36],
+    ["M9", 173.61, 96.76], ["M9", 173.61, 100.76], ["M9", 173.61, 104.76], ["M9", 173.61, 108.76], ["M9", 173.61, 112.76],
+    ["M9", 179.01, 96.76], ["M9", 179.01, 100.76], ["M9", 179.01, 104.76], ["M9", 179.01, 108.76], ["M9", 179.01, 112.76],
+    ["M9", 184.41, 96.76], ["M9", 184.41, 100.76], ["M9", 184.41, 104.76], ["M9", 184.41, 108.76], ["M9", 184.41, 112.76],
+    ["M9", 216.81, 53.56], ["M9", 216.81, 57.56], ["M9", 216.81, 61.56], ["M9", 216.81, 65.56], ["M9", 216.81, 69.56],
+    ["M9", 222.21, 53.56], ["M9", 222.21, 57.56], ["M9", 222.21, 61.56], ["M9", 222.21, 65.56], ["M9", 222.21, 69.56],
+    ["M9", 227.61, 53.56], ["M9", 227.61, 57.56], ["M9", 227.61, 61.56], ["M9", 227.61, 65.56], ["M9", 227.61, 69.56],
+    ["M9", 216.81, 139.96], ["M9", 216.81, 143.96], ["M9", 216.81, 147.96], ["M9", 216.81, 151.96], ["M9", 216.81, 155.96],
+    ["M9", 222.21, 139.96], ["M9", 222.21, 143.96], ["M9", 222.21, 147.96], ["M9", 222.21, 151.96], ["M9", 222.21, 155.96],
+    ["M9", 227.61, 139.96], ["M9", 227.61, 143.96], ["M9", 227.61, 147.96], ["M9", 227.61, 151.96], ["M9", 227.61, 155.96],
+]
+sources.VSS = [
+    ["M9", 3.51, 53.56], ["M9", 3.51, 57.56], ["M9", 3.51, 61.56], ["M9", 3.51, 65.56], ["M9", 3.51, 69.56],
+    ["M9", 8.91, 53.56], ["M9", 8.91, 57.56], ["M9", 8.91, 61.56], ["M9", 8.91, 65.56], ["M9", 8.91, 69.56],
+    ["M9", 14.31, 53.56], ["M9", 14.31, 57.56], ["M9", 14.31, 61.56], ["M9", 14.31, 65.56], ["M9", 14.31, 69.56],
+    ["M9", 3.51, 139.96], ["M9", 3.51, 143.96], ["M9", 3.51, 147.96], ["M9", 3.51, 151.96], ["M9", 3.51, 155.96],
+    ["M9", 8.91, 139.96], ["M9", 8.91, 143.96], ["M9", 8.91, 147.96], ["M9", 8.91, 151.96], ["M9", 8.91, 155.96],
+    ["M9", 14.31, 139.96], ["M9", 14.31, 143.96], ["M9", 14.31, 147.96], ["M9", 14.31, 151.96], ["M9", 14.31, 155.96],
+    ["M9", 46.71, 10.36], ["M9", 46.71, 14.36], ["M9", 46.71, 18.36], ["M9", 46.71, 22.36], ["M9", 46.71, 26.36],
+    ["M9", 52.11, 10.36], ["M9", 52.11, 14.36], ["M9", 52.11, 18.36], ["M9", 52.11, 22.36], ["M9", 52.11, 26.36],
+    ["M9", 57.51, 10.36], ["M9", 57.51, 14.36], ["M9", 57.51, 18.36], ["M9", 57.51, 22.36], ["M9", 57.51, 26.36],
+    ["M9", 46.71, 96.76], ["M9", 46.71, 100.76], ["M9", 46.71, 104.76], ["M9", 46.71, 108.76], ["M9", 46.71, 112.76],
+    ["M9", 52.11, 96.76], ["M9", 52.11, 100.76], ["M9", 52.11, 104.76], ["M9", 52.11, 108.76], ["M9", 52.11, 112.76],
+    ["M9", 57.51, 96.76], ["M9", 57.51, 100.76], ["M9", 57.51, 104.76], ["M9", 57.51, 108.76], ["M9", 57.51, 112.76],
+    ["M9", 89.91, 53.56], ["M9", 89.91, 57.56], ["M9", 89.91, 61.56], ["M9", 89.91, 65.56], ["M9", 89.91, 69.56],
+    ["M9", 95.31, 53.56], ["M9", 95.31, 57.56], ["M9", 95.31, 61.56], ["M9", 95.31, 65.56], ["M9", 95.31, 69.56],
+    ["M9", 100.71, 53.56], ["M9", 100.71, 57.56], ["M9", 100.71, 61.56], ["M9", 100.71, 65.56], ["M9", 100.71, 69.56],
+    ["M9", 89.91, 139.96], ["M9", 89.91, 143.96], ["M9", 89.91, 147.96], ["M9", 89.91, 151.96], ["M9", 89.91, 155.96],
+    ["M9", 95.31, 139.96], ["M9", 95.31, 143.96], ["M9", 95.31, 147.96], ["M9", 95.31, 151.96], ["M9", 95.31, 155.96],
+    ["M9", 100.71, 139.96], ["M9", 100.71, 143.96], ["M9", 100.71, 147.96], ["M9", 100.71, 151.96], ["M9", 100.71, 155.96],
+    ["M9", 133.11, 10.36], ["M9", 133.11, 14.36], ["M9", 133.11, 18.36], ["M9", 133.11, 22.36], ["M9", 133.11, 26.36],
+    ["M9", 138.51, 10.36], ["M9", 138.51, 14.36], ["M9", 138.51, 18.36], ["M9", 138.51, 22.36], ["M9", 138.51, 26.36],
+    ["M9", 143.91, 10.36], ["M9", 143.91, 14.36], ["M9", 143.91, 18.36], ["M9", 143.91, 22.36], ["M9", 143.91, 26.36],
+    ["M9", 133.11, 96.76], ["M9", 133.11, 100.76], ["M9", 133.11, 104.76], ["M9", 133.11, 108.76], ["M9", 133.11, 112.76],
+    ["M9", 138.51, 96.76], ["M9", 138.51, 100.76], ["M9", 138.51, 104.76], ["M9", 138.51, 108.76], ["M9", 138.51, 112.76],
+    ["M9", 143.91, 96.76], ["M9", 143.91, 100.76], ["M9", 143.91, 104.76], ["M9", 143.91, 108.76], ["M9", 143.91, 112.76],
+    ["M9", 176.31, 53.56], ["M9", 176.31, 57.56], ["M9", 176.31, 61.56], ["M9", 176.31, 65.56], ["M9", 176.31, 69.56],
+    ["M9", 181.71, 53.56], ["M9", 181.71, 57.56], ["M9", 181.71, 61.56], ["M9", 181.71, 65.56], ["M9", 181.71, 69.56],
+    ["M9", 187.11, 53.56], ["M9", 187.11, 57.56], ["M9", 187.11, 61.56], ["M9", 187.11, 65.56], ["M9", 187.11, 69.56],
+    ["M9", 176.31, 139.96], ["M9", 176.31, 143.96], ["M9", 176.31, 147.96], ["M9", 176.31, 151.96], ["M9", 176.31, 155.96],
+    ["M9", 181.71, 139.96], ["M9", 181.71, 143.96], ["M9", 181.71, 147.96], ["M9", 181.71, 151.96], ["M9", 181.71, 155.96],
+    ["M9", 187.11, 139.96], ["M9", 187.11, 143.96], ["M9", 187.11, 147.96], ["M9", 187.11, 151.96], ["M9", 187.11, 155.96],
+    ["M9", 219.51, 10.36], ["M9", 219.51, 14.36], ["M9", 219.51, 18.36], ["M9", 219.51, 22.36], ["M9", 219.51, 26.36],
+    ["M9", 224.91, 10.36], ["M9", 224.91, 14.36], ["M9", 224.91, 18.36], ["M9", 224.91, 22.36], ["M9", 224.91, 26.36],
+    ["M9", 219.51, 96.76], ["M9", 219.51, 100.76], ["M9", 219.51, 104.76], ["M9", 219.51, 108.76], ["M9", 219.51, 112.76],
+    ["M9", 224.91, 96.76], ["M9", 224.91, 100.76], ["M9", 224.91, 104.76], ["M9", 224.91, 108.76], ["M9", 224.91, 112.76],
+]
+
 # Port bits that the message formats fix or leave unused
 [[allow]]
 what = "constant_output"
