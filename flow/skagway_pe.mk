@@ -79,7 +79,7 @@ $(TOP)/floorplan/inputs.sha: $(TOP)/synth/1_synth.v $(BANK_READY) $(BANK_STAT) F
 
 # Global placement, with the flow's own gates
 $(TOP)/gplace/inputs.sha: $(TOP)/scan/2_4_scan.odb FORCE
-	$(call stamp,$< flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl \
+	$(call stamp,$< flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl flow/skagway_pe/layer_rc.tcl \
 	    flow/skagway_pe/gplace.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
 
 $(TOP)/gplace/3_1_gplace.odb: $(TOP)/gplace/inputs.sha
@@ -87,7 +87,7 @@ $(TOP)/gplace/3_1_gplace.odb: $(TOP)/gplace/inputs.sha
 
 # Placement with timing repair at the slow and fast corners
 $(TOP)/place/inputs.sha: $(TOP)/gplace/3_1_gplace.odb FORCE
-	$(call stamp,$< flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl \
+	$(call stamp,$< flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl flow/skagway_pe/layer_rc.tcl \
 	    flow/skagway_pe/place.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
 
 $(TOP)/place/3_place.odb: $(TOP)/place/inputs.sha
@@ -120,7 +120,8 @@ $(TOP)/scan/bank_chain.txt: $(TOP)/scan/bank_chain.sha
 	@tail -1 $(TOP)/scan/bank_chain.log
 
 # Scan chains and spare cells on the placed top
-TOP_SCRIPTS := flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl flow/skagway_pe/netlist.tcl
+TOP_SCRIPTS := flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl flow/skagway_pe/netlist.tcl \
+    flow/skagway_pe/layer_rc.tcl
 
 $(TOP)/dft/inputs.sha: $(TOP)/place/3_place.odb $(TOP)/scan/bank_chain.txt FORCE
 	$(call stamp,$< $(TOP)/scan/bank_chain.txt $(TOP_SCRIPTS) flow/skagway_pe/dft.tcl,$(skagway_pe_STAGE_ENV))

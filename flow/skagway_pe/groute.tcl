@@ -29,10 +29,13 @@ report_clock_figures $stage_dir/clocks_before_repair.figures
 report_stage 5_1_global
 
 # Repair slew and capacitance on the routed estimate, then setup and hold, and route the changes again
+# The estimate's layer values are fitted to the extraction of a routed top, whose endpoints it then matched within
+# 11 ps (one standard deviation, runs/rc-fit.rst). The 20% slew and capacitance margins cover that spread on the long
+# nets into the banks, which the first routed top left at 348 ps against the 320 ps limit.
 # The incremental router must be started before the first change, or the cells that legalization moves keep
 # routes that miss their pins.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement

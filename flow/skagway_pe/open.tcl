@@ -22,6 +22,5 @@ proc read_top_constraints {} {
     if {[regexp -line {^.*(not found|no valid objects).*$} $messages unmatched]} {
         error "[file tail $::stage_dir]: a constraint matches nothing: $unmatched"
     }
-    source $::platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    source flow/skagway_pe/layer_rc.tcl
 }
