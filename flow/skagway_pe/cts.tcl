@@ -37,10 +37,12 @@ foreach entry $sram_clocks {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held back"
 
-# Build the register trees from LVT buffers
+# Build the register trees from LVT buffers, with a leaf of its own for each bank's clock pin
+# Clustered together, the four banks hung on one BUFx8 across 190 um, and their clock pins saw 145 to 190 ps of slew
+# at the slow corner, which their views, taken at an ideal clock edge, do not cover.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
+    -sink_clustering_enable -macro_clustering_size 1
 repair_clock_nets
 
 # Leaf buffers of each ungated register tree, with their places

@@ -40,20 +40,19 @@ if {![regexp {Chip area for module '\\pe_dir_bank': ([0-9.]+)} $stat -> bank_con
     error "floorplan: no bank area in $::env(BANK_STAT)"
 }
 
-# Size the core for the planned utilization at 1.4:1, long side south
-# The width snaps up to 0.432 um and the height to the nearest 2.16 um, which every track, site and row pitch divides.
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(ASPECT_RATIO)
-set content [expr {$cell_area + $sram_area + 4 * $bank_content}]
-set core_width [snap [expr {sqrt($content / $utilization * $aspect)}] 0.432]
-set core_height [expr {round($core_width / $aspect / 2.16) * 2.16}]
+# Core of the outline frozen with the RTL, 1.4:1, long side south
+# It was sized once for 53% utilization of the first synthesis's content; a later netlist is held to the same
+# outline, so the utilization below is reported, not used.
+set core_width 226.800
+set core_height 162.000
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set content [expr {$cell_area + $sram_area + 4 * $bank_content}]
 puts [format "floorplan: top cells %d, %.1f um2; top SRAMs %.1f um2; bank contents 4 x %.1f um2" \
     $cell_count $cell_area $sram_area $bank_content]
-puts [format "floorplan: content %.1f um2 at %.0f%% gives core %.3f x %.3f um (%.1f um2, %.1f%%), die %.3f x %.3f um" \
-    $content [expr {100 * $utilization}] $core_width $core_height [expr {$core_width * $core_height}] \
+puts [format "floorplan: content %.1f um2 in core %.3f x %.3f um (%.1f um2) is %.1f%%, die %.3f x %.3f um" \
+    $content $core_width $core_height [expr {$core_width * $core_height}] \
     [expr {100 * $content / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
