@@ -96,6 +96,8 @@ macro_mw.fakeram_256x64 = 2.0
 
 # Feed points where the top's M7 straps cross the bank's M6 pins, at u_bank0's offset
 # The other copies' crossings lie up to 0.648 um further east, which moved the drop by less than 0.003%.
+# Both tables are generated from the grid and floorplan scripts of the top and the bank. After a change to either,
+# paste in the output of `python3 scripts/supply_sources.py pe_dir_bank`, and `--check` compares.
 sources.VDD = [
     ["M6", 3.888, 1.167], ["M6", 9.288, 1.167], ["M6", 14.688, 1.167], ["M6", 20.088, 1.167], ["M6", 25.488, 1.167], ["M6", 30.888, 1.167], ["M6", 36.288, 1.167], ["M6", 41.688, 1.167],
     ["M6", 3.888, 6.567], ["M6", 9.288, 6.567], ["M6", 14.688, 6.567], ["M6", 20.088, 6.567], ["M6", 25.488, 6.567], ["M6", 30.888, 6.567], ["M6", 36.288, 6.567], ["M6", 41.688, 6.567],

@@ -50,6 +50,8 @@ macro_mw.fakeregfile_32x46 = 0.8
 
 # Supply bumps: VDD and VSS alternate in a 43.2 um checkerboard, the south-west bump VDD at (7.56, 18.36)
 # Each 20 um pad feeds every M9 strap of its own net that lies wholly under it, at points 4 um apart along the strap.
+# Both tables are generated from the bump array in scripts/supply_sources.py and the M9 straps of grid.tcl. After a
+# change to either, paste in the output of `python3 scripts/supply_sources.py skagway_pe`, and `--check` compares.
 sources.VDD = [
     ["M9", 6.21, 10.36], ["M9", 6.21, 14.36], ["M9", 6.21, 18.36], ["M9", 6.21, 22.36], ["M9", 6.21, 26.36],
     ["M9", 11.61, 10.36], ["M9", 11.61, 14.36], ["M9", 11.61, 18.36], ["M9", 11.61, 22.36], ["M9", 11.61, 26.36],
