@@ -37,12 +37,42 @@ foreach entry $sram_clocks {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held back"
 
-# Build the register trees from LVT buffers, with a leaf of its own for each bank's clock pin
-# Clustered together, the four banks hung on one BUFx8 across 190 um, and their clock pins saw 145 to 190 ps of slew
-# at the slow corner, which their views, taken at an ideal clock edge, do not cover.
+# Build the register trees from LVT buffers
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -macro_clustering_size 1
+    -sink_clustering_enable
+
+# Give each bank's clock pin a leaf buffer of its own, beside the pin, fed where its shared leaf is fed
+# The builder hangs banks on leaves shared with clock gates, placed up to 100 um away, and their clock pins saw 100 to
+# 250 ps of slew at the slow corner, which the banks' views, taken at an ideal edge, do not cover. The option that
+# should cluster each macro alone (-macro_clustering_size 1) leaves the tree without sinks and crashes the builder.
+set bank_master [$database findMaster BUFx12_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pe_dir_bank"} continue
+    set pin [$inst findITerm clk]
+    set shared_net [$pin getNet]
+    set driver ""
+    set sinks 0
+    foreach iterm [$shared_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks == 1} continue
+    set leaf [odb::dbInst_create $block $bank_master clkbuf_[$inst getName]]
+    set leaf_net [odb::dbNet_create $block clknet_[$inst getName]]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    $pin disconnect
+    $pin connect $leaf_net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $leaf setLocation $pin_x [expr {$pin_y - 2 * [$bank_master getHeight]}]
+    $leaf setPlacementStatus PLACED
+    puts "cts: [$inst getName]/clk from [$driver getName], shared with [expr {$sinks - 1}] more, to its own leaf"
+}
 repair_clock_nets
 
 # Leaf buffers of each ungated register tree, with their places
