@@ -88,7 +88,7 @@ $(TOP)/gplace/3_1_gplace.odb: $(TOP)/gplace/inputs.sha
 # Placement with timing repair at the slow and fast corners
 $(TOP)/place/inputs.sha: $(TOP)/gplace/3_1_gplace.odb FORCE
 	$(call stamp,$< flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skagway_pe/open.tcl flow/skagway_pe/layer_rc.tcl \
-	    flow/skagway_pe/place.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
+	    flow/skagway_pe/place.tcl flow/skagway_pe/control_trees.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
 
 $(TOP)/place/3_place.odb: $(TOP)/place/inputs.sha
 	$(call top_stage,place)
@@ -124,14 +124,14 @@ TOP_SCRIPTS := flow/common.mk flow/skagway_pe.mk flow/scripts/open.tcl flow/skag
     flow/skagway_pe/layer_rc.tcl
 
 $(TOP)/dft/inputs.sha: $(TOP)/place/3_place.odb $(TOP)/scan/bank_chain.txt FORCE
-	$(call stamp,$< $(TOP)/scan/bank_chain.txt $(TOP_SCRIPTS) flow/skagway_pe/dft.tcl,$(skagway_pe_STAGE_ENV))
+	$(call stamp,$< $(TOP)/scan/bank_chain.txt $(TOP_SCRIPTS) flow/skagway_pe/dft.tcl flow/skagway_pe/control_trees.tcl,$(skagway_pe_STAGE_ENV))
 
 $(TOP)/dft/3_3_dft.odb: $(TOP)/dft/inputs.sha
 	$(call top_stage,dft)
 
 # Clock trees with timing repair at the slow and fast corners
 $(TOP)/cts/inputs.sha: $(TOP)/dft/3_3_dft.odb FORCE
-	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/cts.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
+	$(call stamp,$< $(TOP_SCRIPTS) flow/skagway_pe/cts.tcl flow/skagway_pe/reorder.tcl $(skagway_pe_SDC),$(skagway_pe_STAGE_ENV))
 
 $(TOP)/cts/4_cts.odb: $(TOP)/cts/inputs.sha
 	$(call top_stage,cts)

@@ -125,6 +125,9 @@ foreach entry $sram_clocks {
 }
 global_connect
 
+# Scan chains by clock leaf
+source flow/skagway_pe/reorder.tcl
+
 # Time against the built tree
 # The constraints are read again, so that port budgets count from the registers' mean clock arrival. scan_en and
 # test_mode are freed after that, so that repair covers the shift paths from each flop to the next one's scan input

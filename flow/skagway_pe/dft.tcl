@@ -389,19 +389,16 @@ foreach spare $fixed_spares {
     $spare setDoNotTouch 1
 }
 
-# Buffer the test controls at their pins
+# Planned trees for the test controls
 # Placement held them constant, so buffer_ports and repair_design passed them by and scan_en still drives every scan
 # flop and clock gate straight from its pin.
 read_top_constraints
 restrict_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
+source flow/skagway_pe/control_trees.tcl
 foreach port_name {scan_en test_mode} {
-    set bterm [$block findBTerm $port_name]
-    lassign [list [[$bterm getBBox] xCenter] [[$bterm getBBox] yCenter]] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $port_name \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name ${port_name}_port_buffer
+    build_control_tree $port_name $port_name
 }
 
 # Repair slew, capacitance and fanout on the test controls and the new scan links, then legalize the new cells

@@ -8,6 +8,12 @@ restrict_cells
 
 # Buffer the ports, then repair slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Planned trees for the synchronized resets, ahead of repair
+source flow/skagway_pe/control_trees.tcl
+foreach reset [synchronized_resets] {
+    build_control_tree {*}$reset
+}
 estimate_parasitics -placement
 repair_design
 
