@@ -37,6 +37,17 @@ foreach entry $sram_clocks {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held back"
 
+# Release the control trees' nets while the trees are built
+# The builder clones clock gates, and a clone's scan enable must join its tree's net, which stops on a held net
+# (ODB-0373). Their buffers stay held, and the nets are held again once the trees stand.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_nets $net
+    }
+}
+
 # Build the register trees from LVT buffers
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -74,6 +85,9 @@ foreach inst [$block getInsts] {
     puts "cts: [$inst getName]/clk from [$driver getName], shared with [expr {$sinks - 1}] more, to its own leaf"
 }
 repair_clock_nets
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 
 # Leaf buffers of each ungated register tree, with their places
 set leaves [dict create]
