@@ -139,3 +139,43 @@ overflow.
      - 0 (router), 0 (deck)
      - 60,602 cells, 8,636.0 um2
      - `top-route-4 <top-route-4.rst>`_
+   * - rc-fit
+     - ``skagway_pe``
+     - estimate against extraction on top-route-4's routed database
+     - -41.9 fitted at global route, -51.8 extracted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `rc-fit <rc-fit.rst>`_
+   * - ir-sources
+     - both levels
+     - drop analysis from the supply bumps, on top-route-4 and a re-gridded copy: top 1.44% / 1.25%, summed 1.76% / 1.65% (VDD / VSS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ir-sources <ir-sources.rst>`_
+   * - scan-reorder-1, -2
+     - ``skagway_pe``
+     - tree stage on copies: chains by clock leaf, planned control trees
+     - +46.5, +50.8 (func SS, estimate)
+     - 0
+     - +11.8, +11.6
+     - 
+     - 
+     - 56,147 and 56,484 cells after the tree
+     - `scan-reorder <scan-reorder.rst>`_
+   * - top-route-5
+     - both levels
+     - fresh clone to GDS and whole sign-off (SIGNOFF FAIL: clocks; slack and electrical met)
+     - +16.5 (func SS), +63.8 (shift SS); +15.4 flat
+     - 0
+     - +5.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 61,665 cells, 8,820.3 um2
+     - `top-route-5 <top-route-5.rst>`_
