@@ -156,6 +156,38 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # Legalize the clock buffers
 detailed_placement
 estimate_parasitics -placement
+
+# Move each clock buffer whose sinks see more than 75 ps of slew at the slow corner to the middle of its sinks
+# The builder places a leaf at its branch point, not among its sinks. With the placer's spread into the strips beside
+# the banks, a PAT entry's leaf stood 30 um from sinks spread over 27 x 51 um, and its flops saw 120 ps at the typical
+# corner against sign-off's 60 (run top-route-5). Slow-corner slew runs about 1.3 times the typical one.
+set moved 0
+foreach net [lsort -unique [lmap entry [slow_clock_pins 75] {[lindex $entry 2] getNet}]] {
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    lassign [$driver getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < 5 * [$block getDbUnitsPerMicron]} continue
+    $driver setLocation $x $y
+    incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $moved clock buffers moved to the middle of their sinks; [llength [slow_clock_pins 75]] clock pins now over 75 ps at the slow corner"
 report_clock_figures $stage_dir/clocks_before_repair.figures
 
 # Repair setup, then hold, over both corners
