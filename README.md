@@ -12,50 +12,54 @@ of the top `skagway_pe`.
 ![Routed top level](runs/skagway_pe_routed.png)
 
 The design is **not signed off**. The directory bank `pe_dir_bank` passes the whole sign-off
-(SIGNOFF PASS, runs bank-2 and top-route-4). The top `skagway_pe` is routed with no router or DRC
-violation and has its GDS; its whole sign-off run reads SIGNOFF OPEN: 28 checks pass, and the two that
-miss are listed in `signoff/pending`: `slack` (setup at the slow corner 21.6 ps short on 4 of 18,325
-endpoints) and `electrical` (13 pins over the slew limit, 2 over the capacitance limit). The figures below come from the runs named,
-recorded in `runs/README.rst`; the top's figures are from run top-route-4, built from the RTL frozen at
-`1a17473` with the flow at commit `01d0ff8` (later commits change the clock tree stage's report and the
-project checks, not the databases). Figures that rest on the typical-only SRAM views are
-estimates.
+(SIGNOFF PASS, run top-route-5, equal to bank-2). The top `skagway_pe` is routed with no router or DRC
+violation and meets setup, hold, slew, capacitance, IR drop and every project check, flat timing
+included; its whole sign-off reads SIGNOFF FAIL on one check, listed in `signoff/pending`: `clocks`
+(clock-pin slew at the typical corner 119.8 ps on 78 of 8,840 pins, against 60 ps). The figures below
+come from run top-route-5 (recorded in `runs/README.rst`), built from a fresh clone with the RTL frozen
+at `1a17473` and the flow at commit `28494bb`; the fix for the clock-slew miss (`cca22b9`) and the chain
+reorder and control trees (`ce9b428`) have not been routed yet. Figures that rest on the typical-only
+SRAM views are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | bank +12.9 ps (signed off); top -21.6 ps (4 endpoints, TNS -46.7 ps), extracted, on the bank's views; -57.9 ps read flat across both levels | bank-2, top-route-4 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +13.8 ps (signed off); top +7.0 ps; flat +7.0 ps | bank-2, top-route-4 |
-| Scan shift mode | slack >= 0 | top setup +114.0 ps, hold +7.0 ps | top-route-4 |
-| Firmware clock, APB clock | 1.666 ns, 10 ns | met at every corner (sign-off `slack` items pass) | top-route-4 |
-| Outline | 1.4:1, long side south, 53% | core 226.800 x 162.000 um (1.400:1), die 231.120 x 166.320 um; 53.63% at the floorplan | top-route-4, checks |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.111 ns, slack >= 0 | bank +12.9 ps; top +16.5 ps, extracted, on the bank's views; +15.4 ps read flat across both levels | top-route-5 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | bank +13.8 ps; top +5.3 ps; flat +4.6 ps (func), +1.9 ps (shift) | top-route-5 |
+| Scan shift mode | slack >= 0 | top setup +63.8 ps, hold +5.3 ps | top-route-5 |
+| Firmware clock, APB clock | 1.666 ns, 10 ns | met at every corner (sign-off `slack` items pass) | top-route-5 |
+| Outline | 1.4:1, long side south, 53%; frozen with the RTL | core 226.800 x 162.000 um (1.400:1), die 231.120 x 166.320 um (38,439.9 um2; bank 4,223.5 um2); 53.63% at the floorplan | top-route-5, checks |
 | Signal layers, power layers | M1 to M7, M8 and M9 for power | top signals M2 to M7, mesh on M8 and M9, pins on M9; bank signals M2 to M5, pins on M6 | top-route-4, bank-2 |
-| Clock-pin slew at TT | at most 60 ps | top 48.6 ps | top-route-4 |
-| Skew and insertion across both levels | project check | skew 85.9 ps, insertion and skew per tree in `make check-clock-skew` | top-route-4 |
+| Clock-pin slew at TT | at most 60 ps | top 119.8 ps on 78 of 8,840 pins (**missed**, see `signoff/pending`) | top-route-5 |
+| Skew and insertion across both levels | project check | skew 179.4 ps, insertion and skew per tree in `make check-clock-skew` | top-route-5 |
 | Reply to a request | at most 6 cycles | always at edge n+4 (bench assertion; twelve runs pass) | bench |
 | Throughput, addresses spread over the banks | 1 request a cycle | 1,000 accepted per 1,000 offered | bench, workload |
-| SLVT share | at most 32% | bank 3.73%, top 2.48%, both levels 2.65% | top-route-4 |
-| Static IR drop per rail | 2% in all (1.5% top, 0.5% bank) | bank 0.31% / 0.40%, top 0.84% / 0.89% (VDD / VSS); summed 1.16% / 1.29% | bank-2, top-route-4 |
-| Power, typical workload | estimate | 119.3 mW, of which 101.7 mW in the banks and SRAMs | top-route-4 |
+| SLVT share | at most 32% | both levels 3.73% | top-route-5 |
+| Static IR drop per rail, fed from the supply bumps | 2% in all (1.5% top, 0.5% bank) | top 1.44% (VDD, the worse rail); summed over both levels 1.76% | top-route-5 |
+| Power, typical workload | estimate | 120.0 mW | top-route-5 |
 | Directory read with compare and way select | inside the SRAM read cycle | met in the bank (+12.9 ps) | bank-2 |
-| Size | about 48,000 cells estimated; about 61,000 planned at `PAT_DEPTH` 24, corrected to the first synthesis (60,879 for both levels) | 53,715 top cells after synthesis; 60,602 top cells after routing, 8,636 um2 | top-route-4 |
+| Size | about 48,000 cells estimated; about 61,000 planned at `PAT_DEPTH` 24, corrected to the first synthesis (60,879 for both levels) | 53,715 top cells after synthesis; 61,665 top cells after routing, 8,820 um2 | top-route-5 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review (`doc/`); the protocol models (`make model`)
 and the reference model with its tests; the RTL at full size, frozen at `1a17473`; the self-checking
 bench, whose twelve runs pass and whose coverage and mutants pass their bars at both levels; the bank
-from RTL to GDS, signed off; the top from RTL to GDS with eight scan chains that flush clean, clock trees
-within the clock-slew and port-skew limits, a grid within the IR limit, no DRC or router violation, and
-sign-off's layout, function, power and crossing checks passed.
+from RTL to GDS, signed off; the top from RTL to GDS with setup and hold met in both modes at every
+corner on the banks' views and read flat, no slew or capacitance miss, eight scan chains that flush
+clean, a grid within the IR limit from the supply bumps at each level and summed, no DRC or router
+violation, and sign-off's layout, function, power and crossing checks passed (top-route-5).
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 
-- the top's setup at the slow corner: -21.6 ps on four paths into the banks' set inputs (-57.9 ps read
-  flat), and 13 slew and 2 capacitance pins, all behind single-drive cells on long nets into the banks;
-  closing them needs stronger sizes on the routed top, whose repair round so far swaps threshold
-  flavors only (`runs/top-route-4.rst`);
-- a protocol fault found late and not fixed (R4-1, a SYNC taken across two quick core resets), and the
-  other review cases left open at the freeze (R4-3 to R4-5).
+- the top's clock-pin slew at the typical corner (119.8 ps on 78 PAT holder flops, limit 60 ps): their
+  leaf buffer stands 30 um from flops placed in the strip east of bank 3; the tree stage now moves such
+  leaves among their sinks, which has not been routed yet;
+- the chain reorder by clock leaf and the planned reset and test-control trees, judged on copies up to
+  global route only (`runs/scan-reorder.rst`);
+- a repair round that resizes and buffers on the routed top and routes again (the current round swaps
+  threshold flavors only);
+- the review cases left open at the freeze (R4-1, R4-3 to R4-5), and a release run from a fresh clone
+  that ends in SIGNOFF PASS at both levels.
 
 ## Using it
 
