@@ -121,7 +121,10 @@ README names; what has not run yet is marked planned.
    "R4-1", "Two core resets in quick succession: firmware's ``SYNC`` for the first ``RESET`` arrives
    after the second reset and is taken as the second's, so replies written between the two pass as
    in sync.", "minor", "Open. A reset generation kept on the firmware side, stamped into ``RESET``
-   and echoed in ``SYNC``, would close it.", "unit test of the queue only; no bench run"
+   and echoed in ``SYNC``, would close it. It is not made with R4-4, because the generation lives in
+   the firmware half of the command queue, which a core reset leaves running, and the ``RESET`` and
+   ``SYNC`` formats that firmware implements change with it.", "unit test of the queue only; no bench
+   run"
    "R4-2", "Node 3 owns X and is snooped for a read by node 5; its writeback of X arrives with a
    lane parity error. The writeback is accepted and passed to firmware as ``PARITY`` without a CAM
    match, so the read's entry waits for data that never comes, and no reply can finish an entry that
@@ -138,11 +141,20 @@ README names; what has not run yet is marked planned.
    "R4-4", "A writeback with bad lane parity that hits no waiting entry is passed to firmware as
    ``PARITY`` alone, while the directory still names its node as owner. A later read snoops that node,
    gets an acknowledgment without data and waits for a writeback that never comes. Firmware could
-   repair the directory with ``DIR_WRITE`` but is not told the way.", "serious", "Open.", "reasoning
-   only; no bench run"
+   repair the directory with ``DIR_WRITE`` but is not told the way.", "serious", "Fixed for errors in
+   lane 3 alone. Such a ``WRITEBACK`` frees its way in X3 as a correct one does when the directory
+   names its source as owner, and its ``PARITY`` command reports the way (bit 114, state, way).
+   Telling firmware the way alone leaves a read accepted before the ``DIR_WRITE`` waiting for ever.
+   With an error in lane 0, 1 or 2 the block, opcode or source may be wrong, and the case stays
+   uncorrectable (R5-1).", "reference model tests (``make reference``); ``test=review2`` (R4-4, 23
+   cases; the run fails on the earlier RTL); random runs, in which half of the writebacks with wrong
+   parity come from the owner"
    "R4-5", "A lane parity error that turns a ``WRITEBACK`` opcode into another opcode hides the
-   writeback, so an entry that waits for it is not handed to firmware.", "minor", "Open. It takes an
-   error in the opcode lane of exactly the writeback that an entry waits for.", "reasoning only"
+   writeback, so an entry that waits for it is not handed to firmware.", "minor", "None. The
+   writeback is not lost. Read as another opcode, it is retried on the entry's CAM hit (rule 2), and
+   the ring stop sends it again, so a correct copy joins the entry. Only a copy that repeats the error
+   keeps the entry waiting. Handing the entry over on any lane 2 error would also take it from reads
+   that carry such an error.", "reference model test (``make reference``); no bench run"
    "R4-6", "Under steady traffic an ``EVICT`` in a reserved PAT entry sent nothing for more than 600
    cycles (``random`` seeds 4, 28, 85, 113, 121 and 123 of ``make bench-sweep``). The message engine
    took the lowest ready entry and the free list refills the lowest entries first, so the high entries,
@@ -163,3 +175,35 @@ README names; what has not run yet is marked planned.
    entry is free was worked out from the previous action's kind, so the eviction took an allocated entry
    (``random`` seed 16, once R4-6 was fixed).", "serious", "Fixed. The permit uses the kind of the reply
    being popped (S2).", "``test=review2`` (fails on the earlier RTL); ``make bench-sweep``"
+   "R5-1", "Node 3 holds X in M, writes it back and reads it again. The read overtakes the writeback,
+   and a lane 2 error turns its opcode into ``WRITEBACK`` (``READ_IO`` is one bit away). The R4-4 fix
+   took lane 2 as right whenever the directory named the source as owner, so it freed X, and a read
+   from node 5 was granted from memory before node 3's data reached it.", "serious", "Fixed. Only a
+   writeback whose lanes 0 to 2 all check frees its way, so the address, opcode and source are as
+   sent. Errors in lane 2 are uncorrectable as before R4-4.", "reference model tests (``make
+   reference``); ``test=review2`` (R4-4 cases with lane 0, 1, 2, 2 and 3, and 1 and 3 wrong)"
+   "R5-2", "The R4-4 fix rebuilt the correct writeback's term from the window signals instead of the
+   directory-request term, so a change to correct traffic could pass unseen.", "minor", "The
+   correct writeback's term is restored, and the parity free is a term of its own. An equivalence run
+   of ``pe_action`` against the frozen commit (Yosys ``equiv_simple`` and ``equiv_induct``) proves the
+   unit unchanged with the lane parity inputs tied to no error, and also for every error in lanes 0
+   to 2.", "equivalence run, whose scripts are not yet in the repository, so it cannot be repeated from it; ``make reference``"
+   "R5-3", "Bit 114 was not tied to the update actually reaching the bank, and the plan's rule 4 drops
+   a writeback's update when the queue is full. The free's behaviour with the command queue full or
+   at a core reset was not stated.", "minor", "No change to the RTL. No update is dropped in this
+   design (R2-2), and bit 114 and the update come from one term at one edge, which a writeback always
+   takes whatever the command queue holds. The interface specification states this, with the outcome
+   of a core reset on either side of the X3 edge.", "``make reference`` (queue full, command queue
+   low, core reset at each edge from P0 to the command write); bench cases planned"
+   "R5-4", "The free rests on the address, opcode and source lying in lanes 0 to 2, which the text did
+   not give. Its table left out the window, CAM and directory-parity conditions, and the firmware rule
+   also covered ``PARITY`` commands that name an entry.", "minor", "The lane ranges and every
+   condition are in the table, the rule covers only commands with bit 17 clear, and the order against
+   ``DIR_WRITE`` and ``EVICT`` of the same way is given. The model asserts the lane map.", "``make
+   reference``"
+   "R5-5", "After the free the next read is granted from memory, but nothing said how the
+   writeback's data reaches memory.", "minor", "The data never passes through the slice. The node
+   sends it to the home memory controller over the ring, which must deliver it before memory serves a
+   later read of the block, as for a correct writeback. The interface specification states this as a
+   requirement on the ring.", "none in the slice; the messages model makes the same assumption,
+   taking the data into memory when the slice accepts the writeback"

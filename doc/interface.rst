@@ -278,11 +278,12 @@ In a firmware-only window every opcode goes to firmware as a ``REQUEST`` command
 opcode other than ``READ_IO`` and ``WRITE_IO`` in an I/O window, unknown opcodes included. A request
 that matches no window, or carries an unknown opcode or an I/O opcode in a local or remote window, goes
 to firmware as an ``ERROR`` command. A request whose lane parity is wrong is passed to firmware as a
-``PARITY`` command with its raw bits and counted. It takes a lookup like every ring request, but the
-lookup has no effect, and it needs no PAT entry. Its accept or retry follows the list below with its
-opcode read as received, except rule 5. A ``WRITEBACK`` with wrong parity whose block address, as
-received, matches a PAT entry that waits for data hands that entry to firmware (see `Entries handed
-over by a parity writeback`_).
+``PARITY`` command with its raw bits and counted. It takes a lookup like every ring request and needs
+no PAT entry. The lookup has no effect, except that a ``WRITEBACK`` whose only wrong lane is lane 3
+frees its owner's way as a correct writeback does (see `Writebacks with wrong parity`_). Its accept or
+retry follows the list below with its opcode read as received, except rule 5. A ``WRITEBACK`` with
+wrong parity whose block address, as received, matches a PAT entry that waits for data hands that
+entry to firmware (see `Entries handed over by a parity writeback`_).
 
 Reply timing
 ------------
@@ -431,6 +432,10 @@ Fast-path actions
      - CAM hit on an entry that waits for data from the writeback's source
      - none; the writeback is that entry's data
      - unchanged
+   * - ``WRITEBACK`` with wrong parity in lane 3 only
+     - E or M, owner is the requester, no CAM hit, local or remote window, no directory parity error
+     - command ``PARITY`` with bit 114 set and the way
+     - I
    * - ``WRITEBACK`` with wrong lane parity
      - CAM hit on an entry that waits for data, from any source
      - command ``PARITY`` naming that entry; the entry waits for firmware instead of data
@@ -449,6 +454,11 @@ before the acknowledgments come. The entry keeps the block busy until it retires
 acknowledges a snoop without data has its writeback on the way; the entry waits for that writeback,
 which always arrives because every replaced E or M block is written back and no writeback's update is
 dropped. A writeback that hits a busy entry issues no update of its own.
+
+A writeback's data does not pass through the slice, whose ``WRITEBACK`` request carries only the
+address, opcode, source and transaction ID. The node sends the data to the home memory controller over
+the ring. After the writeback's X3 cycle the slice grants the block from memory (bit 80 set), so the
+ring must have delivered the data to memory before memory serves a later read of the block.
 
 Each PAT entry keeps, in flops, its block address, its state and the 32-bit holder vector captured in
 X3, from which its snoops and invalidations are sent. The payload SRAM keeps the requester, transaction
@@ -533,8 +543,9 @@ Commands
      - ``PARITY``: the raw request bits 95:0. Otherwise: 59:18 block address, 65:60 opcode, 70:66 source
        node, 86:71 transaction ID, 88:87 window class, 113:89 the victim's tag bits 24:0 for ``SET_FULL``
    * - 127:114
-     - ``SET_FULL``: victim tag bits 28:25 (117:114), victim state (119:118), victim way (121:120);
-       otherwise zero
+     - ``SET_FULL``: victim tag bits 28:25 (117:114), victim state (119:118), victim way (121:120).
+       ``PARITY``: bit 114 set when the writeback freed a way (see `Writebacks with wrong parity`_),
+       that way's state before the writeback (119:118) and the way (121:120). Otherwise zero
 
 The victim's sharer vector is not sent. Firmware evicts the victim with an ``EVICT`` reply, which
 invalidates every holder that the directory names.
@@ -598,6 +609,87 @@ After each core reset the slice drops every reply until it receives ``SYNC``, an
 Its first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. Because the reply
 queue keeps order, every reply written before ``SYNC`` was meant for the earlier core.
 
+Writebacks with wrong parity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``WRITEBACK`` tells the slice that its source has given up an E or M block, so the directory must
+stop naming that node as owner. The fields that the slice decodes lie in lanes 0 to 2: the address
+(bits 47:0) fills lanes 0 and 1 (bits 23:0 and 47:24), and lane 2 (bits 71:48) holds the opcode
+(53:48), the source (58:54) and transaction ID bits 12:0 (71:59). Lane 3 (bits 91:72) holds only
+transaction ID bits 15:13 (74:72) and the attributes (91:75). When lane 3 is the only lane with wrong
+parity, the slice therefore takes the writeback as a correct one for the directory. If the block lies
+in a local or remote window, has no CAM hit (S1), reads back from a set without a directory parity
+error, and is held in E or M with the source as its owner, the update decided in the writeback's X3
+cycle writes the way to I. This is the update of a correct writeback, with the same forwarding (S3),
+so a read of the block sampled one or more cycles later misses and is granted from memory without a
+snoop, and a miss to another block of the set may take the way.
+
+The writeback is accepted and counted like any request with wrong parity, and the ``PARITY`` command
+written in its X3 cycle reports what was done. Bit 114 is set exactly when that update is issued, and
+no issued update is dropped (S4), so a set bit 114 means that the way is free. You need not write the
+directory.
+
+.. list-table:: ``PARITY`` command of a ``WRITEBACK`` that names no entry (bit 17 clear)
+   :header-rows: 1
+
+   * - Lanes with wrong parity
+     - Block at X3
+     - Directory
+     - ``fc_data`` bits 121:114
+   * - 3 only
+     - local or remote window, no CAM hit, no directory parity error in the set, E or M with the
+       source as owner
+     - way written to I
+     - bit 114 set, state before (E or M) in 119:118, way in 121:120
+   * - 3 only
+     - any other case: another owner, S, a miss, a directory parity error, an I/O or firmware-only
+       window or none, or a CAM hit on an entry that does not wait for data
+     - unchanged
+     - zero
+   * - 0, 1 or 2, with or without 3
+     - any
+     - unchanged
+     - zero
+
+With only lane 3 wrong and bit 114 clear, the directory is as a correct writeback would leave it, and
+the raw bits give the block, opcode and source as sent. A correct writeback would have sent a
+``REQUEST`` in an I/O or firmware-only window, an ``ERROR`` with no window and a ``DIR_PARITY`` into a
+set with a directory parity error, so take the raw bits as that command. When you later repair the
+set, do not name the node as the block's owner again.
+
+The free never depends on the command queue. A writeback is never retried, so its update is issued
+whatever the queue holds, and its command is written in the same cycle into the room that S6 keeps
+(see Command-queue thresholds in the specification), so no command is dropped. A ring that corrupts
+lane 3 of every writeback fills the command queue as a writeback storm to a firmware-only window does:
+``rq_ready`` falls below 8 free slots, and firmware-bound requests other than writebacks are retried
+below 16.
+
+The free and a ``DIR_WRITE`` or ``EVICT`` of the same way take effect in the order of their X3 cycles,
+as for a correct writeback. A reply that you send after reading the ``PARITY`` command reaches X3 after
+the writeback, so an ``EVICT`` of the block then misses and ends at once, and a ``DIR_WRITE`` overwrites
+the freed way.
+
+The update and the command are decided at the same X3 edge, so a core reset up to that edge loses
+both. A reset after it clears the directory, which leaves the way free, and a ``PARITY`` command that
+is already offered on ``fc_*`` stays offered ahead of ``RESET`` (see `Handshakes`_).
+
+The slice frees the way itself instead of reporting it for a ``DIR_WRITE``. A read accepted in the
+time before such a ``DIR_WRITE`` would already have snooped the node, received an acknowledgment
+without data, and would wait for a writeback that has already arrived, and no reply finishes an entry
+that waits for data.
+
+With wrong parity in lane 0, 1 or 2 nothing is freed, because the block, the opcode or the source may
+differ from the ones sent. An error in lane 2 can make another request of the owner read as its
+writeback (``READ_IO``, 0x05, is one bit from ``WRITEBACK``, 0x04). If the real writeback were still
+in the ring, freeing the way would let memory serve the block before the owner's data reached it.
+When such a writeback matches no entry, the directory still names its node as owner, and a later read
+of the block snoops the node, receives an acknowledgment without data and waits for ever. Firmware
+cannot repair this, because a node also answers without data while its writeback is still in the ring,
+so the waiting read does not show that the writeback was lost. Treat a ``PARITY`` command that names
+no entry (bit 17 clear) and whose raw bits have wrong parity in lane 0, 1 or 2 as an uncorrectable
+error of the ring or of the node that sent the request. A ``PARITY`` command with bit 17 set names an
+entry that you finish as described below.
+
 Entries handed over by a parity writeback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -630,8 +722,9 @@ address as received. With an error in lane 0 or 1 the named entry may belong to 
 the one written back, and with an error in lane 2 a request that is not a writeback may be read as
 one. The entry's block is then the address in the raw request bits 47:6, and its owner's own
 writeback may still be on the way, so the same steps apply. A writeback whose opcode is corrupted so
-that it no longer reads as ``WRITEBACK`` hands nothing over, and the entry that waits for it keeps
-waiting.
+that it no longer reads as ``WRITEBACK`` hands nothing over. Rule 2 retries it on the entry's CAM hit,
+and the ring stop sends it again, so a correct copy joins the entry. A copy with the same error is
+retried again, and the entry keeps waiting.
 
 Registers
 ---------

@@ -459,6 +459,25 @@ points.
   grant type 0 sends the grant chosen when the request was accepted. A ``DONE`` on an eviction
   retires it without a message. While a ``DONE`` holds the reply register its entry may still send
   the snoops that it owes.
+* Owner's writeback with wrong parity. A writeback with wrong lane parity that matched no waiting
+  entry left the directory naming its node as owner, so a later read snooped that node, received an
+  acknowledgment without data and waited for a writeback that had already come. Reporting the way for
+  a ``DIR_WRITE`` would leave the same wait for a read accepted before firmware answers. The slice now
+  frees the way itself when lane 3 is the only wrong lane and the directory names the source as owner,
+  and the ``PARITY`` command reports the way. Lanes 0 to 2 hold the address, opcode and source, so such
+  a request is the node's own writeback, and its data reaches memory over the ring as a correct
+  writeback's does (see Fast-path actions in the interface specification). An error in lane 2 frees
+  nothing, because it can make another request of the owner read as a writeback while the real one,
+  with the data, is still in the ring. Errors in lanes 0 to 2 stay uncorrectable.
+
+  The free adds two flops, ``d1_decoded_lane_error`` in ``pe_ingress`` and ``r2_decoded_lane_error``
+  in ``pe_action``, which carry the check of lanes 0 to 2 to X3, and one term,
+  ``parity_writeback_free``, which issues the update beside the correct writeback's own term and sets
+  bit 114. The terms of correct traffic are those of the frozen RTL. The update takes the correct
+  writeback's path, so it is never dropped (see `Update queue`_), and it never waits for the command
+  queue, because a writeback is never retried. Its command is written at the same edge into the room
+  that S6 keeps (see `Command-queue thresholds`_). A core reset up to that edge loses both, and a
+  later one clears the directory, so the way is free after either.
 
 Figures that the project measures
 ---------------------------------
@@ -492,4 +511,5 @@ Standard cells of both levels and the SRAMs then fill 53.0% of the core (19,461.
 floorplan of that commit's synthesis, with 53,715 top cells). The width snaps to 0.432 um and the
 height to 2.16 um, so the core stands at 1.400:1. A later change to the RTL needs a reason from a report, a
 review or a failing test, and its commit names it. The design review lists the cases that were
-still open at the freeze (R4-1, R4-4 and R4-5).
+still open at the freeze (R4-1, R4-4 and R4-5). R4-4 was fixed after the freeze, as described under
+Decisions settled by this specification.

@@ -92,6 +92,12 @@ ERROR_REPLY_DROPPED = 3
 
 REQUEST_LANES = ((23, 0), (47, 24), (71, 48), (91, 72))
 
+# The address (47:0), opcode (53:48) and source (58:54) lie in lanes 0 to 2, and lane 3 holds none of them.
+# An owner's writeback whose lanes 0 to 2 check frees its way; the rule rests on this map.
+DECODED_LANES = (0, 1, 2)
+assert REQUEST_LANES[0][1] == 0 and REQUEST_LANES[2][0] >= 58 and REQUEST_LANES[3][1] > 58
+assert all(REQUEST_LANES[lane][1] == REQUEST_LANES[lane - 1][0] + 1 for lane in range(1, len(REQUEST_LANES)))
+
 
 def bits(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
@@ -138,11 +144,13 @@ def make_request(opcode, address, source=0, tid=0, attributes=0, bad_lanes=()):
     return word
 
 
+def lane_parity_ok(word, lane):
+    high, low = REQUEST_LANES[lane]
+    return xor_reduce(bits(word, high, low)) == bits(word, 92 + lane, 92 + lane)
+
+
 def request_parity_ok(word):
-    for lane, (high, low) in enumerate(REQUEST_LANES):
-        if xor_reduce(bits(word, high, low)) != bits(word, 92 + lane, 92 + lane):
-            return False
-    return True
+    return all(lane_parity_ok(word, lane) for lane in range(len(REQUEST_LANES)))
 
 
 @dataclass(frozen=True)
@@ -243,6 +251,8 @@ class Command:
     victim_tag: int = 0
     victim_state: int = 0
     victim_way: int = 0
+    freed_way: Optional[int] = None
+    freed_state: int = 0
     edge: int = -1
 
     @property
@@ -254,7 +264,10 @@ class Command:
         word = place(self.kind, 3, 0) | place(self.sequence, 10, 4) | place(self.entry, 16, 11)
         word |= place(int(self.has_entry), 17, 17)
         if self.kind == COMMAND_PARITY:
-            return word | place(self.raw, 113, 18)
+            word |= place(self.raw, 113, 18)
+            if self.freed_way is not None:
+                word |= 1 << 114 | place(self.freed_state, 119, 118) | place(self.freed_way, 121, 120)
+            return word
         if self.kind == COMMAND_RESET:
             return word
         word |= place(self.block, 59, 18) | place(self.opcode, 65, 60) | place(self.source, 70, 66)
@@ -992,9 +1005,17 @@ class SkagwayPE:
 
         # request lane parity; a writeback hands the entry that waits for its data to firmware
         if not request.parity_ok:
-            if not writeback and self.command_free < 16:
-                self._respond(slot, edge, True, "S6")
-                return
+            if not writeback:
+                hits = self._cam_hits(request.block)
+                if hits:
+                    self._respond(slot, edge, True, "S1", entry=hits[0].index)
+                    return
+                if slot.lost_port:
+                    self._respond(slot, edge, True, "S4")
+                    return
+                if self.command_free < 16:
+                    self._respond(slot, edge, True, "S6")
+                    return
             self._count(REGISTER_REQUEST_PARITY_COUNT, ERROR_REQUEST_PARITY)
             waiting = [entry for entry in self._cam_hits(request.block)
                        if entry.data_node is not None and not entry.data_received] if writeback else []
@@ -1004,6 +1025,13 @@ class SkagwayPE:
                 self._write_command(Command(COMMAND_PARITY, entry=entry.index, has_entry=True,
                                             raw=request.word))
                 self._respond(slot, edge, False, "parity_handoff", entry=entry.index)
+                return
+            freed = self._parity_writeback_update(slot, request) if writeback else None
+            if freed is not None:
+                way, state = freed
+                self._write_command(Command(COMMAND_PARITY, raw=request.word, freed_way=way,
+                                            freed_state=state))
+                self._respond(slot, edge, False, "parity_written_back")
                 return
             self._write_command(Command(COMMAND_PARITY, raw=request.word))
             self._respond(slot, edge, False, "parity")
@@ -1168,6 +1196,22 @@ class SkagwayPE:
             self._respond(slot, edge, False, "written_back", **signals)
             return
         self._respond(slot, edge, False, "unchanged", **signals)
+
+    def _parity_writeback_update(self, slot, request):
+        # With lanes 0 to 2 right, the owner's writeback frees its way as a correct one does
+        if not all(lane_parity_ok(request.word, lane) for lane in DECODED_LANES):
+            return None
+        route, _ = self._route(request.opcode, request.block, slot.windows)
+        if route != "coherent" or self._cam_hits(request.block):
+            return None
+        result, way, view, parity_error = self._resolve(slot.lookup, tag_of(request.block))
+        if parity_error or result != "hit":
+            return None
+        before = view[way]
+        if before.state not in (STATE_E, STATE_M) or lowest_bit(before.sharers) != request.source:
+            return None
+        self._issue_update(slot.lookup.bank, slot.lookup.set, way, DirectoryEntry(before.tag, STATE_I, 0))
+        return way, before.state
 
     def _action_retry(self, slot, reason, edge):
         action = slot.action

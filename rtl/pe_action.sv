@@ -18,6 +18,7 @@ module pe_action #(
     input  logic                   d1_window_hit,
     input  logic [1:0]             d1_class,
     input  logic                   d1_parity_error,
+    input  logic                   d1_decoded_lane_error,
     input  logic [5:0]             d1_operation,
     input  logic                   lookup_lost,
 
@@ -196,6 +197,7 @@ module pe_action #(
     logic        r2_window_hit;
     logic [1:0]  r2_class;
     logic        r2_parity_error;
+    logic        r2_decoded_lane_error;
     logic [5:0]  r2_operation;
     logic        r2_lost;
     logic [95:0] r2_word;
@@ -282,6 +284,7 @@ module pe_action #(
     logic        needs_firmware;
     logic        fast;
     logic        writeback_plain;
+    logic        parity_writeback_free;
     logic        evict_hit;
     logic        needs_entry;
     logic        command_short;
@@ -363,6 +366,7 @@ module pe_action #(
             r2_lookup <= 1'b0;
             r2_reply <= 1'b0;
             r2_parity_error <= 1'b0;
+            r2_decoded_lane_error <= 1'b0;
             r2_lost <= 1'b0;
         end else begin
             r2_valid <= d1_valid;
@@ -370,6 +374,7 @@ module pe_action #(
             r2_lookup <= d1_lookup;
             r2_reply <= d1_reply;
             r2_parity_error <= d1_parity_error;
+            r2_decoded_lane_error <= d1_decoded_lane_error;
             r2_lost <= lookup_lost;
         end
     end
@@ -524,6 +529,11 @@ module pe_action #(
     assign needs_firmware = command_type != COMMAND_NONE;
     assign fast = directory_request & !writeback & !needs_firmware;
     assign writeback_plain = writeback & directory_request & !cam_hit & !result_parity;
+
+    // Free the owner's way when only lane 3 is wrong, because the address, opcode and source lie in lanes 0 to 2.
+    // A read let in before firmware could repair the way would snoop a node that has given the block up, and hang.
+    assign parity_writeback_free = writeback & is_parity & !r2_decoded_lane_error & r2_window_hit & !window_routed & !cam_hit & !result_parity & writeback_update;
+
     assign evict_hit = evict_live & !result_parity & directory_hit;
     assign needs_entry = (ring & !writeback & !is_parity) | evict_hit;
 
@@ -573,7 +583,7 @@ module pe_action #(
         end
     end
 
-    assign update_next = take & ((fast & fast_update) | (writeback_plain & writeback_update) | evict_hit | kind_dir_write);
+    assign update_next = take & ((fast & fast_update) | (writeback_plain & writeback_update) | parity_writeback_free | evict_hit | kind_dir_write);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -658,6 +668,9 @@ module pe_action #(
         command_word[17] = command_has_entry;
         if (is_parity) begin
             command_word[113:18] = r2_word;
+            command_word[114] = parity_writeback_free;
+            command_word[119:118] = {2{parity_writeback_free}} & target_state;
+            command_word[121:120] = {2{parity_writeback_free}} & hit_way;
         end else begin
             command_word[59:18] = r2_address;
             command_word[65:60] = r2_word[53:48];

@@ -53,6 +53,7 @@ module pe_ingress (
     output logic        d1_window_hit,
     output logic [1:0]  d1_class,
     output logic        d1_parity_error,
+    output logic        d1_decoded_lane_error,
     output logic [5:0]  d1_operation,
 
     // X3 result for the reply
@@ -269,12 +270,14 @@ module pe_ingress (
             d1_lookup <= 1'b0;
             d1_reply <= 1'b0;
             d1_parity_error <= 1'b0;
+            d1_decoded_lane_error <= 1'b0;
         end else begin
             d1_valid <= occupant_valid;
             d1_action <= action_take;
             d1_lookup <= occupant_lookup;
             d1_reply <= p0_request;
             d1_parity_error <= p0_request & |lane_parity;
+            d1_decoded_lane_error <= p0_request & |lane_parity[2:0];
         end
     end
 

@@ -100,6 +100,7 @@ module skagway_pe #(
     logic        d1_window_hit;
     logic [1:0]  d1_class;
     logic        d1_parity_error;
+    logic        d1_decoded_lane_error;
     logic [5:0]  d1_operation;
     logic        r2_valid;
     logic [41:0] r2_address;
@@ -279,6 +280,7 @@ module skagway_pe #(
         .d1_window_hit        (d1_window_hit),
         .d1_class             (d1_class),
         .d1_parity_error      (d1_parity_error),
+        .d1_decoded_lane_error (d1_decoded_lane_error),
         .d1_operation         (d1_operation),
         .x3_reply             (x3_reply),
         .x3_is_writeback      (x3_is_writeback),
@@ -479,6 +481,7 @@ module skagway_pe #(
         .d1_window_hit          (d1_window_hit),
         .d1_class               (d1_class),
         .d1_parity_error        (d1_parity_error),
+        .d1_decoded_lane_error  (d1_decoded_lane_error),
         .d1_operation           (d1_operation),
         .lookup_lost            (lookup_lost),
         .r2_valid               (r2_valid),

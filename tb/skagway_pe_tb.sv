@@ -504,6 +504,7 @@ module skagway_pe_tb;
     r.tid = next_tid[node];
     next_tid[node] = (next_tid[node] + 1) & 16'hFFFF;
     r.bad_parity = bad_lanes != 0;
+    r.bad_lanes = bad_lanes;
     r.data = make_request(address, opcode, node, r.tid, 17'($urandom), bad_lanes);
     r.due = cycle + delay;
     r.resend = 1'b1;
@@ -550,6 +551,7 @@ module skagway_pe_tb;
       r.data = made.data;
       r.tid = made.tid;
       r.bad_parity = made.bad_parity;
+      r.bad_lanes = made.bad_lanes;
       r.due = made.due;
       r.resend = 1'b1;
       if (r.opcode == OP_WRITEBACK && !r.bad_parity)
@@ -705,19 +707,53 @@ module skagway_pe_tb;
   logic [41:0] deferred_block;
   bit deferred_pending = 1'b0;
   longint deferred_edge;
+  Expected deferred_command;
 
   // settle the open writeback from the first message of the read that follows it
   function automatic void settle_deferred(Action a, int kind);
     int index;
+    bit freed;
     deferred_pending = 1'b0;
     a.deferred = 1'b0;
     index = directory_find(a.block);
-    if (is_final(kind) && index >= 0) begin
+    freed = is_final(kind) && index >= 0;
+    if (freed) begin
       install(index, a.block, ST_I, '0, deferred_edge);
       note($sformatf("writeback of %h was looked up on its own", a.block));
     end else
       note($sformatf("writeback of %h hit the retiring entry", a.block));
+
+    // a PARITY writeback's command must now report the same outcome
+    if (deferred_command != null) begin
+      deferred_command.freed = freed;
+      if (freed)
+        set_node_state(deferred_command.source, a.block, ST_I);
+      deferred_command = null;
+    end
     coherent_read(a, a.alloc_edge);
+  endfunction
+
+  // settle an open PARITY writeback from its command, before any read of the block has sent a message
+  function automatic void settle_from_command(Expected c, bit freed);
+    int index;
+    deferred_pending = 1'b0;
+    deferred_command = null;
+    c.freed = freed;
+    if (freed) begin
+      index = directory_find(c.block);
+      if (index >= 0)
+        install(index, c.block, ST_I, '0, deferred_edge);
+      set_node_state(c.source, c.block, ST_I);
+    end
+    if (freed)
+      note($sformatf("PARITY writeback of %h was looked up on its own", c.block));
+    else
+      note($sformatf("PARITY writeback of %h hit the retiring entry", c.block));
+    foreach (live[i])
+      if (live[i].deferred && live[i].block == c.block) begin
+        live[i].deferred = 1'b0;
+        coherent_read(live[i], live[i].alloc_edge);
+      end
   endfunction
 
   // decide a coherent read at X3 stamp x for action a
@@ -853,11 +889,51 @@ module skagway_pe_tb;
         deferred_block = r.block;
         deferred_pending = 1'b1;
         deferred_edge = n + 3;
+        deferred_command = null;
         return;
       end
       install(index, r.block, ST_I, '0, n + 3);
       note_update(bank_of(r.block), n + 3);
     end
+  endfunction
+
+  // A WRITEBACK with wrong parity in lane 3 alone, that hands nothing over, frees its owner's way as a
+  // correct one does. The sender gives up its copy only here. Elsewhere the bench keeps it, because a
+  // node that had dropped it would leave the next read of the block waiting for ever.
+  function automatic void parity_writeback_effect(Request r, longint n, int window_class, Expected c);
+    Action a;
+    int index;
+    if (r.bad_lanes[2:0] != 0 || !(window_class inside {CLASS_LOCAL, CLASS_REMOTE}))
+      return;
+    if (directory_parity_bad(r.block))
+      return;
+    a = live_action(r.block);
+    if (a != null && (a.waiting() || ready_edge(a) >= n + 3))
+      return;
+    index = directory_find(r.block);
+    if (index < 0 || !(way_state[index] inside {ST_E, ST_M}) || lowest_node(way_sharers[index]) != r.node)
+      return;
+    c.freed_way = index % 4;
+    c.freed_state = way_state[index];
+    c.freed_way_known = !set_placement_uncertain[index / 4];
+    note_update(bank_of(r.block), n + 3);
+
+    // leave the block open when the hit on a retiring entry may or may not be cancelled
+    if (a != null) begin
+      note($sformatf("PARITY writeback of %h from %0d meets a retiring entry; its command or the next read settles it",
+                     r.block, r.node));
+      c.freed = 2;
+      deferred_block = r.block;
+      deferred_pending = 1'b1;
+      deferred_edge = n + 3;
+      deferred_command = c;
+      return;
+    end
+    c.freed = 1;
+    install(index, r.block, ST_I, '0, n + 3);
+    set_node_state(r.node, r.block, ST_I);
+    note($sformatf("PARITY writeback of %h from owner %0d frees way %0d (state %0d)", r.block, r.node,
+                   c.freed_way, c.freed_state));
   endfunction
 
   // ------------------------------------------------------------------
@@ -1008,6 +1084,8 @@ module skagway_pe_tb;
             a.handoff_open = 1'b1;
           if (handoff == 2)
             hand_to_firmware(a);
+          if (handoff == 0)
+            parity_writeback_effect(r, n, window_class, c);
         end
         ROUTE_COHERENT: begin
           if (directory_parity_bad(r.block) && busy_state(r.block, n) == 0) begin
@@ -1394,8 +1472,9 @@ module skagway_pe_tb;
     if (!c.has_entry && entry != NO_ENTRY)
       fail($sformatf("%s without an entry carries entry %0d", command_name(kind), entry));
     if (c.kind == CMD_PARITY) begin
-      if (d[113:18] != c.raw || d[127:114] != 0)
+      if (d[113:18] != c.raw)
         fail($sformatf("PARITY command %h, expected raw request %h", d, c.raw));
+      check_freed_way(c, d);
       return;
     end
     if (int'(d[65:60]) != c.opcode)
@@ -1457,6 +1536,49 @@ module skagway_pe_tb;
     end
   endtask
 
+  // bits 127:114 of a PARITY command: bit 114, the state before in 119:118 and the freed way in 121:120
+  task automatic check_freed_way(Expected c, logic [127:0] d);
+    logic [13:0] expected;
+    int set;
+    int way;
+    if (c.freed == 2 && deferred_command == c)
+      settle_from_command(c, d[114]);
+    if (c.freed == 2 && d[127:114] == 0)
+      return;
+    expected = '0;
+    way = c.freed_way;
+    if (c.freed != 0) begin
+      if (!c.freed_way_known && d[114])
+        way = int'(d[121:120]);
+      expected[0] = 1'b1;
+      expected[5:4] = 2'(c.freed_state);
+      expected[7:6] = 2'(way);
+    end
+    if (d[127:114] != expected) begin
+      fail($sformatf("PARITY command for the writeback of %h from node %0d has bits 127:114 %h, expected %h (%s)",
+                     c.block, c.source, d[127:114], expected,
+                     c.freed != 0 ? $sformatf("way %0d freed from state %0d", way, c.freed_state) : "nothing freed"));
+      return;
+    end
+
+    // learn where the freed block sat when forwarding left its way uncertain
+    set = set_index(c.block);
+    if (c.freed != 0 && way != c.freed_way) begin
+      logic [41:0] block;
+      int state;
+      logic [31:0] sharers;
+      block = way_block[set * 4 + way];
+      state = way_state[set * 4 + way];
+      sharers = way_sharers[set * 4 + way];
+      way_block[set * 4 + way] = way_block[set * 4 + c.freed_way];
+      way_state[set * 4 + way] = way_state[set * 4 + c.freed_way];
+      way_sharers[set * 4 + way] = way_sharers[set * 4 + c.freed_way];
+      way_block[set * 4 + c.freed_way] = block;
+      way_state[set * 4 + c.freed_way] = state;
+      way_sharers[set * 4 + c.freed_way] = sharers;
+    end
+  endtask
+
   function automatic void firmware_take(logic [127:0] d, int index);
     work_t w;
     w.command = d;
@@ -1478,6 +1600,9 @@ module skagway_pe_tb;
       return 1'b0;
     return !a.waiting() && a.kind != ACT_EVICT;
   endfunction
+
+  logic [127:0] last_parity_command;
+  int parity_commands_seen = 0;
 
   task automatic check_command(logic [127:0] d, bit take);
     int kind;
@@ -1577,6 +1702,10 @@ module skagway_pe_tb;
         hand_to_firmware(c.action);
     end
     check_command_fields(c, d);
+    if (kind == CMD_PARITY) begin
+      last_parity_command = d;
+      parity_commands_seen++;
+    end
 
     // bind the entry
     if (c.has_entry) begin
@@ -1584,7 +1713,11 @@ module skagway_pe_tb;
       if (entry >= pat_depth)
         fail($sformatf("%s names entry %0d of %0d", command_name(kind), entry, pat_depth));
       other = action_by_entry(entry);
-      if (other != null && other != c.action)
+
+      // a finished eviction whose end was not seen has given up its entry
+      if (other != null && other != c.action && other.kind == ACT_EVICT && !other.waiting())
+        retire(other, cycle);
+      else if (other != null && other != c.action)
         fail($sformatf("%s for block %h names entry %0d, held by block %h", command_name(kind), c.block, entry, other.block));
       if (c.action.entry >= 0 && c.action.entry != entry)
         fail($sformatf("%s for block %h names entry %0d, the action holds %0d", command_name(kind), c.block, entry, c.action.entry));
@@ -2160,11 +2293,15 @@ module skagway_pe_tb;
       firmware_step();
     release_holds();
 
-    // retire finished evictions and forget old retirements
-    for (int i = live.size() - 1; i >= 0; i--)
+    // Retire finished evictions and forget old retirements. A handed eviction ends at a DONE that
+    // crosses the reply queue and sends nothing, so its end is only known to within 64 cycles.
+    for (int i = live.size() - 1; i >= 0; i--) begin
+      int settle;
+      settle = live[i].handed ? 64 : 8;
       if (live[i].kind == ACT_EVICT && !live[i].waiting() && live[i].entry >= 0 && !live[i].handoff_open &&
-          live[i].last_event_edge + 8 < cycle)
-        retire(live[i], live[i].last_event_edge);
+          live[i].last_event_edge + settle < cycle)
+        retire(live[i], live[i].last_event_edge + settle - 8);
+    end
     while (recent_retired.size() != 0 && recent_retired[0].final_edge + 8 < cycle)
       void'(recent_retired.pop_front());
 
@@ -2713,8 +2850,17 @@ module skagway_pe_tb;
     region = int'(block[41:38]);
     state = node_state(node, block);
     if ($urandom_range(999) < parity_percent * 10) begin
-      void'(issue_now(node, block, $urandom_range(3) == 0 ? OP_WRITEBACK : OP_READ_SHARED, 2,
-                  4'(1 << $urandom_range(3))));
+      int opcode;
+      int lane;
+      opcode = $urandom_range(3) == 0 ? OP_WRITEBACK : OP_READ_SHARED;
+      lane = $urandom_range(3);
+
+      // send half of these writebacks from the node that holds the block in E or M, so that some free its way
+      if (opcode == OP_WRITEBACK && $urandom_range(1) == 1)
+        for (int k = 0; k < 32; k++)
+          if (node_state(k, block) inside {ST_E, ST_M} && !node_busy(k, block))
+            node = k;
+      void'(issue_now(node, block, opcode, 2, 4'(1 << lane)));
       return;
     end
     case (region)
@@ -3180,6 +3326,183 @@ module skagway_pe_tb;
   // make the next access the last of an odd count since the bridge's reset
   int bridge_accesses = 0;
 
+  // wait for the next PARITY command and print what it reports
+  task automatic wait_parity_command(int count);
+    int guard;
+    guard = 0;
+    while (parity_commands_seen < count) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("no PARITY command for the writeback");
+        return;
+      end
+    end
+    note($sformatf("PARITY command: bit 114 %0d, state %0d, way %0d, entry %0d", last_parity_command[114],
+                   last_parity_command[119:118], last_parity_command[121:120], last_parity_command[16:11]));
+  endtask
+
+  task automatic check_parity_count();
+    logic [31:0] value;
+    apb_read(REG_REQUEST_PARITY_COUNT, value);
+    if (int'(value) != expect_parity_count)
+      fail($sformatf("REQUEST_PARITY_COUNT %0d, expected %0d", value, expect_parity_count));
+  endtask
+
+  // the read behind the writeback must finish, with the state that the freed or kept way gives
+  task automatic check_read_after(Request writeback, Request read, int expected);
+    wait_settled(read, 1500);
+    note($sformatf("read sampled %0d cycles behind the writeback, node %0d holds the block in state %0d",
+                   read.sampled - writeback.sampled, read.node, node_state(read.node, read.block)));
+    if (node_state(read.node, read.block) != expected)
+      fail($sformatf("read of %h by node %0d ends in state %0d, expected %0d", read.block, read.node,
+                     node_state(read.node, read.block), expected));
+  endtask
+
+  // The owner takes its block in a chosen way, in E after a READ_SHARED miss or M after a READ_EXCL, then
+  // the sender writes it back with wrong parity in the given lanes and node 5 reads it gap cycles later.
+  task automatic parity_writeback_case(int bank, int set, int way, int region, int grant, logic [3:0] lanes,
+                                       int sender, int gap, bit frees);
+    logic [41:0] ways[$];
+    logic [41:0] block;
+    Request writeback;
+    Request read;
+    int seen;
+    fill_ways(bank, set, way, 20, ways);
+    block = fresh_block(region, bank, set);
+    obtain(3, block, grant);
+    if (sender != 3 && grant == OP_READ_SHARED)
+      obtain(sender, block, OP_READ_SHARED);
+    wait_cycles(10);
+
+    // the owner drops its copy as it writes back; where nothing can be freed it keeps the copy
+    if (frees)
+      set_node_state(3, block, ST_I);
+    seen = parity_commands_seen;
+    writeback = issue(sender, block, OP_WRITEBACK, 2, lanes);
+    read = issue(5, block, OP_READ_SHARED, 2 + gap);
+    wait_parity_command(seen + 1);
+    check_read_after(writeback, read, frees ? ST_E : ST_S);
+    wait_quiet();
+    check_parity_count();
+  endtask
+
+  localparam int REGIONS_WITHOUT_FREE[3] = '{2, 3, 5};
+
+  // R4-4: a WRITEBACK with wrong lane parity that matches no entry waiting for data
+  task automatic review_parity_writeback();
+    phase = "R4-4 lane 3, M in way 0, read one cycle behind";
+    parity_writeback_case(1, 244, 0, 0, OP_READ_EXCL, 4'b1000, 3, 1, 1'b1);
+    phase = "R4-4 lane 3, E in way 1, remote, read two cycles behind";
+    parity_writeback_case(2, 245, 1, 1, OP_READ_SHARED, 4'b1000, 3, 2, 1'b1);
+    phase = "R4-4 lane 3, M in way 2, read three cycles behind";
+    parity_writeback_case(3, 246, 2, 0, OP_READ_EXCL, 4'b1000, 3, 3, 1'b1);
+    phase = "R4-4 lane 3, M in way 3, remote, read 40 cycles later";
+    parity_writeback_case(0, 247, 3, 1, OP_READ_EXCL, 4'b1000, 3, 40, 1'b1);
+    phase = "R4-4 lane 0 frees nothing";
+    parity_writeback_case(1, 248, 0, 0, OP_READ_EXCL, 4'b0001, 3, 2, 1'b0);
+    phase = "R4-4 lane 1 frees nothing";
+    parity_writeback_case(2, 249, 1, 1, OP_READ_SHARED, 4'b0010, 3, 2, 1'b0);
+    phase = "R4-4 lane 2 frees nothing";
+    parity_writeback_case(2, 242, 1, 1, OP_READ_EXCL, 4'b0100, 3, 2, 1'b0);
+    phase = "R4-4 lanes 2 and 3 free nothing";
+    parity_writeback_case(3, 241, 2, 0, OP_READ_SHARED, 4'b1100, 3, 1, 1'b0);
+    phase = "R4-4 lanes 1 and 3 free nothing";
+    parity_writeback_case(3, 250, 2, 0, OP_READ_EXCL, 4'b1010, 3, 1, 1'b0);
+    phase = "R4-4 writeback from a node that does not own the block";
+    parity_writeback_case(0, 251, 3, 0, OP_READ_EXCL, 4'b1000, 9, 2, 1'b0);
+    phase = "R4-4 writeback from a sharer";
+    parity_writeback_case(1, 243, 0, 0, OP_READ_SHARED, 4'b1000, 9, 2, 1'b0);
+
+    // The owner's writeback one to six cycles behind its own READ_EXCL frees nothing while it hits the
+    // entry, and frees the way once the entry has retired. The bench takes the change from the command.
+    for (int gap = 1; gap <= 6; gap++) begin
+      logic [41:0] block;
+      phase = $sformatf("R4-4 writeback %0d cycles behind the owner's own read", gap);
+      block = fresh_block(0, 0, 230 + gap);
+      void'(issue(3, block, OP_WRITEBACK, 2 + gap, 4'b1000));
+      void'(issue(3, block, OP_READ_EXCL, 2));
+      wait_quiet();
+      obtain(5, block, OP_READ_SHARED);
+      wait_quiet();
+    end
+
+    // a read of another block in the full set, one cycle behind, takes the freed way
+    phase = "R4-4 freed way of a full set";
+    begin
+      logic [41:0] ways[$];
+      logic [41:0] block;
+      Request writeback;
+      Request read;
+      fill_ways(2, 252, 3, 20, ways);
+      block = fresh_block(1, 2, 252);
+      obtain(3, block, OP_READ_EXCL);
+      wait_cycles(80);
+      set_node_state(3, block, ST_I);
+      writeback = issue(3, block, OP_WRITEBACK, 2, 4'b1000);
+      read = issue(6, fresh_block(0, 2, 252), OP_READ_EXCL, 3);
+      wait_parity_command(parity_commands_seen + 1);
+      check_read_after(writeback, read, ST_M);
+      wait_quiet();
+    end
+
+    // a directory parity error elsewhere in the set frees nothing
+    phase = "R4-4 directory parity error in the set";
+    begin
+      logic [41:0] block;
+      logic [41:0] planted;
+      Request writeback;
+      Request read;
+      block = fresh_block(0, 3, 253);
+      planted = fresh_block(0, 3, 253);
+      obtain(3, block, OP_READ_EXCL);
+      firmware_dir_write(set_index(planted), 1, tag_of(planted), ST_S, 32'h0000_0010, 1'b1);
+      wait_quiet();
+      set_node_state(4, planted, ST_S);
+      writeback = issue(3, block, OP_WRITEBACK, 2, 4'b1000);
+      wait_parity_command(parity_commands_seen + 1);
+      firmware_dir_write(set_index(planted), 1, 29'b0, ST_I, 32'b0);
+      wait_quiet();
+      set_node_state(4, planted, ST_I);
+      read = issue(5, block, OP_READ_SHARED, 2);
+      check_read_after(writeback, read, ST_S);
+      wait_quiet();
+    end
+
+    // an owner named by DIR_WRITE in an I/O window, a firmware-only window or none keeps its way
+    foreach (REGIONS_WITHOUT_FREE[i]) begin
+      logic [41:0] block;
+      int region;
+      region = REGIONS_WITHOUT_FREE[i];
+      phase = $sformatf("R4-4 writeback in region %0d, class %0d", region, window_class_of(region_base(region)));
+      block = fresh_block(region, region & 3, 254);
+      firmware_dir_write(set_index(block), 2, tag_of(block), ST_M, 32'h0000_0080);
+      wait_quiet();
+      void'(issue(7, block, OP_WRITEBACK, 2, 4'b1000));
+      wait_parity_command(parity_commands_seen + 1);
+      wait_quiet();
+      firmware_dir_write(set_index(block), 2, 29'b0, ST_I, 32'b0);
+      wait_quiet();
+    end
+
+    // an error in lane 2 that turns the owner's WRITEBACK into a read frees nothing
+    phase = "R4-4 writeback opcode lost to lane 2";
+    begin
+      logic [41:0] block;
+      Request corrupted;
+      Request read;
+      block = fresh_block(0, 1, 255);
+      obtain(3, block, OP_READ_EXCL);
+      wait_cycles(10);
+      corrupted = issue(3, block, OP_READ_SHARED, 2, 4'b0100);
+      read = issue(5, block, OP_READ_SHARED, 4);
+      wait_parity_command(parity_commands_seen + 1);
+      check_read_after(corrupted, read, ST_S);
+      wait_quiet();
+    end
+    check_status_idle();
+  endtask
+
   task automatic test_review2();
     logic [31:0] value;
     start_up();
@@ -3269,6 +3592,8 @@ module skagway_pe_tb;
       if (variant != 3 && variant != 5 && node_state(5, block) == ST_I)
         fail($sformatf("R4-2 variant %0d: the read of %h never got its grant", variant, block));
     end
+
+    review_parity_writeback();
 
     phase = "R2-2 writeback update under bank pressure";
     begin

@@ -209,6 +209,7 @@ package skagway_pe_tb_pkg;
     int opcode;
     int tid;
     bit bad_parity;
+    logic [3:0] bad_lanes;
     longint due;
     bit resend;
     bit measured;
@@ -295,6 +296,12 @@ package skagway_pe_tb_pkg;
     int set;
     logic [28:0] set_tags[4];
     int set_states[4];
+
+    // way freed by a PARITY writeback: 0 none, 1 freed, 2 open until the command or the next read
+    int freed;
+    int freed_way;
+    int freed_state;
+    bit freed_way_known;
   endclass
 
 endpackage

@@ -15,8 +15,8 @@ from skagway_pe_ref import (  # noqa: E402
     REGISTER_ERROR_STATUS, REGISTER_ID, REGISTER_NO_WINDOW_COUNT, REGISTER_REQUEST_PARITY_COUNT,
     REGISTER_STATUS, REPLY_ACK, REPLY_DIR_WRITE, REPLY_DONE, REPLY_EVICT, REPLY_REPLAY, REPLY_SYNC,
     SNOOP_INV, SNOOP_SHARED, STATE_E, STATE_I, STATE_M, STATE_S, STATES, UPGRADE, WRITEBACK,
-    Acknowledgment, DirectoryEntry, Message, Reply, SkagwayPE, bank_of, bits, load_scenario,
-    make_request, run_scenario, set_of, tag_of)
+    DECODED_LANES, Acknowledgment, DirectoryEntry, Message, Reply, SkagwayPE, bank_of, bits,
+    lane_parity_ok, load_scenario, make_request, run_scenario, set_of, tag_of)
 
 CASES = sorted((ROOT / "tests" / "cases").glob("*.json"))
 MESSAGE_TYPES = {"GRANT_S": 1, "GRANT_E": 2, "GRANT_M": 3, "SNOOP_SHARED": 4, "SNOOP_INV": 5,
@@ -1044,6 +1044,256 @@ def test_parity_writeback_hands_a_waiting_eviction_to_firmware():
     model.run(8)
     assert model.pat[entry.index] is None
     assert [message.kind for message in messages_after(model, start)] == [SNOOP_INV]
+
+
+def test_request_lanes_hold_the_decoded_fields():
+    word = make_request(WRITEBACK, address(2, 7, 0x1234), 9, 0xBEEF, 0x1ABCD)
+    for bit in range(92):
+        broken = [lane for lane in range(4) if not lane_parity_ok(word ^ 1 << bit, lane)]
+        expected = 3 if bit >= 72 else bit // 24
+        assert broken == [expected], bit
+    assert DECODED_LANES == (0, 1, 2)
+
+
+def test_parity_writeback_from_the_owner_frees_its_way():
+    model = ready_model()
+    model.preload_directory(1, 43, 2, 10, STATE_M, 1 << 3)
+    word = make_request(WRITEBACK, address(1, 43, 10), 3, 0x33, bad_lanes=(3,))
+    writeback = offer(model, word)
+    model.run(6)
+    assert decision(model, writeback)["reason"] == "parity_written_back"
+    assert not response(model, writeback).retry
+    command = commands_after(model, writeback)[0]
+    assert (command.kind, command.has_entry, command.entry) == (COMMAND_PARITY, False, 63)
+    assert bits(command.word, 113, 18) == word
+    assert (bits(command.word, 114, 114), bits(command.word, 119, 118), bits(command.word, 121, 120)) == \
+        (1, STATE_M, 2)
+    assert bits(command.word, 127, 122) == 0 and bits(command.word, 117, 115) == 0
+    assert model.directory_entry(1, 43, 2).state == STATE_I
+    assert model.apb_read(REGISTER_REQUEST_PARITY_COUNT) == (1, False)
+
+    # the next read misses and is granted from memory without a snoop
+    read = offer(model, make_request(READ_SHARED, address(1, 43, 10), 5, 0x53))
+    model.run(10)
+    grant = messages_after(model, read)
+    assert [(message.kind, message.destination, message.from_memory) for message in grant] == \
+        [(GRANT_E, 5, 1)]
+    assert model.pat[0] is None
+
+
+@pytest.mark.parametrize("gap", [1, 2, 3, 4])
+def test_read_behind_a_parity_writeback_sees_the_freed_way(gap):
+    model = ready_model()
+    model.preload_directory(2, 44, 0, 11, STATE_E, 1 << 6)
+    writeback = make_request(WRITEBACK, address(2, 44, 11), 6, 0x34, bad_lanes=(3,))
+    read = make_request(READ_EXCL, address(2, 44, 11), 7, 0x74)
+    assert model.step(writeback)
+    sampled_writeback = model.edge
+    model.run(gap - 1)
+    assert model.step(read)
+    sampled_read = model.edge
+    model.run(10)
+    command = commands_after(model, sampled_writeback)[0]
+    assert (bits(command.word, 114, 114), bits(command.word, 119, 118)) == (1, STATE_E)
+    assert decision(model, sampled_read)["reason"] == "fast"
+    assert [(message.kind, message.destination, message.from_memory)
+            for message in messages_after(model, sampled_read)] == [(GRANT_M, 7, 1)]
+    assert model.find_block(block(2, 44, 11)) == (0, DirectoryEntry(11, STATE_M, 1 << 7))
+
+
+def test_same_set_miss_behind_a_parity_writeback_takes_the_freed_way():
+    model = ready_model()
+    for way in range(4):
+        model.preload_directory(3, 45, way, 20 + way, STATE_M, 1 << (way + 1))
+    writeback = make_request(WRITEBACK, address(3, 45, 22), 3, 0x35, bad_lanes=(3,))
+    miss = make_request(READ_SHARED, address(3, 45, 30), 9, 0x95)
+    assert model.step(writeback) and model.step(miss)
+    sampled = model.edge
+    model.run(10)
+    assert decision(model, sampled)["reason"] == "fast"
+    assert [command.kind for command in commands_after(model, sampled - 1)] == [COMMAND_PARITY]
+    assert [(message.kind, message.destination) for message in messages_after(model, sampled)] == \
+        [(GRANT_E, 9)]
+    assert model.find_block(block(3, 45, 30)) == (2, DirectoryEntry(30, STATE_E, 1 << 9))
+
+
+@pytest.mark.parametrize("lanes", [(0,), (1,), (2,), (2, 3), (0, 3)])
+def test_parity_writeback_with_a_wrong_decoded_lane_frees_nothing(lanes):
+    model = ready_model()
+    model.preload_directory(1, 45, 1, 12, STATE_M, 1 << 3)
+    writeback = offer(model, make_request(WRITEBACK, address(1, 45, 12), 3, 0x35, bad_lanes=lanes))
+    model.run(6)
+    assert decision(model, writeback)["reason"] == "parity"
+    assert bits(commands_after(model, writeback)[0].word, 127, 114) == 0
+    assert model.find_block(block(1, 45, 12))[1].sharers == 1 << 3
+
+    # the read snoops the recorded owner and waits for a writeback that has already come
+    read = offer(model, make_request(READ_SHARED, address(1, 45, 12), 5, 0x55))
+    model.run(6)
+    model.acknowledge(0, 3, data=False)
+    model.run(40)
+    assert [message.kind for message in messages_after(model, read)] == [SNOOP_SHARED]
+    assert model.pat[0] is not None and not model.pat[0].waiting_firmware
+
+
+def _parity_writeback_case(model, case):
+    if case == "other_owner":
+        model.preload_directory(1, 46, 0, 13, STATE_M, 1 << 4)
+    elif case == "shared":
+        model.preload_directory(1, 46, 0, 13, STATE_S, 1 << 3 | 1 << 4)
+    elif case == "directory_parity":
+        model.preload_directory(1, 46, 0, 13, STATE_M, 1 << 3)
+        model.preload_directory(1, 46, 1, 14, STATE_S, 1 << 5)
+        model.corrupt_directory(1, 46, 1, bit=40)
+    elif case in ("io_window", "firmware_window"):
+        model.program_window(0, 0, 0, "io" if case == "io_window" else "firmware")
+        model.run(4)
+        model.preload_directory(1, 46, 0, 13, STATE_M, 1 << 3)
+    elif case == "busy_entry":
+        model.preload_directory(1, 46, 0, 13, STATE_S, 1 << 3)
+        offer(model, make_request(READ_EXCL, address(1, 46, 13), 5, 0x56))
+        model.run(6)
+
+
+@pytest.mark.parametrize("case", ["other_owner", "shared", "miss", "directory_parity", "io_window",
+                                  "firmware_window", "busy_entry"])
+def test_parity_writeback_frees_nothing_that_a_correct_one_would_keep(case):
+    model = ready_model()
+    _parity_writeback_case(model, case)
+    before = [model.directory_entry(1, 46, way) for way in range(4)]
+    writeback = offer(model, make_request(WRITEBACK, address(1, 46, 13), 3, 0x36, bad_lanes=(3,)))
+    model.run(6)
+    assert decision(model, writeback)["reason"] == "parity"
+    assert not response(model, writeback).retry
+    commands = commands_after(model, writeback)
+    assert [command.kind for command in commands] == [COMMAND_PARITY]
+    assert bits(commands[0].word, 127, 114) == 0 and not commands[0].has_entry
+    assert [model.directory_entry(1, 46, way) for way in range(4)] == before
+    assert model.apb_read(REGISTER_REQUEST_PARITY_COUNT) == (1, False)
+    assert model.apb_read(REGISTER_DIRECTORY_PARITY_COUNT) == (0, False)
+
+
+def test_parity_writeback_keeps_its_lookup_and_update_with_the_queue_full():
+    model = ready_model()
+    model.preload_directory(0, 47, 3, 15, STATE_E, 1 << 8)
+    fill_update_queue(model, 0, 7)
+    assert not model.rq_ready
+    writeback = offer(model, make_request(WRITEBACK, address(0, 47, 15), 8, 0x37, bad_lanes=(3,)),
+                      lag=3)
+    model.run(6)
+    record = decision(model, writeback)
+    assert record["queue_used"] >= 6 and not record["lost_port"]
+    assert record["reason"] == "parity_written_back"
+    assert bits(commands_after(model, writeback)[0].word, 114, 114) == 1
+    assert model.dropped_updates == 0 and model.violations == []
+    model.run(12)
+    assert model.update_queue_used(0) == 0 and model.sram[0][47][3] == DirectoryEntry(15, STATE_I, 0).word
+
+
+def test_parity_request_that_loses_its_port_is_retried():
+    model = ready_model()
+    fill_update_queue(model, 0, 7)
+    sampled = offer(model, make_request(READ_SHARED, address(0, 48, 16), 4, 0x38, bad_lanes=(3,)), lag=3)
+    model.run(6)
+    assert decision(model, sampled)["reason"] == "S4" and response(model, sampled).retry
+    assert commands_after(model, sampled) == []
+    assert model.apb_read(REGISTER_REQUEST_PARITY_COUNT) == (0, False)
+
+
+def test_parity_writebacks_with_the_command_queue_low_free_every_way():
+    model = split_model()
+    for index in range(64):
+        model.preload_directory(index % 4, index, 0, 17, STATE_M, 1 << 2)
+    for index in range(49):
+        offer(model, make_request(WRITEBACK, FIRMWARE_REGION | index << 12, 1, index))
+    model.run(6)
+    assert model.command_free == 15
+    sampled = []
+    for index in range(64):
+        word = make_request(WRITEBACK, address(index % 4, index, 17), 2, index, bad_lanes=(3,))
+        if send(model, word, lag=3):
+            sampled.append(model.edge)
+        else:
+            model.firmware_reply(Reply(REPLY_ACK, ack=model.read_commands(limit=1)[0].sequence))
+    model.run(8)
+    assert len(sampled) > 20 and model.violations == []
+    assert all(decision(model, edge)["reason"] == "parity_written_back" for edge in sampled)
+    assert all(not response(model, edge).retry for edge in sampled)
+    freed = [command for command in model.commands if command.kind == COMMAND_PARITY]
+    assert len(freed) == len(sampled) and all(bits(command.word, 114, 114) for command in freed)
+
+
+@pytest.mark.parametrize("delay", [0, 1, 2, 3, 4, 5])
+def test_core_reset_around_a_parity_writeback(delay):
+    model = ready_model()
+    model.preload_directory(2, 49, 1, 18, STATE_M, 1 << 3)
+    writeback = offer(model, make_request(WRITEBACK, address(2, 49, 18), 3, 0x39, bad_lanes=(3,)))
+    model.run(delay)
+    written = [command for command in commands_after(model, writeback) if command.kind == COMMAND_PARITY]
+    assert len(written) == (delay >= 3)
+    model.assert_core_reset()
+    model.run(3)
+    model.release_core_reset()
+    model.run_until_ready()
+
+    # a PARITY command already offered stays offered ahead of RESET, and the clear has freed its way too
+    read_back = model.read_commands()
+    assert [command.kind for command in read_back] in ([COMMAND_RESET], [COMMAND_PARITY, COMMAND_RESET])
+    assert all(bits(command.word, 114, 114) for command in read_back if command.kind == COMMAND_PARITY)
+    model.sync_firmware()
+    model.program_window(0, 0, 0, "local")
+    model.run(4)
+    assert model.find_block(block(2, 49, 18)) == (None, None)
+    read = offer(model, make_request(READ_SHARED, address(2, 49, 18), 5, 0x59))
+    model.run(8)
+    assert [(message.kind, message.from_memory) for message in messages_after(model, read)] == \
+        [(GRANT_E, 1)]
+
+
+def test_eviction_and_dir_write_after_a_parity_free_follow_it():
+    model = ready_model()
+    model.preload_directory(3, 50, 1, 19, STATE_M, 1 << 3)
+    writeback = offer(model, make_request(WRITEBACK, address(3, 50, 19), 3, 0x3A, bad_lanes=(3,)))
+    model.run(6)
+    command = model.read_commands()[-1]
+    assert (command.kind, bits(command.word, 114, 114), bits(command.word, 121, 120)) == \
+        (COMMAND_PARITY, 1, 1)
+
+    # an EVICT sent after the command misses and ends at once
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(3, 50, 19)))
+    model.run(10)
+    assert model.decisions[-1]["reason"] == "evict_miss"
+    assert messages_after(model, writeback) == [] and all(item is None for item in model.pat)
+
+    # a DIR_WRITE sent after the command is applied after the free
+    entry = DirectoryEntry(19, STATE_S, 1 << 6)
+    model.firmware_reply(Reply(REPLY_DIR_WRITE, block=block(3, 50, 19), way=1,
+                               directory=entry.word & (1 << 63) - 1))
+    model.run(10)
+    assert model.directory_entry(3, 50, 1) == entry
+
+
+def test_writeback_with_a_damaged_opcode_is_retried_on_its_entry():
+    model = ready_model()
+    model.preload_directory(1, 47, 0, 14, STATE_M, 1 << 3)
+    read = offer(model, make_request(READ_SHARED, address(1, 47, 14), 5, 0x57))
+    model.run(6)
+    model.acknowledge(0, 3, data=False)
+    model.run(10)
+
+    # one flipped opcode bit turns WRITEBACK into READ_IO and breaks the parity of lane 2
+    good = make_request(WRITEBACK, address(1, 47, 14), 3, 0x37)
+    damaged = offer(model, good ^ 1 << 48)
+    model.run(6)
+    assert response(model, damaged).retry and decision(model, damaged)["reason"] == "S1"
+    assert commands_after(model, damaged) == [] and not model.pat[0].waiting_firmware
+
+    # the ring stop sends it again, and the correct copy joins the entry
+    resent = offer(model, good)
+    model.run(10)
+    assert decision(model, resent)["reason"] == "joined"
+    assert [message.kind for message in messages_after(model, read)] == [SNOOP_SHARED, GRANT_S]
+    assert model.pat[0] is None
 
 
 def test_eviction_keeps_the_holder_vector_for_late_snoops_and_writebacks():
