@@ -17,7 +17,8 @@ violation and meets setup, hold, slew, capacitance, IR drop and every project ch
 included; its whole sign-off reads SIGNOFF FAIL on one check, listed in `signoff/pending`: `clocks`
 (clock-pin slew at the typical corner 119.8 ps on 78 of 8,840 pins, against 60 ps). The figures below
 come from run top-route-5 (recorded in `runs/README.rst`), built from a fresh clone with the RTL frozen
-at `1a17473` and the flow at commit `28494bb`; the fix for the clock-slew miss (`cca22b9`) and the chain
+at `1a17473` and the flow at commit `28494bb`. The RTL has since changed once, at `b0c4279`, to fix
+review case R4-4 (the outline stays); no database has been built from it yet; the fix for the clock-slew miss (`cca22b9`) and the chain
 reorder and control trees (`ce9b428`) have not been routed yet. Figures that rest on the typical-only
 SRAM views are estimates.
 
@@ -42,7 +43,9 @@ SRAM views are estimates.
 ## What is closed and what is open
 
 Closed: the specification, interface and design review (`doc/`); the protocol models (`make model`)
-and the reference model with its tests; the RTL at full size, frozen at `1a17473`; the self-checking
+and the reference model with its tests; the RTL at full size, frozen at `1a17473` and changed once
+since for R4-4 (`b0c4279`, reviewed, with an equivalence run for correct traffic whose scripts are not
+yet in the repository); the self-checking
 bench, whose twelve runs pass and whose coverage and mutants pass their bars at both levels; the bank
 from RTL to GDS, signed off; the top from RTL to GDS with setup and hold met in both modes at every
 corner on the banks' views and read flat, no slew or capacitance miss, eight scan chains that flush
@@ -58,8 +61,8 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   global route only (`runs/scan-reorder.rst`);
 - a repair round that resizes and buffers on the routed top and routes again (the current round swaps
   threshold flavors only);
-- the review cases left open at the freeze (R4-1, R4-3 to R4-5), and a release run from a fresh clone
-  that ends in SIGNOFF PASS at both levels.
+- the review cases still open (R4-1, R4-3, R4-5), and a release run from a fresh clone, on the RTL of
+  `b0c4279`, that ends in SIGNOFF PASS at both levels.
 
 ## Using it
 
