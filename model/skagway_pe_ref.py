@@ -954,6 +954,16 @@ class SkagwayPE:
             return "error", window.window_class
         return "coherent", window.window_class
 
+    # Retry on a CAM hit (S1), else on a lost bank port (S4)
+    def _retried_for_hit_or_lost_port(self, slot, edge, hits):
+        if hits:
+            self._respond(slot, edge, True, "S1", entry=hits[0].index)
+            return True
+        if slot.lost_port:
+            self._respond(slot, edge, True, "S4")
+            return True
+        return False
+
     def _cam_hits(self, block, exclude=None):
         return [entry for entry in self.pat
                 if entry is not None and entry.block == block and entry.index != exclude]
@@ -1006,12 +1016,7 @@ class SkagwayPE:
         # request lane parity; a writeback hands the entry that waits for its data to firmware
         if not request.parity_ok:
             if not writeback:
-                hits = self._cam_hits(request.block)
-                if hits:
-                    self._respond(slot, edge, True, "S1", entry=hits[0].index)
-                    return
-                if slot.lost_port:
-                    self._respond(slot, edge, True, "S4")
+                if self._retried_for_hit_or_lost_port(slot, edge, self._cam_hits(request.block)):
                     return
                 if self.command_free < 16:
                     self._respond(slot, edge, True, "S6")
@@ -1042,11 +1047,7 @@ class SkagwayPE:
         if writeback:
             self._decide_writeback(slot, edge, route, window_class, hits)
             return
-        if hits:
-            self._respond(slot, edge, True, "S1", entry=hits[0].index)
-            return
-        if slot.lost_port:
-            self._respond(slot, edge, True, "S4")
+        if self._retried_for_hit_or_lost_port(slot, edge, hits):
             return
 
         outcome = None
