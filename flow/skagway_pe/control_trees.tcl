@@ -88,6 +88,32 @@ proc worst_load_slew {buffer} {
     return $worst
 }
 
+# A point two rows outside the edge of a macro that is nearest to its pin
+proc beside_macro_pin {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {2 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                       [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+        0 {set x [expr {[$box xMin] - $gap}]}
+        1 {set x [expr {[$box xMax] + $gap}]}
+        2 {set y [expr {[$box yMin] - $gap}]}
+        3 {set y [expr {[$box yMax] + $gap}]}
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# Whether a buffer drives a pin of a macro
+proc drives_macro {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Connect an item, a sink pin or a buffer, to a net
 proc connect_item {object net} {
     if {[string match *dbITerm* $object]} {
@@ -141,12 +167,28 @@ proc build_control_tree {net_name base_name} {
     # Build the levels from the sinks up
     # Buffers and their nets take different names, since a netlist simulator refuses an instance named like a wire.
     set master [$database findMaster BUFx4f_ASAP7_75t_L]
+    # Each bank's pin gets a buffer of its own beside the pin, since the bank's view limits its data inputs to 60 ps
+    # of slew, and shared with a region of flops the pins saw 88 to 101 ps at the slow corner after routing.
     set items {}
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        lappend items [list $iterm $x $y]
-    }
     set buffers {}
+    set pin_buffers 0
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set buffer [odb::dbInst_create $block $master ${base_name}_pin_buffer_$pin_buffers]
+            set pin_net [odb::dbNet_create $block ${base_name}_tree_pin_$pin_buffers]
+            [$buffer findITerm Y] connect $pin_net
+            $iterm connect $pin_net
+            lassign [beside_macro_pin $iterm] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend buffers $buffer
+            lappend items [list $buffer $x $y]
+            incr pin_buffers
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $iterm $x $y]
+        }
+    }
     set limit 48
     set span [expr {60 * $micron}]
     set level 0
@@ -224,14 +266,16 @@ proc build_control_tree {net_name base_name} {
         }
     }
 
-    # Size each buffer up until the slew at its loads is under 100 ps at the slow corner
+    # Size each buffer up until the slew at its loads is under 100 ps at the slow corner, or under 45 ps where it
+    # drives a bank's pin (its limit of 60 ps less the margin that the estimate needs against extraction)
     set sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
     for {set pass 0} {$pass < [llength $sizes]} {incr pass} {
         estimate_parasitics -placement
         set resized 0
         foreach buffer $buffers {
             set size [lsearch -exact $sizes [string map {_ASAP7_75t_L {}} [[$buffer getMaster] getName]]]
-            if {[worst_load_slew $buffer] > 100 && $size < [llength $sizes] - 1} {
+            set target [expr {[drives_macro $buffer] ? 45 : 100}]
+            if {[worst_load_slew $buffer] > $target && $size < [llength $sizes] - 1} {
                 $buffer swapMaster [$database findMaster [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_L]
                 incr resized
             }
@@ -250,6 +294,13 @@ proc build_control_tree {net_name base_name} {
     foreach buffer $buffers {
         set worst [expr {max($worst, [worst_load_slew $buffer])}]
     }
-    puts [format "control trees: %s (%s), %d sinks, %d buffers in %d levels with %d repeaters, %d old buffers removed, worst slew %.1f ps" \
-        $base_name $net_name [llength $sinks] [llength $buffers] [expr {$level + 1}] $repeaters [llength $old_buffers] $worst]
+    set worst_pin 0.0
+    foreach buffer $buffers {
+        if {[drives_macro $buffer]} {
+            set worst_pin [expr {max($worst_pin, [worst_load_slew $buffer])}]
+        }
+    }
+    puts [format "control trees: %s (%s), %d sinks, %d buffers in %d levels with %d repeaters, %d old buffers removed, worst slew %.1f ps, %d bank pins buffered alone, worst there %.1f ps" \
+        $base_name $net_name [llength $sinks] [llength $buffers] [expr {$level + 1}] $repeaters [llength $old_buffers] $worst \
+        $pin_buffers $worst_pin]
 }

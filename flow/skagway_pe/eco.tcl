@@ -58,7 +58,7 @@ proc swap_to_slvt {inst_name} {
         return 0
     }
     set twin [slvt_twin [get_property $inst ref_name]]
-    if {$twin eq "" || [[$::block findInst $inst_name] isDoNotTouch]} {
+    if {$twin eq "" || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
         return 0
     }
     replace_cell $inst [lindex [get_lib_cells */$twin] 0]
