@@ -187,7 +187,8 @@ README names; what has not run yet is marked planned.
    correct writeback's term is restored, and the parity free is a term of its own. An equivalence run
    of ``pe_action`` against the frozen commit (Yosys ``equiv_simple`` and ``equiv_induct``) proves the
    unit unchanged with the lane parity inputs tied to no error, and also for every error in lanes 0
-   to 2.", "equivalence run, whose scripts are not yet in the repository, so it cannot be repeated from it; ``make reference``"
+   to 2.", "``make rtl-change-proof`` (equivalence of ``pe_action`` and ``pe_ingress`` with the frozen
+   commit, the lane flags and the free's properties); ``make reference``"
    "R5-3", "Bit 114 was not tied to the update actually reaching the bank, and the plan's rule 4 drops
    a writeback's update when the queue is full. The free's behaviour with the command queue full or
    at a core reset was not stated.", "minor", "No change to the RTL. No update is dropped in this

@@ -51,3 +51,12 @@ check-floorplan-utilization:
 # Reply slot assertion in the last bench run
 check-reply-latency:
 	$(PYTHON) scripts/reply_latency.py
+
+# Post-freeze RTL change against the frozen commit, outside CI
+# Point PROOF_RTL at another folder to try a changed copy of the RTL.
+PROOF_RTL ?= rtl
+PROOF_WORK ?= $(BUILD)/checks/rtl_change_proof
+
+.PHONY: rtl-change-proof
+rtl-change-proof:
+	$(PYTHON) scripts/rtl_change_proof.py --rtl-dir $(PROOF_RTL) --work-dir $(PROOF_WORK)
