@@ -48,12 +48,9 @@ proc slvt_twin {master_name} {
     return $twin
 }
 
-# Swap one instance to its SLVT twin, by name in the timer
-proc swap_to_slvt {inst_name} {
-    if {$inst_name eq ""} {
-        return 0
-    }
-    set inst [get_cells -quiet $inst_name]
+# Swap one instance of the timer to its SLVT twin
+# Instances are passed as objects, since names with indices do not match as patterns.
+proc swap_to_slvt {inst} {
     if {![llength $inst]} {
         return 0
     }
@@ -65,20 +62,18 @@ proc swap_to_slvt {inst_name} {
     return 1
 }
 
-
 # Clock pins near sign-off's slew limit of 60 ps at the typical corner: the buffer that drives each such net takes its
-# SLVT twin. Slew at the slow corner, where repair times, runs about 1.3 times the typical one, so 75 ps here stands
-# for about 58 there. The first routed top had a pclk leaf net at 208 ps at the typical corner, which repair_design
-# leaves alone, since it never touches a clock net.
-set slow_pins [slow_clock_pins 75]
+# SLVT twin. Slew at the slow corner, where repair times, ran about 1.2 times the typical one on the routed top
+# (top-route-6), so 62 ps here stands for about 52 there. The first routed top had a pclk leaf net at 208 ps at the
+# typical corner, which repair_design leaves alone, since it never touches a clock net.
+set slow_pins [slow_clock_pins 62]
 set swapped 0
-foreach entry $slow_pins {
-    set net [get_nets -of_objects [get_pins [lindex $entry 0]]]
-    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-        incr swapped [swap_to_slvt [get_full_name [get_cells -of_objects $pin]]]
+foreach net [lsort -unique [lmap entry $slow_pins {get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]]]}]] {
+    foreach driver [get_pins -of_objects [get_nets $net] -filter "direction == output"] {
+        incr swapped [swap_to_slvt [get_cells -of_objects $driver]]
     }
 }
-puts "eco: [llength $slow_pins] clock pins over 75 ps of slew at the slow corner; $swapped clock drivers to SLVT"
+puts "eco: [llength $slow_pins] clock pins over 62 ps of slew at the slow corner; $swapped clock drivers to SLVT"
 
 # Drivers of nets over their slew or capacitance limit, with a 10% margin, take their SLVT twin
 set_max_transition 288 [current_design]
@@ -96,7 +91,7 @@ foreach line [split $report "\n"] {
         set cell [get_full_name [get_cells -of_objects $driver]]
         if {[dict exists $seen $cell]} continue
         dict set seen $cell 1
-        incr swapped [swap_to_slvt $cell]
+        incr swapped [swap_to_slvt [get_cells -of_objects $driver]]
     }
 }
 set_max_transition 320 [current_design]
@@ -113,7 +108,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
         foreach point [get_property $path points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
             if {[llength $cell]} {
-                incr swapped [swap_to_slvt [get_full_name $cell]]
+                incr swapped [swap_to_slvt $cell]
             }
         }
     }
