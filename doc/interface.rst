@@ -300,7 +300,8 @@ Accept or retry
 The decision is made in stage X3 (edge n+3) from the values below. The order of this list is the order
 of precedence: the first rule that applies decides.
 
-1. A ``WRITEBACK`` is always accepted.
+1. A ``WRITEBACK`` is always accepted. In the ECO revision the late writeback rule retries one kind of
+   writeback (see `Late writeback rule (ECO revision)`_).
 2. A request whose block matches an allocated PAT entry, or the request one or two places ahead of it
    that was accepted with an entry, is retried (rule S1). A ``REPLAY`` action does not match its own
    entry.
@@ -843,11 +844,190 @@ The register bridge passes each side's reset state to the other through synchron
 side's reset both toggles return to 0 by handshake before the next access starts, so no access is lost
 or repeated.
 
+Late writeback rule (ECO revision)
+----------------------------------
+
+The slice exists in two revisions. The frozen design is the one that every other section describes,
+and it accepts every ``WRITEBACK``. The ECO revision adds the late writeback rule below, taken as an
+ECO on the frozen routed database, and is otherwise identical. Both answer every request in the same
+slot.
+
+Condition
+~~~~~~~~~
+
+In the ECO revision a ``WRITEBACK`` is retried when all of the following hold in its X3 cycle:
+
+1. Its lane parity is correct in all four lanes.
+2. Its block lies in a local or remote window, so that it writes no command.
+3. After S1, its CAM hit is on a PAT entry that an ``EVICT`` allocated (a firmware-handled
+   eviction). The hit may be carried from the request one or two places ahead, and a hit on an
+   entry that retires before or in the X3 cycle is cancelled, as S1 states.
+4. That entry's holder vector does not have the writeback's source bit set.
+
+Any other writeback is accepted and handled exactly as in the frozen design. This includes a
+writeback with wrong lane parity from any source (it hands over an eviction that waits for data, as
+described under `Entries handed over by a parity writeback`_), a writeback in an I/O or
+firmware-only window or in no window, and a writeback from a node that the eviction holds.
+
+The decision is read from X3 registers loaded at edge n+3, all of which already exist in the frozen
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register in ``pe_action``
+     - Meaning, after S1 and S3
+     - Value that retries
+   * - ``x3_is_writeback``
+     - the request in X3 is a ring ``WRITEBACK`` (any parity, any window)
+     - 1
+   * - ``x3_hit_fw_eviction``
+     - its CAM hit is on a firmware-handled eviction (this implies ``x3_cam_hit``)
+     - 1
+   * - ``x3_requester_sharer``
+     - on a hit on an eviction, the source's bit in that entry's holder vector
+     - 0
+   * - ``cmd_valid``
+     - X3 wrote a command for the request (wrong parity, an I/O or firmware-only window, no window)
+     - 0
+   * - ``x3_cam_hit``
+     - CAM hit after S1
+     - not a separate term
+   * - ``x3_directory_hit``
+     - directory hit after forwarding
+     - not a term
+
+The rule is therefore::
+
+   rs_retry of a writeback = x3_is_writeback & x3_hit_fw_eviction & !x3_requester_sharer & !cmd_valid
+
+The directory hit is not a term. An eviction writes its way to I in its own X3 cycle, and S3 forwards
+that update to every later lookup, so every writeback that hits a pending eviction reads a directory
+miss. Only a ``DIR_WRITE`` of the block made while the eviction is pending can make it read a hit,
+and the rule ignores that. For the same reason the requester's bit must come from the holder vector
+and not from the directory. Read from the directory, it would be clear for the owner too, and the
+owner's writeback, which the eviction waits for, would be retried for ever.
+
+What the ring stop sees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A retried writeback is answered in its own slot, as every request is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value in the cycle after edge n+4 (sampled by the ring stop at n+5)
+   * - ``rs_valid``
+     - 1
+   * - ``rs_retry``
+     - 1
+   * - ``rs_src``, ``rs_tid``
+     - the writeback's source and transaction ID
+
+A retried writeback has no effect. It takes no PAT entry and issues no directory update. The
+eviction that it hits is unchanged: it still waits for the same acknowledgments and the same data.
+No command is written, no message is sent, and no counter, ``ERROR_STATUS`` bit or ``STATUS`` field
+changes. Like every ring request it still takes its bank lookup (S4) and counts in its bank's
+``rq_ready`` pressure while it is in P0 to X3, but neither changes any state.
+
+When the writeback comes back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring stop may send the writeback again at any time. While the eviction is pending it is retried
+each time. Once the eviction has retired, the writeback has no CAM hit and is looked up on its own,
+as in the frozen design. The eviction left its way free, so the writeback is normally accepted
+without an update (the ``WRITEBACK``, anything else, row of `Fast-path actions`_). If another
+request has taken an entry on the block by then, the writeback is decided against that entry as any
+writeback is, and it is retried again only if that entry is also a firmware eviction that does not
+hold its source.
+
+The eviction never waits for a writeback that the rule retries, because it waits only for its
+holders, whose writebacks the rule accepts. It therefore retires after its holders' acknowledgments
+and the owner's data, and a writeback that the ring stop keeps sending is accepted once the block has
+no pending eviction. The messages model checks this (see the protocol models document).
+
+The end of the eviction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An eviction retires without a message. Its CAM hit ends as follows, counting from the edge that
+samples the writeback (n). Both hold when no other entry without a final message retires in the same
+cycle. Such entries retire one a cycle, lowest index first, and each one ahead of the eviction moves
+the boundary one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last event of the eviction
+     - Writeback retried when sampled at
+     - Writeback accepted when sampled at
+   * - acknowledgment on ``sa_*`` sampled at edge t
+     - n = t - 1 or earlier
+     - n = t or later
+   * - the owner's ``WRITEBACK``, sampled at edge w, joins the entry
+     - n = w + 1 or earlier
+     - n = w + 2 or later
+
+The owner's own writeback at w is accepted, because the eviction holds its source. An eviction that
+firmware finishes with ``DONE`` after a parity handover retires at an edge that the ports do not fix,
+because the reply crosses from ``fw_clk``. A writeback sampled between the ``DONE`` transfer on
+``fr_*`` and that retirement may be retried or accepted, so send it again until it is accepted.
+
+Order against the eviction's own traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A writeback decided in X3 before the eviction's X3 cycle sees no eviction and is decided as in the
+  frozen design. The owner's writeback frees the way, and the eviction then misses and ends at once
+  without an entry. A writeback from another node is accepted without an update, and the eviction
+  goes ahead.
+* A writeback sampled at the first or second edge after the eviction entered D1 hits it through S1,
+  and reads the holder vector that the eviction captured in its X3 cycle.
+* The eviction's ``SNOOP_INV`` and ``INVALIDATE`` messages and their acknowledgments are not affected,
+  and a retried writeback may come before, between or after them.
+* A second ``EVICT`` of the block while the first is pending ends without effect, as in the frozen
+  design.
+* An eviction handed to firmware by a parity writeback is still a firmware eviction, so the rule
+  applies to it until it retires.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in the ECO revision
+   * - The eviction ends in the writeback's X3 cycle
+     - The hit is cancelled and the writeback is accepted; the exact edges are in the table above.
+   * - The source's bit would change in the same cycle (a forwarded update)
+     - No change. The holder vector is captured once, in the eviction's X3 cycle, from the forwarded
+       directory, and no later update changes it: neither the eviction's own update to I nor a
+       ``DIR_WRITE``. An update decided before the eviction's X3 cycle, such as the owner's
+       writeback, reaches the eviction by forwarding, so it misses and nothing is pending.
+   * - ``rst_n`` alone
+     - The PAT is cleared, so no eviction is pending after the reset. Writebacks in flight get no
+       reply. A writeback sent again after ``rq_ready`` rises is looked up in the cleared directory
+       and accepted without an update. A reply already driven before the reset stands.
+   * - ``fw_rst_n`` alone
+     - The PAT keeps its entries, the eviction stays pending, and the rule applies as before.
+   * - PAT full
+     - No effect on the rule. A writeback never needs an entry, so S5 does not apply to it, and the
+       eviction holds an entry that it took from the reserve if need be.
+   * - Command queue nearly full
+     - No effect on the rule. A writeback that the rule covers writes no command, so S6 does not
+       apply to it, and it is retried the same way while ``rq_ready`` is low and the late beats
+       arrive. A writeback that needs a command is not covered and is written into the room that S6
+       keeps.
+   * - An ``EVICT`` of a way whose sharer vector is empty (possible only after a ``DIR_WRITE``)
+     - The eviction takes an entry that retires within 3 edges without a message. A writeback
+       sampled at the first or second edge after the eviction entered D1 may be retried or accepted.
+
 Order between requests
 ----------------------
 
 Two requests to one block: the later one is retried while the earlier one's entry is allocated (S1),
-unless it is a writeback. Two requests to one set of one bank, different blocks: both proceed, and the
+unless it is a writeback. In the ECO revision a writeback is also retried while a firmware eviction
+of its block that does not hold its source is pending (see `Late writeback rule (ECO revision)`_). Two requests to one set of one bank, different blocks: both proceed, and the
 later one sees the earlier one's directory update by forwarding (S3). A writeback and a request to the
 same block: a writeback one or two cycles behind the request joins the request's entry if the request
 was accepted with one and waits for the writeback's source, and otherwise is looked up on its own. Two

@@ -26,21 +26,29 @@ Results
      - Rules fired
      - Wall time (4 threads)
      - Result
-   * - ``pe_messages.m``
-     - 2 nodes, 2 blocks in one 1-way set, PAT 3 (reserve 1), command queue 3, reply queue 2
-     - 294,795
-     - 1,498,845
-     - 13 s
+   * - ``pe_messages.m``, ECO revision
+     - 2 nodes, 2 blocks in one 1-way set, PAT 3 (reserve 1), command queue 3, reply queue 2, stray
+       writebacks
+     - 1,023,625
+     - 6,274,250
+     - 59 s
      - no error
    * - ``pe_pipeline.m``
      - 1 node, 3 blocks in one 2-way set, PAT 3 (reserve 1), update queue 4, 12 clock edges from reset
-     - 8,211,825
-     - 59,108,789
-     - 163 s
+     - 9,033,023
+     - 68,132,908
+     - 191 s
      - no error
 
-The bounded run reaches between 8.2 and 8.6 million states, because the threads do not reach each
-state at the same depth in every run. The script was also run on copies of the two models with one rule set back to the text that the
+These figures are from one run of ``make model`` after the late writeback rule was added. The bounded
+pipeline run reaches between 8.2 and 9.1 million states, because the threads do not reach each state
+at the same depth in every run. Before the stray writebacks were added, the message model reached
+294,795 states in 13 s.
+
+Two copies of the message model were also run with one constant changed. With
+``LATE_WRITEBACK_RULE`` false (the frozen revision, stray writebacks still sent) it found no error in
+1,026,104 states (56 s). With ``HOLDER_BIT_FROM_DIRECTORY`` true it failed with ``deadlock`` after
+38,715 states. The script was also run on copies of the two models with one rule set back to the text that the
 specification states (``OWNER_REQUEST_WAITS`` and ``FORWARD_FREED_WAY`` false). Both failed, with
 ``writeback hits an entry that does not wait for it`` and ``set-full miss while a way is free``.
 
@@ -75,8 +83,22 @@ but the writer's. The model checks:
 - no state without a successor, and from every state a state is reachable in which every accepted
   request is complete (``liveness "slice drains"``).
 
+The model holds the ECO revision's late writeback rule, which the constant ``LATE_WRITEBACK_RULE``
+turns off for the frozen revision. Correct nodes never send a writeback that the rule retries,
+because every writeback comes from a node that the directory names, and an eviction copies the
+directory's holders. The model therefore adds stray writebacks: while an eviction of a block is
+pending, a node that holds no copy may send one writeback of it (a copy that the ring sent twice, for
+example) and sends nothing else until the slice accepts it. The slice retries a writeback, stray or
+not, while its block has an eviction whose holder vector leaves out the writeback's node, and
+otherwise accepts a stray writeback without effect. A stray writeback from the node that the
+directory names as owner is an error. The eviction keeps the holder vector that it took from the
+directory, as the RTL does. The deadlock check and ``liveness "slice drains"``, which now also needs
+every stray writeback accepted, show that a retried writeback holds up no eviction and is accepted
+once the eviction has retired.
+
 It leaves out core reset (``RESET``, ``SYNC``), ``DIR_WRITE``, ``ACK`` replies, parity errors, I/O
-windows, windows other than one firmware-only read, and the timing of the pipeline. Three nodes did not
+windows, windows other than one firmware-only read, the timing of the pipeline, and the data of a
+stray writeback, which reaches neither memory nor a cache. Three nodes did not
 finish within 5 minutes (more than 12.5 million states), so two are checked.
 
 Pipeline model
@@ -153,6 +175,18 @@ unless stated.
        ``READ_EXCL`` X from node 1.
      - ``INVALIDATE`` to node 0 leaves ``sn_*`` after ``GRANT_S`` to node 0. If the ring lets it overtake
        the grant, node 0 acknowledges without a copy, takes S afterwards, and node 1 gets M beside it.
+   * - Owner's writeback during its eviction (ECO revision)
+     - Ways 0 to 3 of the set hold A to D, and node 1 holds A in E. Firmware answers a ``SET_FULL``
+       with ``EVICT`` of A, and node 1 writes A back while the ``SNOOP_INV`` is on its way. Node 1
+       acknowledges without data.
+     - The writeback is accepted and joins the eviction, because the eviction's holder vector names
+       node 1, although the directory already holds A as I. Taking the bit from the directory retries
+       it for ever and the eviction never retires (the ``HOLDER_BIT_FROM_DIRECTORY`` copy).
+   * - Stray writeback during an eviction (ECO revision)
+     - As above, and node 0, which holds no copy, sends a ``WRITEBACK`` of A before node 1's
+       acknowledgment.
+     - Node 0's writeback is retried until the eviction retires, and is then accepted without an
+       update. The eviction retires on node 1's acknowledgment and writeback alone.
    * - Carried hit on a retired entry
      - Edge 1: ``READ_SHARED`` X. Edge 2: ``WRITEBACK`` X from the same node, whose D1 compare hits the
        request ahead. That request's entry retires in the writeback's X3 cycle.
@@ -179,3 +213,7 @@ The models rest on these rules, which the interface specification does not state
   retried.
 - A snoop to a node without an E or M copy is acknowledged without data, and the entry then waits for
   the writeback.
+- In the ECO revision the late writeback rule reads the requester's bit from the eviction's holder
+  vector, and covers only writebacks that X3 accepts without effect. The pipeline model is unchanged,
+  because the rule reads registers that X3 already computes and changes no state that the pipeline
+  model holds.

@@ -118,7 +118,8 @@ bypasses), and there are no others. The RTL keeps these timings, on which the ru
 X3 keeps the inputs of the late ECO rule as named registers, taken after forwarding: request is a
 writeback, CAM hit, the hit entry is a firmware-handled eviction, directory hit, and the requester's
 bit in the hit entry's holder vector. Spare cells (at least 1% of the top's cells, as gates, muxes and
-flops) are placed in the X3 region before routing.
+flops) are placed in the X3 region before routing. The rule itself belongs to the ECO revision only
+(see `ECO revision`_).
 
 Memories
 --------
@@ -513,3 +514,65 @@ height to 2.16 um, so the core stands at 1.400:1. A later change to the RTL need
 review or a failing test, and its commit names it. The design review lists the cases that were
 still open at the freeze (R4-1, R4-4 and R4-5). R4-4 was fixed after the freeze, as described under
 Decisions settled by this specification.
+
+ECO revision
+------------
+
+After closure one protocol rule is added beside the directory banks: a writeback from a node whose
+sharer bit is clear, arriving while a firmware-handled eviction of that block is pending, is retried
+instead of accepted. It is taken as an ECO on the frozen routed database. The frozen RTL, testbench
+and flow scripts stay as they are, so that ``make`` still rebuilds the frozen database, and the RTL
+change is a patch in ``eco/`` that is applied to a copy of the tree. The frozen design never retries a
+writeback. The ECO revision is the frozen design with this rule. Its exact condition, the reply and
+every case that verification needs are in the interface specification (Late writeback rule).
+
+RTL change
+~~~~~~~~~~
+
+The rule is decided in Y4, from registers that X3 loads at edge n+3, and it is ORed into the D input
+of the ``rs_retry`` flop. No flop is added and no existing register changes its function.
+
+=======================  ==============  ==========================================================
+Signal                   Module          Change
+=======================  ==============  ==========================================================
+``x3_writeback_retry``   ``pe_action``   new output, ``x3_is_writeback & x3_hit_fw_eviction &
+                                         !x3_requester_sharer & !cmd_valid``, from existing flops
+``x3_writeback_retry``   ``skagway_pe``  new net from ``u_action`` to ``u_ingress``
+``rs_retry`` D input     ``pe_ingress``  ``(!x3_is_writeback & (x3_cam_hit | x3_retry_other)) |
+                                         x3_writeback_retry``
+=======================  ==============  ==========================================================
+
+In gates this is one four-input AND with two inverted inputs near the X3 registers and one OR2 in
+front of the ``rs_retry`` flop, which the spare cells in the X3 region and beside the south pin
+registers cover. The path from the X3 registers to the ``rs_retry`` flop is register to register in
+one core cycle, as the frozen path from ``x3_cam_hit`` already is, so the reply stays at edge n+4
+and the sixth cycle of the bound stays unspent.
+
+Decisions
+~~~~~~~~~
+
+* The writeback has already passed X3 when the rule acts, because its inputs are registers loaded at
+  the X3 edge. A writeback that X3 accepted therefore must have changed nothing for a retry to be
+  correct. A correct writeback in a local or remote window whose CAM hit is on an eviction that does
+  not hold its source changes nothing in X3: it issues no update, writes no command, counts nothing,
+  and its merge into the hit entry finds no holder bit to act on. The rule is limited to that case by
+  ``!cmd_valid``, which is low exactly when X3 wrote no command.
+* A writeback with wrong lane parity is not covered. Its source may be corrupt, and such a writeback
+  from the owner hands the waiting eviction to firmware. Retrying it would leave the eviction waiting
+  for data for ever if the ring repeated the error.
+* Writebacks in I/O, firmware-only or no window are not covered, because their command was written
+  in X3 and firmware handles them whatever the directory holds.
+* The directory hit is not a term, and the requester's bit comes from the eviction's holder vector.
+  After the eviction's X3 cycle the forwarded directory holds the block as I, so a directory hit
+  would never be set and a directory sharer bit would be clear for the owner as well.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes the rule when it is built with ``late_writeback_rule=True``, and keeps the
+frozen behaviour by default, so its earlier tests stand. ``make reference`` runs both revisions
+through the rule's cases. The messages model checks the ECO revision with stray writebacks (see the
+protocol models document). The frozen testbench was run on a copy of the tree with the patch applied
+(``signoff run signoff/skagway_pe.toml --only lock,design,bench``): all twelve runs passed, and
+``FIGURE spread_accepts_per_kcycle`` was 1,000. The testbench fails any retried writeback, so no
+frozen case meets the rule. The rule's own bench case is planned.

@@ -8,7 +8,9 @@
 # Fixed here at cycle level: the reply slot at edge n+4, the S2 slot and its 4-cycle wait, the S3
 # forwarding sources, the S4 port and queue counts (an update sits one edge in the X3 register
 # before it joins its bank queue), and the S1 rule that a retirement at or before the X3 edge
-# cancels a carried hit. Every request beat offered out of reset is taken; a beat that the credit
+# cancels a carried hit. An entry retires at the edge that takes its last acknowledgment or the
+# writeback that brings its data; the RTL retires it later, so the late writeback rule's boundary
+# lies earlier here than the interface document gives it. Every request beat offered out of reset is taken; a beat that the credit
 # rule forbids (rq_ready low at that edge and the three before it) is listed as a violation.
 
 import json
@@ -431,9 +433,11 @@ class ProtocolViolation(Exception):
 
 
 class SkagwayPE:
-    def __init__(self, pat_depth=32, clear_cycles=SETS):
+    # late_writeback_rule selects the ECO revision; the default is the frozen design
+    def __init__(self, pat_depth=32, clear_cycles=SETS, late_writeback_rule=False):
         self.pat_depth = pat_depth
         self.clear_cycles = clear_cycles
+        self.late_writeback_rule = late_writeback_rule
         self.edge = 0
         self.responses = []
         self.messages = []
@@ -1174,6 +1178,12 @@ class SkagwayPE:
             return
         result, way, view, parity_error = self._resolve(slot.lookup, tag_of(request.block))
         signals["directory_hit"] = result == "hit"
+
+        # ECO revision: a firmware eviction whose holders leave out the source retries the writeback
+        if entry is not None and self.late_writeback_rule and entry.firmware_eviction and \
+                not signals["sharer_bit"]:
+            self._respond(slot, edge, True, "eviction_non_holder", entry=entry.index, **signals)
+            return
         if entry is not None:
             if entry.data_node == request.source and not entry.data_received:
                 entry.data_received = True
@@ -1325,7 +1335,8 @@ def scenario_reply(spec):
 
 
 def run_scenario(scenario):
-    model = SkagwayPE(pat_depth=scenario.get("pat_depth", 32))
+    model = SkagwayPE(pat_depth=scenario.get("pat_depth", 32),
+                      late_writeback_rule=scenario.get("late_writeback_rule", False))
     model.run_until_ready()
     for window in scenario.get("windows", []):
         model.program_window(window["index"], _number(window.get("base", 0)),

@@ -1561,3 +1561,239 @@ def test_answer_to_a_resent_command_cannot_act_on_a_reused_entry():
     model.firmware_reply(Reply(REPLY_DONE, entry=0, grant=GRANT_S, command=new.sequence))
     model.run(6)
     assert [message.tid for message in model.messages] == [1, 2]
+
+
+# Late writeback rule (ECO revision)
+
+REVISIONS = {"frozen": False, "eco": True}
+
+
+def pending_eviction(rule, state=STATE_M, holders=1 << 11, bank=2, set_index=50, tag=77, **options):
+    model = ready_model(late_writeback_rule=rule, **options)
+    model.preload_directory(bank, set_index, 0, tag, state, holders)
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(bank, set_index, tag)))
+    model.run(12, sn_ready=False)
+    entry = next(item for item in model.pat if item is not None and item.firmware_eviction)
+    return model, entry
+
+
+def footprint(model):
+    return (len(model.commands), sum(len(queue) for queue in model.bank_updates),
+            [(item.index, item.data_received, frozenset(item.acks_pending))
+             for item in model.pat if item is not None],
+            dict(model.counters), model.error_status)
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_non_holder_writeback_during_an_eviction(revision):
+    print(f"revision {revision}: writeback from node 4 while node 11's block is evicted")
+    model, entry = pending_eviction(REVISIONS[revision])
+    before = footprint(model)
+    stray = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x40), sn_ready=False)
+    model.run(6, sn_ready=False)
+    record = decision(model, stray)
+    assert (record["writeback"], record["cam_hit"], record["firmware_eviction"],
+            record["directory_hit"], record["sharer_bit"]) == (True, True, True, False, False)
+    assert response(model, stray).retry == (revision == "eco")
+    assert record["reason"] == ("eviction_non_holder" if revision == "eco" else "busy")
+    assert footprint(model) == before
+
+    # the owner's own writeback still joins, and the eviction ends on its acknowledgment
+    owner = offer(model, make_request(WRITEBACK, address(2, 50, 77), 11, 0x41), sn_ready=False)
+    model.run(6)
+    assert decision(model, owner)["reason"] == "joined" and not response(model, owner).retry
+    model.acknowledge(entry.index, 11, data=False)
+    model.run(4)
+    assert model.pat[entry.index] is None
+
+    # sent again, the writeback is looked up on its own and changes nothing
+    again = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x40))
+    model.run(6)
+    assert not response(model, again).retry and decision(model, again)["reason"] == "unchanged"
+    assert not decision(model, again)["cam_hit"]
+    assert model.directory_entry(2, 50, 0).state == STATE_I
+    assert [message.kind for message in model.messages] == [SNOOP_INV]
+    assert model.violations == []
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_sharer_of_an_evicted_s_block_is_accepted(revision):
+    model, entry = pending_eviction(REVISIONS[revision], STATE_S, 1 << 2 | 1 << 9)
+    sharer = offer(model, make_request(WRITEBACK, address(2, 50, 77), 9, 1), sn_ready=False)
+    other = offer(model, make_request(WRITEBACK, address(2, 50, 77), 5, 2), sn_ready=False)
+    model.run(6, sn_ready=False)
+    print(f"revision {revision}: sharer {decision(model, sharer)['reason']}, "
+          f"other {decision(model, other)['reason']}")
+    assert not response(model, sharer).retry and decision(model, sharer)["sharer_bit"]
+    assert response(model, other).retry == (revision == "eco")
+    assert model.pat[entry.index] is entry and entry.acks_pending == {2, 9}
+
+
+def test_writebacks_around_the_end_of_an_eviction():
+    model, entry = pending_eviction(True)
+    model.run(4)
+    sampled = []
+    for index in range(12):
+        if index == 4:
+            model.acknowledge(entry.index, 11, data=True)
+        if send(model, make_request(WRITEBACK, address(2, 50, 77), 6, 0x60 + index)):
+            sampled.append(model.edge)
+    model.run(6)
+    retired = next(edge for edge, index, _ in model.retirements if index == entry.index)
+    print(f"eviction retired at edge {retired}; writebacks sampled at {sampled}")
+    outcomes = [(edge + 3 >= retired, response(model, edge).retry) for edge in sampled]
+    assert all(retry != after for after, retry in outcomes)
+    assert any(after for after, _ in outcomes) and not all(after for after, _ in outcomes)
+
+
+@pytest.mark.parametrize("delay, retried", [(2, False), (3, True)])
+def test_writeback_in_the_x3_cycle_of_the_retirement(delay, retried):
+    # The model takes an acknowledgment at the first edge after it is handed over, and retires
+    # the eviction there.
+    model, entry = pending_eviction(True)
+    model.run(4)
+    sampled = offer(model, make_request(WRITEBACK, address(2, 50, 77), 6, 0x61))
+    model.run(delay)
+    model.acknowledge(entry.index, 11, data=True)
+    model.run(6)
+    retired = next(edge for edge, index, _ in model.retirements if index == entry.index)
+    print(f"writeback X3 at {sampled + 3}, eviction retired at {retired}")
+    assert retired == sampled + delay + 1
+    assert response(model, sampled).retry == retried
+    assert decision(model, sampled)["cam_hit"] == retried
+
+
+def admit_eviction(model, bank, set_index, tag):
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(bank, set_index, tag)))
+    for _ in range(20):
+        model.step()
+        if model.action_in_flight:
+            return model.edge
+    raise AssertionError("eviction never entered D1")
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_writebacks_one_and_two_behind_the_eviction(revision):
+    model = ready_model(late_writeback_rule=REVISIONS[revision])
+    model.preload_directory(1, 9, 2, 33, STATE_E, 1 << 7)
+    evict = admit_eviction(model, 1, 9, 33)
+    stray = offer(model, make_request(WRITEBACK, address(1, 9, 33), 3, 1), sn_ready=False)
+    owner = offer(model, make_request(WRITEBACK, address(1, 9, 33), 7, 2), sn_ready=False)
+    model.run(6, sn_ready=False)
+    print(f"revision {revision}: eviction in D1 at {evict}, writebacks sampled at {stray} and {owner}")
+    assert (stray, owner) == (evict + 1, evict + 2)
+    # the eviction's own update reaches both by forwarding, yet the bit comes from its holder vector
+    assert not decision(model, stray)["directory_hit"] and not decision(model, owner)["directory_hit"]
+    assert response(model, stray).retry == (revision == "eco")
+    assert decision(model, owner)["reason"] == "joined" and not response(model, owner).retry
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_owner_writeback_ahead_of_the_eviction_makes_it_miss(revision):
+    model = ready_model(late_writeback_rule=REVISIONS[revision])
+    model.preload_directory(1, 9, 2, 33, STATE_E, 1 << 7)
+    owner = offer(model, make_request(WRITEBACK, address(1, 9, 33), 7, 2))
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(1, 9, 33)))
+    model.run(2)
+    stray = offer(model, make_request(WRITEBACK, address(1, 9, 33), 3, 1))
+    model.run(8)
+    reasons = [record["reason"] for record in model.decisions if record["sampled"] > owner - 1]
+    print(f"revision {revision}: {reasons}")
+    assert decision(model, owner)["reason"] == "written_back"
+    assert "evict_miss" in reasons and all(item is None for item in model.pat)
+    assert not response(model, stray).retry
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_core_reset_ends_the_eviction_and_the_writeback_is_accepted_after(revision):
+    model, entry = pending_eviction(REVISIONS[revision])
+    stray = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x40), sn_ready=False)
+    model.run(6, sn_ready=False)
+    assert response(model, stray).retry == (revision == "eco")
+    in_flight = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x41), sn_ready=False)
+    replies = len(model.responses)
+    model.assert_core_reset()
+    model.run(3)
+    model.release_core_reset()
+    model.run_until_ready()
+    assert len(model.responses) == replies and in_flight > stray
+    assert all(item is None for item in model.pat)
+    model.program_window(0, 0, 0, "local")
+    model.sync_firmware()
+    model.run(4)
+    again = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x40))
+    model.run(6)
+    assert not response(model, again).retry and decision(model, again)["reason"] == "unchanged"
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_rule_with_the_pat_full(revision):
+    model = split_model(late_writeback_rule=REVISIONS[revision])
+    fill_with_firmware_entries(model, 30)
+    model.preload_directory(2, 50, 0, 77, STATE_M, 1 << 11)
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 50, 77)))
+    model.run(12, sn_ready=False)
+    assert all(item is not None for item in model.pat[:31]) and model.pat[31] is None
+    read = offer(model, make_request(READ_SHARED, address(3, 1, 1), 4, 0x50), sn_ready=False)
+    stray = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x51), sn_ready=False)
+    model.run(6, sn_ready=False)
+    print(f"revision {revision}: read {decision(model, read)['reason']}, "
+          f"writeback {decision(model, stray)['reason']}")
+    assert decision(model, read)["reason"] == "S5"
+    assert decision(model, stray)["reason"] == ("eviction_non_holder" if revision == "eco" else "busy")
+    assert model.pat[31] is None
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_rule_with_the_command_queue_low(revision):
+    model = split_model(late_writeback_rule=REVISIONS[revision])
+    model.preload_directory(2, 50, 0, 77, STATE_M, 1 << 11)
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 50, 77)))
+    model.run(12, sn_ready=False)
+    entry = next(item for item in model.pat if item is not None)
+    for index in range(52):
+        offer(model, make_request(WRITEBACK, FIRMWARE_REGION | index << 12, 1, index), sn_ready=False)
+    model.run(6, sn_ready=False)
+    assert model.command_free == 12 and model.rq_ready
+    commands = len(model.commands)
+    stray = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x51), sn_ready=False)
+    model.run(6, sn_ready=False)
+    assert response(model, stray).retry == (revision == "eco") and len(model.commands) == commands
+
+    # A non-holder writeback with wrong parity is not covered by the rule and hands the entry over.
+    parity = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x52, bad_lanes=(3,)),
+                   sn_ready=False)
+    model.run(6, sn_ready=False)
+    assert not response(model, parity).retry
+    assert decision(model, parity)["reason"] == "parity_handoff" and entry.waiting_firmware
+    assert model.commands[-1].kind == COMMAND_PARITY and model.commands[-1].entry == entry.index
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_writeback_to_a_firmware_window_is_not_covered(revision):
+    model = split_model(late_writeback_rule=REVISIONS[revision])
+    model.preload_directory(0, 0, 0, tag_of(FIRMWARE_REGION >> 6), STATE_M, 1 << 11)
+    model.firmware_reply(Reply(REPLY_EVICT, block=FIRMWARE_REGION >> 6))
+    model.run(12, sn_ready=False)
+    assert any(item is not None and item.firmware_eviction for item in model.pat)
+    sampled = offer(model, make_request(WRITEBACK, FIRMWARE_REGION, 4, 0x70), sn_ready=False)
+    model.run(6, sn_ready=False)
+    assert not response(model, sampled).retry
+    assert model.commands[-1].kind == COMMAND_REQUEST
+
+
+def test_retried_writeback_is_accepted_once_the_eviction_ends():
+    model, entry = pending_eviction(True)
+    request = make_request(WRITEBACK, address(2, 50, 77), 4, 0x40)
+    outcomes = []
+    for attempt in range(40):
+        if attempt == 10:
+            model.acknowledge(entry.index, 11, data=True)
+        sampled = offer(model, request)
+        model.run(4)
+        outcomes.append(response(model, sampled).retry)
+        if not outcomes[-1]:
+            break
+    print(f"attempts {len(outcomes)}, retried {outcomes.count(True)}")
+    assert outcomes[-1] is False and outcomes.count(True) >= 10
+    assert model.pat[entry.index] is None and [message.kind for message in model.messages] == [SNOOP_INV]

@@ -22,6 +22,14 @@ const
   -- the REPLAY that finishes it.
   FIRMWARE_EARLY_ACK: false;
 
+  -- ECO revision: a writeback from a node that a pending firmware eviction
+  -- does not hold is retried. Set false for the frozen revision.
+  LATE_WRITEBACK_RULE: true;
+
+  -- The rule reads the requester's bit from the directory instead of the
+  -- eviction's holder vector. Set true to see the eviction wait for ever.
+  HOLDER_BIT_FROM_DIRECTORY: false;
+
 type
   Node: scalarset(NODE_COUNT);
   Block: scalarset(BLOCK_COUNT);
@@ -38,6 +46,7 @@ type
     phase: Phase;
     writeback: boolean;
     writeback_fresh: boolean;
+    stray: boolean;
   end;
 
   DirState: enum { DIR_S, DIR_E, DIR_M };
@@ -59,6 +68,7 @@ type
     data_fresh: boolean;
     grant: GrantKind;
     from_memory: boolean;
+    holder: array[Node] of boolean;
   end;
 
   MessageKind: enum { MSG_GRANT_S, MSG_GRANT_E, MSG_GRANT_M, MSG_SNOOP_SHARED,
@@ -126,7 +136,7 @@ var
 function Busy(n: Node): boolean;
 begin
   return fw_phase[n] != PHASE_IDLE
-         | exists b: Block do line[n][b].phase != PHASE_IDLE end;
+         | exists b: Block do line[n][b].phase != PHASE_IDLE | line[n][b].stray end;
 end;
 
 function FreeEntries(): 0..PAT_DEPTH;
@@ -155,6 +165,28 @@ end;
 function CamHit(b: Block): boolean;
 begin
   return exists e: Entry do Holds(e, b) end;
+end;
+
+function EvictionPending(b: Block): boolean;
+begin
+  return exists e: Entry do Holds(e, b) & pat[e].kind = ENTRY_EVICT end;
+end;
+
+-- The late rule: retry a writeback that hits an eviction which does not hold its node
+function LateRetry(n: Node; b: Block): boolean;
+begin
+  if !LATE_WRITEBACK_RULE then
+    return false;
+  end;
+  for e: Entry do
+    if Holds(e, b) & pat[e].kind = ENTRY_EVICT then
+      if HOLDER_BIT_FROM_DIRECTORY then
+        return !(dir_valid & dir_block = b & dir_sharer[n]);
+      end;
+      return !pat[e].holder[n];
+    end;
+  end;
+  return false;
 end;
 
 function SetFull(b: Block): boolean;
@@ -441,6 +473,17 @@ ruleset n: Node; b: Block do
     undefine line[n][b].fresh;
   end;
 
+  -- A writeback from a node that holds no copy, such as a copy that the ring sent
+  -- twice. It is sent only while an eviction of the block is pending, and the node
+  -- sends nothing else until the slice accepts it.
+  rule "node sends stray writeback"
+    line[n][b].phase = PHASE_IDLE & line[n][b].state = CACHE_I
+    & !line[n][b].writeback & !line[n][b].stray & EvictionPending(b)
+  ==>
+  begin
+    line[n][b].stray := true;
+  end;
+
   rule "node stores"
     (line[n][b].state = CACHE_E | line[n][b].state = CACHE_M)
   ==>
@@ -505,7 +548,7 @@ end;
 ruleset n: Node; b: Block do
 
   rule "slice accepts writeback"
-    line[n][b].writeback
+    line[n][b].writeback & !LateRetry(n, b)
   ==>
   var f: boolean;
   begin
@@ -531,6 +574,21 @@ ruleset n: Node; b: Block do
     else
       error "writeback from a node that the directory does not name as owner";
     end;
+  end;
+
+end;
+
+-- A stray writeback changes nothing at the slice; its data is left out
+ruleset n: Node; b: Block do
+
+  rule "slice accepts stray writeback"
+    line[n][b].stray & !LateRetry(n, b)
+  ==>
+  begin
+    if !CamHit(b) & dir_valid & dir_block = b & dir_state != DIR_S & dir_sharer[n] then
+      error "stray writeback from the recorded owner";
+    end;
+    line[n][b].stray := false;
   end;
 
 end;
@@ -772,6 +830,7 @@ ruleset e: Entry do
       entry.kind := ENTRY_EVICT;
       entry.block := b;
       for m: Node do
+        entry.holder[m] := dir_sharer[m];
         entry.pending[m] := false;
         entry.send[m] := SEND_NONE;
         if dir_sharer[m] then
@@ -839,6 +898,7 @@ begin
       line[n][b].state := CACHE_I;
       line[n][b].phase := PHASE_IDLE;
       line[n][b].writeback := false;
+      line[n][b].stray := false;
     end;
     fw_phase[n] := PHASE_IDLE;
     undefine message[n];
@@ -890,5 +950,7 @@ liveness "slice drains"
   & command_count = 0 & reply_count = 0
   & (forall n: Node do
        fw_phase[n] = PHASE_IDLE & message[n].count = 0
-       & forall b: Block do line[n][b].phase = PHASE_IDLE & !line[n][b].writeback end
+       & forall b: Block do
+           line[n][b].phase = PHASE_IDLE & !line[n][b].writeback & !line[n][b].stray
+         end
      end);
