@@ -195,7 +195,10 @@ README names; what has not run yet is marked planned.
    design (R2-2), and bit 114 and the update come from one term at one edge, which a writeback always
    takes whatever the command queue holds. The interface specification states this, with the outcome
    of a core reset on either side of the X3 edge.", "``make reference`` (queue full, command queue
-   low, core reset at each edge from P0 to the command write); bench cases planned"
+   low, core reset at each edge from P0 to the command write); ``test=review3``, which the
+   ``test=review2`` run also runs (``rst_n`` 0 to 7 and 11 cycles after P0, parity writebacks in the
+   last credited beats, decided with 2 command entries free); the cases with 1 and 0 free need beats
+   past the ring stop's credit and run as ``test=credit_overrun`` (R5-6)"
    "R5-4", "The free rests on the address, opcode and source lying in lanes 0 to 2, which the text did
    not give. Its table left out the window, CAM and directory-parity conditions, and the firmware rule
    also covered ``PARITY`` commands that name an entry.", "minor", "The lane ranges and every
@@ -208,3 +211,10 @@ README names; what has not run yet is marked planned.
    later read of the block, as for a correct writeback. The interface specification states this as a
    requirement on the ring.", "none in the slice; the messages model makes the same assumption,
    taking the data into memory when the slice accepts the writeback"
+   "R5-6", "A ring stop that sends more than two beats after ``rq_ready`` falls can fill the command
+   queue. With none free, the next command is written into the slot of the oldest unacknowledged
+   command, the free count wraps (``STATUS`` reads 127) and ``rq_ready`` rises again.", "minor", "Open.
+   The handshake allows two beats after ready falls, so such beats break the protocol, and the slice
+   has no guard against them. The interface specification now says so. With 1 entry free the outcome
+   is still as for a credited burst.", "``test=credit_overrun`` (``make bench-overrun``), outside
+   sign-off since its stimulus breaks the handshake; it fails with none free, a listed miss"

@@ -177,7 +177,9 @@ high, whatever ready is at that edge, so the receiver takes every beat. The send
 flop and may raise valid only while its copy says ready. A receiver therefore lowers ready while it
 still has room for two more beats, and a sender may present up to two beats after ready falls. The slice
 answers every request beat on ``rq_*`` in its slot, including those that arrive after ``rq_ready`` has
-fallen. As the sender on ``sn_*``, the slice raises ``sn_valid`` only in a cycle after an edge at which
+fallen. A sender that presents more than two beats after ready falls breaks the protocol. The slice
+has no guard against it, and the command queue can then overflow, its oldest unacknowledged command
+overwritten and its free count wrapped. As the sender on ``sn_*``, the slice raises ``sn_valid`` only in a cycle after an edge at which
 it sampled ``sn_ready`` high, and each cycle with ``sn_valid`` high is one message. While a valid output
 is low, the data outputs beside it hold their last value.
 

@@ -184,6 +184,7 @@ module skagway_pe_tb;
   bit gen_enable = 1'b0;
   int gen_rate = 50;
   bit ring_fast_start = 1'b0;
+  int ring_overrun = 0;
   bit check_ready_cause = 1'b1;
 
   // ------------------------------------------------------------------
@@ -1972,7 +1973,7 @@ module skagway_pe_tb;
           index = i + 1;
           break;
         end
-      if (index > ack_sent_count && core_synced)
+      if (index > ack_sent_count && (core_synced || kind == RPL_SYNC))
         ack_sent_count = index;
       ack_send_cycle.push_back(at);
       ack_send_value.push_back(ack_sent_count);
@@ -2356,7 +2357,7 @@ module skagway_pe_tb;
       Request next;
       allowed = ring_fast_start ? rq_ready_copy1 : rq_ready_copy2;
       next = null;
-      if (allowed && !core_in_reset)
+      if ((allowed || ring_overrun > 0) && !core_in_reset)
         for (int i = 0; i < ring_q.size(); i++) begin
           if (ring_q[i].due > cycle + 1)
             continue;
@@ -2367,6 +2368,12 @@ module skagway_pe_tb;
           break;
         end
       rq_current = next;
+
+      // report beats past the credit
+      if (next != null && !allowed) begin
+        ring_overrun--;
+        note($sformatf("beat of node %0d tid %h sent past the ring stop's credit", next.node, next.tid));
+      end
       if (next != null) begin
         rq_valid <= 1'b1;
         rq_data <= next.data;
@@ -2437,6 +2444,8 @@ module skagway_pe_tb;
 
   logic [127:0] fc_data_last;
   bit fc_pending_last = 1'b0;
+  bit command_probe = 1'b0;
+  logic [127:0] probe_commands[$];
   bit fc_known = 1'b0;
   logic [127:0] fr_current;
 
@@ -2463,6 +2472,8 @@ module skagway_pe_tb;
       end
       fc_known = 1'b1;
       if (fc_valid && fc_ready) begin
+        if (command_probe)
+          probe_commands.push_back(fc_data);
         command_rx_data.push_back(fc_data);
         command_rx_cycle.push_back(cycle);
         command_rx_work.push_back(1'b1);
@@ -3012,6 +3023,7 @@ module skagway_pe_tb;
     gen_enable = 1'b0;
     parity_percent = 0;
     ring_fast_start = 1'b0;
+    ring_overrun = 0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -3879,6 +3891,286 @@ module skagway_pe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Third review cases: R5-3
+  // ------------------------------------------------------------------
+
+  task automatic expect_command_free(int expected, string when);
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    note($sformatf("%0d command entries free %s", status[14:8], when));
+    if (int'(status[14:8]) != expected)
+      fail($sformatf("STATUS shows %0d free command entries %s, expected %0d", status[14:8], when, expected));
+  endtask
+
+  // take the queue to 1 free entry with a credited burst
+  task automatic short_queue_burst(ref logic [41:0] owned[$], input int first_owner);
+    Request burst[$];
+    logic [31:0] status;
+    int fill;
+    int seen;
+
+    phase = "R5-3 command queue down to 8 free entries";
+    fw_pause = 1'b1;
+    apb_read(REG_STATUS, status);
+    fill = int'(status[14:8]) - 8;
+    for (int i = 0; i < fill; i++)
+      void'(issue(i % 32, fresh_block(3, i & 3, 170 + (i >> 2)), OP_WRITEBACK, 2 + i));
+    wait_cycles(2);
+    wait_ring_empty();
+    wait_cycles(60);
+    expect_command_free(8, "before the burst");
+    if (rq_ready !== 1'b1)
+      fail("rq_ready low with 8 command entries free");
+
+    // send seven beats back to back, owners last
+    phase = "R5-3 parity writebacks in the last credited beats";
+    seen = parity_commands_seen;
+    for (int i = 0; i < 4; i++)
+      burst.push_back(issue(20 + i, fresh_block(3, i, 190), OP_WRITEBACK, 2));
+    for (int i = 0; i < 3; i++)
+      burst.push_back(issue(3 + first_owner + i, owned[first_owner + i], OP_WRITEBACK, 2, 4'b1000));
+    wait_cycles(2);
+    wait_ring_empty(600);
+    foreach (burst[i])
+      if (burst[i].sampled != burst[0].sampled + i)
+        fail($sformatf("beat %0d of the burst sampled %0d cycles after the first", i,
+                       burst[i].sampled - burst[0].sampled));
+    wait_parity_command(seen + 3);
+    expect_command_free(1, "after the credited burst");
+    if (rq_ready !== 1'b0)
+      fail("rq_ready high with 1 command entry free");
+  endtask
+
+  // drain the queue, then read the freed blocks
+  task automatic read_freed_blocks(ref logic [41:0] owned[$], input int first, input int count);
+    logic [31:0] status;
+    int guard;
+    fw_pause = 1'b0;
+    guard = 0;
+    do begin
+      wait_cycles(100);
+      apb_read(REG_STATUS, status);
+      guard++;
+      if (guard > 40) begin
+        fail($sformatf("command queue did not drain after firmware resumed, %0d entries free", status[14:8]));
+        return;
+      end
+    end while (int'(status[14:8]) != 64 || work_q.size() != 0 || work_active);
+
+    // expect E from memory
+    for (int i = first; i < first + count; i++) begin
+      obtain(24 + i, owned[i], OP_READ_SHARED);
+      if (node_state(24 + i, owned[i]) != ST_E)
+        fail($sformatf("read of %h after its owner's parity writeback ends in state %0d, expected E", owned[i],
+                       node_state(24 + i, owned[i])));
+    end
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // Owners' parity writebacks in the last credited beats, then, with overrun set, beats past the ring
+  // stop's credit to reach 1 and 0 free entries, since a credited ring stop leaves at least 2 free at a
+  // writeback's X3. Beats past the credit break the handshake, so the overrun runs only as its own test.
+  task automatic review_parity_writebacks_short_queue(bit overrun);
+    logic [41:0] owned[$];
+    int seen;
+
+    phase = "R5-3 owners take their blocks";
+    for (int i = 0; i < 8; i++) begin
+      owned.push_back(fresh_block(i & 1, i & 3, 160 + i));
+      obtain(3 + i, owned[i], i & 1 ? OP_READ_SHARED : OP_READ_EXCL);
+    end
+    wait_quiet();
+
+    // the last credited beats leave 1 free
+    short_queue_burst(owned, 0);
+    if (!overrun) begin
+      read_freed_blocks(owned, 0, 3);
+      return;
+    end
+
+    // decide one with 1 entry free
+    phase = "R5-3 parity writeback with 1 command entry free";
+    seen = parity_commands_seen;
+    ring_overrun = 1;
+    void'(issue(6, owned[3], OP_WRITEBACK, 2, 4'b1000));
+    wait_cycles(2);
+    wait_ring_empty();
+    wait_parity_command(seen + 1);
+    expect_command_free(0, "after the writeback decided with 1 free");
+    read_freed_blocks(owned, 0, 4);
+
+    // Decide one with the queue full. Its command has no stated outcome, since a credited ring stop
+    // never fills the queue, but STATUS and rq_ready must still count 64 unacknowledged commands.
+    short_queue_burst(owned, 4);
+    phase = "R5-3 parity writeback with no command entry free";
+    seen = commands_seen;
+    ring_overrun = 2;
+    void'(issue(30, fresh_block(3, 3, 191), OP_WRITEBACK, 2));
+    void'(issue(10, owned[7], OP_WRITEBACK, 2, 4'b1000));
+    wait_cycles(2);
+    wait_ring_empty();
+    wait_cycles(200);
+    note($sformatf("%0d commands read by firmware in the 200 cycles after it", commands_seen - seen));
+    expect_command_free(0, "after the writeback decided with none free");
+    read_freed_blocks(owned, 7, 1);
+  endtask
+
+  // assert rst_n offset cycles after P0 of a parity writeback
+  task automatic reset_around_parity_writeback(int offset);
+    logic [41:0] block;
+    Request writeback;
+    logic [127:0] expected;
+    longint sampled;
+    longint reset_edge;
+    int index;
+    int guard;
+    int first;
+    bit replied;
+    bit offered;
+    bit parity_taken;
+    bit x3_ran;
+
+    phase = $sformatf("R5-3 rst_n %0d cycles after P0 of a parity writeback", offset);
+    block = fresh_block(0, 2, 60 + offset);
+    obtain(3, block, OP_READ_EXCL);
+    wait_quiet();
+    index = directory_find(block);
+
+    // hold fc_ready low, predict the command
+    fc_force_low = 1'b1;
+    probe_commands.delete();
+    command_probe = 1'b1;
+    writeback = issue(3, block, OP_WRITEBACK, 2, 4'b1000);
+    expected = '0;
+    expected[3:0] = 4'(CMD_PARITY);
+    expected[10:4] = 7'(sequence_of(command_next));
+    expected[16:11] = 6'(NO_ENTRY);
+    expected[114] = 1'b1;
+    expected[119:118] = 2'(way_state[index]);
+    expected[121:120] = 2'(index % 4);
+
+    // watch the reply slot
+    guard = 0;
+    while (writeback.sampled == 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 200) begin
+        fail("the parity writeback was never sampled");
+        return;
+      end
+    end
+    sampled = writeback.sampled;
+    expected[113:18] = writeback.data;
+    replied = 1'b0;
+    for (int k = 0; k < offset; k++) begin
+      @(negedge clk);
+      if (rs_valid === 1'b1 && rs_tid == 16'(writeback.tid)) begin
+        replied = 1'b1;
+        if (rs_retry !== 1'b0)
+          fail("the parity writeback was retried");
+      end
+    end
+    if (rq_ready !== 1'b1)
+      fail("rq_ready low before the reset, with nothing else in flight");
+    offered = fc_valid === 1'b1;
+    core_reset_assert();
+
+    // accept that command ahead of RESET
+    old_history[-1] = expected;
+
+    // find the first reset edge
+    reset_edge = -1;
+    for (int k = 0; k < 8; k++) begin
+      @(negedge clk);
+      if (reset_edge < 0 && rq_ready === 1'b0)
+        reset_edge = cycle;
+      if (rs_valid === 1'b1 && rs_tid == 16'(writeback.tid) && cycle <= sampled + 5)
+        replied = 1'b1;
+    end
+    x3_ran = reset_edge > sampled + 3;
+    note($sformatf("reset reached the core at edge n+%0d, reply %0d, command offered on fc_* %0d",
+                   reset_edge - sampled, replied, offered));
+    if (reset_edge < 0)
+      fail("rq_ready still high 8 cycles after rst_n was asserted");
+    if (replied && !x3_ran)
+      fail("the writeback got a reply although the reset reached the core before its X3 edge");
+    wait_cycles(30);
+    core_reset_release();
+
+    // hold the command through the clear
+    guard = 0;
+    while (core_clearing) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 3000) begin
+        fail("rq_ready did not rise after the reset");
+        return;
+      end
+    end
+    if (offered && (fc_valid !== 1'b1 || fc_data !== expected))
+      fail($sformatf("command offered before rst_n is no longer offered after the clear: valid %0d data %h",
+                     fc_valid, fc_data));
+    fc_force_low = 1'b0;
+    program_standard_windows();
+    wait_core_ready();
+    command_probe = 1'b0;
+
+    // check PARITY whole or absent, then RESET
+    parity_taken = probe_commands.size() != 0 && int'(probe_commands[0][3:0]) == CMD_PARITY;
+    first = parity_taken ? 1 : 0;
+    note($sformatf("firmware read %0d commands after the reset, PARITY first %0d", probe_commands.size(),
+                   parity_taken));
+    if (parity_taken && probe_commands[0] !== expected)
+      fail($sformatf("PARITY command read after the reset is %h, expected %h", probe_commands[0], expected));
+    if (probe_commands.size() <= first || int'(probe_commands[first][3:0]) != CMD_RESET)
+      fail("the first command after the reset, behind any offered PARITY, is not RESET");
+    if (offered && !parity_taken)
+      fail("the PARITY command offered before the reset was lost");
+    if (parity_taken && !x3_ran)
+      fail("PARITY command for a writeback that the reset stopped before X3");
+
+    // Read twice after the clear. A stale free of the new owner's way would turn the second read into a miss.
+    obtain(5, block, OP_READ_SHARED);
+    if (node_state(5, block) != ST_E)
+      fail($sformatf("first read after the reset ends in state %0d, expected E", node_state(5, block)));
+    wait_cycles(300);
+    obtain(6, block, OP_READ_SHARED);
+    if (node_state(6, block) != ST_S || node_state(5, block) != ST_S)
+      fail($sformatf("second read after the reset leaves nodes 5 and 6 in states %0d and %0d, expected S and S",
+                     node_state(5, block), node_state(6, block)));
+    wait_quiet();
+  endtask
+
+  localparam int RESET_OFFSETS[9] = '{0, 1, 2, 3, 4, 5, 6, 7, 11};
+
+  task automatic test_review3();
+
+    // clear the directory first
+    phase = "R5-3 start";
+    if (core_ready_seen) begin
+      core_reset_assert();
+      wait_cycles(20);
+      core_reset_release();
+      program_standard_windows();
+      wait_core_ready();
+    end else
+      start_up();
+
+    foreach (RESET_OFFSETS[i])
+      reset_around_parity_writeback(RESET_OFFSETS[i]);
+    check_status_idle();
+    review_parity_writebacks_short_queue(1'b0);
+  endtask
+
+  // parity writebacks with the command queue overrun
+  task automatic test_credit_overrun();
+    phase = "R5-3 start";
+    start_up();
+    review_parity_writebacks_short_queue(1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Resets of one domain in mid-traffic
   // ------------------------------------------------------------------
 
@@ -4606,10 +4898,29 @@ module skagway_pe_tb;
     end
   end
 
+  // Run review3 after review2, because the bench already has the twelve runs that sign-off allows.
   initial begin
     wait (test_started);
     if (test_name == "review2") begin
       test_review2();
+      note("review2 done, review3 follows");
+      test_review3();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review3") begin
+      test_review3();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "credit_overrun") begin
+      test_credit_overrun();
       test_finished = 1'b1;
     end
   end
@@ -4680,8 +4991,8 @@ module skagway_pe_tb;
 
   initial begin
     wait (test_started);
-    if (!(test_name inside {"workload", "review", "review2", "reset_core", "reset_fw", "reset_apb", "firmware",
-                            "windows", "random", "stress", "models"}))
+    if (!(test_name inside {"workload", "review", "review2", "review3", "credit_overrun", "reset_core", "reset_fw", "reset_apb",
+                            "firmware", "windows", "random", "stress", "models"}))
       fail({"unknown test ", test_name});
   end
 
@@ -4696,7 +5007,7 @@ module skagway_pe_tb;
     void'($value$plusargs("slice=%d", home_slice));
     $display("[0] run %s seed %0d, home slice %0d, clk period %0.3f ns", test_name, seed, home_slice, period_ns);
     restore_knobs();
-    cycle_limit = test_name == "review" ? 60000 : 40000;
+    cycle_limit = test_name inside {"review", "review2"} ? 60000 : 40000;
     test_started = 1'b1;
     wait (test_finished || failed);
     if (!failed) begin
