@@ -218,3 +218,98 @@ README names; what has not run yet is marked planned.
    has no guard against them. The interface specification now says so. With 1 entry free the outcome
    is still as for a credited burst.", "``test=credit_overrun`` (``make bench-overrun``), outside
    sign-off since its stimulus breaks the handshake; it fails with none free, a listed miss"
+
+Late writeback rule
+-------------------
+
+The late writeback rule of the ECO revision was reviewed from the requirements, the specification,
+the interface specification, the RTL patch in ``eco/`` and the reference model. Each case was worked
+cycle by cycle on the patched RTL with a directed simulation that is not in the repository. That run
+fails only the case of RE-2 on the patched RTL and 22 retry checks on the frozen RTL. Edges count as
+in the interface specification, with n the edge that samples the writeback, t the edge that samples
+the eviction's last acknowledgment and w the edge that samples the owner's writeback. Rows RE-1 to RE-3 are faults, and
+the other rows are cases that hold.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
+   :widths: 5, 45, 7, 28, 15
+
+   "RE-1", "The reference model retires an eviction at the edge that samples its last acknowledgment,
+   so its boundary lies three edges earlier than the interface table, and the two disagree for
+   n = t - 3 to t - 1. With the acknowledgment at t = 699 and the writeback at n = 698, the RTL drives
+   ``rs_retry`` high at 702 as the table gives. The model, with the same spacing (n = 277, t = 278),
+   accepts it. The model's header states the difference, and its test of the boundary asserts the
+   model's edges, not the table's.", "minor", "Open. Both outcomes leave the state unchanged, but the model cannot
+   check a bench at these three edges. It needs the RTL's retirement edge (two edges after the
+   acknowledgment, four after the owner's writeback), or the bench must take the edges from the
+   interface table.", "``make reference`` covers the model's own boundary only; none on the RTL"
+   "RE-2", "The interface says that an eviction handed to firmware by a parity writeback stays a
+   firmware eviction until it retires. A ``REPLAY`` naming the handed-over entry, which firmware may
+   send for any entry that a command names, allocates the entry again with its eviction flag clear,
+   and X3 writes an ``ERROR`` command for it because its payload holds no opcode. In the trace the
+   ``PARITY`` command 1 names entry 0, the ``REPLAY`` answers it, ``ERROR`` 2 names entry 0, and a
+   correct non-holder writeback sampled at 5767 is accepted (``rs_retry`` low at 5771) while entry 0
+   is still allocated.", "minor", "Open. Firmware is told to finish an eviction with ``DONE``, and the
+   accepted writeback changes nothing. The interface should limit the statement to an eviction that
+   firmware finishes with ``DONE``, or forbid ``REPLAY`` of an eviction. What the ``ERROR`` entry then
+   sends is a matter of the frozen design.", "none"
+   "RE-3", "No bench case exercises the rule. The frozen testbench fails any retried writeback, and
+   it passes on the patched RTL, so none of its runs meets the rule, and it would pass as well with
+   the rule removed.", "serious", "Open. The specification lists the rule's bench case as
+   planned. Until it exists, a mutant that removes the rule survives.", "none"
+   "RE-4", "The eviction ends around the writeback. An acknowledgment with data at t retries writebacks
+   sampled at n = t - 3, t - 2 and t - 1 and accepts those at t to t + 3. After an acknowledgment
+   without data, the owner's writeback at w retries strays at w - 1 and w + 1 and accepts them at
+   w + 2 and w + 3. When a second eviction with a lower entry settles in the same cycle, the boundary
+   moves one edge later (w + 2 retried, w + 3 accepted).", "none", "Holds as the interface table and
+   its note give.", "``make reference`` for the order only; none on the RTL"
+   "RE-5", "The holder bit changes in the same cycle. The owner's writeback one place ahead of the
+   eviction frees the way, so the eviction misses and takes no entry, and a stray behind it is
+   accepted. A stray one place ahead is accepted without an update, and the eviction still takes its
+   entry. Strays one and two places behind the eviction (the pending and the carried hit) are
+   retried, and the owner right behind them joins. For an S block with sharers 2 and 9, node 9 one
+   place behind is accepted and node 5 two places behind is retried.", "none", "Holds. The holder
+   vector is captured at the eviction's X3 edge from the forwarded directory, and the pending
+   allocation supplies it to the request one place behind. A ``DIR_WRITE`` during the eviction was
+   not simulated.", "``make reference`` (writebacks one and two behind, owner ahead); none on the RTL"
+   "RE-6", "A core reset around the writeback. With ``rst_n`` falling just after edge n to n + 3 there
+   is no reply, and with it falling after n + 4 to n + 6 the retry is driven at n + 4 and stands. After
+   the reset the PAT is empty, and the writeback sent again is accepted. Through ``fw_rst_n`` alone the
+   eviction stays pending, and the stray is retried during and after the reset, then accepted once
+   the eviction's acknowledgment is in.", "none", "Holds as the interface's reset rows give. The
+   rule's inputs are all reset flops, so no reply is unknown after ``rst_n``.", "``make reference``
+   (core reset); none on the RTL"
+   "RE-7", "The PAT full and the command queue low. With the eviction taken from the reserve and one
+   entry free, a stray is retried, a read is retried by S5 and the owner joins. With 8 command slots
+   free, a stray is retried, a firmware-window read is retried by S6 and the owner is accepted, and
+   the free count does not change.", "none", "Holds. A covered writeback needs neither an entry nor a
+   command slot.", "``make reference`` (PAT full, command queue low); none on the RTL"
+   "RE-8", "Writebacks with wrong lane parity. A non-holder's writeback with lane 3 wrong is accepted
+   and hands the eviction to firmware (``PARITY`` with bit 17 set, naming the entry). After that a
+   correct stray is retried, the owner is accepted, a stray with lane 0 wrong is accepted with a
+   ``PARITY`` command that names no entry, and after ``DONE`` the stray is accepted.", "none",
+   "Holds. ``cmd_valid`` keeps every parity writeback out of the rule.", "``make reference`` (parity
+   handover); none on the RTL"
+   "RE-9", "Two writebacks to one block back to back, and the owner's own. A stray then the owner, and
+   the owner then a stray, give retry and accept in each order. The owner's second writeback is
+   accepted, and a stray after the owner has joined, with the acknowledgment still out, is
+   retried.", "none", "Holds. The owner is accepted because the eviction's holder vector names it,
+   although the forwarded directory shows the way as I.", "``make reference`` (owner joins); none on
+   the RTL"
+   "RE-10", "The retried writeback comes back. Sent every cycle for 60 beats, it is retried 20 times
+   and first accepted when sampled at t, and the eviction retires on its acknowledgment. The eviction
+   waits only for its holders, so a retried writeback cannot hold it, and the retried lookups cannot
+   hold the bank's updates for long, because S4's pressure count lowers ``rq_ready``.", "none", "Holds. The writeback can be
+   retried again only if firmware starts a new eviction of the block that does not hold its source,
+   as the interface states.", "``make reference``, ``make model`` (stray writebacks); none on the RTL"
+   "RE-11", "State left by a writeback that X3 accepted and Y4 retries. At the X3 edge of each of about
+   40 retried writebacks no directory update, PAT allocation, merge write, handover, command,
+   parity event or window error was issued. The merge is asserted but masked by the holder bit, the
+   plain writeback's update needs no CAM hit, and a CAM hit keeps a writeback out of
+   ``DIR_PARITY``.", "none", "Holds. The counters and ``STATUS`` follow those events, so they do not
+   change either.", "none on the RTL"
+   "RE-12", "The reply slot. Every retried or accepted writeback was answered at n + 4 with its own
+   ``rs_tid``, sampled by the ring stop at n + 5, inside the six cycles. The interface gives
+   ``rs_valid``, ``rs_retry``, ``rs_src`` and ``rs_tid`` for a retried writeback.", "none", "Holds.
+   The rule adds no stage, only terms in front of the ``rs_retry`` flop.", "``make reference``;
+   none on the RTL"
