@@ -41,7 +41,7 @@ README names; what has not run yet is marked planned.
    ``SYNC``).", "``test=reset_fw``, ``test=reset_core``"
    "DR-8", "The ECO rule's inputs were invalid for a writeback accepted without a lookup, and were
    taken before forwarding.", "serious", "Every writeback takes its lookup (S4), and the inputs are
-   named X3 registers after forwarding.", "``test=review``; the ECO's own test is planned"
+   named X3 registers after forwarding.", "``test=review``; the ECO's bench (``test=models`` with ``eco/tb.patch``)"
    "DR-9", "The bank was planned at 3,000 cells, but its contents come to about
    1,000.", "serious", "Bank planned at 1,500 and top at 42,000, ``PAT_DEPTH`` set after the first
    synthesis. Open: the locked limits give 84,000 and 3,000.", "first synthesis count of both
@@ -255,8 +255,11 @@ the other rows are cases that hold.
    sends is a matter of the frozen design.", "none"
    "RE-3", "No bench case exercises the rule. The frozen testbench fails any retried writeback, and
    it passes on the patched RTL, so none of its runs meets the rule, and it would pass as well with
-   the rule removed.", "serious", "Open. The specification lists the rule's bench case as
-   planned. Until it exists, a mutant that removes the rule survives.", "none"
+   the rule removed.", "serious", "Fixed in the ECO's bench patch (``eco/tb.patch``): the
+   checker now requires a retry where the rule applies and fails any other retried writeback, and
+   the ``models`` run takes the rule's cases (a non-holder during an eviction, sharers' eviction,
+   wrong parity, an eviction handed to firmware, both boundaries, I/O and firmware windows, resets).
+   It fails on the frozen RTL and passes on the patched one.", "``test=models`` of the ECO's bench"
    "RE-4", "The eviction ends around the writeback. An acknowledgment with data at t retries writebacks
    sampled at n = t - 3, t - 2 and t - 1 and accepts those at t to t + 3. After an acknowledgment
    without data, the owner's writeback at w retries strays at w - 1 and w + 1 and accepts them at

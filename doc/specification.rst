@@ -575,4 +575,6 @@ through the rule's cases. The messages model checks the ECO revision with stray 
 protocol models document). The frozen testbench was run on a copy of the tree with the patch applied
 (``signoff run signoff/skagway_pe.toml --only lock,design,bench``): all twelve runs passed, and
 ``FIGURE spread_accepts_per_kcycle`` was 1,000. The testbench fails any retried writeback, so no
-frozen case meets the rule. The rule's own bench case is planned.
+frozen case meets the rule. The rule's own bench case is a patch too (``eco/tb.patch``): the
+``models`` run takes the late rule's cases after its own, and its checker accepts exactly the retries
+that the rule allows. It fails on the frozen RTL and passes on the patched one.
