@@ -249,10 +249,10 @@ the other rows are cases that hold.
    and X3 writes an ``ERROR`` command for it because its payload holds no opcode. In the trace the
    ``PARITY`` command 1 names entry 0, the ``REPLAY`` answers it, ``ERROR`` 2 names entry 0, and a
    correct non-holder writeback sampled at 5767 is accepted (``rs_retry`` low at 5771) while entry 0
-   is still allocated.", "minor", "Open. Firmware is told to finish an eviction with ``DONE``, and the
-   accepted writeback changes nothing. The interface should limit the statement to an eviction that
-   firmware finishes with ``DONE``, or forbid ``REPLAY`` of an eviction. What the ``ERROR`` entry then
-   sends is a matter of the frozen design.", "none"
+   is still allocated.", "minor", "Fixed in the interface specification, which now limits the
+   statement to an eviction that firmware finishes with ``DONE`` and gives the outcome of a
+   ``REPLAY``. The accepted writeback changes nothing. What the ``ERROR`` entry then sends is a matter
+   of the frozen design.", "none on the RTL; the review's directed trace only"
    "RE-3", "No bench case exercises the rule. The frozen testbench fails any retried writeback, and
    it passes on the patched RTL, so none of its runs meets the rule, and it would pass as well with
    the rule removed.", "serious", "Fixed in the ECO's bench patch (``eco/tb.patch``): the

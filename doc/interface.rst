@@ -989,7 +989,9 @@ Order against the eviction's own traffic
 * A second ``EVICT`` of the block while the first is pending ends without effect, as in the frozen
   design.
 * An eviction handed to firmware by a parity writeback is still a firmware eviction, so the rule
-  applies to it until it retires.
+  applies to it until firmware finishes it with ``DONE``. A ``REPLAY`` of such an entry allocates it
+  again as an ordinary request, with no eviction flag, and X3 writes an ``ERROR`` command for it; from
+  then on the rule no longer applies to its block. Finish a handed-over eviction with ``DONE``.
 
 Cases
 ~~~~~
