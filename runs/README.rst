@@ -179,3 +179,23 @@ overflow.
      - 0 (router), 0 (deck)
      - 61,665 cells, 8,820.3 um2
      - `top-route-5 <top-route-5.rst>`_
+   * - top-route-6
+     - ``skagway_pe``
+     - fresh clone: chains by clock leaf, planned control trees, leaf move; routed; timing, layout and structure groups of sign-off (electrical and clocks missed)
+     - +11.8 (func SS)
+     - 0
+     - +5.6
+     - 0
+     - 0 (router)
+     - 57,868 cells, 8,363.8 um2
+     - `top-route-6 <top-route-6.rst>`_
+   * - rtl-change-proof
+     - ``skagway_pe``
+     - the R4-4 change against the frozen RTL: equivalence of ``pe_action`` and ``pe_ingress``, lane flags, properties
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `rtl-change-proof <rtl-change-proof.rst>`_
