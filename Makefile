@@ -13,14 +13,16 @@ build/skagway_pe/%: override THREADS = 8
 build/skagway_pe/route/%: override THREADS = 12
 build/skagway_pe/eco/%: override THREADS = 12
 build/skagway_pe/final/%: override THREADS = 12
+build/skagway_pe_eco/%: override THREADS = 8
 
 BUILD := build
 
 -include flow/pe_dir_bank.mk
 -include flow/skagway_pe.mk
+-include flow/skagway_pe_eco.mk
 -include scripts/checks.mk
 
-.PHONY: all model reference bench bench-bank bench-sweep ci signoff handoff
+.PHONY: all model reference bench bench-bank bench-sweep bench-overrun ci signoff handoff
 
 all: signoff
 
@@ -48,42 +50,16 @@ bench-bank:
 bench-sweep:
 	THREADS=$(THREADS) python3 scripts/seed_sweep.py
 
+# Parity writebacks with beats past the ring stop's credit, outside sign-off; a listed miss in the design review
+bench-overrun:
+	THREADS=$(THREADS) python3 scripts/seed_sweep.py --tests credit_overrun --first 1 --last 1
+
 # CI: models, bench, early sign-off of both levels and the top through global placement
 ci: reference bench bench-bank pe_dir_bank-early skagway_pe-ci
 	@echo "ci: every step passed"
 
-# hand-off views of the top for chip integration
-HANDOFF := $(BUILD)/handoff
-TOP_VIEWS := build/skagway_pe/views
-
-# The top's views, one corner a session, each timed on the bank's view of the same corner
-# The flow's macro list names the bank's slow view alone, so each session gets its own list.
-$(TOP_VIEWS)/inputs.sha: build/skagway_pe/final/6_final.odb FORCE
-	$(call stamp,$< build/skagway_pe/final/6_final.spef flow/scripts/open.tcl flow/scripts/views.tcl \
-	    $(skagway_pe_SDC) $(foreach corner,slow fast typical,$(BANK_VIEWS)/pe_dir_bank_$(corner).lib),$(skagway_pe_STAGE_ENV))
-
-$(TOP_VIEWS)/done: $(TOP_VIEWS)/inputs.sha
-	@for corner in slow fast typical; do \
-	    echo "flow: skagway_pe views $$corner start $$(date +%H:%M:%S)"; \
-	    env LEVEL=skagway_pe BUILD_DIR=build/skagway_pe STAGE_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
-	        FLOW_SDC=$(firstword $(skagway_pe_SDC)) $(skagway_pe_STAGE_ENV) \
-	        MACRO_LIBS="$(SRAM_LIBS) $(BANK_VIEWS)/pe_dir_bank_$$corner.lib" \
-	        $(OPENROAD) -threads 8 -no_init -no_splash -exit flow/scripts/views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	@touch $@
-
-handoff: skagway_pe build/skagway_pe/views/done pe_dir_bank
-	mkdir -p $(HANDOFF)
-	cp build/skagway_pe/final/6_final.gds $(HANDOFF)/skagway_pe.gds
-	cp build/skagway_pe/views/skagway_pe.lef $(HANDOFF)/skagway_pe.lef
-	for corner in slow typical fast; do cp build/skagway_pe/views/skagway_pe_$$corner.lib $(HANDOFF)/; done
-	cp build/skagway_pe/final/6_final.v $(HANDOFF)/skagway_pe.v
-	cp build/pe_dir_bank/final/6_final.v $(HANDOFF)/pe_dir_bank.v
-	cp build/skagway_pe/final/6_final.spef $(HANDOFF)/skagway_pe.spef
-	cp build/pe_dir_bank/final/6_final.spef $(HANDOFF)/pe_dir_bank.spef
-	cp constraints/skagway_pe/func.sdc constraints/skagway_pe/shift.sdc $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
+# hand-off views for chip integration
+include flow/handoff.mk
 
 # Layout picture of the routed bank
 runs/pe_dir_bank_routed.png: build/pe_dir_bank/final/6_final.odb flow/skagway_pe/image.py

@@ -17,6 +17,7 @@ TOKEN = re.compile(r"""
 def tokens(text, path):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     position = 0
     while position < len(text):
         match = TOKEN.match(text, position)
