@@ -39,8 +39,7 @@ puts "cts: [llength $sram_clocks] SRAM clock pins held back"
 
 # Release the control trees' nets while the trees are built
 # The builder clones clock gates, and a clone's scan enable must join its tree's net, which stops on a held net
-# (ODB-0373). Repair's clones and buffers stop on them the same way (ODB-0373 on test_mode_tree_0_1 in a setup
-# repair), so the nets stay free until repair is done. Their buffers stay held throughout.
+# (ODB-0373). Their buffers stay held, and the nets are held again once the trees stand.
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
@@ -86,6 +85,9 @@ foreach inst [$block getInsts] {
     puts "cts: [$inst getName]/clk from [$driver getName], shared with [expr {$sinks - 1}] more, to its own leaf"
 }
 repair_clock_nets
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 
 # Leaf buffers of each ungated register tree, with their places
 set leaves [dict create]
@@ -155,15 +157,16 @@ set_false_path -from [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 
-# Move each clock buffer whose sinks see more than 75 ps of slew at the slow corner to the middle of its sinks
+# Move each leaf buffer of the clock trees that stands away from its sinks to the middle of them
 # The builder places a leaf at its branch point, not among its sinks. With the placer's spread into the strips beside
 # the banks, a PAT entry's leaf stood 30 um from sinks spread over 27 x 51 um, and its flops saw 120 ps at the typical
-# corner against sign-off's 60 (run top-route-5). Slow-corner slew runs about 1.3 times the typical one. Moving every
-# leaf that stood outside its sinks' box as well (73 leaves) unbalanced the tree, to -99 ps of setup and -31 ps of hold
-# before repair (run release-2), so only the slow ones move.
-set moved 0
-foreach net [lsort -unique [lmap entry [slow_clock_pins 75] {[lindex $entry 2] getNet}]] {
+# corner against sign-off's 60 (run top-route-5). Moving only the leaves whose sinks read over 75 ps here left 15 pins
+# at 60 to 64 ps after routing (top-route-6), since the estimate reads clock nets low: their leaves stood 15 to 30 um
+# off sinks that read under 60 ps here. So every buffer that lies over 2 um outside its sinks' bounding box moves, and
+# so does any buffer whose sinks read over 60 ps at the slow corner.
+proc clock_net_sinks_box {net} {
     set driver ""
+    set leaf 0
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -171,31 +174,58 @@ foreach net [lsort -unique [lmap entry [slow_clock_pins 75] {[lindex $entry 2] g
             set driver [$iterm getInst]
             continue
         }
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 1
+        }
         lassign [$iterm getAvgXY] found x y
         lappend xs $x
         lappend ys $y
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
+    if {$driver eq "" || !$leaf || [llength [$net getBTerms]]} {
+        return {}
+    }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    return [list $driver [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set slow_nets [dict create]
+foreach entry [slow_clock_pins 60] {
+    dict set slow_nets [[[lindex $entry 2] getNet] getId] 1
+}
+set moved 0
+set moved_outside 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set box [clock_net_sinks_box $net]
+    if {![llength $box]} continue
+    lassign $box driver x_min y_min x_max y_max
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
     lassign [$driver getLocation] old_x old_y
-    if {abs($x - $old_x) + abs($y - $old_y) < 5 * [$block getDbUnitsPerMicron]} continue
+    set outside [expr {max($x_min - $old_x, $old_x - $x_max, $y_min - $old_y, $old_y - $y_max)}]
+    set x [expr {($x_min + $x_max) / 2}]
+    set y [expr {($y_min + $y_max) / 2}]
+    set slow [dict exists $slow_nets [$net getId]]
+    if {$outside <= 2 * $micron && !$slow} continue
+    if {abs($x - $old_x) + abs($y - $old_y) < 3 * $micron} continue
     $driver setLocation $x $y
     incr moved
+    if {$outside > 2 * $micron} {
+        incr moved_outside
+    }
 }
 detailed_placement
 estimate_parasitics -placement
-puts "cts: $moved clock buffers moved to the middle of their sinks; [llength [slow_clock_pins 75]] clock pins now over 75 ps at the slow corner"
+puts "cts: $moved clock buffers moved to the middle of their sinks, $moved_outside of them from outside the sinks' box; [llength [slow_clock_pins 60]] clock pins now over 60 ps at the slow corner"
 report_clock_figures $stage_dir/clocks_before_repair.figures
 
 # Repair setup, then hold, over both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Gate cloning is left out: a clone takes its inputs from the original's nets, and on a control tree's held net that
+# stops repair (ODB-0373 on test_mode_tree_0_1, run release-2). Releasing those nets instead let repair try to buffer
+# in front of a held tree buffer, which stopped it as well (RSZ-3006, run release-3).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_hold $::env(HOLD_MARGIN)
-foreach net $held_nets {
-    $net setDoNotTouch 1
-}
 
 # Legalize the repairs
 detailed_placement

@@ -35,22 +35,9 @@ report_stage 5_1_global
 # The incremental router must be started before the first change, or the cells that legalization moves keep
 # routes that miss their pins.
 global_route -start_incremental
-
-# Release the control trees' nets while repair works, since a clone or buffer that takes an input from a held net
-# stops repair (ODB-0373). Their buffers stay held.
-set held_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend held_nets $net
-    }
-}
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_hold $::env(HOLD_MARGIN)
-foreach net $held_nets {
-    $net setDoNotTouch 1
-}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
