@@ -199,3 +199,13 @@ overflow.
      - 
      - 
      - `rtl-change-proof <rtl-change-proof.rst>`_
+   * - release-2, release-3
+     - both levels
+     - fresh clones for the release: bank signed off, top stopped in setup repair at the tree stage (ODB-0373, RSZ-3006)
+     - -99.3 before repair
+     - 
+     - -30.8 before repair
+     - 
+     - 
+     - 
+     - `release-2-3 <release-2-3.rst>`_

@@ -60,3 +60,44 @@ PROOF_WORK ?= $(BUILD)/checks/rtl_change_proof
 .PHONY: rtl-change-proof
 rtl-change-proof:
 	$(PYTHON) scripts/rtl_change_proof.py --rtl-dir $(PROOF_RTL) --work-dir $(PROOF_WORK)
+
+# The same checks on the changed top of the late change
+# Its floorplan is the frozen one, and the reset simulation and the reply slot read its patched RTL and bench runs.
+ECO_TOP := build/skagway_pe_eco
+ECO_FLAT := --top-netlist $(ECO_TOP)/final/6_final.v --top-spef $(ECO_TOP)/final/6_final.spef
+CHECKS_ECO := check-eco-reset-xcheck check-eco-scan-flush check-eco-clock-skew check-eco-flat-timing check-eco-ir-drop \
+    check-eco-slvt-share check-eco-reply-latency
+
+.PHONY: checks-eco $(CHECKS_ECO)
+
+checks-eco:
+	@failed=""; \
+	for check in $(CHECKS_ECO); do \
+	    echo "checks: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: every check of the changed top passed"
+
+check-eco-reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --rtl-dir $(ECO_TOP)/tree/rtl
+
+check-eco-scan-flush:
+	THREADS=$(THREADS) $(PYTHON) scripts/scan_flush.py skagway_pe --netlist $(ECO_TOP)/final/6_final.v \
+	    --chains build/skagway_pe/scan/chains.txt
+
+check-eco-clock-skew:
+	$(PYTHON) scripts/clock_tree.py $(ECO_FLAT) --work build/checks/eco_clock_tree
+
+check-eco-flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(ECO_FLAT) --work build/checks/eco_flat_timing \
+	    --top-report $(ECO_TOP)/signoff/report.json --top-figures $(ECO_TOP)/final/6_final.figures
+
+check-eco-ir-drop:
+	$(PYTHON) scripts/ir_drop_sum.py --top-report $(ECO_TOP)/signoff/report.json
+
+check-eco-slvt-share:
+	$(PYTHON) scripts/slvt_share.py --top-netlist $(ECO_TOP)/final/6_final.v
+
+check-eco-reply-latency:
+	$(PYTHON) scripts/reply_latency.py $(ECO_TOP)/signoff/coverage/line0/test=*.log
