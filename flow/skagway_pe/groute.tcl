@@ -36,7 +36,9 @@ report_stage 5_1_global
 # routes that miss their pins.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
+# Gates are not cloned and buffers not removed, since either move can connect a pin to a control tree's held net,
+# which stops repair (ODB-0373 on test_mode_tree_0_1 in runs release-2 and release-4).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
