@@ -35,11 +35,41 @@ report_stage 5_1_global
 # The incremental router must be started before the first change, or the cells that legalization moves keep
 # routes that miss their pins.
 global_route -start_incremental
+
+# Release the control trees while repair works, and hold them again after it
+# A move that joins a pin to a held net stops repair (ODB-0373 on test_mode_tree_0_1, with cloning and unbuffering
+# left out, run release-4), and one that buffers in front of a held tree buffer stops it too (RSZ-3006, run
+# release-3). The spares stay held.
+set block [ord::get_db_block]
+set held_nets {}
+set held_cells {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_nets [$net getName]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend held_cells [$inst getName]
+    }
+}
 repair_design -slew_margin 20 -cap_margin 20
-# Gates are not cloned and buffers not removed, since either move can connect a pin to a control tree's held net,
-# which stops repair (ODB-0373 on test_mode_tree_0_1 in runs release-2 and release-4).
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 repair_hold $::env(HOLD_MARGIN)
+foreach name $held_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
