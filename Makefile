@@ -14,6 +14,8 @@ build/skagway_pe/route/%: override THREADS = 12
 build/skagway_pe/eco/%: override THREADS = 12
 build/skagway_pe/final/%: override THREADS = 12
 build/skagway_pe_eco/%: override THREADS = 8
+build/skagway_pe_eco/eco/%: override THREADS = 12
+build/skagway_pe_eco/final/%: override THREADS = 12
 
 BUILD := build
 
@@ -26,9 +28,10 @@ BUILD := build
 
 all: signoff
 
-# every level to GDS, the sign-off command on each, then the project's own checks
-signoff: pe_dir_bank-signoff skagway_pe-signoff
+# every level to GDS, the late change included, the sign-off command on each, then the project's own checks
+signoff: pe_dir_bank-signoff skagway_pe-signoff skagway_pe_eco-signoff
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-eco
 
 # protocol models, outside CI
 model:
