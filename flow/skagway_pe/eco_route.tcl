@@ -188,7 +188,8 @@ proc eco_route::destroy_wire {net} {
 # Open a change on the routed top
 # Call this before the first change to the netlist or placement. The incremental global router must be started
 # first, or cells that legalization moves keep routes that miss their pins.
-proc eco_route_start {} {
+# With keep_fill set, the fill stays, and eco_route_clear_fill takes it out only where new cells go.
+proc eco_route_start {{keep_fill 0}} {
     set block [ord::get_db_block]
     set start [clock seconds]
 
@@ -197,7 +198,7 @@ proc eco_route_start {} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isFiller] || [string match DECAP* [$master getName]]} {
+        if {!$keep_fill && ([$master isFiller] || [string match DECAP* [$master getName]])} {
             odb::dbInst_destroy $inst
             incr removed
         }
@@ -225,6 +226,38 @@ proc eco_route_start {} {
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
     global_route -start_incremental
     puts "eco_route: started after [expr {[clock seconds] - $start}] s"
+}
+
+# Remove the fill within a box around each given instance, so that legalization finds room beside it
+# The box spans the instance's width and margin microns on either side, over the row it stands in and one row above
+# and below. The rows are filled again after routing.
+proc eco_route_clear_fill {insts margin} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set boxes {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend boxes [list [expr {$x - $margin * $micron}] [expr {$y - $row_height}] \
+                           [expr {$x + [[$inst getMaster] getWidth] + $margin * $micron}] [expr {$y + 2 * $row_height}]]
+    }
+    set removed 0
+    foreach fill [$block getInsts] {
+        if {![[$fill getMaster] isFiller]} continue
+        set box [$fill getBBox]
+        foreach clear $boxes {
+            lassign $clear x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $fill
+                incr removed
+                break
+            }
+        }
+    }
+    if {$removed} {
+        set eco_route::filled 1
+    }
+    puts "eco_route: $removed fill cells removed around [llength $insts] new cells"
 }
 
 # Legalize new and resized cells with every other cell locked

@@ -97,8 +97,8 @@ if {!$spare_count} {
 set spare_centre [list [expr {$spare_x / $spare_count}] [expr {$spare_y / $spare_count}]]
 puts "late eco: $spare_count spare cells of [dict size $spares] functions around ([expr {[lindex $spare_centre 0] / double($micron)}], [expr {[lindex $spare_centre 1] / double($micron)}]) um"
 
-# Open the change
-eco_route_start
+# Open the change, keeping the fill outside the new cells' places
+eco_route_start 1
 
 # Build the new gates, from a spare where one of the same function lies free, else from a new cell
 # Gates come in the plan's order, inputs first, so each gate's inputs already exist.
@@ -251,6 +251,13 @@ while {[llength $left_nets]} {
 puts "late eco: $from_spares gates from spares, $new_cells new cells, $removed dead gates removed"
 
 # Legalize the new cells with every other cell locked, and route the changed nets again
+set placed_cells {}
+foreach inst [$block getInsts] {
+    if {[string match eco_cell_* [$inst getName]] || [string match eco_tie_* [$inst getName]]} {
+        lappend placed_cells $inst
+    }
+}
+eco_route_clear_fill $placed_cells 2
 eco_route_legalize
 set routed [eco_route_finish $stage_dir/late_eco_drc.rpt]
 puts "late eco: [llength $routed] nets routed again"
