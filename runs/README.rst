@@ -209,3 +209,13 @@ overflow.
      - 
      - 
      - `release-2-3 <release-2-3.rst>`_
+   * - eco-route-1
+     - ``skagway_pe``
+     - a repair round that resizes and buffers on top-route-6's routed database and routes again: 0 router violations in 92 minutes
+     - +24.1 (func SS)
+     - 0
+     - +6.1
+     - 
+     - 0 (router)
+     - 57,974 cells, 8,374.9 um2
+     - `eco-route-1 <eco-route-1.rst>`_
