@@ -219,3 +219,13 @@ overflow.
      - 0 (router)
      - 57,974 cells, 8,374.9 um2
      - `eco-route-1 <eco-route-1.rst>`_
+   * - release-4
+     - all levels
+     - fresh clone, ``make signoff`` resumed from global route after two fixes; top sign-off: every check passes but a stale pending row; late change routed clean
+     - +11.0 (func SS), +70.7 (shift SS)
+     - 0
+     - +6.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 57,435 cells, 8,343.9 um2
+     - `release-4 <release-4.rst>`_

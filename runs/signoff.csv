@@ -13,16 +13,16 @@ pe_dir_bank,synth_cells,1712
 pe_dir_bank,timed_endpoints,1152
 pe_dir_bank,wire_length_um,23442.6
 skagway_pe,bench_spread_accepts_per_kcycle,1000
-skagway_pe,cell_area_um2,8820.29
+skagway_pe,cell_area_um2,8343.87
 skagway_pe,core_area_um2,36741.6
 skagway_pe,die_area_um2,38439.9
-skagway_pe,excepted_endpoints,6536
+skagway_pe,excepted_endpoints,6540
 skagway_pe,exceptions,32
-skagway_pe,hold_slack_ns,0.005251
+skagway_pe,hold_slack_ns,0.006879
 skagway_pe,max_delays_ns,1.111
 skagway_pe,period_ns,1.111
-skagway_pe,power_mw,120.033
-skagway_pe,setup_slack_ns,0.016476
-skagway_pe,synth_cells,53715
-skagway_pe,timed_endpoints,37265
-skagway_pe,wire_length_um,510705
+skagway_pe,power_mw,119.889
+skagway_pe,setup_slack_ns,0.010961
+skagway_pe,synth_cells,53016
+skagway_pe,timed_endpoints,37269
+skagway_pe,wire_length_um,519904
