@@ -18,7 +18,8 @@ gds = "build/skagway_pe_eco/final/6_final.gds"
 [frozen]
 start = "build/skagway_pe/final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the late change is built on the frozen routed top: new cells come from the spares beside X3 or are added, and only the gates that the change leaves driving nothing are removed"
+except = ["_89826_", "_89827_", "_89828_"]
+reason = "the late change is built on the frozen routed top: new cells come from the spares beside X3 or are added, and only the gates that the change leaves driving nothing are removed: _89826_, _89827_ and _89828_ drove the old D input of u_ingress.rs_retry"
 
 # At most 3% of the placed cells added, removed or moved
 [[goal]]

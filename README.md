@@ -12,27 +12,27 @@ eviction does not hold is retried) is built as an ECO on the frozen top, `skagwa
 
 ![Routed top level](runs/skagway_pe_routed.png)
 
-The bank `pe_dir_bank` is signed off (SIGNOFF PASS, run release-4). The top `skagway_pe`, rebuilt
-from a fresh clone at `62f1322` (RTL of `b0c4279`) and resumed from global route after two fixes at
-`b77f19f` (run release-4), passed every check of its sign-off, DRC and LVS included; the only failed
-item was a pending row for the clock-pin slew, which no longer had a miss under it and is removed. A
-whole sign-off with the row removed, the changed top's sign-off and `make checks` on this build were
-still running when these figures were written, so the top and the late change are **not yet signed
-off**. Figures are from release-4 (runs/README.rst); those that rest on the typical-only SRAM views are
-estimates. Release 1.0 is not marked.
+The bank `pe_dir_bank` and the top `skagway_pe` are signed off: SIGNOFF PASS for both in run
+release-4 (29 checks at the top, DRC and LVS included), built from a fresh clone at `62f1322` (RTL of
+`b0c4279`) and resumed from global route after two fixes at `b77f19f`. The changed top
+`skagway_pe_eco` read SIGNOFF FAIL on one item only: `frozen` placement named the three gates that the
+change removes, which are now listed as exceptions in its configuration; that run was not repeated, so
+the changed top is **not signed off**. `make checks` on release-4 passed every check but the reply
+slot, which read the changed top's logs written while it ran (no report above them) and was not
+repeated. Figures that rest on the typical-only SRAM views are estimates. Release 1.0 is not marked.
 
 | Target (requirements) | Limit | Frozen top (release-4) | Changed top (release-4, flow stage) |
 |---|---|---|---|
-| Core clock, SS, 5% OCV | 1.111 ns, slack >= 0 | bank +12.9 ps; top func +11.0 ps, shift +70.7 ps (sign-off) | +9.7 ps (flow's extraction) |
-| Hold at FF | slack >= 0 | bank +13.8 ps; top +6.9 ps (sign-off) | +6.8 ps (flow's extraction) |
-| Clock-pin slew at TT | at most 60 ps | 49.7 ps | not measured yet |
-| Slew, capacitance | Liberty and SDC limits | met (sign-off `electrical`) | not measured yet |
-| Outline, pins, macros | frozen with the RTL | die 231.120 x 166.320 um, 38,439.9 um2 | unchanged by construction; `[frozen]` check not yet run |
-| Static IR drop per rail | 2% in all (1.5% top) | top 1.448% | not measured yet |
+| Core clock, SS, 5% OCV | 1.111 ns, slack >= 0 | bank +12.9 ps; top func +11.0 ps, shift +70.7 ps (sign-off) | +10.4 ps (sign-off) |
+| Hold at FF | slack >= 0 | bank +13.8 ps; top +6.9 ps (sign-off) | +6.9 ps (sign-off) |
+| Clock-pin slew at TT | at most 60 ps | 49.7 ps | 49.9 ps |
+| Slew, capacitance | Liberty and SDC limits | met (sign-off `electrical`) | met |
+| Outline, pins, macros | frozen with the RTL | die 231.120 x 166.320 um, 38,439.9 um2 | ports, pins, pin order, outline unchanged (`frozen`); placement differs by the 3 removed gates |
+| Static IR drop per rail | 2% in all (1.5% top) | top 1.448% | 1.448% |
 | Reply to a request | at most 6 cycles | edge n+4 (bench) | edge n+4 (bench with the patch, helper runs) |
 | SLVT share | at most 32% | 3.0% (flow figure) | 3.0% |
 | Power, typical workload | estimate | 119.9 mW | not measured yet |
-| ECO size | at most 3% of instances added, removed or moved | | 3 added, 3 removed, 0 moved of 57,435 placed cells; 2 spares rewired, 226 fill cells replaced |
+| ECO size | at most 3% of instances added, removed or moved | | 3 added, 3 removed, 0 moved: 0.010% of placed cells (sign-off goal); 2 spares rewired, 226 fill cells replaced |
 | Size | about 48,000 estimated, about 61,000 planned | 53,016 cells after synthesis, 57,435 placed | 57,435 placed |
 | Routing | no violation | 0 router, 0 DRC | 0 router violations |
 
@@ -40,8 +40,8 @@ estimates. Release 1.0 is not marked.
 
 Run: release-4 as above; CI from a clean clone with an empty HOME at `de0bfe3` (11 min 40 s, passed);
 the late change on release-4's frozen database; `make rtl-change-proof` (20 of 20 runs as expected).
-Not run on the final build: the second whole top sign-off, the changed top's sign-off, `make checks`
-and `make checks-eco`, `make handoff` (built on top-route-5's databases only). Not run at all: a single
+Run on the final build: both top sign-offs and the changed top's, `make checks`. Not run: `make
+checks-eco`, `make handoff` on release-4 (built on top-route-5's databases only). Not run at all: a single
 uninterrupted `make signoff` from a fresh clone with the late change included.
 
 ## What is closed and what is open
@@ -51,9 +51,8 @@ routed with every sign-off check met (release-4); the late rule specified, revie
 patched in `eco/` with its bench case, and built on the frozen database with a clean route; hand-off
 views and stand-alone SDC (`make handoff`).
 
-Open: the top's and the changed top's SIGNOFF PASS runs and both sets of checks on release-4; the
-`[frozen]` exception list of the changed top (the removed gates `_89826_` to `_89828_` and the cleared
-fill are not yet named); review rows R4-1, R4-3, R4-5, R5-6 (listed miss, `make bench-overrun`), RE-1;
+Open: the changed top's sign-off again with its exceptions, `make checks-eco`, and the reply-slot
+check on release-4; review rows R4-1, R4-3, R4-5, R5-6 (listed miss, `make bench-overrun`), RE-1;
 the resizing repair round is demonstrated (eco-route-1) but not in the frozen flow; release 1.0.
 
 ## Using it
