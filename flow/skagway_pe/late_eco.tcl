@@ -75,8 +75,7 @@ proc tie_net {value} {
 # Spare gates by function, with their places
 # A spare serves a gate of the same function and pins, whatever its drive strength.
 proc function_of {master_name} {
-    regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
-    regsub {x[0-9]*(p[0-9]+)?f?$} $base {} function
+    regsub {x[0-9]*(p[0-9]+)?f?$} [eco_route::flavor_base $master_name] {} function
     return $function
 }
 set spares [dict create]
