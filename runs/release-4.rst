@@ -26,5 +26,19 @@ cells (AND4x1, OR3x1, OA211x2); three dead gates removed; 226 fill cells cleared
 18 changed nets and 1,980 nets with unreadable wire ends routed again, 0 router violations in 35
 minutes. After the final stage: setup +9.7 ps (slow), hold +6.8 ps (fast), 57,435 cells.
 
-Not finished at the time of this record: the changed top's sign-off, a second whole sign-off of the top
-with the row removed, and ``make checks`` on this build.
+After the pending row was removed, a second whole sign-off of the top read SIGNOFF PASS (29 checks).
+``make checks`` passed every check but ``check-reply-latency``, which could not run: it took the newest
+bench logs, those of the changed top's sign-off being written at the same time, with no report above
+them. It was not repeated.
+
+The changed top's sign-off (``signoff run signoff/skagway_pe_eco.toml --record``) passed 28 checks and
+failed one item:
+
+.. code-block:: text
+
+   FAIL  frozen  placement: 3 changes: _89826_ (removed), _89827_ (removed), _89828_ (removed)
+   figures: cells_added 3, cells_removed 3, cells_moved 0, eco_changed_fraction 0.000104,
+            setup +10.4 ps, hold +6.9 ps, clock-pin slew 49.9 ps, IR 1.448%
+
+The three are the gates that drove the old D input of ``rs_retry``; they are now named as exceptions
+in the configuration, and that sign-off has not been run again. ``make checks-eco`` was not run.
