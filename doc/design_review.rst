@@ -239,10 +239,14 @@ the other rows are cases that hold.
    n = t - 3 to t - 1. With the acknowledgment at t = 699 and the writeback at n = 698, the RTL drives
    ``rs_retry`` high at 702 as the table gives. The model, with the same spacing (n = 277, t = 278),
    accepts it. The model's header states the difference, and its test of the boundary asserts the
-   model's edges, not the table's.", "minor", "Open. Both outcomes leave the state unchanged, but the model cannot
-   check a bench at these three edges. It needs the RTL's retirement edge (two edges after the
-   acknowledgment, four after the owner's writeback), or the bench must take the edges from the
-   interface table.", "``make reference`` covers the model's own boundary only; none on the RTL"
+   model's edges, not the table's.", "minor", "Fixed in the reference model. In the ECO revision
+   the late rule still sees a firmware eviction that the model has retired, up to the edge at which
+   the RTL retires it. That edge is two after the last acknowledgment or four after the owner's
+   writeback, and settled evictions retire one a cycle, lowest entry first. The owner's case, where
+   the model accepted n = w + 1, moves with it. The model's free list, its S1 cancel of other hits
+   and the frozen revision are unchanged.", "``make reference`` at n = t - 4 to t + 1 in both
+   revisions, at n = w - 1 to w + 3, and with a lower eviction settling in the same cycle. On the
+   RTL, the ``models`` run of the ECO's bench at n = t - 2 to t + 1 and n = w + 1 to w + 3"
    "RE-2", "The interface says that an eviction handed to firmware by a parity writeback stays a
    firmware eviction until it retires. A ``REPLAY`` naming the handed-over entry, which firmware may
    send for any entry that a command names, allocates the entry again with its eviction flag clear,

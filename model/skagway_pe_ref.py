@@ -9,9 +9,10 @@
 # forwarding sources, the S4 port and queue counts (an update sits one edge in the X3 register
 # before it joins its bank queue), and the S1 rule that a retirement at or before the X3 edge
 # cancels a carried hit. An entry retires at the edge that takes its last acknowledgment or the
-# writeback that brings its data; the RTL retires it later, so the late writeback rule's boundary
-# lies earlier here than the interface document gives it. Every request beat offered out of reset is taken; a beat that the credit
-# rule forbids (rq_ready low at that edge and the three before it) is listed as a violation.
+# writeback that brings its data, which frees it and ends its CAM hit earlier than the RTL does.
+# The late writeback rule alone follows the RTL's end of a firmware eviction, which gives the
+# interface document's boundary. Every request beat offered out of reset is taken; a beat that the
+# credit rule forbids (rq_ready low at that edge and the three before it) is listed as a violation.
 
 import json
 from collections import deque
@@ -461,6 +462,8 @@ class SkagwayPE:
         self.bank_updates = [[] for _ in range(BANKS)]
         self.bank_written = [0] * BANKS
         self.x3_register = None
+        self.settled_evictions = []
+        self.retiring_evictions = []
         self.port_writes = set()
         self.slots = {}
         self.acknowledgments = deque()
@@ -736,6 +739,7 @@ class SkagwayPE:
             self.largest_update_queue = max(self.largest_update_queue, self.update_queue_used(bank))
 
         # decide the request now in X3
+        self._end_evictions(edge)
         slot = self.slots.get(edge - 3)
         if slot is not None:
             self._decide(slot, edge, free_at_start)
@@ -909,11 +913,27 @@ class SkagwayPE:
         self.pat[entry.index] = None
         self.retirements.append((edge, entry.index, entry.block))
 
-    def _check_done(self, entry, edge):
+    def _check_done(self, entry, edge, settled=None):
         if self._complete(entry):
             entry.ready_edge = edge
             if entry.final is None and not entry.waiting_firmware:
                 self._retire(entry, edge)
+                if entry.firmware_eviction:
+                    self.settled_evictions.append((edge if settled is None else settled, entry))
+
+    # Retire settled evictions as the RTL does, one a cycle and lowest index first, from the edge
+    # after each settles. The late rule still sees an eviction at the edge that retires it.
+    def _end_evictions(self, edge):
+        self.retiring_evictions = [item for item in self.retiring_evictions if item[0] >= edge]
+        ready = [item for item in self.settled_evictions if item[0] < edge]
+        if ready:
+            chosen = min(ready, key=lambda item: item[1].index)
+            self.settled_evictions.remove(chosen)
+            self.retiring_evictions.append((edge, chosen[1]))
+
+    def _ending_eviction(self, block):
+        ending = self.settled_evictions + self.retiring_evictions
+        return next((entry for _, entry in ending if entry.block == block), None)
 
     def _receive_ack(self, ack, edge):
         entry = self.pat[ack.entry] if ack.entry < self.pat_depth else None
@@ -926,7 +946,9 @@ class SkagwayPE:
         if ack.data and ack.node == entry.data_node and not entry.data_received:
             entry.data_received = True
             entry.data_from_ack = True
-        self._check_done(entry, edge)
+
+        # The RTL counts the acknowledgment from its pin register, so the entry settles an edge later.
+        self._check_done(entry, edge, settled=edge + 1)
 
     # X3 decision
 
@@ -1179,10 +1201,15 @@ class SkagwayPE:
         result, way, view, parity_error = self._resolve(slot.lookup, tag_of(request.block))
         signals["directory_hit"] = result == "hit"
 
-        # ECO revision: a firmware eviction whose holders leave out the source retries the writeback
-        if entry is not None and self.late_writeback_rule and entry.firmware_eviction and \
-                not signals["sharer_bit"]:
-            self._respond(slot, edge, True, "eviction_non_holder", entry=entry.index, **signals)
+        # ECO revision: a firmware eviction whose holders leave out the source retries the writeback.
+        # An eviction that the model has retired counts until the RTL's own retirement edge.
+        # An ended eviction's directory way is already written in the model, so its holders stand in.
+        eviction = entry if entry is not None else self._ending_eviction(request.block)
+        holder = signals["sharer_bit"] if entry is not None else eviction is not None and \
+            eviction.holders >> request.source & 1
+        if eviction is not None and self.late_writeback_rule and eviction.firmware_eviction and not holder:
+            signals.update(cam_hit=True, firmware_eviction=True)
+            self._respond(slot, edge, True, "eviction_non_holder", entry=eviction.index, **signals)
             return
         if entry is not None:
             if entry.data_node == request.source and not entry.data_received:

@@ -1629,6 +1629,22 @@ def test_sharer_of_an_evicted_s_block_is_accepted(revision):
     assert model.pat[entry.index] is entry and entry.acks_pending == {2, 9}
 
 
+def run_edges(model, last, requests=None, acknowledgments=None):
+    # Each request is sampled, and each acknowledgment taken, at the edge that keys it.
+    requests = requests or {}
+    acknowledgments = acknowledgments or {}
+    while model.edge < last:
+        following = model.edge + 1
+        if following in acknowledgments:
+            model.acknowledge(*acknowledgments[following])
+        word = requests.get(following)
+        assert model.step(word) == (word is not None), f"edge {following}"
+
+
+def retirement(model, entry):
+    return next(edge for edge, index, _ in model.retirements if index == entry.index)
+
+
 def test_writebacks_around_the_end_of_an_eviction():
     model, entry = pending_eviction(True)
     model.run(4)
@@ -1639,28 +1655,95 @@ def test_writebacks_around_the_end_of_an_eviction():
         if send(model, make_request(WRITEBACK, address(2, 50, 77), 6, 0x60 + index)):
             sampled.append(model.edge)
     model.run(6)
-    retired = next(edge for edge, index, _ in model.retirements if index == entry.index)
-    print(f"eviction retired at edge {retired}; writebacks sampled at {sampled}")
-    outcomes = [(edge + 3 >= retired, response(model, edge).retry) for edge in sampled]
+    acknowledged = retirement(model, entry)
+    print(f"acknowledgment taken at edge {acknowledged}; writebacks sampled at {sampled}")
+    outcomes = [(edge >= acknowledged, response(model, edge).retry) for edge in sampled]
     assert all(retry != after for after, retry in outcomes)
     assert any(after for after, _ in outcomes) and not all(after for after, _ in outcomes)
 
 
-@pytest.mark.parametrize("delay, retried", [(2, False), (3, True)])
-def test_writeback_in_the_x3_cycle_of_the_retirement(delay, retried):
-    # The model takes an acknowledgment at the first edge after it is handed over, and retires
-    # the eviction there.
-    model, entry = pending_eviction(True)
+@pytest.mark.parametrize("revision", REVISIONS)
+@pytest.mark.parametrize("offset", [-4, -3, -2, -1, 0, 1])
+def test_writeback_at_the_last_acknowledgment(revision, offset):
+    model, entry = pending_eviction(REVISIONS[revision])
     model.run(4)
-    sampled = offer(model, make_request(WRITEBACK, address(2, 50, 77), 6, 0x61))
-    model.run(delay)
-    model.acknowledge(entry.index, 11, data=True)
-    model.run(6)
-    retired = next(edge for edge, index, _ in model.retirements if index == entry.index)
-    print(f"writeback X3 at {sampled + 3}, eviction retired at {retired}")
-    assert retired == sampled + delay + 1
+    sampled = model.edge + 6
+    acknowledged = sampled - offset
+    stray = make_request(WRITEBACK, address(2, 50, 77), 6, 0x61)
+    run_edges(model, max(sampled, acknowledged) + 8, {sampled: stray},
+              {acknowledged: (entry.index, 11, True)})
+    record = decision(model, sampled)
+    print(f"revision {revision}: acknowledgment at {acknowledged}, writeback at {sampled}, "
+          f"{record['reason']}")
+
+    # the table retries n = t - 1 or earlier, while the model's own entry still retires at t
+    retried = revision == "eco" and offset < 0
+    assert retirement(model, entry) == acknowledged
     assert response(model, sampled).retry == retried
-    assert decision(model, sampled)["cam_hit"] == retried
+    if revision == "eco":
+        assert record["reason"] == ("eviction_non_holder" if retried else "unchanged")
+    assert model.violations == []
+
+
+def owner_joins_eviction(rule, gap):
+    model, entry = pending_eviction(rule)
+    model.run(4)
+    model.acknowledge(entry.index, 11, data=False)
+    model.run(4)
+    assert entry.data_node == 11 and not entry.acks_pending
+    owner = model.edge + 4
+    requests = {owner: make_request(WRITEBACK, address(2, 50, 77), 11, 0x41),
+                owner + gap: make_request(WRITEBACK, address(2, 50, 77), 6, 0x61)}
+    run_edges(model, owner + gap + 8, requests)
+    return model, entry, owner
+
+
+@pytest.mark.parametrize("gap", [-1, 1, 2, 3])
+def test_writeback_behind_the_owner_that_ends_the_eviction(gap):
+    model, entry, owner = owner_joins_eviction(True, gap)
+    stray = owner + gap
+    record = decision(model, stray)
+    print(f"owner's writeback at {owner}, the other at {stray}: {record['reason']}")
+
+    # the table retries n = w + 1 or earlier, while the model's own entry retires at w + 3
+    assert decision(model, owner)["reason"] == "joined" and not response(model, owner).retry
+    assert retirement(model, entry) == owner + 3
+    assert response(model, stray).retry == (gap <= 1)
+    assert record["reason"] == ("eviction_non_holder" if gap <= 1 else "unchanged")
+    assert model.violations == []
+
+
+def test_frozen_revision_accepts_behind_the_owner():
+    model, _, owner = owner_joins_eviction(False, 1)
+    print(f"frozen: owner's writeback at {owner}, the other {decision(model, owner + 1)['reason']}")
+    assert not response(model, owner + 1).retry and not response(model, owner).retry
+
+
+@pytest.mark.parametrize("gap, retried", [(2, True), (3, False)])
+def test_lower_eviction_settling_beside_moves_the_end(gap, retried):
+    # Eviction 0 settles on its acknowledgment and eviction 1 on its owner's writeback in the same
+    # cycle, so eviction 1 retires one edge later than it would alone.
+    model = ready_model(late_writeback_rule=True)
+    model.preload_directory(2, 50, 0, 77, STATE_M, 1 << 11)
+    model.preload_directory(1, 9, 2, 33, STATE_E, 1 << 7)
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 50, 77)))
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(1, 9, 33)))
+    model.run(16)
+    first, second = model.pat[0], model.pat[1]
+    assert first.block == block(2, 50, 77) and second.block == block(1, 9, 33)
+    model.acknowledge(second.index, 7, data=False)
+    model.run(4)
+
+    owner = model.edge + 4
+    acknowledged = owner + 2
+    requests = {owner: make_request(WRITEBACK, address(1, 9, 33), 7, 0x41),
+                owner + gap: make_request(WRITEBACK, address(1, 9, 33), 6, 0x61)}
+    run_edges(model, owner + gap + 8, requests, {acknowledged: (first.index, 11, True)})
+    print(f"acknowledgment of entry 0 at {acknowledged}, owner of entry 1 at {owner}, "
+          f"the other at {owner + gap}: {decision(model, owner + gap)['reason']}")
+    assert decision(model, owner)["reason"] == "joined"
+    assert retirement(model, first) == acknowledged and retirement(model, second) == owner + 3
+    assert response(model, owner + gap).retry == retried
 
 
 def admit_eviction(model, bank, set_index, tag):
