@@ -269,7 +269,8 @@ the other rows are cases that hold.
    without data, the owner's writeback at w retries strays at w - 1 and w + 1 and accepts them at
    w + 2 and w + 3. When a second eviction with a lower entry settles in the same cycle, the boundary
    moves one edge later (w + 2 retried, w + 3 accepted).", "none", "Holds as the interface table and
-   its note give.", "``make reference`` for the order only; none on the RTL"
+   its note give.", "``make reference`` at every edge named here; on the RTL, the ``models`` run of
+   the ECO's bench at n = t - 2 to t + 1 and w + 1 to w + 3"
    "RE-5", "The holder bit changes in the same cycle. The owner's writeback one place ahead of the
    eviction frees the way, so the eviction misses and takes no entry, and a stray behind it is
    accepted. A stray one place ahead is accepted without an update, and the eviction still takes its
