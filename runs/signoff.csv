@@ -26,3 +26,18 @@ skagway_pe,setup_slack_ns,0.010961
 skagway_pe,synth_cells,53016
 skagway_pe,timed_endpoints,37269
 skagway_pe,wire_length_um,519904
+skagway_pe_eco,bench_spread_accepts_per_kcycle,1000
+skagway_pe_eco,cell_area_um2,8343.89
+skagway_pe_eco,core_area_um2,36741.6
+skagway_pe_eco,die_area_um2,38439.9
+skagway_pe_eco,eco_changed_fraction,0.000104466
+skagway_pe_eco,excepted_endpoints,6540
+skagway_pe_eco,exceptions,32
+skagway_pe_eco,hold_slack_ns,0.006862
+skagway_pe_eco,max_delays_ns,1.111
+skagway_pe_eco,period_ns,1.111
+skagway_pe_eco,power_mw,119.89
+skagway_pe_eco,setup_slack_ns,0.010381
+skagway_pe_eco,synth_cells,53373
+skagway_pe_eco,timed_endpoints,37269
+skagway_pe_eco,wire_length_um,520285
