@@ -48,9 +48,9 @@ check-slvt-share:
 check-floorplan-utilization:
 	$(PYTHON) scripts/floorplan_utilization.py
 
-# Reply slot assertion in the last bench run
+# Reply slot assertion in the frozen top's sign-off bench runs
 check-reply-latency:
-	$(PYTHON) scripts/reply_latency.py
+	$(PYTHON) scripts/reply_latency.py --run-dir $(TOP)/signoff
 
 # Post-freeze RTL change against the frozen commit, outside CI
 # Point PROOF_RTL at another folder to try a changed copy of the RTL.
@@ -100,4 +100,4 @@ check-eco-slvt-share:
 	$(PYTHON) scripts/slvt_share.py --top-netlist $(ECO_TOP)/final/6_final.v
 
 check-eco-reply-latency:
-	$(PYTHON) scripts/reply_latency.py $(ECO_TOP)/signoff/coverage/line0/test=*.log
+	$(PYTHON) scripts/reply_latency.py --run-dir $(ECO_TOP)/signoff

@@ -40,7 +40,7 @@ def stale_inputs(folder):
     else:
         raise CheckError(f"no report.json above {folder}, so the run's inputs are unknown")
     inputs = json.loads(report.read_text()).get("inputs", {})
-    sources = [name for name in inputs if name.startswith(("tb/", "rtl/"))]
+    sources = [name for name in inputs if re.search(r"(^|/)(tb|rtl)/", name)]
     if not sources:
         raise CheckError(f"{report} names no bench or RTL input")
     changed = [name for name in sources if not (ROOT / name).is_file()
@@ -48,11 +48,30 @@ def stale_inputs(folder):
     return report, changed
 
 
+def bench_of(folder):
+    """The top testbench that the sign-off run in this folder simulated."""
+    report = need_file(folder / "report.json", "sign-off report")
+    names = [name for name in json.loads(report.read_text()).get("inputs", {})
+             if name.endswith("tb/skagway_pe_tb.sv")]
+    if len(names) != 1:
+        raise CheckError(f"{report} names {len(names)} top testbenches, not one")
+    return ROOT / names[0]
+
+
 def check(options):
-    bench = need_file(ROOT / "tb" / "skagway_pe_tb.sv", "top testbench")
+    # Take the bench of the named sign-off run, or the checkout's own
+    run_dir = Path(options.run_dir) if options.run_dir else None
+    if run_dir is not None and not run_dir.is_absolute():
+        run_dir = ROOT / run_dir
+    bench = need_file(bench_of(run_dir) if run_dir else ROOT / "tb" / "skagway_pe_tb.sv", "top testbench")
     if "has no reply at edge" not in bench.read_text():
         raise CheckError(f"{bench} holds no reply slot assertion")
-    runs = [Path(path) for path in options.logs] if options.logs else last_runs(RUN_LOGS)
+    if options.logs:
+        runs = [Path(path) for path in options.logs]
+    elif run_dir:
+        runs = last_runs([str((run_dir / "coverage" / "line0").relative_to(ROOT) / "test=*.log")])
+    else:
+        runs = last_runs(RUN_LOGS)
     say(KEY, f"bench: {bench}, {len(runs)} run logs in {runs[0].parent}")
 
     # The run must be of the bench and RTL as they stand
@@ -88,5 +107,6 @@ def check(options):
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="The reply slot assertion ran and passed in the last bench run")
+    parser.add_argument("--run-dir", help="sign-off output folder whose bench runs are read")
     parser.add_argument("logs", nargs="*", help="run logs to read instead of the newest sign-off bench runs")
     main(KEY, lambda: check(parser.parse_args()))
