@@ -229,3 +229,13 @@ overflow.
      - 0 (router), 0 (deck)
      - 57,435 cells, 8,343.9 um2
      - `release-4 <release-4.rst>`_
+   * - release-1.0
+     - all levels
+     - fresh clone of ``5b0489f``, one uninterrupted ``make signoff`` (2 h 52 min): SIGNOFF PASS for the bank, the top and the changed top, then with ``--release``; every project check passes
+     - +11.0 (func SS), changed top +10.4
+     - 0
+     - +6.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 57,435 cells, 8,343.9 um2; change 3 added, 3 removed
+     - `release-1.0 <release-1.0.rst>`_

@@ -52,6 +52,9 @@ under ``build/`` and are not committed. This record lists what was planted and w
    * - ``scripts/reply_latency.py``
      - a bench log with a missed reply slot
      - fails
+   * - ``scripts/reply_latency.py --run-dir``, after it named the sign-off run to read (release-1.0)
+     - a copy of the frozen top's 12 sign-off bench logs with ``BENCH FAIL`` added to one
+     - fails: ``test=random,seed=1.log`` FAILED
    * - ``scripts/floorplan_utilization.py``
      - the placed database given as the floorplan
      - fails: 55.92%
@@ -61,6 +64,9 @@ under ``build/`` and are not committed. This record lists what was planted and w
    * - ``tests/test_reference_model.py``
      - each test's first assertion inverted, and nine deliberately broken copies of the model
      - 68 of 68 inverted copies fail; every broken model is caught by 1 to 47 tests
+   * - same, the late rule's boundary tests (RE-1)
+     - the model from before RE-1's fix
+     - 6 fail: the writebacks at t - 3 to t - 1 and w + 1, the lower eviction's case and the stream test
 
 The bench's own checks were tested the same way: 14 output faults planted in a wrapper around a copy
 of the top were each caught by at least one run, before the mutant runs of the sign-off command.

@@ -12,48 +12,58 @@ eviction does not hold is retried) is built as an ECO on the frozen top, `skagwa
 
 ![Routed top level](runs/skagway_pe_routed.png)
 
-The bank `pe_dir_bank` and the top `skagway_pe` are signed off: SIGNOFF PASS for both in run
-release-4 (29 checks at the top, DRC and LVS included), built from a fresh clone at `62f1322` (RTL of
-`b0c4279`) and resumed from global route after two fixes at `b77f19f`. The changed top
-`skagway_pe_eco` read SIGNOFF FAIL on one item only: `frozen` placement named the three gates that the
-change removes, which are now listed as exceptions in its configuration; that run was not repeated, so
-the changed top is **not signed off**. `make checks` on release-4 passed every check but the reply
-slot, which read the changed top's logs written while it ran (no report above them) and was not
-repeated. Figures that rest on the typical-only SRAM views are estimates. Release 1.0 is not marked.
+Release 1.0 is signed off. From a fresh clone of `5b0489f` with an empty build folder, one
+uninterrupted `make signoff` (run release-1.0, 2 h 52 min) built the bank, the top and the late change
+to GDS and gave **SIGNOFF PASS** for `pe_dir_bank` (28 checks), `skagway_pe` (29, DRC and LVS
+included) and `skagway_pe_eco` (30, with its `frozen` comparison), and every project check passed on
+both tops (the frozen top's reply slot after a fix to its check, below). Each configuration then passed again with `--release`. Release 1.0 is commit `5b0489f`,
+the one that run was built from, and the tag `v1.0` marks the documents that go with it. The commits
+between them change only the reference model, its tests, the reply-slot check, the
+recorded figures and the documents, and no build input. Figures that rest on the typical-only SRAM
+views are estimates. signoff/pending is empty.
 
-| Target (requirements) | Limit | Frozen top (release-4) | Changed top (release-4, flow stage) |
+| Target (requirements) | Limit | Frozen top `skagway_pe` | Changed top `skagway_pe_eco` |
 |---|---|---|---|
-| Core clock, SS, 5% OCV | 1.111 ns, slack >= 0 | bank +12.9 ps; top func +11.0 ps, shift +70.7 ps (sign-off) | +10.4 ps (sign-off) |
-| Hold at FF | slack >= 0 | bank +13.8 ps; top +6.9 ps (sign-off) | +6.9 ps (sign-off) |
+| Core clock, SS, 5% OCV | 1.111 ns, slack >= 0 | bank +12.9 ps; top func +11.0 ps, shift +70.7 ps | func +10.4 ps, shift +28.7 ps |
+| Hold at FF | slack >= 0 | bank +13.8 ps; top +6.9 ps | +6.9 ps |
+| Setup at TT and FF | slack >= 0 | +137.6 ps, +195.0 ps | +137.0 ps, +196.3 ps |
 | Clock-pin slew at TT | at most 60 ps | 49.7 ps | 49.9 ps |
-| Slew, capacitance | Liberty and SDC limits | met (sign-off `electrical`) | met |
-| Outline, pins, macros | frozen with the RTL | die 231.120 x 166.320 um, 38,439.9 um2 | ports, pins, pin order, outline unchanged (`frozen`); placement differs by the 3 removed gates |
-| Static IR drop per rail | 2% in all (1.5% top) | top 1.448% | 1.448% |
-| Reply to a request | at most 6 cycles | edge n+4 (bench) | edge n+4 (bench with the patch, helper runs) |
-| SLVT share | at most 32% | 3.0% (flow figure) | 3.0% |
-| Power, typical workload | estimate | 119.9 mW | not measured yet |
-| ECO size | at most 3% of instances added, removed or moved | | 3 added, 3 removed, 0 moved: 0.010% of placed cells (sign-off goal); 2 spares rewired, 226 fill cells replaced |
-| Size | about 48,000 estimated, about 61,000 planned | 53,016 cells after synthesis, 57,435 placed | 57,435 placed |
-| Routing | no violation | 0 router, 0 DRC | 0 router violations |
+| Slew, capacitance | Liberty and SDC limits | met (`electrical`) | met |
+| Outline, pins, macros | frozen with the RTL | die 231.120 x 166.320 um, 38,439.9 um2 | unchanged (`frozen`: ports, pins, pin order, outline, placement with 3 named exceptions) |
+| Static IR drop | 2% over both levels, 1.5% at the top | top 1.448%, summed with the bank 1.766% | 1.448%, summed 1.766% |
+| Reply to a request | at most 6 cycles | edge n+4, 0 misses in 12 bench runs | edge n+4, 0 misses in 12 runs of the patched bench |
+| SLVT share | at most 32% | top 3.05%, bank 3.73% | 3.05% |
+| Power, typical workload | estimate | 119.9 mW | 119.9 mW |
+| ECO size | at most 3% of placed instances added, removed or moved | | 3 added, 3 removed, 0 moved of 57,435 placed: 0.010%; 2 spares rewired, 18 nets routed again |
+| Size | about 48,000 estimated, about 61,000 planned | 53,016 cells after synthesis, 57,435 placed | 53,373 after synthesis of the patched RTL, 57,435 placed |
+| Routing and DRC | no violation | 0 router, 0 DRC | 0 router, 0 DRC |
+
+All figures are from run release-1.0 (`signoff` reports of each level); the top's equal release-4's.
+The sums over levels, SLVT share and reply slot come from `make checks` and `make checks-eco` in the
+same run, and the reply slot of the frozen top from the corrected check run again on that build.
 
 ## What was run and what was not
 
-Run: release-4 as above; CI from a clean clone with an empty HOME at `de0bfe3` (11 min 40 s, passed);
-the late change on release-4's frozen database; `make rtl-change-proof` (20 of 20 runs as expected).
-Run on the final build: both top sign-offs and the changed top's, `make checks`. Not run: `make
-checks-eco`, `make handoff` on release-4 (built on top-route-5's databases only). Not run at all: a single
-uninterrupted `make signoff` from a fresh clone with the late change included.
+Run: release-1.0 as above, then `signoff run --release` on each configuration; `make handoff` on
+release-1.0's databases; CI from a fresh clone with an empty HOME at `08e3bc1` (9 min 32 s, passed);
+`signoff lock` in the project's folder (LOCK PASS). In release-1.0 the `lock` check had nothing to
+compare, since that checkout stands outside the project's folder. The frozen top's reply-slot check
+inside the make read the changed top's bench logs; after its fix (`08e3bc1`) it was run again on the
+same build and passed. While the change was routed, one commit that adds only the changed top's
+recorded figures to `runs/signoff.csv` (`c32f790`) was pulled into that checkout, so that its `record`
+check could compare. Not run in the release: `make model` (the Murphi models, last run with the late
+rule's changes), `make bench-sweep`, `make rtl-change-proof`.
 
 ## What is closed and what is open
 
-Closed: specification, interface, design review, models, RTL, bench; the bank signed off; the top
-routed with every sign-off check met (release-4); the late rule specified, reviewed (RE-1 to RE-12),
-patched in `eco/` with its bench case, and built on the frozen database with a clean route; hand-off
-views and stand-alone SDC (`make handoff`).
+Closed: specification, interface, design review, models, RTL, bench; the bank, the top and the changed
+top signed off in one run (release-1.0); the late rule specified, reviewed (RE-1 to RE-12, RE-1 fixed in
+the reference model), patched in `eco/` with its bench case and built on the frozen database with 3
+cells added and 3 removed; hand-off views with stand-alone SDC (`make handoff`).
 
-Open: the changed top's sign-off again with its exceptions, `make checks-eco`, and the reply-slot
-check on release-4; review rows R4-1, R4-3, R4-5, R5-6 (listed miss, `make bench-overrun`), RE-1;
-the resizing repair round is demonstrated (eco-route-1) but not in the frozen flow; release 1.0.
+Open: review rows R4-1, R4-3, R4-5 and R5-6 (a listed miss of the bench, `make bench-overrun`), which
+need design changes after the freeze. The resizing repair round on a routed database is demonstrated
+(eco-route-1) but is not part of the frozen flow.
 
 ## Using it
 
