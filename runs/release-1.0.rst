@@ -47,9 +47,16 @@ not compare. No build input changed, and no stage ran again.
 The top's figures equal release-4's to the last digit (setup 0.010961 ns, hold 0.006879 ns, wire
 519,904 um), so the flow repeats at its pinned thread counts. The late change made the same five gates
 as on release-4 (spares ``spare_0_invx1_2`` and ``spare_0_aoi21xp5_7``, new AND4x1, OR3x1 and OA211x2)
-and removed the same three. The changed top's shift setup was +28.7 ps, against +70.7 ps on the frozen
-top; that path was not read. Its ``frozen`` check passed with the three removed
+and removed the same three. Its ``frozen`` check passed with the three removed
 gates named as exceptions, and ``eco_changed_fraction`` was 0.000104 of the 57,435 placed cells.
+
+The changed top's shift setup at the slow corner was +28.7 ps, against +70.7 ps on the frozen top. The
+worst path is the same on both, from ``rst_n`` through the core reset tree to
+``u_ingress.reg_read_data[19]`` under the 1.111 ns bound. The new OA211x2 takes its C input from
+``_65972_``, the net that drives the reset tree's root buffer, so that net's load rose from 2.4 to
+15.0 fF and the path lost 42 ps at those two cells. The cone match takes the first net with the wanted
+function, and a leaf of the same reset tree beside the new cells would have loaded the root less. The
+path still meets, so the change was kept as built.
 
 The project's checks all passed on both tops:
 
