@@ -54,8 +54,9 @@ The changed top's shift setup at the slow corner was +28.7 ps, against +70.7 ps 
 worst path is the same on both, from ``rst_n`` through the core reset tree to
 ``u_ingress.reg_read_data[19]`` under the 1.111 ns bound. The new OA211x2 takes its C input from
 ``_65972_``, the net that drives the reset tree's root buffer, so that net's load rose from 2.4 to
-15.0 fF and the path lost 42 ps at those two cells. The cone match takes the first net with the wanted
-function, and a leaf of the same reset tree beside the new cells would have loaded the root less. The
+15.0 fF and the path lost 42 ps at those two cells. The cone match reads the synthesized netlists, in
+which ``_65972_`` is the only net with that function. The reset tree built on it later is not seen, so
+the new gate joins the tree at its root, where a leaf beside the new cells would have added little load. The
 path still meets, so the change was kept as built.
 
 The project's checks all passed on both tops:
