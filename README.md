@@ -45,14 +45,15 @@ same run, and the reply slot of the frozen top from the corrected check run agai
 ## What was run and what was not
 
 Run: release-1.0 as above, then `signoff run --release` on each configuration; `make handoff` on
-release-1.0's databases; CI from a fresh clone with an empty HOME at `08e3bc1` (9 min 32 s, passed);
+release-1.0's databases (every stand-alone SDC within 0.002 ps of the flow's constraints, for the bank,
+the frozen top and the changed top); `make model` at `d06df05` (both Murphi models pass); CI from a fresh clone with an empty HOME at `08e3bc1` (9 min 32 s, passed);
 `signoff lock` in the project's folder (LOCK PASS). In release-1.0 the `lock` check had nothing to
 compare, since that checkout stands outside the project's folder. The frozen top's reply-slot check
 inside the make read the changed top's bench logs; after its fix (`08e3bc1`) it was run again on the
 same build and passed. While the change was routed, one commit that adds only the changed top's
 recorded figures to `runs/signoff.csv` (`c32f790`) was pulled into that checkout, so that its `record`
-check could compare. Not run in the release: `make model` (the Murphi models, last run with the late
-rule's changes), `make bench-sweep`, `make rtl-change-proof`.
+check could compare. Not run for this release: `make bench-sweep` (150 seeds, outside sign-off) and `make rtl-change-proof`;
+their last runs are recorded in the design review and in runs/.
 
 ## What is closed and what is open
 
