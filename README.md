@@ -14,13 +14,13 @@ eviction does not hold is retried) is built as an ECO on the frozen top, `skagwa
 
 Release 1.0 is signed off. From a fresh clone of `5b0489f` with an empty build folder, one
 uninterrupted `make signoff` (run release-1.0, 2 h 52 min) built the bank, the top and the late change
-to GDS and gave **SIGNOFF PASS** for `pe_dir_bank` (28 checks), `skagway_pe` (29, DRC and LVS
-included) and `skagway_pe_eco` (30, with its `frozen` comparison), and every project check passed on
-both tops (the frozen top's reply slot after a fix to its check, below). Each configuration then passed again with `--release`. Release 1.0 is commit `5b0489f`,
-the one that run was built from, and the tag `v1.0` marks the documents that go with it. The commits
-between them change only the reference model, its tests, the reply-slot check, the
-recorded figures and the documents, and no build input. Figures that rest on the typical-only SRAM
-views are estimates. signoff/pending is empty.
+to GDS and gave **SIGNOFF PASS** for `pe_dir_bank` (28 checks), `skagway_pe` (29, DRC and LVS included)
+and `skagway_pe_eco` (30, with its `frozen` comparison), and every project check passed on both tops
+(the frozen top's reply slot after a fix to its check, below). Each configuration then passed again
+with `--release`. Release 1.0 is commit `5b0489f`, the one that run was built from, and the tag `v1.0`
+marks the documents that go with it. The commits between them change only the reference model, its
+tests, the reply-slot check, the recorded figures and the documents, and no build input. Figures that
+rest on the typical-only SRAM views are estimates. signoff/pending is empty.
 
 | Target (requirements) | Limit | Frozen top `skagway_pe` | Changed top `skagway_pe_eco` |
 |---|---|---|---|
@@ -46,14 +46,15 @@ same run, and the reply slot of the frozen top from the corrected check run agai
 
 Run: release-1.0 as above, then `signoff run --release` on each configuration; `make handoff` on
 release-1.0's databases (every stand-alone SDC within 0.002 ps of the flow's constraints, for the bank,
-the frozen top and the changed top); `make model` at `d06df05` (both Murphi models pass); CI from a fresh clone with an empty HOME at `08e3bc1` (9 min 32 s, passed);
-`signoff lock` in the project's folder (LOCK PASS). In release-1.0 the `lock` check had nothing to
-compare, since that checkout stands outside the project's folder. The frozen top's reply-slot check
-inside the make read the changed top's bench logs; after its fix (`08e3bc1`) it was run again on the
-same build and passed. While the change was routed, one commit that adds only the changed top's
-recorded figures to `runs/signoff.csv` (`c32f790`) was pulled into that checkout, so that its `record`
-check could compare. Not run for this release: `make bench-sweep` (150 seeds, outside sign-off) and `make rtl-change-proof`;
-their last runs are recorded in the design review and in runs/.
+the frozen top and the changed top); `make model` at `d06df05` (both Murphi models pass); CI from a
+fresh clone with an empty HOME at `08e3bc1` (9 min 32 s, passed); `signoff lock` in the project's
+folder (LOCK PASS). In release-1.0 the `lock` check had nothing to compare, since that checkout stands
+outside the project's folder. The frozen top's reply-slot check inside the make read the changed top's
+bench logs; after its fix (`08e3bc1`) it was run again on the same build and passed. While the change
+was routed, one commit that adds only the changed top's recorded figures to `runs/signoff.csv`
+(`c32f790`) was pulled into that checkout, so that its `record` check could compare. Not run for this
+release: `make bench-sweep` (150 seeds, outside sign-off) and `make rtl-change-proof`; their last runs
+are recorded in the design review and in runs/.
 
 ## What is closed and what is open
 
@@ -62,8 +63,9 @@ top signed off in one run (release-1.0); the late rule specified, reviewed (RE-1
 the reference model), patched in `eco/` with its bench case and built on the frozen database with 3
 cells added and 3 removed; hand-off views with stand-alone SDC (`make handoff`).
 
-Open: review rows R4-1, R4-3, R4-5 and R5-6 (a listed miss of the bench, `make bench-overrun`), which
-need design changes after the freeze. The resizing repair round on a routed database is demonstrated
+Open: review rows R4-1 and R5-6 (a listed miss of the bench, `make bench-overrun`) need design changes
+after the freeze. R4-3 (a retry that legal traffic cannot reach, whose mutant survives) and R4-5 stand
+as listed weaknesses with their reasons. The resizing repair round on a routed database is demonstrated
 (eco-route-1) but is not part of the frozen flow.
 
 ## Using it
