@@ -77,3 +77,7 @@ Each configuration was then run with ``--release``: ``pe_dir_bank`` SIGNOFF PASS
 SIGNOFF PASS (29), ``skagway_pe_eco`` SIGNOFF PASS (30). The ``lock`` check had nothing to compare in this
 checkout, since it stands outside the project's own folder; ``signoff lock`` in the project's folder
 read LOCK PASS.
+
+``make handoff`` on this build wrote the views of the bank, the frozen top and the changed top. Each
+stand-alone SDC agreed with the flow's constraints within 0.001 ps on every clock's worst slack and
+within 0.002 ps on every port, in both modes and at every corner.
