@@ -31,6 +31,11 @@ def last_runs(patterns):
     return sorted(path for path in logs if path.parent == newest)
 
 
+def run_inputs(report):
+    """The input files of a sign-off run, with their hashes, from its report."""
+    return json.loads(need_file(report, "sign-off report").read_text()).get("inputs", {})
+
+
 def stale_inputs(folder):
     """Bench and RTL files that changed since the sign-off run that wrote these logs."""
     for parent in [folder, *folder.parents]:
@@ -39,7 +44,7 @@ def stale_inputs(folder):
             break
     else:
         raise CheckError(f"no report.json above {folder}, so the run's inputs are unknown")
-    inputs = json.loads(report.read_text()).get("inputs", {})
+    inputs = run_inputs(report)
     sources = [name for name in inputs if re.search(r"(^|/)(tb|rtl)/", name)]
     if not sources:
         raise CheckError(f"{report} names no bench or RTL input")
@@ -50,9 +55,8 @@ def stale_inputs(folder):
 
 def bench_of(folder):
     """The top testbench that the sign-off run in this folder simulated."""
-    report = need_file(folder / "report.json", "sign-off report")
-    names = [name for name in json.loads(report.read_text()).get("inputs", {})
-             if name.endswith("tb/skagway_pe_tb.sv")]
+    report = folder / "report.json"
+    names = [name for name in run_inputs(report) if name.endswith("tb/skagway_pe_tb.sv")]
     if len(names) != 1:
         raise CheckError(f"{report} names {len(names)} top testbenches, not one")
     return ROOT / names[0]
