@@ -1204,9 +1204,11 @@ class SkagwayPE:
         # ECO revision: a firmware eviction whose holders leave out the source retries the writeback.
         # An eviction that the model has retired counts until the RTL's own retirement edge.
         # An ended eviction's directory way is already written in the model, so its holders stand in.
-        eviction = entry if entry is not None else self._ending_eviction(request.block)
-        holder = signals["sharer_bit"] if entry is not None else eviction is not None and \
-            eviction.holders >> request.source & 1
+        if entry is not None:
+            eviction, holder = entry, signals["sharer_bit"]
+        else:
+            eviction = self._ending_eviction(request.block)
+            holder = eviction is not None and eviction.holders >> request.source & 1
         if eviction is not None and self.late_writeback_rule and eviction.firmware_eviction and not holder:
             signals.update(cam_hit=True, firmware_eviction=True)
             self._respond(slot, edge, True, "eviction_non_holder", entry=eviction.index, **signals)
