@@ -8,6 +8,14 @@ views in 6 minutes and passed its sign-off at 13:05. The top reached GDS at 14:3
 taking 44 minutes, and passed its sign-off at 14:42. The late change reached GDS at 15:22 and passed its
 sign-off at 15:37. Both sets of checks followed.
 
+Before and beside it, the changed top was signed off on release-4's databases in that run's checkout.
+With the three removed gates named as exceptions, ``--only frozen`` passed every item and failed only
+on the stale pending row, which was then removed (``5b0489f``). The whole sign-off that followed failed
+one check, ``record``, because runs/signoff.csv held no row for the changed top. ``make checks-eco``
+passed on that build. ``make handoff`` there rebuilt the change with ``fc3d841`` (the same five gates,
+three removals and 18 nets) and passed. A sign-off with ``--record`` on the rebuilt change then read
+SIGNOFF PASS (29 checks) and wrote the changed top's rows, committed as ``c32f790``.
+
 One commit was pulled into the checkout while the change was being routed (``c32f790``, runs/signoff.csv
 only). It adds the changed top's recorded figures, without which that sign-off's ``record`` check could
 not compare. No build input changed, and no stage ran again.
