@@ -3,7 +3,7 @@
 PYTHON ?= python3
 
 CHECKS := check-reset-xcheck check-scan-flush-bank check-scan-flush-top check-clock-skew check-flat-timing \
-    check-ir-drop check-slvt-share check-floorplan-utilization check-reply-latency
+    check-ir-drop check-slvt-share check-floorplan-utilization check-reply-latency check-worst-paths
 
 .PHONY: checks check-scan-flush $(CHECKS)
 
@@ -50,7 +50,15 @@ check-floorplan-utilization:
 
 # Reply slot assertion in the frozen top's sign-off bench runs
 check-reply-latency:
-	$(PYTHON) scripts/reply_latency.py --run-dir $(TOP)/signoff
+	$(PYTHON) scripts/reply_latency.py --run-dir $(TOP)/signoff --top skagway_pe
+
+# Worst setup and hold paths of each mode at the slow and fast corners, and the hold checks on the scan inputs of
+# the synchronizer first stages, which must all be checked and met in shift
+WORST_PATHS = $(PYTHON) scripts/worst_paths.py --bank-views $(BANK_VIEWS) --sram-libs $(SRAM_LIBS) \
+    --openroad $(OPENROAD)
+
+check-worst-paths:
+	$(WORST_PATHS) --build $(TOP) --out $(TOP)/paths
 
 # Post-freeze RTL change against the frozen commit, outside CI
 # Point PROOF_RTL at another folder to try a changed copy of the RTL.
@@ -66,7 +74,7 @@ rtl-change-proof:
 ECO_TOP := build/skagway_pe_eco
 ECO_FLAT := --top-netlist $(ECO_TOP)/final/6_final.v --top-spef $(ECO_TOP)/final/6_final.spef
 CHECKS_ECO := check-eco-reset-xcheck check-eco-scan-flush check-eco-clock-skew check-eco-flat-timing check-eco-ir-drop \
-    check-eco-slvt-share check-eco-reply-latency
+    check-eco-slvt-share check-eco-reply-latency check-eco-worst-paths
 
 .PHONY: checks-eco $(CHECKS_ECO)
 
@@ -100,4 +108,7 @@ check-eco-slvt-share:
 	$(PYTHON) scripts/slvt_share.py --top-netlist $(ECO_TOP)/final/6_final.v
 
 check-eco-reply-latency:
-	$(PYTHON) scripts/reply_latency.py --run-dir $(ECO_TOP)/signoff
+	$(PYTHON) scripts/reply_latency.py --run-dir $(ECO_TOP)/signoff --top skagway_pe_eco
+
+check-eco-worst-paths:
+	$(WORST_PATHS) --build $(ECO_TOP) --out $(ECO_TOP)/paths

@@ -12,23 +12,16 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_common import ROOT, CheckError, figure, main, need_file, say
 
 KEY = "reply_latency"
-RUN_LOGS = [
-    "build/signoff/*/bench/**/test=*.log",
-    "build/*/signoff/bench/**/test=*.log",
-    "build/signoff/*/coverage/line0/test=*.log",
-    "build/*/signoff/coverage/line0/test=*.log",
-]
 FAILURES = ("BENCH FAIL", "has no reply at edge", "rs_valid high in a slot", "Assertion failed", "%Error")
 
 
-def last_runs(patterns):
-    """The run logs of the newest folder that holds any."""
-    logs = [path for pattern in patterns for path in ROOT.glob(pattern)
-            if path.is_file() and ".again." not in path.name]
+def run_logs(folder):
+    """The bench run logs of one sign-off run folder."""
+    logs = sorted(path for path in (folder / "coverage" / "line0").glob("test=*.log")
+                  if path.is_file() and ".again." not in path.name)
     if not logs:
-        raise CheckError("no bench run log under " + ", ".join(patterns))
-    newest = max(logs, key=lambda path: path.stat().st_mtime).parent
-    return sorted(path for path in logs if path.parent == newest)
+        raise CheckError(f"no bench run log in {folder / 'coverage' / 'line0'}")
+    return logs
 
 
 def run_inputs(report):
@@ -62,21 +55,28 @@ def bench_of(folder):
     return ROOT / names[0]
 
 
+def run_top(folder):
+    """The configuration that the sign-off run in this folder judged."""
+    report = json.loads(need_file(folder / "report.json", "sign-off report").read_text())
+    name = report.get("name")
+    if not isinstance(name, str) or not name:
+        raise CheckError(f"{folder / 'report.json'} names no configuration")
+    return name
+
+
 def check(options):
-    # Take the bench of the named sign-off run, or the checkout's own
-    run_dir = Path(options.run_dir) if options.run_dir else None
-    if run_dir is not None and not run_dir.is_absolute():
+    # The named sign-off run, which must be of the named top
+    run_dir = Path(options.run_dir)
+    if not run_dir.is_absolute():
         run_dir = ROOT / run_dir
-    bench = need_file(bench_of(run_dir) if run_dir else ROOT / "tb" / "skagway_pe_tb.sv", "top testbench")
+    top = run_top(run_dir)
+    if top != options.top:
+        raise CheckError(f"{run_dir} holds a sign-off run of {top}, not of {options.top}")
+    bench = need_file(bench_of(run_dir), "top testbench")
     if "has no reply at edge" not in bench.read_text():
         raise CheckError(f"{bench} holds no reply slot assertion")
-    if options.logs:
-        runs = [Path(path) for path in options.logs]
-    elif run_dir:
-        runs = last_runs([str((run_dir / "coverage" / "line0").relative_to(ROOT) / "test=*.log")])
-    else:
-        runs = last_runs(RUN_LOGS)
-    say(KEY, f"bench: {bench}, {len(runs)} run logs in {runs[0].parent}")
+    runs = [Path(path) for path in options.logs] if options.logs else run_logs(run_dir)
+    say(KEY, f"{top}: bench {bench}, {len(runs)} run logs in {runs[0].parent}")
 
     # The run must be of the bench and RTL as they stand
     stale = 0
@@ -110,7 +110,8 @@ def check(options):
 
 
 if __name__ == "__main__":
-    parser = argparse.ArgumentParser(description="The reply slot assertion ran and passed in the last bench run")
-    parser.add_argument("--run-dir", help="sign-off output folder whose bench runs are read")
-    parser.add_argument("logs", nargs="*", help="run logs to read instead of the newest sign-off bench runs")
+    parser = argparse.ArgumentParser(description="The reply slot assertion ran and passed in a sign-off run's bench runs")
+    parser.add_argument("--run-dir", required=True, help="sign-off output folder whose bench runs are read")
+    parser.add_argument("--top", required=True, help="configuration that the sign-off run must be of")
+    parser.add_argument("logs", nargs="*", help="run logs to read instead of the sign-off run's own")
     main(KEY, lambda: check(parser.parse_args()))

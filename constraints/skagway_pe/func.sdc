@@ -93,37 +93,58 @@ set_output_delay {*}$apb_arrival -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[7]}]
 
 # Crossings
+# Each exception names both ends: the source clock, and the D pins of the first stages in the destination clock.
+# A first stage's scan input takes the previous flop of a chain on its own clock, so it keeps its setup and hold checks.
 
 # Gray-coded queue pointers
-set gray_pointers [get_cells {u_fwq.u_command_write_sync.first_stage* u_fwq.u_command_acknowledge_sync.first_stage*
-    u_fwq.u_reply_read_sync.first_stage* u_fwq.u_reply_write_sync.first_stage*}]
+# Into fw_clk: the command write and acknowledgment pointers and the reply read pointer, each held in a clk register.
+set gray_pointers_into_fw_clk [get_pins {u_fwq.u_command_write_sync.first_stage*/D u_fwq.u_command_acknowledge_sync.first_stage*/D
+    u_fwq.u_reply_read_sync.first_stage*/D}]
+# Into clk: the reply write pointer, held in an fw_clk register.
+set gray_pointers_into_clk [get_pins {u_fwq.u_reply_write_sync.first_stage*/D}]
 # Bound the Gray pointers into their synchronizers, whose first stages take only the other clock's pointer register.
-set_max_delay 1111 -ignore_clock_latency -to $gray_pointers
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $gray_pointers_into_fw_clk
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks fw_clk] -to $gray_pointers_into_clk
 # Leave hold unchecked on the Gray pointers, since source and destination clocks are asynchronous.
-set_false_path -hold -to $gray_pointers
+set_false_path -hold -from [get_clocks clk] -to $gray_pointers_into_fw_clk
+set_false_path -hold -from [get_clocks fw_clk] -to $gray_pointers_into_clk
 
 # Queue flush handshakes
-set flush_handshakes [get_cells {u_fwq.u_core_flush_request_sync.first_stage* u_fwq.u_core_flush_acknowledge_sync.first_stage*
-    u_fwq.u_firmware_flush_request_sync.first_stage* u_fwq.u_firmware_flush_acknowledge_sync.first_stage*}]
+# Into fw_clk: the core's flush request and its acknowledgment of the firmware's flush, held in clk registers.
+set flush_handshakes_into_fw_clk [get_pins {u_fwq.u_core_flush_request_sync.first_stage*/D
+    u_fwq.u_firmware_flush_acknowledge_sync.first_stage*/D}]
+# Into clk: the firmware's flush request and its acknowledgment of the core's flush, held in fw_clk registers.
+set flush_handshakes_into_clk [get_pins {u_fwq.u_core_flush_acknowledge_sync.first_stage*/D
+    u_fwq.u_firmware_flush_request_sync.first_stage*/D}]
 # Bound the flush requests and acknowledgments into their synchronizers, which sample level signals held until answered.
-set_max_delay 1111 -ignore_clock_latency -to $flush_handshakes
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $flush_handshakes_into_fw_clk
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks fw_clk] -to $flush_handshakes_into_clk
 # Leave hold unchecked on the flush handshakes, since source and destination clocks are asynchronous.
-set_false_path -hold -to $flush_handshakes
+set_false_path -hold -from [get_clocks clk] -to $flush_handshakes_into_fw_clk
+set_false_path -hold -from [get_clocks fw_clk] -to $flush_handshakes_into_clk
 
 # APB reset-state handshakes
-set reset_handshakes [get_cells {u_apb.u_core_reset_state_sync.first_stage* u_apb.u_core_reset_seen_sync.first_stage*
-    u_apb.u_apb_reset_state_sync.first_stage* u_apb.u_apb_reset_seen_sync.first_stage*}]
+# Into pclk: the core's reset state and its record of the APB reset, held in clk registers.
+set reset_handshakes_into_pclk [get_pins {u_apb.u_core_reset_state_sync.first_stage*/D u_apb.u_apb_reset_seen_sync.first_stage*/D}]
+# Into clk: the APB side's reset state and its record of the core reset, held in pclk registers.
+set reset_handshakes_into_clk [get_pins {u_apb.u_apb_reset_state_sync.first_stage*/D u_apb.u_core_reset_seen_sync.first_stage*/D}]
 # Bound each side's reset state into the other side's synchronizer, which samples a level held until it is mirrored back.
-set_max_delay 1111 -ignore_clock_latency -to $reset_handshakes
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $reset_handshakes_into_pclk
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $reset_handshakes_into_clk
 # Leave hold unchecked on the reset-state handshakes, since source and destination clocks are asynchronous.
-set_false_path -hold -to $reset_handshakes
+set_false_path -hold -from [get_clocks clk] -to $reset_handshakes_into_pclk
+set_false_path -hold -from [get_clocks pclk] -to $reset_handshakes_into_clk
 
 # APB bridge toggles
-set bridge_toggles [get_cells {u_apb.u_request_sync.first_stage* u_apb.u_acknowledge_sync.first_stage*}]
+# Into clk: the request toggle, held in a pclk register. Into pclk: the acknowledge toggle, held in a clk register.
+set bridge_toggle_into_clk [get_pins {u_apb.u_request_sync.first_stage*/D}]
+set bridge_toggle_into_pclk [get_pins {u_apb.u_acknowledge_sync.first_stage*/D}]
 # Bound the request and acknowledge toggles into their synchronizers, which see one toggle per access.
-set_max_delay 1111 -ignore_clock_latency -to $bridge_toggles
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $bridge_toggle_into_clk
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $bridge_toggle_into_pclk
 # Leave hold unchecked on the bridge toggles, since source and destination clocks are asynchronous.
-set_false_path -hold -to $bridge_toggles
+set_false_path -hold -from [get_clocks pclk] -to $bridge_toggle_into_clk
+set_false_path -hold -from [get_clocks clk] -to $bridge_toggle_into_pclk
 
 # APB bridge held words
 set apb_held_words [get_cells {u_apb.held_write* u_apb.held_address* u_apb.held_strobe*}]
