@@ -21,7 +21,8 @@ def run_session(options, mode, corner):
     libs = options.sram_libs + [str(Path(options.bank_views) / f"pe_dir_bank_{corner}.lib")]
     env = dict(LEVEL="skagway_pe", BUILD_DIR=options.build, STAGE_DIR=str(out_dir), VIEW_CORNER=corner,
                MODE=mode, OUT_DIR=str(out_dir), MACRO_LIBS=" ".join(libs),
-               DATABASE="final/6_final.odb", SPEF="final/6_final.spef")
+               DATABASE="final/6_final.odb", SPEF="final/6_final.spef",
+               CONSTRAINTS=str(ROOT / options.constraints))
     text = run([options.openroad, "-threads", "1", "-no_init", "-no_splash", "-exit", "scripts/worst_paths.tcl"],
                out_dir / f"{mode}_{corner}.log", 3600, env=env)
     lines = text.splitlines()
@@ -83,5 +84,6 @@ if __name__ == "__main__":
     parser.add_argument("--bank-views", required=True, help="folder of the bank's Liberty views")
     parser.add_argument("--sram-libs", nargs="+", required=True, help="Liberty of the SRAMs")
     parser.add_argument("--out", required=True, help="folder for the reports")
+    parser.add_argument("--constraints", default="constraints/skagway_pe", help="folder of the modes' SDC")
     parser.add_argument("--openroad", default="openroad")
     main(KEY, lambda: check(parser.parse_args()))

@@ -11,7 +11,7 @@ open_stage $::env(DATABASE) [list $corner]
 
 # The committed constraints of the mode, with the clocks propagated through the built trees
 set ::clock_tree_built 1
-read_sdc constraints/skagway_pe/$mode.sdc
+read_sdc $::env(CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$::env(SPEF) eq "none"} {
     puts "paths: $mode $corner: no parasitics read, so the figures below are estimates of a trial run"
