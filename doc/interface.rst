@@ -177,9 +177,10 @@ high, whatever ready is at that edge, so the receiver takes every beat. The send
 flop and may raise valid only while its copy says ready. A receiver therefore lowers ready while it
 still has room for two more beats, and a sender may present up to two beats after ready falls. The slice
 answers every request beat on ``rq_*`` in its slot, including those that arrive after ``rq_ready`` has
-fallen. A sender that presents more than two beats after ready falls breaks the protocol. The slice
-has no guard against it, and the command queue can then overflow, its oldest unacknowledged command
-overwritten and its free count wrapped. As the sender on ``sn_*``, the slice raises ``sn_valid`` only in a cycle after an edge at which
+fallen. A sender that presents more than two beats after ready falls breaks the protocol. The frozen
+design and the ECO revision have no guard against it, and their command queue can then overflow, its
+oldest unacknowledged command overwritten and its free count wrapped. The metal revision retries the
+writebacks that could overflow it (see `Credit guard (metal revision)`_). As the sender on ``sn_*``, the slice raises ``sn_valid`` only in a cycle after an edge at which
 it sampled ``sn_ready`` high, and each cycle with ``sn_valid`` high is one message. While a valid output
 is low, the data outputs beside it hold their last value.
 
@@ -303,7 +304,9 @@ The decision is made in stage X3 (edge n+3) from the values below. The order of 
 of precedence: the first rule that applies decides.
 
 1. A ``WRITEBACK`` is always accepted. In the ECO revision the late writeback rule retries one kind of
-   writeback (see `Late writeback rule (ECO revision)`_).
+   writeback (see `Late writeback rule (ECO revision)`_). In the metal revision the credit guard, which
+   decides first, also retries a writeback that may find the command queue full (see
+   `Credit guard (metal revision)`_).
 2. A request whose block matches an allocated PAT entry, or the request one or two places ahead of it
    that was accepted with an entry, is retried (rule S1). A ``REPLAY`` action does not match its own
    entry.
@@ -849,10 +852,10 @@ or repeated.
 Late writeback rule (ECO revision)
 ----------------------------------
 
-The slice exists in two revisions. The frozen design is the one that every other section describes,
+The slice exists in three revisions. The frozen design is the one that every other section describes,
 and it accepts every ``WRITEBACK``. The ECO revision adds the late writeback rule below, taken as an
-ECO on the frozen routed database, and is otherwise identical. Both answer every request in the same
-slot.
+ECO on the frozen routed database, and is otherwise identical. The metal revision is the ECO revision
+with the credit guard of the next section. All three answer every request in the same slot.
 
 Condition
 ~~~~~~~~~
@@ -1026,12 +1029,177 @@ Cases
      - The eviction takes an entry that retires within 3 edges without a message. A writeback
        sampled at the first or second edge after the eviction entered D1 may be retried or accepted.
 
+Credit guard (metal revision)
+-----------------------------
+
+The metal revision is the ECO revision with one more rule, the credit guard, built as a metal-only
+change on the ECO revision's routed database. The frozen design and the ECO revision keep their own
+behaviour. The guard covers a ring stop that presents more than two beats after ``rq_ready`` falls. A
+ring stop that keeps its credit never meets it, so in normal operation the metal revision behaves
+exactly as the ECO revision.
+
+Guard condition
+~~~~~~~~~~~~~~~
+
+Let F be the number of free command slots after edge n+1, counted as S6 counts them: every command
+written at edge n+1 or earlier is taken off, and every slot that an acknowledgment has freed by edge n+1
+is added. A ``WRITEBACK`` sampled at edge n is retried by the guard when either holds:
+
+1. F is 0.
+2. F is 1 and the request sampled at edge n-1 is a ``WRITEBACK`` that the guard did not retry.
+
+The opcode is read as received, so the guard takes every ``WRITEBACK`` whatever its lane parity, its
+window or its directory set. It decides at edge n+2, before X3 knows whether the writeback needs a
+command (a ``REQUEST``, ``ERROR``, ``PARITY`` or ``DIR_PARITY``), and so it retries writebacks that would
+write none as well. Below 16 free slots S6 already retries every other request and firmware-started
+action that needs a command, so the writeback one place ahead is the only one that can take a slot
+between edge n+1 and the writeback's own X3 cycle.
+
+Requests other than writebacks are decided exactly as before. A read in a local window is accepted
+while the queue is full, because it needs no command, and a request that needs firmware is retried by
+S6.
+
+Firmware's acknowledgments free one slot a cycle, and a slot counts from the edge at which the free
+count rises. That edge follows the reply on ``fr_*`` by a crossing delay that the ports do not fix.
+A slot that is freed at edge n+2 or later comes too late for the writeback sampled at n, which is
+retried although a slot is free in its X3 cycle.
+
+Credited traffic
+~~~~~~~~~~~~~~~~
+
+With a ring stop that keeps its credit, F is at least 3 for every ``WRITEBACK`` (see Metal revision in
+the specification), so the guard never acts. The credited burst of the command-queue thresholds still
+ends with one slot free, and every writeback in it is accepted.
+
+Reply of a guarded writeback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A writeback that the guard retries is answered in its own slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value in the cycle after edge n+4 (sampled by the ring stop at n+5)
+   * - ``rs_valid``
+     - 1
+   * - ``rs_retry``
+     - 1
+   * - ``rs_src``, ``rs_tid``
+     - the writeback's source and transaction ID
+
+State during an overrun
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A writeback that the guard retries has no effect, as every retried request. It writes no command,
+issues no directory update (a ``WRITEBACK`` with wrong parity in lane 3 frees no way), joins no entry
+and hands no entry to firmware. No counter, ``ERROR_STATUS`` bit or ``STATUS`` field changes. Like every
+ring request it takes its bank lookup and counts in its bank's ``rq_ready`` pressure while it is in P0
+to X3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - During an overrun in the metal revision
+   * - Command queue
+     - at most 64 unacknowledged commands; no command is written over another and none is lost
+   * - ``STATUS`` bits 14:8
+     - 0 to 64; the count never wraps
+   * - ``rq_ready``
+     - low while fewer than 8 slots are free, so it stays low until firmware's acknowledgments free 8
+   * - PAT and directory
+     - changed only by the requests that are accepted
+
+What firmware sees
+~~~~~~~~~~~~~~~~~~
+
+Commands arrive in the order written, with consecutive sequence numbers. A retried writeback has no
+command. When the ring stop sends it again and it is accepted, its command is written then and takes
+the next sequence number. Firmware needs no action of its own. Acknowledge commands as usual, and the
+free count rises again.
+
+Order against the late writeback rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guard decides first. A writeback that it retries reaches X3 as a request that the late rule does not
+cover, and the reply is a retry either way. A writeback that it lets through is decided by the late rule
+as in the ECO revision. The guard can therefore retry a writeback that the late rule would accept: the
+owner's writeback that a pending firmware eviction waits for is retried while the queue is full, and the
+eviction waits until a later copy is accepted. The boundaries in `The end of the eviction`_ count from
+the edge that samples the accepted copy. A writeback that the late rule retries at edge n-1 still counts
+as the writeback one place ahead in the guard's condition.
+
+Order against evictions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* An ``EVICT`` needs no command, so it takes its entry while the queue is full. An ``EVICT`` into a set
+  with a directory parity error is retried under S6 and stays at the head of the reply queue, as in the
+  ECO revision.
+* A ring stop that presents a beat in every cycle keeps P0 full, and a firmware-started action waits
+  for a cycle without a beat (S2).
+* An entry that waits for an owner's writeback, an eviction or a read with a snoop, keeps waiting while
+  the guard retries that writeback. A ``WRITEBACK`` with wrong lane parity that the guard retries hands
+  nothing over, and the entry keeps waiting for data. None of these holds up the queue, because firmware
+  acknowledges commands without waiting for ring traffic.
+
+Resets in mid-overrun
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome in the metal revision
+   * - ``rst_n`` alone
+     - As in `Resets of one domain`_: beats in flight get no reply, both queues are flushed and the PAT
+       is cleared. No beat is taken before the directory clear ends, so a beat in the first cycle after
+       ``rst_n`` rises gets no reply. If the flush is still open when the clear ends (the firmware side
+       is held in reset), the free count reads 0 and ``rq_ready`` stays low, and a ``WRITEBACK`` past the
+       credit is retried. After the flush the queue holds ``RESET`` alone, and the first beat after
+       ``rq_ready`` rises is decided with 63 slots free, as in normal operation.
+   * - ``fw_rst_n`` alone
+     - The core side keeps its count and every unacknowledged command. No acknowledgment arrives during
+       the reset, so the guard keeps retrying writebacks and ``rq_ready`` stays low. After the reset the
+       commands are sent again, oldest first, with their own sequence numbers. A beat in the first cycle
+       after ``fw_rst_n`` rises is decided with the count of that cycle, so a full queue retries it. Slots
+       are freed only by acknowledgments in replies written after the reset.
+   * - ``presetn`` alone
+     - No effect on the guard. ``STATUS`` read after the reset shows the core's count.
+
+Guard cases
+~~~~~~~~~~~
+
+The table counts F as in `Guard condition`_, for a ``WRITEBACK`` sampled at edge n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in the metal revision
+   * - F is 1, no writeback at n-1
+     - Accepted. A writeback that needs a command takes the last slot, and ``STATUS`` then reads 0.
+   * - F is 1, a writeback at n-1 that takes the last slot
+     - Retried, and no command is written over the oldest one.
+   * - F is 1, a writeback at n-1 that needs no command (a correct one in a local window)
+     - Retried, although one slot is free in its X3 cycle.
+   * - F is 0
+     - Retried, for every ``WRITEBACK``: a correct one in a local window, one into a set with a directory
+       parity error, one with wrong lane parity and one in an I/O, firmware-only or no window.
+   * - An acknowledgment frees a slot at edge n+1 or earlier
+     - Counted in F.
+   * - An acknowledgment frees a slot at edge n+2 or later
+     - Not counted. With F at 0 the writeback is retried and the slot stays free.
+   * - The writeback is sent again after firmware's acknowledgments
+     - Decided by the same rule with the count of that time, and accepted once F allows it.
+
 Order between requests
 ----------------------
 
 Two requests to one block: the later one is retried while the earlier one's entry is allocated (S1),
 unless it is a writeback. In the ECO revision a writeback is also retried while a firmware eviction
-of its block that does not hold its source is pending (see `Late writeback rule (ECO revision)`_). Two requests to one set of one bank, different blocks: both proceed, and the
+of its block that does not hold its source is pending (see `Late writeback rule (ECO revision)`_), and
+in the metal revision while the command queue may be full (see `Credit guard (metal revision)`_). Two requests to one set of one bank, different blocks: both proceed, and the
 later one sees the earlier one's directory update by forwarding (S3). A writeback and a request to the
 same block: a writeback one or two cycles behind the request joins the request's entry if the request
 was accepted with one and waits for the writeback's source, and otherwise is looked up on its own. Two

@@ -578,3 +578,117 @@ protocol models document). The frozen testbench was run on a copy of the tree wi
 frozen case meets the rule. The rule's own bench case is a patch too (``eco/tb.patch``): the
 ``models`` run takes the late rule's cases after its own, and its checker accepts exactly the retries
 that the rule allows. It fails on the frozen RTL and passes on the patched one.
+
+Metal revision
+--------------
+
+The metal revision is the ECO revision with a credit guard. It is taken as a metal-only change on the
+ECO revision's routed database, from the spare cells already placed in the X3 region, so no standard
+cell is added, removed, moved or resized. The frozen RTL and the late change's patch stay as they are,
+and the frozen top and the ECO revision keep their own behaviour. The guard's RTL change is a second
+patch in ``eco/`` (``guard_rtl.patch``), which applies to a copy of the tree after the late change's
+patch. The rule and every case that verification needs are in the interface specification (Credit
+guard).
+
+The guard closes review row R5-6. A ring stop that presents more than two beats after ``rq_ready``
+falls can fill the command queue, and in the ECO revision the next command is then written over the
+oldest unacknowledged one, the free count wraps to 127 and ``rq_ready`` rises again. Only a writeback
+can meet this, because S6 retries every other request and every firmware-started action that needs a
+command below 16 free slots, while a writeback is never retried. The guard retries a writeback that may
+find the queue full in its X3 cycle.
+
+RTL change
+~~~~~~~~~~
+
+The guard is decided when the writeback enters R2, at edge n+2, from registers. It clears the
+writeback's opcode bit in R2, so that X3 reads an unknown opcode. Such a request needs firmware, so S6
+retries it, X3's own take term stays low and nothing else happens: no command, update, merge, handoff,
+allocation or error event. The reply register sees a request that is not a writeback and was retried
+for want of command slots, and drives the retry at n+4.
+
+============================  ==============  ===================================================
+Signal                        Module          Change
+============================  ==============  ===================================================
+``command_full_ahead``        ``pe_action``   new net, ``cmd_free <= cmd_valid + writeback``
+``r2_operation[3]`` D input   ``pe_action``   ``d1_operation[3] & !command_full_ahead``
+============================  ==============  ===================================================
+
+``writeback`` is ``r2_valid & !r2_action & r2_operation[3]``, the D input of ``x3_is_writeback``. The
+comparison is ``cmd_free[6:2] == 0`` together with ``cmd_free[1:0] <= cmd_valid + writeback``. No flop
+is added and no other register changes its D input. Mapped by Yosys and ABC onto the spare functions,
+the cone is 10 cells (two AOI21, one OAI21, two NOR2, two OR2, one AND2, one NAND2, one inverter),
+or 12 cells of two-input gates alone, at most four gates deep:
+
+====================  ==================================================================
+Net                   Gate
+====================  ==================================================================
+g1                    ``!(cmd_valid | writeback)``
+g2                    ``!((cmd_free[1] | g1) & cmd_free[0])``
+g3                    ``!(cmd_valid & writeback)``
+g4                    ``!(cmd_free[4] | cmd_free[3] | cmd_free[2])`` (OR2, NOR2)
+g5                    ``!((cmd_free[1] & g3) | cmd_free[6] | cmd_free[5])`` (OR2, AOI21)
+D of r2_operation[3]  ``!((g2 & g4 & g5) | !d1_operation[3])`` (AND2, inverter, AOI21)
+====================  ==================================================================
+
+Every input is a register or a net one gate from registers: ``cmd_free`` from ``pe_fwq``, whose bits
+already reach X3 for S6, ``cmd_valid`` and the R2 registers in X3, and ``d1_operation[3]`` from D1. The
+new path ends at a register that the frozen path from ``d1_operation[3]`` reaches with wire alone, so it
+has most of a cycle. The X3 paths that hold the worst setup slack (about +10 ps at the slow corner)
+keep their logic and gain one gate input of load on ``cmd_free``, ``cmd_valid`` and ``writeback``. These
+timing figures are estimates, since the change has not been built on the layout.
+
+Decisions
+~~~~~~~~~
+
+* Where the guard acts. Every effect of a writeback in X3 depends on X3's take term: the command, the
+  update of a parity free, the merge, the handoff and the error events. A term added there would change
+  the D inputs of hundreds of registers (every PAT entry takes the handoff), which spare cells cannot
+  rebuild. One cleared bit at R2 lets X3's existing S6 rule stop all of them.
+* The count. At edge n+2 the guard sees the commands written up to edge n+1. Only the request now in
+  X3 can write one more before the writeback's X3 cycle, and below 16 free slots only a writeback can,
+  so that request counts as one command when it is a writeback. Acknowledgments raise the free count by
+  at most one slot a cycle, so a cleared writeback finds fewer than 16 free in X3 and S6 always retries
+  it.
+* Every writeback. Whether a correct writeback in a local or remote window needs a command
+  (``DIR_PARITY``) is known only from the directory read in R2, after the guard has decided. The guard
+  therefore takes every writeback, and it also retries some that would find one slot free: those
+  behind a writeback that needs no command, and those that an acknowledgment at edge n+2 or later
+  would have let in.
+* Credited traffic. Suppose that 8 slots are free after edge t. The commands still to come are those of
+  the requests sampled from t-2 to t+4 (see `Command-queue thresholds`_). A writeback sampled at n, at
+  most t+4, sees after edge n+1 only the commands of the requests sampled up to n-2, at most 5, so at
+  least 3 slots are free and the guard does not act. It acts only on beats past the credit.
+* The reset flush. While the queues flush after ``rst_n``, the free count reads 0 and the queue takes no
+  command. In the ECO revision a writeback taken then, which only a ring stop past its credit can send,
+  loses its command. The guard retries it.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes the guard when it is built with ``credit_guard=True``, which needs
+``late_writeback_rule=True``, and its default is still the frozen design. Its tests work the guard's
+cases in all three revisions where they differ: one slot and no slot free, a writeback one place ahead
+with and without a command, an acknowledgment at each edge from n to n+3, the late rule and an
+eviction during an overrun, every kind of writeback with the queue full, ``rst_n`` and ``fw_rst_n`` in
+mid-overrun with a beat in the first cycle after each, and credited traffic, which the guard never
+retries. The model's own free count takes an acknowledgment when the reply is read, earlier than the RTL.
+
+The ECO revision's testbench was built with Verilator on a copy of the tree with both RTL patches and
+the bench patch. These runs passed: ``workload`` (``FIGURE spread_accepts_per_kcycle 1000``), ``random``
+with seeds 1, 2 and 3, ``stress`` with seed 3, ``review``, ``review2``, ``review3``, ``reset_core``,
+``reset_fw``, ``reset_apb``, ``firmware``, ``windows`` and ``models``. ``credit_overrun`` fails, as the
+bench expects the ECO revision's behaviour: the parity writeback of owner 10, sampled at 2760 with no
+slot free and one edge behind a writeback that took the last one, is retried. On the ECO revision the
+same run fails later, when ``rq_ready`` rises with no slot free. The bench's overrun case must follow
+the interface specification before it can pass.
+
+A Yosys equivalence run (``equiv_simple`` and ``equiv_induct``) proves ``pe_action`` of the metal
+revision equal to that of the ECO revision when ``cmd_free`` is tied to 3 or 4 on both sides. With
+``cmd_free`` free, ``r2_operation[3]`` is the only unproven one of 2,625 ``$equiv`` cells. Bounded SAT runs from any state show that a writeback in D1 with no slot free,
+or with one free behind a writeback in X3 or a command written at that edge, leaves ``cmd_valid``,
+``update_valid``, ``payload_write_enable`` and the three error events low, sets ``x3_retry_other`` and
+takes no allocation, merge or handoff. The same run on the ECO revision's unit finds a counterexample.
+
+The protocol models are unchanged, because neither holds a beat past the credit. The message model has
+no credit, and the pipeline model presents beats only up to two edges after ``rq_ready`` falls and
+leaves out S6. The metal revision has not been synthesized or built on the layout.

@@ -13,6 +13,8 @@
 # The late writeback rule alone follows the RTL's end of a firmware eviction, which gives the
 # interface document's boundary. Every request beat offered out of reset is taken; a beat that the
 # credit rule forbids (rq_ready low at that edge and the three before it) is listed as a violation.
+# The credit guard reads the free command count after the edge that loads D1, as the RTL does, but an
+# acknowledgment reaches that count at the model's own step, not after the RTL's crossing delay.
 
 import json
 from collections import deque
@@ -419,6 +421,7 @@ class Slot:
     lost_port: bool = False
     queue_used: int = 0
     windows: tuple = ()
+    guarded: bool = False
 
 
 @dataclass
@@ -434,11 +437,15 @@ class ProtocolViolation(Exception):
 
 
 class SkagwayPE:
-    # late_writeback_rule selects the ECO revision; the default is the frozen design
-    def __init__(self, pat_depth=32, clear_cycles=SETS, late_writeback_rule=False):
+    # late_writeback_rule selects the ECO revision, and credit_guard with it the metal revision; the
+    # default is the frozen design
+    def __init__(self, pat_depth=32, clear_cycles=SETS, late_writeback_rule=False, credit_guard=False):
+        if credit_guard and not late_writeback_rule:
+            raise ValueError("the credit guard is a revision of the late change and needs late_writeback_rule")
         self.pat_depth = pat_depth
         self.clear_cycles = clear_cycles
         self.late_writeback_rule = late_writeback_rule
+        self.credit_guard = credit_guard
         self.edge = 0
         self.responses = []
         self.messages = []
@@ -747,6 +754,7 @@ class SkagwayPE:
         # fill D1 and plan the bank ports
         self._admit_action(edge)
         self._plan_port(edge)
+        self._guard_writeback(edge)
 
         if self.clear_remaining:
             self.clear_remaining -= 1
@@ -879,6 +887,20 @@ class SkagwayPE:
         for bank in range(BANKS):
             if bank != looked_bank and self.update_queue_used(bank) > 0:
                 self.port_writes.add(bank)
+
+    # Metal revision: a writeback entering D1 is retried when the command queue may be full at its X3.
+    # Commands written up to this edge count, and so does the request now in X3 if it is a writeback,
+    # because below 16 free slots only a writeback can still take one.
+    def _guard_writeback(self, edge):
+        slot = self.slots.get(edge - 1)
+        if not self.credit_guard or slot is None or slot.request is None or slot.action is not None:
+            return
+        if slot.request.opcode != WRITEBACK:
+            return
+        ahead = self.slots.get(edge - 2)
+        taking = ahead is not None and ahead.action is None and ahead.request is not None and \
+            ahead.request.opcode == WRITEBACK and not ahead.guarded
+        slot.guarded = self.command_free <= int(taking)
 
     # Messages and acknowledgments
 
@@ -1038,6 +1060,11 @@ class SkagwayPE:
         if request is None:
             return
         writeback = request.opcode == WRITEBACK
+
+        # metal revision: the guard's retry comes first and has no effect
+        if slot.guarded:
+            self._respond(slot, edge, True, "credit_guard", writeback=True)
+            return
 
         # request lane parity; a writeback hands the entry that waits for its data to firmware
         if not request.parity_ok:
@@ -1365,7 +1392,8 @@ def scenario_reply(spec):
 
 def run_scenario(scenario):
     model = SkagwayPE(pat_depth=scenario.get("pat_depth", 32),
-                      late_writeback_rule=scenario.get("late_writeback_rule", False))
+                      late_writeback_rule=scenario.get("late_writeback_rule", False),
+                      credit_guard=scenario.get("credit_guard", False))
     model.run_until_ready()
     for window in scenario.get("windows", []):
         model.program_window(window["index"], _number(window.get("base", 0)),

@@ -1880,3 +1880,282 @@ def test_retried_writeback_is_accepted_once_the_eviction_ends():
     print(f"attempts {len(outcomes)}, retried {outcomes.count(True)}")
     assert outcomes[-1] is False and outcomes.count(True) >= 10
     assert model.pat[entry.index] is None and [message.kind for message in model.messages] == [SNOOP_INV]
+
+
+# Credit guard (metal revision of the ECO revision)
+
+GUARD_REVISIONS = {"frozen": {}, "eco": {"late_writeback_rule": True},
+                   "guard": {"late_writeback_rule": True, "credit_guard": True}}
+GUARD = GUARD_REVISIONS["guard"]
+
+
+def beat(model, word, sn_ready=True):
+    # present a beat whatever rq_ready says, as a ring stop past its credit does
+    assert model.step(word, sn_ready=sn_ready)
+    return model.edge
+
+
+def firmware_writeback(index, source=1):
+    return make_request(WRITEBACK, FIRMWARE_REGION | index << 12, source, index & 0xFFFF)
+
+
+def fill_command_queue(model, free, first=0x300, sn_ready=True):
+    # one writeback to the firmware window every fourth edge, each written before the next is sampled
+    index = first
+    while model.command_free > free:
+        assert index < first + 128, f"the command queue stays at {model.command_free} free"
+        beat(model, firmware_writeback(index), sn_ready)
+        model.run(3, sn_ready=sn_ready)
+        index += 1
+    model.run(4, sn_ready=sn_ready)
+    assert model.command_free == free
+    return index
+
+
+def acknowledge_commands(model):
+    queued = model.command_queue[model.command_acked:]
+    model.firmware_reply(Reply(REPLY_ACK, ack=queued[-1].sequence))
+    model.run(2)
+
+
+def protocol_violations(model):
+    return [item for item in model.violations if "credit" not in item]
+
+
+def command_free_in_status(model):
+    return model.apb_read(REGISTER_STATUS)[0] >> 8 & 0x7F
+
+
+def test_credit_guard_needs_the_late_rule():
+    with pytest.raises(ValueError):
+        SkagwayPE(credit_guard=True)
+
+
+@pytest.mark.parametrize("revision", GUARD_REVISIONS)
+def test_overrun_with_one_and_no_command_slot_free(revision):
+    model = split_model(**GUARD_REVISIONS[revision])
+    fill_command_queue(model, 1)
+    assert not model.rq_ready
+    one = beat(model, firmware_writeback(0x7F0, 2))
+    model.run(6)
+    assert not response(model, one).retry and model.command_free == 0
+    assert model.commands[-1].tid == 0x7F0
+
+    before = footprint(model)
+    none = beat(model, firmware_writeback(0x7F1, 2))
+    model.run(6)
+    record = decision(model, none)
+    print(f"revision {revision}: writeback with no slot free {record['reason']}, "
+          f"STATUS free {command_free_in_status(model)}, rq_ready {model.rq_ready}")
+    assert not model.rq_ready and command_free_in_status(model) == 0
+    if revision != "guard":
+        # the model drops the command where the RTL writes it over the oldest unacknowledged one
+        assert not response(model, none).retry
+        assert any("command dropped" in item for item in model.violations)
+        return
+    assert response(model, none).retry and record["reason"] == "credit_guard"
+    assert footprint(model) == before and protocol_violations(model) == []
+
+    # sent again once firmware has acknowledged, it is written like any other
+    acknowledge_commands(model)
+    assert model.command_free == 64 and model.rq_ready
+    again = offer(model, firmware_writeback(0x7F1, 2))
+    model.run(6)
+    assert not response(model, again).retry and model.commands[-1].tid == 0x7F1
+
+
+@pytest.mark.parametrize("ahead, retried, free_after", [
+    ("firmware writeback", True, 0), ("local writeback", True, 1), ("local read", False, 0),
+    (None, False, 0)])
+def test_overrun_beat_behind_another_with_one_slot_free(ahead, retried, free_after):
+    model = split_model(**GUARD)
+    fill_command_queue(model, 1)
+    words = {"firmware writeback": firmware_writeback(0x7F0, 2),
+             "local writeback": make_request(WRITEBACK, address(1, 7, 5), 2, 0x7F0),
+             "local read": make_request(READ_SHARED, address(1, 7, 5), 2, 0x7F0)}
+    if ahead is None:
+        model.step()
+    else:
+        beat(model, words[ahead])
+    behind = beat(model, firmware_writeback(0x7F1, 3))
+    model.run(6)
+    print(f"{ahead} one edge ahead: {decision(model, behind)['reason']}, {model.command_free} free after")
+    assert response(model, behind).retry == retried
+    assert model.command_free == free_after and protocol_violations(model) == []
+
+
+@pytest.mark.parametrize("offset, retried", [(-1, False), (0, False), (1, True), (2, True)])
+def test_overrun_beat_against_the_acknowledgment_that_frees_a_slot(offset, retried):
+    # the writeback is sampled at n, and the acknowledgment of the oldest command is taken at n + 1 + offset
+    model = split_model(**GUARD)
+    fill_command_queue(model, 0)
+    oldest = model.command_queue[model.command_acked]
+    sampled = model.edge + 4
+    acknowledged = sampled + 1 + offset
+    while model.edge < sampled + 8:
+        following = model.edge + 1
+        if following == acknowledged:
+            model.firmware_reply(Reply(REPLY_ACK, ack=oldest.sequence))
+        model.step(firmware_writeback(0x7F1, 2) if following == sampled else None)
+    print(f"acknowledgment at n + {acknowledged - sampled}: {decision(model, sampled)['reason']}")
+    assert response(model, sampled).retry == retried
+    assert model.command_free == (1 if retried else 0) and protocol_violations(model) == []
+
+
+@pytest.mark.parametrize("revision", ["eco", "guard"])
+def test_late_rule_and_eviction_during_an_overrun(revision):
+    model = split_model(**GUARD_REVISIONS[revision])
+    fill_command_queue(model, 0, sn_ready=False)
+
+    # the eviction needs no command, so it takes its entry with the queue full
+    model.preload_directory(2, 50, 0, 77, STATE_M, 1 << 11)
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 50, 77)))
+    model.run(12, sn_ready=False)
+    entry = next(item for item in model.pat if item is not None and item.firmware_eviction)
+    assert model.command_free == 0 and entry.data_node == 11
+
+    before = footprint(model)
+    stray = beat(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x40), sn_ready=False)
+    model.run(6, sn_ready=False)
+    owner = beat(model, make_request(WRITEBACK, address(2, 50, 77), 11, 0x41), sn_ready=False)
+    model.run(6, sn_ready=False)
+    print(f"revision {revision}: stray {decision(model, stray)['reason']}, "
+          f"owner {decision(model, owner)['reason']}")
+    assert response(model, stray).retry
+    if revision == "eco":
+        assert decision(model, stray)["reason"] == "eviction_non_holder"
+        assert not response(model, owner).retry and entry.data_received
+        return
+    assert decision(model, stray)["reason"] == "credit_guard"
+    assert response(model, owner).retry and decision(model, owner)["reason"] == "credit_guard"
+
+    # a parity writeback hands nothing over and counts nothing
+    parity = beat(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x42, bad_lanes=(3,)),
+                  sn_ready=False)
+    model.run(6, sn_ready=False)
+    assert response(model, parity).retry and not entry.waiting_firmware
+    assert footprint(model) == before and not entry.data_received
+
+    # with room again the owner joins, the eviction ends and the stray is accepted
+    acknowledge_commands(model)
+    owner = offer(model, make_request(WRITEBACK, address(2, 50, 77), 11, 0x41))
+    model.run(6)
+    assert decision(model, owner)["reason"] == "joined"
+    model.acknowledge(entry.index, 11, data=False)
+    model.run(6)
+    assert model.pat[entry.index] is None
+    stray = offer(model, make_request(WRITEBACK, address(2, 50, 77), 4, 0x40))
+    model.run(6)
+    assert not response(model, stray).retry and protocol_violations(model) == []
+
+
+def test_every_writeback_is_retried_while_the_queue_is_full():
+    model = split_model(**GUARD)
+    fill_command_queue(model, 0)
+    model.preload_directory(1, 3, 0, 9, STATE_M, 1 << 5)
+    model.preload_directory(2, 4, 0, 10, STATE_M, 1 << 6)
+    model.corrupt_directory(2, 4, 1)
+    before = footprint(model)
+    words = {"owner": make_request(WRITEBACK, address(1, 3, 9), 5, 0x50),
+             "directory parity": make_request(WRITEBACK, address(2, 4, 10), 6, 0x51),
+             "lane 3 parity": make_request(WRITEBACK, address(1, 3, 9), 5, 0x52, bad_lanes=(3,)),
+             "firmware window": firmware_writeback(0x7F3, 7)}
+    for name, word in words.items():
+        sampled = beat(model, word)
+        model.run(6)
+        print(f"{name}: {decision(model, sampled)['reason']}")
+        assert response(model, sampled).retry and decision(model, sampled)["reason"] == "credit_guard"
+    assert footprint(model) == before
+    assert model.directory_entry(1, 3, 0).state == STATE_M
+
+    # requests other than writebacks keep their own rules
+    read = beat(model, make_request(READ_SHARED, address(3, 8, 1), 2, 0x53))
+    firmware_read = beat(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x7F4000, 2, 0x54))
+    model.run(6)
+    assert decision(model, read)["reason"] == "fast" and decision(model, firmware_read)["reason"] == "S6"
+
+    acknowledge_commands(model)
+    owner = offer(model, words["owner"])
+    model.run(6)
+    assert decision(model, owner)["reason"] == "written_back" and protocol_violations(model) == []
+
+
+def test_core_reset_in_mid_overrun():
+    model = split_model(**GUARD)
+    fill_command_queue(model, 0)
+    beat(model, firmware_writeback(0x7F1, 2))
+    beat(model, firmware_writeback(0x7F2, 2))
+    replies = len(model.responses)
+    model.assert_core_reset()
+    model.run(3)
+    model.release_core_reset()
+
+    # the first edge after rst_n rises takes no beat, because the directory clear has begun
+    assert not model.step(firmware_writeback(0x7F3, 2))
+    model.run_until_ready()
+    assert len(model.responses) == replies
+    assert model.command_free == 63 and model.commands[-1].kind == COMMAND_RESET
+
+    # the first beat after rq_ready rises is decided as in normal operation (no window yet: ERROR)
+    first = beat(model, firmware_writeback(0x7F4, 2))
+    model.run(6)
+    print(f"first beat after the clear: {decision(model, first)['reason']}")
+    assert not response(model, first).retry and decision(model, first)["reason"] == "error"
+    assert model.command_free == 62 and protocol_violations(model) == []
+
+
+def test_firmware_reset_in_mid_overrun():
+    model = split_model(**GUARD)
+    fill_command_queue(model, 0)
+    queued = model.command_queue[model.command_acked:]
+    assert len(queued) == 64
+    model.assert_firmware_reset()
+    during = beat(model, firmware_writeback(0x7F1, 2))
+    model.run(6)
+    model.release_firmware_reset()
+
+    # the first beat after fw_rst_n rises still finds the queue full
+    first = beat(model, firmware_writeback(0x7F2, 2))
+    model.run(6)
+    assert response(model, during).retry and response(model, first).retry
+    assert decision(model, first)["reason"] == "credit_guard" and model.command_free == 0
+
+    # every unacknowledged command is sent again, oldest first, none written over
+    resent = model.read_commands()
+    assert resent == queued
+    assert [command.sequence for command in resent] == \
+        [(queued[0].sequence + step) % 128 for step in range(64)]
+    acknowledge_commands(model)
+    again = offer(model, firmware_writeback(0x7F2, 2))
+    model.run(6)
+    assert not response(model, again).retry and model.commands[-1].tid == 0x7F2
+    assert protocol_violations(model) == []
+
+
+def test_credited_traffic_never_meets_the_guard():
+    model = split_model(**GUARD)
+
+    # a credited burst from 8 free slots leaves at least 1
+    fill_command_queue(model, 8)
+    sampled = []
+    for index in range(12):
+        if send(model, firmware_writeback(0x500 + index, 2), lag=3):
+            sampled.append(model.edge)
+    model.run(8)
+    print(f"credited burst: {len(sampled)} beats, {model.command_free} slots free after")
+    assert len(sampled) == 7 and model.command_free == 1
+    assert not any(response(model, edge).retry for edge in sampled)
+
+    # a writeback storm with firmware draining slowly is never retried
+    acknowledge_commands(model)
+    offered = 0
+    for cycle in range(600):
+        if cycle % 3 == 0:
+            commands = model.read_commands(limit=1)
+            if commands:
+                model.firmware_reply(Reply(REPLY_ACK, ack=commands[0].sequence))
+        if send(model, firmware_writeback(0x1000 + offered, 1), lag=3):
+            offered += 1
+    model.run(8)
+    assert offered > 100 and all(not item.retry for item in model.responses)
+    assert model.violations == []

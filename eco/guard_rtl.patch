@@ -1,0 +1,51 @@
+Credit guard, on top of the late writeback rule: a writeback that may find the command queue full in
+its X3 cycle is retried in its own reply slot. Its opcode bit is cleared as it enters R2, so that X3
+takes it as an unknown opcode and retries it under S6, and no command is written over an
+unacknowledged one. Apply from the repository root with patch -p1 to a copy of the tree that already
+carries eco/rtl.patch.
+
+diff -ru a/rtl/pe_action.sv b/rtl/pe_action.sv
+--- a/rtl/pe_action.sv
++++ b/rtl/pe_action.sv
+@@ -208,6 +208,9 @@
+     logic [3:0]  r2_bank_select;
+     logic [31:0] source_bit;
+ 
++    // Credit guard
++    logic        command_full_ahead;
++
+     // Firmware-started action register
+     action_state_t action_state;
+     action_kind_t  action_kind;
+@@ -380,13 +383,18 @@
+         end
+     end
+ 
++    // Clear a writeback's opcode bit when the command queue may be full at its X3, so that X3 reads an
++    // unknown opcode and S6 retries it with no effect. Below 16 free slots only a writeback now in X3 can
++    // take one first, and a ring stop that keeps its credit never gets this low.
++    assign command_full_ahead = cmd_free <= 7'(cmd_valid) + 7'(writeback);
++
+     always_ff @(posedge clk) begin
+         r2_reply_source <= d1_reply_source;
+         r2_reply_tid <= d1_reply_tid;
+         r2_word <= d1_word;
+         r2_window_hit <= d1_window_hit;
+         r2_class <= d1_class;
+-        r2_operation <= d1_operation;
++        r2_operation <= {d1_operation[5:4], d1_operation[3] & !command_full_ahead, d1_operation[2:0]};
+         r2_bank_select <= 4'b0001 << d1_word[10:9];
+     end
+ 
+diff -ru a/rtl/pe_ingress.sv b/rtl/pe_ingress.sv
+--- a/rtl/pe_ingress.sv
++++ b/rtl/pe_ingress.sv
+@@ -302,7 +302,7 @@
+         end
+     end
+ 
+-    // Y4 reply pins; a writeback is retried only by the late rule
++    // Y4 reply pins; a writeback is retried only by the late rule and the credit guard
+     always_ff @(posedge clk) begin
+         if (reset) begin
+             rs_valid <= 1'b0;
