@@ -132,6 +132,7 @@ class Design:
                 elif direction == "output":
                     self.outputs.add(bit)
         self.values = {}
+        self.register_alias = {}
 
     def canonical(self, net):
         seen = set()
@@ -164,7 +165,8 @@ class Design:
             name, pin = self.driver[current]
             master, connections, functions = self.instances[name]
             if self.boundary(name):
-                self.values[current] = random_value(f"boundary:{register_key(name)}/{pin}")
+                key = register_key(name)
+                self.values[current] = random_value(f"boundary:{self.register_alias.get(key, key)}/{pin}")
                 stack.pop()
                 continue
             inputs = {p: n for p, n in connections.items() if p not in functions}
@@ -245,6 +247,34 @@ def check(options):
     say(KEY, f"reading {options.patched}")
     patched = Design(options.patched, options.top, cells)
 
+    # A patched register without a frozen register of its name is the unmatched frozen register with the same next
+    # state. Synthesis merges equal registers, such as the top bits of a binary and a Gray count, and names the one
+    # that it keeps differently from run to run. Each candidate is tried as the twin, since a register's next state
+    # can read its own output.
+    frozen_registers = {register_key(name): name for name in frozen.instances if frozen.boundary(name)}
+    patched_keys = {register_key(name) for name in patched.instances if patched.boundary(name)}
+    unmatched = [name for key, name in sorted(frozen_registers.items()) if key not in patched_keys]
+    for name in sorted(patched.instances):
+        if not patched.boundary(name) or register_key(name) in frozen_registers:
+            continue
+        master, connections, cell_outputs = patched.instances[name]
+        twins = []
+        for frozen_name in unmatched:
+            frozen_master, frozen_connections, frozen_outputs = frozen.instances[frozen_name]
+            if frozen_master != master:
+                continue
+            patched.register_alias[register_key(name)] = register_key(frozen_name)
+            patched.values = {}
+            if all(patched.value(net) == frozen.value(frozen_connections.get(pin, ""))
+                   for pin, net in connections.items() if pin not in cell_outputs):
+                twins.append(frozen_name)
+        if len(twins) != 1:
+            raise CheckError(f"{name} has no register of its name in the frozen netlist, and {len(twins)} unmatched "
+                             "frozen registers have its next state")
+        patched.register_alias[register_key(name)] = register_key(twins[0])
+        patched.values = {}
+        say(KEY, f"{name} is taken as the frozen {twins[0]}, which has the same next state")
+
     # Every frozen net by its simulated value, a boundary or port driver first
     frozen_nets = {}
     for net in list(frozen.driver) + sorted(frozen.inputs):
@@ -253,7 +283,6 @@ def check(options):
         rank = 0 if driver is None or frozen.boundary(driver[0]) else 1
         if key not in frozen_nets or rank < frozen_nets[key][0]:
             frozen_nets[key] = (rank, net)
-    frozen_registers = {register_key(name): name for name in frozen.instances if frozen.boundary(name)}
     say(KEY, f"{len(frozen_nets)} distinct frozen signals over {PATTERNS} random patterns")
 
     # Sinks whose logic changed: inputs of registers and macros, and output ports
@@ -262,9 +291,7 @@ def check(options):
         if not patched.boundary(name):
             continue
         key = register_key(name)
-        if key not in frozen_registers:
-            raise CheckError(f"{name} has no register of its name in the frozen netlist, and new registers are not handled")
-        frozen_name = frozen_registers[key]
+        frozen_name = frozen_registers[patched.register_alias.get(key, key)]
         _, connections, cell_outputs = patched.instances[name]
         _, frozen_connections, _ = frozen.instances[frozen_name]
         for pin, net in sorted(connections.items()):
