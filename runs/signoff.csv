@@ -16,8 +16,8 @@ skagway_pe,bench_spread_accepts_per_kcycle,1000
 skagway_pe,cell_area_um2,8343.87
 skagway_pe,core_area_um2,36741.6
 skagway_pe,die_area_um2,38439.9
-skagway_pe,excepted_endpoints,6540
-skagway_pe,exceptions,32
+skagway_pe,excepted_endpoints,6388
+skagway_pe,exceptions,48
 skagway_pe,hold_slack_ns,0.006879
 skagway_pe,max_delays_ns,1.111
 skagway_pe,period_ns,1.111
