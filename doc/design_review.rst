@@ -216,7 +216,9 @@ README names; what has not run yet is marked planned.
    command, the free count wraps (``STATUS`` reads 127) and ``rq_ready`` rises again.", "minor", "Open.
    The handshake allows two beats after ready falls, so such beats break the protocol, and the slice
    has no guard against them. The interface specification now says so. With 1 entry free the outcome
-   is still as for a credited burst.", "``test=credit_overrun`` (``make bench-overrun``), outside
+   is still as for a credited burst. The metal revision closes the row with its credit guard, reviewed
+   under `Credit guard`_, except at the end of a core flush (GR-1).", "``test=credit_overrun`` (``make
+   bench-overrun``), outside
    sign-off since its stimulus breaks the handshake; it fails with none free, a listed miss"
 
 Late writeback rule
@@ -321,3 +323,123 @@ the other rows are cases that hold.
    ``rs_valid``, ``rs_retry``, ``rs_src`` and ``rs_tid`` for a retried writeback.", "none", "Holds.
    The rule adds no stage, only terms in front of the ``rs_retry`` flop.", "``make reference``;
    none on the RTL"
+
+Credit guard
+------------
+
+The credit guard of the metal revision was reviewed from the requirements, the specification, the
+whole interface specification with its sections on the late writeback rule and the credit guard, and
+the guard's patch in ``eco/``, applied after the late rule's, with the RTL for context. Each case was
+worked cycle by cycle on the RTL with both patches, with a directed simulation that is not in the
+repository. Its own bench drives the ring stop, the firmware ports and APB, and checks at every edge
+that each beat is answered at n + 4, that the free count never passes 64, that at most 64 commands are
+unacknowledged, that ``rq_ready`` is never high with fewer than 7 slots free, and that no command is
+written while the queue flushes. On the frozen RTL the overrun fails these checks (the count wraps to
+127 with 65 commands unacknowledged). On the metal revision they pass in every case, and the faults
+below were read from the traces. Edges count as in the interface specification, with n the edge that
+samples the writeback, F counted as in its Guard condition, and e the edge at which the free count
+rises. Rows GR-1 to GR-3 are faults, and the other rows are cases that hold.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
+   :widths: 5, 45, 7, 28, 15
+
+   "GR-1", "The core flush ends during an overrun. ``rst_n`` was pulsed with ``fw_rst_n`` held, so the
+   directory clear ended with the flush still open, and the writebacks that followed were retried with
+   the free count at 0. When ``fw_rst_n`` rose and the flush ended, the count went from 0 to 63 at one
+   edge (1912), against the specification's bound of one slot a cycle. A correct writeback in a local
+   window, sampled at 1910, had its opcode bit cleared at 1912 from a count of 0, and X3 then read 63
+   free, so S6 did not retry it. It was accepted (``rs_retry`` low at 1914) as an unknown opcode: an
+   ``ERROR`` command, sequence 1, naming PAT entry 0, which was left waiting for firmware, and a
+   no-window error event. The interface specification (Resets in mid-overrun) retries such a
+   writeback.", "minor", "Proposal for the RTL: the guard does not act in the one cycle in which the
+   queue's core side writes ``RESET`` (state ``CORE_RESET_COMMAND`` of ``pe_fwq``), the cycle before
+   the count jumps. ``command_full_ahead`` is ANDed with the inverse of that state, a new net from
+   ``pe_fwq``. A writeback decided in that cycle reaches X3 with 63 free and is taken as in the ECO
+   revision, and the one before it still meets S6 at a count of 0. With this change on a copy, the
+   writeback sampled at 1910 was taken as a plain writeback without command, entry or error event,
+   and the replies of every other case were unchanged. The specification's argument for the count
+   (Metal revision, Decisions) must name the exception.", "none; the review's directed run only"
+   "GR-2", "A firmware-started action that needs a command holds the reply queue while fewer than 16
+   slots are free, and the acknowledgments that would free them wait behind it. After a burst of
+   writebacks into a firmware-only window left 10 slots free (credited traffic, ``rq_ready`` high),
+   firmware sent an ``EVICT`` into a set with a directory parity error, planted by ``DIR_WRITE``, and
+   then an ``ACK`` of every command. For 2,000 cycles the eviction was retried under S6 and entered D1
+   again, the ``ACK`` stayed in the reply head register, the count stayed at 10 and no ``DIR_PARITY``
+   command was written. With the queue full in an overrun the count stays at 0. The frozen RTL does the
+   same. The interface specification (Order against evictions) says that nothing holds up the queue,
+   because firmware acknowledges commands without waiting for ring traffic. By the RTL, a ``REPLAY``
+   whose lookup needs a command again (a set that is full again, or a parity error) takes the same
+   path, which was not simulated.", "serious", "Proposal: while the action register waits for a command
+   slot, the core side pops an ``ACK`` at the head of the reply queue and applies its acknowledgment,
+   since an ``ACK`` starts nothing. This changes the reply path of the frozen design (``pe_fwq`` and
+   ``pe_action``), so it is not a metal-only change. Until it is made, the interface specification must
+   state the hazard under S2 and in Order against evictions, and ask firmware to put every
+   acknowledgment that it can give into the action's own reply. R3-2 should point here.", "none"
+   "GR-3", "``fw_rst_n`` was asserted just after the core side took an acknowledgment of ten commands,
+   with the stepped pointer at 2 of 11. The pointer kept stepping, so the free count rose by nine during
+   the reset and ten writebacks were accepted while ``fw_rst_n`` was low. The interface specification
+   (Resets in mid-overrun) says that no acknowledgment arrives during the reset, that the guard keeps
+   retrying writebacks, and that slots are freed only by acknowledgments in replies written after the
+   reset.", "minor", "Proposal for the interface specification: an acknowledgment that the core side
+   took before the reset still frees its slots, one a cycle, during the reset, and the guard lets
+   writebacks into them. The RTL needs no change, because the firmware side restarts only once the
+   pointer has caught up.", "none"
+   "GR-4", "One slot and none free, with no writeback ahead. With F = 1 a writeback into a firmware-only
+   window was accepted and took the last slot, and ``STATUS`` read 0 free. With F = 0 a correct
+   writeback in a local window, one with lane 3 wrong, and writebacks in a firmware-only, an I/O and
+   no window were each retried at n + 4. None wrote a command or raised an error event, and
+   ``ERROR_STATUS`` and ``NO_WINDOW_COUNT`` read 0.", "none", "Holds. Each reached X3 with its opcode
+   bit clear and was retried under S6.", "``make reference`` (one slot and no slot free, every kind of
+   writeback with the queue full); ``test=credit_overrun``, which fails on the metal revision (a listed
+   miss)"
+   "GR-5", "A writeback one place ahead at F = 1. Behind a firmware-window writeback that took the last
+   slot, the second was retried and nothing was written over the oldest command. Behind a correct local
+   writeback that needed no command, the second was retried although a slot was free in its X3 cycle,
+   and the slot stayed free.", "none", "Holds as the guard cases give. The second retry is the cost of
+   deciding before the directory read.", "``make reference`` (a writeback one place ahead with and
+   without a command)"
+   "GR-6", "An acknowledgment that frees a slot beside an overrun beat. The count rose at e = 1109, three
+   edges after the reply was read from the queue. A single writeback sampled at e - 3 or e - 2 was
+   retried and left the slot free, and one sampled at e - 1, e or e + 1 was accepted and took
+   it.", "none", "Holds. A slot freed at n + 1 or earlier is counted, and one freed at n + 2 or later
+   is not.", "``make reference`` (an acknowledgment at each edge from n to n + 3), whose count takes the
+   acknowledgment earlier than the RTL, so its edges are not these"
+   "GR-7", "The late rule during an overrun. Node 3 held V in M and a firmware eviction of V waited for
+   it. At F = 0 a stray writeback from node 5 and the owner's were both retried by the guard. With 3
+   free the stray was retried by the late rule, and a firmware-window writeback right behind it was
+   accepted. At F = 1 the stray was again retried by the late rule, and the owner right behind it was
+   retried by the guard, because the stray counts as the writeback ahead. The owner alone at F = 1 was
+   accepted and joined the eviction, which retired on node 3's acknowledgment without data, and the
+   stray was then accepted.", "none", "Holds as Order against the late writeback rule
+   gives.", "``make reference`` (the late rule and an eviction during an overrun)"
+   "GR-8", "``rst_n`` in mid-overrun with firmware running. The four beats in flight got no reply, and
+   no beat was taken during the reset or the directory clear, including the first cycle after ``rst_n``
+   rose. The flush ended before the clear, and the first beat after the clear was decided with 63 slots
+   free.", "none", "Holds as the reset table gives.", "``make reference`` (``rst_n`` in mid-overrun
+   with a beat in the first cycle after it)"
+   "GR-9", "``rst_n`` in mid-overrun with ``fw_rst_n`` held. From the end of the clear the beats were
+   taken, and every writeback, the first after the clear included, was retried with the count at 0 and
+   ``rq_ready`` low, until the cycle of GR-1. After the flush, correct local writebacks were accepted
+   without a command.", "none", "Holds apart from GR-1.", "``make reference`` (``rst_n`` in
+   mid-overrun); none for the end of the flush"
+   "GR-10", "``fw_rst_n`` in mid-overrun with the queue full. The count stayed at 0, and every writeback
+   during the reset and in the first cycle after it was retried. Commands 1 to 64 were sent again in
+   order with their own sequence numbers, and an acknowledgment of ten let exactly ten more writebacks
+   in (sequence numbers 65 to 74).", "none", "Holds as the reset table gives, apart from the wording of
+   GR-3.", "``make reference`` (``fw_rst_n`` in mid-overrun with a beat in the first cycle after it)"
+   "GR-11", "``presetn`` during an overrun.", "none", "Holds. ``STATUS`` read after the reset showed the
+   core's count of 0.", "none"
+   "GR-12", "Credited traffic. For 3,000 cycles a ring stop on its registered copy of ``rq_ready`` sent
+   writebacks into a firmware-only window, while firmware acknowledged three commands every 50
+   cycles.", "none", "Holds. The guard never acted, and the lowest count seen was 2.", "``make
+   reference`` (credited traffic)"
+   "GR-13", "A sustained overrun. For 6,000 cycles beats came in seven cycles of eight, mixing
+   writebacks into every window kind, writebacks with lane 3 wrong and reads, while firmware
+   acknowledged what it had read at irregular times.", "none", "Holds. The guard acted 81 times, 5,213
+   replies came at n + 4, and the 3,378 commands read by firmware had consecutive sequence numbers. The
+   count never passed 64 and ``rq_ready`` never rose with the queue full.", "none"
+   "GR-14", "The gate table of the specification (Metal revision) against ``cmd_free <= cmd_valid +
+   writeback``.", "none", "Holds. Over all 512 values of ``cmd_free``, ``cmd_valid``, ``writeback`` and
+   ``d1_operation[3]`` the gates give the same D input, at most four gates deep. Timing on the layout
+   was not checked.", "none"
