@@ -2,6 +2,7 @@
 # Changed cones between the frozen and the patched netlist
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import json
@@ -295,13 +296,15 @@ def check(options):
         _, connections, cell_outputs = patched.instances[name]
         _, frozen_connections, _ = frozen.instances[frozen_name]
         for pin, net in sorted(connections.items()):
-            if pin in cell_outputs:
+            if pin in cell_outputs or any(fnmatch.fnmatchcase(pin, pattern) for pattern in options.skip_pins):
                 continue
             if pin not in frozen_connections:
                 raise CheckError(f"{name}/{pin} has no frozen pin")
             if patched.value(net) != frozen.value(frozen_connections[pin]):
                 changed.append({"inst": frozen_name, "pin": pin, "net": net})
     for port in sorted(patched.outputs):
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in options.skip_ports):
+            continue
         if patched.value(port) != frozen.value(port):
             changed.append({"port": port, "net": port})
     say(KEY, f"{len(changed)} sink pins changed: " + ", ".join(
@@ -378,6 +381,10 @@ if __name__ == "__main__":
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--top", default="skagway_pe")
+    parser.add_argument("--skip-pins", nargs="*", default=[],
+                        help="sink pins left out of the comparison, such as the clock pins of a frozen layout netlist")
+    parser.add_argument("--skip-ports", nargs="*", default=[],
+                        help="output ports left out of the comparison, such as scan outputs that only the layout drives")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     main(KEY, lambda: check(arguments))
