@@ -58,7 +58,7 @@ WORST_PATHS = $(PYTHON) scripts/worst_paths.py --bank-views $(BANK_VIEWS) --sram
     --openroad $(OPENROAD)
 
 check-worst-paths:
-	$(WORST_PATHS) --build $(TOP) --out $(TOP)/paths
+	$(WORST_PATHS) --build $(TOP) --signoff $(TOP)/signoff --out $(TOP)/paths
 
 # Post-freeze RTL change against the frozen commit, outside CI
 # Point PROOF_RTL at another folder to try a changed copy of the RTL.
@@ -111,4 +111,4 @@ check-eco-reply-latency:
 	$(PYTHON) scripts/reply_latency.py --run-dir $(ECO_TOP)/signoff --top skagway_pe_eco
 
 check-eco-worst-paths:
-	$(WORST_PATHS) --build $(ECO_TOP) --out $(ECO_TOP)/paths
+	$(WORST_PATHS) --build $(ECO_TOP) --signoff $(ECO_TOP)/signoff --out $(ECO_TOP)/paths

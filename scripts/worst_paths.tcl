@@ -1,12 +1,12 @@
-# Worst timing paths of a routed top, and the scan links into the synchronizer first stages
+# Scan links into the synchronizer first stages of a routed top
 # Run by scripts/worst_paths.py, one mode and corner a session, since with several corners loaded the fast delays
-# took the slow ones. Reads the top's final database and the flow's extracted parasitics.
+# took the slow ones. Reads the top's final database and the sign-off run's parasitics of the corner.
 
 source flow/scripts/open.tcl
 set corner $::env(VIEW_CORNER)
 set mode $::env(MODE)
 set out_dir $::env(OUT_DIR)
-# DATABASE and SPEF count from the build folder; scripts/worst_paths.py gives the final database and parasitics.
+# DATABASE counts from the build folder; scripts/worst_paths.py gives the final database and the sign-off's SPEF.
 open_stage $::env(DATABASE) [list $corner]
 
 # The committed constraints of the mode, with the clocks propagated through the built trees
@@ -16,35 +16,10 @@ set_propagated_clock [all_clocks]
 if {$::env(SPEF) eq "none"} {
     puts "paths: $mode $corner: no parasitics read, so the figures below are estimates of a trial run"
 } else {
-    read_spef $build_dir/$::env(SPEF)
+    read_spef $::env(SPEF)
 }
 set_cmd_units -time ps -capacitance fF
 puts "paths: $mode $corner: read [llength [get_cells *]] instances, [llength [all_clocks]] clocks"
-
-# The worst path of each kind, written in full with the clock paths expanded
-proc write_path {kind file_name} {
-    set delay [dict get {setup max hold min} $kind]
-    # One path for each path group, the worst first
-    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {![llength $ends]} {
-        error "paths: no $kind path"
-    }
-    set end [lindex $ends 0]
-    set slack [get_property $end slack]
-    set start_point [get_property $end startpoint]
-    set end_point [get_property $end endpoint]
-    with_output_to_variable text {
-        report_checks -path_delay $delay -from $start_point -to $end_point -format full_clock_expanded \
-            -fields {slew cap fanout} -digits 1
-    }
-    set file [open $file_name w]
-    puts -nonewline $file $text
-    close $file
-    puts "paths: worst $kind [get_full_name $start_point] -> [get_full_name $end_point]\
-        slack [format %.1f $slack] ps, in $file_name"
-}
-write_path setup $out_dir/${mode}_${corner}_setup.txt
-write_path hold $out_dir/${mode}_${corner}_hold.txt
 
 # Hold and setup at the scan input of every synchronizer first stage, with the cell that drives it
 set first_stages [get_cells {u_fwq.u_*_sync.first_stage* u_apb.u_*_sync.first_stage*}]
