@@ -217,7 +217,7 @@ README names; what has not run yet is marked planned.
    The handshake allows two beats after ready falls, so such beats break the protocol, and the slice
    has no guard against them. The interface specification now says so. With 1 entry free the outcome
    is still as for a credited burst. The metal revision closes the row with its credit guard, reviewed
-   under `Credit guard`_, except at the end of a core flush (GR-1).", "``test=credit_overrun`` (``make
+   under `Credit guard`_, where the end of a core flush (GR-1) is fixed too.", "``test=credit_overrun`` (``make
    bench-overrun``), outside
    sign-off since its stimulus breaks the handshake; it fails with none free, a listed miss"
 
@@ -352,14 +352,18 @@ rises. Rows GR-1 to GR-3 are faults, and the other rows are cases that hold.
    free, so S6 did not retry it. It was accepted (``rs_retry`` low at 1914) as an unknown opcode: an
    ``ERROR`` command, sequence 1, naming PAT entry 0, which was left waiting for firmware, and a
    no-window error event. The interface specification (Resets in mid-overrun) retries such a
-   writeback.", "minor", "Proposal for the RTL: the guard does not act in the one cycle in which the
-   queue's core side writes ``RESET`` (state ``CORE_RESET_COMMAND`` of ``pe_fwq``), the cycle before
-   the count jumps. ``command_full_ahead`` is ANDed with the inverse of that state, a new net from
-   ``pe_fwq``. A writeback decided in that cycle reaches X3 with 63 free and is taken as in the ECO
-   revision, and the one before it still meets S6 at a count of 0. With this change on a copy, the
-   writeback sampled at 1910 was taken as a plain writeback without command, entry or error event,
-   and the replies of every other case were unchanged. The specification's argument for the count
-   (Metal revision, Decisions) must name the exception.", "none; the review's directed run only"
+   writeback.", "minor", "Fixed in the guard's RTL patch as proposed. ``pe_fwq`` brings out
+   ``cmd_flush_end``, high in state ``CORE_RESET_COMMAND``, and ``command_full_ahead`` is ANDed with
+   its inverse. Synthesis keeps that state as a flop of its own, so the net exists and the cone grows
+   from 10 to 11 spare cells, with no new register. The writeback decided in D1 in that cycle reaches
+   X3 with 63 free and is taken as in the ECO revision, and the one ahead of it still meets S6 at a
+   count of 0. The specification (Metal revision, Decisions) names the exception, and the interface
+   specification gives its outcome (Guard condition, Resets in mid-overrun, Guard cases). On a copy
+   with the patch, the review's directed run accepted the writeback sampled at 1910 without command,
+   entry or error event, and a variant with firmware-window writebacks accepted it with ``REQUEST`` 1
+   naming no entry. The reference model ends a flush that ``fw_rst_n`` holds open in the same way, and ``make
+   reference`` works the case in all three revisions.", "reference model test (``make reference``,
+   ``test_core_flush_ends_in_mid_overrun``); no bench run reaches the case"
    "GR-2", "A firmware-started action that needs a command holds the reply queue while fewer than 16
    slots are free, and the acknowledgments that would free them wait behind it. After a burst of
    writebacks into a firmware-only window left 10 slots free (credited traffic, ``rq_ready`` high),
@@ -370,21 +374,26 @@ rises. Rows GR-1 to GR-3 are faults, and the other rows are cases that hold.
    same. The interface specification (Order against evictions) says that nothing holds up the queue,
    because firmware acknowledges commands without waiting for ring traffic. By the RTL, a ``REPLAY``
    whose lookup needs a command again (a set that is full again, or a parity error) takes the same
-   path, which was not simulated.", "serious", "Proposal: while the action register waits for a command
+   path, which was not simulated.", "serious", "Open. The interface specification states the hazard
+   under S2 and in Order against evictions, and says that the slice does not guard against it in any
+   revision. Firmware must acknowledge every command that it has finished before it sends an
+   ``EVICT`` or a ``REPLAY``, in an earlier reply or in the action's own acknowledgment field, and send
+   the action only when at least 16 slots will then be free. Ring traffic that takes slots after the
+   action is sent can still leave it waiting, so the rule narrows the hazard without closing it. The
+   design change that closes it is the one proposed: while the action register waits for a command
    slot, the core side pops an ``ACK`` at the head of the reply queue and applies its acknowledgment,
-   since an ``ACK`` starts nothing. This changes the reply path of the frozen design (``pe_fwq`` and
-   ``pe_action``), so it is not a metal-only change. Until it is made, the interface specification must
-   state the hazard under S2 and in Order against evictions, and ask firmware to put every
-   acknowledgment that it can give into the action's own reply. R3-2 should point here.", "none"
+   since an ``ACK`` starts nothing. It changes the reply path of the frozen design (``pe_fwq`` and
+   ``pe_action``), so it cannot be taken as a metal-only change.", "none"
    "GR-3", "``fw_rst_n`` was asserted just after the core side took an acknowledgment of ten commands,
    with the stepped pointer at 2 of 11. The pointer kept stepping, so the free count rose by nine during
    the reset and ten writebacks were accepted while ``fw_rst_n`` was low. The interface specification
    (Resets in mid-overrun) says that no acknowledgment arrives during the reset, that the guard keeps
    retrying writebacks, and that slots are freed only by acknowledgments in replies written after the
-   reset.", "minor", "Proposal for the interface specification: an acknowledgment that the core side
-   took before the reset still frees its slots, one a cycle, during the reset, and the guard lets
-   writebacks into them. The RTL needs no change, because the firmware side restarts only once the
-   pointer has caught up.", "none"
+   reset.", "minor", "Fixed in the interface specification (Resets in mid-overrun): an acknowledgment
+   that the core side took before the reset still frees its slots, one a cycle, during the reset, and
+   the guard lets writebacks into them, while replies that it had not taken are flushed with their
+   acknowledgments. The RTL is unchanged, because the firmware side restarts only once the pointer has
+   caught up.", "none"
    "GR-4", "One slot and none free, with no writeback ahead. With F = 1 a writeback into a firmware-only
    window was accepted and took the last slot, and ``STATUS`` read 0 free. With F = 0 a correct
    writeback in a local window, one with lane 3 wrong, and writebacks in a firmware-only, an I/O and

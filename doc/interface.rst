@@ -341,6 +341,20 @@ S2. Firmware-started actions.
   command slot is never retried to firmware: its reply stays at the head of the reply queue and enters
   D1 again. An ``EVICT`` whose block hits an allocated PAT entry ends without effect, because that entry
   may itself wait for a reply behind the eviction. ``DONE``, ``ACK`` and ``SYNC`` do not enter D1.
+
+  An action can need a command: an ``EVICT`` into a set with a directory parity error needs a
+  ``DIR_PARITY``, and a ``REPLAY`` needs whatever command its request needs on the new lookup
+  (``REQUEST``, ``ERROR``, ``DIR_PARITY`` or ``SET_FULL``). While fewer than 16 slots are free, S6
+  retries such an action, and no reply behind it is read, so an acknowledgment behind it cannot free
+  the slots that it waits for. If the acknowledgments ahead of it and in its own reply leave fewer than
+  16 slots free, the action and every reply behind it wait for ever, and only ``rst_n`` ends the wait.
+  The slice does not guard against this hazard, in any revision. To avoid it, acknowledge every
+  command that you have finished before you send an ``EVICT`` or a ``REPLAY``, in an earlier reply or
+  in the action's own acknowledgment field (bits 11:4), and send the action only when at least 16
+  slots will then be free (``STATUS`` bits 14:8 give the count). Otherwise finish commands with
+  ``DONE`` or ``ACK`` first. The rule does not cover slots that ring traffic takes after you send the
+  action: S6 lets a firmware-bound request take a slot while 16 or more are free, and a writeback at a
+  lower count, so a burst of such traffic can still leave the action waiting.
 S3. Directory forwarding.
   X3 corrects its directory result with every update to the same bank and set that its lookup did not
   see: the update decided in X3 one cycle earlier, those in the bank's update queue, and the update
@@ -1048,6 +1062,11 @@ is added. A ``WRITEBACK`` sampled at edge n is retried by the guard when either 
 1. F is 0.
 2. F is 1 and the request sampled at edge n-1 is a ``WRITEBACK`` that the guard did not retry.
 
+The one exception is the end of a core flush, where the free count rises from 0 to 63 at a single
+edge, e (see `Resets in mid-overrun`_). The guard does not act on a ``WRITEBACK`` sampled at e-2,
+although F is 0, because the writeback reaches X3 with 63 slots free. It is decided as in the ECO
+revision, and a command that it needs is written after ``RESET``.
+
 The opcode is read as received, so the guard takes every ``WRITEBACK`` whatever its lane parity, its
 window or its directory set. It decides at edge n+2, before X3 knows whether the writeback needs a
 command (a ``REQUEST``, ``ERROR``, ``PARITY`` or ``DIR_PARITY``), and so it retries writebacks that would
@@ -1117,7 +1136,8 @@ What firmware sees
 Commands arrive in the order written, with consecutive sequence numbers. A retried writeback has no
 command. When the ring stop sends it again and it is accepted, its command is written then and takes
 the next sequence number. Firmware needs no action of its own. Acknowledge commands as usual, and the
-free count rises again.
+free count rises again. An ``EVICT`` or ``REPLAY`` sent while the queue is full waits for ever unless
+the acknowledgments ahead of it free 16 slots (see S2).
 
 Order against the late writeback rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1134,14 +1154,18 @@ Order against evictions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * An ``EVICT`` needs no command, so it takes its entry while the queue is full. An ``EVICT`` into a set
-  with a directory parity error is retried under S6 and stays at the head of the reply queue, as in the
-  ECO revision.
+  with a directory parity error, or a ``REPLAY`` whose lookup needs a command, is retried under S6 and
+  stays at the head of the reply queue, as in the ECO revision. In an overrun the queue is full, so the
+  action waits until the acknowledgments ahead of it have freed 16 slots, and every reply behind it
+  waits too. If they free fewer, the reply path stops for good. Neither the guard nor any other rule
+  prevents this, and the firmware rule under S2 applies.
 * A ring stop that presents a beat in every cycle keeps P0 full, and a firmware-started action waits
   for a cycle without a beat (S2).
 * An entry that waits for an owner's writeback, an eviction or a read with a snoop, keeps waiting while
   the guard retries that writeback. A ``WRITEBACK`` with wrong lane parity that the guard retries hands
-  nothing over, and the entry keeps waiting for data. None of these holds up the queue, because firmware
-  acknowledges commands without waiting for ring traffic.
+  nothing over, and the entry keeps waiting for data. None of these holds up the reply queue, because
+  they wait for ring traffic, not for a reply, and firmware acknowledges commands without waiting for
+  ring traffic.
 
 Resets in mid-overrun
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1154,16 +1178,23 @@ Resets in mid-overrun
    * - ``rst_n`` alone
      - As in `Resets of one domain`_: beats in flight get no reply, both queues are flushed and the PAT
        is cleared. No beat is taken before the directory clear ends, so a beat in the first cycle after
-       ``rst_n`` rises gets no reply. If the flush is still open when the clear ends (the firmware side
-       is held in reset), the free count reads 0 and ``rq_ready`` stays low, and a ``WRITEBACK`` past the
-       credit is retried. After the flush the queue holds ``RESET`` alone, and the first beat after
-       ``rq_ready`` rises is decided with 63 slots free, as in normal operation.
+       ``rst_n`` rises gets no reply. The flush ends at edge e, where ``RESET`` is written and the
+       free count rises from 0 to 63. With the firmware side running, e comes before the clear ends,
+       the queue then holds ``RESET`` alone and the first beat after ``rq_ready`` rises is decided with
+       63 slots free, as in normal operation. If the flush is still open when the clear ends (the
+       firmware side is held in reset), the free count reads 0 and ``rq_ready`` stays low. A
+       ``WRITEBACK`` past the credit sampled at e-3 or earlier is then retried. The guard does not act on
+       one sampled at e-2, which reaches X3 with 63 slots free (see `Guard condition`_), and later ones
+       meet the guard as in normal operation.
    * - ``fw_rst_n`` alone
-     - The core side keeps its count and every unacknowledged command. No acknowledgment arrives during
-       the reset, so the guard keeps retrying writebacks and ``rq_ready`` stays low. After the reset the
-       commands are sent again, oldest first, with their own sequence numbers. A beat in the first cycle
-       after ``fw_rst_n`` rises is decided with the count of that cycle, so a full queue retries it. Slots
-       are freed only by acknowledgments in replies written after the reset.
+     - The core side keeps its count and every unacknowledged command. An acknowledgment that the core
+       side took before the reset still frees its slots during the reset, one a cycle, and the guard
+       lets writebacks into them. Replies that the core side had not taken are flushed with the reply
+       queue, and their acknowledgments with them. Otherwise the count does not rise during the reset,
+       so a full queue stays full, the guard keeps retrying writebacks and ``rq_ready`` stays low. After
+       the reset the commands are sent again, oldest first, with their own sequence numbers. A beat in
+       the first cycle after ``fw_rst_n`` rises is decided with the count of that cycle, so a full queue
+       retries it. From then on slots are freed by acknowledgments in replies written after the reset.
    * - ``presetn`` alone
      - No effect on the guard. ``STATUS`` read after the reset shows the core's count.
 
@@ -1186,6 +1217,10 @@ The table counts F as in `Guard condition`_, for a ``WRITEBACK`` sampled at edge
    * - F is 0
      - Retried, for every ``WRITEBACK``: a correct one in a local window, one into a set with a directory
        parity error, one with wrong lane parity and one in an I/O, firmware-only or no window.
+   * - F is 0, and n is e-2 for a core flush that ends at edge e
+     - Decided as in the ECO revision with 63 slots free. A writeback in a firmware-only window is
+       accepted with a ``REQUEST`` that names no entry, written right after ``RESET`` (sequence number
+       1), and a correct one in a local window is accepted without a command.
    * - An acknowledgment frees a slot at edge n+1 or earlier
      - Counted in F.
    * - An acknowledgment frees a slot at edge n+2 or later

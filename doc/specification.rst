@@ -606,36 +606,46 @@ retries it, X3's own take term stays low and nothing else happens: no command, u
 allocation or error event. The reply register sees a request that is not a writeback and was retried
 for want of command slots, and drives the retry at n+4.
 
-============================  ==============  ===================================================
+============================  ==============  ==================================================================
 Signal                        Module          Change
-============================  ==============  ===================================================
-``command_full_ahead``        ``pe_action``   new net, ``cmd_free <= cmd_valid + writeback``
+============================  ==============  ==================================================================
+``cmd_flush_end``             ``pe_fwq``      new output, ``core_state == CORE_RESET_COMMAND``
+``cmd_flush_end``             ``skagway_pe``  new net from ``u_fwq`` to ``u_action``
+``command_full_ahead``        ``pe_action``   new net, ``(cmd_free <= cmd_valid + writeback) & !cmd_flush_end``
 ``r2_operation[3]`` D input   ``pe_action``   ``d1_operation[3] & !command_full_ahead``
-============================  ==============  ===================================================
+============================  ==============  ==================================================================
 
 ``writeback`` is ``r2_valid & !r2_action & r2_operation[3]``, the D input of ``x3_is_writeback``. The
-comparison is ``cmd_free[6:2] == 0`` together with ``cmd_free[1:0] <= cmd_valid + writeback``. No flop
-is added and no other register changes its D input. Mapped by Yosys and ABC onto the spare functions,
-the cone is 10 cells (two AOI21, one OAI21, two NOR2, two OR2, one AND2, one NAND2, one inverter),
-or 12 cells of two-input gates alone, at most four gates deep:
+comparison is ``cmd_free[6:2] == 0`` together with ``cmd_free[1:0] <= cmd_valid + writeback``.
+``cmd_flush_end`` is high in the last cycle of a core flush, in which the core side of ``pe_fwq`` loads
+``RESET`` and the free count of 63 (see the decisions below). No flop is added and no other register changes
+its D input. Mapped by Yosys and ABC onto the spare functions, the cone is 11 cells (two AOI21, one
+OAI21, three NOR2, one OR2, two AND2, one NAND2, one inverter), or 13 cells of two-input gates alone,
+at most four gates deep:
 
-====================  ==================================================================
+====================  ========================================================================
 Net                   Gate
-====================  ==================================================================
+====================  ========================================================================
 g1                    ``!(cmd_valid | writeback)``
 g2                    ``!((cmd_free[1] | g1) & cmd_free[0])``
 g3                    ``!(cmd_valid & writeback)``
-g4                    ``!(cmd_free[4] | cmd_free[3] | cmd_free[2])`` (OR2, NOR2)
-g5                    ``!((cmd_free[1] & g3) | cmd_free[6] | cmd_free[5])`` (OR2, AOI21)
+g4                    ``!(cmd_free[3] | cmd_free[2]) & !(cmd_free[5] | cmd_flush_end)`` (NOR2, NOR2, AND2)
+g5                    ``!((cmd_free[1] & g3) | cmd_free[6] | cmd_free[4])`` (OR2, AOI21)
 D of r2_operation[3]  ``!((g2 & g4 & g5) | !d1_operation[3])`` (AND2, inverter, AOI21)
-====================  ==================================================================
+====================  ========================================================================
 
 Every input is a register or a net one gate from registers: ``cmd_free`` from ``pe_fwq``, whose bits
-already reach X3 for S6, ``cmd_valid`` and the R2 registers in X3, and ``d1_operation[3]`` from D1. The
-new path ends at a register that the frozen path from ``d1_operation[3]`` reaches with wire alone, so it
-has most of a cycle. The X3 paths that hold the worst setup slack (about +10 ps at the slow corner)
-keep their logic and gain one gate input of load on ``cmd_free``, ``cmd_valid`` and ``writeback``. These
-timing figures are estimates, since the change has not been built on the layout.
+already reach X3 for S6, ``cmd_valid`` and the R2 registers in X3, ``d1_operation[3]`` from D1 and
+``cmd_flush_end`` from ``pe_fwq``. Synthesis encodes ``core_state`` one-hot, so in the flat netlists of
+the frozen design and the ECO revision ``CORE_RESET_COMMAND`` has a flop of its own (named
+``u_fwq.core_state[1]`` there, which is not bit 1 of the RTL's encoding). Its QN output carries the
+inverted state and an inverter that already loads it carries the state, so ``cmd_flush_end`` is an
+existing net and needs no decoding gate. It is the one input that comes from the queue logic on the
+east side rather than from X3 or D1, so it needs the longest new wire, and it enters the cone four gates
+from the D input. The new path ends at a register that the frozen path from ``d1_operation[3]`` reaches
+with wire alone, so it has most of a cycle. The X3 paths that hold the worst setup slack (about +10 ps
+at the slow corner) keep their logic and gain one gate input of load on ``cmd_free``, ``cmd_valid`` and
+``writeback``. These timing figures are estimates, since the change has not been built on the layout.
 
 Decisions
 ~~~~~~~~~
@@ -648,7 +658,12 @@ Decisions
   X3 can write one more before the writeback's X3 cycle, and below 16 free slots only a writeback can,
   so that request counts as one command when it is a writeback. Acknowledgments raise the free count by
   at most one slot a cycle, so a cleared writeback finds fewer than 16 free in X3 and S6 always retries
-  it.
+  it. The one larger step is the end of a core flush. The count reads 0 while the queue flushes and
+  becomes 63 at the edge that ends the state ``CORE_RESET_COMMAND``, so a writeback cleared in that
+  state would reach X3 with 63 free and be taken as an unknown opcode, with an ``ERROR`` or ``REQUEST``
+  command that names a PAT entry, which then waits for firmware. The guard is therefore off in that
+  one cycle. The writeback that is in D1 then reaches X3 with 63 free and is taken as in the ECO
+  revision, and the one ahead of it, cleared a cycle earlier, meets S6 at a count of 0.
 * Every writeback. Whether a correct writeback in a local or remote window needs a command
   (``DIR_PARITY``) is known only from the directory read in R2, after the guard has decided. The guard
   therefore takes every writeback, and it also retries some that would find one slot free: those
@@ -660,7 +675,9 @@ Decisions
   least 3 slots are free and the guard does not act. It acts only on beats past the credit.
 * The reset flush. While the queues flush after ``rst_n``, the free count reads 0 and the queue takes no
   command. In the ECO revision a writeback taken then, which only a ring stop past its credit can send,
-  loses its command. The guard retries it.
+  loses its command. The guard retries it, except in the flush's last cycle, whose writeback meets the
+  restored count in X3 and writes its command after ``RESET``. The flush outlasts the directory clear
+  only while ``fw_rst_n`` holds the firmware side, so this is the only time that beats meet it.
 
 Verification
 ~~~~~~~~~~~~
@@ -670,8 +687,14 @@ The reference model takes the guard when it is built with ``credit_guard=True``,
 cases in all three revisions where they differ: one slot and no slot free, a writeback one place ahead
 with and without a command, an acknowledgment at each edge from n to n+3, the late rule and an
 eviction during an overrun, every kind of writeback with the queue full, ``rst_n`` and ``fw_rst_n`` in
-mid-overrun with a beat in the first cycle after each, and credited traffic, which the guard never
-retries. The model's own free count takes an acknowledgment when the reply is read, earlier than the RTL.
+mid-overrun with a beat in the first cycle after each, the end of a core flush that ``fw_rst_n`` holds
+open past the directory clear, and credited traffic, which the guard never retries. The model holds
+such a flush open while ``fw_rst_n`` is applied and ends it at the second edge after ``fw_rst_n``
+rises. Its own free count takes an acknowledgment when the reply is read, earlier than the RTL. A
+further test, the same in every revision, sends an ``EVICT`` into a set with a directory parity error
+while 10 slots are free. With the acknowledgment in a later ``ACK`` the eviction is retried under S6
+for the whole run and the ``ACK`` is never read. With it in the eviction's own reply the
+``DIR_PARITY`` command is written.
 
 The ECO revision's testbench was built with Verilator on a copy of the tree with both RTL patches and
 the bench patch. These runs passed: ``workload`` (``FIGURE spread_accepts_per_kcycle 1000``), ``random``
@@ -680,14 +703,31 @@ with seeds 1, 2 and 3, ``stress`` with seed 3, ``review``, ``review2``, ``review
 bench expects the ECO revision's behaviour: the parity writeback of owner 10, sampled at 2760 with no
 slot free and one edge behind a writeback that took the last one, is retried. On the ECO revision the
 same run fails later, when ``rq_ready`` rises with no slot free. The bench's overrun case must follow
-the interface specification before it can pass.
+the interface specification before it can pass. None of these runs meets the flush exception. A copy
+of the RTL that printed every last cycle of a core flush counted 46 of them over the runs, none with a
+request in D1.
+
+That case was run with a directed bench that is not in the repository: ``fw_rst_n`` held across a
+pulse of ``rst_n`` and released about 100 cycles after the directory clear, with a writeback every edge.
+Without the flush exception, a correct local writeback sampled two edges before the count rose was
+taken as an unknown opcode (``ERROR`` 1 naming PAT entry 0, which was left waiting for firmware, and a
+no-window error event), and a firmware-window one as a ``REQUEST`` naming entry 0. With it, the local
+writeback was accepted without a command and the firmware-window one with ``REQUEST`` 1 naming no
+entry, the writebacks before them were retried, and entry 0 stayed free. The bench's other cases gave
+the same logs with and without the exception. The same bench showed the hazard of S2 on the RTL. An
+``EVICT`` into a set with a directory parity error, sent at 10 free slots, stayed in the action register
+for the 2,000 cycles that followed with the ``ACK`` behind it unread. With the acknowledgment in its own
+reply it wrote its ``DIR_PARITY`` command at once.
 
 A Yosys equivalence run (``equiv_simple`` and ``equiv_induct``) proves ``pe_action`` of the metal
-revision equal to that of the ECO revision when ``cmd_free`` is tied to 3 or 4 on both sides. With
-``cmd_free`` free, ``r2_operation[3]`` is the only unproven one of 2,625 ``$equiv`` cells. Bounded SAT runs from any state show that a writeback in D1 with no slot free,
-or with one free behind a writeback in X3 or a command written at that edge, leaves ``cmd_valid``,
-``update_valid``, ``payload_write_enable`` and the three error events low, sets ``x3_retry_other`` and
-takes no allocation, merge or handoff. The same run on the ECO revision's unit finds a counterexample.
+revision equal to that of the ECO revision, for every ``cmd_free``, when ``cmd_flush_end`` is tied high
+(2,625 ``$equiv`` cells), and equal to the unit without the flush exception when it is tied low. Bounded
+SAT runs from any state, with ``cmd_flush_end`` low in the D1 cycle, show that a writeback in D1 with
+no slot free, or with one free behind a writeback in X3 or a command written at that edge, leaves
+``cmd_valid``, ``update_valid``, ``payload_write_enable`` and the three error events low, sets
+``x3_retry_other`` and takes no allocation, merge or handoff. The same run on the ECO revision's unit
+finds a counterexample. With ``cmd_flush_end`` high, a writeback in D1 with no slot free reaches X3
+as a writeback, and the same run with it low finds a counterexample.
 
 The protocol models are unchanged, because neither holds a beat past the credit. The message model has
 no credit, and the pipeline model presents beats only up to two edges after ``rq_ready`` falls and

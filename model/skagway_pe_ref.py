@@ -15,6 +15,9 @@
 # credit rule forbids (rq_ready low at that edge and the three before it) is listed as a violation.
 # The credit guard reads the free command count after the edge that loads D1, as the RTL does, but an
 # acknowledgment reaches that count at the model's own step, not after the RTL's crossing delay.
+# After a core reset the queue flush ends at once while the firmware side runs. While fw_rst_n holds
+# it, the flush stays open, the free count reads 0 and no command is written. It ends at the second
+# edge after fw_rst_n rises, where RESET is written and the count jumps from 0 to 63.
 
 import json
 from collections import deque
@@ -488,6 +491,7 @@ class SkagwayPE:
                          REGISTER_NO_WINDOW_COUNT: 0, REGISTER_DROPPED_REPLY_COUNT: 0}
         self.error_status = 0
         self.in_sync = False
+        self.queue_flush = None
         self.clear_remaining = 0
         self.rq_ready = False
         self.ready_history = deque([False] * 4, maxlen=4)
@@ -496,7 +500,10 @@ class SkagwayPE:
 
     def _start_clear(self):
         self.clear_remaining = self.clear_cycles
-        self._write_command(Command(COMMAND_RESET))
+        if self.firmware_in_reset:
+            self.queue_flush = "open"
+        else:
+            self._write_command(Command(COMMAND_RESET))
 
     def assert_core_reset(self):
         # The command already on fc_* stays offered, because fc_valid never drops before fc_ready.
@@ -532,9 +539,14 @@ class SkagwayPE:
 
     @property
     def command_free(self):
+        if self.queue_flush is not None:
+            return 0
         return QUEUE_DEPTH - (len(self.command_queue) - self.command_acked)
 
     def _write_command(self, command):
+        if self.queue_flush is not None:
+            self.violations.append(f"edge {self.edge}: command lost in the core flush")
+            return
         if self.command_free <= 0:
             self.violations.append(f"edge {self.edge}: command dropped, queue full")
             return
@@ -751,6 +763,13 @@ class SkagwayPE:
         if slot is not None:
             self._decide(slot, edge, free_at_start)
 
+        # end the core flush a cycle after the firmware side leaves reset
+        if self.queue_flush == "last":
+            self.queue_flush = None
+            self._write_command(Command(COMMAND_RESET))
+        elif self.queue_flush == "open" and not self.firmware_in_reset:
+            self.queue_flush = "last"
+
         # fill D1 and plan the bank ports
         self._admit_action(edge)
         self._plan_port(edge)
@@ -806,6 +825,8 @@ class SkagwayPE:
 
     def _read_reply(self, edge):
         if not self.reply_queue or self.pending_action is not None or self.action_in_flight:
+            return
+        if self.queue_flush is not None:
             return
         reply = self.reply_queue.popleft()
         if reply.kind not in REPLY_TYPES.values():
@@ -890,10 +911,13 @@ class SkagwayPE:
 
     # Metal revision: a writeback entering D1 is retried when the command queue may be full at its X3.
     # Commands written up to this edge count, and so does the request now in X3 if it is a writeback,
-    # because below 16 free slots only a writeback can still take one.
+    # because below 16 free slots only a writeback can still take one. In the last cycle of a core flush
+    # the guard does not act, because the count jumps to 63 before the writeback's X3.
     def _guard_writeback(self, edge):
         slot = self.slots.get(edge - 1)
         if not self.credit_guard or slot is None or slot.request is None or slot.action is not None:
+            return
+        if self.queue_flush == "last":
             return
         if slot.request.opcode != WRITEBACK:
             return

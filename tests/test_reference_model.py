@@ -2104,6 +2104,57 @@ def test_core_reset_in_mid_overrun():
     assert model.command_free == 62 and protocol_violations(model) == []
 
 
+@pytest.mark.parametrize("revision", GUARD_REVISIONS)
+def test_core_flush_ends_in_mid_overrun(revision):
+    # rst_n with fw_rst_n held: the directory clear ends while the queue flush is still open
+    model = split_model(**GUARD_REVISIONS[revision])
+    fill_command_queue(model, 0)
+    model.assert_firmware_reset()
+    model.assert_core_reset()
+    model.run(3)
+    model.release_core_reset()
+    model.program_window(0, FIRMWARE_REGION, FIRMWARE_MASK, "firmware")
+    model.program_window(1, 0, 0, "local")
+    while not model.clear_done:
+        model.step()
+    assert model.command_free == 0 and model.command_queue == [] and not model.rq_ready
+
+    # writebacks every edge, and fw_rst_n rises among them
+    held = [beat(model, make_request(WRITEBACK, address(1, 7, 5), 2, 0x60)),
+            beat(model, firmware_writeback(0x61, 2))]
+    model.run(6)
+    stream = []
+    for index in range(10):
+        if index == 4:
+            model.release_firmware_reset()
+        stream.append(beat(model, firmware_writeback(0x700 + index, 2)))
+    model.run(6)
+
+    # the count jumps from 0 to 63 at the edge that writes RESET
+    reset_edge = model.command_queue[0].edge
+    boundary = reset_edge - 2
+    assert model.command_queue[0].kind == COMMAND_RESET and boundary in stream
+    first = model.command_queue[1]
+    print(f"revision {revision}: RESET at {reset_edge}, writeback at {boundary} "
+          f"{decision(model, boundary)['reason']}, first command {first.name} tid {first.tid:#x}")
+
+    # the writeback decided in D1 in the flush's last cycle is taken with 63 free and no entry
+    tid = 0x700 + stream.index(boundary)
+    assert not response(model, boundary).retry
+    assert (first.kind, first.tid, first.has_entry, first.sequence) == (COMMAND_REQUEST, tid, False, 1)
+    assert all(entry is None for entry in model.pat)
+    before = held + [edge for edge in stream if edge < boundary]
+    if revision != "guard":
+        # without the guard a firmware-window writeback taken in the flush loses its command
+        assert not any(response(model, edge).retry for edge in before)
+        assert any("command lost in the core flush" in item for item in model.violations)
+        return
+    assert all(decision(model, edge)["reason"] == "credit_guard" for edge in before)
+    written = [command.tid for command in model.command_queue[1:]]
+    assert written == list(range(tid, tid + len(written)))
+    assert protocol_violations(model) == []
+
+
 def test_firmware_reset_in_mid_overrun():
     model = split_model(**GUARD)
     fill_command_queue(model, 0)
@@ -2130,6 +2181,39 @@ def test_firmware_reset_in_mid_overrun():
     model.run(6)
     assert not response(model, again).retry and model.commands[-1].tid == 0x7F2
     assert protocol_violations(model) == []
+
+
+@pytest.mark.parametrize("revision", GUARD_REVISIONS)
+@pytest.mark.parametrize("acknowledgment", ["behind", "own"])
+def test_action_that_needs_a_command_holds_the_replies_behind_it(revision, acknowledgment):
+    # an EVICT into a set with a directory parity error needs a slot for its DIR_PARITY command
+    model = split_model(**GUARD_REVISIONS[revision])
+    model.preload_directory(2, 5, 0, 0x1234, STATE_E, 1 << 2)
+    model.corrupt_directory(2, 5, 0)
+    fill_command_queue(model, 10)
+    assert model.rq_ready
+    newest = model.command_queue[-1].sequence
+    victim = block(2, 5, 0x1234)
+    sent = model.edge
+    if acknowledgment == "own":
+        model.firmware_reply(Reply(REPLY_EVICT, ack=newest, block=victim))
+    else:
+        model.firmware_reply(Reply(REPLY_EVICT, block=victim))
+        model.firmware_reply(Reply(REPLY_ACK, ack=newest))
+    model.run(400)
+    retries = [item for item in model.decisions
+               if item["edge"] > sent and item["reason"] == "action_S6"]
+    written = [command.kind for command in commands_after(model, sent)]
+    print(f"acknowledgment {acknowledgment}: {len(retries)} S6 retries, {model.command_free} free, "
+          f"commands {written}")
+    if acknowledgment == "behind":
+        # the ACK waits behind the action, which waits for the slots that the ACK would free
+        assert retries and written == [] and model.command_free == 10
+        assert len(model.reply_queue) == 1
+        assert model.pending_action is not None or model.action_in_flight
+        return
+    assert written == [COMMAND_DIR_PARITY] and model.command_free == 63
+    assert not model.reply_queue and model.pending_action is None
 
 
 def test_credited_traffic_never_meets_the_guard():
