@@ -31,11 +31,14 @@ with open(in_file) as source:
             mode = "routed"
             break
 
-# Short name of a macro instance, such as bank0, pat_sram, command_sram_low or way0
+# Short name of a macro instance, such as bank0, pat, command_high or way0
 def macro_label(name):
     parts = name.replace("\\", "").removesuffix(".u_macro").split(".")
-    label = parts[-2] if parts[-1] == "u_sram" and len(parts) > 1 else parts[-1]
-    return label.removeprefix("u_").removeprefix("g_").replace("[", "").replace("]", "")
+    label = parts[-1]
+    if len(parts) > 1 and (label == "u_sram" or (label.startswith("g_") and "[" not in label)):
+        label = parts[-2]
+    label = label.removeprefix("u_").removeprefix("g_").replace("_sram", "")
+    return label.replace("[", "").replace("]", "")
 
 
 # One box per instance, coloured by kind, leaving out the supply vias, taps and fill
@@ -84,7 +87,11 @@ if mode == "routed":
     print(f"image: {len(labels)} macros over the signal wires of M2 to M7")
 
 # Name each macro in its box
+text_size = top.dbbox().width() / 45
 for label, box in labels:
+    # Shorten a name that is wider than its macro to the initials of its words, such as ch for command_high
+    if len(label) * text_size * 0.7 > box.width() * layout.dbu:
+        label = "".join(word[0] for word in label.split("_"))
     text = pya.Text(label, pya.Trans(box.center()))
     text.halign = pya.Text.HAlignCenter
     text.valign = pya.Text.VAlignCenter
@@ -98,7 +105,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
 view.set_config("text-lazy-rendering", "false")
-view.set_config("default-text-size", f"{top.dbbox().width() / 45:.2f}")
+view.set_config("default-text-size", f"{text_size:.2f}")
 view.set_config("text-font", "0")
 view.add_missing_layers()
 numbers = {number: kind for kind, number in kinds.items()}
