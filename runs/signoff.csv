@@ -31,8 +31,8 @@ skagway_pe_eco,cell_area_um2,8343.89
 skagway_pe_eco,core_area_um2,36741.6
 skagway_pe_eco,die_area_um2,38439.9
 skagway_pe_eco,eco_changed_fraction,0.000104466
-skagway_pe_eco,excepted_endpoints,6540
-skagway_pe_eco,exceptions,32
+skagway_pe_eco,excepted_endpoints,6388
+skagway_pe_eco,exceptions,48
 skagway_pe_eco,hold_slack_ns,0.006862
 skagway_pe_eco,max_delays_ns,1.111
 skagway_pe_eco,period_ns,1.111
