@@ -217,9 +217,10 @@ README names; what has not run yet is marked planned.
    The handshake allows two beats after ready falls, so such beats break the protocol, and the slice
    has no guard against them. The interface specification now says so. With 1 entry free the outcome
    is still as for a credited burst. The metal revision closes the row with its credit guard, reviewed
-   under `Credit guard`_, where the end of a core flush (GR-1) is fixed too.", "``test=credit_overrun`` (``make
-   bench-overrun``), outside
-   sign-off since its stimulus breaks the handshake; it fails with none free, a listed miss"
+   under `Credit guard`_, where the end of a core flush (GR-1) is fixed too.", "``test=credit_overrun``: in the
+   metal revision's bench it runs inside the ``review`` run and passes there; on the frozen and ECO
+   revisions it stays outside sign-off (``make bench-overrun``), since its stimulus breaks the
+   handshake, and fails with none free, a listed miss"
 
 Late writeback rule
 -------------------
@@ -400,8 +401,8 @@ rises. Rows GR-1 to GR-3 are faults, and the other rows are cases that hold.
    no window were each retried at n + 4. None wrote a command or raised an error event, and
    ``ERROR_STATUS`` and ``NO_WINDOW_COUNT`` read 0.", "none", "Holds. Each reached X3 with its opcode
    bit clear and was retried under S6.", "``make reference`` (one slot and no slot free, every kind of
-   writeback with the queue full); ``test=credit_overrun``, which fails on the metal revision (a listed
-   miss)"
+   writeback with the queue full); ``test=credit_overrun``, run inside ``review`` in the metal revision's
+   bench"
    "GR-5", "A writeback one place ahead at F = 1. Behind a firmware-window writeback that took the last
    slot, the second was retried and nothing was written over the oldest command. Behind a correct local
    writeback that needed no command, the second was retried although a slot was free in its X3 cycle,

@@ -696,16 +696,21 @@ while 10 slots are free. With the acknowledgment in a later ``ACK`` the eviction
 for the whole run and the ``ACK`` is never read. With it in the eviction's own reply the
 ``DIR_PARITY`` command is written.
 
-The ECO revision's testbench was built with Verilator on a copy of the tree with both RTL patches and
-the bench patch. These runs passed: ``workload`` (``FIGURE spread_accepts_per_kcycle 1000``), ``random``
-with seeds 1, 2 and 3, ``stress`` with seed 3, ``review``, ``review2``, ``review3``, ``reset_core``,
-``reset_fw``, ``reset_apb``, ``firmware``, ``windows`` and ``models``. ``credit_overrun`` fails, as the
-bench expects the ECO revision's behaviour: the parity writeback of owner 10, sampled at 2760 with no
-slot free and one edge behind a writeback that took the last one, is retried. On the ECO revision the
-same run fails later, when ``rq_ready`` rises with no slot free. The bench's overrun case must follow
-the interface specification before it can pass. None of these runs meets the flush exception. A copy
-of the RTL that printed every last cycle of a core flush counted 46 of them over the runs, none with a
-request in D1.
+The metal revision's testbench is the bench patch of the late change followed by a second bench patch
+(``guard_tb.patch``), which adds the guard's cases to ``credit_overrun``. That test's ring stop breaks
+the credit handshake on purpose, and its log says so where the test starts. It prints how often each of
+its 28 cases was reached and fails when one was never reached. Sign-off allows twelve bench runs, so the
+cases run inside ``review``, after review's own cases and a core reset that clears the directory, and
+``+test=credit_overrun`` still runs them alone. The bench was built with Verilator on a copy of the tree
+with both RTL patches and both bench patches. All twelve runs of the bench passed: ``workload``
+(``FIGURE spread_accepts_per_kcycle 1000``), ``review`` (with every case of ``credit_overrun`` reached),
+``review2`` (with ``review3``), ``reset_core``, ``reset_fw``, ``reset_apb``, ``firmware``, ``windows``,
+``random`` with seeds 1 and 2, ``stress`` with seed 3 and ``models`` (with the late rule's cases).
+``credit_overrun`` alone passed too. On the ECO revision, with the same bench, ``credit_overrun`` and
+``review`` fail at the pair of beats that first passes the credit, because the writeback one edge behind
+the one that took the last slot is accepted. None of these runs meets the flush exception. A copy of the
+RTL that printed every last cycle of a core flush counted 37 of them over the twelve runs and 3 in
+``credit_overrun``, none with a request in D1.
 
 That case was run with a directed bench that is not in the repository: ``fw_rst_n`` held across a
 pulse of ``rst_n`` and released about 100 cycles after the directory clear, with a writeback every edge.
