@@ -16,12 +16,16 @@ build/skagway_pe/final/%: override THREADS = 12
 build/skagway_pe_eco/%: override THREADS = 8
 build/skagway_pe_eco/eco/%: override THREADS = 12
 build/skagway_pe_eco/final/%: override THREADS = 12
+build/skagway_pe_metal_eco/%: override THREADS = 8
+build/skagway_pe_metal_eco/eco/%: override THREADS = 12
+build/skagway_pe_metal_eco/final/%: override THREADS = 12
 
 BUILD := build
 
 -include flow/pe_dir_bank.mk
 -include flow/skagway_pe.mk
 -include flow/skagway_pe_eco.mk
+-include flow/skagway_pe_metal_eco.mk
 -include scripts/checks.mk
 
 .PHONY: all model reference bench bench-bank bench-sweep bench-overrun ci signoff handoff
@@ -53,7 +57,8 @@ bench-bank:
 bench-sweep:
 	THREADS=$(THREADS) python3 scripts/seed_sweep.py
 
-# Parity writebacks with beats past the ring stop's credit, outside sign-off; a listed miss in the design review
+# Parity writebacks with beats past the ring stop's credit, outside sign-off; a listed miss of the frozen and ECO
+# revisions in the design review. The metal revision's bench runs the same cases inside its review run.
 bench-overrun:
 	THREADS=$(THREADS) python3 scripts/seed_sweep.py --tests credit_overrun --first 1 --last 1
 

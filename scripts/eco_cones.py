@@ -258,16 +258,17 @@ def check(options):
     for name in sorted(patched.instances):
         if not patched.boundary(name) or register_key(name) in frozen_registers:
             continue
-        master, connections, cell_outputs = patched.instances[name]
+        _, connections, cell_outputs = patched.instances[name]
         twins = []
         for frozen_name in unmatched:
-            frozen_master, frozen_connections, frozen_outputs = frozen.instances[frozen_name]
-            if frozen_master != master:
+            _, frozen_connections, _ = frozen.instances[frozen_name]
+            pins = [pin for pin in connections if pin not in cell_outputs
+                    and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in options.skip_pins)]
+            if any(pin not in frozen_connections for pin in pins):
                 continue
             patched.register_alias[register_key(name)] = register_key(frozen_name)
             patched.values = {}
-            if all(patched.value(net) == frozen.value(frozen_connections.get(pin, ""))
-                   for pin, net in connections.items() if pin not in cell_outputs):
+            if all(patched.value(connections[pin]) == frozen.value(frozen_connections[pin]) for pin in pins):
                 twins.append(frozen_name)
         if len(twins) != 1:
             raise CheckError(f"{name} has no register of its name in the frozen netlist, and {len(twins)} unmatched "
