@@ -67,6 +67,45 @@ under ``build/`` and are not committed. This record lists what was planted and w
    * - same, the late rule's boundary tests (RE-1)
      - the model from before RE-1's fix
      - 6 fail: the writebacks at t - 3 to t - 1 and w + 1, the lower eviction's case and the stream test
+   * - ``scripts/gds_metal_diff.py`` (bank GDS of the release run as reference)
+     - the reference against itself; a copy with one M3 box added; a copy with one of the top cell's own M3
+       shapes moved by 0.2 um
+     - passes: no layer differs; passes with 30/0 M3 listed (1 changed shape); passes with 30/0 M3 listed (5)
+   * - same
+     - a copy with one ``SDFHx1_ASAP7_75t_L`` moved by one site (0.054 um)
+     - fails: 17 base layers changed (V0 71 shapes, M1 39, LISD 46), and M2, M2 pin and V1 inside the cell
+   * - same
+     - a copy with one ``NOR2x1_ASAP7_75t_L`` mirrored in place; one ``XOR2x2_ASAP7_75t_L`` swapped for
+       ``XNOR2x2_ASAP7_75t_L``; one ``BUFx2_ASAP7_75t_L`` swapped for ``BUFx2_ASAP7_75t_SL``
+     - fails: 17 base layers; 6 base layers; 2 base layers (97/0 SLVT and 98/0 LVT, 1 shape each)
+   * - same
+     - a copy with one box on 30/7, a datatype that the ASAP7 layer properties do not name
+     - fails: 30/7 is an unknown layer
+   * - same
+     - a truncated copy; a text file; a copy with its top cell renamed; a copy with a second top cell; a
+       missing file
+     - cannot run (exit 2) on each
+   * - ``scripts/gds_metal_diff.py`` (top GDS of the release run as reference)
+     - the reference against itself; a copy with one M3 box added
+     - passes: no layer differs, 26 s; passes with 30/0 M3 listed (1), 30 s
+   * - same
+     - a copy with one top-level ``NAND2x1_ASAP7_75t_L`` moved by one site; a copy with one
+       ``XOR2x2_ASAP7_75t_L`` inside ``pe_dir_bank`` moved by one site
+     - fails: 17 base layers, 30 s; 17 base layers with four times the counts of one bank, 33 s (a flat XOR of
+       the whole top gives the same counts in 433 s)
+   * - same
+     - the changed top of the late change (3 cells added and 3 removed, 21 fill, tap and decap cells and about
+       29,000 via placements changed)
+     - fails: 10 base layers (M1 1,229 shapes, M1 pin texts 231, V0 78, LISD 58) and 12 metal layers, 270 s
 
 The bench's own checks were tested the same way: 14 output faults planted in a wrapper around a copy
 of the top were each caught by at least one run, before the mutant runs of the sign-off command.
+
+The copies of the GDS files for ``scripts/gds_metal_diff.py`` were made outside ``build/`` and are not
+committed. On every copy of the bank the script's counts equal those of a plain flat XOR of each layer of the
+whole layout, which takes 11 s on the bank against the script's 1 to 2 s.
+
+Note that M1 counts as a base layer, and every V1 via cell carries its own M1 pads. Of the 1,229 changed M1
+shapes of the late change, 1,191 lie outside the changed cells, at V1 vias that moved when nets were routed
+again, while the top cell's own M1 wires are unchanged. A change that only routes again will therefore still
+fail on M1 wherever a V1 via moves.
