@@ -90,7 +90,7 @@ $(METAL)/final/6_final.gds: $(METAL)/gds/inputs.sha
 
 # Metal-only proof: no layer up to M1 differs from the changed top's GDS
 $(METAL)/final/metal_only.passed: $(METAL)/final/6_final.gds $(ECO)/final/6_final.gds scripts/gds_metal_diff.py
-	@python3 scripts/gds_metal_diff.py --reference $(ECO)/final/6_final.gds --revised $< > $(@D)/metal_only.log 2>&1 \
+	@python3 scripts/gds_metal_diff.py $(ECO)/final/6_final.gds $< > $(@D)/metal_only.log 2>&1 \
 	    || { cat $(@D)/metal_only.log; exit 1; }
 	@cat $(@D)/metal_only.log
 	@touch $@

@@ -239,3 +239,13 @@ overflow.
      - 0 (router), 0 (deck)
      - 57,435 cells, 8,343.9 um2; change 3 added, 3 removed
      - `release-1.0 <release-1.0.rst>`_
+   * - release-1.0.1
+     - all levels
+     - fresh clone of ``4f6d735``, crossing exceptions narrowed to the first stages' D pins; ``make signoff`` stopped at the changed top's ``record`` (old exception counts), then ran again with the recorded rows, rebuilding nothing: SIGNOFF PASS for the bank, the top and the changed top; every project check passes
+     - +13.2 (func SS), changed top +12.2
+     - 0
+     - +6.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 57,437 cells, 8,344.1 um2; change 3 added, 3 removed
+     - `release-1.0.1 <release-1.0.1.rst>`_, `paths <paths-1.0.1.rst>`_

@@ -55,6 +55,18 @@ under ``build/`` and are not committed. This record lists what was planted and w
    * - ``scripts/reply_latency.py --run-dir``, after it named the sign-off run to read (release-1.0)
      - a copy of the frozen top's 12 sign-off bench logs with ``BENCH FAIL`` added to one
      - fails: ``test=random,seed=1.log`` FAILED
+   * - ``scripts/reply_latency.py``, after the run folder and the top became required (release-1.0.1)
+     - no ``--run-dir``; the frozen top's sign-off folder given as the changed top's (``--top
+       skagway_pe_eco``); the bank's early sign-off folder given as the top's
+     - usage error, exit 2; cannot run: the folder holds a sign-off run of ``skagway_pe``; cannot run: a run
+       of ``pe_dir_bank``. With the right top on the same folder it passes.
+   * - ``scripts/worst_paths.py`` (release-1.0.1)
+     - the frozen top of release-1.0.1 timed with the constraints of ``d22ad9d``, whose hold exceptions name
+       the first stages as whole cells
+     - fails: 38 of 38 scan links into the first stages have no hold check, in both modes and corners
+   * - ``scripts/eco_spare_map.py``
+     - a copy of the script that maps NAND onto AND2, on the late change's plan
+     - cannot run: the mapped cone differs from the plan at ``u_ingress.rs_retry/D``
    * - ``scripts/floorplan_utilization.py``
      - the placed database given as the floorplan
      - fails: 55.92%

@@ -112,3 +112,47 @@ check-eco-reply-latency:
 
 check-eco-worst-paths:
 	$(WORST_PATHS) --build $(ECO_TOP) --signoff $(ECO_TOP)/signoff --out $(ECO_TOP)/paths
+
+# The same checks on the metal revision
+# The reply slot reads its bench runs, whose review run holds the credit-overrun cases.
+METAL_TOP := build/skagway_pe_metal_eco
+METAL_FLAT := --top-netlist $(METAL_TOP)/final/6_final.v --top-spef $(METAL_TOP)/final/6_final.spef
+CHECKS_METAL := check-metal-reset-xcheck check-metal-scan-flush check-metal-clock-skew check-metal-flat-timing \
+    check-metal-ir-drop check-metal-slvt-share check-metal-reply-latency check-metal-worst-paths
+
+.PHONY: checks-metal $(CHECKS_METAL)
+
+checks-metal:
+	@failed=""; \
+	for check in $(CHECKS_METAL); do \
+	    echo "checks: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: every check of the metal revision passed"
+
+check-metal-reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --rtl-dir $(METAL_TOP)/tree/rtl
+
+check-metal-scan-flush:
+	THREADS=$(THREADS) $(PYTHON) scripts/scan_flush.py skagway_pe --netlist $(METAL_TOP)/final/6_final.v \
+	    --chains build/skagway_pe/scan/chains.txt
+
+check-metal-clock-skew:
+	$(PYTHON) scripts/clock_tree.py $(METAL_FLAT) --work build/checks/metal_clock_tree
+
+check-metal-flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(METAL_FLAT) --work build/checks/metal_flat_timing \
+	    --top-report $(METAL_TOP)/signoff/report.json --top-figures $(METAL_TOP)/final/6_final.figures
+
+check-metal-ir-drop:
+	$(PYTHON) scripts/ir_drop_sum.py --top-report $(METAL_TOP)/signoff/report.json
+
+check-metal-slvt-share:
+	$(PYTHON) scripts/slvt_share.py --top-netlist $(METAL_TOP)/final/6_final.v
+
+check-metal-reply-latency:
+	$(PYTHON) scripts/reply_latency.py --run-dir $(METAL_TOP)/signoff --top skagway_pe_metal_eco
+
+check-metal-worst-paths:
+	$(WORST_PATHS) --build $(METAL_TOP) --signoff $(METAL_TOP)/signoff --out $(METAL_TOP)/paths
