@@ -85,7 +85,13 @@ under ``build/`` and are not committed. This record lists what was planted and w
      - passes: no layer differs; passes with 30/0 M3 listed (1 changed shape); passes with 30/0 M3 listed (5)
    * - same
      - a copy with one ``SDFHx1_ASAP7_75t_L`` moved by one site (0.054 um)
-     - fails: 17 base layers changed (V0 71 shapes, M1 39, LISD 46), and M2, M2 pin and V1 inside the cell
+     - fails: 17 base layers changed (V0 71 shapes, M1 39, LISD 46), and M2, M2 pin and V1 inside the cell.
+       Every changed base-layer shape comes from other cells and macros, none from via cells.
+   * - same
+     - a copy with one ``VIA_VIA12`` placement moved by one M2 track (36 nm); a copy with one of the top
+       cell's own M1 wires moved by 0.2 um
+     - fails: M1 only, 2 shapes, both from via cells, and the last line reads ``base layers changed only
+       inside via cells: M1 drawing (2 shapes)``; fails: M1 only, 1 shape, from the top cell's own shapes
    * - same
      - a copy with one ``NOR2x1_ASAP7_75t_L`` mirrored in place; one ``XOR2x2_ASAP7_75t_L`` swapped for
        ``XNOR2x2_ASAP7_75t_L``; one ``BUFx2_ASAP7_75t_L`` swapped for ``BUFx2_ASAP7_75t_SL``
@@ -99,16 +105,20 @@ under ``build/`` and are not committed. This record lists what was planted and w
      - cannot run (exit 2) on each
    * - ``scripts/gds_metal_diff.py`` (top GDS of the release run as reference)
      - the reference against itself; a copy with one M3 box added
-     - passes: no layer differs, 26 s; passes with 30/0 M3 listed (1), 30 s
+     - passes: no layer differs, 26 s (27 s with the sources of base-layer shapes counted); passes with
+       30/0 M3 listed (1), 30 s
    * - same
      - a copy with one top-level ``NAND2x1_ASAP7_75t_L`` moved by one site; a copy with one
        ``XOR2x2_ASAP7_75t_L`` inside ``pe_dir_bank`` moved by one site
      - fails: 17 base layers, 30 s; 17 base layers with four times the counts of one bank, 33 s (a flat XOR of
-       the whole top gives the same counts in 433 s)
+       the whole top gives the same counts in 433 s). With sources counted, the second case gives the same
+       counts, every one from other cells and macros (the four banks), in 29 s.
    * - same
      - the changed top of the late change (3 cells added and 3 removed, 21 fill, tap and decap cells and about
        29,000 via placements changed)
-     - fails: 10 base layers (M1 1,229 shapes, M1 pin texts 231, V0 78, LISD 58) and 12 metal layers, 270 s
+     - fails: 10 base layers (M1 1,229 shapes, M1 pin texts 231, V0 78, LISD 58) and 12 metal layers, 270 s.
+       With sources counted, the counts are the same in 359 s. M1 has 1,194 shapes from via cells alone, 9
+       from other cells alone and 26 from both. The other 9 base layers change only in other cells.
 
 The bench's own checks were tested the same way: 14 output faults planted in a wrapper around a copy
 of the top were each caught by at least one run, before the mutant runs of the sign-off command.
@@ -117,7 +127,13 @@ The copies of the GDS files for ``scripts/gds_metal_diff.py`` were made outside 
 committed. On every copy of the bank the script's counts equal those of a plain flat XOR of each layer of the
 whole layout, which takes 11 s on the bank against the script's 1 to 2 s.
 
-Note that M1 counts as a base layer, and every V1 via cell carries its own M1 pads. Of the 1,229 changed M1
-shapes of the late change, 1,191 lie outside the changed cells, at V1 vias that moved when nets were routed
-again, while the top cell's own M1 wires are unchanged. A change that only routes again will therefore still
-fail on M1 wherever a V1 via moves.
+Note that M1 counts as a base layer, and every V1 via cell carries its own M1 pads, so a change that only
+routes again still fails on M1 wherever a V1 via moves. To tell such a change from a moved or swapped cell,
+the script reports where each changed base-layer shape comes from. The three sources are the via cells placed
+in the top, the other cells and macros placed in the top with everything inside them (a bank's own vias
+included), and the top cell's own shapes. Each source is XORed on its own, and a changed shape is put down to
+the one source whose XOR it overlaps, or to more than one. A via cell is recognized by its content: it holds
+no instances and has shapes only on the drawing layers of one cut from V1 up and of the two metals that the
+cut joins. In the release top GDS these are exactly the 24 cells whose names begin with ``VIA_``. The last
+line of the report says whether the base layers changed only inside via cells. The pass and fail rule is
+unchanged.

@@ -160,25 +160,120 @@ class TreeCompare:
         return self.windows[name]
 
 
+def find_via_cells(layout, names):
+    """Name the leaf cells whose shapes lie on the drawing layers of one cut from V1 up and its two metals only."""
+    found = set()
+    for cell in layout.each_cell():
+        if cell.child_cells() > 0:
+            continue
+        labels = set()
+        for index in layout.layer_indexes():
+            if not cell.shapes(index).is_empty():
+                info = layout.get_info(index)
+                labels.add(names.get((info.layer, info.datatype)))
+        cuts = [label for label in labels if label and re.fullmatch(r"V[1-9]\d* drawing", label)]
+        if len(cuts) != 1:
+            continue
+        level = int(cuts[0].split(" ")[0][1:])
+        if labels <= {cuts[0], f"M{level} drawing", f"M{level + 1} drawing"}:
+            found.add(cell.name)
+    return found
+
+
 def plural(count, noun):
     return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
 
 
-def placed_change(layouts, tops, indexes, window):
+SOURCES = ("via cells", "other cells and macros", "top cell")
+
+
+def source_iterators(layout, top, index, window, vias):
+    """Split the placed shapes of one layer by what the top holds them in: a via cell, another cell, or itself."""
+    def iterator(min_depth, max_depth, selected, unselected):
+        shapes = pya.RecursiveShapeIterator(layout, top, index, window, False)
+        shapes.min_depth = min_depth
+        if max_depth is not None:
+            shapes.max_depth = max_depth
+        if selected is not None:
+            shapes.unselect_all_cells()
+            shapes.select_cells(selected)
+        if unselected is not None:
+            shapes.unselect_cells(unselected)
+        return shapes
+
+    # Count a via inside a placed cell, such as a bank's own routing, with that cell
+    return ([lambda: iterator(1, 1, vias, None)],
+            [lambda: iterator(1, None, None, vias), lambda: iterator(2, None, vias, None)],
+            [lambda: iterator(0, 0, None, None)])
+
+
+def placed_layer(iterators, window):
+    region = pya.Region()
+    texts = Counter()
+    for make in iterators:
+        region += pya.Region(make())
+        texts.update((text.string, text.trans.disp.x, text.trans.disp.y) for text in pya.Texts(make()).each())
+    return region & window, texts
+
+
+def both_ways(counter):
+    return (counter[0] - counter[1]) + (counter[1] - counter[0])
+
+
+def placed_change(layouts, tops, indexes, window, vias, attribute):
     """XOR the placed shapes and texts of one layer inside the window and count what differs."""
     # A region drops texts, so labels are compared apart, by string and placed position
+    groups = []
+    for layout, top, index, cells in zip(layouts, tops, indexes, vias):
+        if index is None:
+            groups.append([[], [], []] if attribute else [[]])
+        elif attribute:
+            groups.append(source_iterators(layout, top, index, window, cells))
+        else:
+            groups.append([[lambda layout=layout, top=top, index=index:
+                            pya.RecursiveShapeIterator(layout, top, index, window, False)]])
+    placed = [[placed_layer(iterators, window) for iterators in side] for side in groups]
     regions = []
     texts = []
-    for layout, top, index in zip(layouts, tops, indexes):
-        if index is None:
-            regions.append(pya.Region())
-            texts.append(Counter())
-            continue
-        regions.append(pya.Region(pya.RecursiveShapeIterator(layout, top, index, window, False)) & window)
-        found = pya.Texts(pya.RecursiveShapeIterator(layout, top, index, window, False))
-        texts.append(Counter((text.string, text.trans.disp.x, text.trans.disp.y) for text in found.each()))
-    changed_texts = sum(((texts[0] - texts[1]) + (texts[1] - texts[0])).values())
-    return (regions[0] ^ regions[1]).count() + changed_texts
+    for side in placed:
+        region = pya.Region()
+        for part, _ in side:
+            region += part
+        regions.append(region)
+        texts.append(sum((part_texts for _, part_texts in side), Counter()))
+    change = regions[0] ^ regions[1]
+    changed_texts = both_ways(texts)
+    count = change.count() + sum(changed_texts.values())
+    if not attribute:
+        return count, None
+
+    # Put each changed shape down to the sources whose own XOR it overlaps
+    source_changes = [placed[0][source][0] ^ placed[1][source][0] for source in range(len(SOURCES))]
+    source_texts = [both_ways([placed[0][source][1], placed[1][source][1]]) for source in range(len(SOURCES))]
+    tally = Counter()
+    for source, others in ((0, (1, 2)), (1, (0, 2)), (2, (0, 1))):
+        alone = change.overlapping(source_changes[source])
+        for other in others:
+            alone = alone.not_overlapping(source_changes[other])
+        tally[source] = alone.count()
+    unplaced = change
+    for source_change in source_changes:
+        unplaced = unplaced.not_overlapping(source_change)
+    tally["none"] = unplaced.count()
+    for text, times in changed_texts.items():
+        holders = [source for source in range(len(SOURCES)) if source_texts[source][text]]
+        tally[holders[0] if len(holders) == 1 else ("none" if not holders else "several")] += times
+    tally["several"] = count - sum(tally[source] for source in range(len(SOURCES))) - tally["none"]
+    return count, tally
+
+
+def describe(tally):
+    parts = [f"{SOURCES[source]} {tally[source]}" for source in range(len(SOURCES))]
+    if tally["several"]:
+        parts.append(f"more than one source {tally['several']}")
+    if tally["none"]:
+        parts.append(f"no source found {tally['none']}")
+    return ", ".join(parts)
 
 
 def check(options):
@@ -202,6 +297,14 @@ def check(options):
     layouts = (reference, new)
     tops = (reference_top, new_top)
 
+    # Tell via cells by their content, and only where both files agree
+    via_names = find_via_cells(reference, names) & find_via_cells(new, names)
+    vias = [[layout.cell(name).cell_index() for name in sorted(via_names) if layout.has_cell(name)]
+            for layout in layouts]
+    examples = ", ".join(sorted(via_names)[:2])
+    say(KEY, f"via cells: {len(via_names)} of {reference.cells()} cells hold shapes only on the drawing layers of "
+             f"one cut from V1 up and the two metals it joins{f' (for example {examples})' if examples else ''}")
+
     # Match layers by layer/datatype and hold every one to the layer properties
     layers = {}
     for side, layout in enumerate(layouts):
@@ -222,6 +325,7 @@ def check(options):
     # Count the placed change of each layer inside its windows
     changed_base = []
     changed_upper = []
+    base_tallies = {}
     flattened = 0
     largest_window = 0
     for key in sorted(layers):
@@ -231,23 +335,43 @@ def check(options):
         window.merge()
         flattened += 1
         largest_window = max(largest_window, window.area())
-        count = placed_change(layouts, tops, layers[key], window)
-        if count == 0:
-            continue
         if key not in names:
             kind = "unknown layer"
         else:
             kind = "metal" if key[0] in upper else "base"
+        count, tally = placed_change(layouts, tops, layers[key], window, vias, kind == "base")
+        if count == 0:
+            continue
+        if kind != "unknown layer":
             (changed_upper if kind == "metal" else changed_base).append(key)
-        say(KEY, f"{key[0]}/{key[1]} {names.get(key, 'unnamed')} ({kind}): {plural(count, 'changed shape')}")
+        line = f"{key[0]}/{key[1]} {names.get(key, 'unnamed')} ({kind}): {plural(count, 'changed shape')}"
+        if tally is not None:
+            base_tallies[key] = (count, tally)
+            line += f" ({describe(tally)})"
+        say(KEY, line)
 
     square_um = reference.dbu ** 2
     say(KEY, f"counted: cell trees compared by name, then shapes flattened as placed and XORed only inside "
              f"windows around the differences, in one thread ({plural(flattened, 'layer')}, windows of at most "
              f"{largest_window * square_um:.2f} um2 on a layer, die {reference_top.bbox().area() * square_um:.1f} "
              f"um2); a count is of merged XOR polygons plus changed texts")
+    say(KEY, "sources of base-layer shapes: each changed shape goes to the via cells placed in the top, the other "
+             "cells and macros placed in the top with everything inside them, or the top cell's own shapes, by "
+             "which of these three XORed apart it overlaps")
     say(KEY, f"changed: {plural(len(changed_base), 'base layer')}, {plural(len(changed_upper), 'metal layer')}; "
              f"{plural(len(unknown), 'unknown layer')} ({time.monotonic() - started:.0f} s)")
+
+    # Sum up whether a base layer changed anywhere but in a via cell
+    outside = {key: count - tally[0] for key, (count, tally) in base_tallies.items() if count > tally[0]}
+    if not changed_base:
+        say(KEY, "base layers changed: none")
+    elif not outside:
+        say(KEY, "base layers changed only inside via cells: " + ", ".join(
+            f"{names[key]} ({plural(count, 'shape')})" for key, (count, _) in sorted(base_tallies.items())))
+    else:
+        say(KEY, "base layers changed by other cells, macros or the top cell's own shapes: " + ", ".join(
+            f"{names[key]} ({others} of {plural(base_tallies[key][0], 'shape')})"
+            for key, others in sorted(outside.items())))
     return not changed_base and not unknown
 
 
