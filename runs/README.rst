@@ -249,3 +249,13 @@ overflow.
      - 0 (router), 0 (deck)
      - 57,437 cells, 8,344.1 um2; change 3 added, 3 removed
      - `release-1.0.1 <release-1.0.1.rst>`_, `paths <paths-1.0.1.rst>`_
+   * - metal-1
+     - ``skagway_pe_metal_eco``
+     - the credit guard on copies of release-1.0.1's changed top: 10 spares rewired, 1 gate tied, no cell added, removed or moved; 23 changed nets routed, 0 unchanged; GDS comparison fails on 180 M1 shapes, all V1 landing pads
+     - +11.0 (flow, SS)
+     - 0
+     - +5.8 (flow, FF)
+     -
+     - 0 (router)
+     - 57,437 cells
+     - `metal-1 <metal-1.rst>`_

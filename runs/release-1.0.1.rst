@@ -74,3 +74,23 @@ The project's checks all passed on the frozen top:
    flat timing: func SS setup +11.6 ps, FF hold +5.9 ps, at most 3.5 ps from the views
    IR summed over levels 1.766%; SLVT 3.07% (top), 3.73% (bank); floorplan utilization 53.49%; reply slot 0 misses
    worst paths: each equal to sign-off's figure; 38 of 38 synchronizer scan links checked, worst hold +15.2 ps
+
+and on the changed top:
+
+.. code-block:: text
+
+   reset X-check 0, chain flush 0, clk skew read flat 141.8 ps (SS)
+   flat timing: func SS setup +10.8 ps, FF hold +5.8 ps, at most 3.6 ps from the views
+   IR summed over levels 1.766%; SLVT 3.07%; reply slot 0 misses in the patched bench's 12 runs
+   worst paths: 38 of 38 synchronizer scan links checked
+
+The second ``make signoff`` took 42 minutes, all of it sign-off and checks. In this run the worst-path
+check was still its first form (``4f6d735``), which timed the worst paths in sessions of its own on the
+flow's parasitics. Its later form (``a6800b0``) takes them from the sign-off reports and checks each
+against the sign-off figure; it was run on the same databases after the release, passed on both tops, and
+gave the excerpts of ``runs/paths-1.0.1.rst``. The first form read fewer paths in ``shift``, since
+OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1.
+
+Each configuration was then run with ``--release`` in the same checkout: ``pe_dir_bank`` SIGNOFF PASS
+(29), ``skagway_pe`` SIGNOFF PASS (30), ``skagway_pe_eco`` SIGNOFF PASS (31). Here the checkout lies
+beside the locked limits, so ``lock`` was judged in every run. ``make handoff`` was not run on this build.

@@ -12,61 +12,74 @@ eviction does not hold is retried) is built as an ECO on the frozen top, `skagwa
 
 ![Routed top level](runs/skagway_pe_routed.png)
 
-Release 1.0 is signed off. From a fresh clone of `5b0489f` with an empty build folder, one
-uninterrupted `make signoff` (run release-1.0, 2 h 52 min) built the bank, the top and the late change
-to GDS and gave **SIGNOFF PASS** for `pe_dir_bank` (28 checks), `skagway_pe` (29, DRC and LVS included)
-and `skagway_pe_eco` (30, with its `frozen` comparison), and every project check passed on both tops
-(the frozen top's reply slot after a fix to its check, below). Each configuration then passed again
-with `--release`. Release 1.0 is commit `5b0489f`, the one that run was built from, and the tag `v1.0`
-marks the documents that go with it. The commits between them change only the reference model, its
-tests, the reply-slot check, the recorded figures and the documents, and no build input. Figures that
-rest on the typical-only SRAM views are estimates. signoff/pending is empty.
+*The routed top of run release-1.0.1: the macros as named boxes (bank0 to bank3; p, the PAT SRAM; ch and cl,
+rh and rl, the command and reply queue SRAMs, high above low) over the signal wires of M2 and M3 (tan), M4 and
+M5 (blue) and M6 and M7 (mauve). Supply straps and the wires over the macros are not drawn.*
+
+Release 1.0.1 is signed off. It narrows the crossing exceptions to the first stages' D pins, so that the
+synchronizers' scan inputs keep their hold checks, and it commits the worst paths of both tops
+(`runs/paths-1.0.1.rst`). A fresh clone of `4f6d735` with an empty build folder ran `make signoff` (run
+release-1.0.1). The changed top's sign-off then failed `record` alone, since runs/signoff.csv still held the
+old exception counts (32 exceptions, now 48). With the rows that `signoff --record` wrote on the same
+databases, `make signoff` was run again in that checkout, rebuilt nothing, and gave **SIGNOFF PASS** for
+`pe_dir_bank` (29 checks), `skagway_pe` (30) and `skagway_pe_eco` (31), and every project check passed on both
+tops. Release 1.0.1 is commit `4f6d735` with the runs/signoff.csv of `c507301`, and the tag `v1.0.1` marks
+the documents that go with it. Figures that rest on the typical-only SRAM views are estimates.
+signoff/pending is empty.
 
 | Target (requirements) | Limit | Frozen top `skagway_pe` | Changed top `skagway_pe_eco` |
 |---|---|---|---|
-| Core clock, SS, 5% OCV | 1.111 ns, slack >= 0 | bank +12.9 ps; top func +11.0 ps, shift +70.7 ps | func +10.4 ps, shift +28.7 ps |
-| Hold at FF | slack >= 0 | bank +13.8 ps; top +6.9 ps | +6.9 ps |
-| Setup at TT and FF | slack >= 0 | +137.6 ps, +195.0 ps | +137.0 ps, +196.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 49.7 ps | 49.9 ps |
+| Core clock, SS, 5% OCV | 1.111 ns, slack >= 0 | bank +12.9 ps; top func +13.2 ps, shift +69.4 ps | func +12.2 ps, shift +23.7 ps |
+| Hold at FF | slack >= 0 | bank +13.8 ps; top +6.0 ps | +5.9 ps |
+| Setup at TT and FF | slack >= 0 | +139.1 ps, +196.8 ps | +139.1 ps, +195.4 ps |
+| Clock-pin slew at TT | at most 60 ps | 50.2 ps | 50.0 ps |
 | Slew, capacitance | Liberty and SDC limits | met (`electrical`) | met |
 | Outline, pins, macros | frozen with the RTL | die 231.120 x 166.320 um, 38,439.9 um2 | unchanged (`frozen`: ports, pins, pin order, outline, placement with 3 named exceptions) |
 | Static IR drop | 2% over both levels, 1.5% at the top | top 1.448%, summed with the bank 1.766% | 1.448%, summed 1.766% |
 | Reply to a request | at most 6 cycles | edge n+4, 0 misses in 12 bench runs | edge n+4, 0 misses in 12 runs of the patched bench |
-| SLVT share | at most 32% | top 3.05%, bank 3.73% | 3.05% |
+| SLVT share | at most 32% | top 3.07%, bank 3.73% | 3.07% |
 | Power, typical workload | estimate | 119.9 mW | 119.9 mW |
-| ECO size | at most 3% of placed instances added, removed or moved | | 3 added, 3 removed, 0 moved of 57,435 placed: 0.010%; 2 spares rewired, 18 nets routed again |
-| Size | about 48,000 estimated, about 61,000 planned | 53,016 cells after synthesis, 57,435 placed | 53,373 after synthesis of the patched RTL, 57,435 placed |
+| ECO size | at most 3% of placed instances added, removed or moved | | 3 added, 3 removed, 0 moved of 57,437 placed: 0.010%; 2 spares rewired, 18 changed and 1,960 stranded nets routed again |
+| Size | about 48,000 estimated, about 61,000 planned | 53,016 cells after synthesis, 57,437 placed | 53,373 after synthesis of the patched RTL, 57,437 placed |
 | Routing and DRC | no violation | 0 router, 0 DRC | 0 router, 0 DRC |
 
-All figures are from run release-1.0 (`signoff` reports of each level); the top's equal release-4's.
-The sums over levels, SLVT share and reply slot come from `make checks` and `make checks-eco` in the
-same run, and the reply slot of the frozen top from the corrected check run again on that build.
+All figures are from run release-1.0.1 (the `signoff` reports of each level). The sums over levels, SLVT
+share, reply slot and worst paths come from `make checks` and `make checks-eco` in the same run.
 
 ## What was run and what was not
 
-Run: release-1.0 as above, then `signoff run --release` on each configuration; `make handoff` on
-release-1.0's databases (every stand-alone SDC within 0.002 ps of the flow's constraints, for the bank,
-the frozen top and the changed top); `make model` at `d06df05` (both Murphi models pass); CI from a
-fresh clone with an empty HOME at `08e3bc1` (9 min 32 s, passed); `signoff lock` in the project's
-folder (LOCK PASS). In release-1.0 the `lock` check had nothing to compare, since that checkout stands
-outside the project's folder. The frozen top's reply-slot check inside the make read the changed top's
-bench logs; after its fix (`08e3bc1`) it was run again on the same build and passed. While the change
-was routed, one commit that adds only the changed top's recorded figures to `runs/signoff.csv`
-(`c32f790`) was pulled into that checkout, so that its `record` check could compare. Not run for this
-release: `make bench-sweep` (150 seeds, outside sign-off) and `make rtl-change-proof`; their last runs
-are recorded in the design review and in runs/.
+Run: release-1.0.1 as above (`runs/release-1.0.1.rst`), then `signoff run --release` on each configuration
+(`pe_dir_bank` SIGNOFF PASS, 29 checks; `skagway_pe` SIGNOFF PASS, 30; `skagway_pe_eco` SIGNOFF PASS, 31);
+CI from a fresh clone with an empty HOME at `de53ce5` (10 min 23 s, passed). `make handoff` was not run for 1.0.1; its stand-alone SDC comes from the same generator,
+which copies the crossing exceptions as they stand. Not run for this release: `make bench-sweep`, `make
+rtl-change-proof` and `make model`; their last runs are recorded in the design review and in runs/.
 
 ## What is closed and what is open
 
 Closed: specification, interface, design review, models, RTL, bench; the bank, the top and the changed
-top signed off in one run (release-1.0); the late rule specified, reviewed (RE-1 to RE-12, RE-1 fixed in
-the reference model), patched in `eco/` with its bench case and built on the frozen database with 3
-cells added and 3 removed; hand-off views with stand-alone SDC (`make handoff`).
+top signed off (release-1.0.1); the late rule specified, reviewed, patched in `eco/` and built on the
+frozen database with 3 cells added and 3 removed; hand-off views with stand-alone SDC (`make handoff`,
+release 1.0). Every crossing exception names its source clock and the first stages' D pins, and all 38
+scan links into the synchronizers are timed for hold in both modes (worst +15.2 ps at FF).
 
-Open: review rows R4-1 and R5-6 (a listed miss of the bench, `make bench-overrun`) need design changes
-after the freeze. R4-3 (a retry that legal traffic cannot reach, whose mutant survives) and R4-5 stand
-as listed weaknesses with their reasons. The resizing repair round on a routed database is demonstrated
-(eco-route-1) but is not part of the frozen flow.
+In progress, not signed off: the metal revision (release 1.1), the credit-overrun guard of review row R5-6
+built from the changed top's placed spares alone. Its specification, review (GR-1 to GR-14), RTL and bench
+patches (`eco/guard_rtl.patch`, `eco/guard_tb.patch`), reference model, flow (`make skagway_pe_metal_eco`),
+GDS comparison (`scripts/gds_metal_diff.py`), checks (`make checks-metal`) and sign-off configuration
+(`signoff/skagway_pe_metal_eco.toml`) are committed. Its first build (run metal-1, on copies of
+release-1.0.1's databases) rewired 10 spares and tied one dead gate, with no cell added, removed, moved or
+resized, and routed only the 23 changed nets again, with no router violation. The GDS comparison fails by
+its rule: no layer below M1 differs, but 180 M1 shapes do, all of them landing pads of V1 via cells. That
+is a listed miss. The revision is not yet part of `make signoff`, and no fresh-clone release run of it has
+been made. Its sign-off configuration has not yet been judged in full.
+
+Open: R4-1 needs a design change after the freeze, and GR-2 (a firmware-started action that waits for a
+command slot holds the acknowledgments behind it, in every revision) needs a change of the reply path that a
+metal revision cannot make; the interface specification gives firmware the rule that narrows it. R4-3 and
+R4-5 stand as listed weaknesses. R5-6 stays a listed miss of the frozen and ECO revisions (`make
+bench-overrun`). The resizing repair round on a routed database is demonstrated (eco-route-1) but is not
+part of the frozen flow. The build stamps name the bank views by absolute path, so a build folder moved to
+another checkout path runs the top again from synthesis.
 
 ## Using it
 
