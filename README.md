@@ -95,11 +95,12 @@ with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3.11 with py
 | `make pe_dir_bank` | the bank from RTL to GDS and views |
 | `make skagway_pe` | the top from RTL to GDS and layout pictures |
 | `make skagway_pe_eco` | the late change on the frozen top: patched RTL and bench, synthesis, the cone plan, the change on the routed database, routing, final stage and GDS |
+| `make skagway_pe_metal_eco` | the metal revision on the changed top: doubly patched RTL, synthesis, the cone against the changed top's netlist mapped onto spare functions, spares rewired, changed nets routed, final stage, GDS and the metal-only comparison (outside `make signoff`; its comparison fails on M1, a listed miss) |
 | `make handoff` | the hand-off views of the bank, the frozen top and the changed top in `build/handoff/`, with the stand-alone SDC compared against the flow's |
-| `make checks`, `make checks-eco` | the project's own checks of the figures that sign-off does not measure, for the frozen and the changed top: four-state reset, chain flush, skew and insertion across the levels, flat timing, IR summed over the levels, SLVT share, floorplan utilization (frozen top), reply slot |
+| `make checks`, `make checks-eco`, `make checks-metal` | the project's own checks of the figures that sign-off does not measure, for the frozen top, the changed top and the metal revision: four-state reset, chain flush, skew and insertion across the levels, flat timing, IR summed over the levels, SLVT share, floorplan utilization (frozen top), reply slot, worst paths from the sign-off reports and the hold checks of the synchronizers' scan links |
 | `make signoff` | every level from a clean checkout to GDS, the late change included, then `signoff` on the bank, the top and the changed top, and both sets of checks |
 | `make rtl-change-proof` | the one RTL change after the freeze (R4-4) proved against the frozen commit (outside CI) |
-| `make bench-overrun` | the bench probe with beats past the ring stop's credit, a listed miss (R5-6, outside sign-off) |
+| `make bench-overrun` | the bench probe with beats past the ring stop's credit on the frozen RTL, a listed miss of the frozen and ECO revisions (R5-6, outside sign-off) |
 
 `build/` is a link to a folder under `/var/cache` on the development machine; on any other machine
 it is an ordinary folder, and `make` rebuilds every result from the committed files. A stage is redone
