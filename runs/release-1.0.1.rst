@@ -1,7 +1,7 @@
 release-1.0.1: crossing exceptions narrowed to the first stages' D pins, every level signed off again
 =====================================================================================================
 
-A fresh clone of ``4f6d735`` in ``/work/rel101``, with an empty build folder, ran ``make signoff`` from
+A fresh clone of ``4f6d735``, beside the project's folder and with an empty build folder, ran ``make signoff`` from
 23:36:07 to 02:42:01 at the pinned thread counts (bank 4, top 8, top routing and final 12, changed top 8
 and 12). The bank reached its views at 23:43 and passed its sign-off at 23:45. The top reached GDS at
 01:33, with detailed routing taking 54 minutes, and passed its sign-off at 01:47. The late change
