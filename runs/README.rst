@@ -251,7 +251,7 @@ overflow.
      - `release-1.0.1 <release-1.0.1.rst>`_, `paths <paths-1.0.1.rst>`_
    * - metal-1
      - ``skagway_pe_metal_eco``
-     - the credit guard on copies of release-1.0.1's changed top: 10 spares rewired, 1 gate tied, no cell added, removed or moved; 23 changed nets routed, 0 unchanged; GDS comparison fails on 180 M1 shapes, all V1 landing pads
+     - the credit guard on copies of release-1.0.1's changed top: 10 spares rewired, 1 gate tied, no cell added, removed or moved; 23 changed nets routed, 0 unchanged; SIGNOFF PASS (29); GDS comparison fails on 180 M1 shapes, all V1 landing pads
      - +11.0 (flow, SS)
      - 0
      - +5.8 (flow, FF)

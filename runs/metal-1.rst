@@ -84,3 +84,23 @@ Timing at the final stage (flow's report, multi-corner)
 .. code-block:: text
 
    slow setup_wns_ps 11.0   slow hold_wns_ps 28.9   fast setup_wns_ps 195.1   fast hold_wns_ps 5.8   cells 57437
+
+Sign-off
+--------
+
+``signoff run signoff/skagway_pe_metal_eco.toml --record`` on this build, from the second checkout (so
+``lock`` was N/A), after a first run that could not read the bank's sign-off report in that checkout
+(power and ir errored, and the run was stopped):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        4 of 4 items passed
+   figures: ... setup_slack_ns=0.012381 hold_slack_ns=0.005886 ... metal_eco_changed_cells=0
+   SIGNOFF PASS skagway_pe_metal_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Sign-off's own ``base_layers`` comparison passed, and it counted 0 cells added, removed or moved and 206
+nets whose wires changed (the late change: 1,849). Setup at SS is +12.4 ps in ``func`` and +23.2 ps in
+``shift``, hold at FF +5.9 ps, clock-pin slew 49.97 ps, IR 1.448%. ``make checks-metal`` was not run, and
+this is not a release run: the revision is not yet part of ``make signoff``.

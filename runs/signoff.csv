@@ -41,3 +41,18 @@ skagway_pe_eco,setup_slack_ns,0.010381
 skagway_pe_eco,synth_cells,53373
 skagway_pe_eco,timed_endpoints,37269
 skagway_pe_eco,wire_length_um,520285
+skagway_pe_metal_eco,bench_spread_accepts_per_kcycle,1000
+skagway_pe_metal_eco,cell_area_um2,8344.09
+skagway_pe_metal_eco,core_area_um2,36741.6
+skagway_pe_metal_eco,die_area_um2,38439.9
+skagway_pe_metal_eco,excepted_endpoints,6388
+skagway_pe_metal_eco,exceptions,48
+skagway_pe_metal_eco,hold_slack_ns,0.005886
+skagway_pe_metal_eco,max_delays_ns,1.111
+skagway_pe_metal_eco,metal_eco_changed_cells,0
+skagway_pe_metal_eco,period_ns,1.111
+skagway_pe_metal_eco,power_mw,119.892
+skagway_pe_metal_eco,setup_slack_ns,0.012381
+skagway_pe_metal_eco,synth_cells,53843
+skagway_pe_metal_eco,timed_endpoints,37269
+skagway_pe_metal_eco,wire_length_um,520484

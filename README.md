@@ -71,7 +71,10 @@ release-1.0.1's databases) rewired 10 spares and tied one dead gate, with no cel
 resized, and routed only the 23 changed nets again, with no router violation. The GDS comparison fails by
 its rule: no layer below M1 differs, but 180 M1 shapes do, all of them landing pads of V1 via cells. That
 is a listed miss. The revision is not yet part of `make signoff`, and no fresh-clone release run of it has
-been made. Its sign-off configuration has not yet been judged in full.
+been made. On that build `signoff run signoff/skagway_pe_metal_eco.toml --record` read **SIGNOFF PASS** (29
+checks; `lock` N/A outside the project's folder): `frozen` with base layers kept and no exception, `equiv`
+against the doubly patched netlist, 0 cells added, removed or moved, 206 nets with changed wires, setup
+func SS +12.4 ps and shift SS +23.2 ps, hold FF +5.9 ps. `make checks-metal` was not run.
 
 Open: R4-1 needs a design change after the freeze, and GR-2 (a firmware-started action that waits for a
 command slot holds the acknowledgments behind it, in every revision) needs a change of the reply path that a
