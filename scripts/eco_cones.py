@@ -200,6 +200,11 @@ def inputs_first(gates):
     return order
 
 
+def skipped(name, patterns):
+    """Whether a pin or port name matches one of the patterns left out of the comparison."""
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
 def register_key(name):
     """A register's name without the cell type that synthesis appends."""
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
@@ -259,11 +264,10 @@ def check(options):
         if not patched.boundary(name) or register_key(name) in frozen_registers:
             continue
         _, connections, cell_outputs = patched.instances[name]
+        pins = [pin for pin in connections if pin not in cell_outputs and not skipped(pin, options.skip_pins)]
         twins = []
         for frozen_name in unmatched:
             _, frozen_connections, _ = frozen.instances[frozen_name]
-            pins = [pin for pin in connections if pin not in cell_outputs
-                    and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in options.skip_pins)]
             if any(pin not in frozen_connections for pin in pins):
                 continue
             patched.register_alias[register_key(name)] = register_key(frozen_name)
@@ -297,14 +301,14 @@ def check(options):
         _, connections, cell_outputs = patched.instances[name]
         _, frozen_connections, _ = frozen.instances[frozen_name]
         for pin, net in sorted(connections.items()):
-            if pin in cell_outputs or any(fnmatch.fnmatchcase(pin, pattern) for pattern in options.skip_pins):
+            if pin in cell_outputs or skipped(pin, options.skip_pins):
                 continue
             if pin not in frozen_connections:
                 raise CheckError(f"{name}/{pin} has no frozen pin")
             if patched.value(net) != frozen.value(frozen_connections[pin]):
                 changed.append({"inst": frozen_name, "pin": pin, "net": net})
     for port in sorted(patched.outputs):
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in options.skip_ports):
+        if skipped(port, options.skip_ports):
             continue
         if patched.value(port) != frozen.value(port):
             changed.append({"port": port, "net": port})

@@ -17,16 +17,15 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def run_session(options, mode, corner):
-    """One openroad session of scripts/worst_paths.tcl; its log lines that start with 'paths:'."""
+    """One openroad session of scripts/worst_paths.tcl, which writes the table of scan links."""
     out_dir = Path(options.out)
     libs = options.sram_libs + [str(Path(options.bank_views) / f"pe_dir_bank_{corner}.lib")]
     env = dict(LEVEL="skagway_pe", BUILD_DIR=options.build, STAGE_DIR=str(out_dir), VIEW_CORNER=corner,
                MODE=mode, OUT_DIR=str(out_dir), MACRO_LIBS=" ".join(libs),
                DATABASE="final/6_final.odb", SPEF=str(Path(options.signoff) / "parasitics" / f"{CORNERS[corner]}.spef"),
                CONSTRAINTS=str(ROOT / options.constraints))
-    text = run([options.openroad, "-threads", "1", "-no_init", "-no_splash", "-exit", "scripts/worst_paths.tcl"],
-               out_dir / f"{mode}_{corner}.log", 3600, env=env)
-    return [line for line in text.splitlines() if line.startswith("paths:")]
+    run([options.openroad, "-threads", "1", "-no_init", "-no_splash", "-exit", "scripts/worst_paths.tcl"],
+        out_dir / f"{mode}_{corner}.log", 3600, env=env)
 
 
 def read_links(path):
@@ -86,8 +85,8 @@ def check(options):
 
     # The scan links into the first stages, timed here on the sign-off's parasitics
     with ThreadPoolExecutor(max_workers=len(SESSIONS)) as pool:
-        results = list(pool.map(lambda session: run_session(options, *session), SESSIONS))
-    for (mode, corner), lines in zip(SESSIONS, results):
+        list(pool.map(lambda session: run_session(options, *session), SESSIONS))
+    for mode, corner in SESSIONS:
         rows = read_links(out_dir / f"{mode}_{corner}_links.txt")
         if len(rows) != LINKS:
             raise CheckError(f"{mode} {corner}: {len(rows)} first-stage scan inputs, not {LINKS}")
