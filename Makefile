@@ -32,10 +32,14 @@ BUILD := build
 
 all: signoff
 
-# every level to GDS, the late change included, the sign-off command on each, then the project's own checks
-signoff: pe_dir_bank-signoff skagway_pe-signoff skagway_pe_eco-signoff
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks-eco
+# every level to GDS, the late change and the metal revision included, the sign-off command on each, then the
+# project's own checks of every top; each list of checks runs in full, and the make fails after them if any failed
+signoff: pe_dir_bank-signoff skagway_pe-signoff skagway_pe_eco-signoff skagway_pe_metal_eco-signoff
+	@failed=""; \
+	for target in checks checks-eco checks-metal; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # protocol models, outside CI
 model:

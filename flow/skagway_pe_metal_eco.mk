@@ -88,15 +88,8 @@ $(METAL)/final/6_final.gds: $(METAL)/gds/inputs.sha
 	    bash flow/scripts/gds.sh > $(METAL)/final/gds.log 2>&1 || { tail -20 $(METAL)/final/gds.log; exit 1; }
 	@echo "flow: skagway_pe_metal_eco gds end $$(date +%H:%M:%S)"
 
-# Metal-only proof: no layer up to M1 differs from the changed top's GDS
-$(METAL)/final/metal_only.passed: $(METAL)/final/6_final.gds $(ECO)/final/6_final.gds scripts/gds_metal_diff.py
-	@python3 scripts/gds_metal_diff.py $(ECO)/final/6_final.gds $< > $(@D)/metal_only.log 2>&1 \
-	    || { cat $(@D)/metal_only.log; exit 1; }
-	@cat $(@D)/metal_only.log
-	@touch $@
-
 .PHONY: skagway_pe_metal_eco skagway_pe_metal_eco-signoff
-skagway_pe_metal_eco: $(METAL)/final/6_final.odb $(METAL)/final/6_final.gds $(METAL)/final/metal_only.passed
+skagway_pe_metal_eco: $(METAL)/final/6_final.odb $(METAL)/final/6_final.gds
 
 # Sign-off of the metal revision, against the changed top
 skagway_pe_metal_eco-signoff: skagway_pe_metal_eco

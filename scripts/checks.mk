@@ -117,7 +117,7 @@ check-eco-worst-paths:
 # The reply slot reads its bench runs, whose review run holds the credit-overrun cases.
 METAL_TOP := build/skagway_pe_metal_eco
 METAL_FLAT := --top-netlist $(METAL_TOP)/final/6_final.v --top-spef $(METAL_TOP)/final/6_final.spef
-CHECKS_METAL := check-metal-reset-xcheck check-metal-scan-flush check-metal-clock-skew check-metal-flat-timing \
+CHECKS_METAL := check-metal-base-layers check-metal-reset-xcheck check-metal-scan-flush check-metal-clock-skew check-metal-flat-timing \
     check-metal-ir-drop check-metal-slvt-share check-metal-reply-latency check-metal-worst-paths
 
 .PHONY: checks-metal $(CHECKS_METAL)
@@ -130,6 +130,10 @@ checks-metal:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
 	echo "checks: every check of the metal revision passed"
+
+# Metal-only proof on the GDS: no layer up to and including M1 may differ from the changed top's
+check-metal-base-layers:
+	$(PYTHON) scripts/gds_metal_diff.py $(ECO_TOP)/final/6_final.gds $(METAL_TOP)/final/6_final.gds
 
 check-metal-reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --rtl-dir $(METAL_TOP)/tree/rtl
