@@ -259,3 +259,13 @@ overflow.
      - 0 (router)
      - 57,437 cells
      - `metal-1 <metal-1.rst>`_
+   * - metal-held-1
+     - ``skagway_pe_metal_eco``
+     - the changed nets alone routed, every other net held as special wiring, V1 vias kept inside M1 pins: 5 M2 shorts against held nets after 8 passes, then a router crash writing access points; not taken into the flow
+     -
+     -
+     -
+     - 0 (23 nets)
+     - 5 (router)
+     -
+     - `metal-held-1 <metal-held-1.rst>`_
