@@ -645,7 +645,9 @@ east side rather than from X3 or D1, so it needs the longest new wire, and it en
 from the D input. The new path ends at a register that the frozen path from ``d1_operation[3]`` reaches
 with wire alone, so it has most of a cycle. The X3 paths that hold the worst setup slack (about +10 ps
 at the slow corner) keep their logic and gain one gate input of load on ``cmd_free``, ``cmd_valid`` and
-``writeback``. These timing figures are estimates, since the change has not been built on the layout.
+``writeback``. Built on the layout in run release-1.1, the revision's worst setup slack at the slow
+corner is +12.4 ps in ``func`` and +23.2 ps in ``shift`` (the ECO revision: +12.2 and +23.7 ps), and the
+new D input of ``r2_operation[3]`` has 514 ps of setup slack there.
 
 Decisions
 ~~~~~~~~~

@@ -269,3 +269,13 @@ overflow.
      - 5 (router)
      -
      - `metal-held-1 <metal-held-1.rst>`_
+   * - release-1.1
+     - all levels
+     - fresh clone of ``bdfb867``, one uninterrupted ``make signoff`` (4 h 24 min) with the metal revision: SIGNOFF PASS for the bank, the top, the changed top and the metal revision, then with ``--release``; every project check passes but the metal revision's GDS comparison (180 M1 shapes, V1 landing pads, a listed miss)
+     - +13.2 (func SS), changed top +12.2, metal revision +12.4
+     - 0
+     - +6.0; metal revision +5.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 57,437 cells, 8,344.1 um2; metal revision 0 added, removed or moved, 10 spares rewired, 206 nets with changed wires
+     - `release-1.1 <release-1.1.rst>`_
