@@ -99,12 +99,14 @@ links checked, worst hold +15.2 ps.
 Hand-off
 --------
 
-After the sign-offs the hand-off was built in the same checkout, the bank's from 07:53 (beside the
-running make), the frozen and changed tops' from 09:07 and the metal revision's from 10:02, each as its
-own ``build/handoff/NAME/done`` target. A plain ``make handoff`` at 10:34 then rebuilt nothing and listed
+The hand-off was built in the same checkout, each level as its own ``build/handoff/NAME/done``
+target: the bank's from 07:53, while the make still ran, the frozen and changed tops' from 09:07, after
+their sign-offs, and the metal revision's from 10:02. A plain ``make handoff`` at 10:34 then rebuilt nothing and listed
 the views of all four levels. For each level the stand-alone constraints agreed with the flow's in every
 mode and corner. The metal revision's LEF equals the changed top's byte for byte. Its stand-alone SDC
-differ from the changed top's only in the measured clock arrivals (``func``, slow corner, ``clk``: late
-405.4 against 403.9 ps, early 350.6 against 352.8 ps).
+differ from the changed top's only in the input and output delays, through the measured clock
+arrivals, in all six modes and corners. The largest difference is 2.3 ps (``func``, typical corner,
+``clk`` late: 302.3 against 304.6 ps). At the slow corner in ``func``, ``clk`` arrives late at 405.4
+against 403.9 ps and early at 350.6 against 352.8 ps.
 
 ``runs/skagway_pe_placed.png`` was drawn again by this run and is committed from it.
