@@ -63,7 +63,9 @@ Run: release-1.1 as above (`runs/release-1.1.rst`), then `signoff run --release`
 `make handoff` in the same checkout, which wrote the views of all four levels and compared the stand-alone
 constraints with the flow's in every mode and corner; CI from a fresh clone with an empty HOME at `eccc5fb`
 (11 min 16 s, passed). Not run for this release: `make bench-sweep`, `make rtl-change-proof` and `make model`
-(no protocol rule changed since their last runs, which are recorded in the design review and in runs/).
+(their last runs are recorded in the design review and in runs/). The Murphi models were not changed
+for the credit guard: their ring stop sends no beat past the two that `rq_ready` still lets in, and the
+guard acts only on such beats.
 
 ## What is closed and what is open
 
@@ -79,8 +81,8 @@ fails the rule that a metal revision leaves every layer up to and including M1 u
 (`check-metal-base-layers`, the one project check that fails). Any rerouted pin connection on ASAP7 lands a
 V1 via on an M1 pin, and where the pad reaches past the pin the M1 mask changes. An attempt to route the
 changed nets alone with every other net held and every new via kept inside its pin left 5 shorts and
-crashed the router (`runs/metal-held-1.rst`). The router's repairs also changed the wires of 183
-unchanged nets around the 23 changed ones. R5-6 stays a listed miss of the frozen and ECO revisions (`make
+crashed the router (`runs/metal-held-1.rst`). The router's own repairs also moved wires near the 23 changed
+nets, so sign-off counts 206 nets with changed wires. R5-6 stays a listed miss of the frozen and ECO revisions (`make
 bench-overrun`).
 
 Open: R4-1 needs a design change after the freeze, and GR-2 (a firmware-started action that waits for a
