@@ -101,6 +101,7 @@ module pe_action #(
     output logic [127:0]           cmd_data,
     input  logic [6:0]             cmd_free,
     input  logic [6:0]             cmd_sequence,
+    input  logic                   cmd_flush_end,
     input  logic                   reply_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [127:0]           reply_data,
@@ -127,6 +128,7 @@ module pe_action #(
     output logic                   x3_is_writeback,
     output logic                   x3_cam_hit,
     output logic                   x3_retry_other,
+    output logic                   x3_writeback_retry,
     output logic [4:0]             x3_reply_source,
     output logic [15:0]            x3_reply_tid,
 
@@ -206,6 +208,9 @@ module pe_action #(
     logic [28:0] r2_tag;
     logic [3:0]  r2_bank_select;
     logic [31:0] source_bit;
+
+    // Credit guard
+    logic        command_full_ahead;
 
     // Firmware-started action register
     action_state_t action_state;
@@ -314,12 +319,9 @@ module pe_action #(
     logic [5:0]  command_index;
     logic [37:0] payload_fields;
 
-    // ECO signals, kept as named registers after forwarding; the late rule reads them
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) logic x3_hit_fw_eviction;
-    (* keep *) logic x3_directory_hit;
-    (* keep *) logic x3_requester_sharer;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Late writeback rule inputs
+    logic x3_hit_fw_eviction;
+    logic x3_requester_sharer;
 
     // Message engine
     logic                   engine_snoop;
@@ -379,13 +381,19 @@ module pe_action #(
         end
     end
 
+    // Clear a writeback's opcode bit when the command queue may be full at its X3, so that X3 reads an
+    // unknown opcode and S6 retries it with no effect. Below 16 free slots only a writeback now in X3 can
+    // take one first, and a ring stop that keeps its credit never gets this low. The count jumps from 0
+    // to 63 as a core flush ends, so the guard stays off in the flush's last cycle and lets X3 decide.
+    assign command_full_ahead = (cmd_free <= 7'(cmd_valid) + 7'(writeback)) & !cmd_flush_end;
+
     always_ff @(posedge clk) begin
         r2_reply_source <= d1_reply_source;
         r2_reply_tid <= d1_reply_tid;
         r2_word <= d1_word;
         r2_window_hit <= d1_window_hit;
         r2_class <= d1_class;
-        r2_operation <= d1_operation;
+        r2_operation <= {d1_operation[5:4], d1_operation[3] & !command_full_ahead, d1_operation[2:0]};
         r2_bank_select <= 4'b0001 << d1_word[10:9];
     end
 
@@ -708,7 +716,6 @@ module pe_action #(
             x3_cam_hit <= 1'b0;
             x3_retry_other <= 1'b0;
             x3_hit_fw_eviction <= 1'b0;
-            x3_directory_hit <= 1'b0;
             x3_requester_sharer <= 1'b0;
             request_parity_error <= 1'b0;
             directory_parity_error <= 1'b0;
@@ -719,13 +726,17 @@ module pe_action #(
             x3_cam_hit <= cam_hit;
             x3_retry_other <= ring & (retry_port | retry_command | retry_entry);
             x3_hit_fw_eviction <= cam_hit_eviction;
-            x3_directory_hit <= directory_hit & result_valid;
             x3_requester_sharer <= cam_hit_eviction ? cam_hit_holder : (directory_hit & result_valid & owner_is_requester);
             request_parity_error <= take & is_parity;
             directory_parity_error <= take & (command_type == COMMAND_DIR_PARITY);
             no_window_error <= take & is_error;
         end
     end
+
+    // Retry a writeback that hits a firmware eviction whose holders leave out its source.
+    // The writeback has already passed X3, so the rule takes only one that wrote no command: a correct
+    // writeback in a local or remote window, whose hit on a busy entry changes nothing else.
+    assign x3_writeback_retry = x3_is_writeback & x3_hit_fw_eviction & !x3_requester_sharer & !cmd_valid;
 
     always_ff @(posedge clk) begin
         if (r2_reply) begin

@@ -9,6 +9,7 @@ module pe_fwq (
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [6:0]   cmd_free,
     output logic [6:0]   cmd_sequence,
+    output logic         cmd_flush_end,
     output logic         reply_valid,
     output logic [127:0] reply_data,
     input  logic         reply_pop,
@@ -192,6 +193,9 @@ module pe_fwq (
             endcase
         end
     end
+
+    // Mark the last cycle of a core flush, after which the free count jumps from 0
+    assign cmd_flush_end = core_state == CORE_RESET_COMMAND;
 
     // Hold each command one cycle before its SRAM write
     assign command_accept = cmd_valid & (core_state == CORE_RUN);

@@ -61,6 +61,7 @@ module pe_ingress (
     input  logic        x3_is_writeback,
     input  logic        x3_cam_hit,
     input  logic        x3_retry_other,
+    input  logic        x3_writeback_retry,
     input  logic [4:0]  x3_reply_source,
     input  logic [15:0] x3_reply_tid
 );
@@ -301,7 +302,7 @@ module pe_ingress (
         end
     end
 
-    // Y4 reply pins; a writeback is never retried
+    // Y4 reply pins; a writeback is retried only by the late rule and the credit guard
     always_ff @(posedge clk) begin
         if (reset) begin
             rs_valid <= 1'b0;
@@ -311,7 +312,7 @@ module pe_ingress (
         end else begin
             rs_valid <= x3_reply;
             if (x3_reply) begin
-                rs_retry <= !x3_is_writeback & (x3_cam_hit | x3_retry_other);
+                rs_retry <= (!x3_is_writeback & (x3_cam_hit | x3_retry_other)) | x3_writeback_retry;
                 rs_src <= x3_reply_source;
                 rs_tid <= x3_reply_tid;
             end

@@ -110,6 +110,7 @@ module skagway_pe #(
     logic        x3_is_writeback;
     logic        x3_cam_hit;
     logic        x3_retry_other;
+    logic        x3_writeback_retry;
     logic [4:0]  x3_reply_source;
     logic [15:0] x3_reply_tid;
 
@@ -197,6 +198,7 @@ module skagway_pe #(
     logic [127:0] cmd_data;
     logic [6:0]   cmd_free;
     logic [6:0]   cmd_sequence;
+    logic         cmd_flush_end;
     logic         reply_valid;
     logic [127:0] reply_data;
     logic         reply_pop;
@@ -286,6 +288,7 @@ module skagway_pe #(
         .x3_is_writeback      (x3_is_writeback),
         .x3_cam_hit           (x3_cam_hit),
         .x3_retry_other       (x3_retry_other),
+        .x3_writeback_retry   (x3_writeback_retry),
         .x3_reply_source      (x3_reply_source),
         .x3_reply_tid         (x3_reply_tid)
     );
@@ -550,6 +553,7 @@ module skagway_pe #(
         .cmd_data               (cmd_data),
         .cmd_free               (cmd_free),
         .cmd_sequence           (cmd_sequence),
+        .cmd_flush_end          (cmd_flush_end),
         .reply_valid            (reply_valid),
         .reply_data             (reply_data),
         .reply_pop              (reply_pop),
@@ -568,6 +572,7 @@ module skagway_pe #(
         .x3_is_writeback        (x3_is_writeback),
         .x3_cam_hit             (x3_cam_hit),
         .x3_retry_other         (x3_retry_other),
+        .x3_writeback_retry     (x3_writeback_retry),
         .x3_reply_source        (x3_reply_source),
         .x3_reply_tid           (x3_reply_tid),
         .request_parity_error   (request_parity_error),
@@ -603,6 +608,7 @@ module skagway_pe #(
         .cmd_data      (cmd_data),
         .cmd_free      (cmd_free),
         .cmd_sequence  (cmd_sequence),
+        .cmd_flush_end (cmd_flush_end),
         .reply_valid   (reply_valid),
         .reply_data    (reply_data),
         .reply_pop     (reply_pop),

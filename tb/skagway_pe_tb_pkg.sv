@@ -212,6 +212,7 @@ package skagway_pe_tb_pkg;
     logic [3:0] bad_lanes;
     longint due;
     bit resend;
+    bit once;
     bit measured;
     bit settled;
     bit accepted;
