@@ -46,6 +46,7 @@ module pe_action #(
     output logic [62:0]            update_entry,
     output logic                   update_parity_forced,
     output logic                   update_parity_value,
+    input  logic [3:0]             update_full_ahead,
     input  logic                   directory_clear_done,
 
     // PAT
@@ -211,6 +212,7 @@ module pe_action #(
 
     // Credit guard
     logic        command_full_ahead;
+    logic        update_full_selected;
 
     // Firmware-started action register
     action_state_t action_state;
@@ -377,7 +379,7 @@ module pe_action #(
             r2_reply <= d1_reply;
             r2_parity_error <= d1_parity_error;
             r2_decoded_lane_error <= d1_decoded_lane_error;
-            r2_lost <= lookup_lost;
+            r2_lost <= lookup_lost | update_full_selected;
         end
     end
 
@@ -387,13 +389,18 @@ module pe_action #(
     // to 63 as a core flush ends, so the guard stays off in the flush's last cycle and lets X3 decide.
     assign command_full_ahead = (cmd_free <= 7'(cmd_valid) + 7'(writeback)) & !cmd_flush_end;
 
+    // Retry a request or action as a lost lookup when its bank's update queue could be full as its own
+    // update joins it. A writeback loses its opcode bit as well, because X3 retries a lost lookup only
+    // for other requests, and S6 alone would not retry it while the command queue has room.
+    assign update_full_selected = update_full_ahead[d1_word[10:9]];
+
     always_ff @(posedge clk) begin
         r2_reply_source <= d1_reply_source;
         r2_reply_tid <= d1_reply_tid;
         r2_word <= d1_word;
         r2_window_hit <= d1_window_hit;
         r2_class <= d1_class;
-        r2_operation <= {d1_operation[5:4], d1_operation[3] & !command_full_ahead, d1_operation[2:0]};
+        r2_operation <= {d1_operation[5:4], d1_operation[3] & !command_full_ahead & !update_full_selected, d1_operation[2:0]};
         r2_bank_select <= 4'b0001 << d1_word[10:9];
     end
 
@@ -545,13 +552,14 @@ module pe_action #(
     assign evict_hit = evict_live & !result_parity & directory_hit;
     assign needs_entry = (ring & !writeback & !is_parity) | evict_hit;
 
-    // Retry rules; a writeback is never retried, and an action waits only for a command slot
+    // Retry rules; a writeback that the credit guard stops reaches X3 without its opcode bit, and an
+    // action waits for a command slot or for room in its bank's update queue
     assign command_short = (cmd_free < 7'd16) | (cmd_valid & (cmd_free == 7'd16));
     assign retry_command = needs_firmware & !writeback & command_short;
     assign retry_entry = ring & needs_entry & !free_above_two;
     assign retry_port = ring & r2_lost;
     assign ring_retry = ring & !writeback & (cam_hit | retry_port | retry_command | retry_entry);
-    assign action_retry = r2_action & retry_command;
+    assign action_retry = r2_action & (retry_command | r2_lost);
     assign take = r2_valid & !ring_retry & !action_retry;
 
     // Fast-path outcome; a read from the owner itself waits for the owner's writeback to join it

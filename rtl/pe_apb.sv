@@ -305,11 +305,17 @@ module pe_apb (
     always_ff @(posedge clk) begin
         if (reset) begin
             acknowledge_toggle <= 1'b0;
-            held_read_data <= '0;
         end else if (apb_reset_state_sync & (access_stage == 2'd0)) begin
             acknowledge_toggle <= 1'b0;
         end else if (access_stage == 2'd2) begin
             acknowledge_toggle <= !acknowledge_toggle;
+        end
+    end
+
+    // Keep the read word through a core reset. An acknowledgment that left before the reset can still
+    // complete the access on pclk, which then takes this word.
+    always_ff @(posedge clk) begin
+        if (!reset & (access_stage == 2'd2)) begin
             held_read_data <= local_read_data | reg_read_data;
         end
     end

@@ -37,6 +37,7 @@ module pe_bank_port (
     input  logic [2:0]   stage_valid,
     input  logic [1:0]   stage_bank [3],
     output logic         port_pressure,
+    output logic [3:0]   update_full_ahead,
     output logic         directory_clear_done
 );
 
@@ -299,6 +300,14 @@ module pe_bank_port (
     end
 
     assign port_pressure = |bank_full;
+
+    // Flag a bank whose queue could be full when the update of the request now in R2 joins it. Writes are
+    // not counted, because every writeback takes its lookup and an overrun can hold the port for good.
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            update_full_ahead[b] = (queue_count[b] + 4'(update_valid & (update_bank == 2'(b))) + 4'(stage_valid[2] & (stage_bank[2] == 2'(b)))) > 4'd7;
+        end
+    end
 
     // Queue checks
     always @(posedge clk) begin

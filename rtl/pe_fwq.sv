@@ -69,9 +69,18 @@ module pe_fwq (
     logic [6:0]   acknowledge_pointer;
     logic [6:0]   command_acknowledge_gray;
     logic [6:0]   reply_read_pointer;
+    logic [6:0]   reply_release_pointer;
     logic [6:0]   reply_read_gray;
+    logic [6:0]   reply_scan_pointer;
     logic         reply_buffer_valid;
     logic         reply_head_valid;
+    logic         reply_head_wait;
+    logic         reply_scan_word_valid;
+    logic         acknowledge_valid;
+    logic         acknowledge_is_sync;
+    logic [6:0]   acknowledge_sequence;
+    logic         acknowledge_in_sync;
+    logic         firmware_flush_seen;
 
     // fw_clk domain state
     firmware_state_t firmware_state;
@@ -83,6 +92,9 @@ module pe_fwq (
     logic [127:0]    reply_input_data;
     logic [6:0]      reply_write_pointer;
     logic [6:0]      reply_write_gray;
+    logic            reset_command_pending;
+    logic            command_after_flush;
+    logic            reply_input_stale;
 
     // Synchronized copies
     logic       core_flush_acknowledge_sync;
@@ -98,6 +110,8 @@ module pe_fwq (
     logic [127:0] command_write_word;
     logic [127:0] command_read_word;
     logic [127:0] reply_read_word;
+    logic [127:0] reply_write_word;
+    logic [5:0]   reply_read_address;
     logic         command_read_enable;
     logic         reply_read_enable;
 
@@ -157,6 +171,10 @@ module pe_fwq (
     logic [6:0] acknowledge_step;
     logic [6:0] command_used_next;
     logic       reply_halt;
+    logic       reply_scan;
+    logic       reply_fetch;
+    logic       reply_first_read;
+    logic       reply_scan_idle;
     logic       reply_consume;
     logic       reply_capture;
     logic [6:0] reply_write_sync_pointer;
@@ -234,18 +252,36 @@ module pe_fwq (
     // Tell the core the number that a command written now gets
     assign cmd_sequence = command_write_pointer + 7'(command_pending_valid);
 
+    // Sample the acknowledgment of each reply as the core side first reads it, in queue order
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            acknowledge_valid <= 1'b0;
+            acknowledge_is_sync <= 1'b0;
+            acknowledge_sequence <= '0;
+        end else begin
+            acknowledge_valid <= reply_scan_word_valid & reply_read_word[11];
+            acknowledge_is_sync <= reply_scan_word_valid & (reply_read_word[3:0] == REPLY_SYNC);
+            acknowledge_sequence <= reply_read_word[10:4];
+        end
+    end
+
     // Take acknowledgments that fall between the last one and the newest command
-    assign reply_is_sync = (reply_data[3:0] == REPLY_SYNC);
-    assign acknowledge_next = reply_data[10:4] + 7'd1;
+    assign acknowledge_next = acknowledge_sequence + 7'd1;
     assign acknowledge_distance = acknowledge_next - acknowledge_target;
     assign acknowledge_limit = command_write_pointer - acknowledge_target;
-    assign acknowledge_apply = reply_consume & reply_data[11] & (in_sync | reply_is_sync) & (acknowledge_distance <= acknowledge_limit);
+    assign acknowledge_apply = acknowledge_valid & (acknowledge_in_sync | acknowledge_is_sync) & (acknowledge_distance <= acknowledge_limit);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             acknowledge_target <= '0;
-        end else if (acknowledge_apply) begin
-            acknowledge_target <= acknowledge_next;
+            acknowledge_in_sync <= 1'b0;
+        end else begin
+            if (acknowledge_apply) begin
+                acknowledge_target <= acknowledge_next;
+            end
+            if (acknowledge_is_sync) begin
+                acknowledge_in_sync <= 1'b1;
+            end
         end
     end
 
@@ -275,40 +311,66 @@ module pe_fwq (
         end
     end
 
-    // Acknowledge a firmware flush only once the stepped pointer has caught up, so that the firmware side restarts from the final value
+    // Acknowledge a firmware flush only once every reply written before it has been read and the stepped pointer has caught up, so that the firmware side restarts from the final value.
+    // Wait one cycle after the request, because the write pointer can settle a cycle after it.
+    assign reply_scan_idle = (reply_scan_pointer == reply_write_sync_pointer) & !reply_scan_word_valid & !acknowledge_valid;
+
     always_ff @(posedge clk) begin
         if (reset) begin
+            firmware_flush_seen <= 1'b0;
             firmware_flush_acknowledge <= 1'b0;
         end else begin
-            firmware_flush_acknowledge <= firmware_flush_request_sync & (firmware_flush_acknowledge | (acknowledge_pointer == acknowledge_target));
+            firmware_flush_seen <= firmware_flush_request_sync;
+            firmware_flush_acknowledge <= firmware_flush_request_sync & (firmware_flush_acknowledge | (firmware_flush_seen & reply_scan_idle & (acknowledge_pointer == acknowledge_target)));
         end
     end
 
     // Read replies into the SRAM output, then into the head register
-    assign reply_halt = (core_state == CORE_FLUSH) | (core_state == CORE_RELEASE) | firmware_flush_request_sync | firmware_flush_acknowledge;
+    assign reply_halt = (core_state == CORE_FLUSH) | (core_state == CORE_RELEASE);
     assign reply_write_sync_pointer = gray_to_binary(reply_write_gray_sync);
-    assign reply_read_enable = !reply_halt & (reply_read_pointer != reply_write_sync_pointer) & (!reply_buffer_valid | !reply_head_valid);
+
+    // Read ahead of a head that has waited a cycle, to apply the acknowledgments behind it. The buffered reply is overwritten and read again later.
+    assign reply_scan = !reply_halt & reply_head_valid & reply_head_wait & (reply_scan_pointer != reply_write_sync_pointer) & (reply_buffer_valid | (reply_scan_pointer != reply_read_pointer));
+    assign reply_fetch = !reply_halt & !reply_scan & (reply_read_pointer != reply_write_sync_pointer) & (!reply_buffer_valid | !reply_head_valid);
+    assign reply_first_read = reply_scan | (reply_fetch & (reply_read_pointer == reply_scan_pointer));
+    assign reply_read_enable = reply_fetch | reply_scan;
+    assign reply_read_address = reply_scan ? reply_scan_pointer[5:0] : reply_read_pointer[5:0];
     assign reply_consume = reply_head_valid & !reply_halt & (reply_pop | !in_sync);
     assign reply_capture = reply_buffer_valid & (!reply_head_valid | reply_consume);
     assign reply_valid = reply_head_valid & in_sync & !reply_halt;
 
+    // Release a slot to firmware when its reply enters the head register
     always_ff @(posedge clk) begin
         if (reset | reply_halt) begin
             reply_read_pointer <= '0;
+            reply_release_pointer <= '0;
             reply_read_gray <= '0;
+            reply_scan_pointer <= '0;
+            reply_scan_word_valid <= 1'b0;
             reply_buffer_valid <= 1'b0;
             reply_head_valid <= 1'b0;
+            reply_head_wait <= 1'b0;
         end else begin
-            if (reply_read_enable) begin
+            if (reply_fetch) begin
                 reply_read_pointer <= reply_read_pointer + 7'd1;
-                reply_read_gray <= binary_to_gray(reply_read_pointer + 7'd1);
+            end else if (reply_scan & !reply_capture) begin
+                reply_read_pointer <= reply_release_pointer;
             end
-            reply_buffer_valid <= reply_read_enable | (reply_buffer_valid & !reply_capture);
+            if (reply_first_read) begin
+                reply_scan_pointer <= reply_scan_pointer + 7'd1;
+            end
+            if (reply_capture) begin
+                reply_release_pointer <= reply_release_pointer + 7'd1;
+                reply_read_gray <= binary_to_gray(reply_release_pointer + 7'd1);
+            end
+            reply_scan_word_valid <= reply_first_read;
+            reply_buffer_valid <= reply_fetch | (reply_buffer_valid & !reply_capture & !reply_scan);
             if (reply_capture) begin
                 reply_head_valid <= 1'b1;
             end else if (reply_consume) begin
                 reply_head_valid <= 1'b0;
             end
+            reply_head_wait <= reply_head_valid & !reply_consume;
         end
     end
 
@@ -321,6 +383,8 @@ module pe_fwq (
     end
 
     // Drop replies until SYNC
+    assign reply_is_sync = (reply_data[3:0] == REPLY_SYNC);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             in_sync <= 1'b0;
@@ -366,6 +430,25 @@ module pe_fwq (
                     firmware_state <= FIRMWARE_RUN;
                 end
             endcase
+        end
+    end
+
+    // Mark replies from a core flush until firmware takes the RESET written after it. A command offered
+    // before the flush can still be taken after it, so only a command loaded after the flush ends the mark.
+    always_ff @(posedge fw_clk) begin
+        if (fw_reset | core_flush_request_sync) begin
+            command_after_flush <= 1'b0;
+        end else if (command_load & !firmware_halt) begin
+            command_after_flush <= 1'b1;
+        end
+    end
+
+    // Keep the mark through a firmware reset, because the same RESET is sent again after it
+    always_ff @(posedge fw_clk) begin
+        if (core_flush_request_sync) begin
+            reset_command_pending <= 1'b1;
+        end else if (fc_valid & fc_ready & command_after_flush) begin
+            reset_command_pending <= 1'b0;
         end
     end
 
@@ -429,26 +512,36 @@ module pe_fwq (
     always_ff @(posedge fw_clk) begin
         if (fw_reset | firmware_halt) begin
             reply_input_valid <= 1'b0;
-            reply_write_pointer <= '0;
-            reply_write_gray <= '0;
             fr_ready <= 1'b0;
         end else begin
             reply_input_valid <= reply_accept;
-            if (reply_input_valid) begin
-                reply_write_pointer <= reply_write_pointer + 7'd1;
-                reply_write_gray <= binary_to_gray(reply_write_pointer + 7'd1);
-            end
             fr_ready <= reply_room;
+        end
+    end
+
+    // Keep the write pointer through a firmware reset, so that every reply taken before it is still executed. Only a core flush empties the reply queue.
+    always_ff @(posedge fw_clk) begin
+        if (core_flush_request_sync) begin
+            reply_write_pointer <= '0;
+            reply_write_gray <= '0;
+        end else if (reply_input_valid) begin
+            reply_write_pointer <= reply_write_pointer + 7'd1;
+            reply_write_gray <= binary_to_gray(reply_write_pointer + 7'd1);
         end
     end
 
     always_ff @(posedge fw_clk) begin
         if (fw_reset) begin
             reply_input_data <= '0;
+            reply_input_stale <= 1'b0;
         end else if (reply_accept) begin
             reply_input_data <= fr_data;
+            reply_input_stale <= reset_command_pending;
         end
     end
+
+    // Set type bit 3 of a marked reply. No reply type uses it, so the reply is never read as SYNC.
+    assign reply_write_word = {reply_input_data[127:4], reply_input_data[3] | reply_input_stale, reply_input_data[2:0]};
 
     // Queue SRAMs, bits 63:0 in the low macro
 
@@ -478,10 +571,10 @@ module pe_fwq (
         .write_clock   (fw_clk),
         .write_enable  (reply_input_valid),
         .write_address (reply_write_pointer[5:0]),
-        .write_data    (reply_input_data[63:0]),
+        .write_data    (reply_write_word[63:0]),
         .read_clock    (clk),
         .read_enable   (reply_read_enable),
-        .read_address  (reply_read_pointer[5:0]),
+        .read_address  (reply_read_address),
         .read_data     (reply_read_word[63:0])
     );
 
@@ -489,10 +582,10 @@ module pe_fwq (
         .write_clock   (fw_clk),
         .write_enable  (reply_input_valid),
         .write_address (reply_write_pointer[5:0]),
-        .write_data    (reply_input_data[127:64]),
+        .write_data    (reply_write_word[127:64]),
         .read_clock    (clk),
         .read_enable   (reply_read_enable),
-        .read_address  (reply_read_pointer[5:0]),
+        .read_address  (reply_read_address),
         .read_data     (reply_read_word[127:64])
     );
 

@@ -144,6 +144,7 @@ module skagway_pe #(
     logic [2:0]  stage_valid;
     logic [1:0]  stage_bank [3];
     logic        port_pressure;
+    logic [3:0]  update_full_ahead;
     logic        directory_clear_done;
 
     // PAT
@@ -391,6 +392,7 @@ module skagway_pe #(
         .stage_valid          (stage_valid),
         .stage_bank           (stage_bank),
         .port_pressure        (port_pressure),
+        .update_full_ahead    (update_full_ahead),
         .directory_clear_done (directory_clear_done)
     );
 
@@ -506,6 +508,7 @@ module skagway_pe #(
         .update_entry           (update_entry),
         .update_parity_forced   (update_parity_forced),
         .update_parity_value    (update_parity_value),
+        .update_full_ahead      (update_full_ahead),
         .directory_clear_done   (directory_clear_done),
         .x3_source              (x3_source),
         .cam_hit                (cam_hit),

@@ -170,7 +170,7 @@ reason = "the APB side holds address, data and strobes from before its request t
 scheme = "qualified"
 from = ["u_apb.held_read_data"]
 gated_by = ["u_apb.acknowledge_toggle"]
-reason = "the core side holds the read data from before its acknowledge toggle until the next request, and pclk takes it only once the toggle is synchronized"
+reason = "the core side loads the read data at the edge that flips its acknowledge toggle and holds it until the next request, through a core reset too, and pclk takes it only once the toggle is synchronized. A toggle that a core reset clears completes no access, because the reset state sent at the same edge reaches pclk through one stage fewer and ends the access with an error"
 
 # Resets, per mode
 [[crossing]]

@@ -153,7 +153,7 @@ set_max_delay 1111 -ignore_clock_latency -from $apb_held_words -to [get_clocks c
 # Leave hold unchecked on the held words, which do not change while clk takes them.
 set_false_path -hold -from $apb_held_words -to [get_clocks clk]
 set core_held_words [get_cells {u_apb.held_read_data*}]
-# Bound the held read data into pclk. It stays stable from before the acknowledge toggle until the next request, so pclk takes it only after the toggle is synchronized.
+# Bound the held read data into pclk. It is loaded at the edge that flips the acknowledge toggle and holds until the next request, through a core reset too, so pclk takes it only after the toggle is synchronized.
 set_max_delay 1111 -ignore_clock_latency -from $core_held_words -to [get_clocks pclk]
 # Leave hold unchecked on the held read data, which does not change while pclk takes it.
 set_false_path -hold -from $core_held_words -to [get_clocks pclk]
