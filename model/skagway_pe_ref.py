@@ -15,6 +15,8 @@
 # credit rule forbids (rq_ready low at that edge and the three before it) is listed as a violation.
 # The credit guard reads the free command count after the edge that loads D1, as the RTL does, but an
 # acknowledgment reaches that count at the model's own step, not after the RTL's crossing delay.
+# While a firmware-started action holds the head of the reply queue, the acknowledgment of one reply
+# behind it is applied at each step, which need not match the cycles of the RTL's read-ahead.
 # After a core reset the queue flush ends at once while the firmware side runs. While fw_rst_n holds
 # it, the flush stays open, the free count reads 0 and no command is written. It ends at the second
 # edge after fw_rst_n rises, where RESET is written and the count jumps from 0 to 63.
@@ -424,7 +426,7 @@ class Slot:
     lost_port: bool = False
     queue_used: int = 0
     windows: tuple = ()
-    guarded: bool = False
+    guarded: Optional[str] = None
 
 
 @dataclass
@@ -440,11 +442,13 @@ class ProtocolViolation(Exception):
 
 
 class SkagwayPE:
-    # late_writeback_rule selects the ECO revision, and credit_guard with it the metal revision; the
-    # default is the frozen design
-    def __init__(self, pat_depth=32, clear_cycles=SETS, late_writeback_rule=False, credit_guard=False):
+    # Turning off late_writeback_rule or credit_guard leaves that rule out, for tests of the slice
+    # without it. The guard follows the late rule unless it is given, and never runs without it.
+    def __init__(self, pat_depth=32, clear_cycles=SETS, late_writeback_rule=True, credit_guard=None):
+        if credit_guard is None:
+            credit_guard = late_writeback_rule
         if credit_guard and not late_writeback_rule:
-            raise ValueError("the credit guard is a revision of the late change and needs late_writeback_rule")
+            raise ValueError("credit_guard needs late_writeback_rule")
         self.pat_depth = pat_depth
         self.clear_cycles = clear_cycles
         self.late_writeback_rule = late_writeback_rule
@@ -478,6 +482,9 @@ class SkagwayPE:
         self.slots = {}
         self.acknowledgments = deque()
         self.reply_queue = deque()
+        self.reset_taken = False
+        self.stale_replies = 0
+        self.acknowledged_ahead = 0
         self.pending_action = None
         self.action_in_flight = False
         self.command_queue = []
@@ -522,6 +529,8 @@ class SkagwayPE:
         self.firmware_in_reset = True
         self.offered_command = None
         self.reply_queue.clear()
+        self.stale_replies = 0
+        self.acknowledged_ahead = 0
 
     def release_firmware_reset(self):
         self.firmware_in_reset = False
@@ -566,7 +575,10 @@ class SkagwayPE:
                 limit -= 1
         end = len(self.command_queue) if limit is None else min(len(self.command_queue),
                                                                self.command_read + limit)
-        taken += self.command_queue[self.command_read:end]
+        fresh = self.command_queue[self.command_read:end]
+        if any(command.kind == COMMAND_RESET for command in fresh):
+            self.reset_taken = True
+        taken += fresh
         self.command_read = end
         self.firmware_reads.extend(taken)
         return taken
@@ -576,6 +588,10 @@ class SkagwayPE:
             reply = Reply.from_word(reply)
         if self.firmware_in_reset or self.core_in_reset or len(self.reply_queue) >= QUEUE_DEPTH:
             return False
+
+        # A reply sent before firmware took this core's RESET was meant for an earlier core.
+        if not self.reset_taken:
+            self.stale_replies += 1
         self.reply_queue.append(reply)
         return True
 
@@ -824,11 +840,21 @@ class SkagwayPE:
     # Firmware-started actions
 
     def _read_reply(self, edge):
-        if not self.reply_queue or self.pending_action is not None or self.action_in_flight:
-            return
         if self.queue_flush is not None:
             return
+        if self.pending_action is not None or self.action_in_flight:
+            self._acknowledge_ahead()
+            return
+        if not self.reply_queue:
+            return
         reply = self.reply_queue.popleft()
+        acknowledged = self.acknowledged_ahead > 0
+        if acknowledged:
+            self.acknowledged_ahead -= 1
+        if self.stale_replies:
+            self.stale_replies -= 1
+            self._drop_reply()
+            return
         if reply.kind not in REPLY_TYPES.values():
             self._drop_reply()
             return
@@ -846,7 +872,7 @@ class SkagwayPE:
                     reply.grant not in (GRANT_S, GRANT_E, GRANT_M, FW_DONE):
                 self._drop_reply()
                 return
-        if reply.ack is not None:
+        if reply.ack is not None and not acknowledged:
             self._apply_ack_field(reply.ack)
         if reply.kind == REPLY_SYNC:
             self.in_sync = True
@@ -863,6 +889,16 @@ class SkagwayPE:
             entry.ready_edge = edge
         elif reply.kind in (REPLY_REPLAY, REPLY_EVICT, REPLY_DIR_WRITE):
             self.pending_action = FirmwareAction(reply, edge)
+
+    # Apply the acknowledgment of one more reply behind the action that holds the head, so that the
+    # slots which the action may wait for come free. The reply itself is still executed in its turn.
+    def _acknowledge_ahead(self):
+        if self.acknowledged_ahead >= len(self.reply_queue):
+            return
+        reply = self.reply_queue[self.acknowledged_ahead]
+        self.acknowledged_ahead += 1
+        if reply.kind in REPLY_TYPES.values() and reply.ack is not None:
+            self._apply_ack_field(reply.ack)
 
     def _admit_action(self, edge):
         action = self.pending_action
@@ -909,22 +945,43 @@ class SkagwayPE:
             if bank != looked_bank and self.update_queue_used(bank) > 0:
                 self.port_writes.add(bank)
 
-    # Metal revision: a writeback entering D1 is retried when the command queue may be full at its X3.
+    # Credit guard: a writeback entering D1 is retried when the command queue may be full at its X3.
     # Commands written up to this edge count, and so does the request now in X3 if it is a writeback,
     # because below 16 free slots only a writeback can still take one. In the last cycle of a core flush
-    # the guard does not act, because the count jumps to 63 before the writeback's X3.
+    # this check does not act, because the count jumps to 63 before the writeback's X3.
+    # The writeback is also retried when its bank's update queue may be full as its update joins it.
+    # That check counts the queued updates, the one in the X3 register and one for the request a place
+    # ahead in the same bank. It credits only the port write planned for the next edge, because
+    # later lookups may hold the port until the update joins.
     def _guard_writeback(self, edge):
         slot = self.slots.get(edge - 1)
         if not self.credit_guard or slot is None or slot.request is None or slot.action is not None:
             return
-        if self.queue_flush == "last":
-            return
         if slot.request.opcode != WRITEBACK:
             return
         ahead = self.slots.get(edge - 2)
-        taking = ahead is not None and ahead.action is None and ahead.request is not None and \
-            ahead.request.opcode == WRITEBACK and not ahead.guarded
-        slot.guarded = self.command_free <= int(taking)
+        ahead_request = ahead.request if ahead is not None and ahead.action is None else None
+
+        # command queue
+        taking = ahead_request is not None and ahead_request.opcode == WRITEBACK and not ahead.guarded
+        if self.queue_flush != "last" and self.command_free <= int(taking):
+            slot.guarded = "command_queue"
+            return
+
+        # update queue of the writeback's bank
+        bank = bank_of(slot.request.block)
+        coming = self.update_queue_used(bank)
+        if self.x3_register is not None and self.x3_register.bank == bank:
+            coming += 1
+        if ahead is not None and ahead.action is not None and bank_of(ahead.action_block) == bank:
+            coming += 1
+        elif ahead_request is not None and bank_of(ahead_request.block) == bank and \
+                not ahead.guarded and not ahead.lost_port:
+            coming += 1
+        if bank in self.port_writes:
+            coming -= 1
+        if coming >= UPDATE_QUEUE_DEPTH:
+            slot.guarded = "update_queue"
 
     # Messages and acknowledgments
 
@@ -1085,9 +1142,9 @@ class SkagwayPE:
             return
         writeback = request.opcode == WRITEBACK
 
-        # metal revision: the guard's retry comes first and has no effect
+        # take the guard's retry first, which has no effect
         if slot.guarded:
-            self._respond(slot, edge, True, "credit_guard", writeback=True)
+            self._respond(slot, edge, True, "credit_guard", writeback=True, guard=slot.guarded)
             return
 
         # request lane parity; a writeback hands the entry that waits for its data to firmware
@@ -1252,7 +1309,7 @@ class SkagwayPE:
         result, way, view, parity_error = self._resolve(slot.lookup, tag_of(request.block))
         signals["directory_hit"] = result == "hit"
 
-        # ECO revision: a firmware eviction whose holders leave out the source retries the writeback.
+        # Late writeback rule: a firmware eviction that does not hold the source retries the writeback.
         # An eviction that the model has retired counts until the RTL's own retirement edge.
         # An ended eviction's directory way is already written in the model, so its holders stand in.
         if entry is not None:
@@ -1416,8 +1473,8 @@ def scenario_reply(spec):
 
 def run_scenario(scenario):
     model = SkagwayPE(pat_depth=scenario.get("pat_depth", 32),
-                      late_writeback_rule=scenario.get("late_writeback_rule", False),
-                      credit_guard=scenario.get("credit_guard", False))
+                      late_writeback_rule=scenario.get("late_writeback_rule", True),
+                      credit_guard=scenario.get("credit_guard"))
     model.run_until_ready()
     for window in scenario.get("windows", []):
         model.program_window(window["index"], _number(window.get("base", 0)),

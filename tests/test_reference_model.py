@@ -458,6 +458,7 @@ def test_ring_traffic_keeps_eight_updates_or_fewer_per_bank():
     model.run(10)
     assert model.largest_update_queue <= 8 and model.violations == []
     assert all(not item["lost_port"] for item in model.decisions if item["reason"] == "written_back")
+    assert not any(item["reason"] == "credit_guard" for item in model.decisions)
 
 
 def test_rq_ready_falls_at_five_per_bank():
@@ -744,6 +745,66 @@ def test_replay_looks_the_request_up_afresh():
     assert model.pat[0] is None and model.command_free == 64
 
 
+def test_replay_that_waits_for_a_slot_takes_the_acknowledgments_behind_it():
+    model = split_model()
+
+    # fill bank 0, set 77 with four E blocks
+    for node, tag in zip((10, 11, 12, 13), (0x11, 0x12, 0x13, 0x15)):
+        offer(model, make_request(READ_SHARED, address(0, 77, tag), node, 0x100 + node))
+    model.run(8)
+    read = offer(model, make_request(READ_SHARED, address(0, 77, 0x24), 1, 0x200))
+    model.run(6)
+    set_full = model.commands[-1]
+    assert decision(model, read)["reason"] == "set_full" and set_full.victim_way == 0
+
+    # take 47 slots with firmware-window writebacks on consecutive edges
+    sampled = [offer(model, firmware_writeback(0x400 + index)) for index in range(47)]
+    model.run(6)
+    model.read_commands()
+    assert sampled == list(range(sampled[0], sampled[0] + 47))
+    assert command_free_in_status(model) == 16
+
+    # evict the victim and replay the read, then take two slots and the freed way
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(0, 77, 0x11)))
+    model.firmware_reply(Reply(REPLY_REPLAY, ack=set_full.sequence, entry=set_full.entry,
+                               command=set_full.sequence))
+    model.step()
+    evict = model.edge
+    assert model.slots[evict].action is not None
+    late = [offer(model, firmware_writeback(0x500)), offer(model, firmware_writeback(0x501)),
+            offer(model, make_request(READ_SHARED, address(0, 77, 0x31), 2, 0x300))]
+    assert late == [evict + 1, evict + 2, evict + 3]
+    eviction = next(item for item in model.pat if item is not None and item.firmware_eviction)
+    model.acknowledge(eviction.index, 10, data=True)
+    model.run(12)
+    assert decision(model, late[2])["reason"] == "fast" and model.command_free == 15
+    retried = [item for item in model.decisions
+               if item["edge"] > evict and item["reason"] == "action_S6"]
+    assert retried
+
+    # finish every REQUEST and acknowledge each one behind the waiting replay
+    model.read_commands()
+    for command in model.command_queue:
+        if command.kind == COMMAND_REQUEST:
+            model.firmware_reply(Reply(REPLY_ACK, ack=command.sequence))
+    model.run(200)
+    print(f"replay retried {len(retried)} times under S6 before the acknowledgments, "
+          f"{model.command_free} free after, last command {model.commands[-1].name}")
+    again = model.commands[-1]
+    assert again.kind == COMMAND_SET_FULL and again.entry == set_full.entry
+    assert model.command_free == 63 and not model.reply_queue and model.pending_action is None
+
+    # answer the new command, and node 1's read completes
+    model.read_commands()
+    model.firmware_reply(Reply(REPLY_DONE, ack=again.sequence, entry=again.entry, grant=FW_DONE,
+                               status=0x77, command=again.sequence))
+    model.run(8)
+    answer = [message for message in model.messages if message.tid == 0x200]
+    assert [(message.kind, message.destination) for message in answer] == [(FW_DONE, 1)]
+    assert model.pat[set_full.entry] is None and model.command_free == 64
+    assert model.violations == []
+
+
 def test_evict_invalidates_holders_and_frees_the_way():
     model = ready_model()
     model.preload_directory(3, 30, 1, 12, STATE_S, 1 << 2 | 1 << 9)
@@ -817,6 +878,7 @@ def test_replies_are_dropped_until_sync():
     reset = model.commands[0]
     assert reset.kind == COMMAND_RESET and reset.sequence == 0 and not reset.has_entry
     assert reset.word == 6 | 63 << 11
+    assert [command.kind for command in model.read_commands()] == [COMMAND_RESET, COMMAND_REQUEST]
     model.firmware_reply(Reply(REPLY_SYNC, ack=0))
     model.firmware_reply(Reply(REPLY_DONE, ack=1, entry=0, grant=GRANT_E, command=1))
     model.run(6)
@@ -1480,6 +1542,57 @@ def test_stale_reply_after_core_reset_never_lands_on_a_new_entry():
         [(GRANT_E, 2)]
 
 
+def core_reset_pulse(model):
+    model.assert_core_reset()
+    model.run(5)
+    model.release_core_reset()
+    model.run_until_ready()
+    model.program_window(0, FIRMWARE_REGION, FIRMWARE_MASK, "firmware")
+    model.program_window(1, 0, 0, "local")
+    model.run(4)
+
+
+def test_replies_sent_before_the_reset_command_is_taken_are_dropped():
+    model = split_model()
+
+    # the first core reset's RESET is taken, then node 5's request
+    core_reset_pulse(model)
+    assert [command.kind for command in model.read_commands()] == [COMMAND_RESET]
+    first = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x5000, 5, 0x55))
+    model.run(6)
+    taken = model.read_commands()
+    assert [(command.kind, command.sequence, command.entry) for command in taken] == \
+        [(COMMAND_REQUEST, 1, 0)]
+
+    # a second reset, whose RESET firmware does not take yet
+    core_reset_pulse(model)
+    second = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x6000, 6, 0x66))
+    model.run(6)
+    assert model.pat[0].requester == 6 and model.pat[0].command_sequence == 1
+
+    # answers to the first core's commands arrive and are dropped
+    model.firmware_reply(Reply(REPLY_SYNC, ack=0))
+    model.firmware_reply(Reply(REPLY_DONE, ack=1, entry=0, grant=FW_DONE, status=0x5A5A, command=1))
+    model.run(8)
+    dropped = model.apb_read(REGISTER_DROPPED_REPLY_COUNT)[0]
+    print(f"replies before the second RESET was taken: {dropped} dropped, "
+          f"in sync {model.in_sync}, {model.command_free} free")
+    assert dropped == 2 and not model.in_sync and model.command_free == 62
+    assert messages_after(model, second) == [] and model.pat[0].waiting_firmware
+
+    # a reply after the transfer but ahead of the new SYNC is dropped too
+    assert [command.kind for command in model.read_commands()] == [COMMAND_RESET, COMMAND_REQUEST]
+    model.firmware_reply(Reply(REPLY_DONE, ack=1, entry=0, grant=FW_DONE, status=0x5A5A, command=1))
+    model.firmware_reply(Reply(REPLY_SYNC, ack=0))
+    model.firmware_reply(Reply(REPLY_DONE, ack=1, entry=0, grant=FW_DONE, status=0x0666, command=1))
+    model.run(8)
+    answer = messages_after(model, first)
+    assert [(message.kind, message.destination, message.status) for message in answer] == \
+        [(FW_DONE, 6, 0x0666)]
+    assert model.apb_read(REGISTER_DROPPED_REPLY_COUNT)[0] == 3
+    assert model.in_sync and model.command_free == 64 and model.pat[0] is None
+
+
 def test_writebacks_take_their_lookup_with_the_update_queue_full():
     model = ready_model()
     for index in range(64):
@@ -1563,7 +1676,7 @@ def test_answer_to_a_resent_command_cannot_act_on_a_reused_entry():
     assert [message.tid for message in model.messages] == [1, 2]
 
 
-# Late writeback rule (ECO revision)
+# Late writeback rule
 
 REVISIONS = {"frozen": False, "eco": True}
 
@@ -1882,10 +1995,10 @@ def test_retried_writeback_is_accepted_once_the_eviction_ends():
     assert model.pat[entry.index] is None and [message.kind for message in model.messages] == [SNOOP_INV]
 
 
-# Credit guard (metal revision of the ECO revision)
+# Credit guard
 
-GUARD_REVISIONS = {"frozen": {}, "eco": {"late_writeback_rule": True},
-                   "guard": {"late_writeback_rule": True, "credit_guard": True}}
+GUARD_REVISIONS = {"frozen": {"late_writeback_rule": False}, "eco": {"credit_guard": False},
+                   "guard": {}}
 GUARD = GUARD_REVISIONS["guard"]
 
 
@@ -1928,7 +2041,7 @@ def command_free_in_status(model):
 
 def test_credit_guard_needs_the_late_rule():
     with pytest.raises(ValueError):
-        SkagwayPE(credit_guard=True)
+        SkagwayPE(late_writeback_rule=False, credit_guard=True)
 
 
 @pytest.mark.parametrize("revision", GUARD_REVISIONS)
@@ -2185,7 +2298,7 @@ def test_firmware_reset_in_mid_overrun():
 
 @pytest.mark.parametrize("revision", GUARD_REVISIONS)
 @pytest.mark.parametrize("acknowledgment", ["behind", "own"])
-def test_action_that_needs_a_command_holds_the_replies_behind_it(revision, acknowledgment):
+def test_action_that_needs_a_command_takes_the_acknowledgment_behind_it(revision, acknowledgment):
     # an EVICT into a set with a directory parity error needs a slot for its DIR_PARITY command
     model = split_model(**GUARD_REVISIONS[revision])
     model.preload_directory(2, 5, 0, 0x1234, STATE_E, 1 << 2)
@@ -2200,20 +2313,59 @@ def test_action_that_needs_a_command_holds_the_replies_behind_it(revision, ackno
     else:
         model.firmware_reply(Reply(REPLY_EVICT, block=victim))
         model.firmware_reply(Reply(REPLY_ACK, ack=newest))
-    model.run(400)
+    model.run(40)
     retries = [item for item in model.decisions
                if item["edge"] > sent and item["reason"] == "action_S6"]
     written = [command.kind for command in commands_after(model, sent)]
     print(f"acknowledgment {acknowledgment}: {len(retries)} S6 retries, {model.command_free} free, "
           f"commands {written}")
-    if acknowledgment == "behind":
-        # the ACK waits behind the action, which waits for the slots that the ACK would free
-        assert retries and written == [] and model.command_free == 10
-        assert len(model.reply_queue) == 1
-        assert model.pending_action is not None or model.action_in_flight
-        return
+
+    # the action writes its command once the acknowledgment has freed the slots
     assert written == [COMMAND_DIR_PARITY] and model.command_free == 63
-    assert not model.reply_queue and model.pending_action is None
+    assert not model.reply_queue and model.pending_action is None and not model.action_in_flight
+    assert model.violations == []
+
+
+@pytest.mark.parametrize("revision", GUARD_REVISIONS)
+def test_overrun_past_a_full_update_queue(revision):
+    # nodes 0 to 12 each own a block of bank 0, and their writebacks come every edge past the credit
+    model = ready_model(**GUARD_REVISIONS[revision])
+    words = []
+    for node in range(13):
+        model.preload_directory(0, 10 + node, 0, 100 + node, STATE_E, 1 << node)
+        words.append(make_request(WRITEBACK, address(0, 10 + node, 100 + node), node, 0x80 + node))
+    start = model.edge + 1
+    sampled = [beat(model, word) for word in words]
+    model.run(8)
+    late = [edge - start for edge in sampled
+            if f"edge {edge}: request beat outside its credit" in model.violations]
+    retried = [edge - start for edge in sampled if response(model, edge).retry]
+    print(f"revision {revision}: beats past the credit from n + {late[0]}, retried {retried}, "
+          f"dropped updates {model.dropped_updates}")
+    assert late[0] == 8
+    if revision != "guard":
+        assert retried == [] and model.dropped_updates > 0
+        assert any("update queue overflow" in item for item in model.violations)
+        return
+
+    # a writeback whose update could overflow the queue is retried and changes nothing
+    assert retried and retried[0] == 8 and model.dropped_updates == 0
+    assert all(decision(model, start + offset)["guard"] == "update_queue" for offset in retried)
+    assert model.largest_update_queue <= 8 and protocol_violations(model) == []
+    for node in range(13):
+        expected = STATE_E if node in retried else STATE_I
+        assert model.directory_entry(0, 10 + node, 0).state == expected
+
+    # sent again within the credit, they are accepted and every way is freed
+    for node in retried:
+        again = offer(model, words[node])
+        model.run(6)
+        assert decision(model, again)["reason"] == "written_back"
+    assert all(model.directory_entry(0, 10 + node, 0).state == STATE_I for node in range(13))
+    read = offer(model, make_request(READ_SHARED, address(0, 22, 112), 20, 0x99))
+    model.run(8)
+    assert [message.kind for message in messages_after(model, read)] == [GRANT_E]
+    assert protocol_violations(model) == []
 
 
 def test_credited_traffic_never_meets_the_guard():
