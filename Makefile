@@ -13,33 +13,21 @@ build/skagway_pe/%: override THREADS = 8
 build/skagway_pe/route/%: override THREADS = 12
 build/skagway_pe/eco/%: override THREADS = 12
 build/skagway_pe/final/%: override THREADS = 12
-build/skagway_pe_eco/%: override THREADS = 8
-build/skagway_pe_eco/eco/%: override THREADS = 12
-build/skagway_pe_eco/final/%: override THREADS = 12
-build/skagway_pe_metal_eco/%: override THREADS = 8
-build/skagway_pe_metal_eco/eco/%: override THREADS = 12
-build/skagway_pe_metal_eco/final/%: override THREADS = 12
 
 BUILD := build
 
 -include flow/pe_dir_bank.mk
 -include flow/skagway_pe.mk
--include flow/skagway_pe_eco.mk
--include flow/skagway_pe_metal_eco.mk
 -include scripts/checks.mk
 
-.PHONY: all model reference bench bench-bank bench-sweep bench-overrun ci signoff handoff
+.PHONY: all model reference bench bench-bank bench-sweep ci signoff handoff
 
 all: signoff
 
-# every level to GDS, the late change and the metal revision included, the sign-off command on each, then the
-# project's own checks of every top; each list of checks runs in full, and the make fails after them if any failed
-signoff: pe_dir_bank-signoff skagway_pe-signoff skagway_pe_eco-signoff skagway_pe_metal_eco-signoff
-	@failed=""; \
-	for target in checks checks-eco checks-metal; do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+# both levels to GDS, the sign-off command on each, then the project's own checks, which run in full before
+# the make fails on any of them
+signoff: pe_dir_bank-signoff skagway_pe-signoff
+	$(MAKE) --no-print-directory checks
 
 # protocol models, outside CI
 model:
@@ -60,11 +48,6 @@ bench-bank:
 # random and stress runs over seeds 1 to 150, outside CI; the misses are listed in the design review
 bench-sweep:
 	THREADS=$(THREADS) python3 scripts/seed_sweep.py
-
-# Parity writebacks with beats past the ring stop's credit, outside sign-off; a listed miss of the frozen and ECO
-# revisions in the design review. The metal revision's bench runs the same cases inside its review run.
-bench-overrun:
-	THREADS=$(THREADS) python3 scripts/seed_sweep.py --tests credit_overrun --first 1 --last 1
 
 # CI: models, bench, early sign-off of both levels and the top through global placement
 ci: reference bench bench-bank pe_dir_bank-early skagway_pe-ci

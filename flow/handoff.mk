@@ -102,10 +102,8 @@ $(call top_views,$(2))
 $(call handoff,$(1),$(2),skagway_pe,$(2)/views)
 endef
 
-# Hand-offs: the routed top, the top after the late change, its metal revision, and the bank
+# Hand-offs: the routed top and the bank
 $(eval $(call top_handoff,skagway_pe,$(TOP)))
-$(eval $(call top_handoff,skagway_pe_eco,$(ECO)))
-$(eval $(call top_handoff,skagway_pe_metal_eco,$(METAL)))
 $(eval $(call handoff,pe_dir_bank,$(BANK),pe_dir_bank,$(BANK)/views))
 
 handoff: $(foreach name,$(HANDOFF_NAMES),$(HANDOFF)/$(name)/done) $(HANDOFF)/skagway_pe/scan_chains.txt
