@@ -15,8 +15,10 @@
 # credit rule forbids (rq_ready low at that edge and the three before it) is listed as a violation.
 # The credit guard reads the free command count after the edge that loads D1, as the RTL does, but an
 # acknowledgment reaches that count at the model's own step, not after the RTL's crossing delay.
-# While a firmware-started action holds the head of the reply queue, the acknowledgment of one reply
-# behind it is applied at each step, which need not match the cycles of the RTL's read-ahead.
+# A reply's acknowledgment is applied at the step that first reads the reply. While a firmware-started
+# action holds the head, one more reply behind it is read at each step. The RTL reads ahead one reply a
+# cycle with its own delays, so a freed slot may count at another edge there. A DONE never holds the
+# head here, because its message is placed at once.
 # After a core reset the queue flush ends at once while the firmware side runs. While fw_rst_n holds
 # it, the flush stays open, the free count reads 0 and no command is written. It ends at the second
 # edge after fw_rst_n rises, where RESET is written and the count jumps from 0 to 63.
@@ -525,16 +527,14 @@ class SkagwayPE:
         self.core_in_reset = False
         self._start_clear()
 
+    # Keep every reply and its stale mark, because a RESET not yet taken is sent again
     def assert_firmware_reset(self):
         self.firmware_in_reset = True
         self.offered_command = None
-        self.reply_queue.clear()
-        self.stale_replies = 0
-        self.acknowledged_ahead = 0
 
     def release_firmware_reset(self):
         self.firmware_in_reset = False
-        self.command_read = self.command_acked
+        self.command_read = self._kept_acknowledgment()
 
     @property
     def sa_ready(self):
@@ -598,12 +598,37 @@ class SkagwayPE:
     def acknowledge(self, entry, node, data=False, block=None):
         self.acknowledgments.append(Acknowledgment(entry, node, data, block))
 
-    def _apply_ack_field(self, sequence):
-        for index in range(self.command_acked, len(self.command_queue)):
+    def _acknowledged_through(self, sequence, acked):
+        for index in range(acked, len(self.command_queue)):
             if index % 128 == sequence:
-                self.command_acked = index + 1
-                self.command_read = max(self.command_read, self.command_acked)
-                return
+                return index + 1
+        return acked
+
+    def _apply_ack_field(self, sequence):
+        self.command_acked = self._acknowledged_through(sequence, self.command_acked)
+        self.command_read = max(self.command_read, self.command_acked)
+
+    # Apply a reply's acknowledgment when it is first read. Before SYNC only SYNC's own counts.
+    def _acknowledge(self, reply, stale):
+        if stale or reply.ack is None:
+            return
+        if not self.in_sync and reply.kind != REPLY_SYNC:
+            return
+        self._apply_ack_field(reply.ack)
+
+    # Find the end of what the queued replies will acknowledge, which the command queue skips
+    # when it sends again after fw_rst_n.
+    def _kept_acknowledgment(self):
+        acked = self.command_acked
+        in_sync = self.in_sync
+        for position, reply in enumerate(self.reply_queue):
+            if position < self.acknowledged_ahead or position < self.stale_replies:
+                continue
+            if reply.ack is not None and (in_sync or reply.kind == REPLY_SYNC):
+                acked = self._acknowledged_through(reply.ack, acked)
+            if reply.kind == REPLY_SYNC:
+                in_sync = True
+        return acked
 
     def _drop_reply(self):
         self._count(REGISTER_DROPPED_REPLY_COUNT, ERROR_REPLY_DROPPED)
@@ -789,7 +814,7 @@ class SkagwayPE:
         # fill D1 and plan the bank ports
         self._admit_action(edge)
         self._plan_port(edge)
-        self._guard_writeback(edge)
+        self._guard(edge)
 
         if self.clear_remaining:
             self.clear_remaining -= 1
@@ -848,11 +873,14 @@ class SkagwayPE:
         if not self.reply_queue:
             return
         reply = self.reply_queue.popleft()
-        acknowledged = self.acknowledged_ahead > 0
-        if acknowledged:
-            self.acknowledged_ahead -= 1
-        if self.stale_replies:
+        stale = self.stale_replies > 0
+        if stale:
             self.stale_replies -= 1
+        if self.acknowledged_ahead:
+            self.acknowledged_ahead -= 1
+        else:
+            self._acknowledge(reply, stale)
+        if stale:
             self._drop_reply()
             return
         if reply.kind not in REPLY_TYPES.values():
@@ -872,8 +900,6 @@ class SkagwayPE:
                     reply.grant not in (GRANT_S, GRANT_E, GRANT_M, FW_DONE):
                 self._drop_reply()
                 return
-        if reply.ack is not None and not acknowledged:
-            self._apply_ack_field(reply.ack)
         if reply.kind == REPLY_SYNC:
             self.in_sync = True
         elif reply.kind == REPLY_DONE:
@@ -890,15 +916,14 @@ class SkagwayPE:
         elif reply.kind in (REPLY_REPLAY, REPLY_EVICT, REPLY_DIR_WRITE):
             self.pending_action = FirmwareAction(reply, edge)
 
-    # Apply the acknowledgment of one more reply behind the action that holds the head, so that the
-    # slots which the action may wait for come free. The reply itself is still executed in its turn.
+    # Read one more reply behind the action that holds the head, so that the slots which the action
+    # may wait for come free. The reply itself is still executed in its turn.
     def _acknowledge_ahead(self):
-        if self.acknowledged_ahead >= len(self.reply_queue):
+        position = self.acknowledged_ahead
+        if position >= len(self.reply_queue):
             return
-        reply = self.reply_queue[self.acknowledged_ahead]
         self.acknowledged_ahead += 1
-        if reply.kind in REPLY_TYPES.values() and reply.ack is not None:
-            self._apply_ack_field(reply.ack)
+        self._acknowledge(self.reply_queue[position], position < self.stale_replies)
 
     def _admit_action(self, edge):
         action = self.pending_action
@@ -945,43 +970,48 @@ class SkagwayPE:
             if bank != looked_bank and self.update_queue_used(bank) > 0:
                 self.port_writes.add(bank)
 
-    # Credit guard: a writeback entering D1 is retried when the command queue may be full at its X3.
-    # Commands written up to this edge count, and so does the request now in X3 if it is a writeback,
-    # because below 16 free slots only a writeback can still take one. In the last cycle of a core flush
-    # this check does not act, because the count jumps to 63 before the writeback's X3.
-    # The writeback is also retried when its bank's update queue may be full as its update joins it.
-    # That check counts the queued updates, the one in the X3 register and one for the request a place
-    # ahead in the same bank. It credits only the port write planned for the next edge, because
-    # later lookups may hold the port until the update joins.
-    def _guard_writeback(self, edge):
+    # Credit guard, decided for the request or action that entered D1 at the last step. A writeback is
+    # retried when the command queue may be full at its X3. Commands written up to this edge count, and
+    # so does the request now in X3 if it is a writeback, because below 16 free slots only a writeback
+    # can still take one. In the last cycle of a core flush this check does not act, because the count
+    # jumps to 63 before the writeback's X3.
+    # Any request or action is retried when its bank's update queue may be full as its update joins it.
+    # That count takes the queued updates, the one in the X3 register and one for the request or action
+    # a place ahead in the same bank. It credits no port write: every update counted joins the queue
+    # by the X3 edge after the request's own, and an overrun may hold the port until then.
+    def _guard(self, edge):
         slot = self.slots.get(edge - 1)
-        if not self.credit_guard or slot is None or slot.request is None or slot.action is not None:
+        if not self.credit_guard or slot is None:
             return
-        if slot.request.opcode != WRITEBACK:
+        bank = self._bank_in_flight(slot)
+        if bank is None:
             return
         ahead = self.slots.get(edge - 2)
-        ahead_request = ahead.request if ahead is not None and ahead.action is None else None
 
         # command queue
-        taking = ahead_request is not None and ahead_request.opcode == WRITEBACK and not ahead.guarded
-        if self.queue_flush != "last" and self.command_free <= int(taking):
-            slot.guarded = "command_queue"
-            return
+        if slot.action is None and slot.request.opcode == WRITEBACK:
+            taking = ahead is not None and ahead.action is None and ahead.request is not None and \
+                ahead.request.opcode == WRITEBACK and not ahead.guarded
+            if self.queue_flush != "last" and self.command_free <= int(taking):
+                slot.guarded = "command_queue"
+                return
 
-        # update queue of the writeback's bank
-        bank = bank_of(slot.request.block)
+        # update queue of the bank
         coming = self.update_queue_used(bank)
         if self.x3_register is not None and self.x3_register.bank == bank:
             coming += 1
-        if ahead is not None and ahead.action is not None and bank_of(ahead.action_block) == bank:
+        if ahead is not None and self._bank_in_flight(ahead) == bank:
             coming += 1
-        elif ahead_request is not None and bank_of(ahead_request.block) == bank and \
-                not ahead.guarded and not ahead.lost_port:
-            coming += 1
-        if bank in self.port_writes:
-            coming -= 1
         if coming >= UPDATE_QUEUE_DEPTH:
             slot.guarded = "update_queue"
+
+    @staticmethod
+    def _bank_in_flight(slot):
+        if slot.action is not None:
+            return bank_of(slot.action_block)
+        if slot.request is not None:
+            return bank_of(slot.request.block)
+        return None
 
     # Messages and acknowledgments
 
@@ -1144,7 +1174,7 @@ class SkagwayPE:
 
         # take the guard's retry first, which has no effect
         if slot.guarded:
-            self._respond(slot, edge, True, "credit_guard", writeback=True, guard=slot.guarded)
+            self._respond(slot, edge, True, "credit_guard", writeback=writeback, guard=slot.guarded)
             return
 
         # request lane parity; a writeback hands the entry that waits for its data to firmware
@@ -1371,6 +1401,9 @@ class SkagwayPE:
         action = slot.action
         reply = action.reply
         self.action_in_flight = False
+        if slot.guarded:
+            self._action_retry(slot, "credit_guard", edge)
+            return
         if reply.kind == REPLY_DIR_WRITE:
             entry = DirectoryEntry.from_word(reply.directory)
             self._issue_update(bank_of(reply.block), set_of(reply.block), reply.way,

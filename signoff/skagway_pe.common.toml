@@ -142,11 +142,6 @@ reason = "queue pointers cross in Gray code, one bit changing per step, through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fwq.reply_write_pointer[6]"]
-reason = "the top bit of a Gray count equals the top bit of its binary count, so synthesis keeps one register for both, and that register feeds the reply write pointer's synchronizer as bit 6 of the Gray code"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_fwq.core_flush_request", "u_fwq.core_flush_acknowledge", "u_fwq.firmware_flush_request", "u_fwq.firmware_flush_acknowledge"]
 reason = "queue flush handshakes: each request and acknowledgment is a level held until the other side answers"
 

@@ -862,6 +862,36 @@ def test_acknowledgment_is_cumulative():
     assert model.command_free == 64
 
 
+def test_reply_that_names_another_command_still_acknowledges():
+    model = ready_model("firmware")
+    first = offer(model, make_request(READ_SHARED, 0x1000, 2, 1))
+    offer(model, make_request(READ_SHARED, 0x2000, 3, 2))
+    model.run(6)
+    older, newer = commands_after(model, first)
+    assert model.command_free == 62
+
+    # a DONE and a REPLAY for entries that wait for other commands are dropped, not their acknowledgments
+    model.firmware_reply(Reply(REPLY_DONE, ack=older.sequence, entry=older.entry, grant=GRANT_S,
+                               command=newer.sequence))
+    model.run(3)
+    print(f"after the dropped DONE: {model.command_free} free")
+    assert model.command_free == 63
+    model.firmware_reply(Reply(REPLY_REPLAY, ack=newer.sequence, entry=newer.entry,
+                               command=older.sequence))
+    model.run(3)
+    assert model.command_free == 64
+    assert model.apb_read(REGISTER_DROPPED_REPLY_COUNT) == (2, False)
+    assert model.pat[older.entry].waiting_firmware and model.pat[newer.entry].waiting_firmware
+
+    # an acknowledgment of a command before the last one acknowledged is ignored
+    third = offer(model, make_request(READ_SHARED, 0x3000, 4, 3))
+    model.run(6)
+    model.firmware_reply(Reply(REPLY_ACK, ack=older.sequence))
+    model.run(3)
+    assert model.command_free == 63 and commands_after(model, third)[0].sequence == newer.sequence + 1
+    assert model.messages == []
+
+
 def test_replies_are_dropped_until_sync():
     model = SkagwayPE()
     model.run_until_ready()
@@ -937,11 +967,57 @@ def test_firmware_reset_alone_resends_unacknowledged_commands():
     model.run(6)
     assert not response(model, fast).retry and not response(model, late).retry
     model.release_firmware_reset()
+
+    # the DONE sent before the reset is kept and finishes entry 1
+    finished = [message for message in model.messages if message.tid == 1]
+    assert [(message.kind, message.destination) for message in finished] == [(GRANT_S, 2)]
+    assert model.pat[1] is None and model.pat[2].waiting_firmware
+
+    # it acknowledged nothing, so command 1 is sent again with the two behind it
     resent = model.read_commands()
+    print(f"sent again after fw_rst_n: tids {[command.tid for command in resent]}")
     assert [command.tid for command in resent] == [1, 2, 3]
     assert [command.sequence for command in resent] == [sent[1].sequence, sent[2].sequence,
                                                         sent[2].sequence + 1]
-    assert model.pat[1] is not None and model.pat[1].waiting_firmware
+
+
+@pytest.mark.parametrize("lead, held", [(0, 0), (1, 0), (8, 5)])
+def test_done_behind_a_waiting_eviction_survives_a_firmware_reset(lead, held):
+    # a request waits for firmware, then the queue fills to 10 free
+    model = split_model()
+    model.preload_directory(2, 5, 0, 0x1234, STATE_E, 1 << 2)
+    model.corrupt_directory(2, 5, 0)
+    request = offer(model, make_request(READ_SHARED, FIRMWARE_REGION | 0x9000, 3, 0x33))
+    model.run(6)
+    command = commands_after(model, request)[0]
+    fill_command_queue(model, 10)
+    model.read_commands()
+
+    # an EVICT that needs a DIR_PARITY slot holds the head, with the request's DONE behind it
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(2, 5, 0x1234)))
+    model.firmware_reply(Reply(REPLY_DONE, ack=command.sequence, entry=command.entry, grant=FW_DONE,
+                               status=0x3A, command=command.sequence))
+    model.run(lead)
+    model.assert_firmware_reset()
+    model.run(held)
+    model.release_firmware_reset()
+
+    # the DONE is kept, so its command is not sent again
+    resent = model.read_commands()
+    print(f"lead {lead}, held {held}: {len(resent)} sent again, {model.command_free} free")
+    assert command not in resent and len(resent) == 53
+    assert resent == model.command_queue[model.command_queue.index(command) + 1:]
+    assert model.pat[command.entry].waiting_firmware and len(model.reply_queue) >= 1
+
+    # once firmware acknowledges the rest, the EVICT writes its command and the DONE finishes the entry
+    model.firmware_reply(Reply(REPLY_ACK, ack=resent[-1].sequence))
+    model.run(40)
+    answer = [message for message in model.messages if message.tid == 0x33]
+    assert [(message.kind, message.destination, message.status) for message in answer] == \
+        [(FW_DONE, 3, 0x3A)]
+    assert model.pat[command.entry] is None and not model.reply_queue
+    assert [item.kind for item in model.read_commands()] == [COMMAND_DIR_PARITY]
+    assert model.command_free == 63 and model.violations == []
 
 
 def test_apb_access_across_resets():
@@ -1594,7 +1670,8 @@ def test_replies_sent_before_the_reset_command_is_taken_are_dropped():
 
 
 def test_writebacks_take_their_lookup_with_the_update_queue_full():
-    model = ready_model()
+    # Credited traffic never fills a queue this fast, so the credit guard would retry the third beat.
+    model = ready_model(credit_guard=False)
     for index in range(64):
         model.preload_directory(0, index, 0, 3, STATE_E, 1 << 5)
     fill_update_queue(model, 0, 7)
@@ -2366,6 +2443,101 @@ def test_overrun_past_a_full_update_queue(revision):
     model.run(8)
     assert [message.kind for message in messages_after(model, read)] == [GRANT_E]
     assert protocol_violations(model) == []
+
+
+def owners_in_bank_zero(model, count=13):
+    words = []
+    for node in range(count):
+        model.preload_directory(0, 10 + node, 0, 100 + node, STATE_E, 1 << node)
+        words.append(make_request(WRITEBACK, address(0, 10 + node, 100 + node), node, 0x80 + node))
+    return words
+
+
+def test_read_past_the_credit_into_a_full_bank_is_retried():
+    # eight writebacks to bank 0 on consecutive edges, a read as the first beat past the credit, then four more
+    model = ready_model()
+    writebacks = owners_in_bank_zero(model)
+    read = make_request(READ_SHARED, address(0, 40, 7), 20, 0x99)
+    sampled = [beat(model, word) for word in writebacks[:8] + [read] + writebacks[8:12]]
+    model.run(8)
+    edge = sampled[8]
+    record = decision(model, edge)
+    print(f"read past the credit: {record['reason']} ({record.get('guard')}), "
+          f"{model.dropped_updates} updates dropped")
+    assert f"edge {edge}: request beat outside its credit" in model.violations
+    assert not any(f"edge {earlier}: request" in item for earlier in sampled[:8]
+                   for item in model.violations)
+
+    # it kept its lookup, so only the guard retries it, and it leaves nothing behind
+    assert response(model, edge).retry and not record["lost_port"]
+    assert (record["reason"], record["guard"]) == ("credit_guard", "update_queue")
+    assert model.dropped_updates == 0 and protocol_violations(model) == []
+    assert all(entry is None for entry in model.pat) and model.messages == []
+    assert model.find_block(block(0, 40, 7)) == (None, None)
+
+    # sent again within the credit, it is granted
+    again = offer(model, read)
+    model.run(8)
+    assert decision(model, again)["reason"] == "fast"
+    assert [message.kind for message in messages_after(model, again)] == [GRANT_E]
+    assert protocol_violations(model) == []
+
+
+def test_eviction_in_a_gap_of_an_overrun_into_a_full_bank_is_retried():
+    model = ready_model()
+    writebacks = owners_in_bank_zero(model)
+    model.preload_directory(0, 60, 1, 55, STATE_E, 1 << 21)
+
+    # the EVICT waits behind eight writebacks, takes the one-cycle gap, and four more follow
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(0, 60, 55)))
+    sampled = [beat(model, word) for word in writebacks[:8]]
+    model.step()
+    gap = model.edge
+    assert model.slots[gap].action is not None
+    sampled.append(beat(model, writebacks[8]))
+    outstanding = model.update_queue_used(0) + int(model.x3_register is not None)
+    sampled += [beat(model, word) for word in writebacks[9:]]
+    model.run(8)
+    first = next(item for item in model.decisions if item["sampled"] == gap)
+    print(f"EVICT in the gap: {first['reason']} with {outstanding} updates and one writeback ahead, "
+          f"{model.dropped_updates} updates dropped")
+    assert outstanding + 1 == 8 and first["reason"] == "action_credit_guard"
+    assert model.dropped_updates == 0 and protocol_violations(model) == []
+
+    # it enters D1 again after the overrun and evicts the block
+    model.run(20)
+    evictions = [item for item in model.decisions if item.get("action") == REPLY_EVICT]
+    assert evictions[-1]["reason"] == "evict" and evictions[-1]["sampled"] > gap
+    assert model.directory_entry(0, 60, 1).state == STATE_I
+    assert [(message.kind, message.destination) for message in model.messages] == [(SNOOP_INV, 21)]
+
+    # every accepted writeback's update is in the directory
+    for node, edge in enumerate(sampled):
+        expected = STATE_E if response(model, edge).retry else STATE_I
+        assert model.directory_entry(0, 10 + node, 0).state == expected
+    assert model.dropped_updates == 0 and protocol_violations(model) == []
+
+
+def test_credited_burst_can_send_an_eviction_back():
+    # a read and then writebacks to bank 0 with the credit kept, and an EVICT that waits behind them
+    model = ready_model()
+    writebacks = owners_in_bank_zero(model)
+    model.preload_directory(0, 60, 1, 55, STATE_E, 1 << 21)
+    sampled = [offer(model, make_request(READ_SHARED, address(0, 100, 3), 22, 0x200), lag=3)]
+    model.firmware_reply(Reply(REPLY_EVICT, block=block(0, 60, 55)))
+    for word in writebacks:
+        if send(model, word, lag=3):
+            sampled.append(model.edge)
+    model.run(40)
+    evictions = [item for item in model.decisions if item.get("action") == REPLY_EVICT]
+    print(f"{len(sampled)} credited beats, EVICT decisions {[item['reason'] for item in evictions]}, "
+          f"largest update queue {model.largest_update_queue}")
+
+    # no ring request meets the guard, but the EVICT in the first empty D1 slot counts 8 ahead of it
+    assert model.violations == [] and not any(response(model, edge).retry for edge in sampled)
+    assert evictions[0]["reason"] == "action_credit_guard" and evictions[-1]["reason"] == "evict"
+    assert model.largest_update_queue <= 6 and model.dropped_updates == 0
+    assert model.directory_entry(0, 60, 1).state == STATE_I
 
 
 def test_credited_traffic_never_meets_the_guard():
