@@ -141,6 +141,7 @@ module skagway_pe_tb;
   endfunction
 
   string fail_reason;
+  string fail_phase;
   longint fail_cycle;
 
   // record the first failure; the reporting process prints it and stops the run
@@ -148,15 +149,16 @@ module skagway_pe_tb;
     if (!failed) begin
       failed = 1'b1;
       fail_reason = reason;
+      fail_phase = phase;
       fail_cycle = cycle;
     end
   endfunction
 
   initial begin
     wait (failed);
-    $display("[%0d] %s: %s", fail_cycle, phase, fail_reason);
+    $display("[%0d] %s: %s", fail_cycle, fail_phase, fail_reason);
     dump_state();
-    $display("BENCH FAIL %s (run %s, cycle %0d, phase %s)", fail_reason, test_name, fail_cycle, phase);
+    $display("BENCH FAIL %s (run %s, cycle %0d, phase %s)", fail_reason, test_name, fail_cycle, fail_phase);
     $finish;
   end
 
@@ -325,6 +327,8 @@ module skagway_pe_tb;
   // measured workload window
   int measured_offered = 0;
   int measured_accepted = 0;
+  longint measured_first = -1;
+  longint measured_last = -1;
 
   // activity for the hang watchdog
   longint last_activity = 0;
@@ -404,6 +408,22 @@ module skagway_pe_tb;
   } pending_t;
   pending_t fw_pending[$];
   longint last_fw_send = -1000;
+
+  // RESET taken from fc_* since the last core reset; a RESET still offered from before that reset is not it
+  bit reset_command_taken = 1'b0;
+  bit reset_offered_stale = 1'b0;
+  bit fr_event_after_reset[$];
+
+  // A REPLAY that races one read for a freed way is applied once the read's reply or the REPLAY's own
+  // first message shows which of the two reached X3 first.
+  Request race_read;
+  bit deferred_replay_open = 1'b0;
+  Action deferred_replay_action;
+  longint deferred_replay_edge;
+  bit replay_found_full = 1'b0;
+
+  // an action retried under S6 may wait at the head of the reply queue, which can hold rq_ready low (S2)
+  bit head_action_waiting = 1'b0;
 
   // ------------------------------------------------------------------
   // Bench state: credit guard
@@ -511,6 +531,9 @@ module skagway_pe_tb;
     edge_commands.delete();
     edge_writeback.delete();
     flush_held = 1'b0;
+    reset_command_taken = 1'b0;
+    deferred_replay_open = 1'b0;
+    race_read = null;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1165,7 +1188,79 @@ module skagway_pe_tb;
     return 1'b1;
   endfunction
 
+  // apply a REPLAY held open by its race with race_read
+  function automatic void resolve_deferred_replay(string how);
+    Action a;
+    string outcome;
+    if (!deferred_replay_open)
+      return;
+    deferred_replay_open = 1'b0;
+    a = deferred_replay_action;
+    if (a.retired || a.kind != ACT_SET_FULL)
+      return;
+    a.request = null;
+    coherent_read(a, deferred_replay_edge);
+    replay_found_full = a.kind == ACT_SET_FULL;
+    if (replay_found_full)
+      generated_possible++;
+    outcome = "takes the freed way";
+    if (replay_found_full)
+      outcome = "finds the set full and needs SET_FULL";
+    note($sformatf("REPLAY of entry %0d settled: %s, so it %s", a.entry, how, outcome));
+  endfunction
+
+  // A writeback past the credit whose bank's update queue may be full is retried with no effect. Within
+  // the credit this never happens. The bound on the queue after edge n+1 takes the most over the edges
+  // n-1 to n+1 and one more update, because the model's port may write an update one edge earlier than
+  // the slice does.
+  int update_queue_retries = 0;
+
+  function automatic bit update_queue_retried(Request r, longint n, bit retry);
+    int free_high;
+    int bank;
+    int queued;
+    if (!retry || !r.past_credit || guard_state(n, free_high) == 2)
+      return 1'b0;
+    bank = bank_of(r.block);
+    queued = 0;
+    for (longint e = n - 1; e <= n + 1; e++)
+      if (e <= ub_edge && ub_history[bank][e & 255] > queued)
+        queued = ub_history[bank][e & 255];
+    if (n + 1 > ub_edge)
+      queued += int'(n + 1 - ub_edge);
+    if (queued + 1 + sampled_bank_history[bank][(n - 1) & 255] < 8)
+      return 1'b0;
+    edge_writeback[n] = 1;
+    update_queue_retries++;
+    r.retries++;
+    if (r.retries > 3000)
+      fail($sformatf("WRITEBACK from node %0d tid %h block %h retried 3000 times", r.node, r.tid, r.block));
+    if (r.resend) begin
+      r.due = cycle + $urandom_range(12, 1);
+      ring_q.push_back(r);
+    end else
+      node_settled(r);
+    return 1'b1;
+  endfunction
+
+  // An accepted read took the way first, so the open REPLAY is applied behind it. A retried read met the
+  // set full, before the EVICT or behind the REPLAY, and leaves the REPLAY open.
   task automatic decide(Request r, longint n, bit retry);
+    if (deferred_replay_open && r == race_read) begin
+      if (retry) begin
+        r.retries++;
+        r.due = cycle + $urandom_range(12, 1);
+        ring_q.push_back(r);
+        return;
+      end
+      decide_request(r, n, retry);
+      resolve_deferred_replay("node 2's read took the freed way first");
+      return;
+    end
+    decide_request(r, n, retry);
+  endtask
+
+  task automatic decide_request(Request r, longint n, bit retry);
     int window_class;
     int alternative;
     int route;
@@ -1190,6 +1285,8 @@ module skagway_pe_tb;
 
     // writebacks are accepted, parity errors included, unless the credit guard or the late writeback rule retries them
     if (r.opcode == OP_WRITEBACK) begin
+      if (update_queue_retried(r, n, retry))
+        return;
       if (guard_retried(r, n, retry, route))
         return;
       if (late_writeback_retried(r, n, retry, route))
@@ -1527,6 +1624,8 @@ module skagway_pe_tb;
       fail($sformatf("unexpected %s to node %0d for block %h entry %0d", message_name(kind), dest, block, entry));
       return;
     end
+    if (deferred_replay_open && a == deferred_replay_action)
+      resolve_deferred_replay("its grant came first");
     if (a.entry < 0) begin
       Action other;
       other = action_by_entry(entry);
@@ -2105,9 +2204,13 @@ module skagway_pe_tb;
   endtask
 
   // apply a reply that firmware has handed over, in reply order
-  task automatic apply_reply(logic [127:0] d, longint at, bit lazy);
+  task automatic apply_reply(logic [127:0] d, longint at, bit lazy, bit after_reset);
     int kind;
+    bit stale_sync;
     kind = int'(d[3:0]);
+
+    // a SYNC handed over before firmware took the RESET of the latest core reset answers an earlier RESET
+    stale_sync = kind == RPL_SYNC && !after_reset;
     replies_applied++;
     last_reply_edge = at;
     if (trace)
@@ -2122,10 +2225,15 @@ module skagway_pe_tb;
           index = i + 1;
           break;
         end
-      if (index > ack_sent_count && (core_synced || kind == RPL_SYNC))
+      if (index > ack_sent_count && (core_synced || (kind == RPL_SYNC && !stale_sync)))
         ack_sent_count = index;
       ack_send_cycle.push_back(at);
       ack_send_value.push_back(ack_sent_count);
+    end
+    if (stale_sync) begin
+      note("SYNC handed over before firmware took RESET must be dropped");
+      expect_dropped_max++;
+      return;
     end
     if (kind == RPL_SYNC) begin
       core_synced = 1'b1;
@@ -2176,6 +2284,13 @@ module skagway_pe_tb;
         if (a == null || a.kind != ACT_SET_FULL) begin
           expect_dropped_min++;
           expect_dropped_max++;
+          return;
+        end
+        if (lazy) begin
+          deferred_replay_open = 1'b1;
+          deferred_replay_action = a;
+          deferred_replay_edge = at;
+          replay_found_full = 1'b0;
           return;
         end
         a.request = null;
@@ -2371,6 +2486,11 @@ module skagway_pe_tb;
       slot_request[cycle] = rq_current;
       slot_optional[cycle] = 1'b0;
       rq_current.sampled = cycle;
+      if (rq_current.measured) begin
+        if (measured_first < 0)
+          measured_first = cycle;
+        measured_last = cycle;
+      end
 
       // Beats up to 256 edges after rst_n rises come before the clear ends, and the edges just after
       // may fall on either side of it.
@@ -2431,7 +2551,7 @@ module skagway_pe_tb;
       d = fr_event_data.pop_front();
       at = fr_event_cycle.pop_front();
       lazy = fr_event_lazy.pop_front();
-      apply_reply(d, cycle, lazy);
+      apply_reply(d, cycle, lazy, fr_event_after_reset.pop_front());
     end
     while (command_rx_cycle.size() != 0 && command_rx_cycle[0] <= cycle - 3) begin
       logic [127:0] d;
@@ -2472,7 +2592,7 @@ module skagway_pe_tb;
       int command_max;
       bit cause;
       command_bounds(command_min, command_max);
-      cause = firmware_window_open() || command_min < 10 || command_uncertain || !core_synced;
+      cause = firmware_window_open() || command_min < 10 || command_uncertain || !core_synced || head_action_waiting;
       for (int b = 0; b < 4; b++) begin
         int count;
         count = ub_occupancy[b] + 2;
@@ -2534,6 +2654,8 @@ module skagway_pe_tb;
           break;
         end
       rq_current = next;
+      if (next != null)
+        next.past_credit = !allowed;
 
       // report beats past the credit
       if (next != null && !allowed) begin
@@ -2617,8 +2739,13 @@ module skagway_pe_tb;
   bit fc_known = 1'b0;
   logic [127:0] fr_current;
 
+  bit reset_taken_before;
+
   always @(posedge fw_clk) if (!failed) begin
     fw_cycle = fw_cycle + 1;
+
+    // a reply at the same edge as the RESET take still comes before it
+    reset_taken_before = reset_command_taken;
 
     // port checks while firmware logic is in reset
     if (fw_in_reset && fw_cycle > fw_assert_cycle + 5) begin
@@ -2640,6 +2767,12 @@ module skagway_pe_tb;
       end
       fc_known = 1'b1;
       if (fc_valid && fc_ready) begin
+        if (int'(fc_data[3:0]) == CMD_RESET) begin
+          if (reset_offered_stale)
+            reset_offered_stale = 1'b0;
+          else
+            reset_command_taken = 1'b1;
+        end
         if (command_probe)
           probe_commands.push_back(fc_data);
         command_rx_data.push_back(fc_data);
@@ -2655,6 +2788,7 @@ module skagway_pe_tb;
       fr_event_data.push_back(fr_current);
       fr_event_cycle.push_back(cycle);
       fr_event_lazy.push_back(fr_busy_lazy);
+      fr_event_after_reset.push_back(reset_taken_before);
       last_fw_send = cycle;
       fr_busy = 1'b0;
     end
@@ -2857,6 +2991,7 @@ module skagway_pe_tb;
 
     // with the firmware side in reset the queue flush stays open
     flush_held = fw_in_reset;
+    reset_offered_stale = fc_valid === 1'b1 && int'(fc_data[3:0]) == CMD_RESET;
     note("rst_n asserted");
   endtask
 
@@ -3214,7 +3349,7 @@ module skagway_pe_tb;
     logic [41:0] io_blocks[$];
     int set_next[4];
     int count;
-    longint first;
+    longint window;
     Request r;
     phase = "workload";
     start_up();
@@ -3245,10 +3380,13 @@ module skagway_pe_tb;
     wait_quiet();
     note($sformatf("%0d shared and %0d owned blocks ready", shared_blocks.size(), owned_blocks.size()));
 
-    // offer 1200 requests, one a cycle, to distinct blocks in round-robin banks
+    // Offer 1200 requests to distinct blocks in round-robin banks. One falls due every cycle, so the ring
+    // stop offers one in every cycle that its credit allows.
     phase = "workload window";
     measured_offered = 0;
     measured_accepted = 0;
+    measured_first = -1;
+    measured_last = -1;
     count = 0;
     for (int i = 0; i < 1200; i++) begin
       int bank;
@@ -3299,11 +3437,15 @@ module skagway_pe_tb;
         r = issue(node, block, choice < 65 ? OP_READ_SHARED : OP_READ_EXCL, 4 + i);
       r.measured = 1'b1;
     end
-    first = cycle;
+    wait_cycles(2);
     wait_ring_empty();
-    note($sformatf("window of 1200 requests offered over %0d cycles", cycle - first));
     wait_quiet();
-    $display("FIGURE spread_accepts_per_kcycle %0d", (measured_accepted * 1000) / (measured_offered == 0 ? 1 : measured_offered));
+
+    // accepts per 1000 cycles, from the edge that samples the first request to the edge that samples the last
+    window = measured_first < 0 ? 1 : measured_last - measured_first + 1;
+    note($sformatf("window from edge %0d to edge %0d: %0d cycles, %0d requests accepted, %0d replies",
+                   measured_first, measured_last, window, measured_accepted, measured_offered));
+    $display("FIGURE spread_accepts_per_kcycle %0d", (longint'(measured_accepted) * 1000) / window);
     if (measured_offered < 1200)
       fail($sformatf("only %0d requests of the window were offered", measured_offered));
 
@@ -5709,8 +5851,9 @@ module skagway_pe_tb;
     state = late_rule_state(r, n, route);
     if (retry) begin
       if (state == 0)
-        fail($sformatf("WRITEBACK from node %0d tid %h sampled at %0d was retried outside the late writeback rule",
-                       r.node, r.tid, n));
+        fail($sformatf("WRITEBACK from node %0d tid %h sampled at %0d %s was retried outside the late writeback rule",
+                       r.node, r.tid, n, r.past_credit ? "past the credit, whose bank's update queue cannot be full," :
+                       "within the credit"));
       late_retries++;
       r.retries++;
       if (r.retries > 3000)
@@ -6005,6 +6148,481 @@ module skagway_pe_tb;
     check_status_idle();
   endtask
 
+  // ------------------------------------------------------------------
+  // Reply path: a firmware-started action that waits at the head of the reply queue
+  // ------------------------------------------------------------------
+
+  int reply_path_reached = 0;
+
+  // Node 1's read waits on SET_FULL behind 47 unfinished REQUEST commands. Firmware then sends EVICT and a
+  // REPLAY that acknowledges SET_FULL, while two writebacks and node 2's read of the set are sampled from
+  // offset edges after the EVICT was handed over.
+  task automatic reply_path_case(int offset);
+    logic [41:0] ways[4];
+    logic [41:0] missing;
+    logic [127:0] word;
+    logic [31:0] status;
+    Request read;
+    Request writebacks[$];
+    Action waiting;
+    longint evict_edge;
+    string outcome;
+    int seen;
+    int guard;
+    int delay;
+
+    // clear the directory, so that SET_FULL is command 1
+    phase = $sformatf("reply path, offset %0d: core reset", offset);
+    core_reset_assert();
+    wait_cycles(20);
+    core_reset_release();
+    program_standard_windows();
+    wait_core_ready();
+
+    // four owners fill set 77 of bank 0
+    phase = $sformatf("reply path, offset %0d: set 77 full", offset);
+    for (int w = 0; w < 4; w++) begin
+      ways[w] = fresh_block(0, 0, 77, w);
+      obtain(10 + w, ways[w], OP_READ_SHARED);
+    end
+    wait_cycles(80);
+
+    // node 1 misses with tag bits 1:0 = 0, and firmware holds its SET_FULL
+    fw_pause = 1'b1;
+    missing = fresh_block(0, 0, 77, 0);
+    read = issue(1, missing, OP_READ_SHARED, 2);
+    guard = 0;
+    while (live_action(missing) == null || live_action(missing).command_index < 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("node 1's read did not write its SET_FULL command");
+        return;
+      end
+    end
+    waiting = live_action(missing);
+    if (waiting.kind != ACT_SET_FULL)
+      fail("node 1's read of the full set is not waiting for firmware");
+
+    // 47 firmware-only writebacks on consecutive edges, read by firmware and left unfinished
+    for (int i = 0; i < 47; i++)
+      writebacks.push_back(issue(3 + i % 29, fresh_block(3, i & 3, 100 + (i >> 2)), OP_WRITEBACK, 2 + i));
+    wait_cycles(2);
+    wait_ring_empty();
+    foreach (writebacks[i])
+      if (writebacks[i].sampled != writebacks[0].sampled + i)
+        fail($sformatf("writeback %0d sampled %0d edges after the first", i, writebacks[i].sampled - writebacks[0].sampled));
+    guard = 0;
+    while (expected_q.size() != 0 || command_rx_data.size() != 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("firmware did not read the 47 REQUEST commands");
+        return;
+      end
+    end
+    wait_cycles(40);
+    note($sformatf("SET_FULL is command %0d, the writebacks' REQUEST commands %0d to %0d",
+                   sequence_of(waiting.command_index), sequence_of(waiting.command_index + 1),
+                   sequence_of(command_next - 1)));
+    expect_command_free(16, "with SET_FULL and 47 REQUEST commands unfinished");
+
+    // firmware evicts the victim and replays node 1's entry, acknowledging SET_FULL
+    phase = $sformatf("reply path, offset %0d: EVICT and REPLAY", offset);
+    foreach (work_q[i])
+      if (work_q[i].index == waiting.command_index) begin
+        work_q.delete(i);
+        break;
+      end
+    seen = replies_applied;
+    send_eviction(ways[0], 1'b0);
+    word = make_reply(RPL_REPLAY, 1'b1, sequence_of(waiting.command_index), waiting.entry);
+    word[87:81] = 7'(sequence_of(waiting.command_index));
+    send_reply(word, cycle, 1'b1);
+    head_action_waiting = 1'b1;
+    guard = 0;
+    while (replies_applied == seen) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) begin
+        fail("the EVICT did not reach the slice");
+        return;
+      end
+    end
+    evict_edge = last_reply_edge;
+
+    // two writebacks from offset edges after the EVICT was handed over, then node 2's read of the set
+    delay = int'(evict_edge + offset - cycle);
+    if (delay < 2) begin
+      fail($sformatf("offset %0d is too early for the bench to place the writebacks", offset));
+      return;
+    end
+    writebacks.delete();
+    writebacks.push_back(issue(20, fresh_block(3, 0, 120), OP_WRITEBACK, delay));
+    writebacks.push_back(issue(21, fresh_block(3, 1, 120), OP_WRITEBACK, delay + 1));
+    race_read = issue(2, fresh_block(0, 0, 77, 2), OP_READ_SHARED, delay + 2);
+    guard = 0;
+    while (race_read.retries == 0 && !race_read.accepted) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) begin
+        fail("node 2's read got no reply");
+        return;
+      end
+    end
+    wait_cycles(30);
+    apb_read(REG_STATUS, status);
+    outcome = "retried";
+    if (race_read.accepted)
+      outcome = "accepted";
+    note($sformatf("EVICT handed over at edge %0d, writebacks sampled at %0d and %0d, node 2's read at %0d and %s; %0d command entries free",
+                   evict_edge, writebacks[0].sampled, writebacks[1].sampled, race_read.sampled, outcome, status[14:8]));
+    if (race_read.accepted && replay_found_full && !deferred_replay_open) begin
+      reply_path_reached++;
+      note("node 2's read took the way that the EVICT freed, so the REPLAY needs SET_FULL with fewer than 16 entries free");
+    end
+
+    // firmware finishes the 49 REQUEST commands with ACKs, which must free the slots that the REPLAY waits for
+    phase = $sformatf("reply path, offset %0d: firmware acknowledges every REQUEST", offset);
+    fw_pause = 1'b0;
+    guard = 0;
+    while (work_q.size() != 0 || work_active || reply_q.size() != 0 || fr_busy) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("firmware did not hand over its ACKs");
+        return;
+      end
+    end
+    guard = 0;
+    while (!read.settled) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        apb_read(REG_STATUS, status);
+        fail($sformatf("node 1's READ_SHARED has no answer 2000 cycles after firmware acknowledged every REQUEST; STATUS shows %0d command entries free",
+                       status[14:8]));
+        return;
+      end
+    end
+    note($sformatf("node 1's read finished in state %0d", node_state(1, missing)));
+    wait_quiet();
+    head_action_waiting = 1'b0;
+    race_read = null;
+  endtask
+
+  localparam int REPLY_OFFSETS[5] = '{4, 6, 8, 10, 12};
+
+  task automatic test_reply_path();
+    int offset;
+    if (!core_ready_seen)
+      start_up();
+    if ($value$plusargs("reply_offset=%d", offset))
+      reply_path_case(offset);
+    else
+      foreach (REPLY_OFFSETS[i])
+        if (!failed)
+          reply_path_case(REPLY_OFFSETS[i]);
+    phase = "reply path cases";
+    note($sformatf("%0d cases in which the REPLAY found the set full behind the racing read", reply_path_reached));
+    if (reply_path_reached == 0)
+      fail("case not reached: the REPLAY never found the set full behind node 2's read");
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Two core resets in quick succession
+  // ------------------------------------------------------------------
+
+  bit stale_done_watch = 1'b0;
+  int stale_done_node = 0;
+
+  always @(posedge clk)
+    if (!failed && stale_done_watch && sn_valid === 1'b1 && int'(sn_data[3:0]) == MSG_FW_DONE &&
+        int'(sn_data[8:4]) == stale_done_node && sn_data[95:81] == 15'h5A5A)
+      fail($sformatf("node %0d received FW_DONE with status 5a5a, the answer that firmware wrote for a request from before the second core reset",
+                     stale_done_node));
+
+  // pulse rst_n for 5 ns and program the windows again
+  task automatic short_core_reset();
+    @(negedge clk);
+    core_reset_assert();
+    #5;
+    core_reset_release();
+    program_standard_windows();
+  endtask
+
+  // Firmware takes the RESET of a first core reset and node 5's REQUEST, a second core reset follows, and
+  // only then does firmware answer the first RESET and node 5's request.
+  task automatic test_double_reset();
+    Request first;
+    Request second;
+    Action first_action;
+    Action second_action;
+    logic [127:0] word;
+    logic [31:0] value;
+    int reset_sequence;
+    int first_sequence;
+    int first_entry;
+    int dropped;
+    int guard;
+    if (!core_ready_seen)
+      start_up();
+
+    // first pulse: firmware takes RESET and does not answer yet
+    phase = "double core reset: first pulse";
+    fw_pause = 1'b1;
+    short_core_reset();
+    guard = 0;
+    while (core_clearing || fw_expect_reset) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 3000) begin
+        fail("firmware did not take RESET after the first pulse");
+        return;
+      end
+    end
+    reset_sequence = sequence_of(0);
+
+    // node 5's firmware-only read, whose REQUEST firmware takes
+    first = issue(5, fresh_block(3, 1, 30), OP_READ_SHARED, 2);
+    guard = 0;
+    while (live_action(first.block) == null || live_action(first.block).command_index < 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("firmware did not take node 5's REQUEST");
+        return;
+      end
+    end
+    first_action = live_action(first.block);
+    first_entry = first_action.entry;
+    first_sequence = sequence_of(first_action.command_index);
+    note($sformatf("RESET is command %0d, node 5's REQUEST command %0d in entry %0d", reset_sequence, first_sequence,
+                   first_entry));
+
+    // second pulse, with firmware not taking commands
+    phase = "double core reset: second pulse";
+    fc_force_low = 1'b1;
+    short_core_reset();
+    guard = 0;
+    while (core_clearing) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 3000) begin
+        fail("rq_ready did not rise after the second pulse");
+        return;
+      end
+    end
+    second = issue(6, fresh_block(3, 2, 31), OP_READ_SHARED, 2);
+    guard = 0;
+    while (!second.accepted) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("node 6's firmware-only read was not accepted");
+        return;
+      end
+    end
+    second_action = live_action(second.block);
+
+    // firmware answers what it read before the second pulse: SYNC, then DONE for node 5's entry
+    phase = "double core reset: late SYNC and DONE";
+    apb_read(REG_DROPPED_REPLY_COUNT, value);
+    dropped = int'(value);
+    work_q.delete();
+    work_active = 1'b0;
+    stale_done_node = 6;
+    stale_done_watch = 1'b1;
+    send_reply(make_reply(RPL_SYNC, 1'b1, reset_sequence, 0), cycle);
+    word = make_reply(RPL_DONE, 1'b0, 0, first_entry);
+    word[65:62] = 4'(MSG_FW_DONE);
+    word[80:66] = 15'h5A5A;
+    word[87:81] = 7'(first_sequence);
+    send_reply(word, cycle);
+    guard = 0;
+    while (reply_q.size() != 0 || fr_busy) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) begin
+        fail("firmware did not hand over the late SYNC and DONE");
+        return;
+      end
+    end
+    wait_cycles(200);
+    apb_read(REG_STATUS, value);
+    if (value[16] !== 1'b0)
+      fail("STATUS shows firmware in sync after a SYNC written before firmware took the second RESET");
+    apb_read(REG_DROPPED_REPLY_COUNT, value);
+    note($sformatf("DROPPED_REPLY_COUNT %0d after the late SYNC and DONE, %0d before", value, dropped));
+    if (int'(value) != dropped + 2)
+      fail($sformatf("DROPPED_REPLY_COUNT rose by %0d for the SYNC and DONE written before firmware took the second RESET, expected 2",
+                     int'(value) - dropped));
+    if (second.settled)
+      fail("node 6's read finished before firmware took the second RESET");
+
+    // firmware takes the second RESET and node 6's REQUEST, then answers them
+    phase = "double core reset: answers after the second RESET";
+    fc_force_low = 1'b0;
+    guard = 0;
+    while (second_action.command_index < 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("firmware did not take node 6's REQUEST");
+        return;
+      end
+    end
+    note($sformatf("node 6's REQUEST is command %0d in entry %0d", sequence_of(second_action.command_index),
+                   second_action.entry));
+    if (second_action.entry != first_entry || sequence_of(second_action.command_index) != first_sequence)
+      fail("case not reached: node 6's REQUEST does not reuse node 5's command number and entry");
+    stale_done_watch = 1'b0;
+    fw_pause = 1'b0;
+    wait_core_ready();
+    wait_settled(second);
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Writebacks past the credit against a bank's update queue
+  // ------------------------------------------------------------------
+
+  // Thirteen owners in bank 0 write back on consecutive edges. The bank's pressure lowers rq_ready, and
+  // the ring stop goes on presenting, so the last beats come past its credit.
+  task automatic test_update_overrun();
+    logic [41:0] blocks[$];
+    Request stream[$];
+    longint n;
+    longint fall;
+    int first_past;
+    int retried;
+    int guard;
+    if (!core_ready_seen)
+      start_up();
+
+    phase = "update queue overrun: owners take their blocks";
+    for (int k = 0; k < 13; k++) begin
+      blocks.push_back(fresh_block(0, 0, 120 + k));
+      obtain(k, blocks[k], OP_READ_SHARED);
+      if (node_state(k, blocks[k]) != ST_E)
+        fail($sformatf("node %0d holds its block of bank 0 in state %0d, expected E", k, node_state(k, blocks[k])));
+    end
+    wait_quiet();
+
+    phase = "update queue overrun: thirteen writebacks to bank 0";
+    note("the ring stop's beats break its credit handshake on purpose: it goes on presenting after rq_ready falls");
+    ring_overrun = 13;
+    foreach (blocks[k])
+      stream.push_back(issue(k, blocks[k], OP_WRITEBACK, 2 + k));
+    fall = -1;
+    first_past = -1;
+    guard = 0;
+    while (stream[12].sampled == 0) begin
+      @(negedge clk);
+      if (stream[0].sampled != 0 && fall < 0 && rq_ready === 1'b0) begin
+        fall = cycle;
+        note($sformatf("rq_ready low from edge n+%0d", fall - stream[0].sampled));
+      end
+      foreach (stream[k])
+        if (first_past < 0 && stream[k].sampled != 0 && stream[k].past_credit) begin
+          first_past = k;
+          note($sformatf("writeback of node %0d sampled at n+%0d, the first beat past the credit", k,
+                         stream[k].sampled - stream[0].sampled));
+        end
+      guard++;
+      if (guard > 400) begin
+        fail("the writebacks were not sampled");
+        return;
+      end
+    end
+    ring_overrun = 0;
+    n = stream[0].sampled;
+    foreach (stream[k])
+      if (stream[k].sampled != n + k)
+        fail($sformatf("writeback %0d sampled at n+%0d, expected n+%0d", k, stream[k].sampled - n, k));
+    if (first_past < 0)
+      fail("case not reached: no writeback was sampled past the credit");
+    wait_quiet();
+    retried = 0;
+    foreach (stream[k])
+      if (stream[k].retries != 0)
+        retried++;
+    note($sformatf("%0d writebacks retried and sent again, %0d retries in all for the update queue", retried,
+                   update_queue_retries));
+
+    // every owner has given up its block, so each read is granted E from memory without a snoop
+    phase = "update queue overrun: reads of the written-back blocks";
+    foreach (blocks[k]) begin
+      obtain(20 + k % 12, blocks[k], OP_READ_SHARED);
+      if (node_state(20 + k % 12, blocks[k]) != ST_E)
+        fail($sformatf("read of node %0d's written-back block ends in state %0d, expected E", k,
+                       node_state(20 + k % 12, blocks[k])));
+    end
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // APB read racing rst_n
+  // ------------------------------------------------------------------
+
+  // read ID with rst_n falling fall_ns after the setup edge and held for 5 ns
+  task automatic apb_read_racing_reset(real fall_ns, output bit error, output logic [31:0] rdata,
+                                       output realtime setup, output realtime done);
+    bit aborted;
+    setup = 0;
+    fork
+      begin
+        apb_access(1'b0, REG_ID, 32'b0, 4'b0, rdata, error, aborted);
+        done = $realtime;
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        setup = $realtime;
+        #(fall_ns);
+        core_reset_assert();
+        #5;
+        core_reset_release();
+      end
+    join
+  endtask
+
+  // sweep the fall of rst_n across a read of ID
+  task automatic test_apb_reset_race();
+    logic [31:0] rdata;
+    realtime setup;
+    realtime done;
+    bit error;
+    int errors;
+    int values;
+    if (!core_ready_seen)
+      start_up();
+    phase = "APB read of ID racing rst_n";
+    errors = 0;
+    values = 0;
+    for (int step = 0; step < 24; step++) begin
+      real fall;
+      fall = 0.6 + 3.0 * step;
+      wait_core_ready();
+      apb_read_racing_reset(fall, error, rdata, setup, done);
+      note($sformatf("rst_n falls %0.1f ns after the setup edge, %0.1f ns before pready is seen: pslverr %0d, prdata %h",
+                     fall, done - setup - fall, error, rdata));
+      if (error)
+        errors++;
+      else if (rdata === ID_VALUE)
+        values++;
+      else
+        fail($sformatf("read of ID with rst_n falling %0.1f ns after the setup edge, %0.1f ns before pready, ended without pslverr and returned %h",
+                       fall, done - setup - fall, rdata));
+    end
+    note($sformatf("%0d reads ended with pslverr, %0d returned ID", errors, values));
+    wait_core_ready();
+    program_standard_windows();
+    check_status_idle();
+  endtask
+
   // each test runs in its own process, which keeps every generated routine small
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -6025,6 +6643,8 @@ module skagway_pe_tb;
       test_review();
       note("review done, credit_overrun follows");
       test_credit_overrun();
+      note("credit_overrun done, update_overrun follows");
+      test_update_overrun();
       test_finished = 1'b1;
     end
   end
@@ -6060,6 +6680,8 @@ module skagway_pe_tb;
     wait (test_started);
     if (test_name == "reset_core") begin
       test_reset_core();
+      note("reset_core done, double_reset follows");
+      test_double_reset();
       test_finished = 1'b1;
     end
   end
@@ -6076,6 +6698,8 @@ module skagway_pe_tb;
     wait (test_started);
     if (test_name == "reset_apb") begin
       test_reset_apb();
+      note("reset_apb done, apb_reset_race follows");
+      test_apb_reset_race();
       test_finished = 1'b1;
     end
   end
@@ -6084,6 +6708,8 @@ module skagway_pe_tb;
     wait (test_started);
     if (test_name == "firmware") begin
       test_firmware();
+      note("firmware done, reply_path follows");
+      test_reply_path();
       test_finished = 1'b1;
     end
   end
@@ -6124,10 +6750,44 @@ module skagway_pe_tb;
     end
   end
 
+  // The four cases below also run alone, for example +test=reply_path +reply_offset=6.
+  initial begin
+    wait (test_started);
+    if (test_name == "reply_path") begin
+      test_reply_path();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "double_reset") begin
+      test_double_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "update_overrun") begin
+      test_update_overrun();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "apb_reset_race") begin
+      test_apb_reset_race();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin
     wait (test_started);
     if (!(test_name inside {"workload", "review", "review2", "review3", "credit_overrun", "reset_core", "reset_fw", "reset_apb",
-                            "firmware", "windows", "random", "stress", "models"}))
+                            "firmware", "windows", "random", "stress", "models", "reply_path", "double_reset",
+                            "update_overrun", "apb_reset_race"}))
       fail({"unknown test ", test_name});
   end
 

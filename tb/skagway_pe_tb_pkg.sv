@@ -218,6 +218,7 @@ package skagway_pe_tb_pkg;
     bit accepted;
     int retries;
     longint sampled;
+    bit past_credit;
   endclass
 
   // one PAT action as the bench expects it
