@@ -22,7 +22,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold, over both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Gate cloning is left out, as after the tree: a clone takes its inputs from the original's nets, and a clone
+# of a gate on a control tree's held net stops repair (ODB-0373 on core_reset_tree_0_58, run top-2.0-1).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_hold $::env(HOLD_MARGIN)
 
 # Legalize the repairs
