@@ -79,6 +79,16 @@ README names; what has not run yet is marked planned.
    gives a false access.", "serious", "Each side's reset state crosses, both toggles return to 0 by
    handshake, and an interrupted access ends with ``apb_pslverr``.", "``test=reset_apb``,
    ``test=reset_core``, after odd and even access counts"
+   "R2-7", "A read of ``ID`` has its setup phase at a ``pclk`` edge P, and ``rst_n`` falls 39.6 ns
+   after P, 30.4 ns before ``apb_pready``. The core had already flipped its acknowledge toggle, and
+   its reset cleared the held read word at its first edge. The toggle reached ``pclk`` through three
+   stages and the reset state through two, so the access completed without ``apb_pslverr`` and
+   returned 0, whenever ``rst_n`` fell 11 to 30 ns before that edge.", "serious", "Fixed after release
+   1.1. The held read word has no reset, so an acknowledgment that left the core before the reset
+   completes its access with the value read. A toggle that the reset clears leaves with the reset
+   state, which reaches ``pclk`` a stage sooner and ends the access with ``apb_pslverr``. The crossing
+   reason of the held word now holds through a core reset.", "``test=reset_apb``
+   (``apb_reset_race``, 24 fall times; fails on the earlier RTL)"
    "R3-1", "``rq_ready`` falls at edge t, and the ring stop, acting on its registered copy, offers
    beats at t+1 and t+2. The interface specification counts a request only when ``rq_valid`` and
    ``rq_ready`` are both high, yet keeps room for these two beats. The RTL either drops them,
@@ -120,11 +130,14 @@ README names; what has not run yet is marked planned.
    node; the interface specification states it as a requirement on the ring.", "``make model``"
    "R4-1", "Two core resets in quick succession: firmware's ``SYNC`` for the first ``RESET`` arrives
    after the second reset and is taken as the second's, so replies written between the two pass as
-   in sync.", "minor", "Open. A reset generation kept on the firmware side, stamped into ``RESET``
-   and echoed in ``SYNC``, would close it. It is not made with R4-4, because the generation lives in
-   the firmware half of the command queue, which a core reset leaves running, and the ``RESET`` and
-   ``SYNC`` formats that firmware implements change with it.", "unit test of the queue only; no bench
-   run"
+   in sync. Node 6's request, accepted after the second reset into the entry and command number of
+   node 5's, was finished by the first core's ``DONE`` with a status that firmware never gave
+   it.", "serious", "Fixed after release 1.1, with no change to the formats. The firmware side sees
+   both the ``fc_*`` transfer of ``RESET`` and the ``fr_*`` transfer of each reply in ``fw_clk``, so it
+   marks every reply transferred from a core flush until firmware takes the ``RESET`` loaded after that
+   flush, in reply type bit 3, which no type uses. The core drops and counts a marked reply, and a
+   marked ``SYNC`` does not end the wait (interface: After a core reset).", "``test=reset_core``
+   (``double_reset``; fails on the earlier RTL); reference model test"
    "R4-2", "Node 3 owns X and is snooped for a read by node 5; its writeback of X arrives with a
    lane parity error. The writeback is accepted and passed to firmware as ``PARITY`` without a CAM
    match, so the read's entry waits for data that never comes, and no reply can finish an entry that
@@ -216,11 +229,10 @@ README names; what has not run yet is marked planned.
    command, the free count wraps (``STATUS`` reads 127) and ``rq_ready`` rises again.", "minor", "Open.
    The handshake allows two beats after ready falls, so such beats break the protocol, and the slice
    has no guard against them. The interface specification now says so. With 1 entry free the outcome
-   is still as for a credited burst. The metal revision closes the row with its credit guard, reviewed
-   under `Credit guard`_, where the end of a core flush (GR-1) is fixed too.", "``test=credit_overrun``: in the
-   metal revision's bench it runs inside the ``review`` run and passes there; on the frozen and ECO
-   revisions it stays outside sign-off (``make bench-overrun``), since its stimulus breaks the
-   handshake, and fails with none free, a listed miss"
+   is still as for a credited burst. Fixed by the credit guard, reviewed under `Credit guard`_, where
+   the end of a core flush (GR-1) is fixed too. The guard was first built as a metal revision of
+   release 1.1 and is part of the RTL since.", "``test=credit_overrun``, run inside the ``review``
+   run"
 
 Late writeback rule
 -------------------
@@ -375,16 +387,14 @@ rises. Rows GR-1 to GR-3 are faults, and the other rows are cases that hold.
    same. The interface specification (Order against evictions) says that nothing holds up the queue,
    because firmware acknowledges commands without waiting for ring traffic. By the RTL, a ``REPLAY``
    whose lookup needs a command again (a set that is full again, or a parity error) takes the same
-   path, which was not simulated.", "serious", "Open. The interface specification states the hazard
-   under S2 and in Order against evictions, and says that the slice does not guard against it in any
-   revision. Firmware must acknowledge every command that it has finished before it sends an
-   ``EVICT`` or a ``REPLAY``, in an earlier reply or in the action's own acknowledgment field, and send
-   the action only when at least 16 slots will then be free. Ring traffic that takes slots after the
-   action is sent can still leave it waiting, so the rule narrows the hazard without closing it. The
-   design change that closes it is the one proposed: while the action register waits for a command
-   slot, the core side pops an ``ACK`` at the head of the reply queue and applies its acknowledgment,
-   since an ``ACK`` starts nothing. It changes the reply path of the frozen design (``pe_fwq`` and
-   ``pe_action``), so it cannot be taken as a metal-only change.", "none"
+   path, which was not simulated; it hangs the same way when the set is full again.", "serious",
+   "Fixed after release 1.1, with no firmware rule. The core side applies each reply's acknowledgment
+   when it first reads the reply, in queue order, and reads ahead one reply a cycle behind a head that
+   waits, so the acknowledgments behind a waiting action free its slots (interface: Acknowledgments).
+   An acknowledgment can then stand before its reply runs, so ``fw_rst_n`` no longer empties the reply
+   queue: a flushed ``DONE`` whose command was already acknowledged would leave its entry waiting for
+   ever. Only a core reset empties it.", "``test=firmware`` (``reply_path``, the set full again behind
+   47 unfinished commands; fails on the earlier RTL); reference model tests"
    "GR-3", "``fw_rst_n`` was asserted just after the core side took an acknowledgment of ten commands,
    with the stepped pointer at 2 of 11. The pointer kept stepping, so the free count rose by nine during
    the reset and ten writebacks were accepted while ``fw_rst_n`` was low. The interface specification
@@ -449,7 +459,50 @@ rises. Rows GR-1 to GR-3 are faults, and the other rows are cases that hold.
    acknowledged what it had read at irregular times.", "none", "Holds. The guard acted 81 times, 5,213
    replies came at n + 4, and the 3,378 commands read by firmware had consecutive sequence numbers. The
    count never passed 64 and ``rq_ready`` never rose with the queue full.", "none"
-   "GR-14", "The gate table of the specification (Metal revision) against ``cmd_free <= cmd_valid +
-   writeback``.", "none", "Holds. Over all 512 values of ``cmd_free``, ``cmd_valid``, ``writeback`` and
-   ``d1_operation[3]`` the gates give the same D input, at most four gates deep. Timing on the layout
-   was not checked.", "none"
+   "GR-14", "The gate table of the specification at release 1.1 (Metal revision) against ``cmd_free <=
+   cmd_valid + writeback``.", "none", "Holds. Over all 512 values of ``cmd_free``, ``cmd_valid``,
+   ``writeback`` and ``d1_operation[3]`` the gates give the same D input, at most four gates deep.
+   Timing on the layout was not checked.", "none"
+   "GR-15", "Nodes 0 to 12 each own one block of bank 0. Their ``WRITEBACK``s are sampled at
+   consecutive edges from n, ``rq_ready`` is low from n+5, and the ring stop goes on past its credit.
+   Every writeback takes its bank lookup, so the port never writes, and the one sampled at n+8 is
+   accepted: its update, decided at n+11, is written into the full queue at n+12 (the design's
+   assertion fires). Without the assertion the update is lost, the directory keeps naming node 8 as
+   owner, and a later read snoops it, gets an acknowledgment without data and waits for ever. A read
+   past the credit overflows the queue the same way.", "minor", "Fixed after release 1.1. The guard's
+   update-queue condition retries, with no effect, every ring request and sends back every
+   firmware-started action whose bank's queued updates, plus the update decided at the last X3 edge,
+   plus the request one place ahead in that bank, number 8 or more (interface: Credit guard). No ring
+   request within the credit meets it.", "``test=review`` (``update_overrun``; fails on the earlier
+   RTL); reference model tests"
+
+Mends after release 1.1
+-----------------------
+
+The mends of R4-1, R2-7, GR-2 and GR-15 were reviewed from the requirements, the plan, the interface
+specification and the RTL change, with directed unit benches of ``pe_fwq`` and ``pe_bank_port`` that
+are not in the repository. The reply queue's bench ran 17 seeds of 200,000 cycles with random holds on
+the head, up to 40 firmware resets and 10 core resets, and checked that every reply is executed once
+and in order, that no reply transferred before firmware took ``RESET`` is taken in sync, and that
+commands are sent again from the last kept acknowledgment after each firmware reset. Rows RV-1 and
+RV-2 are faults.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
+   :widths: 5, 45, 7, 28, 15
+
+   "RV-1", "Eight writebacks to bank 0 at edges 0 to 7, within the credit, then an ``EVICT`` in slot 8.
+   In the eviction's D1 cycle the queue holds 6, one update waits in the X3 register and the
+   writeback of slot 7 is in R2, so the update-queue condition counts 8 and sends the eviction back,
+   although the port would write three times before its update arrives.", "minor", "None. The action
+   is delayed by one pass and nothing else changes, and no ring request within the credit meets the
+   condition. Counting the port's write of the same cycle would make it exact, but that write is
+   decided by the D1 grant and would lengthen the paths into R2. The interface specification states
+   that an action can be sent back after a credited burst.", "reference model test
+   (``test_credited_burst_can_send_an_eviction_back``)"
+   "RV-2", "The same case against the specification's update-queue bound. The bound counted 4 + 3 = 7
+   ring updates plus one action, and said that S4 lets an action into D1 only with 3 queue entries free.
+   The pressure count reaches 5 before ``rq_ready`` falls, so 8 ring updates can be outstanding, and
+   an action takes its lookup whatever the queue holds.", "minor", "Fixed in the specification
+   (Update queue): 5 + 3 = 8 ring updates and the action as a ninth, which the queue holds because the
+   port writes in the cycles after the burst. In this case the queue holds at most 6.", "none"

@@ -177,17 +177,17 @@ high, whatever ready is at that edge, so the receiver takes every beat. The send
 flop and may raise valid only while its copy says ready. A receiver therefore lowers ready while it
 still has room for two more beats, and a sender may present up to two beats after ready falls. The slice
 answers every request beat on ``rq_*`` in its slot, including those that arrive after ``rq_ready`` has
-fallen. A sender that presents more than two beats after ready falls breaks the protocol. The frozen
-design and the ECO revision have no guard against it, and their command queue can then overflow, its
-oldest unacknowledged command overwritten and its free count wrapped. The metal revision retries the
-writebacks that could overflow it (see `Credit guard (metal revision)`_). As the sender on ``sn_*``, the slice raises ``sn_valid`` only in a cycle after an edge at which
-it sampled ``sn_ready`` high, and each cycle with ``sn_valid`` high is one message. While a valid output
-is low, the data outputs beside it hold their last value.
+fallen. A sender that presents more than two beats after ready falls breaks the protocol, and the
+slice then retries the writebacks that could overflow its command queue or a bank's update queue (see
+`Credit guard`_). As the sender on ``sn_*`` the slice keeps the same credit rule. It registers
+``sn_ready`` and sends from that copy, so a message that the ring samples at edge k needs ``sn_ready``
+high at edge k-2, and up to two messages follow the fall of ``sn_ready``. Each cycle with ``sn_valid``
+high is one message. While a valid output is low, the data outputs beside it hold their last value.
 
 ``fc_*`` and ``fr_*`` are plain valid/ready ports on ``fw_clk``. ``fc_valid`` with its data stays
 unchanged until ``fc_ready`` is high. This holds across a core reset too: a command already offered on
 ``fc_*`` when the core side flushes the queue stays offered until firmware takes it, and its reply is
-dropped as one written before ``SYNC``.
+dropped, because it comes before firmware takes the new ``RESET`` (see `After a core reset`_).
 
 ``apb_*`` follows APB4 (AMBA APB Protocol Specification, version 2.0). ``apb_pstrb`` selects the bytes
 written. ``apb_pready`` is low for at least the cycles that the bridge takes into ``clk`` and back.
@@ -254,7 +254,8 @@ Windows and classes
 -------------------
 
 Sixteen windows are programmed through the registers. A window matches when it is enabled and
-``(block_address & mask) == (base & mask)``. The lowest-numbered matching window wins.
+``(block_address & mask) == (base & mask)``. The lowest-numbered matching window wins. A request that
+matches no window carries class 0 in its command and messages.
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +304,9 @@ Accept or retry
 The decision is made in stage X3 (edge n+3) from the values below. The order of this list is the order
 of precedence: the first rule that applies decides.
 
-1. A ``WRITEBACK`` is always accepted. In the ECO revision the late writeback rule retries one kind of
-   writeback (see `Late writeback rule (ECO revision)`_). In the metal revision the credit guard, which
-   decides first, also retries a writeback that may find the command queue full (see
-   `Credit guard (metal revision)`_).
+1. A ``WRITEBACK`` is accepted, unless the credit guard retries it past the ring stop's credit (see
+   `Credit guard`_) or the late writeback rule retries it (see `Late writeback rule`_). The guard
+   decides first.
 2. A request whose block matches an allocated PAT entry, or the request one or two places ahead of it
    that was accepted with an entry, is retried (rule S1). A ``REPLAY`` action does not match its own
    entry.
@@ -334,8 +334,11 @@ S1. CAM compare.
 S2. Firmware-started actions.
   A reply that starts an action (``REPLAY``, ``EVICT``, ``DIR_WRITE``) enters D1 in a cycle in which
   P0 holds no ring request, and gets the CAM compare, the lookup, forwarding and the X3 checks like a
-  request. No ring request is displaced. If the action has waited 4 cycles, ``rq_ready`` falls until
-  it has entered, which leaves P0 empty within three beats. At most one firmware-started action is
+  request. No ring request is displaced. The action's wait counts the cycles in which it could enter
+  D1 but P0 holds a ring request. The count starts again from zero whenever the action leaves the
+  head for D1, so it starts afresh after X3 sends the action back under S6, and cycles in which an
+  ``EVICT`` waits for a free PAT entry do not count. At a count of 4, ``rq_ready`` falls until the
+  action has entered, which leaves P0 empty within three beats. At most one firmware-started action is
   in D1 to X3 at a time. A firmware-started action always takes its bank port, like a writeback, and
   an ``EVICT`` enters D1 only while a PAT entry is free. An action that X3 cannot take for want of a
   command slot is never retried to firmware: its reply stays at the head of the reply queue and enters
@@ -345,16 +348,10 @@ S2. Firmware-started actions.
   An action can need a command: an ``EVICT`` into a set with a directory parity error needs a
   ``DIR_PARITY``, and a ``REPLAY`` needs whatever command its request needs on the new lookup
   (``REQUEST``, ``ERROR``, ``DIR_PARITY`` or ``SET_FULL``). While fewer than 16 slots are free, S6
-  retries such an action, and no reply behind it is read, so an acknowledgment behind it cannot free
-  the slots that it waits for. If the acknowledgments ahead of it and in its own reply leave fewer than
-  16 slots free, the action and every reply behind it wait for ever, and only ``rst_n`` ends the wait.
-  The slice does not guard against this hazard, in any revision. To avoid it, acknowledge every
-  command that you have finished before you send an ``EVICT`` or a ``REPLAY``, in an earlier reply or
-  in the action's own acknowledgment field (bits 11:4), and send the action only when at least 16
-  slots will then be free (``STATUS`` bits 14:8 give the count). Otherwise finish commands with
-  ``DONE`` or ``ACK`` first. The rule does not cover slots that ring traffic takes after you send the
-  action: S6 lets a firmware-bound request take a slot while 16 or more are free, and a writeback at a
-  lower count, so a burst of such traffic can still leave the action waiting.
+  retries such an action and it enters D1 again. The replies behind it still free slots, because the
+  slice applies each reply's acknowledgment when it first reads the reply, ahead of a waiting head
+  (see `Acknowledgments`_). The action therefore waits only until firmware has acknowledged enough
+  commands, whatever the order of its replies.
 S3. Directory forwarding.
   X3 corrects its directory result with every update to the same bank and set that its lookup did not
   see: the update decided in X3 one cycle earlier, those in the bank's update queue, and the update
@@ -369,10 +366,18 @@ S3. Directory forwarding.
 S4. Bank port.
   A lookup has the bank port, except when fewer than 3 of the bank's 8 update-queue entries are free at
   the start of D1. The oldest update then takes the port, and a non-writeback lookup to that bank is
-  retried. A writeback always takes its lookup. ``rq_ready`` falls while, for any bank, the queued
-  updates plus the requests in P0 to X3 addressed to that bank number 5 or more. Up to three more
-  beats can arrive after that count is taken (the beat sampled at the edge that loads ``rq_ready`` and
-  the two credited beats), so at most 8 updates are ever outstanding for a bank and none is dropped.
+  retried. A writeback always takes its lookup. An update decided in X3 at edge n+3 is held in a
+  register for one cycle, enters the queue at edge n+4 and can be written from edge n+5. The port's
+  priority counts it from the edge at which it enters the queue.
+
+  ``rq_ready`` falls while, for any bank, the pressure count is 5 or more. The count is the bank's
+  updates not yet written (the one decided at the last X3 edge and those in the queue) plus its
+  requests in P0, D1 and R2. A firmware-started action counts there like a request, from the cycle in
+  which it takes P0's empty slot. Up to three more beats can arrive after that count is taken (the
+  beat sampled at the edge that loads ``rq_ready`` and the two credited beats), so with a ring stop
+  that keeps its credit at most 8 updates of ring requests are outstanding for a bank, and a
+  firmware-started action can add a ninth. None is dropped, because the port writes at every edge
+  without a lookup (see Update queue in the specification).
 S5. PAT reserve.
   A ring request that needs a PAT entry is retried unless more than 2 entries are free. The last 2 are
   kept for firmware-started actions.
@@ -395,7 +400,9 @@ all four ways) before it raises ``rq_ready``.
 
 On a lookup the bank reports a hit and its way, or on a miss the lowest free way, or with none free the
 victim way given by tag bits 1:0. A parity error in any of the four ways read sends the request to
-firmware.
+firmware with a ``DIR_PARITY`` command. The exception is a ``WRITEBACK`` with a CAM hit (S1), which
+does not use its directory read: it writes no ``DIR_PARITY``, and the late writeback rule retries it
+when its conditions hold.
 
 Fast-path actions
 -----------------
@@ -477,8 +484,8 @@ dropped. A writeback that hits a busy entry issues no update of its own.
 
 A writeback's data does not pass through the slice, whose ``WRITEBACK`` request carries only the
 address, opcode, source and transaction ID. The node sends the data to the home memory controller over
-the ring. After the writeback's X3 cycle the slice grants the block from memory (bit 80 set), so the
-ring must have delivered the data to memory before memory serves a later read of the block.
+the ring. A read of the block accepted after the writeback's X3 cycle is granted from memory (bit 80
+set), so the ring must have delivered the data to memory before memory serves that read.
 
 Each PAT entry keeps, in flops, its block address, its state and the 32-bit holder vector captured in
 X3, from which its snoops and invalidations are sent. The payload SRAM keeps the requester, transaction
@@ -508,13 +515,19 @@ Messages
    * - 79:78
      - window class
    * - 80
-     - data comes from memory (1) or from the owner's acknowledgment (0), grants only
+     - grants only: 0 when the entry waited for an owner's data, whether an acknowledgment with data
+       or the owner's ``WRITEBACK`` joining the entry supplied it, and 1 when there was no owner.
+       Every message that a ``DONE`` sends has bit 80 set, whatever its grant type
    * - 127:81
      - zero; for ``FW_DONE`` bits 95:81 carry the firmware status
 
-Grants and I/O messages go to the requester. An entry sends its snoops and invalidations first, in
-ascending node order, then waits for all acknowledgments, then sends its grant and retires when the
-grant is handed to the message port's buffer, which sends it in order.
+Grants and I/O messages go to the requester. An ``EVICT``'s ``SNOOP_INV`` and ``INVALIDATE`` carry
+requester 0 and transaction ID 0. An entry sends its snoops and invalidations first, in ascending node
+order, then waits for all acknowledgments, then sends its grant. The entry retires at the edge at which
+its grant is read out for the message port, two edges before the grant is driven on ``sn_*`` when the
+port is idle. From that edge it no longer matches in the CAM, and from the next edge it counts as free
+for S5 and ``STATUS``. The port's buffer holds up to 4 messages and sends them in order, so during a
+stall on ``sn_ready`` up to 4 grants can wait whose entries have already retired.
 
 Snoop acknowledgments
 ---------------------
@@ -611,8 +624,10 @@ the entry. ``REPLAY`` sends the entry's request through D1 again as a firmware-s
 looked up afresh and is handled like a new request that already holds its entry. ``EVICT`` takes a PAT
 entry (the reserve may be used), marked as a firmware-handled eviction, looks the block up, and on a
 hit invalidates every holder (``SNOOP_INV`` to an owner, ``INVALIDATE`` to each sharer) and writes the
-way to I. On a miss it takes no entry and ends at once. ``DIR_WRITE`` writes one directory way through the update
-queue. ``ACK`` only acknowledges.
+way to I. On a miss it takes no entry and ends at once. Into a set with a directory parity error it
+takes no entry either: it writes a ``DIR_PARITY`` command that names no entry (index 63, bit 17 clear,
+opcode, source and transaction ID 0) and ends. ``DIR_WRITE`` writes one directory way through the
+update queue. ``ACK`` only acknowledges.
 
 Every command is acknowledged by a later reply. A command's queue slot is freed when it is
 acknowledged, not when firmware reads it, so the command queue keeps every unacknowledged command.
@@ -625,9 +640,64 @@ Each PAT entry that waits for firmware keeps the sequence number of its command.
 reply. This keeps an answer to a command that was sent again after ``fw_rst_n`` from acting on an entry
 that has since been reused.
 
+Acknowledgments
+~~~~~~~~~~~~~~~
+
+The slice applies a reply's acknowledgment when it first reads the reply from the reply queue, in
+queue order, before the reply is executed. While the head of the queue waits (an action retried under
+S6, or a ``DONE`` that waits for its message), it reads ahead one reply a cycle up to the last one
+written. A reply read at edge t moves the acknowledgment at edge t+2. The freed slots are then added
+to the free count one a cycle, and ``STATUS`` bits 14:8 show each one edge later. Every reply is still
+executed once, in order.
+
+Before ``SYNC`` no reply's acknowledgment is applied, except ``SYNC``'s own. After ``SYNC``, a ``DONE``
+or ``REPLAY`` that is dropped because it names another command still applies its acknowledgment. An
+acknowledgment that names no command written since the last one is ignored.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
 After each core reset the slice drops every reply until it receives ``SYNC``, and counts the drops.
-Its first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. Because the reply
-queue keeps order, every reply written before ``SYNC`` was meant for the earlier core.
+Its first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. A reply that is
+transferred on ``fr_*`` before firmware takes that ``RESET`` from ``fc_*``, or at the same ``fw_clk``
+edge, was meant for an earlier core: it is dropped and counted even if it is a ``SYNC``, and its
+acknowledgment is not applied. A command that was already offered on ``fc_*`` when the reset's flush
+began, an earlier ``RESET`` included, does not count as the new ``RESET``. Because the reply queue
+keeps order, every reply before the ``SYNC`` that firmware wrote after taking the new ``RESET`` is
+dropped.
+
+Reply path timing
+~~~~~~~~~~~~~~~~~
+
+The crossing from ``fw_clk`` sets when a reply reaches the core side. Take the ``fw_clk`` edge T at
+which a reply is transferred on ``fr_*``, and let E be the first ``clk`` edge later than T plus one
+``fw_clk`` period. Each synchronizer may resolve a sample that falls close to an edge either way, so
+every figure that counts from E may come one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - The reply is first read, with an empty queue ahead of it
+     - E+2; its acknowledgment moves at E+4, and a slot that it frees shows in ``STATUS`` at E+5
+   * - The reply reaches the head, with an empty queue ahead of it
+     - E+3, and it is taken from the head at E+4
+   * - Replies taken from the head
+     - at most two in any three edges; an ``ACK`` holds the head for 1 edge
+   * - A dropped ``DONE`` or ``REPLAY``
+     - holds the head for 2 edges when its entry does not wait for firmware, 3 when the entry waits
+       for another command
+   * - ``EVICT`` or ``DIR_WRITE`` taken at edge p
+     - enters D1 at the first edge from p+1 on at which P0 holds no ring request
+   * - ``REPLAY`` taken at edge p
+     - enters D1 at the first edge from p+3 on at which P0 holds no ring request
+   * - An action that enters D1 at edge d
+     - the next reply is taken from the head at d+3 at the earliest, and the next action enters D1 at
+       d+4 at the earliest; an action sent back under S6 enters again instead
+   * - A ``DONE``
+     - holds the head until its message enters the message port's buffer, and the next reply is taken
+       at the edge after; on an idle port the message enters at 4 edges after the ``DONE`` was taken
 
 Writebacks with wrong parity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -750,7 +820,8 @@ Registers
 ---------
 
 All registers are 32 bits and live in the ``clk`` domain behind the bridge. An access to an unused
-address reads zero and completes without error.
+address reads zero and completes without error. A write to a read-only register completes without
+``apb_pslverr`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +841,8 @@ address reads zero and completes without error.
      - RO
      - 
      - 0 directory clear done, 6:1 free PAT entries, 14:8 free command-queue entries, 16 firmware in
-       sync (``SYNC`` received)
+       sync (``SYNC`` received). Bits 6:1 and 14:8 show an allocation or a written command from the
+       edge after the X3 edge that makes it, and a retired entry from the edge after it retires
    * - 0x008
      - ``ERROR_STATUS``
      - W1C
@@ -822,6 +894,10 @@ address reads zero and completes without error.
      - 0
      - 1:0 class, 31 enable
 
+The three error counters and ``ERROR_STATUS`` bits 0 to 2 count the ``PARITY``, ``DIR_PARITY`` and
+``ERROR`` commands written. A request or firmware-started action that is retried writes no command and
+is not counted, and an action that S6 sends back and that later writes its command is counted once.
+
 Registers in the ``clk`` domain are reset by ``rst_n``. A window register written while requests are
 in flight takes effect for requests sampled two or more cycles after the write reaches ``clk``; for a
 request sampled earlier the order is free.
@@ -842,16 +918,27 @@ directory clear ends, and ``fr_ready`` and ``fc_valid`` are low while ``fw_rst_n
      - The pipeline, PAT, directory, message ports and registers return to reset, and requests in
        flight get no reply. Both halves of both queues are flushed. The directory is cleared, then
        ``rq_ready`` rises. The first command is ``RESET``, and replies are dropped until ``SYNC``. An APB
-       access in progress ends with ``apb_pslverr``, and accesses during the reset end with
-       ``apb_pslverr`` and have no effect.
+       access in progress ends with ``apb_pslverr`` (and ``apb_prdata`` 0), unless the core side
+       finished it before the reset reached it. It then ends without error: a read returns the value
+       that the register held when it was read, and a write was made, though the reset may then have
+       cleared the register. Accesses during the reset end with ``apb_pslverr`` and have no effect.
    * - ``fw_rst_n`` alone
-     - The firmware halves return to reset. The reply queue is flushed in both halves. The command
-       queue keeps every unacknowledged command, and after the reset it sends them again, oldest
-       first. The core goes on taking requests; firmware-bound requests are retried once the command
-       queue runs low.
+     - The firmware halves return to reset. Every reply transferred on ``fr_*`` before the reset is
+       kept, and the core side goes on reading and executing the replies in order, applying their
+       acknowledgments. A reply offered at the ``fw_clk`` edge at which the reset acts may be lost.
+       The command queue keeps every unacknowledged command, and after the reset it sends again, oldest
+       first, every command that no kept reply acknowledges. The core goes on taking requests;
+       firmware-bound requests are retried once the command queue runs low.
    * - ``presetn`` alone
      - The APB slave returns to reset. An access that had reached the ``clk`` domain completes there,
        and its result is discarded. The ``clk``-domain registers keep their values.
+
+A core reset flushes both queues, and the flush needs the firmware side. If ``fw_rst_n`` is still
+applied when ``rst_n`` is released, the flush stays open and the free count reads 0 until ``fw_rst_n``
+rises. Counting from the first ``clk`` edge at which ``fw_rst_n`` is high, ``RESET`` is then taken and
+the free count rises from 0 to 63 at edge 12, 13 or 14, or up to four edges later where the
+synchronizers of the flush handshake resolve late, and ``RESET`` is written into the queue one edge
+after that.
 
 An APB access whose setup phase starts in the first seven ``pclk`` cycles after ``rst_n`` rises may
 end with ``apb_pslverr``, and then has no effect. The core's reset state makes a round trip before the
@@ -863,18 +950,13 @@ The register bridge passes each side's reset state to the other through synchron
 side's reset both toggles return to 0 by handshake before the next access starts, so no access is lost
 or repeated.
 
-Late writeback rule (ECO revision)
-----------------------------------
-
-The slice exists in three revisions. The frozen design is the one that every other section describes,
-and it accepts every ``WRITEBACK``. The ECO revision adds the late writeback rule below, taken as an
-ECO on the frozen routed database, and is otherwise identical. The metal revision is the ECO revision
-with the credit guard of the next section. All three answer every request in the same slot.
+Late writeback rule
+-------------------
 
 Condition
 ~~~~~~~~~
 
-In the ECO revision a ``WRITEBACK`` is retried when all of the following hold in its X3 cycle:
+A ``WRITEBACK`` is retried when all of the following hold in its X3 cycle:
 
 1. Its lane parity is correct in all four lanes.
 2. Its block lies in a local or remote window, so that it writes no command.
@@ -883,13 +965,12 @@ In the ECO revision a ``WRITEBACK`` is retried when all of the following hold in
    entry that retires before or in the X3 cycle is cancelled, as S1 states.
 4. That entry's holder vector does not have the writeback's source bit set.
 
-Any other writeback is accepted and handled exactly as in the frozen design. This includes a
+Any other writeback is decided as the sections above describe. This includes a
 writeback with wrong lane parity from any source (it hands over an eviction that waits for data, as
 described under `Entries handed over by a parity writeback`_), a writeback in an I/O or
 firmware-only window or in no window, and a writeback from a node that the eviction holds.
 
-The decision is read from X3 registers loaded at edge n+3, all of which already exist in the frozen
-design:
+The decision is read from X3 registers loaded at edge n+3:
 
 .. list-table::
    :header-rows: 1
@@ -912,9 +993,6 @@ design:
    * - ``x3_cam_hit``
      - CAM hit after S1
      - not a separate term
-   * - ``x3_directory_hit``
-     - directory hit after forwarding
-     - not a term
 
 The rule is therefore::
 
@@ -954,8 +1032,8 @@ When the writeback comes back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring stop may send the writeback again at any time. While the eviction is pending it is retried
-each time. Once the eviction has retired, the writeback has no CAM hit and is looked up on its own,
-as in the frozen design. The eviction left its way free, so the writeback is normally accepted
+each time. Once the eviction has retired, the writeback has no CAM hit and is looked up on its own.
+The eviction left its way free, so the writeback is normally accepted
 without an update (the ``WRITEBACK``, anything else, row of `Fast-path actions`_). If another
 request has taken an entry on the block by then, the writeback is decided against that entry as any
 writeback is, and it is retried again only if that entry is also a firmware eviction that does not
@@ -995,16 +1073,15 @@ because the reply crosses from ``fw_clk``. A writeback sampled between the ``DON
 Order against the eviction's own traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A writeback decided in X3 before the eviction's X3 cycle sees no eviction and is decided as in the
-  frozen design. The owner's writeback frees the way, and the eviction then misses and ends at once
+* A writeback decided in X3 before the eviction's X3 cycle sees no eviction and is decided as any
+  writeback is. The owner's writeback frees the way, and the eviction then misses and ends at once
   without an entry. A writeback from another node is accepted without an update, and the eviction
   goes ahead.
 * A writeback sampled at the first or second edge after the eviction entered D1 hits it through S1,
   and reads the holder vector that the eviction captured in its X3 cycle.
 * The eviction's ``SNOOP_INV`` and ``INVALIDATE`` messages and their acknowledgments are not affected,
   and a retried writeback may come before, between or after them.
-* A second ``EVICT`` of the block while the first is pending ends without effect, as in the frozen
-  design.
+* A second ``EVICT`` of the block while the first is pending ends without effect (S2).
 * An eviction handed to firmware by a parity writeback is still a firmware eviction, so the rule
   applies to it until firmware finishes it with ``DONE``. A ``REPLAY`` of such an entry allocates it
   again as an ordinary request, with no eviction flag, and X3 writes an ``ERROR`` command for it; from
@@ -1017,7 +1094,7 @@ Cases
    :header-rows: 1
 
    * - Case
-     - Outcome in the ECO revision
+     - Outcome
    * - The eviction ends in the writeback's X3 cycle
      - The hit is cancelled and the writeback is accepted; the exact edges are in the table above.
    * - The source's bit would change in the same cycle (a forwarded update)
@@ -1043,17 +1120,16 @@ Cases
      - The eviction takes an entry that retires within 3 edges without a message. A writeback
        sampled at the first or second edge after the eviction entered D1 may be retried or accepted.
 
-Credit guard (metal revision)
------------------------------
+Credit guard
+------------
 
-The metal revision is the ECO revision with one more rule, the credit guard, built as a metal-only
-change on the ECO revision's routed database. The frozen design and the ECO revision keep their own
-behaviour. The guard covers a ring stop that presents more than two beats after ``rq_ready`` falls. A
-ring stop that keeps its credit never meets it, so in normal operation the metal revision behaves
-exactly as the ECO revision.
+The credit guard covers a ring stop that presents more than two beats after ``rq_ready`` falls. It
+keeps the command queue and each bank's update queue from overflowing by retrying, with no effect,
+the requests and actions that could overflow them. A ring stop that keeps its credit never has a
+request retried by it (see `Credited traffic`_).
 
-Guard condition
-~~~~~~~~~~~~~~~
+Command-queue condition
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Let F be the number of free command slots after edge n+1, counted as S6 counts them: every command
 written at edge n+1 or earlier is taken off, and every slot that an acknowledgment has freed by edge n+1
@@ -1064,8 +1140,8 @@ is added. A ``WRITEBACK`` sampled at edge n is retried by the guard when either 
 
 The one exception is the end of a core flush, where the free count rises from 0 to 63 at a single
 edge, e (see `Resets in mid-overrun`_). The guard does not act on a ``WRITEBACK`` sampled at e-2,
-although F is 0, because the writeback reaches X3 with 63 slots free. It is decided as in the ECO
-revision, and a command that it needs is written after ``RESET``.
+although F is 0, because the writeback reaches X3 with 63 slots free. It is decided as any writeback
+is, and a command that it needs is written after ``RESET``.
 
 The opcode is read as received, so the guard takes every ``WRITEBACK`` whatever its lane parity, its
 window or its directory set. It decides at edge n+2, before X3 knows whether the writeback needs a
@@ -1074,26 +1150,46 @@ write none as well. Below 16 free slots S6 already retries every other request a
 action that needs a command, so the writeback one place ahead is the only one that can take a slot
 between edge n+1 and the writeback's own X3 cycle.
 
-Requests other than writebacks are decided exactly as before. A read in a local window is accepted
-while the queue is full, because it needs no command, and a request that needs firmware is retried by
-S6.
+This condition takes writebacks alone. A read in a local window is accepted while the command queue
+is full, because it needs no command, and a request that needs firmware is retried by S6.
 
 Firmware's acknowledgments free one slot a cycle, and a slot counts from the edge at which the free
 count rises. That edge follows the reply on ``fr_*`` by a crossing delay that the ports do not fix.
 A slot that is freed at edge n+2 or later comes too late for the writeback sampled at n, which is
 retried although a slot is free in its X3 cycle.
 
+Update-queue condition
+~~~~~~~~~~~~~~~~~~~~~~
+
+Take a ring request sampled at edge n, which is in D1 between edges n+1 and n+2, or a firmware-started
+action in D1 in that cycle. Let U be the number of updates in its bank's update queue after edge n+1,
+plus 1 if an update for that bank was decided at edge n+1, plus 1 if the request or action one place
+ahead of it in the pipeline is in the same bank, whether or not that one issues an update. Writes that
+the port may still make are not counted, because every writeback takes its lookup and an overrun can
+hold the port for good. When U is 8 or more:
+
+* a ring request of any opcode is retried with no effect, a ``WRITEBACK`` included;
+* a firmware-started action (``REPLAY``, ``EVICT`` or ``DIR_WRITE``) is sent back as under S6, stays at
+  the head of the reply queue and enters D1 again.
+
+The request or action then issues no update, so the 8 entries of the queue hold every update that
+is issued.
+
 Credited traffic
 ~~~~~~~~~~~~~~~~
 
-With a ring stop that keeps its credit, F is at least 3 for every ``WRITEBACK`` (see Metal revision in
-the specification), so the guard never acts. The credited burst of the command-queue thresholds still
-ends with one slot free, and every writeback in it is accepted.
+With a ring stop that keeps its credit, F is at least 3 for every ``WRITEBACK`` (see Credit guard in
+the specification), so the command-queue condition never acts. The credited burst of the command-queue
+thresholds still ends with one slot free, and every writeback in it is accepted. U is at most 7 for
+every ring request, because ``rq_ready`` falls at a pressure of 5 and at most three beats follow (S4),
+so the update-queue condition never retries a request within the credit. A firmware-started action
+can still meet it after a credited burst, because the action adds an eighth outstanding update (S4).
+It is then sent back and enters D1 again, which delays it and changes nothing else.
 
-Reply of a guarded writeback
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reply of a guarded request
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A writeback that the guard retries is answered in its own slot.
+A request that the guard retries is answered in its own slot.
 
 .. list-table::
    :header-rows: 1
@@ -1105,12 +1201,12 @@ A writeback that the guard retries is answered in its own slot.
    * - ``rs_retry``
      - 1
    * - ``rs_src``, ``rs_tid``
-     - the writeback's source and transaction ID
+     - the request's source and transaction ID
 
 State during an overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A writeback that the guard retries has no effect, as every retried request. It writes no command,
+A request that the guard retries has no effect, as every retried request. It writes no command,
 issues no directory update (a ``WRITEBACK`` with wrong parity in lane 3 frees no way), joins no entry
 and hands no entry to firmware. No counter, ``ERROR_STATUS`` bit or ``STATUS`` field changes. Like every
 ring request it takes its bank lookup and counts in its bank's ``rq_ready`` pressure while it is in P0
@@ -1120,15 +1216,17 @@ to X3.
    :header-rows: 1
 
    * - Item
-     - During an overrun in the metal revision
+     - During an overrun
    * - Command queue
      - at most 64 unacknowledged commands; no command is written over another and none is lost
    * - ``STATUS`` bits 14:8
      - 0 to 64; the count never wraps
    * - ``rq_ready``
      - low while fewer than 8 slots are free, so it stays low until firmware's acknowledgments free 8
+   * - Update queues
+     - at most 8 updates in each; no issued update is lost
    * - PAT and directory
-     - changed only by the requests that are accepted
+     - changed only by the requests and actions that are taken
 
 What firmware sees
 ~~~~~~~~~~~~~~~~~~
@@ -1136,15 +1234,15 @@ What firmware sees
 Commands arrive in the order written, with consecutive sequence numbers. A retried writeback has no
 command. When the ring stop sends it again and it is accepted, its command is written then and takes
 the next sequence number. Firmware needs no action of its own. Acknowledge commands as usual, and the
-free count rises again. An ``EVICT`` or ``REPLAY`` sent while the queue is full waits for ever unless
-the acknowledgments ahead of it free 16 slots (see S2).
+free count rises again. An ``EVICT`` or ``REPLAY`` sent while the queue is full waits until
+acknowledgments, in replies ahead of it or behind it, free 16 slots (see S2).
 
 Order against the late writeback rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The guard decides first. A writeback that it retries reaches X3 as a request that the late rule does not
-cover, and the reply is a retry either way. A writeback that it lets through is decided by the late rule
-as in the ECO revision. The guard can therefore retry a writeback that the late rule would accept: the
+cover, and the reply is a retry either way. A writeback that it lets through is decided by the late
+rule. The guard can therefore retry a writeback that the late rule would accept: the
 owner's writeback that a pending firmware eviction waits for is retried while the queue is full, and the
 eviction waits until a later copy is accepted. The boundaries in `The end of the eviction`_ count from
 the edge that samples the accepted copy. A writeback that the late rule retries at edge n-1 still counts
@@ -1153,12 +1251,12 @@ as the writeback one place ahead in the guard's condition.
 Order against evictions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* An ``EVICT`` needs no command, so it takes its entry while the queue is full. An ``EVICT`` into a set
-  with a directory parity error, or a ``REPLAY`` whose lookup needs a command, is retried under S6 and
-  stays at the head of the reply queue, as in the ECO revision. In an overrun the queue is full, so the
-  action waits until the acknowledgments ahead of it have freed 16 slots, and every reply behind it
-  waits too. If they free fewer, the reply path stops for good. Neither the guard nor any other rule
-  prevents this, and the firmware rule under S2 applies.
+* An ``EVICT`` needs no command, so it takes its entry while the command queue is full. An ``EVICT``
+  into a set with a directory parity error, or a ``REPLAY`` whose lookup needs a command, is retried
+  under S6 and stays at the head of the reply queue until acknowledgments free 16 slots. The replies
+  behind it are read ahead and their acknowledgments applied (see `Acknowledgments`_), so it waits only
+  for firmware. An action into a bank whose update queue may be full is sent back in the same way
+  until U falls below 8 (see `Update-queue condition`_).
 * A ring stop that presents a beat in every cycle keeps P0 full, and a firmware-started action waits
   for a cycle without a beat (S2).
 * An entry that waits for an owner's writeback, an eviction or a read with a snoop, keeps waiting while
@@ -1174,40 +1272,40 @@ Resets in mid-overrun
    :header-rows: 1
 
    * - Reset
-     - Outcome in the metal revision
+     - Outcome
    * - ``rst_n`` alone
      - As in `Resets of one domain`_: beats in flight get no reply, both queues are flushed and the PAT
        is cleared. No beat is taken before the directory clear ends, so a beat in the first cycle after
-       ``rst_n`` rises gets no reply. The flush ends at edge e, where ``RESET`` is written and the
+       ``rst_n`` rises gets no reply. The flush ends at edge e, where ``RESET`` is taken and the
        free count rises from 0 to 63. With the firmware side running, e comes before the clear ends,
        the queue then holds ``RESET`` alone and the first beat after ``rq_ready`` rises is decided with
        63 slots free, as in normal operation. If the flush is still open when the clear ends (the
        firmware side is held in reset), the free count reads 0 and ``rq_ready`` stays low. A
        ``WRITEBACK`` past the credit sampled at e-3 or earlier is then retried. The guard does not act on
-       one sampled at e-2, which reaches X3 with 63 slots free (see `Guard condition`_), and later ones
+       one sampled at e-2, which reaches X3 with 63 slots free (see `Command-queue condition`_), and later ones
        meet the guard as in normal operation.
    * - ``fw_rst_n`` alone
-     - The core side keeps its count and every unacknowledged command. An acknowledgment that the core
-       side took before the reset still frees its slots during the reset, one a cycle, and the guard
-       lets writebacks into them. Replies that the core side had not taken are flushed with the reply
-       queue, and their acknowledgments with them. Otherwise the count does not rise during the reset,
-       so a full queue stays full, the guard keeps retrying writebacks and ``rq_ready`` stays low. After
-       the reset the commands are sent again, oldest first, with their own sequence numbers. A beat in
-       the first cycle after ``fw_rst_n`` rises is decided with the count of that cycle, so a full queue
-       retries it. From then on slots are freed by acknowledgments in replies written after the reset.
+     - The core side keeps its count, every unacknowledged command and every reply written before the
+       reset. The acknowledgments of those replies free slots during the reset as the core side reads
+       them, one slot a cycle, and the guard lets writebacks into them. No other acknowledgment comes
+       during the reset, so a full queue whose replies free nothing stays full, the guard keeps
+       retrying writebacks and ``rq_ready`` stays low. After the reset the commands that no kept reply
+       acknowledges are sent again, oldest first, with their own sequence numbers. A beat in the first
+       cycle after ``fw_rst_n`` rises is decided with the count of that cycle.
    * - ``presetn`` alone
      - No effect on the guard. ``STATUS`` read after the reset shows the core's count.
 
 Guard cases
 ~~~~~~~~~~~
 
-The table counts F as in `Guard condition`_, for a ``WRITEBACK`` sampled at edge n.
+The table counts F as in `Command-queue condition`_, for a ``WRITEBACK`` sampled at edge n, and U as
+in `Update-queue condition`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Outcome in the metal revision
+     - Outcome
    * - F is 1, no writeback at n-1
      - Accepted. A writeback that needs a command takes the last slot, and ``STATUS`` then reads 0.
    * - F is 1, a writeback at n-1 that takes the last slot
@@ -1218,7 +1316,7 @@ The table counts F as in `Guard condition`_, for a ``WRITEBACK`` sampled at edge
      - Retried, for every ``WRITEBACK``: a correct one in a local window, one into a set with a directory
        parity error, one with wrong lane parity and one in an I/O, firmware-only or no window.
    * - F is 0, and n is e-2 for a core flush that ends at edge e
-     - Decided as in the ECO revision with 63 slots free. A writeback in a firmware-only window is
+     - Decided as with 63 slots free. A writeback in a firmware-only window is
        accepted with a ``REQUEST`` that names no entry, written right after ``RESET`` (sequence number
        1), and a correct one in a local window is accepted without a command.
    * - An acknowledgment frees a slot at edge n+1 or earlier
@@ -1227,14 +1325,19 @@ The table counts F as in `Guard condition`_, for a ``WRITEBACK`` sampled at edge
      - Not counted. With F at 0 the writeback is retried and the slot stays free.
    * - The writeback is sent again after firmware's acknowledgments
      - Decided by the same rule with the count of that time, and accepted once F allows it.
+   * - U is 8 or more in the request's bank
+     - Retried, for a request of any opcode, whatever F is.
+   * - U is 8 or more in the bank of a firmware-started action
+     - Sent back; the action enters D1 again once it can.
 
 Order between requests
 ----------------------
 
 Two requests to one block: the later one is retried while the earlier one's entry is allocated (S1),
-unless it is a writeback. In the ECO revision a writeback is also retried while a firmware eviction
-of its block that does not hold its source is pending (see `Late writeback rule (ECO revision)`_), and
-in the metal revision while the command queue may be full (see `Credit guard (metal revision)`_). Two requests to one set of one bank, different blocks: both proceed, and the
+unless it is a writeback. A writeback is retried while a firmware eviction of its block that does not
+hold its source is pending (see `Late writeback rule`_), and past the ring stop's credit while the
+command queue or its bank's update queue may be full (see `Credit guard`_). Two requests to one set of
+one bank, different blocks: both proceed, and the
 later one sees the earlier one's directory update by forwarding (S3). A writeback and a request to the
 same block: a writeback one or two cycles behind the request joins the request's entry if the request
 was accepted with one and waits for the writeback's source, and otherwise is looked up on its own. Two

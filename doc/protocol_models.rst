@@ -26,7 +26,7 @@ Results
      - Rules fired
      - Wall time (4 threads)
      - Result
-   * - ``pe_messages.m``, ECO revision
+   * - ``pe_messages.m``, with the late writeback rule
      - 2 nodes, 2 blocks in one 1-way set, PAT 3 (reserve 1), command queue 3, reply queue 2, stray
        writebacks
      - 1,023,625
@@ -46,7 +46,7 @@ at the same depth in every run. Before the stray writebacks were added, the mess
 294,795 states in 13 s.
 
 Two copies of the message model were also run with one constant changed. With
-``LATE_WRITEBACK_RULE`` false (the frozen revision, stray writebacks still sent) it found no error in
+``LATE_WRITEBACK_RULE`` false (the slice without the rule, stray writebacks still sent) it found no error in
 1,026,104 states (56 s). With ``HOLDER_BIT_FROM_DIRECTORY`` true it failed with ``deadlock`` after
 38,715 states. The script was also run on copies of the two models with one rule set back to the text that the
 specification states (``OWNER_REQUEST_WAITS`` and ``FORWARD_FREED_WAY`` false). Both failed, with
@@ -83,8 +83,7 @@ but the writer's. The model checks:
 - no state without a successor, and from every state a state is reachable in which every accepted
   request is complete (``liveness "slice drains"``).
 
-The model holds the ECO revision's late writeback rule, which the constant ``LATE_WRITEBACK_RULE``
-turns off for the frozen revision. Correct nodes never send a writeback that the rule retries,
+The model holds the late writeback rule, which the constant ``LATE_WRITEBACK_RULE`` turns off. Correct nodes never send a writeback that the rule retries,
 because every writeback comes from a node that the directory names, and an eviction copies the
 directory's holders. The model therefore adds stray writebacks: while an eviction of a block is
 pending, a node that holds no copy may send one writeback of it (a copy that the ring sent twice, for
@@ -175,14 +174,14 @@ unless stated.
        ``READ_EXCL`` X from node 1.
      - ``INVALIDATE`` to node 0 leaves ``sn_*`` after ``GRANT_S`` to node 0. If the ring lets it overtake
        the grant, node 0 acknowledges without a copy, takes S afterwards, and node 1 gets M beside it.
-   * - Owner's writeback during its eviction (ECO revision)
+   * - Owner's writeback during its eviction
      - Ways 0 to 3 of the set hold A to D, and node 1 holds A in E. Firmware answers a ``SET_FULL``
        with ``EVICT`` of A, and node 1 writes A back while the ``SNOOP_INV`` is on its way. Node 1
        acknowledges without data.
      - The writeback is accepted and joins the eviction, because the eviction's holder vector names
        node 1, although the directory already holds A as I. Taking the bit from the directory retries
        it for ever and the eviction never retires (the ``HOLDER_BIT_FROM_DIRECTORY`` copy).
-   * - Stray writeback during an eviction (ECO revision)
+   * - Stray writeback during an eviction
      - As above, and node 0, which holds no copy, sends a ``WRITEBACK`` of A before node 1's
        acknowledgment.
      - Node 0's writeback is retried until the eviction retires, and is then accepted without an
@@ -213,7 +212,7 @@ The models rest on these rules, which the interface specification does not state
   retried.
 - A snoop to a node without an E or M copy is acknowledged without data, and the entry then waits for
   the writeback.
-- In the ECO revision the late writeback rule reads the requester's bit from the eviction's holder
+- The late writeback rule reads the requester's bit from the eviction's holder
   vector, and covers only writebacks that X3 accepts without effect. The pipeline model is unchanged,
   because the rule reads registers that X3 already computes and changes no state that the pipeline
   model holds.

@@ -107,19 +107,18 @@ bypasses), and there are no others. The RTL keeps these timings, on which the ru
   compare.
 * The free-entry count of the PAT and the command queue's free count change at the X3 edge that
   allocates or writes, so the next request sees them.
-* An update decided in X3 at edge n+3 is in the bank's update queue after that edge and can be
-  written from edge n+4. The port writes the oldest update at every edge where no lookup holds it.
+* An update decided in X3 at edge n+3 is held in a register for one cycle, enters the bank's update
+  queue at edge n+4 and can be written from edge n+5. The port writes the oldest update at every edge
+  where no lookup holds it.
 * ``rq_ready`` is a flop, computed from the state held in flops.
 * A writeback with wrong lane parity that hands its entry to firmware changes the entry's state at
   its X3 edge. In the next cycle, beside the ``PARITY`` command, the payload SRAM's write mask
   rewrites only the entry's sequence number (bits 44:38). The write port is free in that cycle,
   because the writeback takes no entry.
 
-X3 keeps the inputs of the late ECO rule as named registers, taken after forwarding: request is a
-writeback, CAM hit, the hit entry is a firmware-handled eviction, directory hit, and the requester's
-bit in the hit entry's holder vector. Spare cells (at least 1% of the top's cells, as gates, muxes and
-flops) are placed in the X3 region before routing. The rule itself belongs to the ECO revision only
-(see `ECO revision`_).
+X3 keeps the inputs of the late writeback rule as registers, taken after forwarding: request is a
+writeback, the hit entry is a firmware-handled eviction, and the requester's bit in the hit entry's
+holder vector (see `Late writeback rule`_).
 
 Memories
 --------
@@ -152,7 +151,7 @@ RTL freeze, when it joins the locked limits.
 Region        Contents
 ============  ===========================================================================
 North band    the four banks side by side, bank 0 west
-Middle        X3 (``pe_action``, the bank ports, forwarding, ECO spares) and the PAT SRAM
+Middle        X3 (``pe_action``, the bank ports, forwarding, spare cells) and the PAT SRAM
 South band    ``rq_*`` and ``rs_*`` pin registers in the middle of the edge, ``sn_*`` and
               ``sa_*`` on either side, window match and CAM just north of the request pins
 East          the four queue SRAMs with their pins facing the queue logic, ``fc_*`` and
@@ -324,8 +323,8 @@ Take the workload run: one request every cycle to distinct blocks in round-robin
 
 * S1 and S2 see no CAM hit and no firmware-started action.
 * S4: each bank gets one lookup and one update every four cycles, so its port is free in two of them
-  and the update is written at once. The pressure count of a bank is its one request in P0 to X3 plus
-  at most one queued update, which is 2 against 5.
+  and the update is written at once. The pressure count of a bank is its one request in P0 to R2 plus
+  at most one update not yet written, which is 2 against 5.
 * S5: each read miss takes an entry at X3 and retires when its grant leaves, about five cycles
   later, so about five entries are in use against the 30 that ring requests may take.
 * S6: no request goes to firmware.
@@ -360,13 +359,20 @@ Update queue
 ~~~~~~~~~~~~
 
 No writeback's update is ever dropped, so each bank's 8-entry queue must hold every update decided
-while its port is busy. ``rq_ready`` falls when a bank's queued updates plus its requests in P0 to X3
-reach 5, a count taken from the state before the edge that loads ``rq_ready``. Three more beats can
+while its port is busy. ``rq_ready`` falls when a bank's updates not yet written (the one decided at
+the last X3 edge and those in the queue) plus its requests in P0, D1 and R2 reach 5, a count taken from
+the state before the edge that loads ``rq_ready``. A firmware-started action counts like a request from
+the cycle in which it takes P0's empty slot. Three more beats can
 still be taken: the one sampled at that edge and the two credited beats. Counting every request in
-flight as a future update, at most 4 + 3 = 7 updates are outstanding from ring traffic, and every one
-may be a writeback, which always keeps its lookup. A firmware-started action passes D1 only while at
-least 3 entries are free (S4) and adds one more, which makes 8. The count does not credit the writes
-that the port makes in the cycles without a lookup, so the bound holds whatever the order of arrival.
+flight as a future update, at most 5 + 3 = 8 updates come from ring traffic (the request that brings
+the count to 5 and the three beats after it), and every one may be a writeback, which always keeps its
+lookup. A firmware-started action, whose lookup also always takes the port, can take an empty slot as
+a ninth. The queue still never overflows. An update enters it at the fourth edge after its request
+was sampled, and the port writes at every edge without a lookup. Once the credited beats have passed,
+only the action can hold the port until ``rq_ready`` rises again, so at least three writes are made
+before the ninth update enters. In the tightest case, eight writebacks at consecutive edges followed
+by an ``EVICT``, the queue holds at most 6 (review row RV-2).
+Beats past the credit are held to the same bound by the credit guard (see `Credit guard`_).
 
 IR shares
 ~~~~~~~~~
@@ -431,19 +437,30 @@ points.
   returns the hit flag, the chosen way with its 64-bit entry and the four valid bits, and X3 re-picks
   the lowest free way after forwarding.
 * Holder vector. After an eviction's X3 the directory no longer names the block's holders, so the
-  snoops still waiting for ``sn_ready`` and the ECO's sharer-bit signal had no source, and the
+  snoops still waiting for ``sn_ready`` and the late rule's sharer-bit signal had no source, and the
   payload SRAM has no room for 32 more bits. Each PAT entry now keeps the 32-bit holder vector in
-  flops, captured in X3, and snoops, invalidations and the ECO signal come from it.
+  flops, captured in X3, and snoops, invalidations and the late rule's signal come from it.
 * Command queue through a firmware reset. The plan rebuilt commands from marked PAT entries after
   ``fw_rst_n``, which lost accepted writebacks that had gone to firmware without an entry. A slot is
   now freed only by firmware's cumulative acknowledgment, the queue keeps its unacknowledged
-  commands through ``fw_rst_n``, and it sends them again, oldest first.
+  commands through ``fw_rst_n``, and it sends them again, oldest first. The reply queue keeps every
+  reply written before ``fw_rst_n`` too, because an acknowledgment can be applied before its reply
+  is executed (see the next point but one).
 * Core reset. The plan's epoch bit is replaced by a ``RESET`` command and a ``SYNC`` reply. After a
-  core reset every reply is dropped until ``SYNC`` arrives, and because the reply queue keeps its
-  order, no reply meant for the earlier core gets through.
+  core reset every reply is dropped until ``SYNC`` arrives. A ``SYNC`` alone cannot tell which
+  ``RESET`` it answers, so the firmware side marks every reply transferred before firmware takes the
+  ``RESET`` of the latest core reset, and a marked reply is dropped even if it is a ``SYNC``. Both
+  transfers are seen in ``fw_clk``, so the mark needs no crossing, and it travels in reply type bit 3,
+  which no reply type uses.
+* Acknowledgments. The plan applied an acknowledgment when its reply was executed, so an action that
+  waited at the head of the reply queue for a command slot kept the acknowledgments behind it from
+  freeing any, and only ``rst_n`` ended the wait. The core side now applies each reply's
+  acknowledgment when it first reads the reply, and reads ahead behind a head that waits.
 * APB bridge. The plan passed only the two toggles, so a reset of one side lost or repeated an
   access. Each side's reset state now crosses too, both toggles return to 0 by handshake after either
-  reset, and an access cut short by a core reset ends with ``apb_pslverr``.
+  reset, and an access cut short by a core reset ends with ``apb_pslverr``. The read word has no
+  reset, so an acknowledgment that left the core before a reset still completes its access with the
+  value read.
 
 * Credited beats. Every edge with valid high is a beat, whatever ready is, because the sender acts on
   its registered copy of ready. The slice answers the beats that arrive after ``rq_ready`` falls.
@@ -452,7 +469,7 @@ points.
 * ``DONE`` and ``REPLAY`` name the command that they answer, so an answer to a command resent after
   ``fw_rst_n`` cannot act on a reused entry.
 * A command offered on ``fc_*`` stays offered across a core-reset flush, and its reply is dropped as
-  one written before ``SYNC``.
+  one transferred before firmware takes the new ``RESET``.
 * Parity writeback. A writeback with wrong lane parity went to firmware as ``PARITY`` without an
   entry, so a read or eviction that waited for that writeback's data waited for ever. Such a
   writeback now hands the entry that waits for data, found by the CAM on the address as received, to
@@ -474,9 +491,9 @@ points.
   The free adds two flops, ``d1_decoded_lane_error`` in ``pe_ingress`` and ``r2_decoded_lane_error``
   in ``pe_action``, which carry the check of lanes 0 to 2 to X3, and one term,
   ``parity_writeback_free``, which issues the update beside the correct writeback's own term and sets
-  bit 114. The terms of correct traffic are those of the frozen RTL. The update takes the correct
-  writeback's path, so it is never dropped (see `Update queue`_), and it never waits for the command
-  queue, because a writeback is never retried. Its command is written at the same edge into the room
+  bit 114. The terms of correct traffic are those of the RTL at the freeze. The update takes the
+  correct writeback's path, so it is never dropped (see `Update queue`_), and it never waits for the
+  command queue, because a writeback within the credit is never retried. Its command is written at the same edge into the room
   that S6 keeps (see `Command-queue thresholds`_). A core reset up to that edge loses both, and a
   later one clears the directory, so the way is free after either.
 
@@ -486,10 +503,11 @@ Figures that the project measures
 The ``signoff`` command does not measure these, so the project's own scripts do: utilization at the
 floorplan, the SLVT share, clock skew and insertion delay across both levels, IR drop summed over the
 levels, flat timing across the hierarchy, a flush through every scan chain, a four-state reset
-simulation, and the reply slot (a testbench assertion). The workload run offers one request every
-cycle for at least 1,000 cycles as described under `Throughput`_ and prints
-``FIGURE spread_accepts_per_kcycle N``, the number accepted per 1,000 offered. The target is 1,000,
-and no other run prints that figure.
+simulation, and the reply slot (a testbench assertion). The workload run's ring stop offers a request
+in every cycle that its credit allows, as described under `Throughput`_, and the run prints
+``FIGURE spread_accepts_per_kcycle N``: the requests accepted per 1,000 cycles of its measurement
+window, which runs from the cycle that samples the window's first request to the cycle that samples
+its last (1,200 cycles). The target is 1,000, and no other run prints that figure.
 
 The protocol is model-checked with a messages model and a pipeline model that holds rules S1 to S7
 and nothing else (``make model``). Both pass at the reduced sizes given in the protocol models
@@ -498,7 +516,7 @@ document, and their findings stand in the design review as M-1 to M-4.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1a17473``. The outline that the starting utilization of 53% gives at
+The RTL was frozen at commit ``1a17473``. The outline that the starting utilization of 53% gives at
 1.4:1, with a 2.16 um margin round the core, is:
 
 ========  ===========================  ===========
@@ -510,43 +528,41 @@ Die       231.120 x 166.320 um         38,439.9 um2
 
 Standard cells of both levels and the SRAMs then fill 53.0% of the core (19,461.0 um2, from the
 floorplan of that commit's synthesis, with 53,715 top cells). The width snaps to 0.432 um and the
-height to 2.16 um, so the core stands at 1.400:1. A later change to the RTL needs a reason from a report, a
-review or a failing test, and its commit names it. The design review lists the cases that were
-still open at the freeze (R4-1, R4-4 and R4-5). R4-4 was fixed after the freeze, as described under
-Decisions settled by this specification.
+height to 2.16 um, so the core stands at 1.400:1. The outline stays fixed. A later change to the RTL
+needs a reason from a report, a review or a failing test, and its commit names it. These changes were
+made after the freeze, each under its design-review row:
 
-ECO revision
-------------
+=============================================  ==========  ==================================================
+Change                                         Row         Where it is specified
+=============================================  ==========  ==================================================
+An owner's writeback with wrong parity in      R4-4        Decisions settled by this specification; interface
+lane 3 alone frees its way                                 (Writebacks with wrong parity)
+The late writeback rule                        RE-1..RE-3  `Late writeback rule`_; interface (Late writeback
+                                                           rule)
+The credit guard's command-queue condition     R5-6, GR-1  `Credit guard`_; interface (Credit guard)
+Acknowledgments applied when a reply is first  GR-2        interface (Acknowledgments)
+read, and replies kept through ``fw_rst_n``
+Replies transferred before firmware takes the  R4-1        interface (After a core reset)
+new ``RESET`` are dropped
+The credit guard's update-queue condition      GR-15       `Credit guard`_; interface (Credit guard)
+The APB read word kept through a core reset    R2-7        interface (Resets of one domain)
+=============================================  ==========  ==================================================
 
-After closure one protocol rule is added beside the directory banks: a writeback from a node whose
-sharer bit is clear, arriving while a firmware-handled eviction of that block is pending, is retried
-instead of accepted. It is taken as an ECO on the frozen routed database. The frozen RTL, testbench
-and flow scripts stay as they are, so that ``make`` still rebuilds the frozen database, and the RTL
-change is a patch in ``eco/`` that is applied to a copy of the tree. The frozen design never retries a
-writeback. The ECO revision is the frozen design with this rule. Its exact condition, the reply and
-every case that verification needs are in the interface specification (Late writeback rule).
+Late writeback rule
+-------------------
 
-RTL change
-~~~~~~~~~~
+The requirements add one protocol rule after closure: a writeback from a node whose sharer bit is
+clear, arriving while a firmware-handled eviction of that block is pending, is retried instead of
+accepted. Its exact condition, the reply and every case that verification needs are in the interface
+specification (Late writeback rule).
 
-The rule is decided in Y4, from registers that X3 loads at edge n+3, and it is ORed into the D input
-of the ``rs_retry`` flop. No flop is added and no existing register changes its function.
-
-=======================  ==============  ==========================================================
-Signal                   Module          Change
-=======================  ==============  ==========================================================
-``x3_writeback_retry``   ``pe_action``   new output, ``x3_is_writeback & x3_hit_fw_eviction &
-                                         !x3_requester_sharer & !cmd_valid``, from existing flops
-``x3_writeback_retry``   ``skagway_pe``  new net from ``u_action`` to ``u_ingress``
-``rs_retry`` D input     ``pe_ingress``  ``(!x3_is_writeback & (x3_cam_hit | x3_retry_other)) |
-                                         x3_writeback_retry``
-=======================  ==============  ==========================================================
-
-In gates this is one four-input AND with two inverted inputs near the X3 registers and one OR2 in
-front of the ``rs_retry`` flop, which the spare cells in the X3 region and beside the south pin
-registers cover. The path from the X3 registers to the ``rs_retry`` flop is register to register in
-one core cycle, as the frozen path from ``x3_cam_hit`` already is, so the reply stays at edge n+4
-and the sixth cycle of the bound stays unspent.
+The rule is decided in Y4 from registers that X3 loads at edge n+3, and it is ORed into the D input of
+the ``rs_retry`` flop. ``pe_action`` drives ``x3_writeback_retry``, which is ``x3_is_writeback &
+x3_hit_fw_eviction & !x3_requester_sharer & !cmd_valid``, and ``pe_ingress`` takes it beside the other
+retry terms. The path from the X3 registers to the ``rs_retry`` flop is register to register in one
+core cycle, as the path from ``x3_cam_hit`` is, so the reply stays at edge n+4 and the sixth cycle of
+the bound stays unspent. Spare cells (at least 1% of the top's cells, as gates, muxes and flops) are
+still placed in the X3 region before routing, for a later metal change.
 
 Decisions
 ~~~~~~~~~
@@ -566,176 +582,104 @@ Decisions
   After the eviction's X3 cycle the forwarded directory holds the block as I, so a directory hit
   would never be set and a directory sharer bit would be clear for the owner as well.
 
-Verification
-~~~~~~~~~~~~
+Credit guard
+------------
 
-The reference model takes the rule when it is built with ``late_writeback_rule=True``, and keeps the
-frozen behaviour by default, so its earlier tests stand. ``make reference`` runs both revisions
-through the rule's cases. The messages model checks the ECO revision with stray writebacks (see the
-protocol models document). The frozen testbench was run on a copy of the tree with the patch applied
-(``signoff run signoff/skagway_pe.toml --only lock,design,bench``): all twelve runs passed, and
-``FIGURE spread_accepts_per_kcycle`` was 1,000. The testbench fails any retried writeback, so no
-frozen case meets the rule. The rule's own bench case is a patch too (``eco/tb.patch``): the
-``models`` run takes the late rule's cases after its own, and its checker accepts exactly the retries
-that the rule allows. It fails on the frozen RTL and passes on the patched one.
+A ring stop that presents more than two beats after ``rq_ready`` falls breaks the handshake, but the
+slice must not lose state when it does. Without a guard, such beats can fill the command queue, so
+that the next command is written over the oldest unacknowledged one and the free count wraps to 127,
+and they can fill a bank's update queue, so that an accepted writeback's update is lost and the
+directory keeps naming its node as owner. Within the credit neither can happen: S6 and ``rq_ready``
+keep room for every command, and the pressure term of S4 keeps every bank at 8 outstanding updates or
+fewer. The guard retries, with no effect, the requests and actions that could overflow either queue.
+The rule and every case that verification needs are in the interface specification (Credit guard).
 
-Metal revision
---------------
+Both conditions are decided when the request enters R2, at edge n+2, from registers. The command-queue
+condition clears the writeback's opcode bit in R2, so that X3 reads an unknown opcode, which S6
+retries. The update-queue condition does the same and also marks the request as one that lost its
+bank port, so that X3 retries it under S4 whatever the command queue holds, and X3 sends a
+firmware-started action back as it does under S6. In each case X3's take term stays low and nothing
+else happens: no command, update, merge, handoff, allocation or error event.
 
-The metal revision is the ECO revision with a credit guard. It is taken as a metal-only change on the
-ECO revision's routed database, from the spare cells already placed in the X3 region, so no standard
-cell is added, removed, moved or resized. The frozen RTL and the late change's patch stay as they are,
-and the frozen top and the ECO revision keep their own behaviour. The guard's RTL change is a second
-patch in ``eco/`` (``guard_rtl.patch``), which applies to a copy of the tree after the late change's
-patch. The rule and every case that verification needs are in the interface specification (Credit
-guard).
-
-The guard closes review row R5-6. A ring stop that presents more than two beats after ``rq_ready``
-falls can fill the command queue, and in the ECO revision the next command is then written over the
-oldest unacknowledged one, the free count wraps to 127 and ``rq_ready`` rises again. Only a writeback
-can meet this, because S6 retries every other request and every firmware-started action that needs a
-command below 16 free slots, while a writeback is never retried. The guard retries a writeback that may
-find the queue full in its X3 cycle.
-
-RTL change
-~~~~~~~~~~
-
-The guard is decided when the writeback enters R2, at edge n+2, from registers. It clears the
-writeback's opcode bit in R2, so that X3 reads an unknown opcode. Such a request needs firmware, so S6
-retries it, X3's own take term stays low and nothing else happens: no command, update, merge, handoff,
-allocation or error event. The reply register sees a request that is not a writeback and was retried
-for want of command slots, and drives the retry at n+4.
-
-============================  ==============  ==================================================================
-Signal                        Module          Change
-============================  ==============  ==================================================================
-``cmd_flush_end``             ``pe_fwq``      new output, ``core_state == CORE_RESET_COMMAND``
-``cmd_flush_end``             ``skagway_pe``  new net from ``u_fwq`` to ``u_action``
-``command_full_ahead``        ``pe_action``   new net, ``(cmd_free <= cmd_valid + writeback) & !cmd_flush_end``
-``r2_operation[3]`` D input   ``pe_action``   ``d1_operation[3] & !command_full_ahead``
-============================  ==============  ==================================================================
-
-``writeback`` is ``r2_valid & !r2_action & r2_operation[3]``, the D input of ``x3_is_writeback``. The
-comparison is ``cmd_free[6:2] == 0`` together with ``cmd_free[1:0] <= cmd_valid + writeback``.
-``cmd_flush_end`` is high in the last cycle of a core flush, in which the core side of ``pe_fwq`` loads
-``RESET`` and the free count of 63 (see the decisions below). No flop is added and no other register changes
-its D input. Mapped by Yosys and ABC onto the spare functions, the cone is 11 cells (two AOI21, one
-OAI21, three NOR2, one OR2, two AND2, one NAND2, one inverter), or 13 cells of two-input gates alone,
-at most four gates deep:
-
-====================  ========================================================================
-Net                   Gate
-====================  ========================================================================
-g1                    ``!(cmd_valid | writeback)``
-g2                    ``!((cmd_free[1] | g1) & cmd_free[0])``
-g3                    ``!(cmd_valid & writeback)``
-g4                    ``!(cmd_free[3] | cmd_free[2]) & !(cmd_free[5] | cmd_flush_end)`` (NOR2, NOR2, AND2)
-g5                    ``!((cmd_free[1] & g3) | cmd_free[6] | cmd_free[4])`` (OR2, AOI21)
-D of r2_operation[3]  ``!((g2 & g4 & g5) | !d1_operation[3])`` (AND2, inverter, AOI21)
-====================  ========================================================================
-
-Every input is a register or a net one gate from registers: ``cmd_free`` from ``pe_fwq``, whose bits
-already reach X3 for S6, ``cmd_valid`` and the R2 registers in X3, ``d1_operation[3]`` from D1 and
-``cmd_flush_end`` from ``pe_fwq``. Synthesis encodes ``core_state`` one-hot, so in the flat netlists of
-the frozen design and the ECO revision ``CORE_RESET_COMMAND`` has a flop of its own (named
-``u_fwq.core_state[1]`` there, which is not bit 1 of the RTL's encoding). Its QN output carries the
-inverted state and an inverter that already loads it carries the state, so ``cmd_flush_end`` is an
-existing net and needs no decoding gate. It is the one input that comes from the queue logic on the
-east side rather than from X3 or D1, so it needs the longest new wire, and it enters the cone four gates
-from the D input. The new path ends at a register that the frozen path from ``d1_operation[3]`` reaches
-with wire alone, so it has most of a cycle. The X3 paths that hold the worst setup slack (about +10 ps
-at the slow corner) keep their logic and gain one gate input of load on ``cmd_free``, ``cmd_valid`` and
-``writeback``. Built on the layout in run release-1.1, the revision's worst setup slack at the slow
-corner is +12.4 ps in ``func`` and +23.2 ps in ``shift`` (the ECO revision: +12.2 and +23.7 ps), and the
-new D input of ``r2_operation[3]`` has 514 ps of setup slack there.
+============================  ================  ==================================================================
+Signal                        Module            Function
+============================  ================  ==================================================================
+``cmd_flush_end``             ``pe_fwq``        high in the last cycle of a core flush
+``command_full_ahead``        ``pe_action``     ``(cmd_free <= cmd_valid + writeback) & !cmd_flush_end``
+``update_full_ahead[3:0]``    ``pe_bank_port``  per bank, queued updates plus the update decided at the last X3
+                                                edge plus the request in R2 of that bank, above 7
+``r2_operation[3]`` D input   ``pe_action``     ``d1_operation[3] & !command_full_ahead & !update_full_ahead[bank]``
+``r2_lost`` D input           ``pe_action``     ``lookup_lost | update_full_ahead[bank]``
+============================  ================  ==================================================================
 
 Decisions
 ~~~~~~~~~
 
-* Where the guard acts. Every effect of a writeback in X3 depends on X3's take term: the command, the
-  update of a parity free, the merge, the handoff and the error events. A term added there would change
-  the D inputs of hundreds of registers (every PAT entry takes the handoff), which spare cells cannot
-  rebuild. One cleared bit at R2 lets X3's existing S6 rule stop all of them.
-* The count. At edge n+2 the guard sees the commands written up to edge n+1. Only the request now in
-  X3 can write one more before the writeback's X3 cycle, and below 16 free slots only a writeback can,
-  so that request counts as one command when it is a writeback. Acknowledgments raise the free count by
-  at most one slot a cycle, so a cleared writeback finds fewer than 16 free in X3 and S6 always retries
-  it. The one larger step is the end of a core flush. The count reads 0 while the queue flushes and
-  becomes 63 at the edge that ends the state ``CORE_RESET_COMMAND``, so a writeback cleared in that
-  state would reach X3 with 63 free and be taken as an unknown opcode, with an ``ERROR`` or ``REQUEST``
-  command that names a PAT entry, which then waits for firmware. The guard is therefore off in that
-  one cycle. The writeback that is in D1 then reaches X3 with 63 free and is taken as in the ECO
-  revision, and the one ahead of it, cleared a cycle earlier, meets S6 at a count of 0.
+* Where the guard acts. Every effect of a request in X3 depends on X3's take term: the command, the
+  update, the merge, the handoff and the error events. A term added there would lengthen the X3 paths
+  that hold the worst setup slack. One cleared bit and one lost-port flag at R2 let X3's existing S4
+  and S6 rules stop all of them.
+* The command count. At edge n+2 the guard sees the commands written up to edge n+1. Only the request
+  now in X3 can write one more before the writeback's X3 cycle, and below 16 free slots only a
+  writeback can, so that request counts as one command when it is a writeback. Acknowledgments raise
+  the free count by at most one slot a cycle, so a cleared writeback finds fewer than 16 free in X3
+  and S6 always retries it. The one larger step is the end of a core flush. The count reads 0 while
+  the queue flushes and becomes 63 at the edge that ends the state ``CORE_RESET_COMMAND``, so a
+  writeback cleared in that state would reach X3 with 63 free and be taken as an unknown opcode, with
+  an ``ERROR`` or ``REQUEST`` command that names a PAT entry, which then waits for firmware. The
+  command-queue condition is therefore off in that one cycle. The writeback that is in D1 then reaches
+  X3 with 63 free and is taken as any writeback is, and the one ahead of it, cleared a cycle earlier,
+  meets S6 at a count of 0.
 * Every writeback. Whether a correct writeback in a local or remote window needs a command
   (``DIR_PARITY``) is known only from the directory read in R2, after the guard has decided. The guard
   therefore takes every writeback, and it also retries some that would find one slot free: those
   behind a writeback that needs no command, and those that an acknowledgment at edge n+2 or later
   would have let in.
+* The update count. A request's update is decided at its X3 edge n+3, held one cycle, and enters the
+  queue at n+4. Ahead of it are the updates in the queue, the one decided at the last X3 edge and the
+  one of the request in R2, and every writeback keeps its lookup, so in an overrun the port may write
+  none of them first. The guard therefore counts them all and credits no write. It takes every
+  request and action, because a read's lookup also holds the port, and an action enters D1 in any gap
+  of the overrun.
 * Credited traffic. Suppose that 8 slots are free after edge t. The commands still to come are those of
   the requests sampled from t-2 to t+4 (see `Command-queue thresholds`_). A writeback sampled at n, at
   most t+4, sees after edge n+1 only the commands of the requests sampled up to n-2, at most 5, so at
-  least 3 slots are free and the guard does not act. It acts only on beats past the credit.
+  least 3 slots are free and the command-queue condition does not act. A beat sampled at edge k is
+  within the credit only if ``rq_ready`` driven from edge k-3 was high, so every bank's pressure count
+  was at most 4 in the cycle before k-3. The updates that the guard counts for that beat come from the
+  same stages plus the beats at k-3 to k-1, at most one each, so U is at most 7 and the update-queue
+  condition does not retry it either. A firmware-started action is the eighth update that S4 allows,
+  so after a credited burst it can meet U = 8 and be sent back once the queue has drained a step.
+  That delays the action and nothing else. Making its condition exact would need the port's write of
+  the action's own R2 cycle, which is decided in D1 and would lengthen the X3 paths.
 * The reset flush. While the queues flush after ``rst_n``, the free count reads 0 and the queue takes no
-  command. In the ECO revision a writeback taken then, which only a ring stop past its credit can send,
-  loses its command. The guard retries it, except in the flush's last cycle, whose writeback meets the
-  restored count in X3 and writes its command after ``RESET``. The flush outlasts the directory clear
-  only while ``fw_rst_n`` holds the firmware side, so this is the only time that beats meet it.
+  command. A writeback taken then, which only a ring stop past its credit can send, would lose its
+  command. The guard retries it, except in the flush's last cycle, whose writeback meets the restored
+  count in X3 and writes its command after ``RESET``. The flush outlasts the directory clear only while
+  ``fw_rst_n`` holds the firmware side, so this is the only time that beats meet it.
 
 Verification
-~~~~~~~~~~~~
+------------
 
-The reference model takes the guard when it is built with ``credit_guard=True``, which needs
-``late_writeback_rule=True``, and its default is still the frozen design. Its tests work the guard's
-cases in all three revisions where they differ: one slot and no slot free, a writeback one place ahead
-with and without a command, an acknowledgment at each edge from n to n+3, the late rule and an
-eviction during an overrun, every kind of writeback with the queue full, ``rst_n`` and ``fw_rst_n`` in
-mid-overrun with a beat in the first cycle after each, the end of a core flush that ``fw_rst_n`` holds
-open past the directory clear, and credited traffic, which the guard never retries. The model holds
-such a flush open while ``fw_rst_n`` is applied and ends it at the second edge after ``fw_rst_n``
-rises. Its own free count takes an acknowledgment when the reply is read, earlier than the RTL. A
-further test, the same in every revision, sends an ``EVICT`` into a set with a directory parity error
-while 10 slots are free. With the acknowledgment in a later ``ACK`` the eviction is retried under S6
-for the whole run and the ``ACK`` is never read. With it in the eviction's own reply the
-``DIR_PARITY`` command is written.
+The reference model holds the late rule and the guard by default (``make reference``), and it can
+leave either out for the tests that show what each one changes. Its tests work the late rule's cases,
+the guard's cases of one slot and no slot free, a writeback one place ahead with and without a
+command, an acknowledgment at each edge from n to n+3, every kind of writeback with the queue full, a
+full update queue past the credit, ``rst_n`` and ``fw_rst_n`` in mid-overrun with a beat in the first
+cycle after each, the end of a core flush that ``fw_rst_n`` holds open, and credited traffic, which
+the guard never retries. The messages model checks the late rule with stray writebacks (see the
+protocol models document).
 
-The metal revision's testbench is the bench patch of the late change followed by a second bench patch
-(``guard_tb.patch``), which adds the guard's cases to ``credit_overrun``. That test's ring stop breaks
-the credit handshake on purpose, and its log says so where the test starts. It prints how often each of
-its 28 cases was reached and fails when one was never reached. Sign-off allows twelve bench runs, so the
-cases run inside ``review``, after review's own cases and a core reset that clears the directory, and
-``+test=credit_overrun`` still runs them alone. The bench was built with Verilator on a copy of the tree
-with both RTL patches and both bench patches. All twelve runs of the bench passed: ``workload``
-(``FIGURE spread_accepts_per_kcycle 1000``), ``review`` (with every case of ``credit_overrun`` reached),
-``review2`` (with ``review3``), ``reset_core``, ``reset_fw``, ``reset_apb``, ``firmware``, ``windows``,
-``random`` with seeds 1 and 2, ``stress`` with seed 3 and ``models`` (with the late rule's cases).
-``credit_overrun`` alone passed too. On the ECO revision, with the same bench, ``credit_overrun`` and
-``review`` fail at the pair of beats that first passes the credit, because the writeback one edge behind
-the one that took the last slot is accepted. None of these runs meets the flush exception. A copy of the
-RTL that printed every last cycle of a core flush counted 37 of them over the twelve runs and 3 in
-``credit_overrun``, none with a request in D1.
+The bench's ``models`` run takes the late rule's cases, and its checker accepts exactly the retries
+that the rule allows. The ``review`` run takes the credit-overrun cases after its own: that ring stop
+breaks the credit handshake on purpose, and its log says so where the cases start. They print how
+often each case was reached and fail when one was never reached.
 
-That case was run with a directed bench that is not in the repository: ``fw_rst_n`` held across a
-pulse of ``rst_n`` and released about 100 cycles after the directory clear, with a writeback every edge.
-Without the flush exception, a correct local writeback sampled two edges before the count rose was
-taken as an unknown opcode (``ERROR`` 1 naming PAT entry 0, which was left waiting for firmware, and a
-no-window error event), and a firmware-window one as a ``REQUEST`` naming entry 0. With it, the local
-writeback was accepted without a command and the firmware-window one with ``REQUEST`` 1 naming no
-entry, the writebacks before them were retried, and entry 0 stayed free. The bench's other cases gave
-the same logs with and without the exception. The same bench showed the hazard of S2 on the RTL. An
-``EVICT`` into a set with a directory parity error, sent at 10 free slots, stayed in the action register
-for the 2,000 cycles that followed with the ``ACK`` behind it unread. With the acknowledgment in its own
-reply it wrote its ``DIR_PARITY`` command at once.
-
-A Yosys equivalence run (``equiv_simple`` and ``equiv_induct``) proves ``pe_action`` of the metal
-revision equal to that of the ECO revision, for every ``cmd_free``, when ``cmd_flush_end`` is tied high
-(2,625 ``$equiv`` cells), and equal to the unit without the flush exception when it is tied low. Bounded
-SAT runs from any state, with ``cmd_flush_end`` low in the D1 cycle, show that a writeback in D1 with
-no slot free, or with one free behind a writeback in X3 or a command written at that edge, leaves
-``cmd_valid``, ``update_valid``, ``payload_write_enable`` and the three error events low, sets
-``x3_retry_other`` and takes no allocation, merge or handoff. The same run on the ECO revision's unit
-finds a counterexample. With ``cmd_flush_end`` high, a writeback in D1 with no slot free reaches X3
-as a writeback, and the same run with it low finds a counterexample.
-
-The protocol models are unchanged, because neither holds a beat past the credit. The message model has
-no credit, and the pipeline model presents beats only up to two edges after ``rq_ready`` falls and
-leaves out S6. The metal revision has not been synthesized or built on the layout.
+The reply path, the core reset's ``SYNC``, the update-queue condition and the APB read across a core
+reset each have a bench case: a ``REPLAY`` that finds its set full again behind 47 unfinished
+commands (in ``firmware``), two core resets in quick succession with the first core's ``SYNC`` and
+``DONE`` arriving late (in ``reset_core``), 13 writebacks to one bank past the credit (in ``review``),
+and 24 reads of ``ID`` with ``rst_n`` falling at 3 ns steps across the access (in ``reset_apb``). Each
+one fails on the RTL before its mend, and each can also run alone (``+test=reply_path``,
+``double_reset``, ``update_overrun``, ``apb_reset_race``). The reference model has a test for each of
+the first three.
