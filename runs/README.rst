@@ -279,3 +279,13 @@ overflow.
      - 0 (router), 0 (deck)
      - 57,437 cells, 8,344.1 um2; metal revision 0 added, removed or moved, 10 spares rewired, 206 nets with changed wires
      - `release-1.1 <release-1.1.rst>`_
+   * - top-2.0-1
+     - ``skagway_pe``
+     - mended RTL, placement: setup repair stopped in its first round on a control tree's held net (ODB-0373); fixed by leaving gate cloning out
+     - -653.0 (placer estimate before repair)
+     - -203,545
+     -
+     -
+     -
+     - 53,899 cells after synthesis
+     - `top-2.0-1 <top-2.0-1.rst>`_
