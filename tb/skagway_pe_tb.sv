@@ -6562,6 +6562,90 @@ module skagway_pe_tb;
     end
     wait_quiet();
     check_status_idle();
+
+    update_overrun_lost_lookup();
+  endtask
+
+  // Seven owners' writebacks fill bank 0's update queue, and three writebacks of blocks in I, which
+  // issue no update, keep the port on lookups until all seven have joined it. A read past the credit
+  // then meets 7 queued updates, so it loses the port under S4, while U is only 7 and the update-queue
+  // condition alone would let it through.
+  task automatic update_overrun_lost_lookup();
+    logic [41:0] owned[$];
+    logic [41:0] idle[$];
+    logic [41:0] target;
+    Request stream[$];
+    Request read;
+    longint n;
+    longint read_sampled;
+    int guard;
+
+    phase = "lost lookup: owners take their blocks";
+    for (int k = 0; k < 7; k++) begin
+      owned.push_back(fresh_block(0, 0, 160 + k));
+      obtain(k, owned[k], OP_READ_SHARED);
+    end
+    target = fresh_block(0, 0, 170);
+    obtain(7, target, OP_READ_SHARED);
+    for (int k = 0; k < 3; k++)
+      idle.push_back(fresh_block(0, 0, 180 + k));
+    foreach (owned[k])
+      if (node_state(k, owned[k]) != ST_E)
+        fail($sformatf("node %0d holds its block of bank 0 in state %0d, expected E", k, node_state(k, owned[k])));
+    if (node_state(7, target) != ST_E)
+      fail($sformatf("node 7 holds the read's block in state %0d, expected E", node_state(7, target)));
+    wait_quiet();
+
+    // send seven writebacks, three writebacks of idle blocks and the read on consecutive edges
+    phase = "lost lookup: read behind ten writebacks to bank 0";
+    note("the ring stop goes on presenting after rq_ready falls, past its credit on purpose");
+    ring_overrun = 11;
+    foreach (owned[k])
+      stream.push_back(issue(k, owned[k], OP_WRITEBACK, 2 + k));
+    foreach (idle[k])
+      stream.push_back(issue(8 + k, idle[k], OP_WRITEBACK, 9 + k));
+    read = issue(11, target, OP_READ_SHARED, 12);
+    guard = 0;
+    while (read.sampled == 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) begin
+        fail("the read behind the writebacks was not sampled");
+        return;
+      end
+    end
+    read_sampled = read.sampled;
+    ring_overrun = 0;
+    n = stream[0].sampled;
+    foreach (stream[k])
+      if (stream[k].sampled != n + k)
+        fail($sformatf("writeback %0d sampled at n+%0d, expected n+%0d", k, stream[k].sampled - n, k));
+    if (read_sampled != n + 10)
+      fail($sformatf("read sampled at n+%0d, expected n+10", read_sampled - n));
+    if (!read.past_credit)
+      fail("case not reached: the read was sampled within the credit");
+    note($sformatf("read of node 11 sampled at n+10 past the credit, with 7 updates queued in bank 0"));
+
+    // check the first reply: S4 retries the read, whose lookup never reached the bank
+    wait_cycles(int'(read_sampled + 6 - cycle));
+    expect_first_reply(read, 1'b1, "read that lost bank 0's port to the update queue");
+    wait_quiet();
+
+    // the read sent again snoops node 7 and shares the block
+    phase = "lost lookup: the read sent again";
+    if (!read.accepted)
+      fail("the read was never accepted");
+    if (node_state(11, target) != ST_S || node_state(7, target) != ST_S)
+      fail($sformatf("read of node 7's block ends with node 11 in state %0d and node 7 in state %0d, expected S and S",
+                     node_state(11, target), node_state(7, target)));
+    foreach (owned[k]) begin
+      obtain(20 + k, owned[k], OP_READ_SHARED);
+      if (node_state(20 + k, owned[k]) != ST_E)
+        fail($sformatf("read of node %0d's written-back block ends in state %0d, expected E", k,
+                       node_state(20 + k, owned[k])));
+    end
+    wait_quiet();
+    check_status_idle();
   endtask
 
   // ------------------------------------------------------------------
