@@ -150,7 +150,9 @@ README names; what has not run yet is marked planned.
    gives the port to the queue, because ``rq_ready`` falls at a pressure of 5 and every update that can
    reach the queue is counted there first. The lost-port retry of S4 is then unreachable from legal
    traffic, and a mutant that removes it survives.", "minor", "None. The retry stays as the defence
-   against a ring stop that breaks the credit rule.", "mutant run of the top (survivor 99)"
+   against a ring stop that breaks the credit rule.", "``test=review`` (``update_overrun``: a read past
+   the credit into a bank whose queue holds 6 or 7 updates loses its port and is retried; it fails
+   with ``lookup_lost`` stuck at 0)"
    "R4-4", "A writeback with bad lane parity that hits no waiting entry is passed to firmware as
    ``PARITY`` alone, while the directory still names its node as owner. A later read snoops that node,
    gets an acknowledgment without data and waits for a writeback that never comes. Firmware could
