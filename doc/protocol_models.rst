@@ -29,26 +29,29 @@ Results
    * - ``pe_messages.m``, with the late writeback rule
      - 2 nodes, 2 blocks in one 1-way set, PAT 3 (reserve 1), command queue 3, reply queue 2, stray
        writebacks
-     - 1,023,625
-     - 6,274,250
-     - 59 s
+     - 1,133,245
+     - 6,780,881
+     - 68 s
      - no error
    * - ``pe_pipeline.m``
      - 1 node, 3 blocks in one 2-way set, PAT 3 (reserve 1), update queue 4, 12 clock edges from reset
-     - 9,033,023
-     - 68,132,908
-     - 191 s
+     - 9,069,127
+     - 68,470,239
+     - 196 s
      - no error
 
-These figures are from one run of ``make model`` after the late writeback rule was added. The bounded
-pipeline run reaches between 8.2 and 9.1 million states, because the threads do not reach each state
-at the same depth in every run. Before the stray writebacks were added, the message model reached
+These figures are from one run of ``make model`` after ``fw_rst_n`` was changed to keep the reply
+queue. The bounded pipeline run reaches between 8.2 and 9.1 million states, because the threads do not
+reach each state at the same depth in every run. Before the stray writebacks were added, the message model reached
 294,795 states in 13 s.
 
-Two copies of the message model were also run with one constant changed. With
-``LATE_WRITEBACK_RULE`` false (the slice without the rule, stray writebacks still sent) it found no error in
-1,026,104 states (56 s). With ``HOLDER_BIT_FROM_DIRECTORY`` true it failed with ``deadlock`` after
-38,715 states. The script was also run on copies of the two models with one rule set back to the text that the
+Before ``fw_rst_n`` kept the reply queue, two copies of the message model were run with one constant
+changed. With ``LATE_WRITEBACK_RULE`` false (the slice without the rule, stray writebacks still sent)
+it found no error in 1,026,104 states (56 s). With ``HOLDER_BIT_FROM_DIRECTORY`` true it failed with
+``deadlock`` after 38,715 states. On the present model, ``FIRMWARE_RESET_KEEPS_REPLIES`` false gives
+the earlier model's 1,023,625 states with no error. A copy that also applies each acknowledgment
+when its reply is first read, as the RTL does, failed with ``deadlock`` after 7,202 states: a
+``REPLAY`` whose ``SET_FULL`` was already acknowledged was flushed, and its entry waited for ever. The script was also run on copies of the two models with one rule set back to the text that the
 specification states (``OWNER_REQUEST_WAITS`` and ``FORWARD_FREED_WAY`` false). Both failed, with
 ``writeback hits an entry that does not wait for it`` and ``set-full miss while a way is free``.
 
@@ -67,8 +70,13 @@ snoops and invalidations, collects the acknowledgments and the owner's data (fro
 with data or from a writeback that joins it) and retires when its grant is sent. A set-full miss writes
 ``SET_FULL``. Firmware reads commands in order and answers ``SET_FULL`` with ``EVICT`` of the victim and
 then ``REPLAY``, and ``REQUEST`` (a read in a firmware-only window) with ``DONE``. Its last reply
-acknowledges the command. ``fw_rst_n`` may come at any time: firmware forgets its work, the reply queue
-is flushed and every unacknowledged command is sent again.
+acknowledges the command. ``fw_rst_n`` may come at any time. Firmware forgets its work, but the replies
+that it has already written stay in the reply queue and are executed in order. Firmware then reads
+again, oldest first, every command that neither an executed reply nor a queued reply acknowledges
+(``FIRMWARE_RESET_KEEPS_REPLIES`` set false flushes the queue instead). The acknowledgment is applied
+when the reply is executed rather than when it is first read, which makes no difference here because
+S5 retries every firmware-bound request before S6 would, so a command slot freed earlier lets no
+request in.
 
 Data is tracked by a flag on every copy (caches, memory, grants in flight, acknowledgments,
 writebacks) that is true while the copy holds the block's latest value. A store clears it on every copy

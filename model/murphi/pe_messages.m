@@ -30,6 +30,10 @@ const
   -- eviction's holder vector. Set true to see the eviction wait for ever.
   HOLDER_BIT_FROM_DIRECTORY: false;
 
+  -- fw_rst_n keeps the replies already sent. Set false to flush the reply
+  -- queue and send every unacknowledged command again.
+  FIRMWARE_RESET_KEEPS_REPLIES: true;
+
 type
   Node: scalarset(NODE_COUNT);
   Block: scalarset(BLOCK_COUNT);
@@ -292,6 +296,21 @@ begin
   end;
   reply_count := reply_count - 1;
   undefine reply[reply_count];
+end;
+
+-- Count the acknowledgments still in the reply queue
+function QueuedAcknowledgments(): 0..REPLY_DEPTH;
+var count: 0..REPLY_DEPTH;
+begin
+  count := 0;
+  for i: ReplyIndex do
+    if i < reply_count then
+      if reply[i].ack then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 procedure WaitData(e: Entry; n: Node);
@@ -786,17 +805,21 @@ begin
   end;
 end;
 
--- The command queue keeps unacknowledged commands through fw_rst_n
+-- The command queue keeps unacknowledged commands through fw_rst_n. Firmware
+-- starts again at the first command that no queued reply acknowledges.
 rule "firmware reset"
-  firmware_busy | reply_count > 0 | firmware_read > 0
+  firmware_busy | firmware_read != QueuedAcknowledgments()
+  | (!FIRMWARE_RESET_KEEPS_REPLIES & reply_count > 0)
 ==>
 begin
   firmware_busy := false;
   firmware_step := 0;
   undefine firmware_command;
-  undefine reply;
-  reply_count := 0;
-  firmware_read := 0;
+  if !FIRMWARE_RESET_KEEPS_REPLIES then
+    undefine reply;
+    reply_count := 0;
+  end;
+  firmware_read := QueuedAcknowledgments();
 end;
 
 -- Replies start actions at the slice
