@@ -347,7 +347,7 @@ Command-queue thresholds
 edge t, so ``rq_ready`` stays high for one more cycle. The commands still to come are the three
 requests in P0, D1 and R2 (the one in X3 was written at t) and four beats: the one on the pins at
 t+1, the one in the cycle of ``rq_ready``'s own flop, and the two credited beats. Every one may be a
-writeback to a firmware-only window, which is never retried, so 7 commands can follow and one slot
+writeback to a firmware-only window, which is never retried within the credit, so 7 commands can follow and one slot
 is spare.
 
 A firmware-bound request other than a writeback is retried when fewer than 16 slots are free. Such
