@@ -117,6 +117,28 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     if {!$swapped} break
 }
 
+# Delay the clock gate branch of window 1, which holds a port register
+# Chain 0 ends on u_ingress.g_window[1].mask[30], so in func that register launches to scan_out[0] and counts among
+# clk's port registers. Its clock gate branch reached it 76 ps before their mean at the slow corner in run
+# release-2.0, against sign-off's bound of 5% of the period. The gate and the branch's two buffer levels take their
+# RVT twins, which share footprint and pins with the LVT cells, so no wire changes. That delayed the branch by 32 ps
+# at the slow corner and 11 ps at the fast one, and the branch's registers keep large setup slack.
+set rvt_swapped 0
+foreach name {u_ingress.g_window[1].u_gate.u_cell clkbuf_0_u_ingress.g_window[1].u_gate.gated_clock
+              clkbuf_3_4_0_u_ingress.g_window[1].u_gate.gated_clock} {
+    set inst [get_cells -quiet $name]
+    if {[llength $inst] != 1} {
+        error "eco: no instance $name on the window 1 clock branch"
+    }
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_L $master]} {
+        error "eco: $name is $master, not an LVT cell"
+    }
+    replace_cell $inst [lindex [get_lib_cells */[string range $master 0 end-1]R] 0]
+    incr rvt_swapped
+}
+puts "eco: $rvt_swapped cells of the window 1 clock branch to RVT"
+
 # Stop on any change of footprint: every changed instance must keep its width, height and pins
 set changed 0
 foreach inst [$block getInsts] {
@@ -125,16 +147,18 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {$before eq [$master getName]} continue
     set old [$database findMaster $before]
+    set twin [expr {[string match *_R [$master getName]] ? [string range [$master getName] 0 end-2] :
+                    [string range [$master getName] 0 end-3]}]
     if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] ||
-        [string range $before 0 end-2] ne [string range [$master getName] 0 end-3]} {
-        error "eco: $name changed from $before to [$master getName], which is not its SLVT twin"
+        [string range $before 0 end-2] ne $twin} {
+        error "eco: $name changed from $before to [$master getName], which is not its SLVT or RVT twin"
     }
     incr changed
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
     error "eco: repair added or removed instances"
 }
-puts "eco: $changed instances to SLVT, none moved, no wire changed"
+puts "eco: $changed instances to another threshold flavor, none moved, no wire changed"
 
 # Timing after the round, on the extracted parasitics
 report_clock_figures $stage_dir/clocks.figures
