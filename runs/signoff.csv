@@ -13,19 +13,19 @@ pe_dir_bank,synth_cells,1712
 pe_dir_bank,timed_endpoints,1152
 pe_dir_bank,wire_length_um,23442.6
 skagway_pe,bench_spread_accepts_per_kcycle,1000
-skagway_pe,cell_area_um2,8343.87
+skagway_pe,cell_area_um2,8467.54
 skagway_pe,core_area_um2,36741.6
 skagway_pe,die_area_um2,38439.9
-skagway_pe,excepted_endpoints,6388
+skagway_pe,excepted_endpoints,6402
 skagway_pe,exceptions,48
-skagway_pe,hold_slack_ns,0.006879
+skagway_pe,hold_slack_ns,0.007593
 skagway_pe,max_delays_ns,1.111
 skagway_pe,period_ns,1.111
-skagway_pe,power_mw,119.889
-skagway_pe,setup_slack_ns,0.010961
-skagway_pe,synth_cells,53016
-skagway_pe,timed_endpoints,37269
-skagway_pe,wire_length_um,519904
+skagway_pe,power_mw,120.167
+skagway_pe,setup_slack_ns,0.014046
+skagway_pe,synth_cells,53890
+skagway_pe,timed_endpoints,37367
+skagway_pe,wire_length_um,528975
 skagway_pe_eco,bench_spread_accepts_per_kcycle,1000
 skagway_pe_eco,cell_area_um2,8343.89
 skagway_pe_eco,core_area_um2,36741.6
