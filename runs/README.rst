@@ -289,3 +289,13 @@ overflow.
      -
      - 53,899 cells after synthesis
      - `top-2.0-1 <top-2.0-1.rst>`_
+   * - release-2.0
+     - all levels
+     - fresh clone of ``990339e``: the mended RTL synthesized and laid out afresh; the top's first sign-off failed port skew (one chain-end register on a clock gate branch, 75.8 ps) and the record; the routed repair round took RVT twins on that branch (``05d3596``), the record was renewed (``f2e317b``), and a second ``make signoff`` gave SIGNOFF PASS for the bank and the top with every project check passing
+     - +14.0 (func SS), shift +88.0
+     - 0
+     - +7.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 58,670 cells, 8,467.5 um2
+     - `release-2.0 <release-2.0.rst>`_
