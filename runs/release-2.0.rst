@@ -95,6 +95,8 @@ The worst paths (``make check-worst-paths``): func setup ``u_bank_port.forward_b
 ``u_apb.held_read_data[29]`` (+88.0 ps), hold at the fast corner ``u_action.engine_index[3]`` to the
 PAT SRAM (+7.6 ps in both modes).
 
+``signoff run --release`` then passed on both configurations in the same checkout (29 and 30 checks).
+
 What was not run
 ----------------
 

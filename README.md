@@ -63,11 +63,11 @@ same checkout for the sums over levels, the SLVT share and the reply slot.
 
 ## What was run and what was not
 
-Run: release-2.0 as above (`runs/release-2.0.rst`); `make bench-sweep` on the mended RTL (300 runs, all
-passed); `make model` after the message model's firmware reset was changed (both models pass); the
-reference model's 202 tests; CI from a fresh clone with an empty HOME at `ad7c757` (10 min 28 s,
-passed; only documents, records and the routed repair round changed after it). Not run for this
-release: `signoff run --release`, `make handoff` (the integration notes' clock arrivals and SDC
+Run: release-2.0 as above (`runs/release-2.0.rst`), then `signoff run --release` on both
+configurations in the same checkout (PASS, 29 and 30 checks); `make bench-sweep` on the mended RTL (300
+runs, all passed); `make model` after the message model's firmware reset was changed (both models
+pass); the reference model's 202 tests; CI from a fresh clone with an empty HOME at `1430e16` (15 min
+4 s, passed). Not run for this release: `make handoff` (the integration notes' clock arrivals and SDC
 comparison are still those of release 1.0; their pin positions are release 2.0's), and the flows of
 the ECO and the metal revision, which are outside the build.
 
