@@ -748,8 +748,9 @@ set with a directory parity error, so take the raw bits as that command. When yo
 set, do not name the node as the block's owner again.
 
 The free never depends on the command queue. A writeback within the ring stop's credit is never
-retried, so its update is issued whatever the queue holds, and its command is written in the same cycle into the room that S6 keeps
-(see Command-queue thresholds in the specification), so no command is dropped. A ring that corrupts
+retried, so its update is issued whatever the queue holds, and its command is written in the same
+cycle into the room that S6 keeps (see Command-queue thresholds in the specification), so no command
+is dropped. A ring that corrupts
 lane 3 of every writeback fills the command queue as a writeback storm to a firmware-only window does:
 ``rq_ready`` falls below 8 free slots, and firmware-bound requests other than writebacks are retried
 below 16.

@@ -347,8 +347,8 @@ Command-queue thresholds
 edge t, so ``rq_ready`` stays high for one more cycle. The commands still to come are the three
 requests in P0, D1 and R2 (the one in X3 was written at t) and four beats: the one on the pins at
 t+1, the one in the cycle of ``rq_ready``'s own flop, and the two credited beats. Every one may be a
-writeback to a firmware-only window, which is never retried within the credit, so 7 commands can follow and one slot
-is spare.
+writeback to a firmware-only window, which is never retried within the credit, so 7 commands can
+follow and one slot is spare.
 
 A firmware-bound request other than a writeback is retried when fewer than 16 slots are free. Such
 requests already in flight are retried at their own X3, so the band from 16 down to 8 free is used by
