@@ -334,16 +334,18 @@ S1. CAM compare.
 S2. Firmware-started actions.
   A reply that starts an action (``REPLAY``, ``EVICT``, ``DIR_WRITE``) enters D1 in a cycle in which
   P0 holds no ring request, and gets the CAM compare, the lookup, forwarding and the X3 checks like a
-  request. No ring request is displaced. The action's wait counts the cycles in which it could enter
-  D1 but P0 holds a ring request. The count starts again from zero whenever the action leaves the
-  head for D1, so it starts afresh after X3 sends the action back under S6, and cycles in which an
-  ``EVICT`` waits for a free PAT entry do not count. At a count of 4, ``rq_ready`` falls until the
-  action has entered, which leaves P0 empty within three beats. At most one firmware-started action is
-  in D1 to X3 at a time. A firmware-started action always takes its bank port, like a writeback, and
-  an ``EVICT`` enters D1 only while a PAT entry is free. An action that X3 cannot take for want of a
-  command slot is never retried to firmware: its reply stays at the head of the reply queue and enters
-  D1 again. An ``EVICT`` whose block hits an allocated PAT entry ends without effect, because that entry
-  may itself wait for a reply behind the eviction. ``DONE``, ``ACK`` and ``SYNC`` do not enter D1.
+  request. No ring request is displaced. The action's wait counts the cycles in which it could enter D1
+  but P0 holds a ring request. The count starts again from zero whenever the action leaves the head for
+  D1, so it starts afresh after X3 sends the action back under S6, and a cycle in which an ``EVICT``
+  waits for a free PAT entry sets it back to zero. At a count of 4, ``rq_ready`` falls until the action
+  has entered, which leaves P0 empty within three beats. At most one firmware-started action is in D1 to
+  X3 at a time. A ``REPLAY`` or ``EVICT`` always takes its bank port, like a writeback. A ``DIR_WRITE``
+  makes no lookup, so in the cycle in which it takes P0's empty slot its bank's port writes the oldest
+  queued update, if there is one. An ``EVICT`` enters D1 only while a PAT entry is free. An action that
+  X3 cannot take for want of a command slot is never retried to firmware: its reply stays at the head of
+  the reply queue and enters D1 again. An ``EVICT`` whose block hits an allocated PAT entry ends without
+  effect, because that entry may itself wait for a reply behind the eviction. ``DONE``, ``ACK`` and
+  ``SYNC`` do not enter D1.
 
   An action can need a command: an ``EVICT`` into a set with a directory parity error needs a
   ``DIR_PARITY``, and a ``REPLAY`` needs whatever command its request needs on the new lookup
@@ -517,7 +519,8 @@ Messages
    * - 80
      - grants only: 0 when the entry waited for an owner's data, whether an acknowledgment with data
        or the owner's ``WRITEBACK`` joining the entry supplied it, and 1 when there was no owner.
-       Every message that a ``DONE`` sends has bit 80 set, whatever its grant type
+       Every grant that a ``DONE`` sends has bit 80 set, whatever its grant type; ``FW_DONE`` has it
+       clear
    * - 127:81
      - zero; for ``FW_DONE`` bits 95:81 carry the firmware status
 
@@ -643,12 +646,15 @@ that has since been reused.
 Acknowledgments
 ~~~~~~~~~~~~~~~
 
-The slice applies a reply's acknowledgment when it first reads the reply from the reply queue, in
-queue order, before the reply is executed. While the head of the queue waits (an action retried under
-S6, or a ``DONE`` that waits for its message), it reads ahead one reply a cycle up to the last one
-written. A reply read at edge t moves the acknowledgment at edge t+2. The freed slots are then added
-to the free count one a cycle, and ``STATUS`` bits 14:8 show each one edge later. Every reply is still
-executed once, in order.
+The slice applies a reply's acknowledgment when it first reads the reply from the reply queue, in queue
+order, before the reply is executed. While the reply at the head waits for the reply taken before it (an
+action until two edges after it enters D1, a ``DONE`` until its message enters the message port's
+buffer), the slice reads ahead one reply a cycle, from the head's second cycle of waiting, up to the
+last one written. A read-ahead overwrites the reply read out behind the head, which is read again when
+the head moves, so that reply can reach the head up to two edges later (see `Reply path timing`_). A
+reply read at edge t moves the acknowledgment at edge t+2. The freed slots are then added to the free
+count one a cycle, and ``STATUS`` bits 14:8 show each one edge later. Every reply is still executed
+once, in order.
 
 Before ``SYNC`` no reply's acknowledgment is applied, except ``SYNC``'s own. After ``SYNC``, a ``DONE``
 or ``REPLAY`` that is dropped because it names another command still applies its acknowledgment. An
@@ -688,16 +694,29 @@ every figure that counts from E may come one edge later.
    * - A dropped ``DONE`` or ``REPLAY``
      - holds the head for 2 edges when its entry does not wait for firmware, 3 when the entry waits
        for another command
+   * - The reply behind a head that has waited, the head taken at edge c
+     - reaches the head at c if it was already read out, and is taken at c+1 at the earliest. A
+       read-ahead at edge c-1 overwrites it, so it reaches the head at c+1, or at c+2 when the slice
+       also read ahead at c, and is taken one or two edges later than without the read-ahead
    * - ``EVICT`` or ``DIR_WRITE`` taken at edge p
-     - enters D1 at the first edge from p+1 on at which P0 holds no ring request
+     - enters D1 at the first edge from p+1 on at which P0 holds no ring request, and at p+9 at the
+       latest
    * - ``REPLAY`` taken at edge p
-     - enters D1 at the first edge from p+3 on at which P0 holds no ring request
+     - enters D1 at the first edge from p+3 on at which P0 holds no ring request, and at p+11 at the
+       latest
    * - An action that enters D1 at edge d
-     - the next reply is taken from the head at d+3 at the earliest, and the next action enters D1 at
-       d+4 at the earliest; an action sent back under S6 enters again instead
+     - the next reply is taken from the head at d+3, or at the edge after it reaches the head if that
+       is later. A next ``EVICT`` or ``DIR_WRITE`` taken at d+3 enters D1 from d+4 to d+12, a
+       ``REPLAY`` from d+6 to d+14. An action sent back under S6 or by the credit guard enters again
+       instead
    * - A ``DONE``
      - holds the head until its message enters the message port's buffer, and the next reply is taken
        at the edge after; on an idle port the message enters at 4 edges after the ``DONE`` was taken
+
+The latest edges of an action hold for a ring stop that keeps its credit, and for an ``EVICT`` only
+while a PAT entry stays free. Take f as the action's first edge, p+1 or p+3. When a ring request in P0
+blocks it at every edge from f on, its wait reaches 4 at f+3 and ``rq_ready`` falls at f+4. The last
+credited beat is sampled at f+6, so P0 is empty in the next cycle and the action enters at f+8 (S2).
 
 Writebacks with wrong parity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

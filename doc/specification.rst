@@ -366,11 +366,12 @@ the cycle in which it takes P0's empty slot. Three more beats can
 still be taken: the one sampled at that edge and the two credited beats. Counting every request in
 flight as a future update, at most 5 + 3 = 8 updates come from ring traffic (the request that brings
 the count to 5 and the three beats after it), and every one may be a writeback, which always keeps its
-lookup. A firmware-started action, whose lookup also always takes the port, can take an empty slot as
-a ninth. The queue still never overflows. An update enters it at the fourth edge after its request
-was sampled, and the port writes at every edge without a lookup. Once the credited beats have passed,
-only the action can hold the port until ``rq_ready`` rises again, so at least three writes are made
-before the ninth update enters. In the tightest case, eight writebacks at consecutive edges followed
+lookup. A firmware-started action can take an empty slot as a ninth. A ``REPLAY`` or ``EVICT`` always
+takes the port for its lookup; a ``DIR_WRITE`` makes no lookup, so the port is free in its cycle. The
+queue still never overflows. An update enters it at the fourth edge after its request was sampled, and
+the port writes at every edge without a lookup. Once the credited beats have passed, only the action
+can hold the port until ``rq_ready`` rises again, so at least three writes are made before the ninth
+update enters. In the tightest case, eight writebacks at consecutive edges followed
 by an ``EVICT``, the queue holds at most 6 (review row RV-2).
 Beats past the credit are held to the same bound by the credit guard (see `Credit guard`_).
 

@@ -71,6 +71,13 @@ pass); the reference model's 202 tests; CI from a fresh clone with an empty HOME
 comparison are still those of release 1.0; their pin positions are release 2.0's), and the flows of
 the ECO and the metal revision, which are outside the build.
 
+After the release the interface and the specification were corrected, with no change of RTL: a
+`DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
+edges of a firmware-started action and the delay that a read-ahead adds. Those edges were worked out
+from the RTL and then checked in zero-delay simulation over 36 `fw_clk` phases, with a ring stop that
+uses its full credit, on a bench that is not part of the repository. The project's bench does not
+check them.
+
 ## What is closed and what is open
 
 Closed: specification, interface, design review, models, RTL, bench; the late writeback rule and the
