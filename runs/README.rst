@@ -291,7 +291,7 @@ overflow.
      - `top-2.0-1 <top-2.0-1.rst>`_
    * - release-2.0
      - all levels
-     - fresh clone of ``990339e``: the mended RTL synthesized and laid out afresh; the top's first sign-off failed port skew (one chain-end register on a clock gate branch, 75.8 ps) and the record; the routed repair round took RVT twins on that branch (``05d3596``), the record was renewed (``f2e317b``), and a second ``make signoff`` gave SIGNOFF PASS for the bank and the top with every project check passing
+     - fresh clone of ``990339e``: the mended RTL synthesized and laid out afresh; the top's first sign-off failed port skew (one chain-end register on a clock gate branch, 75.8 ps) and the record; the routed repair round took RVT twins on that branch (``05d3596``), the record was renewed (``f2e317b``), and a second ``make signoff`` gave SIGNOFF PASS for the bank and the top with every project check passing; ``make handoff`` later on the same databases, at tag ``v2.0``
      - +14.0 (func SS), shift +88.0
      - 0
      - +7.6

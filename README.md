@@ -63,13 +63,14 @@ same checkout for the sums over levels, the SLVT share and the reply slot.
 
 ## What was run and what was not
 
-Run: release-2.0 as above (`runs/release-2.0.rst`), then `signoff run --release` on both
-configurations in the same checkout (PASS, 29 and 30 checks); `make bench-sweep` on the mended RTL (300
-runs, all passed); `make model` after the message model's firmware reset was changed (both models
-pass); the reference model's 202 tests; CI from a fresh clone with an empty HOME at `1430e16` (15 min
-4 s, passed). Not run for this release: `make handoff` (the integration notes' clock arrivals and SDC
-comparison are still those of release 1.0; their pin positions are release 2.0's), and the flows of
-the ECO and the metal revision, which are outside the build.
+Run: release-2.0 as above (`runs/release-2.0.rst`), then `signoff run --release` on both configurations
+in the same checkout (PASS, 29 and 30 checks); `make bench-sweep` on the mended RTL (300 runs, all
+passed); `make model` after the message model's firmware reset was changed (both models pass); the
+reference model's 202 tests; CI from a fresh clone with an empty HOME at `1430e16` (15 min 4 s, passed)
+and again at `d23e459` (10 min 28 s, passed); `make handoff` on the release's databases at tag `v2.0`
+(no layout stage ran again, and the stand-alone SDC of both levels agree with the flow's constraints in
+every mode and corner). Not run for this release: the flows of the ECO and the metal revision, which are
+outside the build.
 
 After the release the interface and the specification were corrected, with no change of RTL: a
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
@@ -93,8 +94,8 @@ is made, so no port can show it. The port register that ends scan chain 0 sits o
 which the tree builder balances coarsely; the routed repair round delays that branch by name, so a
 changed placement can need the list changed.
 
-Open: the hand-off views of release 2.0 were not built. The build stamps name the bank views by
-absolute path, so a build folder moved to another checkout path runs the top again from synthesis.
+Open: the build stamps name the bank views by absolute path, so a build folder moved to another
+checkout path runs the top again from synthesis.
 
 ## Using it
 
