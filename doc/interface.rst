@@ -713,10 +713,10 @@ every figure that counts from E may come one edge later.
      - holds the head until its message enters the message port's buffer, and the next reply is taken
        at the edge after; on an idle port the message enters at 4 edges after the ``DONE`` was taken
 
-The latest edges of an action hold for a ring stop that keeps its credit, and for an ``EVICT`` only
-while a PAT entry stays free. Take f as the action's first edge, p+1 or p+3. When a ring request in P0
-blocks it at every edge from f on, its wait reaches 4 at f+3 and ``rq_ready`` falls at f+4. The last
-credited beat is sampled at f+6, so P0 is empty in the next cycle and the action enters at f+8 (S2).
+The latest edges hold with a ring stop that keeps its credit, and for an ``EVICT`` only while a PAT
+entry stays free. From the action's first edge f (p+1 or p+3), a ring request in P0 at every edge
+brings its wait to 4 at f+3 and lowers ``rq_ready`` at f+4, and the last credited beat, sampled at
+f+6, leaves P0 empty for the entry at f+8 (S2).
 
 Writebacks with wrong parity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
