@@ -18,10 +18,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FORCE:
 
 # Rewrite a stamp only when the content of its inputs or settings changes
-# A stage depends on its stamp, so file dates alone never start it again.
+# A stage depends on its stamp, so file dates alone never start it again. Paths are written relative to
+# the checkout, so that a build folder taken to a checkout at another path keeps its stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.next
+	@{ sha256sum $(1); echo '$(2)'; } | sed 's|$(CURDIR)/||g' > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $@ changed"; fi
 endef
 

@@ -94,8 +94,9 @@ is made, so no port can show it. The port register that ends scan chain 0 sits o
 which the tree builder balances coarsely; the routed repair round delays that branch by name, so a
 changed placement can need the list changed.
 
-Open: the build stamps name the bank views by absolute path, so a build folder moved to another
-checkout path runs the top again from synthesis.
+Open: nothing beyond the listed weaknesses. Build stamps write paths relative to the checkout, so a
+build folder can be taken to a checkout at another path; the build folders of releases 1.0 to 2.0 hold
+stamps with absolute paths and keep them at their own tags.
 
 ## Using it
 
