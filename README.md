@@ -67,10 +67,10 @@ Run: release-2.0 as above (`runs/release-2.0.rst`), then `signoff run --release`
 in the same checkout (PASS, 29 and 30 checks); `make bench-sweep` on the mended RTL (300 runs, all
 passed); `make model` after the message model's firmware reset was changed (both models pass); the
 reference model's 202 tests; CI from a fresh clone with an empty HOME at `1430e16` (15 min 4 s, passed)
-and again at `d23e459` (10 min 28 s, passed); `make handoff` on the release's databases at tag `v2.0`
-(no layout stage ran again, and the stand-alone SDC of both levels agree with the flow's constraints in
-every mode and corner). Not run for this release: the flows of the ECO and the metal revision, which are
-outside the build.
+and again at `d23e459` (10 min 28 s) and `7c49ef7` (10 min 18 s), both passed; `make handoff` on the
+release's databases at tag `v2.0` (no layout stage ran again, and the stand-alone SDC of both levels
+agree with the flow's constraints in every mode and corner). Not run for this release: the flows of the
+ECO and the metal revision, which are outside the build.
 
 After the release the interface and the specification were corrected, with no change of RTL: a
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
