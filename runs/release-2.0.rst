@@ -101,10 +101,10 @@ Hand-off
 --------
 
 ``make handoff`` was run later, in a checkout of tag ``v2.0`` at the same path, on this run's build
-folder. Its stamps matched, so no layout stage of either level ran again. It wrote the top's three timing
-views in 3 minutes and checked the stand-alone SDC of both levels against the flow's constraints in
-both modes and at every corner (04:35 to 04:53). The worst slack of each clock agreed within 0.001 ps
+folder. Its stamps matched, so no layout stage of either level ran again. It wrote the top's three
+timing views in 3 minutes and checked the stand-alone SDC of both levels against the flow's constraints
+in both modes and at every corner (04:35 to 04:53). The worst slack of each clock agreed within 0.001 ps
 and each port's slack within 0.002 ps, on the bank and on the top. A second ``make handoff`` rebuilt
-nothing. The integration notes take their clock arrivals, SDC comparison and IR paragraph from this
-run. At the slow corner in ``func``, the late arrival of ``clk`` at the top's port registers is
-434.0 ps and the early one 381.1 ps; in ``shift`` the top's ``clk`` arrivals move by up to 4.8 ps.
+nothing. The integration notes take their clock arrivals, SDC comparison and IR paragraph from this run.
+At the slow corner in ``func``, the late arrival of ``clk`` at the top's port registers is 434.0 ps and
+the early one 381.1 ps; in ``shift`` the top's ``clk`` arrivals move by up to 4.8 ps.
