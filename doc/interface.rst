@@ -358,7 +358,8 @@ S3. Directory forwarding.
   X3 corrects its directory result with every update to the same bank and set that its lookup did not
   see: the update decided in X3 one cycle earlier, those in the bank's update queue, and the update
   written in the previous cycle. Part of this correction may be made in R2 from the update queue, as
-  long as the result in X3 equals one that sees every earlier update. Hit, hit way, free way and set
+  long as the result in X3 equals one that sees every earlier update. A directory parity error is
+  taken from the ways as read: forwarding neither clears nor sets it. Hit, hit way, free way and set
   full are all worked out from the corrected view: a hit that forwarding removes becomes a miss, which
   may take the way just freed. No request is retried for a same-set conflict. When forwarding fills
   the way that the bank chose as free, X3 takes the lowest free way left; when none is left, the request
@@ -711,7 +712,8 @@ every figure that counts from E may come one edge later.
        instead
    * - A ``DONE``
      - holds the head until its message enters the message port's buffer, and the next reply is taken
-       at the edge after; on an idle port the message enters at 4 edges after the ``DONE`` was taken
+       at the edge after; on an idle port the message enters at 4 edges after the ``DONE`` was taken.
+       A ``DONE`` of a firmware eviction sends no message and holds the head for 3 edges
 
 The latest edges hold with a ring stop that keeps its credit, and for an ``EVICT`` only while a PAT
 entry stays free. From the action's first edge f (p+1 or p+3), a ring request in P0 at every edge

@@ -77,7 +77,9 @@ After the release the interface and the specification were corrected, with no ch
 edges of a firmware-started action and the delay that a read-ahead adds. Those edges were worked out
 from the RTL and then checked in zero-delay simulation over 36 `fw_clk` phases, with a ring stop that
 uses its full credit, on a bench that is not part of the repository. The project's bench does not
-check them.
+check them. The interface also says that forwarding neither clears nor sets a directory parity error
+(S3) and that a firmware eviction's `DONE` holds the reply head for 3 edges. Both were read from the
+RTL and not simulated.
 
 ## What is closed and what is open
 
