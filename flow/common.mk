@@ -19,10 +19,12 @@ FORCE:
 
 # Rewrite a stamp only when the content of its inputs or settings changes
 # A stage depends on its stamp, so file dates alone never start it again. Paths are written relative to
-# the checkout, so that a build folder taken to a checkout at another path keeps its stamps.
+# the checkout, so that a build folder taken to a checkout at another path keeps its stamps. A missing input
+# stops the build.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sed 's|$(CURDIR)/||g' > $@.next
+	@sha256sum $(1) > $@.sums || { rm -f $@.sums; echo "stamp: an input of $@ is missing" >&2; exit 1; }
+	@{ cat $@.sums; echo '$(2)'; } | sed 's|$(CURDIR)/||g' > $@.next; rm $@.sums
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $@ changed"; fi
 endef
 
