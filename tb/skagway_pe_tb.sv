@@ -105,9 +105,18 @@ module skagway_pe_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A test sets fw_clk_slip_ns to stretch the next low phase of fw_clk once, which moves its phase against clk.
+  real fw_half_ns = 0.833;
+  real fw_clk_slip_ns = 0.0;
   initial begin
     #0.37;
-    forever #0.833 fw_clk = ~fw_clk;
+    forever begin
+      #(fw_half_ns) fw_clk = ~fw_clk;
+      if (!fw_clk && fw_clk_slip_ns > 0.0) begin
+        #(fw_clk_slip_ns);
+        fw_clk_slip_ns = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -1998,9 +2007,8 @@ module skagway_pe_tb;
     hold_count[set]++;
   endfunction
 
-  // start an eviction of a block, holding its set first
-  // hand over an EVICT now; the caller has held the set and waited for the block to be quiet
-  function automatic void send_eviction(logic [41:0] block, bit lazy);
+  // build an EVICT of a block and record it as pending
+  function automatic logic [127:0] eviction_reply(logic [41:0] block, bit lazy);
     logic [127:0] word;
     pending_t p;
     word = make_reply(RPL_EVICT, 1'b0, 0, 0);
@@ -2013,7 +2021,13 @@ module skagway_pe_tb;
     p.lazy = lazy;
     p.sent = 1'b0;
     fw_pending.push_back(p);
-    send_reply(word, cycle, lazy);
+    return word;
+  endfunction
+
+  // start an eviction of a block, holding its set first
+  // hand over an EVICT now; the caller has held the set and waited for the block to be quiet
+  function automatic void send_eviction(logic [41:0] block, bit lazy);
+    send_reply(eviction_reply(block, lazy), cycle, lazy);
   endfunction
 
   localparam int WORK_EVICT = 15;
@@ -2034,8 +2048,9 @@ module skagway_pe_tb;
     work_q.push_back(w);
   endfunction
 
-  function automatic void firmware_dir_write(int set, int way, logic [28:0] tag, int state, logic [31:0] sharers,
-                                            bit plant_parity_error = 1'b0);
+  // build a DIR_WRITE, holding its set until it has passed X3
+  function automatic logic [127:0] dir_write_reply(int set, int way, logic [28:0] tag, int state, logic [31:0] sharers,
+                                                   bit plant_parity_error = 1'b0);
     logic [127:0] word;
     pending_t p;
     word = make_reply(RPL_DIR_WRITE, 1'b0, 0, 0);
@@ -2056,7 +2071,12 @@ module skagway_pe_tb;
     p.sent = 1'b0;
     hold_set(set);
     fw_pending.push_back(p);
-    send_reply(word, cycle + 10);
+    return word;
+  endfunction
+
+  function automatic void firmware_dir_write(int set, int way, logic [28:0] tag, int state, logic [31:0] sharers,
+                                            bit plant_parity_error = 1'b0);
+    send_reply(dir_write_reply(set, way, tag, state, sharers, plant_parity_error), cycle + 10);
   endfunction
 
   function automatic bit block_quiet(logic [41:0] block);
@@ -2085,8 +2105,8 @@ module skagway_pe_tb;
     return a != null && !a.final_known && !a.handed && (a.kind == ACT_SET_FULL || a.kind == ACT_FIRMWARE);
   endfunction
 
-  // send the REPLAY that answers a SET_FULL command, holding the set until it has passed X3
-  function automatic void replay_set_full(work_t w, logic [41:0] victim);
+  // build the REPLAY that answers a SET_FULL command, holding the set until it has passed X3
+  function automatic logic [127:0] set_full_replay(work_t w, logic [41:0] victim);
     logic [127:0] word;
     pending_t p;
     word = make_reply(RPL_REPLAY, 1'b1, sequence_of(w.index), int'(w.command[16:11]));
@@ -2100,7 +2120,11 @@ module skagway_pe_tb;
     p.sent = 1'b0;
     hold_set(p.set);
     fw_pending.push_back(p);
-    send_reply(word, cycle + replay_delay);
+    return word;
+  endfunction
+
+  function automatic void replay_set_full(work_t w, logic [41:0] victim);
+    send_reply(set_full_replay(w, victim), cycle + replay_delay);
   endfunction
 
   // advance the firmware's current command
@@ -2790,6 +2814,8 @@ module skagway_pe_tb;
       fr_event_lazy.push_back(fr_busy_lazy);
       fr_event_after_reset.push_back(reset_taken_before);
       last_fw_send = cycle;
+      if (reply_transfer_watch)
+        reply_transfer_ps.push_back(now_ps());
       fr_busy = 1'b0;
     end
     if (fw_in_reset)
@@ -6331,6 +6357,610 @@ module skagway_pe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Reply path timing: the edges of a firmware reply, counted from E
+  // ------------------------------------------------------------------
+
+  longint clk_edge_ps = 0;
+  longint clk_period_ps = 0;
+  longint reply_transfer_ps[$];
+  bit reply_transfer_watch = 1'b0;
+  int timing_phase_ps = 0;
+
+  // port values driven from each edge
+  bit timing_watch = 1'b0;
+  bit ready_driven[longint];
+  longint fw_done_edge = -1;
+
+  // checks made
+  int timing_entries = 0;
+  int timing_holds = 0;
+  int timing_acknowledgments = 0;
+  int timing_messages = 0;
+  int timing_falls = 0;
+  int timing_phases = 0;
+
+  // read $realtime into a real first, because the simulator takes it as a whole number inside an expression
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint fw_period_ps();
+    return 2 * longint'(fw_half_ns * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_period_ps = now_ps() - clk_edge_ps;
+    clk_edge_ps = now_ps();
+  end
+
+  // read between edges, so each value is the one driven from edge cycle
+  always @(negedge clk)
+    if (timing_watch) begin
+      ready_driven[cycle] = rq_ready === 1'b1;
+      if (fw_done_edge < 0 && sn_valid === 1'b1 && int'(sn_data[3:0]) == MSG_FW_DONE)
+        fw_done_edge = cycle;
+    end
+
+  // first clk edge later than time t; call between edges, where cycle and clk_edge_ps agree
+  function automatic longint edge_after(longint t);
+    longint index;
+    longint at;
+    index = cycle;
+    at = clk_edge_ps;
+    while (at > t) begin
+      index--;
+      at -= clk_period_ps;
+    end
+    while (at <= t) begin
+      index++;
+      at += clk_period_ps;
+    end
+    return index;
+  endfunction
+
+  // Hand the replies to fr_* at consecutive fw_clk edges, the first at an edge T for which T plus one fw_clk
+  // period lies timing_phase_ps after a clk edge, and give each reply's E.
+  task automatic send_timed(logic [127:0] words[$], output longint crossing[$]);
+    longint rise;
+    longint planned;
+    longint slip;
+    longint measured;
+    int guard;
+    crossing.delete();
+    guard = 0;
+    while (fr_busy || reply_q.size() != 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) begin
+        fail("the reply writer did not become idle");
+        return;
+      end
+    end
+
+    // The writer takes a reply queued after fw_clk edge R at R plus one period plus the slip and transfers it one
+    // period later, so the slip sets the phase of the first transfer.
+    @(posedge fw_clk);
+    rise = now_ps();
+    #0.01;
+    slip = (longint'(timing_phase_ps) - (rise + 3 * fw_period_ps() - clk_edge_ps)) % clk_period_ps;
+    if (slip < 0)
+      slip += clk_period_ps;
+    fw_clk_slip_ns = real'(slip) / 1000.0;
+    planned = rise + 2 * fw_period_ps() + slip;
+    reply_transfer_ps.delete();
+    reply_transfer_watch = 1'b1;
+    foreach (words[i])
+      send_reply(words[i], cycle);
+
+    // wait for every transfer
+    guard = 0;
+    while (reply_transfer_ps.size() < words.size()) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 100) begin
+        fail("the timed replies were not taken from fr_*");
+        return;
+      end
+    end
+    reply_transfer_watch = 1'b0;
+    measured = (reply_transfer_ps[0] + fw_period_ps() - clk_edge_ps) % clk_period_ps;
+    if (measured < 0)
+      measured += clk_period_ps;
+    if (reply_transfer_ps[0] != planned || measured != timing_phase_ps % clk_period_ps)
+      fail($sformatf("first timed reply transferred at %0d ps, %0d ps after a clk edge plus one fw_clk period; planned at %0d ps, %0d ps after",
+                     reply_transfer_ps[0], measured, planned, timing_phase_ps % clk_period_ps));
+    foreach (reply_transfer_ps[i])
+      crossing.push_back(edge_after(reply_transfer_ps[i] + fw_period_ps()));
+  endtask
+
+  function automatic string reply_outcome(Request r);
+    return r.accepted ? "accepted" : "retried";
+  endfunction
+
+  // An EVICT that enters D1 at edge d takes the D1 slot of a ring request sampled at d-1 (S2), so every
+  // request sampled at d-2 or earlier reaches X3 ahead of it and every one sampled at d or later behind it. A
+  // writeback of the evicted block from a node that the eviction does not hold is therefore accepted when
+  // sampled at low-2 and retried under the late writeback rule when sampled at high, exactly when the EVICT
+  // entered D1 between low and high.
+  task automatic probe_entry(logic [41:0] block, longint low, longint high, longint crossing, string row);
+    Request ahead;
+    Request behind;
+    string outcome;
+    ahead = issue(20, block, OP_WRITEBACK, int'(low - 2 - cycle));
+    ahead.once = 1'b1;
+    behind = issue(21, block, OP_WRITEBACK, int'(high - cycle));
+    behind.once = 1'b1;
+    wait_settled(ahead, 400);
+    wait_settled(behind, 400);
+    if (ahead.sampled != low - 2 || behind.sampled != high) begin
+      fail($sformatf("%s: probe writebacks sampled at %0d and %0d, the case needs %0d and %0d", row, ahead.sampled,
+                     behind.sampled, low - 2, high));
+      return;
+    end
+    timing_entries++;
+    if (ahead.accepted && behind.retries != 0) begin
+      outcome = "";
+      if (high != low)
+        outcome = $sformatf(" or E+%0d", high - crossing);
+      note($sformatf("%s: E at %0d, EVICT entered D1 at E+%0d%s", row, crossing, low - crossing, outcome));
+      return;
+    end
+    if (!ahead.accepted)
+      outcome = $sformatf("at edge %0d (E+%0d) or earlier", low - 2, low - 2 - crossing);
+    else
+      outcome = $sformatf("later than edge %0d (E+%0d)", high, high - crossing);
+    fail($sformatf("%s: the EVICT entered D1 %s, expected from E+%0d to E+%0d; E at edge %0d, first reply on fr_* at %0d ps, writeback sampled at %0d %s, at %0d %s",
+                   row, outcome, low - crossing, high - crossing, crossing, reply_transfer_ps[0], ahead.sampled,
+                   reply_outcome(ahead), behind.sampled, reply_outcome(behind)));
+  endtask
+
+  // Send the lead replies and an EVICT of a block that node 4 owns, and check the EVICT's entry. Alone on an
+  // idle ring it is taken at E+4 and enters at p+1. Behind a lead it is taken at lo, the later of E+take for
+  // the first reply and E+4 for the EVICT, and a probe beat at lo leaves P0 empty only at lo+1, so it enters
+  // at lo+2. Each of these may come one edge later.
+  task automatic timing_evict(logic [127:0] lead[$], int take, string row, output longint crossing,
+                              input bit idle_ring = 1'b0);
+    logic [41:0] block;
+    logic [127:0] words[$];
+    longint crossings[$];
+    longint first;
+    crossing = -1;
+    block = fresh_block(0, 2, 220);
+    obtain(4, block, OP_READ_EXCL);
+    ack_hold[4] = 1'b1;
+    words = lead;
+    words.push_back(eviction_reply(block, 1'b0));
+    ready_driven.delete();
+    fw_done_edge = -1;
+    timing_watch = 1'b1;
+    send_timed(words, crossings);
+    if (failed)
+      return;
+    crossing = crossings[0];
+    if (idle_ring)
+      probe_entry(block, crossing + 5, crossing + 6, crossing, row);
+    else begin
+      first = crossing + take;
+      if (crossings[crossings.size() - 1] + 4 > first)
+        first = crossings[crossings.size() - 1] + 4;
+      probe_entry(block, first + 2, first + 2, crossing, row);
+      if (lead.size() != 0)
+        timing_holds++;
+    end
+    timing_watch = 1'b0;
+  endtask
+
+  // A DONE is taken at E+4 and its message enters the port's buffer 4 edges later, so it is driven no earlier.
+  task automatic check_done_message(longint crossing, string row);
+    timing_messages++;
+    if (fw_done_edge < 0)
+      fail($sformatf("%s: no FW_DONE on sn_*", row));
+    else if (fw_done_edge < crossing + 8)
+      fail($sformatf("%s: FW_DONE driven from edge %0d (E+%0d), before the DONE's message can enter the buffer at E+8",
+                     row, fw_done_edge, fw_done_edge - crossing));
+    else
+      note($sformatf("%s: FW_DONE driven from E+%0d", row, fw_done_edge - crossing));
+  endtask
+
+  // Send one action while the ring stop offers a beat at every edge that its credit allows. From the action's
+  // first edge f (p+1, or p+3 for a REPLAY) the wait reaches 4 at f+3, rq_ready falls at f+4, the last credited
+  // beat is sampled at f+6 and the action enters D1 at f+8. rq_ready stays low until the action has entered,
+  // and as a flop loaded from that state it is high again from the edge after the entry at the latest.
+  task automatic busy_ring_entry(logic [127:0] word, int first, bit probe, logic [41:0] block, string row);
+    Request beats[$];
+    logic [127:0] words[$];
+    longint crossings[$];
+    longint crossing;
+    longint start;
+    longint fall;
+    longint rise;
+    longint expected;
+    words.push_back(word);
+    ready_driven.delete();
+    timing_watch = 1'b1;
+    send_timed(words, crossings);
+    if (failed)
+      return;
+    crossing = crossings[0];
+    start = cycle + 2;
+    for (int i = 0; i < 20; i++) begin
+      logic [41:0] target;
+      target = block;
+      if (!probe)
+        target = fresh_block(0, i & 3, 200 + i);
+      beats.push_back(issue(5 + i, target, OP_WRITEBACK, 2 + i));
+      beats[i].once = 1'b1;
+    end
+    foreach (beats[i])
+      wait_settled(beats[i], 400);
+    timing_watch = 1'b0;
+
+    // fall and rise of rq_ready
+    fall = -1;
+    rise = -1;
+    for (longint k = start; k <= cycle; k++)
+      if (ready_driven.exists(k)) begin
+        if (fall < 0 && !ready_driven[k])
+          fall = k;
+        else if (fall >= 0 && rise < 0 && ready_driven[k])
+          rise = k;
+      end
+    if (fall < 0 || rise < 0) begin
+      fail($sformatf("%s: rq_ready did not fall and rise again (E at %0d, fall %0d, rise %0d)", row, crossing, fall, rise));
+      return;
+    end
+    timing_falls++;
+    timing_entries++;
+    expected = crossing + 4 + first + 4;
+    if (fall < expected || fall > expected + 1)
+      fail($sformatf("%s: rq_ready low from edge %0d (E+%0d), expected at E+%0d or E+%0d; E at edge %0d, reply on fr_* at %0d ps",
+                     row, fall, fall - crossing, expected - crossing, expected + 1 - crossing, crossing,
+                     reply_transfer_ps[0]));
+
+    // the ring stop keeps P0 busy up to its last credited beat and starts again when its copy allows
+    foreach (beats[i]) begin
+      if (beats[i].sampled != start + i && beats[i].sampled <= fall + 2)
+        fail($sformatf("%s: beat %0d sampled at %0d, the ring stop should have sent it at %0d", row, i,
+                       beats[i].sampled, start + i));
+      if (beats[i].sampled > fall + 2 && beats[i].sampled < rise + 3)
+        fail($sformatf("%s: beat %0d sampled at %0d, past the ring stop's credit", row, i, beats[i].sampled));
+    end
+
+    // entry from f+8 on, at f+8 at the latest with p at E+4, one edge later allowed
+    expected = crossing + 4 + first + 8;
+    if (rise < fall + 4 || rise > expected + 2)
+      fail($sformatf("%s: rq_ready high again from edge %0d (E+%0d), so the action entered D1 by then; expected entry from the empty P0 slot at E+%0d to E+%0d, and rq_ready high by E+%0d",
+                     row, rise, rise - crossing, fall + 4 - crossing, expected + 1 - crossing, expected + 2 - crossing));
+
+    // a probe beat ahead of the EVICT is accepted, one behind it retried
+    if (probe)
+      foreach (beats[i])
+        if ((beats[i].sampled <= fall + 2) != beats[i].accepted)
+          fail($sformatf("%s: writeback sampled at %0d (E+%0d) %s, rq_ready low from E+%0d to E+%0d", row,
+                         beats[i].sampled, beats[i].sampled - crossing, reply_outcome(beats[i]),
+                         fall - crossing, rise - crossing));
+    note($sformatf("%s: E at %0d, rq_ready low from E+%0d to E+%0d, so the action entered D1 from E+%0d to E+%0d",
+                   row, crossing, fall - crossing, rise - crossing, fall + 4 - crossing, rise - crossing));
+  endtask
+
+  // With 57 commands unacknowledged, 7 slots are free and rq_ready is low. An ACK of the oldest is read at
+  // E+2 and moves its acknowledgment at E+4. The free count that STATUS shows rises to 8 at E+5, and rq_ready
+  // is a flop loaded from that count (Command-queue thresholds in the specification), so it is high again from
+  // E+6, or E+7.
+  task automatic timing_acknowledgment();
+    logic [127:0] words[$];
+    longint crossings[$];
+    longint crossing;
+    longint rise;
+    int first;
+    int guard;
+    first = command_next;
+    for (int i = 0; i < 57; i++)
+      void'(issue(5 + i % 27, fresh_block(3, i & 3, 130 + (i >> 2)), OP_WRITEBACK, 2 + i));
+    wait_cycles(2);
+    wait_ring_empty();
+    guard = 0;
+    while (expected_q.size() != 0 || command_rx_data.size() != 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 2000) begin
+        fail("firmware did not read the 57 REQUEST commands");
+        return;
+      end
+    end
+    wait_cycles(20);
+    expect_command_free(7, "with 57 REQUEST commands unacknowledged");
+
+    // acknowledge the oldest one alone
+    foreach (work_q[i])
+      if (work_q[i].index == first) begin
+        work_q.delete(i);
+        break;
+      end
+    words.push_back(make_reply(RPL_ACK, 1'b1, sequence_of(first), 0));
+    ready_driven.delete();
+    timing_watch = 1'b1;
+    send_timed(words, crossings);
+    if (failed)
+      return;
+    crossing = crossings[0];
+    wait_cycles(16);
+    timing_watch = 1'b0;
+    rise = -1;
+    for (longint k = crossing; k <= crossing + 10; k++)
+      if (rise < 0 && ready_driven.exists(k) && ready_driven[k])
+        rise = k;
+    timing_acknowledgments++;
+    if (rise < crossing + 6 || rise > crossing + 7)
+      fail($sformatf("ACK of the oldest command with 7 slots free: rq_ready high from edge %0d (E+%0d), expected E+6 or E+7; E at edge %0d, reply on fr_* at %0d ps",
+                     rise, rise - crossing, crossing, reply_transfer_ps[0]));
+    else
+      note($sformatf("ACK of the oldest command: E at %0d, rq_ready high from E+%0d", crossing, rise - crossing));
+    expect_command_free(8, "after the ACK");
+  endtask
+
+  function automatic logic [127:0] done_reply(int entry, int number, bit acknowledge);
+    logic [127:0] word;
+    word = make_reply(RPL_DONE, acknowledge, number, entry);
+    word[65:62] = 4'(MSG_FW_DONE);
+    word[80:66] = 15'($urandom);
+    word[87:81] = 7'(number);
+    return word;
+  endfunction
+
+  function automatic logic [127:0] dropped_replay(int entry, int number);
+    logic [127:0] word;
+    word = make_reply(RPL_REPLAY, 1'b0, 0, entry);
+    word[87:81] = 7'(number);
+    return word;
+  endfunction
+
+  // a firmware-only read whose entry waits for firmware, with its command kept from the firmware agent
+  task automatic firmware_entry(int node, output Action action, output work_t item);
+    logic [41:0] block;
+    int guard;
+    bit found;
+    block = fresh_block(3, 1, 250);
+    void'(issue(node, block, OP_READ_SHARED));
+    guard = 0;
+    found = 1'b0;
+    action = null;
+    while (!found) begin
+      @(negedge clk);
+      action = live_action(block);
+      if (action != null && action.command_index >= 0)
+        foreach (work_q[i])
+          if (work_q[i].index == action.command_index) begin
+            item = work_q[i];
+            work_q.delete(i);
+            found = 1'b1;
+            break;
+          end
+      guard++;
+      if (guard > 400) begin
+        fail("no REQUEST command for the firmware-only read");
+        return;
+      end
+    end
+  endtask
+
+  // node 1's read of a full set waits on SET_FULL, and the victim is already evicted, so a REPLAY takes its way
+  task automatic waiting_set_full(int set, output work_t item, output logic [41:0] victim);
+    logic [41:0] ways[4];
+    logic [41:0] missing;
+    Action waiting;
+    int guard;
+    bit found;
+    for (int w = 0; w < 4; w++) begin
+      ways[w] = fresh_block(0, 1, set, w);
+      obtain(10 + w, ways[w], OP_READ_SHARED);
+    end
+    wait_cycles(80);
+    missing = fresh_block(0, 1, set, 0);
+    void'(issue(1, missing, OP_READ_SHARED));
+    guard = 0;
+    found = 1'b0;
+    while (!found) begin
+      @(negedge clk);
+      waiting = live_action(missing);
+      if (waiting != null && waiting.command_index >= 0)
+        foreach (work_q[i])
+          if (work_q[i].index == waiting.command_index) begin
+            item = work_q[i];
+            work_q.delete(i);
+            found = 1'b1;
+            break;
+          end
+      guard++;
+      if (guard > 400) begin
+        fail("node 1's read of the full set wrote no SET_FULL");
+        return;
+      end
+    end
+    if (waiting.kind != ACT_SET_FULL)
+      fail("node 1's read of the full set is not waiting for firmware");
+
+    // evict the victim and wait until it has retired
+    victim = ways[0];
+    send_eviction(victim, 1'b0);
+    wait_cycles(20);
+    guard = 0;
+    while (live_action(victim) != null || fw_pending.size() != 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 400) begin
+        fail("the victim's eviction did not finish");
+        return;
+      end
+    end
+  endtask
+
+  // node 3's block is evicted, and a writeback with wrong parity in lane 1 hands the eviction to firmware
+  task automatic handed_eviction(output int entry, output int number);
+    logic [41:0] block;
+    Action eviction;
+    int seen;
+    bit found;
+    block = fresh_block(0, 3, 225);
+    obtain(3, block, OP_READ_EXCL);
+    ack_hold[3] = 1'b1;
+    fw_pause = 1'b0;
+    start_eviction(block, eviction);
+    fw_pause = 1'b1;
+    seen = parity_commands_seen;
+    void'(issue(9, block, OP_WRITEBACK, 2, 4'b0010));
+    wait_parity_command(seen + 1);
+    if (last_parity_command[17] !== 1'b1 || eviction == null || !eviction.handed)
+      fail("the parity writeback did not hand the eviction to firmware");
+    entry = int'(last_parity_command[16:11]);
+    found = 1'b0;
+    foreach (work_q[i])
+      if (int'(work_q[i].command[3:0]) == CMD_PARITY && work_q[i].command[17]) begin
+        number = sequence_of(work_q[i].index);
+        work_q.delete(i);
+        found = 1'b1;
+        break;
+      end
+    if (!found)
+      fail("the PARITY command that names the eviction did not reach firmware");
+  endtask
+
+  // release every held acknowledgment and let firmware finish what is left
+  task automatic timing_case_done();
+    for (int k = 0; k < 32; k++)
+      ack_hold[k] = 1'b0;
+    fw_pause = 1'b0;
+    wait_quiet();
+    fw_pause = 1'b1;
+  endtask
+
+  // every case at one phase of fw_clk against clk
+  task automatic reply_timing_cases(int offset);
+    logic [127:0] lead[$];
+    logic [41:0] block;
+    logic [41:0] victim;
+    Action action;
+    work_t item;
+    longint crossing;
+    int entry;
+    int number;
+    string name;
+    timing_phase_ps = offset;
+    fw_pause = 1'b1;
+
+    // acknowledgment
+    phase = $sformatf("reply timing, phase %0d ps: ACK", offset);
+    timing_acknowledgment();
+    timing_case_done();
+
+    // EVICT alone
+    phase = $sformatf("reply timing, phase %0d ps: EVICT", offset);
+    lead.delete();
+    timing_evict(lead, 4, "EVICT behind a beat at E+4", crossing);
+    timing_case_done();
+    timing_evict(lead, 4, "EVICT on an idle ring", crossing, 1'b1);
+    timing_case_done();
+
+    // actions ahead of the EVICT
+    phase = $sformatf("reply timing, phase %0d ps: DIR_WRITE", offset);
+    lead.delete();
+    lead.push_back(dir_write_reply(set_index(fresh_block(0, 0, 231)), 3, 29'b0, ST_I, 32'b0));
+    timing_evict(lead, 8, "EVICT behind a DIR_WRITE that entered D1 at E+5", crossing);
+    timing_case_done();
+    phase = $sformatf("reply timing, phase %0d ps: REPLAY", offset);
+    waiting_set_full(160 + 2 * timing_phases, item, victim);
+    lead.delete();
+    lead.push_back(set_full_replay(item, victim));
+    timing_evict(lead, 10, "EVICT behind a REPLAY that entered D1 at E+7", crossing);
+    timing_case_done();
+
+    // DONE on an idle message port, alone and with an ACK behind it
+    phase = $sformatf("reply timing, phase %0d ps: DONE", offset);
+    for (int acknowledge = 0; acknowledge < 2; acknowledge++) begin
+      firmware_entry(6, action, item);
+      lead.delete();
+      lead.push_back(done_reply(action.entry, sequence_of(item.index), 1'b1));
+      name = "EVICT behind a DONE";
+      if (acknowledge == 1) begin
+        lead.push_back(make_reply(RPL_ACK, 1'b0, 0, 0));
+        name = "EVICT behind a DONE and an ACK";
+      end
+      timing_evict(lead, 9 + acknowledge, name, crossing);
+      check_done_message(crossing, name);
+      timing_case_done();
+    end
+
+    // DONE of a firmware eviction
+    phase = $sformatf("reply timing, phase %0d ps: DONE of an eviction", offset);
+    handed_eviction(entry, number);
+    lead.delete();
+    lead.push_back(done_reply(entry, number, 1'b1));
+    timing_evict(lead, 7, "EVICT behind the DONE of a firmware eviction", crossing);
+    timing_case_done();
+
+    // dropped DONE and REPLAY, for a free entry and for an entry that waits for another command
+    phase = $sformatf("reply timing, phase %0d ps: dropped replies", offset);
+    lead.delete();
+    lead.push_back(done_reply(pat_depth - 1, 5, 1'b0));
+    timing_evict(lead, 6, "EVICT behind a DONE for a free entry", crossing);
+    timing_case_done();
+    lead.delete();
+    lead.push_back(dropped_replay(pat_depth - 1, 5));
+    timing_evict(lead, 6, "EVICT behind a REPLAY for a free entry", crossing);
+    timing_case_done();
+    for (int kind = 0; kind < 2; kind++) begin
+      firmware_entry(7, action, item);
+      lead.delete();
+      if (kind == 0)
+        lead.push_back(done_reply(action.entry, sequence_of(item.index + 1), 1'b0));
+      else
+        lead.push_back(dropped_replay(action.entry, sequence_of(item.index + 1)));
+      name = kind == 0 ? "EVICT behind a DONE for another command" : "EVICT behind a REPLAY for another command";
+      timing_evict(lead, 7, name, crossing);
+      work_q.push_back(item);
+      timing_case_done();
+    end
+
+    // latest entries on a busy ring
+    phase = $sformatf("reply timing, phase %0d ps: busy ring", offset);
+    block = fresh_block(0, 2, 220);
+    obtain(4, block, OP_READ_EXCL);
+    ack_hold[4] = 1'b1;
+    busy_ring_entry(eviction_reply(block, 1'b0), 1, 1'b1, block, "EVICT on a busy ring");
+    timing_case_done();
+    busy_ring_entry(dir_write_reply(set_index(fresh_block(0, 0, 231)), 3, 29'b0, ST_I, 32'b0), 1, 1'b0, '0,
+                    "DIR_WRITE on a busy ring");
+    timing_case_done();
+    waiting_set_full(161 + 2 * timing_phases, item, victim);
+    busy_ring_entry(set_full_replay(item, victim), 3, 1'b0, '0, "REPLAY on a busy ring");
+    timing_case_done();
+    fw_pause = 1'b0;
+    timing_phases++;
+  endtask
+
+  // Phases of T plus one fw_clk period after a clk edge, in ps. At 0, 554, 558 and 1108 an fw_clk edge near the
+  // crossing falls on a clk edge, and the others lie between.
+  localparam int REPLY_PHASES[8] = '{0, 280, 554, 556, 558, 830, 1108, 1110};
+
+  task automatic test_reply_timing();
+    int offset;
+    if (!core_ready_seen)
+      start_up();
+    if ($value$plusargs("reply_offset=%d", offset))
+      reply_timing_cases(offset);
+    else
+      foreach (REPLY_PHASES[i])
+        if (!failed)
+          reply_timing_cases(REPLY_PHASES[i]);
+    phase = "reply timing cases";
+    note($sformatf("%0d action entries, %0d head holds, %0d acknowledgment edges, %0d DONE messages and %0d rq_ready falls checked at %0d fw_clk phases",
+                   timing_entries, timing_holds, timing_acknowledgments, timing_messages, timing_falls, timing_phases));
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
   // Two core resets in quick succession
   // ------------------------------------------------------------------
 
@@ -6794,6 +7424,8 @@ module skagway_pe_tb;
       test_firmware();
       note("firmware done, reply_path follows");
       test_reply_path();
+      note("reply_path done, reply_timing follows");
+      test_reply_timing();
       test_finished = 1'b1;
     end
   end
@@ -6834,11 +7466,19 @@ module skagway_pe_tb;
     end
   end
 
-  // The four cases below also run alone, for example +test=reply_path +reply_offset=6.
+  // The five cases below also run alone, for example +test=reply_path +reply_offset=6.
   initial begin
     wait (test_started);
     if (test_name == "reply_path") begin
       test_reply_path();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reply_timing") begin
+      test_reply_timing();
       test_finished = 1'b1;
     end
   end
@@ -6870,8 +7510,8 @@ module skagway_pe_tb;
   initial begin
     wait (test_started);
     if (!(test_name inside {"workload", "review", "review2", "review3", "credit_overrun", "reset_core", "reset_fw", "reset_apb",
-                            "firmware", "windows", "random", "stress", "models", "reply_path", "double_reset",
-                            "update_overrun", "apb_reset_race"}))
+                            "firmware", "windows", "random", "stress", "models", "reply_path", "reply_timing",
+                            "double_reset", "update_overrun", "apb_reset_race"}))
       fail({"unknown test ", test_name});
   end
 
@@ -6886,7 +7526,7 @@ module skagway_pe_tb;
     void'($value$plusargs("slice=%d", home_slice));
     $display("[0] run %s seed %0d, home slice %0d, clk period %0.3f ns", test_name, seed, home_slice, period_ns);
     restore_knobs();
-    cycle_limit = test_name inside {"review", "review2"} ? 60000 : 40000;
+    cycle_limit = test_name inside {"review", "review2", "firmware"} ? 60000 : 40000;
     test_started = 1'b1;
     wait (test_finished || failed);
     if (!failed) begin
