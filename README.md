@@ -76,10 +76,16 @@ After the release the interface and the specification were corrected, with no ch
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
 edges of a firmware-started action and the delay that a read-ahead adds. Those edges were worked out
 from the RTL and then checked in zero-delay simulation over 36 `fw_clk` phases, with a ring stop that
-uses its full credit, on a bench that is not part of the repository. The project's bench does not
-check them. The interface also says that forwarding neither clears nor sets a directory parity error
-(S3) and that a firmware eviction's `DONE` holds the reply head for 3 edges. Both were read from the
-RTL and not simulated.
+uses its full credit, on a bench that is not part of the repository. The interface also says that
+forwarding neither clears nor sets a directory parity error (S3) and that a firmware eviction's `DONE`
+holds the reply head for 3 edges. The parity rule was read from the RTL and not simulated.
+
+The bench's `reply_timing` case (alone, and at the end of `firmware`) checks the reply-path table at
+the ports at eight `fw_clk` phases: the earliest and latest D1 entries of `EVICT`, `DIR_WRITE` and
+`REPLAY`, the head holds of every reply kind including a firmware eviction's `DONE`, the `ACK` that
+frees a slot, and the earliest `FW_DONE`. It does not check the internal edges E+2 and E+3, the limit
+of two replies in three edges, the read-ahead's delay, an action sent back, an `EVICT` waiting for a
+PAT entry, or a synchronizer that resolves late.
 
 ## What is closed and what is open
 
@@ -92,9 +98,11 @@ off (release-2.0).
 Listed weaknesses: R4-5 as before. RV-1: the update-queue condition can send a firmware-started action
 back once after a credited burst, which delays it and changes nothing else. Mutant 24 (the reset value
 of `d1_lookup` stuck at 1) survives, because it reaches `r2_lookup` only in a cycle in which no lookup
-is made, so no port can show it. The port register that ends scan chain 0 sits on a clock gate branch,
-which the tree builder balances coarsely; the routed repair round delays that branch by name, so a
-changed placement can need the list changed.
+is made, so no port can show it. At the bank, five mutants survive (`runs/bank-2.rst`): they change the
+holding of `tag_q` between lookups, `lookup_q` or `result_valid` forced high, or an extra SRAM read
+enable, which no output reads under legal traffic. The port register that ends scan chain 0 sits on a
+clock gate branch, which the tree builder balances coarsely; the routed repair round delays that branch
+by name, so a changed placement can need the list changed.
 
 Open: nothing beyond the listed weaknesses. Build stamps write paths relative to the checkout, so a
 build folder can be taken to a checkout at another path; the build folders of releases 1.0 to 2.0 hold
