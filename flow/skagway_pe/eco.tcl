@@ -36,12 +36,12 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# SLVT twin of an LVT cell, or nothing
-proc slvt_twin {master_name} {
+# Twin of an LVT cell in another threshold flavor (R or SL), or nothing
+proc flavor_twin {master_name flavor} {
     if {![string match *_ASAP7_75t_L $master_name]} {
         return ""
     }
-    set twin [string range $master_name 0 end-1]SL
+    set twin [string range $master_name 0 end-1]$flavor
     if {[$::database findMaster $twin] eq "NULL"} {
         return ""
     }
@@ -54,7 +54,7 @@ proc swap_to_slvt {inst} {
     if {![llength $inst]} {
         return 0
     }
-    set twin [slvt_twin [get_property $inst ref_name]]
+    set twin [flavor_twin [get_property $inst ref_name] SL]
     if {$twin eq "" || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
         return 0
     }
@@ -131,10 +131,11 @@ foreach name {u_ingress.g_window[1].u_gate.u_cell clkbuf_0_u_ingress.g_window[1]
         error "eco: no instance $name on the window 1 clock branch"
     }
     set master [get_property $inst ref_name]
-    if {![string match *_ASAP7_75t_L $master]} {
-        error "eco: $name is $master, not an LVT cell"
+    set twin [flavor_twin $master R]
+    if {$twin eq ""} {
+        error "eco: $name is $master, which has no RVT twin"
     }
-    replace_cell $inst [lindex [get_lib_cells */[string range $master 0 end-1]R] 0]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
     incr rvt_swapped
 }
 puts "eco: $rvt_swapped cells of the window 1 clock branch to RVT"
