@@ -59,7 +59,10 @@ from `c507301`), and run `make signoff` with an empty build folder.
 | Routing and DRC | no violation | 0 router, 0 DRC | 0 router, 0 DRC |
 
 All figures are from run release-2.0: the `signoff` reports of each level, and `make checks` in the
-same checkout for the sums over levels, the SLVT share and the reply slot.
+same checkout for the sums over levels, the SLVT share and the reply slot. Run repro-2.0 rebuilt both
+levels from an empty folder at `840a227` and gave the same sign-off figure lines and byte-identical
+routed databases, then signed off again at `873d6a0` with the `flavor_twin` repair round of `01fd73a`
+(`runs/repro-2.0.rst`).
 
 ## What was run and what was not
 
@@ -70,7 +73,12 @@ reference model's 202 tests; CI from a fresh clone with an empty HOME at `1430e1
 and again at `d23e459` (10 min 28 s) and `7c49ef7` (10 min 18 s), both passed; `make handoff` on the
 release's databases at tag `v2.0` (no layout stage ran again, and the stand-alone SDC of both levels
 agree with the flow's constraints in every mode and corner). Not run for this release: the flows of the
-ECO and the metal revision, which are outside the build.
+ECO and the metal revision, which are outside the build. Since the release: run repro-2.0, `make
+signoff` from an empty build folder in a fresh clone of `840a227` (2 h 9 min, SIGNOFF PASS for both
+levels, every project check passed), and `make signoff` again in that clone at `873d6a0` plus the repair
+round's `flavor_twin` (SIGNOFF PASS for both, with the `reply_timing` bench); `make bench` and `make
+bench-bank` at `e04cddf` (both passed, with the known survivors). `signoff run --release` and `make
+handoff` were not run on the repro-2.0 build.
 
 After the release the interface and the specification were corrected, with no change of RTL: a
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
@@ -104,9 +112,9 @@ enable, which no output reads under legal traffic. The port register that ends s
 clock gate branch, which the tree builder balances coarsely; the routed repair round delays that branch
 by name, so a changed placement can need the list changed.
 
-Open: nothing beyond the listed weaknesses. Build stamps write paths relative to the checkout, so a
-build folder can be taken to a checkout at another path; the build folders of releases 1.0 to 2.0 hold
-stamps with absolute paths and keep them at their own tags.
+Open: nothing beyond the listed weaknesses. A missing stamp input stops the build. Build stamps write
+paths relative to the checkout, so a build folder can be taken to a checkout at another path; the build
+folders of releases 1.0 to 2.0 hold stamps with absolute paths and keep them at their own tags.
 
 ## Using it
 
