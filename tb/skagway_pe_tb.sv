@@ -6945,11 +6945,11 @@ module skagway_pe_tb;
   localparam int REPLY_PHASES[8] = '{0, 280, 554, 556, 558, 830, 1108, 1110};
 
   task automatic test_reply_timing();
-    int offset;
+    int phase_ps;
     if (!core_ready_seen)
       start_up();
-    if ($value$plusargs("reply_offset=%d", offset))
-      reply_timing_cases(offset);
+    if ($value$plusargs("reply_phase_ps=%d", phase_ps))
+      reply_timing_cases(phase_ps);
     else
       foreach (REPLY_PHASES[i])
         if (!failed)
@@ -7466,7 +7466,8 @@ module skagway_pe_tb;
     end
   end
 
-  // The five cases below also run alone, for example +test=reply_path +reply_offset=6.
+  // The five cases below also run alone, for example +test=reply_path +reply_offset=6 or
+  // +test=reply_timing +reply_phase_ps=554.
   initial begin
     wait (test_started);
     if (test_name == "reply_path") begin
