@@ -1099,8 +1099,8 @@ Order against the eviction's own traffic
   writeback is. The owner's writeback frees the way, and the eviction then misses and ends at once
   without an entry. A writeback from another node is accepted without an update, and the eviction
   goes ahead.
-* A writeback sampled at the first or second edge after the eviction entered D1 hits it through S1,
-  and reads the holder vector that the eviction captured in its X3 cycle.
+* A writeback sampled at the edge at which the eviction entered D1, or at any later edge while it is
+  pending, hits it through S1 and reads the holder vector that the eviction captured in its X3 cycle.
 * The eviction's ``SNOOP_INV`` and ``INVALIDATE`` messages and their acknowledgments are not affected,
   and a retried writeback may come before, between or after them.
 * A second ``EVICT`` of the block while the first is pending ends without effect (S2).
@@ -1139,8 +1139,9 @@ Cases
        arrive. A writeback that needs a command is not covered and is written into the room that S6
        keeps.
    * - An ``EVICT`` of a way whose sharer vector is empty (possible only after a ``DIR_WRITE``)
-     - The eviction takes an entry that retires within 3 edges without a message. A writeback
-       sampled at the first or second edge after the eviction entered D1 may be retried or accepted.
+     - The eviction takes an entry that retires within 3 edges without a message. A writeback of the
+       block sampled at the edge at which the eviction entered D1, or at the edge after, is retried,
+       since the eviction holds no node. One sampled later is accepted.
 
 Credit guard
 ------------

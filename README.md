@@ -110,7 +110,10 @@ is made, so no port can show it. At the bank, five mutants survive (`runs/bank-2
 holding of `tag_q` between lookups, `lookup_q` or `result_valid` forced high, or an extra SRAM read
 enable, which no output reads under legal traffic. The port register that ends scan chain 0 sits on a
 clock gate branch, which the tree builder balances coarsely; the routed repair round delays that branch
-by name, so a changed placement can need the list changed.
+by name, so a changed placement can need the list changed. The bench's model takes an `EVICT` of a way
+with an empty sharer vector as ending at once, while the design holds an entry for it and retries
+writebacks of the block sampled at the eviction's D1 edge or the edge after. No bench test makes that
+case, but one that did would fail on those retries.
 
 Open: nothing beyond the listed weaknesses. A missing stamp input stops the build. Build stamps write
 paths relative to the checkout, so a build folder can be taken to a checkout at another path; the build
