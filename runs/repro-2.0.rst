@@ -42,3 +42,10 @@ copy of ``flow/skagway_pe/eco.tcl`` was also replaced by the ``flavor_twin`` ver
 
 Not run: ``signoff run --release`` and ``make handoff`` on this build. The release's hand-off stands at
 tag ``v2.0``.
+
+Third pass
+----------
+
+At ``6df6c29`` (the bench's single-phase plusarg renamed), ``make signoff`` in the same clone ran from
+09:26 for 27 min 5 s. It rebuilt nothing, signed off both levels (SIGNOFF PASS, 29 and 30 checks), and
+every project check passed. The figure lines were again unchanged.
