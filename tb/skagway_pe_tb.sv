@@ -401,6 +401,7 @@ module skagway_pe_tb;
   bit fr_busy_lazy = 1'b0;
   logic [127:0] fr_event_data[$];
   longint fr_event_cycle[$];
+  longint fr_event_ps[$];
   bit fr_event_lazy[$];
   int stale_replies_on_reset = 0;
   int replay_delay = 0;
@@ -2227,15 +2228,17 @@ module skagway_pe_tb;
     endcase
   endtask
 
-  // apply a reply that firmware has handed over, in reply order
-  task automatic apply_reply(logic [127:0] d, longint at, bit lazy, bit after_reset);
+  // apply a reply that firmware has handed over, in reply order; crossing is its edge E
+  task automatic apply_reply(logic [127:0] d, longint at, longint crossing, bit lazy, bit after_reset);
     int kind;
     bit stale_sync;
+    longint previous_reply_edge;
     kind = int'(d[3:0]);
 
     // a SYNC handed over before firmware took the RESET of the latest core reset answers an earlier RESET
     stale_sync = kind == RPL_SYNC && !after_reset;
     replies_applied++;
+    previous_reply_edge = last_reply_edge;
     last_reply_edge = at;
     if (trace)
       note($sformatf("reply handed to the slice: %h", d));
@@ -2364,6 +2367,8 @@ module skagway_pe_tb;
           end
           live.push_back(a);
         end
+        if (index >= 0 && way_sharers[index] == 0 && !directory_parity_bad(block))
+          empty_eviction(block, at, crossing, previous_reply_edge);
         if (index >= 0) begin
           install(index, block, ST_I, '0, at);
           note_update(bank_of(block), at);
@@ -2575,7 +2580,8 @@ module skagway_pe_tb;
       d = fr_event_data.pop_front();
       at = fr_event_cycle.pop_front();
       lazy = fr_event_lazy.pop_front();
-      apply_reply(d, cycle, lazy, fr_event_after_reset.pop_front());
+      apply_reply(d, cycle, edge_later(fr_event_ps.pop_front() + fw_period_ps(), cycle, now_ps()), lazy,
+                  fr_event_after_reset.pop_front());
     end
     while (command_rx_cycle.size() != 0 && command_rx_cycle[0] <= cycle - 3) begin
       logic [127:0] d;
@@ -2811,6 +2817,7 @@ module skagway_pe_tb;
     if (fr_busy && fr_ready && !fw_in_reset) begin
       fr_event_data.push_back(fr_current);
       fr_event_cycle.push_back(cycle);
+      fr_event_ps.push_back(now_ps());
       fr_event_lazy.push_back(fr_busy_lazy);
       fr_event_after_reset.push_back(reset_taken_before);
       last_fw_send = cycle;
@@ -5840,6 +5847,33 @@ module skagway_pe_tb;
     return acknowledged - 1;
   endfunction
 
+  // An EVICT of a way without sharers holds an entry for at most 3 edges and sends nothing, so the bench keeps
+  // it as an eviction already retired, from the earliest X3 edge to the latest edge at which a request's X3 can
+  // still meet it. Taken at p from E+4 on, it enters D1 at d from p+1 on, and writebacks sampled at d and d+1
+  // meet it, so none sampled before E+5 does. Behind an empty reply queue p is E+5 at the latest, and while the
+  // ring stop keeps its credit and a PAT entry is free d is p+9 at the latest, so none sampled after E+15 does.
+  // The queue counts as empty when the last reply crossed more than 64 edges earlier, which is the bench's
+  // limit for a firmware action to pass X3. Otherwise that limit ends the window.
+  function automatic void empty_eviction(logic [41:0] block, longint at, longint crossing, longint previous);
+    Action a;
+    int free_min;
+    int free_max;
+    longint last;
+    pat_bounds(at, free_min, free_max);
+    last = crossing + 64;
+    if (at > previous + 64 && free_min > 0 && ring_overrun == 0)
+      last = crossing + 15;
+    a = new();
+    a.kind = ACT_EVICT;
+    a.block = block;
+    a.final_known = 1'b1;
+    a.alloc_edge = crossing + 7;
+    a.last_event_edge = a.alloc_edge;
+    retire(a, last + 3);
+    note($sformatf("EVICT of %h finds no sharers, so a writeback of it sampled from edge %0d to %0d may be retried",
+                   block, crossing + 5, last));
+  endfunction
+
   // 2 the rule must retry a writeback sampled at n, 1 it may, 0 it must not
   function automatic int late_rule_state(Request r, longint n, int route);
     Action a;
@@ -5855,6 +5889,11 @@ module skagway_pe_tb;
           a = recent_retired[i];
     if (a == null || a.kind != ACT_EVICT || eviction_holds(a, r.node))
       return 0;
+
+    // An eviction that holds no node sends nothing, so only its window bounds it. A writeback sampled two
+    // edges before the eviction's X3 edge meets it.
+    if (a.snoop_dest.size() == 0)
+      return n + 2 >= a.alloc_edge && n + 3 <= a.final_edge + evictions_beside(a) ? 1 : 0;
 
     // An eviction not yet seen past its X3 edge may or may not hit. So may one that a DONE ends,
     // because the ports do not fix when the reply crosses from fw_clk.
@@ -6377,6 +6416,7 @@ module skagway_pe_tb;
   int timing_acknowledgments = 0;
   int timing_messages = 0;
   int timing_falls = 0;
+  int timing_empty_evictions = 0;
   int timing_phases = 0;
 
   // read $realtime into a real first, because the simulator takes it as a whole number inside an expression
@@ -6403,12 +6443,8 @@ module skagway_pe_tb;
         fw_done_edge = cycle;
     end
 
-  // first clk edge later than time t; call between edges, where cycle and clk_edge_ps agree
-  function automatic longint edge_after(longint t);
-    longint index;
-    longint at;
-    index = cycle;
-    at = clk_edge_ps;
+  // first clk edge later than time t, counted from edge index at time at
+  function automatic longint edge_later(longint t, longint index, longint at);
     while (at > t) begin
       index--;
       at -= clk_period_ps;
@@ -6418,6 +6454,11 @@ module skagway_pe_tb;
       at += clk_period_ps;
     end
     return index;
+  endfunction
+
+  // first clk edge later than time t; call between edges, where cycle and clk_edge_ps agree
+  function automatic longint edge_after(longint t);
+    return edge_later(t, cycle, clk_edge_ps);
   endfunction
 
   // Hand the replies to fr_* at consecutive fw_clk edges, the first at an edge T for which T plus one fw_clk
@@ -6516,20 +6557,68 @@ module skagway_pe_tb;
                    reply_outcome(ahead), behind.sampled, reply_outcome(behind)));
   endtask
 
+  // A writeback of a block whose way has no sharers meets the EVICT's entry when sampled at d or d+1, where d
+  // is the EVICT's D1 edge, and is retried because the eviction holds no node. The entry retires without a
+  // message, so one sampled from d+2 on is accepted. probe_entry pins d with its beats at d-2 and d.
+  task automatic probe_empty_eviction(logic [41:0] block, longint entry, longint crossing, string row);
+    int offsets[4] = '{1, 2, 3, 12};
+    Request later[4];
+    int commands;
+    int messages;
+    commands = commands_seen;
+    messages = messages_seen;
+    foreach (offsets[i]) begin
+      later[i] = issue(22 + i, block, OP_WRITEBACK, int'(entry + offsets[i] - cycle));
+      later[i].once = 1'b1;
+    end
+    probe_entry(block, entry, entry, crossing, row);
+    foreach (later[i])
+      wait_settled(later[i], 400);
+    wait_cycles(16);
+    if (failed)
+      return;
+    timing_empty_evictions++;
+
+    // check each later beat against its edge
+    foreach (later[i]) begin
+      string expected;
+      expected = offsets[i] < 2 ? "retried" : "accepted";
+      if (later[i].sampled != entry + offsets[i])
+        fail($sformatf("%s: writeback sampled at %0d, the case needs %0d (d+%0d)", row, later[i].sampled,
+                       entry + offsets[i], offsets[i]));
+      else if (reply_outcome(later[i]) != expected)
+        fail($sformatf("%s: writeback from node %0d sampled at %0d (d+%0d, E+%0d) %s, expected %s; E at edge %0d, EVICT entered D1 at d = %0d (E+%0d)",
+                       row, later[i].node, later[i].sampled, offsets[i], later[i].sampled - crossing,
+                       reply_outcome(later[i]), expected, crossing, entry, entry - crossing));
+    end
+    if (commands_seen != commands || messages_seen != messages)
+      fail($sformatf("%s: %0d commands and %0d messages from the eviction and its writebacks, expected none", row,
+                     commands_seen - commands, messages_seen - messages));
+    if (failed)
+      return;
+    note($sformatf("%s: writebacks at d and d+1 retried, at d+2, d+3 and d+12 accepted, no command or message", row));
+  endtask
+
   // Send the lead replies and an EVICT of a block that node 4 owns, and check the EVICT's entry. Alone on an
   // idle ring it is taken at E+4 and enters at p+1. Behind a lead it is taken at lo, the later of E+take for
   // the first reply and E+4 for the EVICT, and a probe beat at lo leaves P0 empty only at lo+1, so it enters
-  // at lo+2. Each of these may come one edge later.
+  // at lo+2. Each of these may come one edge later. With empty_state set, a DIR_WRITE leaves the block in that
+  // state with no sharers instead.
   task automatic timing_evict(logic [127:0] lead[$], int take, string row, output longint crossing,
-                              input bit idle_ring = 1'b0);
+                              input bit idle_ring = 1'b0, input int empty_state = -1);
     logic [41:0] block;
     logic [127:0] words[$];
     longint crossings[$];
     longint first;
     crossing = -1;
     block = fresh_block(0, 2, 220);
-    obtain(4, block, OP_READ_EXCL);
-    ack_hold[4] = 1'b1;
+    if (empty_state < 0) begin
+      obtain(4, block, OP_READ_EXCL);
+      ack_hold[4] = 1'b1;
+    end else begin
+      firmware_dir_write(set_index(block), 3, tag_of(block), empty_state, 32'b0);
+      wait_quiet();
+    end
     words = lead;
     words.push_back(eviction_reply(block, 1'b0));
     ready_driven.delete();
@@ -6545,7 +6634,10 @@ module skagway_pe_tb;
       first = crossing + take;
       if (crossings[crossings.size() - 1] + 4 > first)
         first = crossings[crossings.size() - 1] + 4;
-      probe_entry(block, first + 2, first + 2, crossing, row);
+      if (empty_state < 0)
+        probe_entry(block, first + 2, first + 2, crossing, row);
+      else
+        probe_empty_eviction(block, first + 2, crossing, row);
       if (lead.size() != 0)
         timing_holds++;
     end
@@ -6863,6 +6955,13 @@ module skagway_pe_tb;
     timing_evict(lead, 4, "EVICT on an idle ring", crossing, 1'b1);
     timing_case_done();
 
+    // EVICT of a way that a DIR_WRITE left without sharers
+    phase = $sformatf("reply timing, phase %0d ps: EVICT without sharers", offset);
+    timing_evict(lead, 4, "EVICT of an S way without sharers", crossing, 1'b0, ST_S);
+    timing_case_done();
+    timing_evict(lead, 4, "EVICT of an M way without sharers", crossing, 1'b0, ST_M);
+    timing_case_done();
+
     // actions ahead of the EVICT
     phase = $sformatf("reply timing, phase %0d ps: DIR_WRITE", offset);
     lead.delete();
@@ -6955,8 +7054,9 @@ module skagway_pe_tb;
         if (!failed)
           reply_timing_cases(REPLY_PHASES[i]);
     phase = "reply timing cases";
-    note($sformatf("%0d action entries, %0d head holds, %0d acknowledgment edges, %0d DONE messages and %0d rq_ready falls checked at %0d fw_clk phases",
-                   timing_entries, timing_holds, timing_acknowledgments, timing_messages, timing_falls, timing_phases));
+    note($sformatf("%0d action entries, %0d head holds, %0d evictions without sharers, %0d acknowledgment edges, %0d DONE messages and %0d rq_ready falls checked at %0d fw_clk phases",
+                   timing_entries, timing_holds, timing_empty_evictions, timing_acknowledgments, timing_messages,
+                   timing_falls, timing_phases));
     check_status_idle();
   endtask
 
