@@ -88,12 +88,14 @@ uses its full credit, on a bench that is not part of the repository. The interfa
 forwarding neither clears nor sets a directory parity error (S3) and that a firmware eviction's `DONE`
 holds the reply head for 3 edges. The parity rule was read from the RTL and not simulated.
 
-The bench's `reply_timing` case (alone, and at the end of `firmware`) checks the reply-path table at
-the ports at eight `fw_clk` phases: the earliest and latest D1 entries of `EVICT`, `DIR_WRITE` and
-`REPLAY`, the head holds of every reply kind including a firmware eviction's `DONE`, the `ACK` that
-frees a slot, and the earliest `FW_DONE`. It does not check the internal edges E+2 and E+3, the limit
-of two replies in three edges, the read-ahead's delay, an action sent back, an `EVICT` waiting for a
-PAT entry, or a synchronizer that resolves late.
+The bench's `reply_timing` case (alone, and at the end of `firmware`) checks the reply-path table at the
+ports at eight `fw_clk` phases: the earliest and latest D1 entries of `EVICT`, `DIR_WRITE` and `REPLAY`,
+the head holds of every reply kind including a firmware eviction's `DONE`, the `ACK` that frees a slot,
+and the earliest `FW_DONE`. It also evicts a way that a `DIR_WRITE` left without sharers and checks that
+writebacks of the block sampled at the eviction's D1 edge and the edge after are retried, and later ones
+accepted. It does not check the internal edges E+2 and E+3, the limit of two replies in three edges, the
+read-ahead's delay, an action sent back, an `EVICT` waiting for a PAT entry, or a synchronizer that
+resolves late.
 
 ## What is closed and what is open
 
@@ -110,10 +112,7 @@ is made, so no port can show it. At the bank, five mutants survive (`runs/bank-2
 holding of `tag_q` between lookups, `lookup_q` or `result_valid` forced high, or an extra SRAM read
 enable, which no output reads under legal traffic. The port register that ends scan chain 0 sits on a
 clock gate branch, which the tree builder balances coarsely; the routed repair round delays that branch
-by name, so a changed placement can need the list changed. The bench's model takes an `EVICT` of a way
-with an empty sharer vector as ending at once, while the design holds an entry for it and retries
-writebacks of the block sampled at the eviction's D1 edge or the edge after. No bench test makes that
-case, but one that did would fail on those retries.
+by name, so a changed placement can need the list changed.
 
 Open: nothing beyond the listed weaknesses. A missing stamp input stops the build. Build stamps write
 paths relative to the checkout, so a build folder can be taken to a checkout at another path; the build
