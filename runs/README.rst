@@ -301,7 +301,7 @@ overflow.
      - `release-2.0 <release-2.0.rst>`_
    * - repro-2.0
      - all levels
-     - fresh clone of ``840a227`` (every stamp changed), one ``make signoff`` from an empty folder in 2 h 9 min: SIGNOFF PASS for the bank and the top, routed and final databases, DEF and netlist byte-identical to release-2.0's; then at ``873d6a0`` with the ``flavor_twin`` repair round (``01fd73a``): same repair database, SIGNOFF PASS again with the ``reply_timing`` bench
+     - fresh clone of ``840a227`` (every stamp changed), one ``make signoff`` from an empty folder in 2 h 9 min: SIGNOFF PASS for the bank and the top, routed and final databases, DEF and netlist byte-identical to release-2.0's; then at ``873d6a0`` with the ``flavor_twin`` repair round (``01fd73a``): same repair database, SIGNOFF PASS again with the ``reply_timing`` bench; again at ``6df6c29`` and ``1a39944`` with nothing rebuilt
      - +14.0 (func SS)
      - 0
      - +7.6

@@ -43,9 +43,13 @@ copy of ``flow/skagway_pe/eco.tcl`` was also replaced by the ``flavor_twin`` ver
 Not run: ``signoff run --release`` and ``make handoff`` on this build. The release's hand-off stands at
 tag ``v2.0``.
 
-Third pass
-----------
+Later passes
+------------
 
 At ``6df6c29`` (the bench's single-phase plusarg renamed), ``make signoff`` in the same clone ran from
 09:26 for 27 min 5 s. It rebuilt nothing, signed off both levels (SIGNOFF PASS, 29 and 30 checks), and
 every project check passed. The figure lines were again unchanged.
+
+At ``1a39944`` (the bench's model and check of an ``EVICT`` of a way without sharers), ``make signoff``
+ran from 10:29 for 26 min 12 s with the same outcome: nothing rebuilt, SIGNOFF PASS for both levels,
+every project check passed, and the figure lines unchanged.

@@ -58,10 +58,10 @@ from `c507301`), and run `make signoff` with an empty build folder.
 | Size | about 48,000 estimated, about 61,000 planned | 1,712 cells after synthesis, 2,438 placed | 53,890 after synthesis, 58,670 placed |
 | Routing and DRC | no violation | 0 router, 0 DRC | 0 router, 0 DRC |
 
-All figures are from run release-2.0: the `signoff` reports of each level, and `make checks` in the
-same checkout for the sums over levels, the SLVT share and the reply slot. Run repro-2.0 rebuilt both
-levels from an empty folder at `840a227` and gave the same sign-off figure lines and byte-identical
-routed databases, then signed off again at `873d6a0` with the `flavor_twin` repair round of `01fd73a`
+All figures are from run release-2.0: the `signoff` reports of each level, and `make checks` in the same
+checkout for the sums over levels, the SLVT share and the reply slot. Run repro-2.0 rebuilt both levels
+from an empty folder at `840a227` and gave the same sign-off figure lines and byte-identical routed
+databases, then signed off again with the same figure lines after each later change up to `1a39944`
 (`runs/repro-2.0.rst`).
 
 ## What was run and what was not
@@ -76,9 +76,12 @@ agree with the flow's constraints in every mode and corner). Not run for this re
 ECO and the metal revision, which are outside the build. Since the release: run repro-2.0, `make
 signoff` from an empty build folder in a fresh clone of `840a227` (2 h 9 min, SIGNOFF PASS for both
 levels, every project check passed), and `make signoff` again in that clone at `873d6a0` plus the repair
-round's `flavor_twin` (SIGNOFF PASS for both, with the `reply_timing` bench); `make bench` and `make
-bench-bank` at `e04cddf` (both passed, with the known survivors). `signoff run --release` and `make
-handoff` were not run on the repro-2.0 build.
+round's `flavor_twin` (the repair round ran again with a byte-identical result), at `6df6c29` and at
+`1a39944` (nothing rebuilt), each with SIGNOFF PASS for both levels and every project check passing;
+`make bench` and `make bench-bank` at `e04cddf`, `6df6c29` (top only) and `1e4b416` (all passed, with
+the known survivors); CI from a fresh clone with an empty HOME at `ee99eb9` (11 min 41 s), `01fd73a` (13
+min 55 s) and `1a39944` (15 min 11 s), all passed. `signoff run --release` and `make handoff` were not
+run on the repro-2.0 build.
 
 After the release the interface and the specification were corrected, with no change of RTL: a
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
