@@ -19,12 +19,13 @@ minutes, and the repair round gave the same messages as in release-2.0.
 
 The outputs were compared with the release-2.0 build folder. These files are byte-identical: the top's
 placed, clock-tree, routed and repaired databases, its final DEF and final netlist, and the bank's final
-DEF. The other outputs differ only in text that names a path or a date:
+DEF. The other outputs that were compared differ as follows:
 
 - the synthesized top netlist, in its ``src`` attributes;
 - the final SPEF, in its ``*DATE`` line;
 - the global-route database, by 8 bytes, while its log, its timing reports and its figures match;
-- the bank's GDS, which was not examined further.
+- the GDS of both levels, in the dates of their library and structure records. Every other record is
+  the same, by a record-by-record comparison that skipped only those dates.
 
 Both levels' sign-off figure lines match release-2.0's, so the README's figures stand for this tree.
 
