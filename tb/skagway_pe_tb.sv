@@ -6230,6 +6230,7 @@ module skagway_pe_tb;
     Request read;
     Request writebacks[$];
     Action waiting;
+    work_t taken;
     longint evict_edge;
     string outcome;
     int seen;
@@ -6294,11 +6295,7 @@ module skagway_pe_tb;
 
     // firmware evicts the victim and replays node 1's entry, acknowledging SET_FULL
     phase = $sformatf("reply path, offset %0d: EVICT and REPLAY", offset);
-    foreach (work_q[i])
-      if (work_q[i].index == waiting.command_index) begin
-        work_q.delete(i);
-        break;
-      end
+    void'(take_work(waiting.command_index, taken));
     seen = replies_applied;
     send_eviction(ways[0], 1'b0);
     word = make_reply(RPL_REPLAY, 1'b1, sequence_of(waiting.command_index), waiting.entry);
@@ -6748,6 +6745,7 @@ module skagway_pe_tb;
     longint rise;
     int first;
     int guard;
+    work_t taken;
     first = command_next;
     for (int i = 0; i < 57; i++)
       void'(issue(5 + i % 27, fresh_block(3, i & 3, 130 + (i >> 2)), OP_WRITEBACK, 2 + i));
@@ -6766,11 +6764,7 @@ module skagway_pe_tb;
     expect_command_free(7, "with 57 REQUEST commands unacknowledged");
 
     // acknowledge the oldest one alone
-    foreach (work_q[i])
-      if (work_q[i].index == first) begin
-        work_q.delete(i);
-        break;
-      end
+    void'(take_work(first, taken));
     words.push_back(make_reply(RPL_ACK, 1'b1, sequence_of(first), 0));
     ready_driven.delete();
     timing_watch = 1'b1;
@@ -6809,33 +6803,45 @@ module skagway_pe_tb;
     return word;
   endfunction
 
-  // a firmware-only read whose entry waits for firmware, with its command kept from the firmware agent
-  task automatic firmware_entry(int node, output Action action, output work_t item);
-    logic [41:0] block;
+  // take the firmware agent's command with this index off its queue, so that the test answers it instead
+  function automatic bit take_work(int index, output work_t item);
+    foreach (work_q[i])
+      if (work_q[i].index == index) begin
+        item = work_q[i];
+        work_q.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // wait until the live action of a block has written its command, and take that command from the firmware agent
+  task automatic await_command(logic [41:0] block, string missing, output Action action, output work_t item,
+                               output bit taken);
     int guard;
-    bit found;
-    block = fresh_block(3, 1, 250);
-    void'(issue(node, block, OP_READ_SHARED));
     guard = 0;
-    found = 1'b0;
+    taken = 1'b0;
     action = null;
-    while (!found) begin
+    while (!taken) begin
       @(negedge clk);
       action = live_action(block);
       if (action != null && action.command_index >= 0)
-        foreach (work_q[i])
-          if (work_q[i].index == action.command_index) begin
-            item = work_q[i];
-            work_q.delete(i);
-            found = 1'b1;
-            break;
-          end
+        taken = take_work(action.command_index, item);
       guard++;
       if (guard > 400) begin
-        fail("no REQUEST command for the firmware-only read");
+        fail(missing);
+        taken = 1'b0;
         return;
       end
     end
+  endtask
+
+  // a firmware-only read whose entry waits for firmware, with its command kept from the firmware agent
+  task automatic firmware_entry(int node, output Action action, output work_t item);
+    logic [41:0] block;
+    bit taken;
+    block = fresh_block(3, 1, 250);
+    void'(issue(node, block, OP_READ_SHARED));
+    await_command(block, "no REQUEST command for the firmware-only read", action, item, taken);
   endtask
 
   // node 1's read of a full set waits on SET_FULL, and the victim is already evicted, so a REPLAY takes its way
@@ -6844,7 +6850,7 @@ module skagway_pe_tb;
     logic [41:0] missing;
     Action waiting;
     int guard;
-    bit found;
+    bit taken;
     for (int w = 0; w < 4; w++) begin
       ways[w] = fresh_block(0, 1, set, w);
       obtain(10 + w, ways[w], OP_READ_SHARED);
@@ -6852,25 +6858,9 @@ module skagway_pe_tb;
     wait_cycles(80);
     missing = fresh_block(0, 1, set, 0);
     void'(issue(1, missing, OP_READ_SHARED));
-    guard = 0;
-    found = 1'b0;
-    while (!found) begin
-      @(negedge clk);
-      waiting = live_action(missing);
-      if (waiting != null && waiting.command_index >= 0)
-        foreach (work_q[i])
-          if (work_q[i].index == waiting.command_index) begin
-            item = work_q[i];
-            work_q.delete(i);
-            found = 1'b1;
-            break;
-          end
-      guard++;
-      if (guard > 400) begin
-        fail("node 1's read of the full set wrote no SET_FULL");
-        return;
-      end
-    end
+    await_command(missing, "node 1's read of the full set wrote no SET_FULL", waiting, item, taken);
+    if (!taken)
+      return;
     if (waiting.kind != ACT_SET_FULL)
       fail("node 1's read of the full set is not waiting for firmware");
 
