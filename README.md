@@ -78,10 +78,12 @@ signoff` from an empty build folder in a fresh clone of `840a227` (2 h 9 min, SI
 levels, every project check passed), and `make signoff` again in that clone at `873d6a0` plus the repair
 round's `flavor_twin` (the repair round ran again with a byte-identical result), at `6df6c29` and at
 `1a39944` (nothing rebuilt), each with SIGNOFF PASS for both levels and every project check passing;
-`make bench` and `make bench-bank` at `e04cddf`, `6df6c29` (top only) and `1e4b416` (all passed, with
-the known survivors); CI from a fresh clone with an empty HOME at `ee99eb9` (11 min 41 s), `01fd73a` (13
-min 55 s) and `1a39944` (15 min 11 s), all passed. `signoff run --release` and `make handoff` were not
-run on the repro-2.0 build.
+`make bench` and `make bench-bank` at `e04cddf`, `6df6c29` (top only), `1e4b416` and `09bb5b0` (all
+passed, with the known survivors); CI from a fresh clone with an empty HOME at `ee99eb9` (11 min 41 s),
+`01fd73a` (13 min 55 s), `1a39944` (15 min 11 s) and `09bb5b0` (12 min 22 s), all passed. The sign-off
+passes of repro-2.0 end at `1a39944`; `09bb5b0` only merges two copies of a bench loop, and its bench
+logs match those of `1a39944`. `signoff run --release` and `make handoff` were not run on the repro-2.0
+build.
 
 After the release the interface and the specification were corrected, with no change of RTL: a
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
