@@ -664,14 +664,14 @@ acknowledgment that names no command written since the last one is ignored.
 After a core reset
 ~~~~~~~~~~~~~~~~~~
 
-After each core reset the slice drops every reply until it receives ``SYNC``, and counts the drops.
-Its first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. A reply that is
-transferred on ``fr_*`` before firmware takes that ``RESET`` from ``fc_*``, or at the same ``fw_clk``
-edge, was meant for an earlier core: it is dropped and counted even if it is a ``SYNC``, and its
-acknowledgment is not applied. A command that was already offered on ``fc_*`` when the reset's flush
-began, an earlier ``RESET`` included, does not count as the new ``RESET``. Because the reply queue
-keeps order, every reply before the ``SYNC`` that firmware wrote after taking the new ``RESET`` is
-dropped.
+After each core reset the slice drops every reply until it receives ``SYNC``, and counts the drops. Its
+first command after the reset is ``RESET``, and firmware answers it with ``SYNC``. ``RESET`` carries
+sequence number 0 and entry index 63, and its bits 127:17 are zero. A reply that is transferred on
+``fr_*`` before firmware takes that ``RESET`` from ``fc_*``, or at the same ``fw_clk`` edge, was meant
+for an earlier core: it is dropped and counted even if it is a ``SYNC``, and its acknowledgment is not
+applied. A command that was already offered on ``fc_*`` when the reset's flush began, an earlier
+``RESET`` included, does not count as the new ``RESET``. Because the reply queue keeps order, every
+reply before the ``SYNC`` that firmware wrote after taking the new ``RESET`` is dropped.
 
 Reply path timing
 ~~~~~~~~~~~~~~~~~

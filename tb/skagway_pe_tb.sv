@@ -1857,6 +1857,17 @@ module skagway_pe_tb;
     return !a.waiting() && a.kind != ACT_EVICT;
   endfunction
 
+  // check the whole RESET word (Commands, After a core reset)
+  function automatic void check_reset_command(logic [127:0] d);
+    logic [127:0] expected;
+    expected = '0;
+    expected[3:0] = 4'(CMD_RESET);
+    expected[16:11] = 6'(NO_ENTRY);
+    if (d !== expected)
+      fail($sformatf("RESET command %h, expected %h: sequence 0, entry %0d and bits 127:17 zero", d, expected,
+                     NO_ENTRY));
+  endfunction
+
   logic [127:0] last_parity_command;
   int parity_commands_seen = 0;
 
@@ -2798,6 +2809,7 @@ module skagway_pe_tb;
       fc_known = 1'b1;
       if (fc_valid && fc_ready) begin
         if (int'(fc_data[3:0]) == CMD_RESET) begin
+          check_reset_command(fc_data);
           if (reset_offered_stale)
             reset_offered_stale = 1'b0;
           else
