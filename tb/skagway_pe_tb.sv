@@ -7439,6 +7439,138 @@ module skagway_pe_tb;
     check_status_idle();
   endtask
 
+  // ------------------------------------------------------------------
+  // rq_ready against one bank's pressure count
+  // ------------------------------------------------------------------
+
+  // Pressure count of a quiet bank in the cycle after edge n+k, for read misses sampled at edges n to
+  // n+length-1. A read counts in P0, D1 and R2, its update from the X3 edge n+3 and in the queue from
+  // edge n+4. The port writes one update in every cycle without a lookup, and a read holds the port in
+  // its P0 cycle (S2 and S4 of Stalls and bypasses).
+  function automatic int burst_pressure(int length, int k);
+    int count;
+    int queued;
+    count = 0;
+
+    // count the reads in P0, D1, R2 and the update decided at the last X3 edge
+    for (int stage = 0; stage < 4; stage++)
+      if (k - stage >= 0 && k - stage < length)
+        count++;
+
+    // write, then enqueue, edge by edge
+    queued = 0;
+    for (int e = 1; e <= k; e++) begin
+      if (queued > 0 && !(e - 1 < length))
+        queued--;
+      if (e - 4 >= 0 && e - 4 < length)
+        queued++;
+    end
+    return count + queued;
+  endfunction
+
+  // a set of the bank whose four ways are free and read back without parity errors
+  function automatic int free_set(int bank, int from);
+    for (int set = from; set < 256; set++) begin
+      bit free;
+      free = 1'b1;
+      for (int w = 0; w < 4; w++)
+        if (way_state[(set * 4 + bank) * 4 + w] != ST_I || way_parity_bad[(set * 4 + bank) * 4 + w])
+          free = 1'b0;
+      if (free)
+        return set;
+    end
+    return -1;
+  endfunction
+
+  // Send read misses to one bank at consecutive edges and check rq_ready edge by edge against the
+  // bank's pressure count. rq_ready loaded at edge n+k+1 is low exactly when the count after edge n+k
+  // is 5 or more (S4).
+  task automatic pressure_burst(int bank, int length);
+    Request burst[$];
+    bit observed[$];
+    longint n;
+    longint fall;
+    longint rise;
+    int set;
+    int guard;
+
+    phase = $sformatf("bank pressure: %0d reads to bank %0d", length, bank);
+    wait_quiet();
+    if (rq_ready !== 1'b1)
+      fail("rq_ready low before the burst, with nothing in flight");
+
+    // issue reads of fresh blocks in free sets, one a cycle
+    set = 0;
+    for (int k = 0; k < length; k++) begin
+      set = free_set(bank, set + 1);
+      if (set < 0) begin
+        fail($sformatf("bank %0d has no free set left for the burst", bank));
+        return;
+      end
+      burst.push_back(issue(k, fresh_block(0, bank, set), OP_READ_SHARED, 2 + k));
+    end
+
+    // record rq_ready after each edge from the first sample on
+    guard = 0;
+    while (burst[0].sampled == 0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 200) begin
+        fail("the first read of the burst was not sampled");
+        return;
+      end
+    end
+    n = burst[0].sampled;
+    for (int e = 0; e <= length + 8; e++) begin
+      if (e > 0)
+        @(negedge clk);
+      observed.push_back(rq_ready === 1'b1);
+    end
+    foreach (burst[k])
+      if (burst[k].sampled != n + k)
+        fail($sformatf("read %0d of the burst sampled at n+%0d, expected n+%0d", k, burst[k].sampled - n, k));
+
+    // compare with the pressure count of the cycle before each edge
+    fall = -1;
+    rise = -1;
+    foreach (observed[e]) begin
+      bit expected;
+      expected = burst_pressure(length, e - 1) < 5;
+      if (observed[e] != expected) begin
+        fail($sformatf("rq_ready %0d after edge n+%0d of %0d reads to bank %0d at consecutive edges, expected %0d (pressure %0d)",
+                       observed[e], e, length, bank, expected, burst_pressure(length, e - 1)));
+        return;
+      end
+      if (!observed[e] && fall < 0)
+        fall = e;
+      if (observed[e] && fall >= 0 && rise < 0)
+        rise = e;
+    end
+    note($sformatf("rq_ready low from edge n+%0d, high again from n+%0d", fall, rise));
+
+    // every read misses into a free way and is granted E
+    wait_quiet();
+    foreach (burst[k])
+      if (!burst[k].accepted || burst[k].retries != 0 || node_state(k, burst[k].block) != ST_E)
+        fail($sformatf("read %0d of the burst to bank %0d: accepted %0d, %0d retries, node state %0d, expected accepted at once in E",
+                       k, bank, burst[k].accepted, burst[k].retries, node_state(k, burst[k].block)));
+  endtask
+
+  // Bursts of 5 and of 8 reads into each bank in turn. Five reach the count of 5 once the first update is
+  // queued, and eight are the most that a ring stop within its credit sends once rq_ready falls.
+  task automatic test_bank_pressure();
+    if (!core_ready_seen)
+      start_up();
+    restore_knobs();
+    for (int bank = 0; bank < 4; bank++) begin
+      pressure_burst(bank, 5);
+      pressure_burst(bank, 8);
+    end
+    phase = "bank pressure";
+    note("rq_ready matched the pressure count at every edge of 8 bursts");
+    check_status_idle();
+  endtask
+
   // each test runs in its own process, which keeps every generated routine small
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -7465,13 +7597,16 @@ module skagway_pe_tb;
     end
   end
 
-  // Run review3 after review2, because the bench already has the twelve runs that sign-off allows.
+  // Run review3 and bank_pressure after review2, because the bench already has the twelve runs that
+  // sign-off allows.
   initial begin
     wait (test_started);
     if (test_name == "review2") begin
       test_review2();
       note("review2 done, review3 follows");
       test_review3();
+      note("review3 done, bank_pressure follows");
+      test_bank_pressure();
       test_finished = 1'b1;
     end
   end
@@ -7612,9 +7747,17 @@ module skagway_pe_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "bank_pressure") begin
+      test_bank_pressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (!(test_name inside {"workload", "review", "review2", "review3", "credit_overrun", "reset_core", "reset_fw", "reset_apb",
                             "firmware", "windows", "random", "stress", "models", "reply_path", "reply_timing",
-                            "double_reset", "update_overrun", "apb_reset_race"}))
+                            "double_reset", "update_overrun", "apb_reset_race", "bank_pressure"}))
       fail({"unknown test ", test_name});
   end
 
