@@ -7063,6 +7063,238 @@ module skagway_pe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // An EVICT that waits for a PAT entry
+  // ------------------------------------------------------------------
+
+  logic [41:0] freed_block;
+  longint freed_grant_edge = -1;
+
+  // read between edges, so the edge is the one that drives the grant
+  always @(negedge clk)
+    if (timing_watch && freed_grant_edge < 0 && sn_valid === 1'b1 && is_grant(int'(sn_data[3:0])) &&
+        sn_data[77:36] == freed_block)
+      freed_grant_edge = cycle;
+
+  // wait until every request has its reply and its action has sent its snoops
+  task automatic wait_accepted_snooped(Request reads[$], string what);
+    int guard;
+    guard = 0;
+    foreach (reads[k])
+      while (!reads[k].accepted || live_action(reads[k].block) == null ||
+             live_action(reads[k].block).snoops_sent < live_action(reads[k].block).snoop_type.size()) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 3000) begin
+          fail({what, " did not all take their PAT entries"});
+          return;
+        end
+      end
+  endtask
+
+  // Reads that wait for held acknowledgments fill the PAT and two evictions take the reserve (S5 in Stalls and
+  // bypasses), so a third EVICT waits at the head for an entry. Each cycle of that wait sets its count back to
+  // zero (S2), so rq_ready stays high on an idle ring and while P0 holds writebacks and reads that S5 retries.
+  // A read's grant then frees an entry under the same busy ring. The entry counts as free from the edge after
+  // the grant is read out, 2 edges before it is driven on an idle port (Messages), so a count from zero lowers
+  // rq_ready at the grant's edge plus 3 at the earliest.
+  task automatic test_evict_wait();
+    logic [41:0] held[$];
+    logic [41:0] reserve[2];
+    logic [41:0] evicted;
+    logic [127:0] words[$];
+    longint crossings[$];
+    longint crossing;
+    longint start;
+    longint fall;
+    longint rise;
+    logic [31:0] status;
+    Request reads[$];
+    Request beats[$];
+    Action freed;
+    Action eviction;
+    int banks[3] = '{0, 1, 3};
+    int phase_ps;
+    int guard;
+    if (!core_ready_seen)
+      start_up();
+    timing_phase_ps = 0;
+    if ($value$plusargs("reply_phase_ps=%d", phase_ps))
+      timing_phase_ps = phase_ps;
+
+    // owners: node 25 for the read freed later, node 20 for the other reads, 22 and 23 for the evictions
+    phase = "EVICT wait: owners";
+    for (int k = 0; k < pat_depth - 2; k++) begin
+      held.push_back(fresh_block(k & 1, k & 3, 184 + (k >> 2)));
+      void'(issue(k == 0 ? 25 : 20, held[k], OP_READ_EXCL, 2 + k));
+    end
+    reserve[0] = fresh_block(0, 0, 183);
+    reserve[1] = fresh_block(1, 1, 183);
+    evicted = fresh_block(0, 2, 183);
+    void'(issue(22, reserve[0], OP_READ_EXCL, pat_depth + 2));
+    void'(issue(22, reserve[1], OP_READ_EXCL, pat_depth + 3));
+    void'(issue(23, evicted, OP_READ_EXCL, pat_depth + 4));
+    wait_quiet();
+
+    // fill every entry below the reserve with a read that waits for its owner's acknowledgment
+    phase = "EVICT wait: PAT filled";
+    ack_hold[20] = 1'b1;
+    ack_hold[22] = 1'b1;
+    ack_hold[23] = 1'b1;
+    ack_hold[25] = 1'b1;
+    foreach (held[k])
+      reads.push_back(issue(1 + k % 16, held[k], OP_READ_SHARED, 2 + k));
+    wait_accepted_snooped(reads, "the reads of the owned blocks");
+    if (failed)
+      return;
+    freed = live_action(held[0]);
+    freed_block = held[0];
+
+    // take the reserve with two evictions
+    phase = "EVICT wait: reserve taken";
+    send_eviction(reserve[0], 1'b0);
+    send_eviction(reserve[1], 1'b0);
+    guard = 0;
+    foreach (reserve[v])
+      while (live_action(reserve[v]) == null || live_action(reserve[v]).entry < 0) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 400) begin
+          fail($sformatf("eviction of %h did not take a reserved PAT entry", reserve[v]));
+          return;
+        end
+      end
+    apb_read(REG_STATUS, status);
+    if (int'(status[6:1]) != 0) begin
+      fail($sformatf("STATUS shows %0d free PAT entries with %0d reads and 2 evictions pending, expected 0",
+                     status[6:1], pat_depth - 2));
+      return;
+    end
+    note($sformatf("PAT full: %0d reads, evictions in entries %0d and %0d, node %0d's read in entry %0d",
+                   pat_depth - 2, live_action(reserve[0]).entry, live_action(reserve[1]).entry, reads[0].node,
+                   freed.entry));
+
+    // a third EVICT waits at the head, first on an idle ring
+    phase = "EVICT wait: idle ring";
+    words.push_back(eviction_reply(evicted, 1'b0));
+    ready_driven.delete();
+    freed_grant_edge = -1;
+    timing_watch = 1'b1;
+    send_timed(words, crossings);
+    if (failed)
+      return;
+    crossing = crossings[0];
+    start = crossing + 24;
+    if (start < cycle + 4) begin
+      fail($sformatf("EVICT crossed at edge %0d, too late for the beats planned from edge %0d", crossing, start));
+      return;
+    end
+
+    // then under one beat an edge: writebacks of the evicted block from nodes that do not hold it, reads that
+    // S5 retries, and writebacks of blocks that no node owns, away from the evicted block's bank
+    for (int i = 0; i < 64; i++) begin
+      Request beat;
+      logic [41:0] block;
+      block = fresh_block(0, banks[i % 3], 192 + (i >> 3));
+      if (i % 4 == 0)
+        beat = issue(i / 4, evicted, OP_WRITEBACK, int'(start + i - cycle));
+      else
+        beat = issue(26 + i % 6, block, i % 4 == 2 ? OP_READ_SHARED : OP_WRITEBACK, int'(start + i - cycle));
+      beat.once = 1'b1;
+      beats.push_back(beat);
+    end
+
+    // rq_ready high on the idle ring (S2)
+    while (cycle < start + 1)
+      @(negedge clk);
+    for (longint k = crossing; k < start; k++)
+      if (!ready_driven[k]) begin
+        fail($sformatf("rq_ready low from edge %0d (E+%0d) while the EVICT waited for a PAT entry on an idle ring; E at edge %0d",
+                       k, k - crossing, crossing));
+        return;
+      end
+
+    // free node 25's read while P0 stays busy
+    phase = "EVICT wait: busy ring";
+    while (cycle < start + 20)
+      @(negedge clk);
+    phase = "EVICT wait: entry freed";
+    ack_hold[25] = 1'b0;
+    foreach (beats[i])
+      wait_settled(beats[i], 400);
+    wait_cycles(8);
+    timing_watch = 1'b0;
+    if (failed)
+      return;
+
+    // fall and rise of rq_ready
+    fall = -1;
+    rise = -1;
+    for (longint k = crossing; k <= cycle; k++)
+      if (ready_driven.exists(k)) begin
+        if (fall < 0 && !ready_driven[k])
+          fall = k;
+        else if (fall >= 0 && rise < 0 && ready_driven[k])
+          rise = k;
+      end
+    if (freed_grant_edge < 0) begin
+      fail($sformatf("no grant for node %0d's read of %h after its acknowledgment was released", reads[0].node,
+                     held[0]));
+      return;
+    end
+    if (fall >= 0 && fall < freed_grant_edge + 3) begin
+      fail($sformatf({"rq_ready low from edge %0d, %0d edges after P0 first held a beat and %0d after the freed ",
+                      "entry's grant was driven; an EVICT that waits for a PAT entry counts no wait, so rq_ready ",
+                      "falls at the grant's edge plus 3 at the earliest"},
+                     fall, fall - start, fall - freed_grant_edge));
+      return;
+    end
+    if (fall < 0 || rise < 0) begin
+      fail($sformatf("rq_ready did not fall and rise again after the freed entry's grant at edge %0d (fall %0d, rise %0d)",
+                     freed_grant_edge, fall, rise));
+      return;
+    end
+
+    // the ring stop keeps P0 busy up to its last credited beat and starts again when its copy allows
+    foreach (beats[i]) begin
+      if (beats[i].sampled != start + i && beats[i].sampled <= fall + 2)
+        fail($sformatf("beat %0d sampled at %0d, the ring stop should have sent it at %0d", i, beats[i].sampled,
+                       start + i));
+      if (beats[i].sampled > fall + 2 && beats[i].sampled < rise + 3)
+        fail($sformatf("beat %0d sampled at %0d, past the ring stop's credit", i, beats[i].sampled));
+    end
+
+    // P0 is empty at fall+3, so the EVICT enters at fall+4 and rq_ready is high from the edge after (Reply path
+    // timing)
+    if (rise != fall + 5)
+      fail($sformatf({"rq_ready low from edge %0d to %0d, high again at fall+%0d; the last credited beat at fall+2 ",
+                      "leaves P0 empty for the EVICT at fall+4, so rq_ready is high from fall+5"},
+                     fall, rise - 1, rise - fall));
+
+    // writebacks ahead of the EVICT are accepted, those behind it are retried (Late writeback rule)
+    for (int i = 0; i < 64; i += 4)
+      if ((beats[i].sampled <= fall + 2) != beats[i].accepted)
+        fail($sformatf("writeback of the evicted block from node %0d sampled at %0d %s, the EVICT entered D1 at %0d",
+                       beats[i].node, beats[i].sampled, reply_outcome(beats[i]), fall + 4));
+
+    // the EVICT takes the freed entry, the only one free
+    eviction = live_action(evicted);
+    if (eviction == null || eviction.kind != ACT_EVICT || eviction.entry != freed.entry)
+      fail($sformatf("the EVICT's first message names entry %0d, expected the freed entry %0d",
+                     eviction == null ? -1 : eviction.entry, freed.entry));
+    if (failed)
+      return;
+    note($sformatf("E at %0d, beats from %0d, grant of the freed entry driven from %0d, rq_ready low from grant+%0d to grant+%0d, EVICT in entry %0d",
+                   crossing, start, freed_grant_edge, fall - freed_grant_edge, rise - freed_grant_edge, eviction.entry));
+
+    // release every acknowledgment
+    phase = "EVICT wait: drain";
+    for (int k = 0; k < 32; k++)
+      ack_hold[k] = 1'b0;
+    wait_quiet();
+    check_status_idle();
+  endtask
+
+  // ------------------------------------------------------------------
   // Two core resets in quick succession
   // ------------------------------------------------------------------
 
@@ -7663,6 +7895,16 @@ module skagway_pe_tb;
       test_reply_path();
       note("reply_path done, reply_timing follows");
       test_reply_timing();
+      note("reply_timing done, evict_wait follows");
+      test_evict_wait();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "evict_wait") begin
+      test_evict_wait();
       test_finished = 1'b1;
     end
   end
@@ -7757,7 +7999,7 @@ module skagway_pe_tb;
     wait (test_started);
     if (!(test_name inside {"workload", "review", "review2", "review3", "credit_overrun", "reset_core", "reset_fw", "reset_apb",
                             "firmware", "windows", "random", "stress", "models", "reply_path", "reply_timing",
-                            "double_reset", "update_overrun", "apb_reset_race", "bank_pressure"}))
+                            "double_reset", "update_overrun", "apb_reset_race", "bank_pressure", "evict_wait"}))
       fail({"unknown test ", test_name});
   end
 
