@@ -7117,6 +7117,9 @@ module skagway_pe_tb;
     int guard;
     if (!core_ready_seen)
       start_up();
+
+    // take the default knobs: the grant+3 bound below needs an idle message port (Messages)
+    restore_knobs();
     timing_phase_ps = 0;
     if ($value$plusargs("reply_phase_ps=%d", phase_ps))
       timing_phase_ps = phase_ps;
