@@ -309,3 +309,13 @@ overflow.
      - 0 (router), 0 (deck)
      - 58,670 cells, 8,467.5 um2
      - `repro-2.0 <repro-2.0.rst>`_
+   * - rebuild-2.0
+     - all levels
+     - fresh clone of ``564c5ff`` on a replaced machine, one ``make signoff`` from an empty folder in 2 h 38 min: SIGNOFF PASS for the bank and the top with release-2.0's figure lines; then at ``b37406a`` with three new bench checks: nothing rebuilt, SIGNOFF PASS again for both levels, every project check passed
+     - +14.0 (func SS)
+     - 0
+     - +7.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 58,670 cells, 8,467.5 um2
+     - `rebuild-2.0 <rebuild-2.0.rst>`_

@@ -62,7 +62,9 @@ All figures are from run release-2.0: the `signoff` reports of each level, and `
 checkout for the sums over levels, the SLVT share and the reply slot. Run repro-2.0 rebuilt both levels
 from an empty folder at `840a227` and gave the same sign-off figure lines and byte-identical routed
 databases, then signed off again with the same figure lines after each later change up to `1a39944`
-(`runs/repro-2.0.rst`).
+(`runs/repro-2.0.rst`). Run rebuild-2.0 rebuilt both levels again from an empty folder on a replaced
+machine at `564c5ff`, with the same figure lines, and signed off at `b37406a` with the three bench
+checks described below (`runs/rebuild-2.0.rst`).
 
 ## What was run and what was not
 
@@ -83,7 +85,13 @@ passed, with the known survivors); CI from a fresh clone with an empty HOME at `
 `01fd73a` (13 min 55 s), `1a39944` (15 min 11 s) and `09bb5b0` (12 min 22 s), all passed. The sign-off
 passes of repro-2.0 end at `1a39944`; `09bb5b0` only merges two copies of a bench loop, and its bench
 logs match those of `1a39944`. `signoff run --release` and `make handoff` were not run on the repro-2.0
-build.
+build. On a replaced machine: run rebuild-2.0, `make signoff` from an empty build folder in a fresh
+clone of `564c5ff` (2 h 38 min, SIGNOFF PASS for both levels with release-2.0's figure lines, every
+project check passed), then `make signoff` in that clone at `b37406a` (nothing rebuilt, SIGNOFF PASS for
+both levels with the new bench on the RTL and the netlists, every project check passed); `make bench`
+and `make bench-bank` at `0ff1825` (passed, with the known survivors); CI from a fresh clone with an
+empty HOME at `b37406a` (13 min 28 s, passed). `signoff run --release` and `make handoff` were not run
+on this build either.
 
 After the release the interface and the specification were corrected, with no change of RTL: a
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
@@ -99,8 +107,19 @@ the head holds of every reply kind including a firmware eviction's `DONE`, the `
 and the earliest `FW_DONE`. It also evicts a way that a `DIR_WRITE` left without sharers and checks that
 writebacks of the block sampled at the eviction's D1 edge and the edge after are retried, and later ones
 accepted. It does not check the internal edges E+2 and E+3, the limit of two replies in three edges, the
-read-ahead's delay, an action sent back, an `EVICT` waiting for a PAT entry, or a synchronizer that
-resolves late.
+read-ahead's delay, an action sent back, the edge at which an `EVICT` that waited for a PAT entry
+enters (which `evict_wait` bounds on one side), or a synchronizer that resolves late.
+
+Three checks answer one-line faults of the RTL that passed every CI run at `564c5ff`. Every run compares
+each `RESET` that firmware takes with its whole word (sequence 0, entry 63, bits 127:17 zero). The
+`bank_pressure` case (alone, and at the end of `review2`) sends bursts of 5 and 8 read misses at
+consecutive edges into each bank and checks `rq_ready` at every edge against the pressure count of S4:
+low from n+5 to n+6 after 5 reads, and from n+5 to n+12 after 8. The `evict_wait` case (alone, and at
+the end of `firmware`) fills the PAT so that a firmware `EVICT` waits for an entry, and checks that
+`rq_ready` stays high while it waits, on an idle ring and under one beat an edge. Once an entry frees,
+`rq_ready` must fall no earlier than 3 edges after the freed entry's grant is driven, and rise exactly 5
+edges after it falls. With each fault in place, the runs that hold its check fail (every run for the
+`RESET` fault, `review2` for the pressure count, `firmware` for the wait count).
 
 ## What is closed and what is open
 
@@ -117,7 +136,13 @@ is made, so no port can show it. At the bank, five mutants survive (`runs/bank-2
 holding of `tag_q` between lookups, `lookup_q` or `result_valid` forced high, or an extra SRAM read
 enable, which no output reads under legal traffic. The port register that ends scan chain 0 sits on a
 clock gate branch, which the tree builder balances coarsely; the routed repair round delays that branch
-by name, so a changed placement can need the list changed.
+by name, so a changed placement can need the list changed. The `evict_wait` bound after an entry frees
+is one-sided, because the interface does not give the edge at which a waiting `EVICT` first enters, so a
+wait count left at 1 or 2 at that moment would pass. A review of the three new checks built the bench
+against three more one-line faults that all runs pass: every bank's requests counted in each bank's
+pressure (each `bank_pressure` burst goes to one bank while the others are idle), a firmware-started
+action left out of the pressure count, and S4's lookup-retry threshold moved from 6 to 7 queued updates.
+They are listed and have no check yet.
 
 Open: nothing beyond the listed weaknesses. A missing stamp input stops the build. Build stamps write
 paths relative to the checkout, so a build folder can be taken to a checkout at another path; the build
