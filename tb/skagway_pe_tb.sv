@@ -4525,13 +4525,13 @@ module skagway_pe_tb;
     end
   endtask
 
-  task automatic wait_sampled(Request r);
+  task automatic wait_sampled(Request r, int limit = 2000);
     int guard;
     guard = 0;
     while (r.sampled == 0) begin
       @(negedge clk);
       guard++;
-      if (guard > 2000) begin
+      if (guard > limit) begin
         fail($sformatf("beat of node %0d tid %h was never sampled", r.node, r.tid));
         return;
       end
@@ -6452,6 +6452,19 @@ module skagway_pe_tb;
         fw_done_edge = cycle;
     end
 
+  // first edge from which rq_ready was driven low, and the first after it driven high again, or -1
+  function automatic void ready_fall_rise(longint from, output longint fall, output longint rise);
+    fall = -1;
+    rise = -1;
+    for (longint k = from; k <= cycle; k++)
+      if (ready_driven.exists(k)) begin
+        if (fall < 0 && !ready_driven[k])
+          fall = k;
+        else if (fall >= 0 && rise < 0 && ready_driven[k])
+          rise = k;
+      end
+  endfunction
+
   // first clk edge later than time t, counted from edge index at time at
   function automatic longint edge_later(longint t, longint index, longint at);
     while (at > t) begin
@@ -6699,15 +6712,7 @@ module skagway_pe_tb;
     timing_watch = 1'b0;
 
     // fall and rise of rq_ready
-    fall = -1;
-    rise = -1;
-    for (longint k = start; k <= cycle; k++)
-      if (ready_driven.exists(k)) begin
-        if (fall < 0 && !ready_driven[k])
-          fall = k;
-        else if (fall >= 0 && rise < 0 && ready_driven[k])
-          rise = k;
-      end
+    ready_fall_rise(start, fall, rise);
     if (fall < 0 || rise < 0) begin
       fail($sformatf("%s: rq_ready did not fall and rise again (E at %0d, fall %0d, rise %0d)", row, crossing, fall, rise));
       return;
@@ -7230,15 +7235,7 @@ module skagway_pe_tb;
       return;
 
     // fall and rise of rq_ready
-    fall = -1;
-    rise = -1;
-    for (longint k = crossing; k <= cycle; k++)
-      if (ready_driven.exists(k)) begin
-        if (fall < 0 && !ready_driven[k])
-          fall = k;
-        else if (fall >= 0 && rise < 0 && ready_driven[k])
-          rise = k;
-      end
+    ready_fall_rise(crossing, fall, rise);
     if (freed_grant_edge < 0) begin
       fail($sformatf("no grant for node %0d's read of %h after its acknowledgment was released", reads[0].node,
                      held[0]));
@@ -7727,7 +7724,6 @@ module skagway_pe_tb;
     longint fall;
     longint rise;
     int set;
-    int guard;
 
     phase = $sformatf("bank pressure: %0d reads to bank %0d", length, bank);
     wait_quiet();
@@ -7746,15 +7742,9 @@ module skagway_pe_tb;
     end
 
     // record rq_ready after each edge from the first sample on
-    guard = 0;
-    while (burst[0].sampled == 0) begin
-      @(negedge clk);
-      guard++;
-      if (guard > 200) begin
-        fail("the first read of the burst was not sampled");
-        return;
-      end
-    end
+    wait_sampled(burst[0], 200);
+    if (failed)
+      return;
     n = burst[0].sampled;
     for (int e = 0; e <= length + 8; e++) begin
       if (e > 0)
