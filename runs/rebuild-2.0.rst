@@ -23,8 +23,9 @@ them to ``runs/signoff.csv``, passed at both levels:
             excepted_endpoints=6402 ...
    ir_drop_sum: VDD: bank 0.3179 % + top 1.4401 % = 1.7580 % (at most 2.0 %)
 
-No database from the earlier machine was left to compare with, so no file of this build was compared
-byte by byte with release-2.0's.
+No database from the earlier machine was left to compare with, so no database of this build was
+compared byte by byte with release-2.0's. The layout picture that ``make runs/skagway_pe_routed.png``
+wrote from this build's final database is byte-identical to the committed one.
 
 Second pass
 -----------

@@ -90,8 +90,10 @@ clone of `564c5ff` (2 h 38 min, SIGNOFF PASS for both levels with release-2.0's 
 project check passed), then `make signoff` in that clone at `b37406a` (nothing rebuilt, SIGNOFF PASS for
 both levels with the new bench on the RTL and the netlists, every project check passed); `make bench`
 and `make bench-bank` at `0ff1825` (passed, with the known survivors); CI from a fresh clone with an
-empty HOME at `b37406a` (13 min 28 s, passed). `signoff run --release` and `make handoff` were not run
-on this build either.
+empty HOME at `b37406a` (13 min 28 s, passed). `2ffcf4d` then let two bench cases share one loop; its
+`make bench` and `make bench-bank` passed, its bench logs match those of `b37406a`, and CI at `2ffcf4d`
+passed (11 min 12 s); it was not signed off again. `signoff run --release` and `make handoff` were not
+run on this build either.
 
 After the release the interface and the specification were corrected, with no change of RTL: a
 `DIR_WRITE` makes no lookup, `FW_DONE` has bit 80 clear, and the reply-path timing gives the latest
